@@ -1,0 +1,375 @@
+Plainsong-SRCH interface
+========================
+
+This document gives what is seen at the ports of ``srch_top`` and
+``srch_engine``, the register map, the table and result formats, and the
+outcome wherever two requests can meet on one address or resource. Every
+port of both levels is driven by sg13g2_buf_4 and loads 20 fF.
+
+Top ports
+---------
+
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| port                  | dir | width | clock    | side  | function                                    |
++=======================+=====+=======+==========+=======+=============================================+
+| ``core_clk``          | in  | 1     |          | south | core clock, 125 MHz                         |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``core_rst_n``        | in  | 1     | async    | south | core reset, active low                      |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``axi_clk``           | in  | 1     |          | south | AXI clock, core clock divided by two        |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``axi_rst_n``         | in  | 1     | async    | south | AXI reset, active low                       |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``smp_clk``           | in  | 1     |          | west  | sample clock, 9.8304 MHz                    |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``smp_rst_n``         | in  | 1     | async    | west  | sample reset, active low                    |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``smp_data[15:0]``    | in  | 16    | smp_clk  | west  | one sample                                  |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``smp_valid``         | in  | 1     | smp_clk  | west  | ``smp_data`` holds a sample                 |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``smp_pn_roll``       | in  | 1     | smp_clk  | west  | this sample is the on-time one of phase 0   |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_awaddr[11:0]``| in  | 12    | axi_clk  | south | write address                               |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_awvalid``     | in  | 1     | axi_clk  | south |                                             |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_awready``     | out | 1     | axi_clk  | south |                                             |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_wdata[31:0]`` | in  | 32    | axi_clk  | south | write data                                  |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_wstrb[3:0]``  | in  | 4     | axi_clk  | south | byte strobes                                |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_wvalid``      | in  | 1     | axi_clk  | south |                                             |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_wready``      | out | 1     | axi_clk  | south |                                             |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_bresp[1:0]``  | out | 2     | axi_clk  | south | OKAY (0) or SLVERR (2)                      |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_bvalid``      | out | 1     | axi_clk  | south |                                             |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_bready``      | in  | 1     | axi_clk  | south |                                             |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_araddr[11:0]``| in  | 12    | axi_clk  | south | read address                                |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_arvalid``     | in  | 1     | axi_clk  | south |                                             |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_arready``     | out | 1     | axi_clk  | south |                                             |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_rdata[31:0]`` | out | 32    | axi_clk  | south | read data                                   |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_rresp[1:0]``  | out | 2     | axi_clk  | south | OKAY (0) or SLVERR (2)                      |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_rvalid``      | out | 1     | axi_clk  | south |                                             |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``s_axi_rready``      | in  | 1     | axi_clk  | south |                                             |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``res_data[63:0]``    | out | 64    | core_clk | south | result word                                 |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``res_valid``         | out | 1     | core_clk | south |                                             |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``res_ready``         | in  | 1     | core_clk | south |                                             |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``scan_en``           | in  | 1     | static   | south | scan shift enable                           |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``test_mode``         | in  | 1     | static   | south | bypasses the reset synchronizers            |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``scan_in[19:0]``     | in  | 20    | shift    | south | chains 0-15 engines (4e to 4e+3 for engine  |
+|                       |     |       |          |       | e), 16-17 core, 18 AXI, 19 sample           |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+| ``scan_out[19:0]``    | out | 20    | shift    | south | the same chains' outputs                    |
++-----------------------+-----+-------+----------+-------+---------------------------------------------+
+
+The AXI4-Lite slave has no AWPROT or ARPROT inputs; the block ignores
+protection, so they are left at the interconnect.
+
+Port timing budgets (functional mode) are 7.2 ns in and out on ``s_axi_*``
+against axi_clk, 3.2 ns out on ``res_data`` and ``res_valid`` and 3.6 ns in
+on ``res_ready`` against core_clk, and 45 ns in on the sample bus and strobe
+against smp_clk. In scan shift every clock runs at 25 MHz and every port has
+16 ns in and out.
+
+Sample input
+~~~~~~~~~~~~
+
++--------------------+--------------------------------+
+| bits of smp_data   | content                        |
++====================+================================+
+| 3:0                | antenna 0, I                   |
++--------------------+--------------------------------+
+| 7:4                | antenna 0, Q                   |
++--------------------+--------------------------------+
+| 11:8               | antenna 1, I                   |
++--------------------+--------------------------------+
+| 15:12              | antenna 1, Q                   |
++--------------------+--------------------------------+
+
+Each field is 4-bit two's complement; -8 is taken as -7. ``smp_valid`` is
+high for one cycle a sample, at most one cycle in two, and samples alternate
+on time and late. ``smp_pn_roll`` is read only with ``smp_valid`` and marks
+the on-time sample of phase 0. After ``smp_rst_n`` capture discards samples
+until the first roll. A roll on a sample that capture expected to be late
+restarts the pairing with that sample as on time.
+
+Result stream
+~~~~~~~~~~~~~
+
+``res_data`` and ``res_valid`` follow the usual valid/ready rule: a word is
+taken in a cycle in which both ``res_valid`` and ``res_ready`` are high, and
+while ``res_valid`` is high and ``res_ready`` low the word stays unchanged.
+Each closed window gives a header word followed by its peak words,
+highest energy first.
+
++--------+----------------------------------------------------------+
+| bits   | header word                                              |
++========+==========================================================+
+| 63     | 1                                                        |
++--------+----------------------------------------------------------+
+| 62:60  | number of peak words that follow (0 to 4)                |
++--------+----------------------------------------------------------+
+| 59:52  | set-table entry                                          |
++--------+----------------------------------------------------------+
+| 51:36  | window sequence number, counting windows opened since    |
+|        | the core reset from 0, modulo 65536                      |
++--------+----------------------------------------------------------+
+| 35:0   | 0                                                        |
++--------+----------------------------------------------------------+
+
++--------+----------------------------------------------------------+
+| bits   | peak word                                                |
++========+==========================================================+
+| 63     | 0                                                        |
++--------+----------------------------------------------------------+
+| 62:60  | rank, 0 for the strongest                                |
++--------+----------------------------------------------------------+
+| 59:52  | set-table entry                                          |
++--------+----------------------------------------------------------+
+| 51:44  | 0                                                        |
++--------+----------------------------------------------------------+
+| 43:32  | hypothesis index ``h = chunk * LANES + lane``; the path  |
+|        | delay is ``t + h / 2`` chips                             |
++--------+----------------------------------------------------------+
+| 31:0   | energy                                                   |
++--------+----------------------------------------------------------+
+
+A discarded window (see Resets) uses a sequence number too, and its rerun
+gets a new one.
+
+Registers
+---------
+
+The register space is 4 KB. Registers are 32 bits wide; ``s_axi_wstrb``
+selects the bytes written, in registers and in the set table alike. A
+reserved address reads 0 and ignores writes, with an OKAY response. Only an
+access cut by a core reset answers SLVERR.
+
++---------------+------------------+------+-------+-----------------------------------------------+
+| address       | name             | type | reset | fields                                        |
++===============+==================+======+=======+===============================================+
+| 0x000         | CTRL             | RW   | 0     | [0] RUN: walk the set table. [1] ONCE: clear  |
+|               |                  |      |       | RUN when the walk passes its last entry       |
++---------------+------------------+------+-------+-----------------------------------------------+
+| 0x004         | STATUS           | RO   | 0     | [0] PHASE_VALID, [1] FILLED (4,096 chips      |
+|               |                  |      |       | held), [2] BUSY (RUN set or a window open),   |
+|               |                  |      |       | [3] RESULTS (result list not empty)           |
++---------------+------------------+------+-------+-----------------------------------------------+
+| 0x008         | COUNT            | RW   | 0     | [8:0] entries walked, 0 to 256                |
++---------------+------------------+------+-------+-----------------------------------------------+
+| 0x00C         | FILL             | RO   | 0     | [12:0] chips held, saturating at 4096         |
++---------------+------------------+------+-------+-----------------------------------------------+
+| 0x010         | WINDOWS          | RO   | 0     | [15:0] windows closed with a record           |
++---------------+------------------+------+-------+-----------------------------------------------+
+| 0x014         | CONFIG           | RO   |       | [7:0] LANES, [11:8] SLOTS, [15:12] engines    |
+|               |                  |      |       | (4), [18:16] peaks per window (4)             |
++---------------+------------------+------+-------+-----------------------------------------------+
+| 0x040 + 4s    | THRESHOLD_A[s]   | RW   | 0     | stage ``s`` (0 to 6) threshold, active set    |
++---------------+------------------+------+-------+-----------------------------------------------+
+| 0x060 + 4s    | THRESHOLD_N[s]   | RW   | 0     | stage ``s`` (0 to 6) threshold, neighbour set |
++---------------+------------------+------+-------+-----------------------------------------------+
+| 0x400 + 4i    | SET_TABLE[i]     | RW   |       | entry ``i``, 0 to 255 (SRAM, not reset)       |
++---------------+------------------+------+-------+-----------------------------------------------+
+
+Set-table entry
+~~~~~~~~~~~~~~~
+
++--------+--------------------------------------------------------------+
+| bits   | field                                                        |
++========+==============================================================+
+| 8:0    | pilot PN offset ``o``, in units of 64 chips                  |
++--------+--------------------------------------------------------------+
+| 18:9   | window start ``t``, signed, in chips (-512 to 511)           |
++--------+--------------------------------------------------------------+
+| 23:19  | chunks ``n`` (1 to 31)                                       |
++--------+--------------------------------------------------------------+
+| 26:24  | dwell stages ``S`` (1 to 7)                                  |
++--------+--------------------------------------------------------------+
+| 28:27  | coherent length: 0 for 128 chips, 1 for 256, 2 for 512       |
++--------+--------------------------------------------------------------+
+| 29     | threshold set: 0 active (THRESHOLD_A), 1 neighbour           |
++--------+--------------------------------------------------------------+
+| 30     | reserved, 0                                                  |
++--------+--------------------------------------------------------------+
+| 31     | enable                                                       |
++--------+--------------------------------------------------------------+
+
+An entry that is not enabled, or has ``n = 0``, ``S = 0`` or a coherent
+length code of 3, opens no window and is passed over.
+
+Engine ports
+------------
+
+All engine ports lie on its port edge, and every input and output is
+registered at its pin. ``LANES`` and ``SLOTS`` are those of the package.
+
++-------------------------+-----+-------+------------------------------------------------+
+| port                    | dir | width | function                                       |
++=========================+=====+=======+================================================+
+| ``clk``                 | in  | 1     | core clock                                     |
++-------------------------+-----+-------+------------------------------------------------+
+| ``rst_n``               | in  | 1     | reset, active low, asynchronous assertion      |
++-------------------------+-----+-------+------------------------------------------------+
+| ``scan_en``             | in  | 1     | scan shift enable                              |
++-------------------------+-----+-------+------------------------------------------------+
+| ``test_mode``           | in  | 1     | bypasses the reset synchronizer                |
++-------------------------+-----+-------+------------------------------------------------+
+| ``scan_in[3:0]``        | in  | 4     | scan chain inputs                              |
++-------------------------+-----+-------+------------------------------------------------+
+| ``scan_out[3:0]``       | out | 4     | scan chain outputs                             |
++-------------------------+-----+-------+------------------------------------------------+
+| ``smp_valid``           | in  | 1     | ``smp_data`` holds the stream's next chip pair |
++-------------------------+-----+-------+------------------------------------------------+
+| ``smp_data[63:0]``      | in  | 64    | even chip word in 31:0, odd chip word in 63:32 |
++-------------------------+-----+-------+------------------------------------------------+
+| ``cmd_valid``           | in  | 1     | one command, see below                         |
++-------------------------+-----+-------+------------------------------------------------+
+| ``cmd_ready``           | out | 1     | the engine's command register is empty         |
++-------------------------+-----+-------+------------------------------------------------+
+| ``cmd_state_i[14:0]``   | in  | 15    | I jump state                                   |
++-------------------------+-----+-------+------------------------------------------------+
+| ``cmd_pend_i``          | in  | 1     | I insertion pending                            |
++-------------------------+-----+-------+------------------------------------------------+
+| ``cmd_state_q[14:0]``   | in  | 15    | Q jump state                                   |
++-------------------------+-----+-------+------------------------------------------------+
+| ``cmd_pend_q``          | in  | 1     | Q insertion pending                            |
++-------------------------+-----+-------+------------------------------------------------+
+| ``cmd_slot[2:0]``       | in  | 3     | energy slot of the chunk                       |
++-------------------------+-----+-------+------------------------------------------------+
+| ``cmd_coh[1:0]``        | in  | 2     | 0: 128 chips, 1: 256, 2: 512                   |
++-------------------------+-----+-------+------------------------------------------------+
+| ``cmd_stage[2:0]``      | in  | 3     | stage of this pass, from 0                     |
++-------------------------+-----+-------+------------------------------------------------+
+| ``cmd_last``            | in  | 1     | this pass is the chunk's last stage            |
++-------------------------+-----+-------+------------------------------------------------+
+| ``cmd_threshold[31:0]`` | in  | 32    | the stage's threshold                          |
++-------------------------+-----+-------+------------------------------------------------+
+| ``pk_valid``            | out | 1     | one transfer                                   |
++-------------------------+-----+-------+------------------------------------------------+
+| ``pk_ready``            | in  | 1     | the top grants transfers                       |
++-------------------------+-----+-------+------------------------------------------------+
+| ``pk_end``              | out | 1     | closing transfer of the slot's chunk, no       |
+|                         |     |       | survivor                                       |
++-------------------------+-----+-------+------------------------------------------------+
+| ``pk_slot[2:0]``        | out | 3     | slot of the transfer                           |
++-------------------------+-----+-------+------------------------------------------------+
+| ``pk_index[5:0]``       | out | 6     | lane of the survivor (0 with ``pk_end``)       |
++-------------------------+-----+-------+------------------------------------------------+
+| ``pk_energy[31:0]``     | out | 32    | survivor's energy (0 with ``pk_end``)          |
++-------------------------+-----+-------+------------------------------------------------+
+
+Both handshakes cross registers on each side, so neither is a same-cycle
+valid/ready pair:
+
+* ``cmd_valid`` high for one cycle is one command. The top sends a command
+  only while it sees ``cmd_ready`` high, and after sending waits until it
+  has seen ``cmd_ready`` low before it sends the next. The engine lowers
+  ``cmd_ready`` when it takes a command and raises it when that command's
+  pass starts.
+* ``pk_valid`` high for one cycle is one transfer. The engine sends only
+  while its registered copy of ``pk_ready`` is high. The top lowers
+  ``pk_ready`` while it can still take every transfer that the engine can
+  send in the following four cycles.
+
+Stream and passes
+~~~~~~~~~~~~~~~~~
+
+A chunk of ``S`` stages is one stream: ``256 * S + LANES / 4`` consecutive
+cycles with ``smp_valid`` high, carrying chip pairs ``c0 / 2`` upwards. The
+command of stage 0 is taken before the stream's first pair arrives, and the
+command of stage ``s + 1`` after stage ``s`` has started. Pass ``s`` of the
+stream correlates stream pairs ``256 * s`` to ``256 * s + 255 + LANES / 4``;
+the pass after a stream ends is always the stage 0 of a new chunk, in a new
+stream. ``smp_valid`` is low between streams for at least one cycle.
+
+Where requests meet
+-------------------
+
++--------------------------------------+----------------------------------------------------------+
+| case                                 | outcome                                                  |
++======================================+==========================================================+
+| AXI write to CTRL, COUNT or a        | takes effect for windows opened after it. An open        |
+| threshold during a search            | window keeps its entry; each pass uses the threshold     |
+|                                      | held when its command is issued                          |
++--------------------------------------+----------------------------------------------------------+
+| AXI write to the set table in the    | the table's single port serves the scheduler first, and  |
+| cycle of a scheduler read            | the AXI access a cycle later; the scheduler reads the    |
+|                                      | old entry. An entry is read once, when its window opens  |
++--------------------------------------+----------------------------------------------------------+
+| AXI read and write offered together  | the read is served first, then the write; each gets its  |
+|                                      | own response. One access of each kind is outstanding     |
++--------------------------------------+----------------------------------------------------------+
+| result list full                     | the window's record waits for room; survivors of the     |
+|                                      | other open window are still sorted, no further window    |
+|                                      | opens, and engines hold their drained slots. Nothing is  |
+|                                      | lost or changed                                          |
++--------------------------------------+----------------------------------------------------------+
+| list written and read in one cycle   | the single port serves ``res_stream``'s read first; the  |
+|                                      | record waits a cycle                                     |
++--------------------------------------+----------------------------------------------------------+
+| the two ports of a sample bank       | never meet on one word: every stream keeps 16 chips      |
+|                                      | from the writer at both ends (modulo 4,096)              |
++--------------------------------------+----------------------------------------------------------+
+| two engines on one bank              | never: the rotation gives each engine its own bank pair  |
++--------------------------------------+----------------------------------------------------------+
+| energy bank: dump against drain      | the dump has the bank; draining uses idle cycles only    |
++--------------------------------------+----------------------------------------------------------+
+| survivors from several engines       | ``peak_sort`` takes one a cycle, engines in turn; the    |
+|                                      | sorted result does not depend on the order               |
++--------------------------------------+----------------------------------------------------------+
+
+Resets
+------
+
++----------------+----------------------------------------------------------+--------------------------+
+| reset          | what it does alone                                       | minimum length           |
++================+==========================================================+==========================+
+| ``core_rst_n`` | clears the scheduler, mask unit, writer (phase-valid,    | 4 smp_clk cycles         |
+|                | pointer, fill), crossbar, engines, ``peak_sort``,        | (407 ns)                 |
+|                | ``res_stream`` and the registers. Holds the FIFO in      |                          |
+|                | reset. The AXI slave accepts no address while it lasts   |                          |
+|                | and answers an access that it had already accepted with  |                          |
+|                | SLVERR; that access never acts later. ``res_valid`` is   |                          |
+|                | low. The set table keeps its contents                    |                          |
++----------------+----------------------------------------------------------+--------------------------+
+| ``axi_rst_n``  | clears the AXI protocol state only. The registers keep   | 4 axi_clk cycles (64 ns) |
+|                | their values; a register access in flight either acts    |                          |
+|                | whole or not at all, and gets no response                |                          |
++----------------+----------------------------------------------------------+--------------------------+
+| ``smp_rst_n``  | clears capture, which waits for the next roll, and holds | 4 smp_clk cycles         |
+|                | the FIFO in reset. The writer's phase-valid bit clears,  | (407 ns)                 |
+|                | so open windows are discarded and rerun once the buffer  |                          |
+|                | holds enough chips again                                 |                          |
++----------------+----------------------------------------------------------+--------------------------+
+
+Each minimum covers the slowest clock that the reset has to cross: the FIFO's
+other side sees a reset through a two-stage synchronizer. Every reset is
+released through a two-stage synchronizer in its own domain, so each port
+takes its first transfer no earlier than the third edge of its clock after
+the reset rises; an AXI address offered in the first cycle after the reset
+waits with its ready low and is then taken. No port accepts a transfer
+while the logic behind it is in reset.
+
+The flip-flops that cross between the AXI and core domains are the AXI
+side's request, address, write data, strobes and read/write flag, and the
+core side's acknowledge, read data and response. They, and the state that
+drives their data and enables, are cleared by the fully synchronous copy of
+their own domain's reset.

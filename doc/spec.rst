@@ -1,0 +1,359 @@
+Plainsong-SRCH specification
+============================
+
+Plainsong-SRCH is the pilot searcher of a cdma2000 1x modem for 450 MHz
+utility-telemetry terminals. It keeps the last 4,096 chips of dual-antenna
+samples in a circular buffer, deals search windows from the active and
+neighbour set table to four correlator engines, and reports the strongest
+peaks of each window on a 64-bit result stream. It is built in IHP SG13G2 at
+125 MHz as a top level, ``srch_top``, holding four copies of one hardened
+partition, ``srch_engine`` (instances ``u_engine0`` to ``u_engine3``). Ports,
+registers and formats are given in the interface document; this document
+gives the function, the pipeline, the floorplan, the clocking and the budgets
+behind them.
+
+Search function
+---------------
+
+Samples
+~~~~~~~
+
+The transceiver delivers two samples per chip (on time and late, half a chip
+apart) at 1.2288 Mchip/s. Each 16-bit sample holds 4-bit two's complement I
+and Q for two antennas. The sample code -8 is replaced by -7 when it is
+captured, so every sample lies in -7 to +7 and no coherent sum can leave its
+14-bit range (DR-14). The on-time sample that ``smp_pn_roll`` flags carries
+short-code phase 0.
+
+Capture pairs the on-time and late samples of one chip into a 32-bit chip
+word (late sample in bits 31:16). The sample FIFO carries chip words and
+their roll flag into the core clock, and the writer stores chip ``c`` in
+bank ``c mod 8`` at address ``(c / 8) mod 512``. Chips are counted from the
+roll-flagged chip that started the buffer, so in normal operation the
+short-code phase of chip ``c`` is ``c mod 32768``. The writer keeps the count
+of chips written, ``w`` (the index of the next chip), the phase of the
+newest chip, and ``fill``, the number of chips held (saturating at 4,096).
+
+Short codes
+~~~~~~~~~~~
+
+The I and Q short codes are those of the Physical Layer Standard for
+cdma2000 Spread Spectrum Systems (3GPP2 C.S0002), forward link, section
+"Quadrature Spreading". Their characteristic polynomials are
+
+* ``P_I(x) = x^15 + x^13 + x^9 + x^8 + x^7 + x^5 + 1``
+* ``P_Q(x) = x^15 + x^12 + x^11 + x^10 + x^6 + x^5 + x^4 + x^3 + 1``
+
+and each period-32767 sequence gets one extra zero after its run of 14
+zeros, for a period of 32,768 chips. Phase 0 is the chip after the 15 zeros.
+A chip bit of 0 stands for +1 and a bit of 1 for -1.
+
+We represent the generator state at phase ``p`` as the polynomial
+``x^p mod P(x)`` (15 bits, bit ``j`` the coefficient of ``x^j``) together
+with an insertion-pending bit. Let ``a(k)`` be the period-32767 sequence with
+``a(-14) ... a(-1) = 0`` and ``a(0) = 1``. The output chip is the parity of
+``state & MASK``, where bit ``j`` of ``MASK`` is ``a(j)``, so state ``x^k``
+gives ``a(k)``. One step of the generator works as follows:
+
+* with the pending bit set, the output is the inserted 0, the pending bit
+  clears and the state stays;
+* otherwise the output is ``parity(state & MASK)``, the state becomes
+  ``state * x mod P(x)``, and the pending bit is set when the new state is 1.
+
+The jump state for phase ``p`` is ``(x^p mod P(x), 0)`` for ``p`` below
+32767, and ``(1, 1)`` for ``p = 32767`` (the inserted zero). The mask unit
+computes ``x^p mod P(x)`` for both polynomials by square and multiply over
+the 15 bits of ``p``. The I and Q pending bits are always equal, but both
+are carried, as the plan has them (DR-8). The engine's PN generator takes
+two steps a cycle, the first for the even code chip of a pair.
+
+Windows, chunks and hypotheses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each enabled set-table entry is one search window: a pilot PN offset ``o``
+(in units of 64 chips), a start ``t`` (signed, in chips), a number of chunks
+``n`` (1 to 31), a number of dwell stages ``S`` (1 to 7), a coherent length
+``N`` (128, 256 or 512 chips) and a threshold set. Chunk ``j`` holds
+hypotheses ``h = j * LANES + l`` for lanes ``l = 0 ... LANES-1``, and
+hypothesis ``h`` stands for a path delay of ``t + h / 2`` chips against the
+pilot's nominal timing. A window therefore covers ``n * LANES / 2`` chips.
+
+Every chunk is one stream on one engine: ``S`` back-to-back passes of 512
+chips over consecutive buffer chips, starting at chip ``c0``. Stage ``s`` of
+the chunk is pass ``s`` of its stream. The code phase loaded for stage ``s``
+is
+
+``phi(s) = ph(c0) + 512 * s - 64 * o - t - j * LANES / 2   (mod 32768)``
+
+where ``ph(c0)`` is the phase of chip ``c0``. Lane ``l`` correlates code
+chip ``k`` of the pass (phase ``phi(s) + k``) with half-chip sample
+``2 * (c0 + 512 * s + k) + l`` of the buffer, that is chip
+``c0 + 512 * s + k + l / 2`` (integer division), on-time sample for even
+``l`` and late for odd ``l``.
+
+Despreading and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With code chips ``CI`` and ``CQ`` of +1 or -1 and a sample ``(I, Q)`` of one
+antenna, each chip contributes ``I * CI + Q * CQ`` to the antenna's I sum and
+``Q * CI - I * CQ`` to its Q sum (the sample times the conjugate code). A
+lane keeps four 14-bit signed sums (I and Q for both antennas). After every
+``N`` chips of a pass the sums are dumped: each is shifted right by two
+(arithmetic, rounding towards minus infinity) to a 12-bit value, and the
+lane restarts from zero. A pass of 512 chips has ``512 / N`` dumps.
+
+Energy and sequential thresholds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A dump's energy is the sum of the squares of the four 12-bit values. The
+partial energy ``E`` of a hypothesis is the sum of its dump energies over
+all dumps of the chunk so far, counted from the first dump of stage 0, as an
+unsigned 32-bit value; the largest possible total (7 stages of four dumps of
+``4 * 1792^2``) is about 3.6e8, so it never wraps. At the last dump of each
+stage, a hypothesis that is still alive is dropped when ``E`` is below the
+stage's threshold. A dropped hypothesis stays dropped. After the last stage
+the alive hypotheses are the chunk's survivors, each with its final ``E``.
+
+Dump ``d`` of a chunk, counted from its first stage, reads the partial
+energy from energy bank ``d mod 2`` and writes the new one to the other
+bank (DR-1); dump 0 reads nothing and starts from zero. The energy stage
+takes one hypothesis a cycle, so a dump occupies ``LANES`` cycles plus the
+pipeline, which the shortest coherent length of 128 chips (64 cycles)
+allows for every ``LANES`` up to 56 (DR-2).
+
+Peaks and results
+~~~~~~~~~~~~~~~~~
+
+For each window ``peak_sort`` keeps the four strongest survivors over all
+its chunks, ordered by energy, highest first; of two equal energies the
+lower hypothesis index comes first. When every chunk of the window has
+ended, the window's record (a header and up to four peaks) is written to
+the result list. Records leave in window order. A window without survivors
+still gives its header, with a peak count of zero.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model computes the survivors, their energies and the result
+records from the buffer's chips, the set table, the thresholds and each
+chunk's ``c0``. When the sample stream has stopped before a window starts,
+every chunk of the window has the same ``c0``, the smallest even chip with
+``c0 >= w - 4080`` and ``c0 >= w - fill``, and the model is exact for the
+whole result stream. With samples arriving during a search, ``c0`` depends
+on when each chunk starts, and the model is checked on the peaks' places.
+
+Data flow and pipeline
+----------------------
+
+Sample buffer and bank rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer is eight two-port 512x32 banks. Port A takes the writer's chips
+and port B is read by the engines. Chip pair ``q`` (chips ``2q`` and
+``2q + 1``) lies in bank pair ``q mod 4`` (banks ``2(q mod 4)`` and
+``2(q mod 4) + 1``) at address ``(q / 4) mod 512``. A free-running 2-bit
+counter ``r`` gives engine ``e`` bank pair ``(e + r) mod 4`` in each cycle.
+An engine streams chip pairs in ascending order, one a cycle, so once its
+first pair matches its rotation slot the stream stays aligned and the four
+engines never meet on a bank.
+
+A chunk's stream starts at the smallest even chip ``c0`` with
+``c0 >= w - 4096 + 16`` and ``c0 >= w - fill``, and is only started when its
+last chip also lies at least 16 chips behind the writer,
+``c0 + 512 * S + LANES / 2 <= w - 16`` (DR-10). Once ``c0`` is chosen the
+start is held for up to three cycles, until the stream's first pair
+``c0 / 2`` matches the engine's slot. A stream is ``256 * S + LANES / 4``
+pairs long, one a cycle without a gap. The extra ``LANES / 4`` pairs fill
+the delay line for the upper lanes, so each stream costs ``LANES / 4``
+cycles of fill and up to three of alignment.
+
+A chunk never resumes after a hold. When a chunk cannot start (no free
+engine, no free energy slot, or not enough chips), it waits, and starts
+later as a new stream with a fresh ``c0`` and fresh bounds. Back-pressure
+therefore can never leave a stream reading chips that the writer has since
+replaced.
+
++-------+--------------------------------------------+----------------------------------+
+| cycle | stage                                      | place                            |
++=======+============================================+==================================+
+| 0     | address and read enable into the bank      | band, at the bank's pins         |
++-------+--------------------------------------------+----------------------------------+
+| 1     | bank output register                       | beside the DOUT pins             |
++-------+--------------------------------------------+----------------------------------+
+| 2     | crossbar register, 4:1 selection per engine| band, opposite the engine's gap  |
++-------+--------------------------------------------+----------------------------------+
+| 3     | engine input register                      | engine, at its pins              |
++-------+--------------------------------------------+----------------------------------+
+| 4     | delay line head, seen by the lanes         | engine                           |
++-------+--------------------------------------------+----------------------------------+
+
+Bank read to lane input is four cycles, one under the bound of five.
+
+Engine
+~~~~~~
+
+Each cycle every lane receives the same two I and Q code chips and the same
+dump strobe. The PN chips and the dump strobe are registered again for each
+group of eight lanes, launched a cycle earlier (DR-11), so no net fans out
+to more than one group. The lane clocks are gated by groups of eight lanes.
+A group runs during a pass when at least one of its hypotheses was alive at
+the start of the pass, and is gated off otherwise and while the engine is
+idle. The energy stage ignores dropped hypotheses, so a group that runs for
+a hypothesis dropped during the pass changes nothing.
+
+The engine holds one command ahead of the pass that is running. Commands
+name the chunk's energy slot; a slot is ``LANES`` words of each energy bank,
+and an engine has ``SLOTS = min(8, 256 / LANES)`` of them. When the last
+stage of a chunk has been thresholded, its slot drains: its survivors leave
+on ``pk_`` in lane order, one a cycle on cycles that the dumps leave idle,
+followed by a closing transfer with ``pk_end`` set, which is sent even when
+no hypothesis survived. The engine then frees the slot. Back-pressure from
+``peak_sort`` therefore only holds slots; it never reaches the lanes, the
+shadows or the energy stage.
+
+Scheduler
+~~~~~~~~~
+
+The scheduler walks set-table entries 0 to ``COUNT - 1`` while ``CTRL.RUN``
+is set, opening one window for each enabled entry. It deals the chunks of
+the open window in order, each to the lowest-numbered engine whose previous
+stream has ended and which has a free slot (lowest slot first), for all of
+its stages (DR-3). At most two windows are open at once; a third waits until
+the oldest closes. A window closes when the closing transfers of all its
+chunks have reached ``peak_sort``. Each pass's command carries the jump
+states that the mask unit computes from ``phi(s)``, the slot, the coherent
+length, the stage, the last-stage flag and the stage's threshold, read from
+the threshold registers when the command is issued.
+
+The scheduler opens a window only while the writer's phase-valid bit is set
+and enough chips are held for its first chunk. When phase-valid clears
+(either reset, or a roll that does not match the expected phase), the
+buffer's phases no longer hold. The scheduler then starts no further
+stream, lets running streams end, discards the open windows (their
+survivors are dropped and no record is written), and starts again with the
+oldest of them, from its first chunk, once the buffer holds enough chips
+again.
+
+Throughput
+~~~~~~~~~~
+
+One pass of ``LANES`` hypotheses over 512 chips takes 256 cycles from its
+first chip pair at the lanes to its last; the testbench prints this mean as
+``FIGURE pass_cycles``. Between chunks an engine spends ``LANES / 4``
+cycles of fill and on average 1.5 of alignment, so with ``S`` stages the
+sustained rate is ``(256 * S + LANES / 4 + 1.5) / S`` cycles a pass. With
+``LANES = 40`` and four stages that is 258.9 cycles (DR-13). The bench
+prints the measured rate over its whole workload.
+
+Clocks, modes and resets
+------------------------
+
++----------+-------------+----------+--------+-------------------------------------------+
+| clock    | port        | func     | shift  | use                                       |
++==========+=============+==========+========+===========================================+
+| core_clk | ``core_clk``| 8.0 ns   | 40 ns  | top logic, banks, engines (engine ``clk``)|
++----------+-------------+----------+--------+-------------------------------------------+
+| axi_clk  | ``axi_clk`` | 16.0 ns  | 40 ns  | AXI4-Lite slave                           |
++----------+-------------+----------+--------+-------------------------------------------+
+| smp_clk  | ``smp_clk`` | 101.725 ns| 40 ns | sample capture, FIFO write side           |
++----------+-------------+----------+--------+-------------------------------------------+
+
+``axi_clk`` is ``core_clk`` divided by two outside the block, with rising
+edges aligned at our pins. It is timed together with ``core_clk``, so paths
+between the two are ordinary synchronous paths. The divider's output can
+reach its pin up to 150 ps before or after ``core_clk`` at any corner; the
+chip must keep the two pins within that figure, and the constraints add it
+to the setup and hold uncertainty between the two clocks. ``smp_clk`` is
+asynchronous to both. The only asynchronous crossings are the sample FIFO
+and the resets.
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-stage synchronizer in its domain (``test_mode``
+bypasses it). The flip-flops whose outputs cross between the AXI and core
+domains (request, address, data, strobe and response) and all state that
+drives their data or enables take a clear that passes both edges of their
+domain's reset through two flip-flops without asynchronous clear, so an
+asynchronous assertion in one domain can never reach the other half done
+(DR-9).
+
+The sample FIFO is held in reset while either side's reset is active, using
+each reset synchronized into the other domain, so its pointers never
+diverge. The writer's phase-valid bit is cleared by either reset and set by
+the next roll-flagged chip word; until then nothing is stored and no
+window opens (DR-5). Capture waits for a roll after its own reset.
+
+Scan
+~~~~
+
+Full scan, one clock domain per chain, with the lane clock gates passing
+the clock while ``scan_en`` is high. ``test_mode`` bypasses the reset
+synchronizers. Each engine has four chains on its own scan ports, and the
+top has four chains of its own (two on core_clk, one on axi_clk, one on
+smp_clk).
+
+Floorplan
+---------
+
+The die is a 1.4:1 landscape rectangle of at most 7 mm2, sized at RTL
+freeze from the measured engine area at 62% utilization. The first outline
+from the requirements' estimates is 3,000 by 2,140 um.
+
+::
+
+   +-----------------------+-----------------------+--------+--------+
+   | engine 0 (MX)         | engine 1 (R180)       | sched, | keep-  |
+   | ports on south edge   | ports on south edge   | mask,  | out    |
+   |                       |                       | set    |        |
+   +-----------------------+-----------------------+--------+--------+
+   |  bank 0 (R0)  |  bank 2  |  bank 4  |  bank 6  |   upper row      |
+   |=== crossbar band: capture, FIFO, writer, bank registers, xbar ===|
+   |  bank 1 (MX)  |  bank 3  |  bank 5  |  bank 7  |   lower row      |
+   +-----------------------+-----------------------+-----------------+
+   | engine 2 (R0)         | engine 3 (MY)         | AXI, regfile,   |
+   | ports on north edge   | ports on north edge   | peak sort,      |
+   |                       |                       | result list     |
+   +-----------------------+-----------------------+-----------------+
+
+Bank pair ``p`` is stacked in one column, so its output register sits in the
+band between its two banks. A bank blocks Metal1 to Metal4, so each engine
+reaches the band through a gap of at least 60 um between banks under its
+port group (DR-7); engines 1 and 3 are mirrored in x so that one abstract
+serves all four. Channels between engines are at most 40 um. The
+north-east keep-out, a square of a fifth of the die's short side for the
+chip's process monitor, has no cells and no routing below TopMetal1. Sample
+pins are on the west edge at the band's height, AXI and result pins on the
+south edge under the south-east region.
+
+Inside an engine the port registers and the delay line run along the port
+edge, the lanes fill the middle, and the two energy banks lie along the far
+edge with their pins facing the energy stage.
+
+Power
+-----
+
+The engine signals on Metal1 to Metal4 and has its grid on Metal5 and
+TopMetal1, with its supply pins on TopMetal1 and Metal5 straps across its
+SRAMs. The top signals on Metal1 to Metal5 and has its grid on TopMetal1 and
+TopMetal2, with Metal5 straps only over the banks, and joins each engine
+from TopMetal2 to its TopMetal1 pins. The 3% static drop per rail is shared
+as 2.0% inside the engine and 1.0% at the top.
+
+Budgets
+-------
+
++------------------------+-----------------------------------------------------------+
+| item                   | budget                                                    |
++========================+===========================================================+
+| bank read              | clock to DOUT 6.56 ns at slow, 6.89 ns with 5% OCV; the   |
+|                        | output register sits at the pins and the bank's clock     |
+|                        | arrives no later than the register's                      |
++------------------------+-----------------------------------------------------------+
+| SRAM input hold        | data and mask 1.03 ns at slow and 0.40 ns at fast (DR-12),|
+|                        | address 0.85 and 0.34 ns; A_DLY and B_DLY are tied to 1   |
++------------------------+-----------------------------------------------------------+
+| core to AXI            | 150 ps of pin skew added to the inter-clock uncertainty   |
++------------------------+-----------------------------------------------------------+
+| PN and dump fan-out    | one registered copy for each group of eight lanes         |
++------------------------+-----------------------------------------------------------+
+| partition ports        | every engine input and output registered at its pin       |
++------------------------+-----------------------------------------------------------+

@@ -1,0 +1,27 @@
+# Plainsong-SRCH correlator engine partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 50000                      # twice the engine's own estimate of 25,000
+
+[limits]
+ir_drop_pct = 2.0                  # the partition's share of 3% per rail; the top has 1.0
+
+[routing]
+top_layer = "Metal4"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.05, 0.25]

@@ -1,0 +1,80 @@
+# Plainsong-SRCH top level: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 44000                      # twice the top's own estimate of 22,000
+
+[limits]
+ir_drop_pct = 1.0                  # the top's share of 3% per rail; the engine partition has 2.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+# Clocks. Named entries bind first; scan shift runs every clock at 25 MHz.
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["axi_clk"]
+modes = ["func"]
+period_ns = 16.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["smp_clk"]
+modes = ["func"]
+period_ns = 101.725
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.05, 0.25]
+
+# Port budgets, functional mode
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 7.2]
+output_ns = [0.0, 7.2]
+
+[[timing.port]]
+name = ["res_data*", "res_valid"]
+modes = ["func"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["res_ready"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["smp_data*", "smp_valid", "smp_pn_roll"]
+modes = ["func"]
+input_ns = [0.0, 45.0]
+
+# Port budgets, scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Drivers and loads, every mode
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Sustained search rate: core cycles per pass of one engine
+[[goal]]
+figure = "bench_pass_cycles"
+max = 256
