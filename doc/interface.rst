@@ -182,6 +182,11 @@ access cut by a core reset answers SLVERR.
 | 0x014         | CONFIG           | RO   |       | [7:0] LANES, [11:8] SLOTS, [15:12] engines    |
 |               |                  |      |       | (4), [18:16] peaks per window (4)             |
 +---------------+------------------+------+-------+-----------------------------------------------+
+| 0x018         | PASSES           | RO   | 0     | passes completed by all engines (wraps)       |
++---------------+------------------+------+-------+-----------------------------------------------+
+| 0x01C         | PASS_CYCLES      | RO   | 0     | core cycles spent in those passes, from each  |
+|               |                  |      |       | pass's first chip pair to its last (wraps)    |
++---------------+------------------+------+-------+-----------------------------------------------+
 | 0x040 + 4s    | THRESHOLD_A[s]   | RW   | 0     | stage ``s`` (0 to 6) threshold, active set    |
 +---------------+------------------+------+-------+-----------------------------------------------+
 | 0x060 + 4s    | THRESHOLD_N[s]   | RW   | 0     | stage ``s`` (0 to 6) threshold, neighbour set |
