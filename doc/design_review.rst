@@ -1,0 +1,83 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Each finding
+below was fixed in the plan and stays open until its test or run passes. A
+second reading of the plan added the findings R2-1 to R2-6. The bench runs
+are named by their ``+test=`` argument.
+
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| case  | severity | failing case                             | fix                                        | test or run                  |
++=======+==========+==========================================+============================================+==============================+
+| DR-1  | high     | At 128-chip coherent length a pass dumps | Swap at every dump: dump ``d`` reads bank  | bench ``coherent``           |
+|       |          | four times, and swapping the energy      | ``d mod 2`` and writes the other, the      |                              |
+|       |          | banks once a stage overwrote dump 1 with | threshold at the stage's last dump         |                              |
+|       |          | dump 2                                   |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| DR-2  | high     | Two hypotheses a cycle need two reads    | One hypothesis a cycle, read one bank and  | bench ``coherent``, engine   |
+|       |          | and two writes of a single-port bank     | write the other; 128 chips is the shortest | assertion on the shadows     |
+|       |          |                                          | coherent length                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| DR-3  | high     | A chunk's second stage could land on an  | A chunk stays on one engine for all its    | bench ``deal``               |
+|       |          | engine that does not hold its partial    | stages, in one stream; ``cmd_`` names the  |                              |
+|       |          | energies                                 | slot                                       |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| DR-4  | high     | Result back-pressure stalled the energy  | Survivors stay in their slot and drain on  | bench ``backpressure``       |
+|       |          | stage, and the next dump overwrote the   | idle bank cycles; back-pressure only holds |                              |
+|       |          | shadows                                  | slots                                      |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| DR-5  | high     | A core reset alone lost the short-code   | Phase-valid bit, cleared by either reset   | bench ``core_reset``         |
+|       |          | phase until the next roll               | and set by the next roll                   |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| DR-6  | high     | 48 lanes did not fit the outline         | LANES from the first synthesis, nearest    | first synthesis and          |
+|       |          |                                          | 25,000 cells while the outline stays       | placement record             |
+|       |          |                                          | within 7 mm2                               |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| DR-7  | high     | Two engines' ports could not reach the   | Engines 1 and 3 mirrored in x, banks       | top global route, floorplan  |
+|       |          | band between the banks                   | spaced with a gap under each port group    | check in CI                  |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| DR-8  | medium   | Phases 32767 and 0 share one 15-bit jump | Insertion-pending bit for each polynomial  | bench ``insertion``          |
+|       |          | state                                    | in the jump state and in ``cmd_``          |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| DR-9  | medium   | An asynchronous reset could cut an       | Crossing flip-flops take a fully           | bench ``axi_reset``,         |
+|       |          | AXI-to-core transfer in half             | synchronous clear                          | ``crossing``                 |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| DR-10 | medium   | The write-pointer guard ignored the lap  | Both ends of every stream checked modulo   | bank wrapper assertion in    |
+|       |          | of 4,096 chips                           | 4,096 at its start                         | every run                    |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| DR-11 | medium   | The dump strobe and PN chips fan out to  | A registered copy for each group of eight  | placed engine's fan-out      |
+|       |          | thousands of pins                        | lanes, launched a cycle earlier            | report                       |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| DR-12 | low      | SRAM data hold was budgeted with the     | Budget 1.03 ns slow and 0.40 ns fast on    | hold on every SRAM input in  |
+|       |          | address figures                          | data and mask                              | the first full pass          |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| DR-13 | low      | The sustained rate is below one pass per | The goal stays on the pass time; the rate  | bench ``workload``           |
+|       |          | 256 cycles                               | is derived and measured                    |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| DR-14 | low      | A full-scale 512-chip sum reaches +8192  | Sample code -8 is taken as -7 at capture   | bench ``insertion``          |
+|       |          |                                          |                                            | (full-scale case)            |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| R2-1  | high     | A chunk held at a pass boundary resumed  | A chunk is one stream of all its stages;   | bench ``backpressure``       |
+|       |          | after a long hold on chips the writer    | a held chunk starts later as a new stream  | (long hold, live samples)    |
+|       |          | had replaced                             | with fresh bounds                          |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| R2-2  | medium   | The synchronous clear made from an       | The crossing flip-flops and their driving  | bench ``axi_reset``,         |
+|       |          | asynchronously asserted reset still      | state are cleared by a copy of the reset   | ``crossing``                 |
+|       |          | changed inside the setup window          | that passes both edges through two         |                              |
+|       |          |                                          | flip-flops                                 |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| R2-3  | high     | ``pk_`` could not show that a chunk had  | ``pk_slot`` on every transfer and a        | bench ``deal``               |
+|       |          | ended, nor which chunk a survivor        | closing ``pk_end`` transfer for every      | (empty last chunk)           |
+|       |          | belonged to                              | chunk                                      |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| R2-4  | medium   | A sample reset during a window gave the  | Discard the open windows and rerun them    | bench ``smp_reset``          |
+|       |          | remaining chunks the wrong code phase    | from their first chunk once the buffer     |                              |
+|       |          |                                          | holds enough chips                         |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| R2-5  | medium   | Skew between the core and AXI clock pins | 150 ps of pin skew specified and added to  | constraints, sign-off timing |
+|       |          | was in no budget                         | the inter-clock uncertainty                |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| R2-6  | medium   | An AXI access accepted when the core is  | Such an access is answered SLVERR and      | bench ``core_reset``         |
+|       |          | reset had no defined outcome             | withdrawn before the core leaves reset     |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+

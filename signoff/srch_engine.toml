@@ -1,0 +1,43 @@
+include = "signoff/srch_engine.limits.toml"
+design = "signoff/designs/srch_engine.json"
+
+[files]
+synth = "build/engine/1_synth.v"
+def = "build/engine/6_final.def"
+gds = "build/engine/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine/shift.sdc"]
+
+# Partition port budgets: every port is registered at its pin, and the top
+# drives or takes it from a band register about 0.5 mm away
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.3, 5.0]
+output_ns = [0.3, 5.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
