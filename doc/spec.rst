@@ -109,7 +109,7 @@ A dump's energy is the sum of the squares of the four 12-bit values. The
 partial energy ``E`` of a hypothesis is the sum of its dump energies over
 all dumps of the chunk so far, counted from the first dump of stage 0, as an
 unsigned 32-bit value. A full-scale sample against the code gives each
-antenna a complex sum of magnitude at most ``7 * N`` (after the shift,
+antenna a complex sum of magnitude at most ``14 * N`` (``3.5 * N`` after the shift,
 1792 at 512 chips), so the largest total is ``7 * 2 * 1792^2 = 44,957,696``
 and it never wraps. At the last dump of each
 stage, a hypothesis that is still alive is dropped when ``E`` is below the
