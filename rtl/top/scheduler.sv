@@ -1,0 +1,779 @@
+// Search scheduler.
+// The set table is walked while RUN is set, and each enabled entry becomes a
+// window (two at most) whose chunks are dealt in order to the lowest engine
+// that is about to finish its stream and has a free energy slot. Each chunk is
+// one stream of S passes; we choose its first chip c0 from the writer's count,
+// have the mask unit compute every pass's jump state, send the commands under
+// the engines' handshake and start the stream when c0 / 2 meets the engine's
+// rotation slot. When phase-valid clears, the open windows are discarded and
+// later rerun from their first chunk.
+module scheduler
+  import srch_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Control and status registers
+  input  logic        ctrl_run,
+  input  logic        ctrl_once,
+  input  logic [8:0]  count,
+  output logic        run_clear,
+  output logic        thr_set,
+  output logic [2:0]  thr_stage,
+  input  logic [31:0] thr_value,
+  output logic        busy,
+  output logic [ENGINES-1:0] pass_active,
+  output logic [ENGINES-1:0] pass_end,
+
+  // Set table
+  output logic        tbl_req,
+  output logic [7:0]  tbl_addr,
+  input  logic        tbl_rvalid,
+  input  logic [31:0] tbl_rdata,
+
+  // Writer
+  input  logic        phase_valid,
+  input  logic [14:0] chips_written,
+  input  logic [12:0] fill,
+
+  // Streams
+  input  logic [1:0]               rotation,
+  output logic [ENGINES-1:0]       stream_start,
+  output logic [ENGINES-1:0][10:0] stream_pair,
+  output logic [ENGINES-1:0][10:0] stream_length,
+
+  // Commands
+  output logic [ENGINES-1:0] cmd_valid,
+  output logic [14:0]        cmd_state_i,
+  output logic               cmd_pend_i,
+  output logic [14:0]        cmd_state_q,
+  output logic               cmd_pend_q,
+  output logic [2:0]         cmd_slot,
+  output logic [1:0]         cmd_coh,
+  output logic [2:0]         cmd_stage,
+  output logic               cmd_last,
+  output logic [31:0]        cmd_threshold,
+  input  logic [ENGINES-1:0] cmd_ready,
+
+  // Mask unit
+  output logic        mask_req,
+  output logic [14:0] mask_phase,
+  input  logic        mask_idle,
+  input  logic        mask_done,
+  input  logic [14:0] mask_state_i,
+  input  logic        mask_pend_i,
+  input  logic [14:0] mask_state_q,
+  input  logic        mask_pend_q,
+
+  // Peak sort
+  output logic        win_open,
+  output logic        win_tag,
+  output logic [7:0]  win_entry,
+  output logic [15:0] win_seq,
+  output logic [4:0]  win_chunks,
+  output logic        deal,
+  output logic [1:0]  deal_engine,
+  output logic [2:0]  deal_slot,
+  output logic        deal_tag,
+  output logic [4:0]  deal_chunk,
+  output logic        discard,
+  input  logic        slot_free,
+  input  logic [1:0]  free_engine,
+  input  logic [2:0]  free_slot,
+  input  logic        win_closed,
+  input  logic        closed_tag
+);
+
+  // A chunk is dealt to an engine once its stream has this many pairs left, so
+  // the jump state and the command are ready when the stream ends
+  localparam int LEAD = 48;
+
+  localparam logic [12:0] SPAN_LIMIT = 13'd4080;
+  localparam logic [14:0] DELAY_STEP = 15'(LANES / 2);
+  localparam logic [10:0] TAIL_PAIRS = 11'(FILL_PAIRS);
+
+  // Chips a stream of s stages needs behind the writer
+  function automatic logic [12:0] chips_needed(int stages);
+    return 13'(512 * stages + LANES / 2 + 16);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // First chip c0, the smallest even chip at or above both w - 4080 and
+  // w - fill, and its span w - c0. This is pipelined because w moves slowly.
+
+  logic [14:0] written_q;
+  logic [12:0] avail;
+  logic [12:0] avail_q;
+  logic [14:0] oldest;
+  logic [14:0] written_q2;
+  logic [14:0] first_chip;
+  logic [12:0] span;
+  logic [14:0] span_written;
+  logic [12:0] span_avail;
+  logic [2:0]  valid_history;
+  logic [14:0] pick_c0;
+  logic [14:0] pick_written;
+  logic [12:0] pick_avail;
+  logic [7:0]  pick_enough;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_q     <= '0;
+      avail         <= '0;
+      avail_q       <= '0;
+      oldest        <= '0;
+      written_q2    <= '0;
+      first_chip    <= '0;
+      span          <= '0;
+      span_written  <= '0;
+      span_avail    <= '0;
+      valid_history <= '0;
+      pick_c0       <= '0;
+      pick_written  <= '0;
+      pick_avail    <= '0;
+      pick_enough   <= '0;
+    end else begin
+      written_q <= chips_written;
+      avail     <= (fill > SPAN_LIMIT) ? SPAN_LIMIT : fill;
+
+      oldest     <= written_q - 15'(avail);
+      avail_q    <= avail;
+      written_q2 <= written_q;
+
+      first_chip   <= {oldest[14:1] + 14'(oldest[0]), 1'b0};
+      span         <= avail_q - 13'(oldest[0]);
+      span_written <= written_q2;
+      span_avail   <= avail_q;
+
+      valid_history <= {valid_history[1:0], phase_valid};
+
+      pick_c0      <= first_chip;
+      pick_written <= span_written;
+      pick_avail   <= span_avail;
+      pick_enough[0] <= 1'b0;
+      for (int s = 1; s < 8; s++) begin
+        pick_enough[s] <= (span >= chips_needed(s)) && (&valid_history) && phase_valid;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Windows, one per tag
+
+  typedef enum logic [1:0] {
+    WIN_FREE,
+    WIN_READ,
+    WIN_OPEN,
+    WIN_DISCARDED
+  } win_state_t;
+
+  win_state_t [1:0]       win_state;
+  win_state_t [1:0]       win_state_next;
+  logic [1:0][7:0]        win_entry_r;
+  logic [1:0][4:0]        win_n;
+  logic [1:0][2:0]        win_stages;
+  logic [1:0][1:0]        win_coh;
+  logic [1:0]             win_set;
+  logic [1:0][14:0]       win_delay;
+  logic [1:0][4:0]        win_next_chunk;
+  logic [1:0][14:0]       win_next_delay;
+  logic                   older;
+  logic [15:0]            seq;
+  logic                   recovering;
+
+  // ---------------------------------------------------------------------
+  // Walk of the set table
+
+  logic [8:0]  walk_index;
+  logic        walk_wait;
+  logic        walk_hold;
+  logic        resp_valid;
+  logic [31:0] resp_data;
+  logic        free_tag_exists;
+  logic        free_tag;
+  logic        walk_go;
+  logic        walk_wrap;
+
+  assign free_tag_exists = (win_state[0] == WIN_FREE) || (win_state[1] == WIN_FREE);
+  assign free_tag        = (win_state[0] == WIN_FREE) ? 1'b0 : 1'b1;
+  assign walk_go         = ctrl_run && !walk_hold && !walk_wait && !resp_valid && free_tag_exists;
+  assign walk_wrap       = {1'b0, walk_index} + 10'd1 >= {1'b0, count};
+
+  // Entry fields
+  logic        entry_ok;
+  logic [8:0]  entry_offset;
+  logic [9:0]  entry_start;
+  logic [14:0] entry_delay;
+
+  assign entry_offset = resp_data[8:0];
+  assign entry_start  = resp_data[18:9];
+  assign entry_ok     = resp_data[31] && (resp_data[23:19] != '0) && (resp_data[26:24] != '0)
+                        && (resp_data[28:27] != 2'd3);
+  assign entry_delay  = {entry_offset, 6'd0} + {{5{entry_start[9]}}, entry_start};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_index <= '0;
+      walk_wait  <= 1'b0;
+      walk_hold  <= 1'b0;
+      resp_valid <= 1'b0;
+      resp_data  <= '0;
+      tbl_req    <= 1'b0;
+      tbl_addr   <= '0;
+      run_clear  <= 1'b0;
+    end else begin
+      tbl_req    <= 1'b0;
+      run_clear  <= 1'b0;
+      resp_valid <= tbl_rvalid;
+      if (tbl_rvalid) begin
+        resp_data <= tbl_rdata;
+      end
+
+      if (walk_go) begin
+        if ({1'b0, walk_index} >= {1'b0, count}) begin
+          walk_index <= '0;
+          if (ctrl_once) begin
+            run_clear <= 1'b1;
+            walk_hold <= 1'b1;
+          end
+        end else begin
+          tbl_req   <= 1'b1;
+          tbl_addr  <= walk_index[7:0];
+          walk_wait <= 1'b1;
+        end
+      end
+
+      if (resp_valid) begin
+        walk_wait <= 1'b0;
+        if (walk_wrap) begin
+          walk_index <= '0;
+          if (ctrl_once) begin
+            run_clear <= 1'b1;
+            walk_hold <= 1'b1;
+          end
+        end else begin
+          walk_index <= walk_index + 9'd1;
+        end
+      end
+
+      if (!ctrl_run && !walk_wait && !resp_valid) begin
+        walk_index <= '0;
+        walk_hold  <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Opening and dealing
+
+  logic [1:0] enough_for;
+  logic       open_go;
+  logic       open_tag;
+  logic       deal_win_go;
+  logic       deal_win;
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      enough_for[t] = pick_enough[win_stages[t]];
+    end
+
+    open_tag = older;
+    open_go  = 1'b0;
+    if (win_state[older] == WIN_READ) begin
+      open_go = 1'b1;
+    end else if (win_state[older] != WIN_DISCARDED && win_state[!older] == WIN_READ) begin
+      open_tag = !older;
+      open_go  = 1'b1;
+    end
+    open_go = open_go && enough_for[open_tag] && phase_valid && !recovering && !win_open;
+
+    deal_win    = older;
+    deal_win_go = 1'b0;
+    if (win_state[older] == WIN_OPEN && win_next_chunk[older] != win_n[older]) begin
+      deal_win_go = 1'b1;
+    end else if (win_state[!older] == WIN_OPEN && win_next_chunk[!older] != win_n[!older]) begin
+      deal_win    = !older;
+      deal_win_go = 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Jobs: the chunk that owns each engine's commands
+
+  logic [ENGINES-1:0]       job_valid;
+  logic [ENGINES-1:0]       job_tag;
+  logic [ENGINES-1:0][4:0]  job_chunk;
+  logic [ENGINES-1:0][2:0]  job_slot;
+  logic [ENGINES-1:0][2:0]  job_stages;
+  logic [ENGINES-1:0][1:0]  job_coh;
+  logic [ENGINES-1:0]       job_set;
+  logic [ENGINES-1:0][14:0] job_delay;
+  logic [ENGINES-1:0]       job_chosen;
+  logic [ENGINES-1:0][14:0] job_c0;
+  logic [ENGINES-1:0][14:0] job_written;
+  logic [ENGINES-1:0][12:0] job_avail;
+  logic [ENGINES-1:0]       job_phased;
+  logic [ENGINES-1:0][14:0] job_phase;
+  logic [ENGINES-1:0][2:0]  job_prepared;
+  logic [ENGINES-1:0]       job_mask_wait;
+  logic [ENGINES-1:0]       job_buf_valid;
+  logic [ENGINES-1:0][2:0]  job_buf_stage;
+  logic [ENGINES-1:0][31:0] job_buf_state;
+  logic [ENGINES-1:0][2:0]  job_issued;
+  logic [ENGINES-1:0]       job_committed;
+  logic [ENGINES-1:0]       job_started;
+  logic [ENGINES-1:0]       cmd_wait_low;
+
+  logic [ENGINES-1:0][SLOTS-1:0] slot_busy;
+  logic [ENGINES-1:0][10:0]      pairs_left;
+
+  // Engine and slot for the next chunk
+  logic [ENGINES-1:0]      engine_free;
+  logic [ENGINES-1:0][2:0] lowest_slot;
+  logic                    deal_go;
+  logic [1:0]              deal_to;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_free[e] = !job_valid[e] && (pairs_left[e] <= 11'(LEAD)) && !(&slot_busy[e]);
+      lowest_slot[e] = '0;
+      for (int s = SLOTS - 1; s >= 0; s--) begin
+        if (!slot_busy[e][s]) begin
+          lowest_slot[e] = 3'(s);
+        end
+      end
+    end
+
+    deal_to = '0;
+    for (int e = ENGINES - 1; e >= 0; e--) begin
+      if (engine_free[e]) begin
+        deal_to = 2'(e);
+      end
+    end
+    deal_go = (|engine_free) && deal_win_go && phase_valid && !recovering;
+  end
+
+  // Mask unit requests, stage 0 first since a stream waits for it
+  logic [ENGINES-1:0] mask_want;
+  logic               grant_go;
+  logic [1:0]         grant_to;
+  logic [1:0]         mask_owner;
+  logic [2:0]         mask_stage;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      mask_want[e] = job_valid[e] && job_phased[e] && !job_mask_wait[e] && !job_buf_valid[e]
+                     && (job_prepared[e] != job_stages[e])
+                     && (job_committed[e] || (phase_valid && !recovering));
+    end
+
+    grant_to = '0;
+    grant_go = 1'b0;
+    for (int e = ENGINES - 1; e >= 0; e--) begin
+      if (mask_want[e]) begin
+        grant_to = 2'(e);
+        grant_go = 1'b1;
+      end
+    end
+    for (int e = ENGINES - 1; e >= 0; e--) begin
+      if (mask_want[e] && job_prepared[e] == '0) begin
+        grant_to = 2'(e);
+      end
+    end
+    grant_go = grant_go && mask_idle && !mask_req;
+  end
+
+  // Command issue: pick one engine, read its threshold, then send
+  logic       issue_valid;
+  logic [1:0] issue_engine;
+  logic       pick_go;
+  logic [1:0] pick_to;
+  logic [ENGINES-1:0] pick_ok;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      pick_ok[e] = job_valid[e] && job_buf_valid[e] && cmd_ready[e] && !cmd_wait_low[e]
+                   && (job_committed[e] || (phase_valid && !recovering));
+    end
+    pick_to = '0;
+    for (int e = ENGINES - 1; e >= 0; e--) begin
+      if (pick_ok[e]) begin
+        pick_to = 2'(e);
+      end
+    end
+    pick_go = (|pick_ok) && !issue_valid;
+  end
+
+  // Stream starts, when the first pair meets the rotation three cycles on
+  logic [ENGINES-1:0] start_go;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      start_go[e] = job_valid[e] && job_committed[e] && !job_started[e] && !cmd_wait_low[e]
+                    && (pairs_left[e] <= 11'd1) && !stream_start[e]
+                    && (job_c0[e][2:1] == 2'(e) + rotation + 2'd3);
+    end
+  end
+
+  // Discard, never in the cycles between a stage-0 pick and its deal
+  logic discard_go;
+  logic drained;
+
+  assign discard_go = !recovering && !phase_valid && !issue_valid
+                      && ((win_state[0] == WIN_OPEN) || (win_state[1] == WIN_OPEN));
+  assign drained    = recovering && !(|job_valid) && !(|slot_busy);
+
+  // ---------------------------------------------------------------------
+  // Window state
+
+  always_comb begin
+    win_state_next = win_state;
+    for (int t = 0; t < 2; t++) begin
+      if (resp_valid && entry_ok && free_tag == 1'(t)) begin
+        win_state_next[t] = WIN_READ;
+      end
+      if (open_go && open_tag == 1'(t)) begin
+        win_state_next[t] = WIN_OPEN;
+      end
+      if (discard_go && win_state[t] == WIN_OPEN) begin
+        win_state_next[t] = WIN_DISCARDED;
+      end
+      if (drained && win_state[t] == WIN_DISCARDED) begin
+        win_state_next[t] = WIN_READ;
+      end
+      // A record written in the cycle of the discard still counts
+      if (win_closed && closed_tag == 1'(t)
+          && (win_state[t] == WIN_OPEN || (win_state[t] == WIN_DISCARDED && discard))) begin
+        win_state_next[t] = WIN_FREE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_state      <= {WIN_FREE, WIN_FREE};
+      win_entry_r    <= '0;
+      win_n          <= '0;
+      win_stages     <= '0;
+      win_coh        <= '0;
+      win_set        <= '0;
+      win_delay      <= '0;
+      win_next_chunk <= '0;
+      win_next_delay <= '0;
+      older          <= 1'b0;
+      seq            <= '0;
+      win_open       <= 1'b0;
+      win_tag        <= 1'b0;
+      win_entry      <= '0;
+      win_seq        <= '0;
+      win_chunks     <= '0;
+      recovering     <= 1'b0;
+      discard        <= 1'b0;
+    end else begin
+      win_state <= win_state_next;
+      older     <= (win_state_next[older] == WIN_FREE) ? !older : older;
+      win_open  <= 1'b0;
+      discard   <= 1'b0;
+
+      if (resp_valid && entry_ok) begin
+        win_entry_r[free_tag] <= walk_index[7:0];
+        win_n[free_tag]       <= resp_data[23:19];
+        win_stages[free_tag]  <= resp_data[26:24];
+        win_coh[free_tag]     <= resp_data[28:27];
+        win_set[free_tag]     <= resp_data[29];
+        win_delay[free_tag]   <= entry_delay;
+      end
+
+      if (open_go) begin
+        win_next_chunk[open_tag] <= '0;
+        win_next_delay[open_tag] <= win_delay[open_tag];
+        win_open   <= 1'b1;
+        win_tag    <= open_tag;
+        win_entry  <= win_entry_r[open_tag];
+        win_seq    <= seq;
+        win_chunks <= win_n[open_tag];
+        seq        <= seq + 16'd1;
+      end
+
+      // One adder per tag, so the deal decision only enables it
+      for (int t = 0; t < 2; t++) begin
+        if (deal_go && deal_win == 1'(t)) begin
+          win_next_chunk[t] <= win_next_chunk[t] + 5'd1;
+          win_next_delay[t] <= win_next_delay[t] + DELAY_STEP;
+        end
+      end
+
+      if (discard_go) begin
+        recovering <= 1'b1;
+        discard    <= 1'b1;
+      end
+      if (drained) begin
+        recovering <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Job state
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_valid     <= '0;
+      job_tag       <= '0;
+      job_chunk     <= '0;
+      job_slot      <= '0;
+      job_stages    <= '0;
+      job_coh       <= '0;
+      job_set       <= '0;
+      job_delay     <= '0;
+      job_chosen    <= '0;
+      job_c0        <= '0;
+      job_written   <= '0;
+      job_avail     <= '0;
+      job_phased    <= '0;
+      job_phase     <= '0;
+      job_prepared  <= '0;
+      job_mask_wait <= '0;
+      job_buf_valid <= '0;
+      job_buf_stage <= '0;
+      job_buf_state <= '0;
+      job_issued    <= '0;
+      job_committed <= '0;
+      job_started   <= '0;
+      cmd_wait_low  <= '0;
+      slot_busy     <= '0;
+      mask_req      <= 1'b0;
+      mask_phase    <= '0;
+      mask_owner    <= '0;
+      mask_stage    <= '0;
+    end else begin
+      mask_req <= 1'b0;
+
+      if (slot_free) begin
+        slot_busy[free_engine][free_slot] <= 1'b0;
+      end
+
+      // Deal
+      if (deal_go) begin
+        job_valid[deal_to]     <= 1'b1;
+        job_tag[deal_to]       <= deal_win;
+        job_chunk[deal_to]     <= win_next_chunk[deal_win];
+        job_slot[deal_to]      <= lowest_slot[deal_to];
+        job_stages[deal_to]    <= win_stages[deal_win];
+        job_coh[deal_to]       <= win_coh[deal_win];
+        job_set[deal_to]       <= win_set[deal_win];
+        job_delay[deal_to]     <= win_next_delay[deal_win];
+        job_chosen[deal_to]    <= 1'b0;
+        job_phased[deal_to]    <= 1'b0;
+        job_prepared[deal_to]  <= '0;
+        job_issued[deal_to]    <= '0;
+        job_committed[deal_to] <= 1'b0;
+        job_started[deal_to]   <= 1'b0;
+        slot_busy[deal_to][lowest_slot[deal_to]] <= 1'b1;
+      end
+
+      for (int e = 0; e < ENGINES; e++) begin
+        // First chip, then the phase of stage 0
+        if (job_valid[e] && !job_chosen[e] && pick_enough[job_stages[e]] && phase_valid && !recovering) begin
+          job_chosen[e]  <= 1'b1;
+          job_c0[e]      <= pick_c0;
+          job_written[e] <= pick_written;
+          job_avail[e]   <= pick_avail;
+        end
+        if (job_valid[e] && job_chosen[e] && !job_phased[e]) begin
+          job_phased[e] <= 1'b1;
+          job_phase[e]  <= job_c0[e] - job_delay[e];
+        end
+
+        // Jump state back from the mask unit
+        if (mask_done && mask_owner == 2'(e) && job_mask_wait[e]) begin
+          job_mask_wait[e] <= 1'b0;
+          job_buf_valid[e] <= 1'b1;
+          job_buf_stage[e] <= mask_stage;
+          job_buf_state[e] <= {mask_pend_q, mask_state_q, mask_pend_i, mask_state_i};
+        end
+
+        // The engine has taken the command
+        if (!cmd_ready[e]) begin
+          cmd_wait_low[e] <= 1'b0;
+        end
+
+        if (start_go[e]) begin
+          job_started[e] <= 1'b1;
+        end
+
+        // Every command taken and the stream running: the engine is the dealer's again
+        if (job_valid[e] && job_started[e] && !cmd_wait_low[e] && !job_buf_valid[e]
+            && job_issued[e] == job_stages[e]) begin
+          job_valid[e] <= 1'b0;
+        end
+
+        // Chunks that have sent no command are dropped at a discard
+        if (discard_go && !job_committed[e]) begin
+          job_valid[e]     <= 1'b0;
+          job_mask_wait[e] <= 1'b0;
+          job_buf_valid[e] <= 1'b0;
+          if (job_valid[e]) begin
+            slot_busy[e][job_slot[e]] <= 1'b0;
+          end
+        end
+      end
+
+      if (grant_go) begin
+        mask_req                <= 1'b1;
+        mask_phase              <= job_phase[grant_to];
+        mask_owner              <= grant_to;
+        mask_stage              <= job_prepared[grant_to];
+        job_mask_wait[grant_to] <= 1'b1;
+        job_prepared[grant_to]  <= job_prepared[grant_to] + 3'd1;
+        job_phase[grant_to]     <= job_phase[grant_to] + 15'd512;
+      end
+
+      if (pick_go) begin
+        job_buf_valid[pick_to] <= 1'b0;
+        job_issued[pick_to]    <= job_issued[pick_to] + 3'd1;
+        job_committed[pick_to] <= 1'b1;
+        cmd_wait_low[pick_to]  <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Command issue pipeline
+
+  logic [31:0] issue_state;
+  logic [2:0]  issue_slot;
+  logic [1:0]  issue_coh;
+  logic        issue_last;
+  logic        issue_tag;
+  logic [4:0]  issue_chunk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid   <= 1'b0;
+      issue_engine  <= '0;
+      issue_state   <= '0;
+      issue_slot    <= '0;
+      issue_coh     <= '0;
+      issue_last    <= 1'b0;
+      issue_tag     <= 1'b0;
+      issue_chunk   <= '0;
+      thr_set       <= 1'b0;
+      thr_stage     <= '0;
+      cmd_valid     <= '0;
+      cmd_state_i   <= '0;
+      cmd_pend_i    <= 1'b0;
+      cmd_state_q   <= '0;
+      cmd_pend_q    <= 1'b0;
+      cmd_slot      <= '0;
+      cmd_coh       <= '0;
+      cmd_stage     <= '0;
+      cmd_last      <= 1'b0;
+      cmd_threshold <= '0;
+      deal          <= 1'b0;
+      deal_engine   <= '0;
+      deal_slot     <= '0;
+      deal_tag      <= 1'b0;
+      deal_chunk    <= '0;
+    end else begin
+      issue_valid <= pick_go;
+      cmd_valid   <= '0;
+      deal        <= 1'b0;
+
+      if (pick_go) begin
+        issue_engine <= pick_to;
+        issue_state  <= job_buf_state[pick_to];
+        issue_slot   <= job_slot[pick_to];
+        issue_coh    <= job_coh[pick_to];
+        issue_last   <= (job_buf_stage[pick_to] + 3'd1 == job_stages[pick_to]);
+        issue_tag    <= job_tag[pick_to];
+        issue_chunk  <= job_chunk[pick_to];
+        thr_set      <= job_set[pick_to];
+        thr_stage    <= job_buf_stage[pick_to];
+      end
+
+      // The threshold is the one held when the command leaves
+      if (issue_valid) begin
+        cmd_valid[issue_engine] <= 1'b1;
+        cmd_state_i   <= issue_state[14:0];
+        cmd_pend_i    <= issue_state[15];
+        cmd_state_q   <= issue_state[30:16];
+        cmd_pend_q    <= issue_state[31];
+        cmd_slot      <= issue_slot;
+        cmd_coh       <= issue_coh;
+        cmd_stage     <= thr_stage;
+        cmd_last      <= issue_last;
+        cmd_threshold <= thr_value;
+        if (thr_stage == '0) begin
+          deal        <= 1'b1;
+          deal_engine <= issue_engine;
+          deal_slot   <= issue_slot;
+          deal_tag    <= issue_tag;
+          deal_chunk  <= issue_chunk;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Stream starts and the pass counters
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_start  <= '0;
+      stream_pair   <= '0;
+      stream_length <= '0;
+      pairs_left    <= '0;
+      pass_active   <= '0;
+      pass_end      <= '0;
+    end else begin
+      for (int e = 0; e < ENGINES; e++) begin
+        stream_start[e] <= start_go[e];
+        if (start_go[e]) begin
+          stream_pair[e]   <= job_c0[e][11:1];
+          stream_length[e] <= {job_stages[e], 8'd0} + TAIL_PAIRS;
+        end
+
+        if (stream_start[e]) begin
+          pairs_left[e] <= stream_length[e];
+        end else if (pairs_left[e] != '0) begin
+          pairs_left[e] <= pairs_left[e] - 11'd1;
+        end
+
+        pass_active[e] <= (pairs_left[e] > TAIL_PAIRS);
+        pass_end[e]    <= (pairs_left[e][7:0] == 8'(FILL_PAIRS + 1)) && (pairs_left[e] != '0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= ctrl_run || (win_state[0] != WIN_FREE) || (win_state[1] != WIN_FREE) || recovering;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Stream bounds (DR-10). They must hold for the writer count that c0 was
+  // chosen from. A chip can arrive while the chunk is being prepared, so at the
+  // start we allow two chips past the limit of 4080.
+  for (genvar e = 0; e < ENGINES; e++) begin : g_bounds
+    logic [14:0] span_at_choice;
+    logic [14:0] span_at_start;
+    assign span_at_choice = job_written[e] - job_c0[e];
+    assign span_at_start  = chips_written - job_c0[e];
+
+    stream_bounds : assert property (@(posedge clk) disable iff (!rst_n)
+      start_go[e] && phase_valid |->
+        span_at_choice <= 15'(job_avail[e])
+        && span_at_choice >= 15'(chips_needed(int'(job_stages[e])))
+        && span_at_start <= 15'(SPAN_LIMIT) + 15'd2
+        && span_at_start >= 15'(chips_needed(int'(job_stages[e]))));
+
+    stream_even_start : assert property (@(posedge clk) disable iff (!rst_n)
+      start_go[e] |-> !job_c0[e][0]);
+  end
+`endif
+
+endmodule
