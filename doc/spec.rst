@@ -162,9 +162,14 @@ engines never meet on a bank.
 A chunk's stream starts at the smallest even chip ``c0`` with
 ``c0 >= w - 4096 + 16`` and ``c0 >= w - fill``, and is only started when its
 last chip also lies at least 16 chips behind the writer,
-``c0 + 512 * S + LANES / 2 <= w - 16`` (DR-10). Once ``c0`` is chosen the
-start is held for up to three cycles, until the stream's first pair
-``c0 / 2`` matches the engine's slot. A stream is ``256 * S + LANES / 4``
+``c0 + 512 * S + LANES / 2 <= w - 16`` (DR-10). The chunk is dealt, and
+``c0`` chosen, while the engine's previous stream still has up to 48 pairs
+to run, so that the jump state and the first command are ready when that
+stream ends. The start then waits for the previous stream to end and for up
+to three cycles more, until the stream's first pair ``c0 / 2`` matches the
+engine's slot. At the specified sample rate the writer adds at most one
+chip in that time, so the bounds still hold at the start with 14 chips to
+spare. A stream is ``256 * S + LANES / 4``
 pairs long, one a cycle without a gap. The extra ``LANES / 4`` pairs fill
 the delay line for the upper lanes, so each stream costs ``LANES / 4``
 cycles of fill and up to three of alignment.
