@@ -378,3 +378,43 @@ side's request, address, write data, strobes and read/write flag, and the
 core side's acknowledge, read data and response. They, and the state that
 drives their data and enables, are cleared by the fully synchronous copy of
 their own domain's reset.
+
+
+Register link and resets in detail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI side passes each access to ``regfile`` over a four-phase
+request and acknowledge handshake on ordinary synchronous paths. The register
+file acts on the core edge in the middle of an axi_clk cycle, so that the
+AXI side always sees the acknowledge before a core reset can clear it. An
+access answers OKAY once its acknowledge has been seen. An accepted access
+without an acknowledge when the core reset is seen is answered SLVERR; it
+has not acted and never acts later. A write whose address was taken before
+the core reset and whose data arrives afterwards is answered SLVERR too. A
+register write acknowledged in the two core cycles after ``core_rst_n``
+falls is answered OKAY and then overwritten by the reset, as if the write
+had come just before it.
+
+Only one write and one read are outstanding: AW and W are taken only while
+no write response is pending, and AR only while no read response is
+pending. A write to COUNT saturates at 256, and a CTRL write in the same
+cycle as the scheduler's clear of RUN wins. Clearing RUN stops the walk
+before its next table read, and setting it again starts from entry 0. With
+ONCE set and COUNT at 0, RUN clears at once.
+
+The sample FIFO's two sides each take the AND of both domains' resets,
+released through a synchronizer of their own. A roll-flagged word whose
+phase the writer did not expect clears phase-valid and is not stored; the
+next roll sets phase-valid again, and ``fill`` restarts at 1 with that roll's
+chip.
+
+When phase-valid clears, the scheduler discards the open windows as soon
+as no stage-0 command is being issued. Chunks already committed to an
+engine still run and drain, and their transfers are dropped. A chunk counts
+as dealt to ``peak_sort`` when its stage-0 command is sent. Rerun windows
+are reopened from the scheduler's copy of their entries, even when ONCE has
+already cleared RUN.
+
+The result stream can give a word every cycle for up to five words (one
+record) from its read-ahead buffer; over a longer run the list's single
+32-bit port gives one word every two cycles.
