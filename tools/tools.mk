@@ -1,0 +1,34 @@
+# Tool names, versions and options for every level of the flow
+
+THREADS ?= 4
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+OPENROAD_EXE ?= openroad
+PYTHON ?= python3
+
+# Synthesis runs tools/synth.tcl, which takes its inputs from the environment
+# (see tools/README.rst); the level's rule sets them on the command line.
+SYNTH = $(SYNTH_EXE) tools/synth.tcl
+SYNTH_SCRIPT = tools/synth.tcl
+
+# Place and route takes OpenROAD's command line and Tcl.
+PNR = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
+
+# The open OpenROAD, for what the router can't do (pictures)
+OPENROAD = QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_init -no_splash -exit -threads $(THREADS)
+
+# RTL lint: hand-written rules, with port-only models of the kit's cells
+LINT = $(SYNTH_EXE) lint --rules chip --no-guesses --empty-blackboxes
+LINT_OURS = --ours
+LINT_TOP = --top
+
+SIM = $(SIM_EXE) sim
+EQUIV = $(EQUIV_EXE)
+
+# Each tool's version joins every stage's input hash, so a tool update
+# redoes the stages that it runs.
+TOOL_VERSIONS := $(shell for t in "$(SYNTH_EXE) --version" "$(PNR_EXE) --version" "$(OPENROAD_EXE) -version"; do \
+  $$t 2>/dev/null | head -1 | tr -c 'A-Za-z0-9._=\n-' '_'; done)
