@@ -1,0 +1,57 @@
+# Plainsong-SRCH build: make engine, make lint, make cases
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+.DEFAULT_GOAL := all
+
+BUILD := build
+
+# build/ is normally a link into a cache that the user makes
+ifeq ($(wildcard $(BUILD)/.),)
+  ifeq ($(shell test -L $(BUILD) && echo link),link)
+    $(error $(BUILD) is a link to a missing folder)
+  endif
+  $(shell mkdir -p $(BUILD))
+endif
+
+# Kit
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+STDCELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_LIB_TYP := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STDCELL_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STDCELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+STDCELL_VERILOG := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SRAM_DIR := $(KIT)/sg13g2_sram
+
+# Layout reads the platform's LEFs, as sign-off does: its technology LEF has
+# no generated TopVia1 rule, so no grid via can name one
+PLATFORM_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+PLATFORM_STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# Sign-off procedures that the SDCs source
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+export PDK_ROOT FLOW_HOME
+
+include tools/tools.mk
+include flow/common/stages.mk
+include flow/engine/engine.mk
+-include flow/top/top.mk
+
+.PHONY: all lint cases clean
+all: engine
+
+# Each level adds its own lint and clean rules to these
+lint:
+clean:
+
+cases:
+	$(PYTHON) model/gen_cases.py

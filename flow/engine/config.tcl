@@ -1,0 +1,56 @@
+# srch_engine layout settings by stage
+
+## Floorplan
+
+# Cells, scan twins and macros at this share of the core
+set core_utilization 0.62
+set aspect_ratio 1.6
+set core_margin_x 4.8
+set core_margin_y 7.56
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# Energy banks along the south edge, pins facing north
+set macro_orient MX
+set macro_halo 10.0
+set macro_channel 40.0
+
+# One pin group on the north edge, centred at E/2 + 375 um from the west
+# edge, under the top's gap between its sample banks
+set pin_group_width 300.0
+set pin_group_offset 375.0
+set pin_layers {Metal2 Metal4}
+set pin_depth 0.8
+
+# Every flip-flop becomes its scan twin, which the outline counts already
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+## Scan
+
+set scan_enable_port scan_en
+
+## Grid
+
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 50.16
+set strap_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 10.08
+
+## Placement
+
+# Signals stay below the grid, which starts at Metal5
+set signal_layers Metal2-Metal4
+set clock_layers Metal2-Metal4
+set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.25}
+
+set place_density 0.72
+set setup_margin 0.0
+set fanout_report_count 12

@@ -1,0 +1,95 @@
+# srch_engine partition: synthesis to placement
+
+ENGINE_DIR := $(BUILD)/engine
+ENGINE_TOP := srch_engine
+
+ENGINE_RTL ?= $(addprefix rtl/common/,srch_pkg.sv srch_clock_gate.sv srch_reset_sync.sv \
+  srch_sync.sv srch_sram_1p.sv) $(sort $(wildcard rtl/engine/*.sv))
+
+ENGINE_MACRO := RM_IHPSG13_1P_256x32_c2_bm_bist
+ENGINE_LIBS := $(STDCELL_LIB_SLOW) $(SRAM_DIR)/lib/$(ENGINE_MACRO)_slow_1p08V_125C.lib
+ENGINE_SYNTH_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_DIR)/lef/$(ENGINE_MACRO).lef
+ENGINE_LEFS := $(PLATFORM_TECH_LEF) $(PLATFORM_STDCELL_LEF) $(SRAM_DIR)/lef/$(ENGINE_MACRO).lef
+ENGINE_MODELS := $(STDCELL_VERILOG) $(SRAM_DIR)/verilog/$(ENGINE_MACRO).v
+
+ENGINE_SDC := constraints/engine/func.sdc
+ENGINE_SDC_ALL := $(ENGINE_SDC) constraints/engine/shift.sdc constraints/engine/views.sdc \
+  constraints/engine/engine.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl
+ENGINE_CONFIG := flow/engine/config.tcl
+ENGINE_COMMON := flow/common/setup.tcl
+
+# What every tool run of this level reads from its environment
+ENGINE_ENV = LEVEL=engine DESIGN=$(ENGINE_TOP) BUILD_DIR=$(ENGINE_DIR) \
+  RTL_FILES="$(ENGINE_RTL)" SDC_FILE=$(ENGINE_DIR)/1_synth.sdc SYNTH_SDC=$(ENGINE_SDC) \
+  SDC_DIR=$(SIGNOFF_SDC_DIR) \
+  LIB_FILES="$(ENGINE_LIBS)" LEF_FILES="$(ENGINE_LEFS)" \
+  MACROS="$(ENGINE_MACRO)" CONFIG=$(ENGINE_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+
+ENGINE_SETTINGS = $(TOOL_VERSIONS) THREADS=$(THREADS) DESIGN=$(ENGINE_TOP)
+
+.PHONY: engine engine-synth engine-floorplan engine-place engine-lint engine-clean
+engine: engine-place
+engine-synth: $(ENGINE_DIR)/1_synth.v
+engine-floorplan: $(ENGINE_DIR)/2_2_pdn.odb
+engine-place: $(ENGINE_DIR)/3_place.def $(ENGINE_DIR)/3_place.png
+
+lint: engine-lint
+engine-lint:
+	@mkdir -p $(ENGINE_DIR)/lint
+	$(PYTHON) flow/common/cell_stubs.py $(ENGINE_DIR)/lint/cells.v $(ENGINE_MODELS)
+	$(call logged,$(ENGINE_DIR)/logs/lint.log,$(LINT) $(LINT_TOP) $(ENGINE_TOP) \
+	  $(LINT_OURS) $(ENGINE_DIR)/lint/cells.v $(ENGINE_RTL))
+
+clean: engine-clean
+engine-clean:
+	rm -rf $(ENGINE_DIR)
+
+# Synthesis, which does not depend on the thread count
+$(ENGINE_DIR)/stamps/1_synth.hash: FORCE
+	$(call stamp,$(ENGINE_RTL) $(SYNTH_SCRIPT) $(ENGINE_SDC_ALL) $(ENGINE_LIBS) $(ENGINE_SYNTH_LEFS),$(TOOL_VERSIONS) DESIGN=$(ENGINE_TOP))
+
+$(ENGINE_DIR)/1_synth.v $(ENGINE_DIR)/1_synth.sdc &: $(ENGINE_DIR)/stamps/1_synth.hash
+	$(call logged,$(ENGINE_DIR)/logs/1_synth.log,$(ENGINE_ENV) LEF_FILES="$(ENGINE_SYNTH_LEFS)" $(SYNTH))
+	cp $(ENGINE_SDC) $(ENGINE_DIR)/1_synth.sdc
+
+# Floorplan, macros and pins
+$(ENGINE_DIR)/stamps/2_floorplan.hash: $(ENGINE_DIR)/1_synth.v FORCE
+	$(call stamp,$(ENGINE_DIR)/1_synth.v $(ENGINE_DIR)/1_synth.sdc $(ENGINE_SDC_ALL) \
+	  flow/engine/floorplan.tcl flow/engine/pins.tcl $(ENGINE_COMMON) $(ENGINE_LIBS) $(ENGINE_LEFS), \
+	  $(ENGINE_SETTINGS) $(call settings_through,$(ENGINE_CONFIG),Floorplan))
+
+$(ENGINE_DIR)/2_floorplan.odb: $(ENGINE_DIR)/stamps/2_floorplan.hash
+	$(call logged,$(ENGINE_DIR)/logs/2_floorplan.log,$(ENGINE_ENV) $(PNR) flow/engine/floorplan.tcl)
+
+# Scan flip-flops, before the grid
+$(ENGINE_DIR)/stamps/2_1_scan.hash: $(ENGINE_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(ENGINE_DIR)/2_floorplan.odb flow/common/scan_swap.tcl $(ENGINE_COMMON) $(ENGINE_LIBS), \
+	  $(ENGINE_SETTINGS) $(call settings_through,$(ENGINE_CONFIG),Scan))
+
+$(ENGINE_DIR)/2_1_scan.odb: $(ENGINE_DIR)/stamps/2_1_scan.hash
+	$(call logged,$(ENGINE_DIR)/logs/2_1_scan.log,$(ENGINE_ENV) $(PNR) flow/common/scan_swap.tcl)
+
+# Power grid
+$(ENGINE_DIR)/stamps/2_2_pdn.hash: $(ENGINE_DIR)/2_1_scan.odb FORCE
+	$(call stamp,$(ENGINE_DIR)/2_1_scan.odb flow/engine/pdn.tcl $(ENGINE_COMMON) $(ENGINE_LIBS), \
+	  $(ENGINE_SETTINGS) MACROS=$(ENGINE_MACRO) $(call settings_through,$(ENGINE_CONFIG),Grid))
+
+$(ENGINE_DIR)/2_2_pdn.odb: $(ENGINE_DIR)/stamps/2_2_pdn.hash
+	$(call logged,$(ENGINE_DIR)/logs/2_2_pdn.log,$(ENGINE_ENV) $(PNR) flow/engine/pdn.tcl)
+
+# Placement and its repairs
+$(ENGINE_DIR)/stamps/3_place.hash: $(ENGINE_DIR)/2_2_pdn.odb FORCE
+	$(call stamp,$(ENGINE_DIR)/2_2_pdn.odb $(ENGINE_DIR)/1_synth.sdc $(ENGINE_SDC_ALL) flow/engine/place.tcl \
+	  flow/common/reports.tcl $(ENGINE_COMMON) $(ENGINE_LIBS) $(PLATFORM_DIR)/setRC.tcl, \
+	  $(ENGINE_SETTINGS) $(call settings_through,$(ENGINE_CONFIG),Placement))
+
+$(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/3_place.def &: $(ENGINE_DIR)/stamps/3_place.hash
+	$(call logged,$(ENGINE_DIR)/logs/3_place.log,$(ENGINE_ENV) $(PNR) flow/engine/place.tcl)
+
+# Picture of the placed partition
+$(ENGINE_DIR)/stamps/3_place_png.hash: $(ENGINE_DIR)/3_place.def FORCE
+	$(call stamp,$(ENGINE_DIR)/3_place.def flow/common/picture.tcl $(ENGINE_LEFS),$(TOOL_VERSIONS))
+
+$(ENGINE_DIR)/3_place.png: $(ENGINE_DIR)/stamps/3_place_png.hash
+	$(call logged,$(ENGINE_DIR)/logs/3_place_png.log,LEF_FILES="$(ENGINE_LEFS)" \
+	  DEF_FILE=$(ENGINE_DIR)/3_place.def IMAGE_FILE=$@ $(OPENROAD) flow/common/picture.tcl)
