@@ -8,8 +8,8 @@ the PN chips, the dump strobe and the lane clock gates are shared by groups
 of eight lanes.
 
 We synthesized the engine at every candidate value with the same script
-(slow corner, kit technology LEF, registers kept) at commit 15ac346's
-package with only LANES changed:
+(slow corner, kit technology LEF, registers kept) on the first engine RTL,
+with only the package's LANES changed:
 
 +-------+--------+-----------+------------------+----------------------+
 | LANES | cells  | registers | area incl. banks | estimated slack      |
@@ -38,7 +38,7 @@ scan twin's area and the banks as macros:
 * LANES = 32: (438,172 + 75,429 + 98,977) / 0.62 = 0.988 mm2, an engine of
   about 1,257 x 786 um at 1.6:1.
 * LANES = 40: (525,637 + 89,639 + 98,977) / 0.62 = 1.152 mm2, about
-  1,358 x 849 um (the trial placement of commit 694465a made 1,368 x 866 um).
+  1,358 x 849 um (the trial placement at LANES = 40 made 1,368 x 866 um).
 
 The die's height is two engines, two bank rows of 219.77 um, the crossbar
 band of about 120 um and two clearances of 20 um. Its width is the largest
