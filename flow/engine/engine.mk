@@ -27,11 +27,12 @@ ENGINE_ENV = LEVEL=engine DESIGN=$(ENGINE_TOP) BUILD_DIR=$(ENGINE_DIR) \
 
 ENGINE_SETTINGS = $(TOOL_VERSIONS) THREADS=$(THREADS) DESIGN=$(ENGINE_TOP)
 
-.PHONY: engine engine-synth engine-floorplan engine-place engine-lint engine-clean
-engine: engine-place
+.PHONY: engine engine-synth engine-floorplan engine-place engine-abstract engine-lint engine-clean
+engine: engine-place engine-abstract
 engine-synth: $(ENGINE_DIR)/1_synth.v
 engine-floorplan: $(ENGINE_DIR)/2_2_pdn.odb
 engine-place: $(ENGINE_DIR)/3_place.def $(ENGINE_DIR)/3_place.png
+engine-abstract: $(ENGINE_DIR)/views/srch_engine.lef
 
 lint: engine-lint
 engine-lint:
@@ -93,3 +94,10 @@ $(ENGINE_DIR)/stamps/3_place_png.hash: $(ENGINE_DIR)/3_place.def FORCE
 $(ENGINE_DIR)/3_place.png: $(ENGINE_DIR)/stamps/3_place_png.hash
 	$(call logged,$(ENGINE_DIR)/logs/3_place_png.log,LEF_FILES="$(ENGINE_LEFS)" \
 	  DEF_FILE=$(ENGINE_DIR)/3_place.def IMAGE_FILE=$@ $(OPENROAD) flow/common/picture.tcl)
+
+# Abstract of the placed partition, which the top places
+$(ENGINE_DIR)/stamps/3_abstract.hash: $(ENGINE_DIR)/3_place.odb FORCE
+	$(call stamp,$(ENGINE_DIR)/3_place.odb flow/engine/abstract.tcl $(ENGINE_COMMON),$(ENGINE_SETTINGS))
+
+$(ENGINE_DIR)/views/srch_engine.lef: $(ENGINE_DIR)/stamps/3_abstract.hash
+	$(call logged,$(ENGINE_DIR)/logs/3_abstract.log,$(ENGINE_ENV) $(PNR) flow/engine/abstract.tcl)

@@ -34,7 +34,7 @@ foreach port $ports {
 set die [[ord::get_db_block] getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
-set group_left [expr {$die_width / 2 + $pin_group_offset - $pin_group_width / 2}]
+set group_left [expr {$die_width - $pin_group_inset - $pin_group_width / 2}]
 set group_right [expr {$group_left + $pin_group_width}]
 if {$group_right > $die_width - $core_margin_x} {
   puts "warning: the pin group ends at $group_right um, past the die ($die_width um); moved west"
