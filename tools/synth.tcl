@@ -26,6 +26,13 @@ if {[info exists env(SYNTH_KEEP)] && $env(SYNTH_KEEP) ne ""} {
   set_keep_hierarchy {*}$env(SYNTH_KEEP)
 }
 
+# Hardened partitions stay instances; their RTL gives only the ports
+if {[info exists env(SYNTH_BLACKBOX)]} {
+  foreach module $env(SYNTH_BLACKBOX) {
+    read_rtl -blackbox $module
+  }
+}
+
 read_rtl -top $design {*}$env(RTL_FILES)
 
 # The SDC may source files below its own folder and in SDC_DIR
