@@ -1,0 +1,80 @@
+# srch_top layout settings by stage. Lengths in um.
+
+# Macros and their places
+set engine_master srch_engine
+set bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set table_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set engine_orient {u_engine0 MX u_engine1 R180 u_engine2 R0 u_engine3 MY}
+set upper_banks {u_bank0.u_macro u_bank2.u_macro u_bank4.u_macro u_bank6.u_macro}
+set lower_banks {u_bank1.u_macro u_bank3.u_macro u_bank5.u_macro u_bank7.u_macro}
+set upper_bank_orient R0
+set lower_bank_orient MX
+set set_table u_set_table.u_macro
+set set_table_orient R0
+set result_list u_result_list.u_macro
+set result_list_orient R0
+
+# Floorplan
+#
+# The die follows from the engine's abstract: two rows of two engines, the
+# two bank rows and the band between them, and an east column wide enough
+# for the keep-out. Every figure below is a least value or a margin. The
+# bank gaps are wider than the 60 um of DR-7 because each carries an
+# engine's 196 port nets on Metal2 and Metal4 alone: at 60 um the global
+# route estimate overflowed there three to four times more.
+set die_aspect 1.4
+set die_area_max 7.0e6
+set core_margin_x 10.08
+set core_margin_y 11.34
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set engine_channel 40.0
+set engine_bank_space 40.0
+set bank_gap 110.0
+set bank_space 20.16
+set east_gap 60.0
+set band_height 120.0
+set east_width 450.0
+set table_space 20.0
+set keepout_share 0.2
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set macro_halo 2.0
+
+# Pins
+set pin_layers_ver {Metal2 Metal4}
+set pin_layer_hor Metal3
+set pin_depth 0.8
+set west_pins {smp_clk smp_rst_n smp_valid smp_pn_roll smp_data*}
+set south_pins {scan_en test_mode scan_in* scan_out* res_* core_clk core_rst_n axi_clk axi_rst_n s_axi_*}
+
+# Routing layers: the top's signals stay below its grid
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.25 Metal5 0.15}
+
+# Scan: every flip-flop becomes its twin after the floorplan
+set scan_enable_port scan_en
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# Power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 10.08
+
+# Placement
+set place_density 0.60
+set table_region_depth 50.0
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0.0
+set max_buffer_percent 20
+set path_report_count 20

@@ -1,0 +1,104 @@
+# srch_top: synthesis to placement, with the engines as hardened blocks
+
+TOP_DIR := $(BUILD)/top
+TOP_TOP := srch_top
+
+TOP_RTL ?= rtl/common/srch_pkg.sv \
+  $(filter-out rtl/common/srch_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/engine/*.sv))
+
+TOP_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_SRAM_LIBS := $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+TOP_SRAM_LEFS := $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+# The engine's abstract and slow view come from its own flow. Until the view
+# exists the engines are black boxes, and paths through their pins go untimed.
+TOP_ENGINE_LEF ?= $(BUILD)/engine/views/srch_engine.lef
+TOP_ENGINE_LIB ?= $(wildcard $(BUILD)/engine/views/srch_engine_slow.lib)
+
+TOP_LIBS := $(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS) $(TOP_ENGINE_LIB)
+TOP_SYNTH_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(TOP_SRAM_LEFS)
+TOP_LEFS := $(TOP_SYNTH_LEFS) $(TOP_ENGINE_LEF)
+
+TOP_SDC := constraints/top/func.sdc
+TOP_SDC_ALL := $(TOP_SDC) constraints/top/shift.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl
+TOP_CONFIG := flow/top/config.tcl
+TOP_COMMON := flow/common/setup.tcl
+
+TOP_ENV = LEVEL=top DESIGN=$(TOP_TOP) BUILD_DIR=$(TOP_DIR) \
+  RTL_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_DIR)/1_synth.sdc SYNTH_SDC=$(TOP_SDC) \
+  SDC_DIR=$(SIGNOFF_SDC_DIR) \
+  LIB_FILES="$(TOP_LIBS)" LEF_FILES="$(TOP_LEFS)" \
+  CONFIG=$(TOP_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+
+TOP_SETTINGS = $(TOOL_VERSIONS) THREADS=$(THREADS) DESIGN=$(TOP_TOP)
+
+.PHONY: top top-synth top-floorplan top-place top-clean check-floorplan
+top: top-place
+top-synth: $(TOP_DIR)/1_synth.v
+top-floorplan: $(TOP_DIR)/2_2_pdn.odb
+top-place: $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.png
+
+clean: top-clean
+top-clean:
+	rm -rf $(TOP_DIR)
+
+# Synthesis
+$(TOP_DIR)/stamps/1_synth.hash: FORCE
+	$(call stamp,$(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC_ALL) $(TOP_LIBS) \
+	  $(TOP_SYNTH_LEFS),$(TOOL_VERSIONS) DESIGN=$(TOP_TOP))
+
+$(TOP_DIR)/1_synth.v $(TOP_DIR)/1_synth.sdc &: $(TOP_DIR)/stamps/1_synth.hash
+	$(call logged,$(TOP_DIR)/logs/1_synth.log,$(TOP_ENV) LEF_FILES="$(TOP_SYNTH_LEFS)" \
+	  SYNTH_BLACKBOX=srch_engine $(SYNTH))
+	cp $(TOP_SDC) $(TOP_DIR)/1_synth.sdc
+
+# Floorplan, macros and pins
+$(TOP_DIR)/stamps/2_floorplan.hash: $(TOP_DIR)/1_synth.v FORCE
+	$(call stamp,$(TOP_DIR)/1_synth.v $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) \
+	  flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl $(TOP_CONFIG) $(TOP_COMMON) \
+	  $(TOP_LIBS) $(TOP_LEFS),$(TOP_SETTINGS))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/2_floorplan.hash
+	$(call logged,$(TOP_DIR)/logs/2_floorplan.log,$(TOP_ENV) $(PNR) flow/top/floorplan.tcl)
+
+# Scan flip-flops, before the grid
+$(TOP_DIR)/stamps/2_1_scan.hash: $(TOP_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(TOP_DIR)/2_floorplan.odb flow/common/scan_swap.tcl \
+	  $(TOP_CONFIG) $(TOP_COMMON) $(TOP_LIBS),$(TOP_SETTINGS))
+
+$(TOP_DIR)/2_1_scan.odb: $(TOP_DIR)/stamps/2_1_scan.hash
+	$(call logged,$(TOP_DIR)/logs/2_1_scan.log,$(TOP_ENV) $(PNR) flow/common/scan_swap.tcl)
+
+# Power grid
+$(TOP_DIR)/stamps/2_2_pdn.hash: $(TOP_DIR)/2_1_scan.odb FORCE
+	$(call stamp,$(TOP_DIR)/2_1_scan.odb flow/top/pdn.tcl $(TOP_CONFIG) $(TOP_COMMON) \
+	  $(TOP_LIBS),$(TOP_SETTINGS))
+
+$(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/stamps/2_2_pdn.hash
+	$(call logged,$(TOP_DIR)/logs/2_2_pdn.log,$(TOP_ENV) $(PNR) flow/top/pdn.tcl)
+
+# Placement, repairs and reports
+$(TOP_DIR)/stamps/3_place.hash: $(TOP_DIR)/2_2_pdn.odb FORCE
+	$(call stamp,$(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) flow/top/place.tcl \
+	  $(TOP_CONFIG) $(TOP_COMMON) $(TOP_LIBS) $(PLATFORM_DIR)/setRC.tcl,$(TOP_SETTINGS))
+
+$(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(TOP_DIR)/stamps/3_place.hash
+	$(call logged,$(TOP_DIR)/logs/3_place.log,$(TOP_ENV) $(PNR) flow/top/place.tcl)
+
+# Picture of the placed top
+$(TOP_DIR)/stamps/3_place_png.hash: $(TOP_DIR)/3_place.def FORCE
+	$(call stamp,$(TOP_DIR)/3_place.def flow/common/picture.tcl $(TOP_LEFS),$(TOOL_VERSIONS))
+
+$(TOP_DIR)/3_place.png: $(TOP_DIR)/stamps/3_place_png.hash
+	$(call logged,$(TOP_DIR)/logs/3_place_png.log,LEF_FILES="$(TOP_LEFS)" \
+	  DEF_FILE=$(TOP_DIR)/3_place.def IMAGE_FILE=$@ $(OPENROAD) flow/common/picture.tcl)
+
+# Floorplan and scan targets of both placed levels
+ENGINE_CHECK_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+check-floorplan:
+	$(PYTHON) flow/checks/floorplan.py --level engine --def $(BUILD)/engine/3_place.def \
+	  --config flow/engine/config.tcl --lef $(ENGINE_CHECK_LEFS) --liberty $(STDCELL_LIB_SLOW)
+	$(PYTHON) flow/checks/floorplan.py --level top --def $(TOP_DIR)/3_place.def \
+	  --config $(TOP_CONFIG) --engine-config flow/engine/config.tcl --lef $(TOP_LEFS) \
+	  --liberty $(STDCELL_LIB_SLOW)
