@@ -249,7 +249,7 @@ first chip pair at the lanes to its last; the testbench prints this mean as
 ``FIGURE pass_cycles``. Between chunks an engine spends ``LANES / 4``
 cycles of fill and on average 1.5 of alignment, so with ``S`` stages the
 sustained rate is ``(256 * S + LANES / 4 + 1.5) / S`` cycles a pass. With
-``LANES = 32`` and four stages that is 258.4 cycles (DR-13). The bench
+``LANES = 24`` and four stages that is 257.9 cycles (DR-13). The bench
 prints the measured rate over its whole workload.
 
 Clocks, modes and resets

@@ -41,14 +41,37 @@ scan twin's area and the banks as macros:
   1,358 x 849 um (the trial placement at LANES = 40 made 1,368 x 866 um).
 
 The die's height is two engines, two bank rows of 219.77 um, the crossbar
-band of about 120 um and two clearances of 20 um. Its width is the largest
-of 1.4 times the height, two engines with a 40 um channel and the east
-column of about 480 um, and the bank row ``[bank][gap][bank][gap][bank]
-[bank]`` that puts a gap under each port group (an engine's width plus
-1,806 um). At LANES = 32 that is 3,063 x 2,188 um, 6.70 mm2. At LANES = 40
-it is 3,236 x 2,311 um, 7.48 mm2, over the 7 mm2 limit.
+band and the clearances; its width must hold a bank row laid out as
+``[bank][gap][bank][gap][bank][bank][east gap]``, with a gap under each
+engine's port group and an east gap through which the band reaches the
+east column. With the port groups placed so that the middle bank just fits
+between the gaps, that row needs ``E + C/2 + G + 342.5 + 1370.98 + s + G_east
++ m`` um, for an engine width ``E``, a channel ``C`` of 40 um, port gaps
+``G``, the space ``s`` of 20 um between banks 4 and 6, and a margin ``m`` of
+10 um.
 
-LANES = 32 is therefore both the value nearest 25,000 cells (23,918, against
-28,954 at 40) and the largest that fits, so the package sets it, and the
-planned cell count of an engine becomes about 24,000. The sustained rate
-at four stages is then ``(1,024 + 8 + 1.5) / 4 = 258.4`` cycles a pass.
+The first trial placement of the top (LANES = 40 engine, 110 um gaps) came
+to 8.03 mm2, and its routability estimate showed each gap carrying an
+engine's 196 port nets on Metal2 and Metal4 alone, so gaps narrower than
+about 100 um overflow. With ``G = 100`` and ``G_east = 80`` um:
+
++-------+-------------------+-------------------+---------------+
+| LANES | engine die (um)   | row width (um)    | die at 1.4:1  |
++=======+===================+===================+===============+
+| 40    | 1,368.5 x 865.6   | 3,311             | 7.83 mm2      |
++-------+-------------------+-------------------+---------------+
+| 32    | 1,267.7 x 805.1   | 3,210             | 7.36 mm2      |
++-------+-------------------+-------------------+---------------+
+| 24    | 1,154.4 x 733.3   | 3,097             | 6.85 mm2      |
++-------+-------------------+-------------------+---------------+
+
+At LANES = 32 the die would only reach 7 mm2 with 60 um and 40 um gaps,
+which the routability estimate rules out, and with no margin at all. The
+value nearest 25,000 cells (32, at 23,918 cells) therefore passes 7 mm2, and
+the rule takes the largest value that fits: LANES = 24, at 19,088 cells
+(engine area 0.847 mm2 as placed at 62%). The planned cell count of an
+engine becomes about 19,000, and the east column gets about 750 um for the
+top's logic and the keep-out.
+
+The sustained rate at four stages is then ``(1,024 + 6 + 1.5) / 4 = 257.9``
+cycles a pass.

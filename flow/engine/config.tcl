@@ -16,11 +16,11 @@ set macro_orient MX
 set macro_halo 10.0
 set macro_channel 40.0
 
-# One pin group on the north edge, centred 365 um from the east edge. The
-# top mirrors engines 1 and 3, so a row's two groups lie 2 * 365 + 40 um
-# apart, which leaves one 685.49 um bank between two 60 um gaps under them.
+# One pin group on the north edge, centred 380 um from the east edge. The
+# top mirrors engines 1 and 3, so a row's two groups lie 2 * 380 + 40 um
+# apart, which leaves one 685.49 um bank between two 100 um gaps under them.
 set pin_group_width 300.0
-set pin_group_inset 365.0
+set pin_group_inset 380.0
 set pin_layers {Metal2 Metal4}
 set pin_depth 0.8
 

@@ -1,7 +1,7 @@
 package srch_pkg;
 
   // Lanes per engine, a multiple of 8 from 16 to 56
-  localparam int LANES = 32;
+  localparam int LANES = 24;
   localparam int GROUPS = LANES / 8;
   localparam int SLOTS = (256 / LANES) > 8 ? 8 : (256 / LANES);
   localparam int FILL_PAIRS = LANES / 4;
