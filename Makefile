@@ -46,8 +46,8 @@ include flow/common/stages.mk
 include flow/engine/engine.mk
 -include flow/top/top.mk
 
-.PHONY: all lint cases clean
-all: engine
+.PHONY: all lint cases clean ci
+all: engine top
 
 # Each level adds its own lint and clean rules to these
 lint:
@@ -55,3 +55,19 @@ clean:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# Continuous integration: the model's self-tests, the function checks of
+# both levels, the flow at full size through placement, the placed
+# floorplan against its targets, and the early sign-off of both layouts
+SIGNOFF ?= signoff
+CI_DIR := $(BUILD)/ci
+
+ci:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+	$(SIGNOFF) run signoff/srch_engine.toml --only lock,design,bench --out $(CI_DIR)/engine-function
+	$(SIGNOFF) run signoff/srch_top.toml --only lock,design,bench --out $(CI_DIR)/top-function
+	$(MAKE) engine top
+	$(MAKE) check-floorplan
+	$(SIGNOFF) run signoff/srch_engine.toml --early $(BUILD)/engine/3_place.def --out $(CI_DIR)/engine-early
+	$(SIGNOFF) run signoff/srch_top.toml --early $(BUILD)/top/3_place.def --out $(CI_DIR)/top-early

@@ -96,8 +96,7 @@
   "flow": {
     "config": "flow/top/config.tcl",
     "sdc": [
-      "constraints/top/func.sdc",
-      "constraints/top/shift.sdc"
+      "constraints/top/func.sdc"
     ]
   },
   "goal": {

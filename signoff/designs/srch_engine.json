@@ -73,8 +73,7 @@
   "flow": {
     "config": "flow/engine/config.tcl",
     "sdc": [
-      "constraints/engine/func.sdc",
-      "constraints/engine/shift.sdc"
+      "constraints/engine/func.sdc"
     ]
   },
   "goal": {
