@@ -292,7 +292,10 @@ valid/ready pair:
 * ``pk_valid`` high for one cycle is one transfer. The engine sends only
   while its registered copy of ``pk_ready`` is high. The top lowers
   ``pk_ready`` while it can still take every transfer that the engine can
-  send in the following four cycles.
+  send in the following four cycles. The ``pk_`` fields are 0 while
+  ``pk_valid`` is low.
+* ``cmd_ready`` is low while the engine is in reset. A ``cmd_coh`` of 3 is
+  taken as 512 chips; the scheduler never sends it.
 
 Stream and passes
 ~~~~~~~~~~~~~~~~~

@@ -203,10 +203,22 @@ Each cycle every lane receives the same two I and Q code chips and the same
 dump strobe. The PN chips and the dump strobe are registered again for each
 group of eight lanes, launched a cycle earlier (DR-11), so no net fans out
 to more than one group. The lane clocks are gated by groups of eight lanes.
-A group runs during a pass when at least one of its hypotheses was alive at
-the start of the pass, and is gated off otherwise and while the engine is
-idle. The energy stage ignores dropped hypotheses, so a group that runs for
-a hypothesis dropped during the pass changes nothing.
+Stage ``s - 1`` is thresholded while stage ``s`` already runs, so the drop
+flags known at the start of stage ``s`` are those of stage ``s - 2``. Every
+group therefore runs in stages 0 and 1, and from stage 2 on a group runs
+only when one of its hypotheses survived stage ``s - 2``; all groups are
+gated off while the engine is idle. The shadows capture on their own group
+clock gates, on the last chip pair of each coherent interval, so lane
+gating never reaches them. The energy stage still processes and writes a
+dropped hypothesis, but its drop flag is sticky and the value is never
+used.
+
+The delay line holds ``I + Q`` and ``I - Q`` of each antenna (5 bits each)
+rather than I and Q, so that a lane only swaps and negates them for each
+code chip pair. The sums' adders take their operands with the sign bit
+inverted, and the restart value ``-16 N mod 2^14`` removes that bias, so
+the sums hold plain two's complement values. Datapath flip-flops have no
+reset; control flip-flops do.
 
 The engine holds one command ahead of the pass that is running. Commands
 name the chunk's energy slot; a slot is ``LANES`` words of each energy bank,
@@ -214,7 +226,9 @@ and an engine has ``SLOTS = min(8, 256 / LANES)`` of them. When the last
 stage of a chunk has been thresholded, its slot drains: its survivors leave
 on ``pk_`` in lane order, one a cycle on cycles that the dumps leave idle,
 followed by a closing transfer with ``pk_end`` set, which is sent even when
-no hypothesis survived. The engine then frees the slot. Back-pressure from
+no hypothesis survived. The engine then frees the slot. A drain skips a
+dropped lane in one cycle, so it takes at least ``LANES + 1`` cycles, and
+finished slots wait for the drain in order. Back-pressure from
 ``peak_sort`` therefore only holds slots; it never reaches the lanes, the
 shadows or the energy stage.
 
