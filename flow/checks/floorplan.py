@@ -18,6 +18,7 @@ DIE_AREA_MAX = 7.0e6
 GROUP_SLACK = 1.10
 BANK_GAP = 60.0
 CHANNEL = 40.0
+ENGINE_BANK_SPACE = 40.0
 LOW_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ORIENT = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
@@ -103,7 +104,7 @@ def read_lefs(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "wires": [], "blockages": [], "vias": {}, "rows": []}
+    design = {"components": {}, "pins": {}, "wires": [], "special": [], "blockages": [], "vias": {}, "rows": []}
     section = None
     record = []
     with open(path, errors="replace") as handle:
@@ -164,7 +165,10 @@ def take_record(design, section, words):
         for i in range(0, len(numbers) - 3, 4):
             design["blockages"].append((kind, layer, tuple(numbers[i:i + 4])))
     elif section in ("SPECIALNETS", "NETS"):
+        start = len(design["wires"])
         take_wires(design, words)
+        if section == "SPECIALNETS" and words[0] == "-":
+            design["special"].extend((words[1], layer, box) for layer, box in design["wires"][start:])
 
 
 def take_wires(design, words):
@@ -228,6 +232,16 @@ def transform(component, macros, px, py):
         "FN": (x + width - px, y + py),
         "FS": (x + px, y + height - py),
     }[orient]
+
+
+def transform_rect(component, macros, rect):
+    corners = [transform(component, macros, x, y) for x, y in ((rect[0], rect[1]), (rect[2], rect[3]))]
+    return (min(c[0] for c in corners), min(c[1] for c in corners),
+            max(c[0] for c in corners), max(c[1] for c in corners))
+
+
+def contains_point(point, box):
+    return box[0] - 1e-6 <= point[0] <= box[2] + 1e-6 and box[1] - 1e-6 <= point[1] <= box[3] + 1e-6
 
 
 def signal_pins(macro):
@@ -413,6 +427,7 @@ def check_top(report, design, macros, vias, settings):
     banks = [placed_box(design["components"][name], macros)
              for name in settings["upper_banks"] + settings["lower_banks"] if name in design["components"]]
     least_gap = BANK_GAP
+    spaces = {}
     for name, engine in sorted(engines.items()):
         if not engine["place"]:
             report.line(False, f"{name} port group over a bank gap", "not placed")
@@ -427,12 +442,49 @@ def check_top(report, design, macros, vias, settings):
         row = [b for b in banks if (b[3] <= box[1] + 1 if facing == "south" else b[1] >= box[3] - 1)]
         nearest = max(b[3] for b in row) if facing == "south" and row else min((b[1] for b in row), default=0)
         row = sorted(b for b in row if (b[3] == nearest if facing == "south" else b[1] == nearest))
+        if row:
+            spaces[name] = box[1] - nearest if facing == "south" else nearest - box[3]
         best = 0.0
         for left, right in zip(row, row[1:]):
             gap = (left[2], right[0])
             best = max(best, min(gap[1], east) - max(gap[0], west)) if gap[1] - gap[0] >= least_gap else best
         report.line(best >= least_gap, f"{name} port group over a bank gap of {least_gap:.0f} um",
                     f"group {west:.2f} to {east:.2f} facing {facing}, {best:.2f} um of gap under it")
+
+    widest_space = max(spaces.values(), default=float("inf"))
+    report.line(len(spaces) == len(engines) == 4 and widest_space <= ENGINE_BANK_SPACE + 1e-6,
+                f"engine to bank row at most {ENGINE_BANK_SPACE:.0f} um",
+                ", ".join(f"{name} {space:.2f}" for name, space in sorted(spaces.items())) or "no bank row faces an engine")
+
+    # Grid over the engines: the top's TopMetal1 straps stop at each engine's
+    # edge, and its TopMetal2 joins the engine's own TopMetal1 supply pins by
+    # vias that lie on those pins
+    for name, engine in sorted(engines.items()):
+        if not engine["place"]:
+            continue
+        box = placed_box(engine, macros)
+        pins = {net: [transform_rect(engine, macros, r[1:]) for r in pin["rects"] if r[0] == "TopMetal1"]
+                for net, pin in macros[engine["master"]]["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+        straps = [(net, shape) for net, layer, shape in design["special"]
+                  if layer == "TopMetal1" and overlap(shape, box)]
+        joined = {net: 0 for net in pins}
+        stray = 0
+        for net, layer, shape in design["special"]:
+            if not layer.startswith("via:") or not contains_point(shape[:2], box):
+                continue
+            layers = design["vias"].get(layer[4:]) or vias.get(layer[4:], set())
+            if "TopMetal1" not in layers:
+                continue
+            if net in pins and any(contains_point(shape[:2], rect) for rect in pins[net]):
+                joined[net] += 1
+            else:
+                stray += 1
+        report.line(not straps, f"{name} free of the top's TopMetal1 straps",
+                    f"{len(straps)} shapes" + (f", first {straps[0][0]} at {straps[0][1][0]:.2f} {straps[0][1][1]:.2f}"
+                                               if straps else ""))
+        report.line(bool(joined) and all(joined.values()) and not stray, f"{name} supply pins joined from TopMetal2",
+                    ", ".join(f"{net} {count} vias" for net, count in sorted(joined.items())) +
+                    f", {stray} off its pins")
 
     # Channels between the engines of a row
     rows = {}

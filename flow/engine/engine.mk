@@ -101,3 +101,24 @@ $(ENGINE_DIR)/stamps/3_abstract.hash: $(ENGINE_DIR)/3_place.odb FORCE
 
 $(ENGINE_DIR)/views/srch_engine.lef: $(ENGINE_DIR)/stamps/3_abstract.hash
 	$(call logged,$(ENGINE_DIR)/logs/3_abstract.log,$(ENGINE_ENV) $(PNR) flow/engine/abstract.tcl)
+
+# Timing views of the placed partition for the top. Each corner is written in
+# a session of its own, because with several corners loaded every view takes
+# the slow corner's clock-to-output.
+ENGINE_VIEW_CORNERS := slow typ fast
+ENGINE_VIEW_LIBS_slow := $(ENGINE_LIBS)
+ENGINE_VIEW_LIBS_typ := $(STDCELL_LIB_TYP) $(SRAM_DIR)/lib/$(ENGINE_MACRO)_typ_1p20V_25C.lib
+ENGINE_VIEW_LIBS_fast := $(STDCELL_LIB_FAST) $(SRAM_DIR)/lib/$(ENGINE_MACRO)_fast_1p32V_m55C.lib
+ENGINE_VIEWS := $(foreach corner,$(ENGINE_VIEW_CORNERS),$(ENGINE_DIR)/views/srch_engine_$(corner).lib)
+
+.PHONY: engine-views
+engine-views: $(ENGINE_VIEWS)
+
+.PRECIOUS: $(ENGINE_DIR)/stamps/3_views_%.hash
+$(ENGINE_DIR)/stamps/3_views_%.hash: $(ENGINE_DIR)/3_place.odb FORCE
+	$(call stamp,$(ENGINE_DIR)/3_place.odb flow/engine/views.tcl $(ENGINE_SDC_ALL) $(ENGINE_COMMON) \
+	  $(ENGINE_VIEW_LIBS_$*) $(PLATFORM_DIR)/setRC.tcl,$(ENGINE_SETTINGS) CORNER=$*)
+
+$(ENGINE_DIR)/views/srch_engine_%.lib: $(ENGINE_DIR)/stamps/3_views_%.hash
+	$(call logged,$(ENGINE_DIR)/logs/3_views_$*.log,$(ENGINE_ENV) LIB_FILES="$(ENGINE_VIEW_LIBS_$*)" \
+	  VIEW_CORNER=$* $(PNR) flow/engine/views.tcl)

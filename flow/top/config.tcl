@@ -18,10 +18,10 @@ set result_list_orient R0
 #
 # The die follows from the engine's abstract: two rows of two engines, the
 # two bank rows and the band between them, and an east column wide enough
-# for the keep-out. Every figure below is a least value or a margin. The
-# bank gaps are wider than the 60 um of DR-7 because each carries an
-# engine's 196 port nets on Metal2 and Metal4 alone: at 60 um the global
-# route estimate overflowed there three to four times more.
+# for the keep-out. Every figure below is a least value or a margin, and the
+# band takes whatever height the aspect leaves. The bank gaps are wider than
+# the 60 um of DR-7 because each carries an engine's 196 port nets on Metal2
+# and Metal4 alone, and 60 um gaps overflowed at global route.
 set die_aspect 1.4
 set die_area_max 7.0e6
 set core_margin_x 10.08
@@ -31,13 +31,15 @@ set site_width 0.48
 set row_height 3.78
 set engine_channel 40.0
 set engine_bank_space 40.0
-set bank_gap 110.0
+set bank_gap 100.0
 set bank_space 20.16
-set east_gap 60.0
-set band_height 120.0
+set east_gap 80.0
+set band_height_min 120.0
 set east_width 450.0
 set table_space 20.0
+set list_space 150.0
 set keepout_share 0.2
+set keepout_clearance 5.0
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set macro_halo 2.0
 
@@ -73,8 +75,13 @@ set sram_strap_pitch 10.08
 # Placement
 set place_density 0.60
 set table_region_depth 50.0
+set bank_region_depth 20.0
 set slew_margin 20
 set cap_margin 20
 set setup_margin 0.0
 set max_buffer_percent 20
 set path_report_count 20
+set fanout_copies u_xbar.bank_out*
+
+# Global route estimate
+set congestion_iterations 50

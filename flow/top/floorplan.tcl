@@ -17,6 +17,13 @@ proc master_size {name} {
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
+# A floorplan that breaks a rule is reported in full and then stops the stage
+set faults {}
+proc fault {message} {
+  puts "floorplan: FAILS, $message"
+  lappend ::faults $message
+}
+
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
@@ -79,7 +86,7 @@ puts [format "floorplan: the middle bank needs %.2f between the gap centres, the
   $needed $spread]
 if {$shift > $reach} {
   set best [expr {($engine_width + $engine_channel - $needed) / 2}]
-  puts [format "floorplan: FAILS, the gaps must move %.2f from the group centres and may move %.2f;\
+  fault [format "the gaps must move %.2f from the group centres and may move %.2f;\
     a port group centred at E/2 %+.2f would centre them" $shift $reach $best]
 } elseif {$shift > 0} {
   puts [format "floorplan: gaps moved %.2f off the group centres, within the %.2f that keeps them under the groups" \
@@ -96,7 +103,7 @@ lappend bank_x [snap_up [expr {max($gap_2 + $bank_gap / 2, [lindex $bank_x 1] + 
 lappend bank_x [snap_up [expr {[lindex $bank_x 2] + $bank_width + $bank_space}] $site_width]
 set banks_east [expr {[lindex $bank_x 3] + $bank_width}]
 if {[lindex $bank_x 0] < $core_margin_x} {
-  puts [format "floorplan: FAILS, bank 0 would start at %.2f, west of the core" [lindex $bank_x 0]]
+  fault [format "bank 0 would start at %.2f, west of the core" [lindex $bank_x 0]]
 }
 puts [format "floorplan: bank columns at x = %s, gaps %.2f and %.2f wide, row ends at %.2f" \
   [join [lmap x $bank_x {format %.2f $x}] ", "] \
@@ -110,12 +117,16 @@ puts [format "floorplan: bank columns at x = %s, gaps %.2f and %.2f wide, row en
 # east column, the keep-out beside engine 1, and the height of the stack at
 # the set aspect. The stack is two engines, two bank rows with their spaces
 # and the band.
-set stack [expr {2 * $core_margin_y + 2 * $engine_height + 2 * $engine_bank_space + 2 * $bank_height + $band_height}]
+set stack [expr {2 * $core_margin_y + 2 * $engine_height + 2 * $engine_bank_space + 2 * $bank_height + $band_height_min}]
 set needs [dict create \
   banks [expr {$banks_east + $east_gap + $core_margin_x}] \
   engines [expr {$engines_east + $east_width + $core_margin_x}] \
   keepout [expr {($engines_east + $engine_channel) / (1 - $keepout_share / $die_aspect)}] \
   height [expr {$stack * $die_aspect}]]
+puts [format "floorplan: row = gap 2 centre %.2f (m + 2E + C - p, p = E - %.2f) + G/2 %.2f + banks 4 and 6 %.2f + s %.2f\
+  + east gap %.2f + m %.2f = %.2f" $gap_2 [expr {$engine_width - $group_centre}] [expr {$bank_gap / 2}] \
+  [expr {2 * $bank_width}] [expr {[lindex $bank_x 3] - [lindex $bank_x 2] - $bank_width}] $east_gap $core_margin_x \
+  [dict get $needs banks]]
 set die_width 0
 dict for {need width} $needs {
   puts [format "floorplan: width for the %s %.2f" $need $width]
@@ -132,7 +143,7 @@ set die_area [expr {$die_width * $die_height}]
 puts [format "floorplan: die %.2f x %.2f um, %.3f mm2, aspect %.3f, set by the %s" \
   $die_width $die_height [expr {$die_area / 1e6}] [expr {$die_width / $die_height}] $binding]
 if {$die_area > $die_area_max} {
-  puts [format "floorplan: FAILS, the die exceeds %.1f mm2" [expr {$die_area_max / 1e6}]]
+  fault [format "the die exceeds %.1f mm2" [expr {$die_area_max / 1e6}]]
 }
 
 initialize_floorplan -site $site \
@@ -151,14 +162,23 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Rows of the stack, on the row grid
 set south_engine_y $core_margin_y
 set north_engine_y [expr {$core_margin_y + [snap_down [expr {$core_height - $engine_height}] $row_height]}]
-set lower_bank_y [expr {$core_margin_y + [snap_up [expr {$engine_height + $engine_bank_space}] $row_height]}]
-set upper_bank_y [expr {$core_margin_y + [snap_down \
+# Snapping to rows only ever narrows the space between an engine and its bank row
+set lower_bank_y [expr {$core_margin_y + [snap_down [expr {$engine_height + $engine_bank_space}] $row_height]}]
+set upper_bank_y [expr {$core_margin_y + [snap_up \
   [expr {$north_engine_y - $core_margin_y - $engine_bank_space - $bank_height}] $row_height]}]
 set band_bottom [expr {$lower_bank_y + $bank_height}]
 set band_top $upper_bank_y
 puts [format "floorplan: engines at y = %.2f and %.2f, banks at y = %.2f and %.2f, band %.2f to %.2f (%.2f high)" \
   $south_engine_y $north_engine_y $lower_bank_y $upper_bank_y $band_bottom $band_top \
   [expr {$band_top - $band_bottom}]]
+puts [format "floorplan: band = height %.2f - 2m %.2f - 2E %.2f - 2 spaces %.2f - 2 banks %.2f = %.2f (least %.2f)" \
+  $die_height [expr {2 * $core_margin_y}] [expr {2 * $engine_height}] [expr {2 * $engine_bank_space}] \
+  [expr {2 * $bank_height}] \
+  [expr {$die_height - 2 * $core_margin_y - 2 * $engine_height - 2 * $engine_bank_space - 2 * $bank_height}] \
+  $band_height_min]
+if {$band_top - $band_bottom < $band_height_min} {
+  fault "the band is lower than its least height"
+}
 
 # Keep-out for the process monitor, at the north-east corner of the die
 set keepout_side [expr {$keepout_share * min($die_width, $die_height)}]
@@ -167,10 +187,10 @@ set keepout [list [expr {$die_width - $keepout_side}] [expr {$die_height - $keep
 puts [format "floorplan: keep-out %.2f um square from x = %.2f, y = %.2f" \
   $keepout_side [lindex $keepout 0] [lindex $keepout 1]]
 if {[lindex $keepout 0] < $engines_east + $engine_channel} {
-  puts "floorplan: FAILS, the keep-out reaches engine 1"
+  fault "the keep-out reaches engine 1"
 }
 if {[lindex $keepout 1] < $upper_bank_y + $bank_height} {
-  puts "floorplan: FAILS, the keep-out reaches the upper bank row"
+  fault "the keep-out reaches the upper bank row"
 }
 
 # Places: {x y orientation} of each macro's lower-left corner as placed
@@ -190,8 +210,10 @@ set table_x [expr {$core_margin_x + [snap_down [expr {$die_width - 2 * $core_mar
 set table_y [expr {$core_margin_y + [snap_down \
   [expr {[lindex $keepout 1] - $table_space - $table_height - $core_margin_y}] $row_height]}]
 dict set places $set_table [list $table_x $table_y $set_table_orient]
+# The result list stands well below the lower east gap, whose wires turn
+# west and east into the south-east column there
 set list_y [expr {$core_margin_y + [snap_down \
-  [expr {$lower_bank_y - $table_space - $table_height - $core_margin_y}] $row_height]}]
+  [expr {$lower_bank_y - $list_space - $table_height - $core_margin_y}] $row_height]}]
 dict set places $result_list [list $table_x $list_y $result_list_orient]
 
 source flow/top/macros.tcl
@@ -212,4 +234,7 @@ report_to 2_floorplan_outline {
   report_design_area
 }
 
+if {[llength $faults]} {
+  error "floorplan: [llength $faults] rules broken, first: [lindex $faults 0]"
+}
 write_db $build_dir/2_floorplan.odb

@@ -24,17 +24,20 @@ foreach name $keepout_layers {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] $keep_x0 $keep_y0 $keep_x1 $keep_y1
 }
 
-# Rows that reach into the keep-out end at its west edge, so that no rail
-# is drawn there
+# Rows that reach into the keep-out, or come nearer than the clearance, end
+# that far west of it. The rails' via stacks under the nearest TopMetal1
+# strap are wider than the rail and would otherwise reach into it.
 set site_dbu [dbu $site_width]
+set row_end [expr {$keep_x0 - [dbu $keepout_clearance]}]
+set row_top [expr {$keep_y0 - [dbu $keepout_clearance]}]
 set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keep_y0 || [$box xMax] <= $keep_x0} {
+  if {[$box yMax] <= $row_top || [$box xMax] <= $row_end} {
     continue
   }
   lassign [$row getOrigin] row_x row_y
-  set sites [expr {($keep_x0 - $row_x) / $site_dbu}]
+  set sites [expr {($row_end - $row_x) / $site_dbu}]
   set name [$row getName]
   set row_site [$row getSite]
   set orient [$row getOrient]
@@ -45,3 +48,38 @@ foreach row [$block getRows] {
   incr cut
 }
 puts "floorplan: $cut rows cut at the keep-out"
+
+# Wiring channels, kept free of cells: the channel between the engines of a
+# row, the space between each engine row and its bank row, the gaps between
+# banks and the east gaps. The engines' port nets and the band's wires to the
+# east column have no other way past the banks.
+proc inst_box {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set core_box [$block getCoreArea]
+set channels {}
+foreach {west east} {u_engine0 u_engine1 u_engine2 u_engine3} {
+  lassign [inst_box $west] west_x0 west_y0 west_x1 west_y1
+  lassign [inst_box $east] east_x0 east_y0 east_x1 east_y1
+  lappend channels [list $west_x1 $west_y0 $east_x0 $west_y1]
+}
+lassign [inst_box u_engine1] - north_y0 engines_x1 -
+lassign [inst_box u_engine3] - - - south_y1
+foreach row {upper lower} {
+  set boxes [lsort -integer -index 0 [lmap name [set ${row}_banks] {inst_box $name}]]
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    lappend channels [list [lindex $left 2] [lindex $left 1] [lindex $right 0] [lindex $left 3]]
+  }
+  set last [lindex $boxes end]
+  lappend channels [list [lindex $last 2] [lindex $last 1] [$core_box xMax] [lindex $last 3]]
+  if {$row eq "upper"} {
+    lappend channels [list [$core_box xMin] [lindex $last 3] $engines_x1 $north_y0]
+  } else {
+    lappend channels [list [$core_box xMin] $south_y1 $engines_x1 [lindex $last 1]]
+  }
+}
+foreach channel $channels {
+  odb::dbBlockage_create $block {*}$channel
+}
+puts "floorplan: [llength $channels] wiring channels kept free of cells"

@@ -11,14 +11,17 @@ TOP_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_SRAM_LIBS := $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 TOP_SRAM_LEFS := $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
-# The engine's abstract and slow view come from its own flow. Until the view
-# exists the engines are black boxes, and paths through their pins go untimed.
+# The engine's abstract and slow view come from its own flow, which makes
+# them on demand. The view is written from the placed partition, before its
+# clock tree.
 TOP_ENGINE_LEF ?= $(BUILD)/engine/views/srch_engine.lef
-TOP_ENGINE_LIB ?= $(wildcard $(BUILD)/engine/views/srch_engine_slow.lib)
+TOP_ENGINE_LIB ?= $(BUILD)/engine/views/srch_engine_slow.lib
+TOP_ENGINE_VIEWS := $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB)
 
 TOP_LIBS := $(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS) $(TOP_ENGINE_LIB)
 TOP_SYNTH_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(TOP_SRAM_LEFS)
-TOP_LEFS := $(TOP_SYNTH_LEFS) $(TOP_ENGINE_LEF)
+# Layout reads the platform's technology LEF, as sign-off does
+TOP_LEFS := $(PLATFORM_TECH_LEF) $(PLATFORM_STDCELL_LEF) $(TOP_SRAM_LEFS) $(TOP_ENGINE_LEF)
 
 TOP_SDC := constraints/top/func.sdc
 TOP_SDC_ALL := $(TOP_SDC) constraints/top/shift.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl
@@ -33,18 +36,19 @@ TOP_ENV = LEVEL=top DESIGN=$(TOP_TOP) BUILD_DIR=$(TOP_DIR) \
 
 TOP_SETTINGS = $(TOOL_VERSIONS) THREADS=$(THREADS) DESIGN=$(TOP_TOP)
 
-.PHONY: top top-synth top-floorplan top-place top-clean check-floorplan
+.PHONY: top top-synth top-floorplan top-place top-congestion top-clean check-floorplan
 top: top-place
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_2_pdn.odb
 top-place: $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.png
+top-congestion: $(TOP_DIR)/reports/3_congestion.rpt
 
 clean: top-clean
 top-clean:
 	rm -rf $(TOP_DIR)
 
 # Synthesis
-$(TOP_DIR)/stamps/1_synth.hash: FORCE
+$(TOP_DIR)/stamps/1_synth.hash: $(TOP_ENGINE_VIEWS) FORCE
 	$(call stamp,$(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC_ALL) $(TOP_LIBS) \
 	  $(TOP_SYNTH_LEFS),$(TOOL_VERSIONS) DESIGN=$(TOP_TOP))
 
@@ -54,7 +58,7 @@ $(TOP_DIR)/1_synth.v $(TOP_DIR)/1_synth.sdc &: $(TOP_DIR)/stamps/1_synth.hash
 	cp $(TOP_SDC) $(TOP_DIR)/1_synth.sdc
 
 # Floorplan, macros and pins
-$(TOP_DIR)/stamps/2_floorplan.hash: $(TOP_DIR)/1_synth.v FORCE
+$(TOP_DIR)/stamps/2_floorplan.hash: $(TOP_DIR)/1_synth.v $(TOP_ENGINE_VIEWS) FORCE
 	$(call stamp,$(TOP_DIR)/1_synth.v $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) \
 	  flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl $(TOP_CONFIG) $(TOP_COMMON) \
 	  $(TOP_LIBS) $(TOP_LEFS),$(TOP_SETTINGS))
@@ -80,11 +84,20 @@ $(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/stamps/2_2_pdn.hash
 
 # Placement, repairs and reports
 $(TOP_DIR)/stamps/3_place.hash: $(TOP_DIR)/2_2_pdn.odb FORCE
-	$(call stamp,$(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) flow/top/place.tcl \
+	$(call stamp,$(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) flow/top/place.tcl flow/common/reports.tcl \
 	  $(TOP_CONFIG) $(TOP_COMMON) $(TOP_LIBS) $(PLATFORM_DIR)/setRC.tcl,$(TOP_SETTINGS))
 
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(TOP_DIR)/stamps/3_place.hash
 	$(call logged,$(TOP_DIR)/logs/3_place.log,$(TOP_ENV) $(PNR) flow/top/place.tcl)
+
+# Global route of the placed top, for its congestion by area; the database
+# is not kept
+$(TOP_DIR)/stamps/3_congestion.hash: $(TOP_DIR)/3_place.odb FORCE
+	$(call stamp,$(TOP_DIR)/3_place.odb flow/top/congestion.tcl $(TOP_CONFIG) $(TOP_COMMON) \
+	  $(TOP_LIBS),$(TOP_SETTINGS))
+
+$(TOP_DIR)/reports/3_congestion.rpt: $(TOP_DIR)/stamps/3_congestion.hash
+	$(call logged,$(TOP_DIR)/logs/3_congestion.log,$(TOP_ENV) $(PNR) flow/top/congestion.tcl)
 
 # Picture of the placed top
 $(TOP_DIR)/stamps/3_place_png.hash: $(TOP_DIR)/3_place.def FORCE
