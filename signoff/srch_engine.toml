@@ -9,6 +9,10 @@ gds = "build/engine/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The sample banks are not in the partition, but its bench is the top's
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/engine/func.sdc"]
