@@ -47,6 +47,6 @@ module srch_sram_2p (
   );
 
   // The writer and a stream never meet on one word (DR-10)
-  no_port_collision : assert property (@(posedge clk) !(write && read && (write_addr == read_addr)));
+  no_port_collision : assert property (@(posedge clk) (write && read) |-> (write_addr != read_addr));
 
 endmodule

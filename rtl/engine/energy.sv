@@ -91,14 +91,17 @@ module energy
     end
   end
 
-  logic [3:0][11:0] value;
-  logic [7:0]       read_address;
-  logic [3:1][7:0]  address;
+  logic [3:0][11:0]  value;
+  logic [63:0][47:0] shadow_padded;
+  logic [7:0]        read_address;
+  logic [3:1][7:0]   address;
 
-  assign read_address = slot_base(context_slot) + 8'(read_lane);
+  // Padded with zero lanes to 64, so every value of read_lane is in range
+  assign shadow_padded = 3072'(shadow);
+  assign read_address  = slot_base(context_slot) + 8'(read_lane);
 
   always_ff @(posedge clk) begin
-    value <= shadow[read_lane];
+    value <= shadow_padded[read_lane];
     address <= {address[2:1], read_address};
   end
 
@@ -151,7 +154,7 @@ module energy
   // always holds the flag of the hypothesis at hand; a threshold dump and a
   // drain each turn them once around, back into lane order. Each slot has
   // its own clock gate, so a turn needs no multiplexer.
-  logic [LANES-1:0] dropped [SLOTS];
+  logic [LANES-1:0] dropped [8];
   logic [SLOTS-1:0] flag_turn;
   logic [SLOTS-1:0] flag_in;
   logic [SLOTS-1:0] flag_clk;
@@ -193,6 +196,11 @@ module energy
     assign dropped[slot] = flags;
   end
 
+  // Slot codes above SLOTS are never used, their flags read as clear
+  for (genvar slot = SLOTS; slot < 8; slot++) begin : g_no_slot
+    assign dropped[slot] = '0;
+  end
+
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       group_alive[group] = !(&dropped[query_slot][8*group +: 8]);
@@ -201,6 +209,7 @@ module energy
 
   // Slots waiting to drain, in the order their chunks ended
   logic [SLOTS-1:0][3:0] queue;
+  logic [7:0][3:0]       queue_padded;
   logic [2:0]            queue_head;
   logic [2:0]            queue_tail;
   logic [3:0]            queue_count;
@@ -233,6 +242,8 @@ module energy
     end
   end
 
+  assign queue_padded = 32'(queue);
+
   // Drain: a dropped lane is passed in one cycle, a survivor waits for the
   // permission and for a cycle in which no dump reads or writes a bank
   logic       drain_bank;
@@ -259,7 +270,7 @@ module energy
         DRAIN_IDLE: begin
           if (pop) begin
             drain_state <= DRAIN_SCAN;
-            {drain_bank, drain_slot} <= queue[queue_head];
+            {drain_bank, drain_slot} <= queue_padded[queue_head];
             drain_lane <= '0;
           end
         end

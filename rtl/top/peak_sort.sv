@@ -70,6 +70,7 @@ module peak_sort
   logic [PTR_W-1:0]   wr_ptr [ENGINES];
   logic [PTR_W-1:0]   rd_ptr [ENGINES];
   logic [OCC_W-1:0]   occupancy [ENGINES];
+  transfer_t          fifo_head [ENGINES];
   logic [ENGINES-1:0] non_empty;
   logic [ENGINES-1:0] pop;
   logic [1:0]         turn;
@@ -80,6 +81,16 @@ module peak_sort
     logic [OCC_W-1:0] occupancy_next;
 
     assign occupancy_next = occupancy[e] + OCC_W'(pk_valid[e]) - OCC_W'(pop[e]);
+
+    // Head by compare, so a pointer past the last entry reads nothing
+    always_comb begin
+      fifo_head[e] = '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (rd_ptr[e] == PTR_W'(entry)) begin
+          fifo_head[e] = fifo[e][entry];
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (pk_valid[e]) begin
@@ -139,7 +150,7 @@ module peak_sort
     end else begin
       s0_valid  <= pick_found;
       s0_engine <= pick;
-      s0_item   <= fifo[pick][rd_ptr[pick]];
+      s0_item   <= fifo_head[pick];
       if (pick_found) begin
         turn <= pick + 1'b1;
       end

@@ -88,6 +88,8 @@ module regfile
 
   logic [31:0] threshold_a [STAGES];
   logic [31:0] threshold_n [STAGES];
+  logic [7:0][31:0] stage_threshold_a;
+  logic [7:0][31:0] stage_threshold_n;
   logic [31:0] passes;
   logic [31:0] pass_cycles;
   logic [2:0]  active_count;
@@ -252,7 +254,16 @@ module regfile
   end
 
   // Stage 7 does not exist and reads 0
-  assign thr_value = (thr_stage == 3'd7) ? 32'd0 : (thr_set ? threshold_n[thr_stage] : threshold_a[thr_stage]);
+  always_comb begin
+    stage_threshold_a = '0;
+    stage_threshold_n = '0;
+    for (int s = 0; s < STAGES; s++) begin
+      stage_threshold_a[s] = threshold_a[s];
+      stage_threshold_n[s] = threshold_n[s];
+    end
+  end
+
+  assign thr_value = thr_set ? stage_threshold_n[thr_stage] : stage_threshold_a[thr_stage];
 
   // Pass counters
   // The upper 24 bits take their increment from a flop computed a cycle

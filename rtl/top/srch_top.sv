@@ -54,7 +54,6 @@ module srch_top
   logic smp_reset_n;
   logic core_clear_n;
   logic axi_clear_n;
-  logic smp_clear_n;
 
   srch_reset_sync u_core_reset_sync (
     .clk        (core_clk),
@@ -91,17 +90,6 @@ module srch_top
     .d     (axi_rst_n),
     .q     (axi_clear_n)
   );
-
-  srch_sync u_smp_clear_sync (
-    .clk   (smp_clk),
-    .rst_n (1'b1),
-    .d     (smp_rst_n),
-    .q     (smp_clear_n)
-  );
-
-  // No smp_clk logic crosses with a synchronous clear; the copy is kept for symmetry
-  logic unused_smp_clear;
-  assign unused_smp_clear = smp_clear_n;
 
   // ---------------------------------------------------------------------
   // Sample path
