@@ -67,7 +67,7 @@ ci:
 	$(PYTHON) model/gen_cases.py --check
 	$(SIGNOFF) run signoff/srch_engine.toml --only lock,design,bench --out $(CI_DIR)/engine-function
 	$(SIGNOFF) run signoff/srch_top.toml --only lock,design,bench --out $(CI_DIR)/top-function
-	$(MAKE) engine top
+	$(MAKE) engine engine-views top
 	$(MAKE) check-floorplan
 	$(SIGNOFF) run signoff/srch_engine.toml --early $(BUILD)/engine/3_place.def --out $(CI_DIR)/engine-early
 	$(SIGNOFF) run signoff/srch_top.toml --early $(BUILD)/top/3_place.def --out $(CI_DIR)/top-early
