@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one run that decided something. Slacks are at the slow corner
+with 5% OCV and 0.25 ns uncertainty; hold, DRC and detailed routing come
+with the clock trees in the next stage. The records beside this table give
+the causes and fixes.
+
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| run                 | level  | stage     | WNS (ns) | TNS    | hold  | overflow           | DRC   | area               | record       |
++=====================+========+===========+==========+========+=======+====================+=======+====================+==============+
+| LANES sweep         | engine | synthesis | +0.15 to | 0      | n/a   | n/a                | n/a   | 14,000 to 38,405   | lanes        |
+|                     |        |           | +0.20    |        |       |                    |       | cells              |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| LANES = 40 trial    | engine | placement | +1.812   | 0      | n/a   | 9 edges (scratch   | n/a   | 1.185 mm2 die      | engine_place |
+|                     |        |           |          |        |       | global route)      |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| LANES = 40 trial    | top    | placement | +0.51    | 0      | n/a   | 17% of die over    | n/a   | 8.03 mm2 die       | lanes        |
+|                     |        |           |          |        |       | (routability)      |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| LANES = 24          | engine | placement | +1.759   | 0      | n/a   | not run            | n/a   | 0.847 mm2 die,     | engine_place |
+| (0deb0ac)           |        |           |          |        |       |                    |       | 64% in the core    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| LANES = 24, run 1   | top    | placement | +0.47    | 0      | n/a   | 107,729            | n/a   | 6.94 mm2 die       | top_place    |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| LANES = 24, run 7   | top    | placement | +0.24    | 0      | n/a   | 32,918             | n/a   | 6.94 mm2 die       | top_place    |
+| (0deb0ac)           |        |           |          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
