@@ -1,0 +1,61 @@
+# Plainsong-SRCH
+
+Plainsong-SRCH is the pilot searcher of a cdma2000 1x modem for 450 MHz
+utility-telemetry terminals. It keeps the last 4,096 chips of dual-antenna
+samples in a circular buffer of eight two-port SRAMs, deals search windows
+from the active and neighbour set table to four correlator engines, and
+reports the four strongest peaks of each window on a 64-bit valid/ready
+stream. Tables and thresholds are loaded over a 32-bit AXI4-Lite port. It is
+built in IHP SG13G2 at 125 MHz as the top level `srch_top`, which holds four
+copies of the hardened partition `srch_engine`, each with 24 correlator
+lanes at half-chip spacing.
+
+![srch_top as placed](runs/top_place.png)
+
+The design is **not signed off**. Both levels are synthesized and placed at
+full size; clock trees, routing, GDS and the full sign-off run come next.
+The specification is in doc/ (`spec.rst`, `interface.rst`,
+`design_review.rst`), and the records of the runs are in runs/.
+
+## Targets
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock, slow corner with OCV | 8.0 ns | engine placed WNS +1.759 ns, top placed WNS +0.24 ns (ideal clocks, no hold yet) | runs/engine_place.rst, runs/top_place.rst, 0deb0ac |
+| uncertainty | 0.25 ns setup, 50 ps hold | in both levels' constraints, early sign-off PASS | CI early runs, 0deb0ac |
+| core to AXI pin skew | 150 ps (doc/spec.rst) | added to the inter-clock uncertainty (0.40 / 0.20 ns) | constraints/top/func.sdc |
+| I/O budgets | AXI 7.2 ns, results 3.2 / 3.6 ns, samples 45 ns | early sign-off sdc PASS, 22 of 22 items | CI early run, 0deb0ac |
+| outline | 1.4:1, at most 7 mm2 | 3,116.16 x 2,226.42 um, 6.938 mm2, 1.400 | floorplan check, 0deb0ac |
+| utilization in the partition | 62% | 61.7% at the floorplan, 64% placed | engine floorplan report, 0deb0ac |
+| channels between partitions | at most 40 um | 39.84 um | floorplan check, 0deb0ac |
+| keep-out | a fifth of the short side, north-east | 445.28 um square, no cells, no wires below TopMetal1 | floorplan check, 0deb0ac |
+| pin sides | samples west, AXI and results south | 20 of 20 west, 172 of 172 south | floorplan check, 0deb0ac |
+| routing layers | engine Metal1-Metal4, top to Metal5 | settings and check PASS; routing not run yet | floorplan check |
+| global route | no overflow (DR-7) | 32,918 tracks of overflow: **open** | runs/top_place.rst, 0deb0ac |
+| cells | engine about 25,000 (limit 50,000), top about 22,000 (limit 44,000) | engine 19,088 at LANES = 24, top 31,948 | runs/lanes.rst |
+| LANES | 48 planned, 16 to 56 | 24, set by the outline (DR-6) | runs/lanes.rst |
+| pass time | at most 256 cycles | bench not passing yet: **open** | tb/pending |
+| static IR drop, EM | 3% per rail, LEF DC limits | not run yet | |
+| hold at fast | no violation | not run yet | |
+
+## Tools
+
+The project needs these installed tools: the synthesis, place-and-route,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+with their versions and the steps each runs; OpenROAD, Verilator, KLayout
+and Python 3.11 with NumPy; the IHP SG13G2 PDK in `$PDK_ROOT`; and the
+`signoff` command, which is the project's sign-off.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make engine`, `make top` | each level from RTL to placement, stage by stage, redone when an input's content changes |
+| `make engine-views` | the engine's abstract and timing views for the top |
+| `make check-floorplan` | the placed layouts against the floorplan and scan targets |
+| `make cases` | the bench's cases from the reference model |
+| `make ci` | the test command: model self-tests, the function checks of both levels (`signoff run --only lock,design,bench`), placement of both levels, the floorplan targets and `signoff run --early` on both placed layouts |
+
+`build/` is a link to a folder under `/var/cache` that the user makes; the
+Makefile creates a plain folder when it is missing. CI runs `bash .ci/run`,
+which checks the tools and runs `make ci`.
