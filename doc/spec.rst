@@ -359,6 +359,57 @@ TopMetal2, with Metal5 straps only over the banks, and joins each engine
 from TopMetal2 to its TopMetal1 pins. The 3% static drop per rail is shared
 as 2.0% inside the engine and 1.0% at the top.
 
+Sizes and margins
+-----------------
+
+LANES is 24. The first synthesis gave about 620 cells and 12,700 um2 (with
+scan flip-flops) a lane, and an engine of 19,088 cells at 24 lanes. At 32
+lanes, the value nearest the planned 25,000 cells, the die would pass 7 mm2
+once the bank gaps are wide enough to route, so the rule of DR-6 takes 24,
+the largest value that fits. An engine has 4,134 flip-flops and ``SLOTS`` is
+8.
+
++------------------------------+------------------------------------------------------------+
+| size                         | value and derivation                                       |
++==============================+============================================================+
+| engine area                  | (408,625 um2 of cells with scan twins + 98,977 um2 of      |
+|                              | energy banks) / 0.62 = 0.819 mm2 of core, 1,144.8 x        |
+|                              | 718.2 um; die 1,154.4 x 733.3 um                           |
++------------------------------+------------------------------------------------------------+
+| die                          | set by the bank row ``[bank][gap][bank][gap][bank][bank]   |
+|                              | [east gap]`` with 100 um gaps under the port groups and an |
+|                              | 80 um east gap: 3,116.16 um wide, 2,226.42 um high (1.4:1),|
+|                              | 6.938 mm2                                                  |
++------------------------------+------------------------------------------------------------+
+| crossbar band                | what the height leaves after two engines, two bank rows    |
+|                              | and two 37 um spaces: 222.5 um                             |
++------------------------------+------------------------------------------------------------+
+| keep-out                     | a fifth of 2,226.42 um: a 445.3 um square                  |
++------------------------------+------------------------------------------------------------+
+| bank read                    | 6.93 ns from the clock to DOUT with OCV into a register at |
+|                              | the pins, 0.34 ns of setup and 0.25 ns of uncertainty,     |
+|                              | which leaves 0.48 ns before clock skew                     |
++------------------------------+------------------------------------------------------------+
+| SRAM input hold              | 1.03 ns at slow and 0.40 ns at fast on data and mask, 0.85 |
+|                              | and 0.34 ns on the address, so each SRAM input needs two   |
+|                              | or three delay cells after the clock tree                  |
++------------------------------+------------------------------------------------------------+
+| engine ports                 | 5.0 ns of input and output delay against ``clk``: the top's|
+|                              | band register and about 0.5 mm of wire take 5 ns, which    |
+|                              | leaves 2.75 ns inside the engine after the uncertainty for |
+|                              | the pin buffer and the pin register. The minimum delay of  |
+|                              | 0.3 ns is the band register's clock-to-output              |
++------------------------------+------------------------------------------------------------+
+| PN and dump fan-out          | one registered copy for each of the three groups of eight  |
+|                              | lanes, so no data net drives more than 9 pins before       |
+|                              | repair and 8 after                                         |
++------------------------------+------------------------------------------------------------+
+| bank read to lane input      | four cycles, one under the bound of five                   |
++------------------------------+------------------------------------------------------------+
+| pass and sustained rate      | 256 cycles a pass; ``(1,024 + 6 + 1.5) / 4 = 257.9`` cycles |
+|                              | a pass sustained at four stages                            |
++------------------------------+------------------------------------------------------------+
+
 Budgets
 -------
 
