@@ -59,7 +59,7 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=smp_reset",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=crossing",
       "+test=misc"
     ]
