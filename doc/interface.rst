@@ -159,9 +159,12 @@ Registers
 ---------
 
 The register space is 4 KB. Registers are 32 bits wide; ``s_axi_wstrb``
-selects the bytes written, in registers and in the set table alike. A
-reserved address reads 0 and ignores writes, with an OKAY response. Only an
-access cut by a core reset answers SLVERR.
+selects the bytes written, in registers and in the set table alike, and a
+write with no strobe set changes nothing. A reserved address reads 0 and
+ignores writes, and so do the unused bits of every register; a write to a
+read-only register is ignored. All of these answer OKAY. Only an access cut
+by a core reset answers SLVERR. After a walk with ONCE set, CTRL reads ONCE
+alone. PASS_CYCLES grows by exactly 256 for every pass.
 
 +---------------+------------------+------+-------+-----------------------------------------------+
 | address       | name             | type | reset | fields                                        |

@@ -167,9 +167,12 @@ last chip also lies at least 16 chips behind the writer,
 to run, so that the jump state and the first command are ready when that
 stream ends. The start then waits for the previous stream to end and for up
 to three cycles more, until the stream's first pair ``c0 / 2`` matches the
-engine's slot. At the specified sample rate the writer adds at most one
-chip in that time, so the bounds still hold at the start with 14 chips to
-spare. A stream is ``256 * S + LANES / 4``
+engine's slot. At the specified sample rate (one chip every 102 core
+cycles) the writer adds at most one chip in that time, so the bounds still
+hold at the start with 14 chips to spare. The scheduler's own check allows
+two chips in that time, which holds for any sample rate up to one chip
+every 28 core cycles while a search runs; faster rates are only for filling
+the buffer before a search. A stream is ``256 * S + LANES / 4``
 pairs long, one a cycle without a gap. The extra ``LANES / 4`` pairs fill
 the delay line for the upper lanes, so each stream costs ``LANES / 4``
 cycles of fill and up to three of alignment.
