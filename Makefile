@@ -56,7 +56,7 @@ clean:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# Continuous integration: the model's self-tests, the function checks of
+# Continuous integration: the model's self-tests, the function checks and mutants of
 # both levels, the flow at full size through placement, the placed
 # floorplan against its targets, and the early sign-off of both layouts
 SIGNOFF ?= signoff
@@ -65,8 +65,8 @@ CI_DIR := $(BUILD)/ci
 ci:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
-	$(SIGNOFF) run signoff/srch_engine.toml --only lock,design,bench --out $(CI_DIR)/engine-function
-	$(SIGNOFF) run signoff/srch_top.toml --only lock,design,bench --out $(CI_DIR)/top-function
+	$(SIGNOFF) run signoff/srch_engine.toml --only lock,design,bench,mutants --out $(CI_DIR)/engine-function
+	$(SIGNOFF) run signoff/srch_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top-function
 	$(MAKE) engine engine-views top
 	$(MAKE) check-floorplan
 	$(SIGNOFF) run signoff/srch_engine.toml --early $(BUILD)/engine/3_place.def --out $(CI_DIR)/engine-early
