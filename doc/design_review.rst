@@ -81,3 +81,63 @@ are named by their ``+test=`` argument.
 | R2-6  | medium   | An AXI access accepted when the core is  | Such an access is answered SLVERR and      | bench ``core_reset``         |
 |       |          | reset had no defined outcome             | withdrawn before the core leaves reset     |                              |
 +-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+
+Status
+------
+
+The status below is from the sign-off bench check of both levels (all
+twelve runs pass) and from the placement runs of both levels.
+
++-------+-------------------------------------------------------------------------+
+| case  | status                                                                  |
++=======+=========================================================================+
+| DR-1  | passes: every survivor's energy of the 128- and 256-chip cases equals   |
+|       | the model's                                                             |
++-------+-------------------------------------------------------------------------+
+| DR-2  | passes at LANES = 24 with the shadow assertion in every run. The bench  |
+|       | cannot change LANES, so the largest LANES is covered only by the        |
+|       | engine's unit simulation at 56 lanes, not by the bench                  |
++-------+-------------------------------------------------------------------------+
+| DR-3  | passes (``deal``: 23 chunks of up to four stages on four engines)       |
++-------+-------------------------------------------------------------------------+
+| DR-4  | passes: 10,000 cycles of ``res_ready`` low and a hold of over 56,000    |
+|       | cycles with live samples, no word lost or changed                       |
++-------+-------------------------------------------------------------------------+
+| DR-5  | passes: no window before the roll 10,000 chips after the core reset     |
++-------+-------------------------------------------------------------------------+
+| DR-6  | done: LANES = 24, derivation in the runs record on LANES                |
++-------+-------------------------------------------------------------------------+
+| DR-7  | open: the floorplan check holds every port group over a gap of about    |
+|       | 107 um, but global route still overflows (32,918 tracks)                |
++-------+-------------------------------------------------------------------------+
+| DR-8  | passes: passes start at phases 32766, 32767 and 0, and cross the        |
+|       | insertion on even and odd chips                                         |
++-------+-------------------------------------------------------------------------+
+| DR-9  | passes: each reset at every core cycle of a register write and read     |
++-------+-------------------------------------------------------------------------+
+| DR-10 | passes: the bank assertion holds in every run, with streams at both     |
+|       | ends of the buffer                                                      |
++-------+-------------------------------------------------------------------------+
+| DR-11 | done at placement: no data net over 8 pins after repair                 |
++-------+-------------------------------------------------------------------------+
+| DR-12 | open: hold on the SRAM inputs comes with the clock trees                |
++-------+-------------------------------------------------------------------------+
+| DR-13 | measured: 256 cycles a pass, 263.2 sustained over the whole workload    |
+|       | (start and drain of the walk included), against 257.9 derived for       |
+|       | streams alone                                                           |
++-------+-------------------------------------------------------------------------+
+| DR-14 | passes: the full-scale case reaches sums of 7168 without wrapping       |
++-------+-------------------------------------------------------------------------+
+| R2-1  | passes (``backpressure``, long hold with live samples)                  |
++-------+-------------------------------------------------------------------------+
+| R2-2  | passes (``axi_reset``, ``crossing``); the bench sees only the ports, so |
+|       | an assertion inside a setup window is beyond what simulation shows      |
++-------+-------------------------------------------------------------------------+
+| R2-3  | passes (``deal`` with a window whose last chunk loses everything)       |
++-------+-------------------------------------------------------------------------+
+| R2-4  | passes (``smp_reset``: discarded windows rerun, peak at the pilot)      |
++-------+-------------------------------------------------------------------------+
+| R2-5  | in the constraints; judged by the timing of the next stage              |
++-------+-------------------------------------------------------------------------+
+| R2-6  | passes (``core_reset``: SLVERR, and the access never acts later)        |
++-------+-------------------------------------------------------------------------+
