@@ -395,7 +395,9 @@ file acts on the core edge in the middle of an axi_clk cycle, so that the
 AXI side always sees the acknowledge before a core reset can clear it. An
 access answers OKAY once its acknowledge has been seen. An accepted access
 without an acknowledge when the core reset is seen is answered SLVERR; it
-has not acted and never acts later. A write whose address was taken before
+has not acted and never acts later. Every access waiting at that moment is
+answered at once, so a read and a write that wait together get their
+SLVERR responses in the same axi_clk cycle. A write whose address was taken before
 the core reset and whose data arrives afterwards is answered SLVERR too. A
 register write acknowledged in the two core cycles after ``core_rst_n``
 falls is answered OKAY and then overwritten by the reset, as if the write
