@@ -419,12 +419,47 @@ def case_empty(lanes):
     return case
 
 
+def case_gating(lanes):
+    case = Case("gating", lanes, seed=82)
+    rng = np.random.default_rng(case.seed)
+    groups = lanes // 8
+    chunks = model.ENGINES + 1
+
+    # one entry a lane group, each starting 8 hypotheses later on the same pilots
+    for group in range(groups):
+        case.table[group] = model.encode_entry(140, -30 - 4 * group, chunks, 4, 256)
+    case.count = groups
+    fill_unused(case, rng)
+    pilots = [(0, lanes * chunk, 10.0, None) for chunk in range(1, chunks)]
+    case.marks = [Mark(group, lanes * chunk + 8 * group, "keep")
+                  for group in range(groups) for chunk in range(1, chunks)]
+    case.samples = noisy_samples(case, pilots, rng)
+
+    # stage 0 keeps only the first lane of one group in chunks 1 and up
+    opened = case.walk([0] * 7, [0] * 7)
+    wanted = {(m.entry, m.hypothesis) for m in case.marks}
+    kept, others = [], []
+    for window in opened:
+        for chunk in window.chunks:
+            for lane in range(lanes):
+                key = (window.entry_index, chunk.index * lanes + lane)
+                (kept if key in wanted else others).append(int(chunk.energy[lane, 0]))
+    check(min(kept) > max(others), "gating: stage 0 cannot split the pilots from the rest")
+    case.thresholds_active = [int(np.sqrt(min(kept) * max(others)))] + [0] * 6
+    case.windows = case.walk()
+    for window in case.windows:
+        peaks = {h for h, _ in window.peaks}
+        check(len(peaks) == chunks - 1 and all((window.entry_index, h) in wanted for h in peaks),
+              f"gating: entry {window.entry_index} peaks {window.peaks}")
+    return case
+
+
 def all_cases(lanes):
     cases = [case_basic(lanes),
              coherent_case("coherent128", lanes, 128, 5, 21, (1.1, 2.6, 4.5, 8.0)),
              coherent_case("coherent256", lanes, 256, 4, 22, (1.1, 2.6, 4.5)),
              case_deal(lanes), case_insertion(lanes), case_fullscale(lanes),
-             case_workload(lanes), case_empty(lanes)]
+             case_workload(lanes), case_empty(lanes), case_gating(lanes)]
     for case in cases:
         if case.marks:
             check_marks(case)

@@ -307,7 +307,7 @@ def test_cases_agree_with_model():
     lanes = model.package_lanes()
     expected = {case.name: gen_cases.case_files(case) for case in gen_cases.all_cases(lanes)}
     assert set(expected) == {"basic", "coherent128", "coherent256", "deal", "insertion",
-                             "fullscale", "workload", "empty"}
+                             "fullscale", "workload", "empty", "gating"}
     for name, files in expected.items():
         folder = gen_cases.CASES_DIR / name
         assert folder.is_dir(), f"{folder} is missing, run make cases"

@@ -1339,6 +1339,13 @@ module srch_top_tb;
     run_case(second);
   endtask
 
+  // Chunks whose one survivor is the first lane of its group, on every engine and group
+  task automatic test_deal();
+    test_pair("deal", "empty");
+    ready_percent = 70;
+    run_case("gating");
+  endtask
+
   task automatic test_backpressure();
     longint chips_before;
     logic [31:0] status;
@@ -1685,6 +1692,62 @@ module srch_top_tb;
     end
   endtask
 
+  // A core reset falls a given number of core cycles after a read and a write of one set-table
+  // entry are offered together, so that the write waits behind the read on the register link
+  task automatic cut_pair_by_core_reset(int delay, int target);
+    logic [11:0] addr;
+    logic [31:0] old_value, data, read_data, value;
+    logic [1:0] read_resp, write_resp;
+    bit read_done, write_done;
+    longint unsigned read_cycle, write_cycle;
+    addr = table_addr(target);
+    old_value = model_table[target];
+    data = ~old_value & 32'hbfff_ffff;
+    axi_tick();
+    fork
+      begin
+        axi_read(addr, 0, 0, read_data, read_resp, read_done);
+        read_cycle = cycle;
+      end
+      begin
+        axi_write(addr, data, 4'hf, 0, 0, 0, write_resp, write_done);
+        write_cycle = cycle;
+      end
+      begin
+        repeat (delay) @(posedge core_clk);
+        #0.4;
+        pulse_core_reset(407.0);
+      end
+    join
+    if (!read_done || !write_done)
+      fail($sformatf("read and write cut by the core reset %0d cycles in: %s unanswered", delay,
+                     read_done ? "write" : "read"));
+    if (read_resp !== RESP_OKAY && read_resp !== RESP_SLVERR)
+      fail($sformatf("read cut by the core reset %0d cycles in: response %b", delay, read_resp));
+    if (write_resp !== RESP_OKAY && write_resp !== RESP_SLVERR)
+      fail($sformatf("write cut by the core reset %0d cycles in: response %b", delay, write_resp));
+    if (read_resp === RESP_OKAY && read_data !== old_value)
+      fail($sformatf("read served before the write, %0d cycles before the core reset: 0x%08h, expected 0x%08h",
+                     delay, read_data, old_value));
+    if (read_resp === RESP_SLVERR && write_resp !== RESP_SLVERR)
+      fail($sformatf("write behind a read cut by the core reset %0d cycles in: response %b, expected SLVERR",
+                     delay, write_resp));
+    if (read_resp === RESP_SLVERR && write_resp === RESP_SLVERR && read_cycle != write_cycle)
+      fail($sformatf("read and write cut by one core reset %0d cycles in answered %0d cycles apart", delay,
+                     int'(write_cycle) - int'(read_cycle)));
+
+    // an access in the first cycle after the reset
+    axi_tick();
+    read_reg(addr, value);
+    model_core_reset();
+    if (value !== (write_resp === RESP_OKAY ? data : old_value))
+      fail($sformatf("set-table write answered %b behind a read, core reset %0d cycles in: reads 0x%08h, old 0x%08h, new 0x%08h",
+                     write_resp, delay, value, old_value, data));
+    model_table[target] = value;
+    core_cycles(60);
+    expect_reg(addr, value, "set-table entry well after a write cut behind a read");
+  endtask
+
   // A sample or core reset falls a given number of core cycles after a chip word's late sample
   task automatic cut_sample_word(bit core, int delay);
     logic [31:0] status, fill;
@@ -1737,6 +1800,7 @@ module srch_top_tb;
       cut_by_core_reset(2, delay, 1'b0, (delay + 1) % 4);
       if (delay % 2 == 0) cut_by_core_reset(1, delay, 1'b1, (delay + 2) % 4);
     end
+    for (int delay = 0; delay <= read_span + write_span + 2; delay++) cut_pair_by_core_reset(delay, delay % 4);
     run(DO_CHECK_MODEL, 1, .text("after the core reset sweep"));
 
     smp_period = smp_fast;
@@ -1880,7 +1944,7 @@ module srch_top_tb;
       "workload": test_workload();
       "axi": test_axi();
       "coherent": test_pair("coherent128", "coherent256");
-      "deal": test_pair("deal", "empty");
+      "deal": test_deal();
       "insertion": test_pair("insertion", "fullscale");
       "backpressure": test_backpressure();
       "core_reset": test_core_reset();
