@@ -13,7 +13,8 @@ lanes at half-chip spacing.
 ![srch_top as placed](runs/top_place.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
-full size; clock trees, routing, GDS and the full sign-off run come next.
+full size, and the testbench passes at both levels; clock trees, routing,
+GDS and the full sign-off run come next. Open items stand in tb/pending.
 The specification is in doc/ (`spec.rst`, `interface.rst`,
 `design_review.rst`), and the records of the runs are in runs/.
 
@@ -34,7 +35,9 @@ The specification is in doc/ (`spec.rst`, `interface.rst`,
 | global route | no overflow (DR-7) | 32,918 tracks of overflow: **open** | runs/top_place.rst, 0deb0ac |
 | cells | engine about 25,000 (limit 50,000), top about 22,000 (limit 44,000) | engine 19,088 at LANES = 24, top 31,948 | runs/lanes.rst |
 | LANES | 48 planned, 16 to 56 | 24, set by the outline (DR-6) | runs/lanes.rst |
-| pass time | at most 256 cycles | bench not passing yet: **open** | tb/pending |
+| pass time | at most 256 cycles | 256 (`FIGURE pass_cycles`, workload run); 263.2 sustained over the whole walk | sign-off bench check, 0970860 |
+| bench | every run passes | 12 of 12 runs, 18 s in Verilator, at both levels | sign-off bench check |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 16 of 20; engine 25 of 30: **open** (tb/pending) | sign-off mutants check |
 | static IR drop, EM | 3% per rail, LEF DC limits | not run yet | |
 | hold at fast | no violation | not run yet | |
 
