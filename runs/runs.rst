@@ -26,3 +26,9 @@ the causes and fixes.
 | LANES = 24, run 7   | top    | placement | +0.24    | 0      | n/a   | 32,918             | n/a   | 6.94 mm2 die       | top_place    |
 | (0deb0ac)           |        |           |          |        |       |                    |       |                    |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| CI, clean clone     | engine | placement | +1.933   | 0      | n/a   | not run            | n/a   | 19,240 cells,      | engine_place |
+| (bd002e6)           |        |           |          |        |       |                    |       | 0.848 mm2 die      |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| CI, clean clone     | top    | placement | +0.33    | 0      | n/a   | not run            | n/a   | 32,000 cells,      | top_place    |
+| (bd002e6)           |        |           |          |        |       |                    |       | 6.954 mm2 die      |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
