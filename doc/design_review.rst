@@ -28,7 +28,7 @@ are named by their ``+test=`` argument.
 |       |          | shadows                                  | slots                                      |                              |
 +-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
 | DR-5  | high     | A core reset alone lost the short-code   | Phase-valid bit, cleared by either reset   | bench ``core_reset``         |
-|       |          | phase until the next roll               | and set by the next roll                   |                              |
+|       |          | phase until the next roll                | and set by the next roll                   |                              |
 +-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
 | DR-6  | high     | 48 lanes did not fit the outline         | LANES from the first synthesis, nearest    | first synthesis and          |
 |       |          |                                          | 25,000 cells while the outline stays       | placement record             |

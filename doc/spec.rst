@@ -409,8 +409,8 @@ the largest value that fits. An engine has 4,134 flip-flops and ``SLOTS`` is
 +------------------------------+------------------------------------------------------------+
 | bank read to lane input      | four cycles, one under the bound of five                   |
 +------------------------------+------------------------------------------------------------+
-| pass and sustained rate      | 256 cycles a pass; ``(1,024 + 6 + 1.5) / 4 = 257.9`` cycles |
-|                              | a pass sustained at four stages                            |
+| pass and sustained rate      | 256 cycles a pass, and ``(1,024 + 6 + 1.5) / 4 = 257.9``   |
+|                              | cycles a pass sustained at four stages                     |
 +------------------------------+------------------------------------------------------------+
 
 Budgets
