@@ -56,6 +56,21 @@ clean:
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# Every bench run in the four-state simulator, with the plusargs that the
+# design description lists; a run passes when its last line is BENCH PASS
+BENCH_DIR := $(BUILD)/bench
+BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: bench
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | sed 's/^+test=//; s/,.*//'); \
+	  $(SIM) -f tb/bench.f --top srch_top_tb $$(echo $$run | tr ',' ' ') +period_ns=8 > $(BENCH_DIR)/$$name.log 2>&1; \
+	  if [ "$$(tail -n 1 $(BENCH_DIR)/$$name.log)" = "BENCH PASS" ]; then echo "pass  $$name"; \
+	  else echo "FAIL  $$name, see $(BENCH_DIR)/$$name.log"; failed=1; fi; \
+	done; exit $$failed
+
 # Continuous integration: the model's self-tests, the function checks and mutants of
 # both levels, the flow at full size through placement, the placed
 # floorplan against its targets, and the early sign-off of both layouts
@@ -65,6 +80,7 @@ CI_DIR := $(BUILD)/ci
 ci:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
+	$(MAKE) bench
 	$(SIGNOFF) run signoff/srch_engine.toml --only lock,design,bench,mutants --out $(CI_DIR)/engine-function
 	$(SIGNOFF) run signoff/srch_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top-function
 	$(MAKE) engine engine-views top

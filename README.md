@@ -57,7 +57,8 @@ and Python 3.11 with NumPy; the IHP SG13G2 PDK in `$PDK_ROOT`; and the
 | `make engine-views` | the engine's abstract and timing views for the top |
 | `make check-floorplan` | the placed layouts against the floorplan and scan targets |
 | `make cases` | the bench's cases from the reference model |
-| `make ci` | the test command: model self-tests, the function checks of both levels (`signoff run --only lock,design,bench`), placement of both levels, the floorplan targets and `signoff run --early` on both placed layouts |
+| `make bench` | every bench run in the four-state simulator |
+| `make ci` | the test command: model self-tests, the bench in the four-state simulator, the function checks of both levels (`signoff run --only lock,design,bench`), placement of both levels, the floorplan targets and `signoff run --early` on both placed layouts |
 
 `build/` is a link to a folder under `/var/cache` that the user makes; the
 Makefile creates a plain folder when it is missing. CI runs `bash .ci/run`,
