@@ -55,3 +55,19 @@ set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.25}
 set place_density 0.72
 set setup_margin 0.0
 set fanout_report_count 12
+
+## Clock tree
+
+# Liberty's fanout limit of 8 holds on the clock nets too
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# Hold repair keeps 0.1 ns in hand, because the banks' data and address
+# inputs, which need about 1 ns of hold, lose some of it to routing
+set hold_margin 0.1
+
+## Routing
+
+# Signals and clocks end on Metal4, below the grid
+set route_layers Metal2-Metal4
+set route_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.25}

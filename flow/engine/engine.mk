@@ -122,3 +122,29 @@ $(ENGINE_DIR)/stamps/3_views_%.hash: $(ENGINE_DIR)/3_place.odb FORCE
 $(ENGINE_DIR)/views/srch_engine_%.lib: $(ENGINE_DIR)/stamps/3_views_%.hash
 	$(call logged,$(ENGINE_DIR)/logs/3_views_$*.log,$(ENGINE_ENV) LIB_FILES="$(ENGINE_VIEW_LIBS_$*)" \
 	  VIEW_CORNER=$* $(PNR) flow/engine/views.tcl)
+
+# Clock tree and the repairs behind it, at the slow and fast corners
+ENGINE_LIBS_FAST := $(ENGINE_VIEW_LIBS_fast)
+
+.PHONY: engine-cts engine-route
+engine-cts: $(ENGINE_DIR)/4_cts.odb
+engine-route: $(ENGINE_DIR)/5_route.def
+
+$(ENGINE_DIR)/stamps/4_cts.hash: $(ENGINE_DIR)/3_place.odb FORCE
+	$(call stamp,$(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/1_synth.sdc $(ENGINE_SDC_ALL) flow/engine/cts.tcl \
+	  flow/common/reports.tcl $(ENGINE_COMMON) $(ENGINE_LIBS) $(ENGINE_LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl, \
+	  $(ENGINE_SETTINGS) $(call settings_through,$(ENGINE_CONFIG),Clock tree))
+
+$(ENGINE_DIR)/4_cts.odb: $(ENGINE_DIR)/stamps/4_cts.hash
+	$(call logged,$(ENGINE_DIR)/logs/4_cts.log,$(ENGINE_ENV) FAST_LIB_FILES="$(ENGINE_LIBS_FAST)" \
+	  $(PNR) flow/engine/cts.tcl)
+
+# Global and detailed routing
+$(ENGINE_DIR)/stamps/5_route.hash: $(ENGINE_DIR)/4_cts.odb FORCE
+	$(call stamp,$(ENGINE_DIR)/4_cts.odb $(ENGINE_DIR)/1_synth.sdc $(ENGINE_SDC_ALL) flow/engine/route.tcl \
+	  $(ENGINE_COMMON) $(ENGINE_LIBS) $(ENGINE_LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl, \
+	  $(ENGINE_SETTINGS) $(call settings_through,$(ENGINE_CONFIG),Routing))
+
+$(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/5_route.def &: $(ENGINE_DIR)/stamps/5_route.hash
+	$(call logged,$(ENGINE_DIR)/logs/5_route.log,$(ENGINE_ENV) FAST_LIB_FILES="$(ENGINE_LIBS_FAST)" \
+	  $(PNR) flow/engine/route.tcl)
