@@ -32,3 +32,8 @@ the causes and fixes.
 | CI, clean clone     | top    | placement | +0.33    | 0      | n/a   | not run            | n/a   | 32,000 cells,      | top_place    |
 | (bd002e6)           |        |           |          |        |       |                    |       | 6.954 mm2 die      |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| engine clock tree   | engine | detailed  | +1.682   | 0      | +0.251| 13 tracks (Metal3) | 0     | 65.5% in the core  | engine_route |
+| and routing         |        | route     | (fast    |        | slow, |                    |       |                    |              |
+|                     |        |           | +2.413)  |        | +0.083|                    |       |                    |              |
+|                     |        |           |          |        | fast  |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
