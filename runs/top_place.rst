@@ -118,3 +118,66 @@ Not checked
   of which it writes at most 10,000 in each direction, so it understates
   the worst areas. The totals above are the router's own.
 * Power drop over the grid was not analysed.
+
+East column by module
+---------------------
+
+The engine abstract is now 1,156.3 um wide, and with it the committed
+settings give a die of 3,118 x 2,230 um and about 32,900 tracks of overflow.
+A census of the nets of run 7 by area showed where the vertical traffic
+came from. 712 nets joined the band to the south-east column and 519 joined
+it to the north-east column. Most of them belonged to the peak sorter's
+FIFOs, whose read multiplexers had been pulled half into the south-east
+column, so every entry bit crossed the lower east gap, and to the register
+file's thresholds, which sat in the band between the link from the AXI
+slave and the scheduler that reads them.
+
+Each half of the east column is now a region of its own modules and of the
+logic in front of their registers, found by walking back from the
+registers' D pins (and, in the south-east, from the output ports). The
+north-east half holds the scheduler, the mask unit and the register file,
+the south-east half the peak sorter, the result stream, the AXI slave and
+the reset synchronizers. The peak sorter's FIFOs, their pointers, the drain
+and stage 0 stay out of both, so they are placed in the band beside the
+crossbar and only stage 0 (45 nets) goes down to the south-east. The east
+gap is 88 um rather than 80, the widest that keeps the die under 7 mm2
+(3,126.24 x 2,233.98 um, 6.984 mm2), and the band grows to 230.1 um.
+
+.. code-block:: text
+
+   place: region north_east, 9577 cells, 184837 um2 of cells in 320500 um2 (58%)
+   place: region south_east, 7262 cells, 145421 um2 of cells in 510796 um2 (28%)
+
+Run 8 tried the placement that the record had proposed, with the FIFOs and
+their drain in the south-east half. That half then holds 341,505 um2 of cells
+in 510,796 um2 (67%), the band's 172 pk nets and the FIFOs' own wiring
+meet in it, and the overflow trebled. Run 9 keeps the FIFOs in the band.
+
++---------------------------+---------+---------+---------+---------+---------+---------+
+| run                       | Metal2  | Metal3  | Metal4  | Metal5  | total   | WNS     |
+|                           |         |         |         |         |         | (ns)    |
++===========================+=========+=========+=========+=========+=========+=========+
+| 7, committed settings     | 13,445  | 5,187   | 11,019  | 3,267   | 32,918  | +0.24   |
++---------------------------+---------+---------+---------+---------+---------+---------+
+| 8, FIFOs in the south-east| 41,450  | 9,473   | 42,425  | 6,740   | 100,088 | -0.90   |
++---------------------------+---------+---------+---------+---------+---------+---------+
+| 9, FIFOs in the band,     | 10,237  | 7,118   | 8,043   | 4,589   | 29,987  | +0.41   |
+| 88 um east gap            |         |         |         |         |         |         |
++---------------------------+---------+---------+---------+---------+---------+---------+
+
+Run 7 is the earlier abstract's; the committed settings were not rerun on
+the new one. In run 9 the lower east gap's vertical overflow falls from 4,045
+to 951 and that over the lower bank row from 7,596 to 1,977, and every
+floorplan target passes. DR-7 is still **not** met. The upper side now
+carries most of the vertical overflow (upper east gap 4,316, upper bank row
+4,565, upper gap 2 1,754), and the band's horizontal overflow rose from
+3,698 to 9,826 because the FIFOs fill its east half. Of the nets that now
+cross a bank row, nearly all have buffers in the band. They are repair
+buffers of nets between the two halves of the east column (the AXI link to
+the register file, the scheduler's deals and windows to the peak sorter) and
+of the reset trees, which the router takes straight through the band.
+
+The Metal5 straps over the banks (2.0 um every 10.08 um) take about a
+quarter of the east-west tracks there, but the overflow over the banks is
+vertical, so they were left alone, as were the layer adjustments.
+Detailed routing and hold were not run.

@@ -33,7 +33,7 @@ set engine_channel 40.0
 set engine_bank_space 40.0
 set bank_gap 100.0
 set bank_space 20.16
-set east_gap 80.0
+set east_gap 88.0
 set band_height_min 120.0
 set east_width 450.0
 set table_space 20.0
@@ -82,6 +82,16 @@ set setup_margin 0.0
 set max_buffer_percent 20
 set path_report_count 20
 set fanout_copies u_xbar.bank_out*
+
+# Modules kept in each half of the east column, with the logic that feeds
+# their registers. The peak sorter's input FIFOs, their drain and stage 0
+# stay in the band beside the crossbar, so only stage 0 leaves it.
+set north_east_modules {u_scheduler u_mask_unit u_regfile}
+set south_east_modules {u_peak_sort u_res_stream u_axi_slave u_core_reset_sync u_axi_reset_sync
+  u_core_clear_sync u_axi_clear_sync}
+set band_front {u_peak_sort.fifo* u_peak_sort.wr_ptr* u_peak_sort.rd_ptr* u_peak_sort.occupancy*
+  u_peak_sort.non_empty* u_peak_sort.pk_ready* u_peak_sort.turn* u_peak_sort.s0_*}
+set south_east_ports {s_axi_* res_*}
 
 # Global route estimate
 set congestion_iterations 50

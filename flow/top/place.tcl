@@ -73,6 +73,106 @@ dict for {name entry} $regions {
     {*}[lmap value $box {microns $value}] [llength [lsort -unique $members]]]
 }
 
+# Halves of the east column
+#
+# Each half is a region of its own modules' registers and of the logic in
+# front of them, so that the placer keeps the peak sorter's FIFOs and the
+# register file's thresholds, which it had pulled half into the band, out of
+# the column. The boxes step round the table strips, which are regions of
+# their own.
+proc box_of_inst {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc in_band_front {name} {
+  foreach pattern $::band_front {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc column_members {modules ports} {
+  set block [ord::get_db_block]
+  set registers {}
+  set pins {}
+  foreach module $modules {
+    foreach cell [get_cells -quiet $module.*] {
+      set name [get_full_name $cell]
+      if {![in_band_front $name]} {
+        set pin [get_pins -quiet $name/D]
+        if {[llength $pin]} {
+          lappend pins {*}$pin
+        }
+        lappend registers $name
+      }
+    }
+  }
+  set cone {}
+  if {[llength $pins]} {
+    lappend cone {*}[get_fanin -to $pins -flat -only_cells]
+  }
+  set outputs [get_ports -quiet -filter "direction == output" $ports]
+  if {[llength $outputs]} {
+    lappend cone {*}[get_fanin -to $outputs -flat -only_cells]
+  }
+  foreach cell $cone {
+    set name [get_full_name $cell]
+    if {[string match u_* $name] || [in_band_front $name]} {
+      continue
+    }
+    lappend registers $name
+  }
+  set members {}
+  foreach name [lsort -unique $registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lappend members $inst
+  }
+  return $members
+}
+
+set core_box [$block getCoreArea]
+lassign [box_of_inst u_engine1] - - column_west -
+lassign [box_of_inst [lindex $upper_banks 0]] - - - upper_top
+lassign [box_of_inst [lindex $lower_banks 0]] - lower_bottom - -
+lassign [lindex [dict get $regions u_set_table] 0] set_x0 set_y0
+lassign [lindex [dict get $regions u_result_list] 0] list_x0 list_y0
+set list_top [lindex [box_of_inst $result_list] 3]
+set columns [dict create \
+  north_east [list $north_east_modules {} [list \
+    [list $column_west $upper_top $set_x0 [$core_box yMax]] \
+    [list $set_x0 $upper_top [$core_box xMax] $set_y0]]] \
+  south_east [list $south_east_modules $south_east_ports [list \
+    [list $column_west [$core_box yMin] $list_x0 $lower_bottom] \
+    [list $list_x0 [$core_box yMin] [$core_box xMax] $list_y0] \
+    [list $list_x0 $list_top [$core_box xMax] $lower_bottom]]]]
+dict for {name entry} $columns {
+  lassign $entry modules ports boxes
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  set room 0.0
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+    lassign $box x0 y0 x1 y1
+    set room [expr {$room + [microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]]}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  set members [column_members $modules $ports]
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  puts [format "place: region %s, %d cells, %.0f um2 of cells in %.0f um2 (%.0f%%)" $name \
+    [llength $members] $area $room [expr {100.0 * $area / $room}]]
+}
+
 # Repairs add cells that join no group, and legalization would push them out
 # of every region. Each new cell that lies in a region joins that region's
 # group before the cells are legalized.
