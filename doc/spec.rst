@@ -381,13 +381,13 @@ the largest value that fits. An engine has 4,134 flip-flops and ``SLOTS`` is
 +------------------------------+------------------------------------------------------------+
 | die                          | set by the bank row ``[bank][gap][bank][gap][bank][bank]   |
 |                              | [east gap]`` with 100 um gaps under the port groups and an |
-|                              | 80 um east gap: 3,116.16 um wide, 2,226.42 um high (1.4:1),|
-|                              | 6.938 mm2                                                  |
+|                              | 88 um east gap: 3,126.24 um wide, 2,233.98 um high         |
+|                              | (1.399:1), 6.984 mm2                                       |
 +------------------------------+------------------------------------------------------------+
 | crossbar band                | what the height leaves after two engines, two bank rows    |
-|                              | and two 37 um spaces: 222.5 um                             |
+|                              | and two 37 um spaces: 230.1 um                             |
 +------------------------------+------------------------------------------------------------+
-| keep-out                     | a fifth of 2,226.42 um: a 445.3 um square                  |
+| keep-out                     | a fifth of 2,233.98 um: a 446.8 um square                  |
 +------------------------------+------------------------------------------------------------+
 | bank read                    | 6.93 ns from the clock to DOUT with OCV into a register at |
 |                              | the pins, 0.34 ns of setup and 0.25 ns of uncertainty,     |

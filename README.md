@@ -22,20 +22,20 @@ The specification is in doc/ (`spec.rst`, `interface.rst`,
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.0 ns | engine placed WNS +1.933 ns, top placed WNS +0.33 ns (ideal clocks, no hold yet) | `make ci` in a clean clone, bd002e6 |
-| uncertainty | 0.25 ns setup, 50 ps hold | in both levels' constraints, early sign-off PASS | CI early runs, bd002e6 |
+| core clock, slow corner with OCV | 8.0 ns | engine placed WNS +1.933 ns, top placed WNS +0.40 ns (ideal clocks); engine routed +1.682 ns setup, hold +0.251 / +0.083 ns at slow / fast (flow's own figures) | `make ci` in a clean clone, 88fc286; runs/engine_route.rst |
+| uncertainty | 0.25 ns setup, 50 ps hold | in both levels' constraints, early sign-off PASS | CI early runs, 88fc286 |
 | core to AXI pin skew | 150 ps (doc/spec.rst) | added to the inter-clock uncertainty (0.40 / 0.20 ns) | constraints/top/func.sdc |
-| I/O budgets | AXI 7.2 ns, results 3.2 / 3.6 ns, samples 45 ns | early sign-off sdc PASS, 22 of 22 items | CI early run, bd002e6 |
-| outline | 1.4:1, at most 7 mm2 | 3,118.08 x 2,230.20 um, 6.954 mm2, 1.398 | floorplan check, bd002e6 |
-| utilization in the partition | 62% | 61.7% at the floorplan, 63.7% placed | floorplan check, bd002e6 |
-| channels between partitions | at most 40 um | 39.84 um | floorplan check, bd002e6 |
-| keep-out | a fifth of the short side, north-east | 446.04 um square, no cells, no wires below TopMetal1 | floorplan check, bd002e6 |
-| pin sides | samples west, AXI and results south | 20 of 20 west, 172 of 172 south | floorplan check, bd002e6 |
+| I/O budgets | AXI 7.2 ns, results 3.2 / 3.6 ns, samples 45 ns | early sign-off sdc PASS, 22 of 22 items | CI early run, 88fc286 |
+| outline | 1.4:1, at most 7 mm2 | 3,126.24 x 2,233.98 um, 6.984 mm2, 1.399 | floorplan check, 88fc286 |
+| utilization in the partition | 62% | 61.7% at the floorplan, 63.7% placed | floorplan check, 88fc286 |
+| channels between partitions | at most 40 um | 39.84 um | floorplan check, 88fc286 |
+| keep-out | a fifth of the short side, north-east | 446.80 um square, no cells, no wires below TopMetal1 | floorplan check, 88fc286 |
+| pin sides | samples west, AXI and results south | 20 of 20 west, 172 of 172 south | floorplan check, 88fc286 |
 | routing layers | engine Metal1-Metal4, top to Metal5 | settings and check PASS; routing not run yet | floorplan check |
-| global route | no overflow (DR-7) | 32,918 tracks of overflow: **open** | runs/top_place.rst, 0deb0ac |
-| cells | engine about 25,000 (limit 50,000), top about 22,000 (limit 44,000) | engine 19,240 at LANES = 24, top 32,000 as synthesized | `make ci`, bd002e6 |
+| global route | no overflow (DR-7) | top 29,987 tracks of overflow: **open**; engine 13 tracks, detailed route with 0 violations | runs/top_place.rst, runs/engine_route.rst |
+| cells | engine about 25,000 (limit 50,000), top about 22,000 (limit 44,000) | engine 19,240 at LANES = 24, top 32,000 as synthesized | `make ci`, 88fc286 |
 | LANES | 48 planned, 16 to 56 | 24, set by the outline (DR-6) | runs/lanes.rst |
-| pass time | at most 256 cycles | 256 (`FIGURE pass_cycles`, workload run); 263.2 sustained over the whole walk | sign-off bench check, bd002e6 |
+| pass time | at most 256 cycles | 256 (`FIGURE pass_cycles`, workload run); 263.2 sustained over the whole walk | sign-off bench check, 88fc286 |
 | bench | every run passes | 12 of 12 runs, 18 s in Verilator, at both levels | sign-off bench check |
 | mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 16 of 20; engine 25 of 30: **open** (tb/pending) | sign-off mutants check |
 | static IR drop, EM | 3% per rail, LEF DC limits | not run yet | |
