@@ -108,7 +108,7 @@ twelve runs pass) and from the placement runs of both levels.
 | DR-6  | done: LANES = 24, derivation in the runs record on LANES                |
 +-------+-------------------------------------------------------------------------+
 | DR-7  | open: the floorplan check holds every port group over a gap of about    |
-|       | 107 um, but global route still overflows (32,918 tracks)                |
+|       | 107 um, but global route still overflows (29,987 tracks)                |
 +-------+-------------------------------------------------------------------------+
 | DR-8  | passes: passes start at phases 32766, 32767 and 0, and cross the        |
 |       | insertion on even and odd chips                                         |

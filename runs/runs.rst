@@ -37,3 +37,6 @@ the causes and fixes.
 |                     |        |           | +2.413)  |        | +0.083|                    |       |                    |              |
 |                     |        |           |          |        | fast  |                    |       |                    |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| LANES = 24, run 9   | top    | placement | +0.40    | 0      | n/a   | 29,987             | n/a   | 6.984 mm2 die      | top_place    |
+| (88fc286)           |        |           |          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
