@@ -45,3 +45,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# The kit's extra rules run on one core and would take most of a run at this
+# die size, so the decks run as at a release
+[decks]
+extra_rules = false

@@ -71,3 +71,8 @@ set hold_margin 0.1
 # Signals and clocks end on Metal4, below the grid
 set route_layers Metal2-Metal4
 set route_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.25}
+
+## Final
+
+# Plain fillers only, because the decap cells break rule M1.b
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -148,3 +148,28 @@ $(ENGINE_DIR)/stamps/5_route.hash: $(ENGINE_DIR)/4_cts.odb FORCE
 $(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/5_route.def &: $(ENGINE_DIR)/stamps/5_route.hash
 	$(call logged,$(ENGINE_DIR)/logs/5_route.log,$(ENGINE_ENV) FAST_LIB_FILES="$(ENGINE_LIBS_FAST)" \
 	  $(PNR) flow/engine/route.tcl)
+
+# Filler cells and the final database
+.PHONY: engine-final engine-gds
+engine-final: $(ENGINE_DIR)/6_final.def
+engine-gds: $(ENGINE_DIR)/6_final.gds
+
+$(ENGINE_DIR)/stamps/6_final.hash: $(ENGINE_DIR)/5_route.odb FORCE
+	$(call stamp,$(ENGINE_DIR)/5_route.odb flow/engine/final.tcl $(ENGINE_COMMON) $(ENGINE_LIBS), \
+	  $(ENGINE_SETTINGS) $(call settings_through,$(ENGINE_CONFIG),Final))
+
+$(ENGINE_DIR)/6_final.odb $(ENGINE_DIR)/6_final.def &: $(ENGINE_DIR)/stamps/6_final.hash
+	$(call logged,$(ENGINE_DIR)/logs/6_final.log,$(ENGINE_ENV) $(PNR) flow/engine/final.tcl)
+
+# Layout of the final DEF, with the kit's cell and bank layouts merged in
+KLAYOUT ?= klayout
+ENGINE_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(ENGINE_MACRO).gds
+
+$(ENGINE_DIR)/stamps/6_gds.hash: $(ENGINE_DIR)/6_final.def FORCE
+	$(call stamp,$(ENGINE_DIR)/6_final.def flow/common/gds.py $(ENGINE_LEFS) $(ENGINE_GDS) \
+	  $(PLATFORM_DIR)/sg13g2.map,$(TOOL_VERSIONS))
+
+$(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/stamps/6_gds.hash
+	$(call logged,$(ENGINE_DIR)/logs/6_gds.log,LEF_FILES="$(ENGINE_LEFS)" GDS_FILES="$(ENGINE_GDS)" \
+	  LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map DEF_FILE=$(ENGINE_DIR)/6_final.def GDS_FILE=$@ \
+	  TOP_CELL=$(ENGINE_TOP) $(KLAYOUT) -zz -r flow/common/gds.py)
