@@ -14,7 +14,7 @@ lanes at half-chip spacing.
 
 The design is **not signed off**. Both levels are synthesized and placed at
 full size, and the testbench passes at both levels; clock trees, routing,
-GDS and the full sign-off run come next. Open items stand in tb/pending.
+GDS and the full sign-off run come next. Open items stand in signoff/pending.
 The specification is in doc/ (`spec.rst`, `interface.rst`,
 `design_review.rst`), and the records of the runs are in runs/.
 
@@ -37,8 +37,9 @@ The specification is in doc/ (`spec.rst`, `interface.rst`,
 | LANES | 48 planned, 16 to 56 | 24, set by the outline (DR-6) | runs/lanes.rst |
 | pass time | at most 256 cycles | 256 (`FIGURE pass_cycles`, workload run); 263.2 sustained over the whole walk | sign-off bench check, 88fc286 |
 | bench | every run passes | 12 of 12 runs, 18 s in Verilator, at both levels | sign-off bench check |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 16 of 20; engine 25 of 30: **open** (tb/pending) | sign-off mutants check |
-| static IR drop, EM | 3% per rail, LEF DC limits | not run yet | |
+| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 16 of 20; engine 25 of 30: **open** (signoff/pending) | sign-off mutants check |
+| engine sign-off | SIGNOFF PASS | first whole run: 24 checks pass (timing, layout, DRC and LVS among them; setup +0.525 ns, hold +0.037 ns), 4 fail and 1 open, each in signoff/pending | `signoff run`, engine only |
+| static IR drop, EM | 3% per rail, LEF DC limits | engine 0.035% (limit 2.0%) in its sign-off run; top not run yet; EM not checked | `signoff run`, engine only |
 | hold at fast | no violation | not run yet | |
 
 ## Tools
