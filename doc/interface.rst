@@ -292,11 +292,13 @@ valid/ready pair:
   has seen ``cmd_ready`` low before it sends the next. The engine lowers
   ``cmd_ready`` when it takes a command and raises it when that command's
   pass starts.
-* ``pk_valid`` high for one cycle is one transfer. The engine sends only
-  while its registered copy of ``pk_ready`` is high. The top lowers
-  ``pk_ready`` while it can still take every transfer that the engine can
-  send in the following four cycles. The ``pk_`` fields are 0 while
-  ``pk_valid`` is low.
+* ``pk_valid`` high for one cycle is one transfer. The engine issues a
+  transfer only in a cycle in which its registered copy of ``pk_ready`` is
+  high, and the transfer leaves its ``pk_`` pins exactly four cycles later.
+  The top raises the four engines' ``pk_ready`` one at a time, each for one
+  cycle in four, so an engine sends at most one transfer every four cycles
+  and transfers from different engines reach ``peak_sort`` in different
+  cycles. The ``pk_`` fields are 0 while ``pk_valid`` is low.
 * ``cmd_ready`` is low while the engine is in reset. A ``cmd_coh`` of 3 is
   taken as 512 chips; the scheduler never sends it.
 
@@ -343,8 +345,8 @@ Where requests meet
 +--------------------------------------+----------------------------------------------------------+
 | energy bank: dump against drain      | the dump has the bank; draining uses idle cycles only    |
 +--------------------------------------+----------------------------------------------------------+
-| survivors from several engines       | ``peak_sort`` takes one a cycle, engines in turn; the    |
-|                                      | sorted result does not depend on the order               |
+| survivors from several engines       | never in one cycle: each engine is granted one cycle in  |
+|                                      | four; the sorted result does not depend on the order     |
 +--------------------------------------+----------------------------------------------------------+
 
 Resets

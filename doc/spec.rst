@@ -227,13 +227,16 @@ The engine holds one command ahead of the pass that is running. Commands
 name the chunk's energy slot; a slot is ``LANES`` words of each energy bank,
 and an engine has ``SLOTS = min(8, 256 / LANES)`` of them. When the last
 stage of a chunk has been thresholded, its slot drains: its survivors leave
-on ``pk_`` in lane order, one a cycle on cycles that the dumps leave idle,
+on ``pk_`` in lane order, at most one every four cycles (the top grants
+each engine one cycle in four) and only on cycles that the dumps leave idle,
 followed by a closing transfer with ``pk_end`` set, which is sent even when
 no hypothesis survived. The engine then frees the slot. A drain skips a
-dropped lane in one cycle, so it takes at least ``LANES + 1`` cycles, and
-finished slots wait for the drain in order. Back-pressure from
-``peak_sort`` therefore only holds slots; it never reaches the lanes, the
-shadows or the energy stage.
+dropped lane in one cycle and waits for a grant before each transfer, so it
+takes from ``LANES + 1`` to about ``4 * (LANES + 1)`` cycles (100 at 24
+lanes, well inside one pass), and finished slots wait for the drain in
+order. The pacing therefore only holds slots; it never reaches the lanes,
+the shadows or the energy stage. Because ``peak_sort`` never meets two
+transfers in one cycle, it needs no input queue.
 
 Scheduler
 ~~~~~~~~~

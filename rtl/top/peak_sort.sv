@@ -1,5 +1,6 @@
-// Peak sorter and record writer. Survivors from the four engines wait in one
-// FIFO per engine and are taken one a cycle, engines in turn. Each goes through
+// Peak sorter and record writer. Each engine is granted one cycle in four to
+// send, in turn, so survivors arrive one a cycle at most and need no queue.
+// Each goes through
 // a lookup of its window and chunk, the hypothesis index, a compare against the
 // four held peaks of its window and an insert; the compare stage also looks at
 // the insert below it, so back-to-back survivors of one window need no stall.
@@ -50,14 +51,6 @@ module peak_sort
   input  logic [7:0]  rec_room
 );
 
-  // Transfers that can still arrive after pk_ready falls: our flop, the band
-  // register each way and the engine's pin registers, with margin
-  localparam int LAG = 8;
-  localparam int DEPTH = 12;
-  localparam int READY_LIMIT = DEPTH - LAG - 1;
-  localparam int PTR_W = $clog2(DEPTH);
-  localparam int OCC_W = $clog2(DEPTH + 1);
-
   typedef struct packed {
     logic        last;
     logic [2:0]  slot;
@@ -65,97 +58,57 @@ module peak_sort
     logic [31:0] energy;
   } transfer_t;
 
-  // Input FIFOs
-  transfer_t          fifo [ENGINES][DEPTH];
-  logic [PTR_W-1:0]   wr_ptr [ENGINES];
-  logic [PTR_W-1:0]   rd_ptr [ENGINES];
-  logic [OCC_W-1:0]   occupancy [ENGINES];
-  transfer_t          fifo_head [ENGINES];
-  logic [ENGINES-1:0] non_empty;
-  logic [ENGINES-1:0] pop;
-  logic [1:0]         turn;
-  logic [1:0]         pick;
-  logic               pick_found;
-
-  for (genvar e = 0; e < ENGINES; e++) begin : g_fifo
-    logic [OCC_W-1:0] occupancy_next;
-
-    assign occupancy_next = occupancy[e] + OCC_W'(pk_valid[e]) - OCC_W'(pop[e]);
-
-    // Head by compare, so a pointer past the last entry reads nothing
-    always_comb begin
-      fifo_head[e] = '0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (rd_ptr[e] == PTR_W'(entry)) begin
-          fifo_head[e] = fifo[e][entry];
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (pk_valid[e]) begin
-        fifo[e][wr_ptr[e]] <= '{last: pk_end[e], slot: pk_slot[e], lane: pk_index[e], energy: pk_energy[e]};
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        wr_ptr[e]    <= '0;
-        rd_ptr[e]    <= '0;
-        occupancy[e] <= '0;
-        non_empty[e] <= 1'b0;
-        pk_ready[e]  <= 1'b0;
-      end else begin
-        if (pk_valid[e]) begin
-          wr_ptr[e] <= (wr_ptr[e] == PTR_W'(DEPTH - 1)) ? '0 : wr_ptr[e] + 1'b1;
-        end
-        if (pop[e]) begin
-          rd_ptr[e] <= (rd_ptr[e] == PTR_W'(DEPTH - 1)) ? '0 : rd_ptr[e] + 1'b1;
-        end
-        occupancy[e] <= occupancy_next;
-        non_empty[e] <= occupancy_next != '0;
-        pk_ready[e]  <= occupancy_next <= OCC_W'(READY_LIMIT);
-      end
-    end
-
-    no_transfer_lost : assert property (@(posedge clk) disable iff (!rst_n)
-      pk_valid[e] |-> occupancy[e] != OCC_W'(DEPTH) || pop[e]);
-  end
-
-  // Engines in turn
-  always_comb begin
-    pick       = turn;
-    pick_found = 1'b0;
-    for (int k = 0; k < ENGINES; k++) begin
-      if (!pick_found && non_empty[2'(turn + 2'(k))]) begin
-        pick       = 2'(turn + 2'(k));
-        pick_found = 1'b1;
-      end
-    end
-    pop = '0;
-    pop[pick] = pick_found;
-  end
-
-  // Stage 0: the popped transfer
-  logic        s0_valid;
-  logic [1:0]  s0_engine;
-  transfer_t   s0_item;
+  // Grants in turn
+  //
+  // An engine issues a transfer only in a cycle in which its registered copy
+  // of pk_ready is high, and every transfer takes the same number of cycles
+  // from that grant to our input, through the band registers and the
+  // engine's pins. One-hot grants in consecutive cycles therefore bring the
+  // engines' transfers back in different cycles.
+  logic [1:0] grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn      <= '0;
+      grant    <= '0;
+      pk_ready <= '0;
+    end else begin
+      grant    <= grant + 1'b1;
+      pk_ready <= ENGINES'(1) << grant;
+    end
+  end
+
+  // Stage 0: the arriving transfer
+  logic        s0_valid;
+  logic [1:0]  s0_engine;
+  transfer_t   s0_item;
+  logic [1:0]  arrival_engine;
+  transfer_t   arrival;
+
+  always_comb begin
+    arrival_engine = '0;
+    arrival        = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (pk_valid[e]) begin
+        arrival_engine = 2'(e);
+        arrival        = '{last: pk_end[e], slot: pk_slot[e], lane: pk_index[e], energy: pk_energy[e]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       s0_valid  <= 1'b0;
       s0_engine <= '0;
       s0_item   <= '0;
     end else begin
-      s0_valid  <= pick_found;
-      s0_engine <= pick;
-      s0_item   <= fifo_head[pick];
-      if (pick_found) begin
-        turn <= pick + 1'b1;
-      end
+      s0_valid  <= |pk_valid;
+      s0_engine <= arrival_engine;
+      s0_item   <= arrival;
     end
   end
+
+  one_arrival_a_cycle : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(pk_valid));
 
   // Slot map, written by the deal of each chunk
   logic       map_tag [ENGINES][SLOTS];
