@@ -45,6 +45,8 @@ include tools/tools.mk
 include flow/common/stages.mk
 include flow/engine/engine.mk
 -include flow/top/top.mk
+-include flow/checks/checks.mk
+-include flow/checks/route.mk
 
 .PHONY: all lint cases clean ci
 all: engine top

@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 # Placed utilization of the partition: the outline is sized at 62% from the
@@ -20,6 +21,8 @@ BANK_GAP = 60.0
 CHANNEL = 40.0
 ENGINE_BANK_SPACE = 40.0
 LOW_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+READ_CYCLES = 5
+SIDE_INPUTS = {"SCD", "SCE", "CLK", "RESET_B", "SET_B", "GATE_N"}
 ORIENT = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
 
@@ -77,6 +80,7 @@ def read_lefs(paths):
                 continue
             elif words[0] == "CLASS" and pin is None and not in_obs:
                 macros[name]["class"] = words[1].rstrip(";")
+                macros[name]["spacer"] = len(words) > 2 and words[2].rstrip(";") == "SPACER"
             elif words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
@@ -274,6 +278,230 @@ def flip_flops(liberty_paths):
     return plain, scan
 
 
+# Netlists: every module's ports and instances, with buses taken bit by bit
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?|\[\s*\d+\s*:\s*\d+\s*\]|\S")
+
+
+def read_netlists(paths):
+    modules = {}
+    for path in paths:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", Path(path).read_text(errors="replace"), flags=re.S)
+        tokens = [t.rstrip() if t.startswith("\\") else re.sub(r"\s+", "", t) for t in TOKEN.findall(text)]
+        tokens = [t[1:] if t.startswith("\\") else t for t in tokens]
+        i = 0
+        while i < len(tokens):
+            if tokens[i] != "module":
+                i += 1
+                continue
+            name = tokens[i + 1]
+            module = {"ports": {}, "instances": []}
+            modules[name] = module
+            i = tokens.index(";", i) + 1
+            while tokens[i] != "endmodule":
+                statement = []
+                while tokens[i] != ";":
+                    statement.append(tokens[i])
+                    i += 1
+                i += 1
+                take_statement(module, statement)
+            i += 1
+    return modules
+
+
+def take_statement(module, words):
+    if words[0] in ("input", "output", "inout", "wire"):
+        bits = None
+        names = []
+        for word in words[1:]:
+            match = re.fullmatch(r"\[(\d+):(\d+)\]", word)
+            if match:
+                high, low = int(match.group(1)), int(match.group(2))
+                step = -1 if high >= low else 1
+                bits = list(range(high, low + step, step))
+            elif word != ",":
+                names.append(word)
+        if words[0] != "wire":
+            for name in names:
+                module["ports"][name] = (words[0], [f"{name}[{bit}]" for bit in bits] if bits else [name])
+        return
+    if words[0] == "assign":
+        raise ValueError("netlist holds an assign, which this check does not follow")
+    if len(words) < 3 or words[2] != "(":
+        return
+    pins = {}
+    i = 3
+    while i < len(words):
+        if words[i] == ".":
+            pin = words[i + 1]
+            depth = 0
+            nets = []
+            i += 2
+            while True:
+                word = words[i]
+                depth += {"(": 1, ")": -1}.get(word, 0)
+                if depth == 0 and word == ")":
+                    break
+                if word not in ("(", ")", "{", "}", ","):
+                    nets.append(word)
+                i += 1
+            pins[pin] = nets
+        i += 1
+    module["instances"].append((words[0], words[1], pins))
+
+
+def liberty_cells(paths):
+    cells = {}
+    for path in paths:
+        cell = None
+        pin = None
+        depth = 0
+        for line in Path(path).read_text(errors="replace").splitlines():
+            match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+            if match and depth == 1:
+                cell = match.group(1)
+                cells[cell] = {"outputs": set(), "inputs": set(), "register": False, "sequential": False}
+            if cell:
+                match = re.match(r"\s*(?:pin|bus)\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match and depth == 2:
+                    pin = match.group(1)
+                match = re.match(r"\s*direction\s*:\s*\"?(\w+)", line)
+                if match and pin and depth == 3:
+                    cells[cell]["outputs" if match.group(1) == "output" else "inputs"].add(pin)
+                if re.match(r"\s*ff\s*\(", line):
+                    cells[cell]["register"] = cells[cell]["sequential"] = True
+                if re.match(r"\s*(latch|statetable|memory)\s*\(", line) or "clock_gating_integrated_cell" in line:
+                    cells[cell]["sequential"] = True
+            depth += line.count("{") - line.count("}")
+            if depth == 1:
+                cell = pin = None
+            elif depth == 2:
+                pin = None
+    return cells
+
+
+def flatten(modules, top, cells):
+    """Loads and drivers of every flat net, named by instance path."""
+    parent = {}
+
+    def find(net):
+        while parent.get(net, net) != net:
+            parent[net] = parent.get(parent[net], parent[net])
+            net = parent[net]
+        return net
+
+    leaves = []
+
+    def walk(name, prefix, bindings):
+        module = modules[name]
+        for cell, instance, pins in module["instances"]:
+            path = prefix + instance
+            if cell in modules:
+                inner = {}
+                for pin, nets in pins.items():
+                    bits = modules[cell]["ports"].get(pin, (None, [pin]))[1]
+                    if len(bits) != len(nets) and nets:
+                        raise ValueError(f"{path}.{pin}: {len(nets)} nets for {len(bits)} bits")
+                    for bit, net in zip(bits, nets):
+                        inner[bit] = bindings.get(net, prefix + net)
+                walk(cell, path + "/", inner)
+                for bit, outer in inner.items():
+                    parent[find(path + "/" + bit)] = find(outer)
+            else:
+                if cell not in cells:
+                    raise ValueError(f"cell {cell} of {path} is in no Liberty file")
+                flat = {}
+                for pin, nets in pins.items():
+                    names = [pin] if len(nets) == 1 else [f"{pin}[{len(nets) - 1 - k}]" for k in range(len(nets))]
+                    for bit, net in zip(names, nets):
+                        flat[bit] = bindings.get(net, prefix + net)
+                leaves.append((cell, path, flat))
+
+    walk(top, "", {})
+    loads = defaultdict(list)
+    drivers = defaultdict(list)
+    for cell, path, pins in leaves:
+        for bit, net in pins.items():
+            base = bit.split("[")[0]
+            (drivers if base in cells[cell]["outputs"] else loads)[find(net)].append((cell, path, bit))
+    return leaves, loads, drivers, find
+
+
+def check_read_latency(report, netlists, liberty_paths, head):
+    cells = liberty_cells(liberty_paths)
+    modules = read_netlists(netlists)
+    top = next(iter(modules))
+    leaves, loads, drivers, find = flatten(modules, top, cells)
+    outputs = defaultdict(list)
+    for cell, path, pins in leaves:
+        for bit, net in pins.items():
+            if bit.split("[")[0] in cells[cell]["outputs"]:
+                outputs[path].append(find(net))
+
+    # Registers that a net reaches through logic alone
+    def registers_from(nets):
+        found = set()
+        seen = set()
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for cell, path, bit in loads[net]:
+                kind = cells[cell]
+                if kind["register"]:
+                    if bit.split("[")[0] not in SIDE_INPUTS:
+                        found.add(path)
+                elif not kind["sequential"]:
+                    stack.extend(outputs[path])
+        return found
+
+    banks = sorted({(path, cell) for cell, path, pins in leaves if any(b.startswith("B_DOUT") for b in pins)})
+    if not banks:
+        report.line(False, f"bank read to delay line in {READ_CYCLES} cycles", "no bank with B_DOUT in the netlist")
+        return
+    engines = sorted(instance for cell, instance, _ in modules[top]["instances"] if cell in modules)
+    worst = 0
+    lines = []
+    example = None
+    for bank, cell in banks:
+        nets = [find(net) for b, net in next(p for c, n, p in leaves if n == bank).items() if b.startswith("B_DOUT")]
+        level = registers_from(nets)
+        before = {path: None for path in level}
+        depth = 1
+        reached = {}
+        while level and depth <= READ_CYCLES + 1:
+            depth += 1
+            for path in sorted(level):
+                engine = path.split("/")[0]
+                if head.search(path) and engine not in reached:
+                    reached[engine] = depth
+                    if example is None:
+                        chain = [path]
+                        while before[chain[-1]]:
+                            chain.append(before[chain[-1]])
+                        example = f"{bank} -> " + " -> ".join(reversed(chain))
+            following = set()
+            for path in level:
+                for register in registers_from(outputs[path]):
+                    if register not in before:
+                        before[register] = path
+                        following.add(register)
+            level = following
+        missing = [engine for engine in engines if engine not in reached]
+        if missing:
+            worst = max(worst, READ_CYCLES + 1)
+        worst = max([worst] + list(reached.values()))
+        lines.append(f"{bank} " + ", ".join(f"{engine} {cycles}" for engine, cycles in sorted(reached.items())) +
+                     (f"; no head of {' '.join(missing)} within {READ_CYCLES + 1} cycles" if missing else ""))
+    report.line(worst <= READ_CYCLES, f"bank read to delay line at most {READ_CYCLES} cycles",
+                f"worst {worst} cycles over {len(banks)} banks, the bank's registered read counted as one")
+    for line in lines:
+        print(f"      {line}")
+    if example:
+        print(f"      for example {example}")
+
+
 class Report:
     def __init__(self):
         self.failed = 0
@@ -314,16 +542,22 @@ def check_engine(report, design, macros, settings):
     margin_x = float(settings.get("core_margin_x", 0))
     margin_y = float(settings.get("core_margin_y", 0))
     core_area = (die[2] - die[0] - 2 * margin_x) * (die[3] - die[1] - 2 * margin_y)
+    # Fillers of a final layout are left out
     used = 0.0
+    banks = 0.0
     for component in design["components"].values():
         macro = macros.get(component["master"])
-        if macro and macro["class"] in ("CORE", "BLOCK"):
+        if macro and macro["class"] in ("CORE", "BLOCK") and not macro.get("spacer"):
             used += macro["size"][0] * macro["size"][1]
+        if macro and macro["class"] == "BLOCK":
+            banks += macro["size"][0] * macro["size"][1]
     utilization = used / core_area if core_area else 0.0
     low = UTILIZATION - UTILIZATION_BELOW
     high = UTILIZATION + UTILIZATION_ABOVE
     report.line(low <= utilization <= high, f"utilization {low:.1%} to {high:.1%}",
-                f"{utilization:.1%} of {core_area / 1e6:.3f} mm2")
+                f"{utilization:.1%} of {core_area / 1e6:.3f} mm2, cells and banks over the core")
+    print(f"INFO  {'utilization, cells over the core less banks':44s} "
+          f"{(used - banks) / (core_area - banks):.1%} of {(core_area - banks) / 1e6:.3f} mm2")
 
     pins = [(name, pin) for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")]
     north = [name for name, pin in pins if pin["place"] and abs(pin["place"][1] - die[3]) < 2.0]
@@ -510,6 +744,9 @@ def main():
     parser.add_argument("--engine-config", help="flow/engine/config.tcl, for the top's layer check")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--netlist", nargs="+", help="the top's netlist, then the engine's, for the read latency")
+    parser.add_argument("--netlist-liberty", nargs="+", help="Liberty of every cell and macro of the netlists")
+    parser.add_argument("--head", default=r"/u_delay_line\.entry\[", help="pattern of the delay line's head registers")
     args = parser.parse_args()
 
     report = Report()
@@ -530,6 +767,10 @@ def main():
                 report.line(False, "engine signals up to Metal4", "no --engine-config")
             else:
                 check_layers(report, engine_settings, "Metal4", "engine")
+            if args.netlist:
+                check_read_latency(report, args.netlist, args.netlist_liberty or args.liberty, re.compile(args.head))
+            else:
+                print(f"INFO  {'bank read to delay line':44s} not checked, no --netlist")
         else:
             check_engine(report, design, macros, settings)
             check_layers(report, settings, "Metal4", "engine")
