@@ -1,7 +1,7 @@
-# srch_engine abstract for the top: outline, pins and blocked layers
+# srch_engine abstract for the top: outline, pins and blocked layers, from the final partition
 source flow/common/setup.tcl
 read_libraries
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
 
 file mkdir $build_dir/views
 write_abstract_lef -bloat_occupied_layers $build_dir/views/srch_engine.lef

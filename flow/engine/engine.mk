@@ -95,36 +95,8 @@ $(ENGINE_DIR)/3_place.png: $(ENGINE_DIR)/stamps/3_place_png.hash
 	$(call logged,$(ENGINE_DIR)/logs/3_place_png.log,LEF_FILES="$(ENGINE_LEFS)" \
 	  DEF_FILE=$(ENGINE_DIR)/3_place.def IMAGE_FILE=$@ $(OPENROAD) flow/common/picture.tcl)
 
-# Abstract of the placed partition, which the top places
-$(ENGINE_DIR)/stamps/3_abstract.hash: $(ENGINE_DIR)/3_place.odb FORCE
-	$(call stamp,$(ENGINE_DIR)/3_place.odb flow/engine/abstract.tcl $(ENGINE_COMMON),$(ENGINE_SETTINGS))
-
-$(ENGINE_DIR)/views/srch_engine.lef: $(ENGINE_DIR)/stamps/3_abstract.hash
-	$(call logged,$(ENGINE_DIR)/logs/3_abstract.log,$(ENGINE_ENV) $(PNR) flow/engine/abstract.tcl)
-
-# Timing views of the placed partition for the top. Each corner is written in
-# a session of its own, because with several corners loaded every view takes
-# the slow corner's clock-to-output.
-ENGINE_VIEW_CORNERS := slow typ fast
-ENGINE_VIEW_LIBS_slow := $(ENGINE_LIBS)
-ENGINE_VIEW_LIBS_typ := $(STDCELL_LIB_TYP) $(SRAM_DIR)/lib/$(ENGINE_MACRO)_typ_1p20V_25C.lib
-ENGINE_VIEW_LIBS_fast := $(STDCELL_LIB_FAST) $(SRAM_DIR)/lib/$(ENGINE_MACRO)_fast_1p32V_m55C.lib
-ENGINE_VIEWS := $(foreach corner,$(ENGINE_VIEW_CORNERS),$(ENGINE_DIR)/views/srch_engine_$(corner).lib)
-
-.PHONY: engine-views
-engine-views: $(ENGINE_VIEWS)
-
-.PRECIOUS: $(ENGINE_DIR)/stamps/3_views_%.hash
-$(ENGINE_DIR)/stamps/3_views_%.hash: $(ENGINE_DIR)/3_place.odb FORCE
-	$(call stamp,$(ENGINE_DIR)/3_place.odb flow/engine/views.tcl $(ENGINE_SDC_ALL) $(ENGINE_COMMON) \
-	  $(ENGINE_VIEW_LIBS_$*) $(PLATFORM_DIR)/setRC.tcl,$(ENGINE_SETTINGS) CORNER=$*)
-
-$(ENGINE_DIR)/views/srch_engine_%.lib: $(ENGINE_DIR)/stamps/3_views_%.hash
-	$(call logged,$(ENGINE_DIR)/logs/3_views_$*.log,$(ENGINE_ENV) LIB_FILES="$(ENGINE_VIEW_LIBS_$*)" \
-	  VIEW_CORNER=$* $(PNR) flow/engine/views.tcl)
-
 # Clock tree and the repairs behind it, at the slow and fast corners
-ENGINE_LIBS_FAST := $(ENGINE_VIEW_LIBS_fast)
+ENGINE_LIBS_FAST := $(STDCELL_LIB_FAST) $(SRAM_DIR)/lib/$(ENGINE_MACRO)_fast_1p32V_m55C.lib
 
 .PHONY: engine-cts engine-route
 engine-cts: $(ENGINE_DIR)/4_cts.odb
@@ -149,16 +121,18 @@ $(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/5_route.def &: $(ENGINE_DIR)/stamps/5_ro
 	$(call logged,$(ENGINE_DIR)/logs/5_route.log,$(ENGINE_ENV) FAST_LIB_FILES="$(ENGINE_LIBS_FAST)" \
 	  $(PNR) flow/engine/route.tcl)
 
-# Filler cells and the final database
+# Filler cells and the final database, with its netlist, parasitics and constraints
 .PHONY: engine-final engine-gds
 engine-final: $(ENGINE_DIR)/6_final.def
 engine-gds: $(ENGINE_DIR)/6_final.gds
 
 $(ENGINE_DIR)/stamps/6_final.hash: $(ENGINE_DIR)/5_route.odb FORCE
-	$(call stamp,$(ENGINE_DIR)/5_route.odb flow/engine/final.tcl $(ENGINE_COMMON) $(ENGINE_LIBS), \
+	$(call stamp,$(ENGINE_DIR)/5_route.odb $(ENGINE_DIR)/1_synth.sdc $(ENGINE_SDC_ALL) flow/engine/final.tcl \
+	  $(ENGINE_COMMON) $(ENGINE_LIBS) $(PLATFORM_DIR)/rcx_patterns.rules, \
 	  $(ENGINE_SETTINGS) $(call settings_through,$(ENGINE_CONFIG),Final))
 
-$(ENGINE_DIR)/6_final.odb $(ENGINE_DIR)/6_final.def &: $(ENGINE_DIR)/stamps/6_final.hash
+$(ENGINE_DIR)/6_final.odb $(ENGINE_DIR)/6_final.def $(ENGINE_DIR)/6_final.v $(ENGINE_DIR)/6_final.spef \
+  $(ENGINE_DIR)/6_final.sdc &: $(ENGINE_DIR)/stamps/6_final.hash
 	$(call logged,$(ENGINE_DIR)/logs/6_final.log,$(ENGINE_ENV) $(PNR) flow/engine/final.tcl)
 
 # Layout of the final DEF, with the kit's cell and bank layouts merged in
@@ -173,3 +147,43 @@ $(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/stamps/6_gds.hash
 	$(call logged,$(ENGINE_DIR)/logs/6_gds.log,LEF_FILES="$(ENGINE_LEFS)" GDS_FILES="$(ENGINE_GDS)" \
 	  LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map DEF_FILE=$(ENGINE_DIR)/6_final.def GDS_FILE=$@ \
 	  TOP_CELL=$(ENGINE_TOP) $(KLAYOUT) -zz -r flow/common/gds.py)
+
+# Hand-off views of the final partition, gathered in one folder: the
+# abstract and a Liberty view for each corner, which the top reads, and the
+# netlist, parasitics, constraints and layout
+ENGINE_VIEWS_DIR := $(ENGINE_DIR)/views
+ENGINE_VIEW_CORNERS := slow typ fast
+ENGINE_VIEW_LIBS_slow := $(ENGINE_LIBS)
+ENGINE_VIEW_LIBS_typ := $(STDCELL_LIB_TYP) $(SRAM_DIR)/lib/$(ENGINE_MACRO)_typ_1p20V_25C.lib
+ENGINE_VIEW_LIBS_fast := $(ENGINE_LIBS_FAST)
+ENGINE_VIEW_COPIES := $(addprefix $(ENGINE_VIEWS_DIR)/srch_engine.,v spef sdc gds)
+ENGINE_VIEWS := $(ENGINE_VIEWS_DIR)/srch_engine.lef \
+  $(foreach corner,$(ENGINE_VIEW_CORNERS),$(ENGINE_VIEWS_DIR)/srch_engine_$(corner).lib) $(ENGINE_VIEW_COPIES)
+
+.PHONY: engine-views
+engine-views: $(ENGINE_VIEWS)
+
+$(ENGINE_DIR)/stamps/6_abstract.hash: $(ENGINE_DIR)/6_final.odb FORCE
+	$(call stamp,$(ENGINE_DIR)/6_final.odb flow/engine/abstract.tcl $(ENGINE_COMMON),$(ENGINE_SETTINGS))
+
+$(ENGINE_VIEWS_DIR)/srch_engine.lef: $(ENGINE_DIR)/stamps/6_abstract.hash
+	$(call logged,$(ENGINE_DIR)/logs/6_abstract.log,$(ENGINE_ENV) $(PNR) flow/engine/abstract.tcl)
+
+# Each corner is written in a session of its own. The typical and fast
+# views are compared with the slow one, so they follow it.
+ENGINE_VIEW_AFTER_typ := $(ENGINE_VIEWS_DIR)/srch_engine_slow.lib
+ENGINE_VIEW_AFTER_fast := $(ENGINE_VIEWS_DIR)/srch_engine_slow.lib
+$(ENGINE_DIR)/stamps/6_views_typ.hash $(ENGINE_DIR)/stamps/6_views_fast.hash: $(ENGINE_VIEWS_DIR)/srch_engine_slow.lib
+
+.PRECIOUS: $(ENGINE_DIR)/stamps/6_views_%.hash
+$(ENGINE_DIR)/stamps/6_views_%.hash: $(ENGINE_DIR)/6_final.odb FORCE
+	$(call stamp,$(ENGINE_DIR)/6_final.odb $(ENGINE_DIR)/6_final.spef flow/engine/views.tcl $(ENGINE_SDC_ALL) \
+	  $(ENGINE_COMMON) $(ENGINE_VIEW_LIBS_$*) $(ENGINE_VIEW_AFTER_$*),$(ENGINE_SETTINGS) CORNER=$*)
+
+$(ENGINE_VIEWS_DIR)/srch_engine_%.lib: $(ENGINE_DIR)/stamps/6_views_%.hash
+	$(call logged,$(ENGINE_DIR)/logs/6_views_$*.log,$(ENGINE_ENV) LIB_FILES="$(ENGINE_VIEW_LIBS_$*)" \
+	  VIEW_CORNER=$* $(PNR) flow/engine/views.tcl)
+
+$(ENGINE_VIEW_COPIES): $(ENGINE_VIEWS_DIR)/srch_engine.%: $(ENGINE_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@

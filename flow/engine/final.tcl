@@ -1,4 +1,4 @@
-# srch_engine filler cells and the final database
+# srch_engine filler cells, the final database and its netlist, parasitics and constraints
 source flow/common/setup.tcl
 
 read_libraries
@@ -14,6 +14,23 @@ drt::check_drc -output_file $reports_dir/6_final_markers.rpt
 
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
+
+# Netlist without the fillers, which have no signal pins
+write_verilog -remove_cells $filler_cells $build_dir/6_final.v
+
+# Extraction drops the router's patches, so it runs after the database is
+# written. The kit gives one set of rules, so one nominal extraction serves
+# every corner.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+
+# Constraints as timed on the built tree, with the port budgets resolved to
+# the register whose clock arrival lies nearest the mean
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+write_sdc -digits 4 $build_dir/6_final.sdc
 
 # Reports
 report_to 6_final_drc {
@@ -37,4 +54,10 @@ report_to 6_final_area {
   }
   puts "filler cells $fillers"
   report_design_area
+}
+
+report_to 6_final_timing {
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_clock_latency -clock clk -digits 3
 }
