@@ -28,6 +28,11 @@ LINT_TOP = --top
 SIM = $(SIM_EXE) sim
 EQUIV = $(EQUIV_EXE)
 
+# Equivalence of a level's last netlist with its RTL: tools/equiv.sh writes
+# the reference and the job file and runs the proof; the level's rule sets
+# its environment (see tools/README.rst).
+EQUIV_CHECK = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) tools/equiv.sh
+
 # Each tool's version joins every stage's input hash, so a tool update
 # redoes the stages that it runs.
 TOOL_VERSIONS := $(shell for t in "$(SYNTH_EXE) --version" "$(PNR_EXE) --version" "$(OPENROAD_EXE) -version"; do \
