@@ -467,6 +467,135 @@ def all_cases(lanes):
     return cases
 
 
+# Engine case, driven at the ports of one engine
+
+@dataclass
+class EngineChunk:
+    slot: int
+    stages: int
+    coherent: int
+    phase: int
+    pilots: list
+    keep: str = "pilots"
+    result: model.Chunk = None
+    thresholds: list = None
+    pairs: np.ndarray = None
+
+
+@dataclass
+class EngineCase:
+    name: str
+    lanes: int
+    chunks: list
+    seed: int = 91
+    notes: list = field(default_factory=list)
+
+    def transfers(self):
+        """Transfers in drain order: survivors in lane order, then the closing one."""
+        words = []
+        for chunk in self.chunks:
+            for lane in np.flatnonzero(chunk.result.alive[:, -1]):
+                words.append(transfer_word(False, chunk.slot, int(lane),
+                                           int(chunk.result.energy[lane, -1])))
+            words.append(transfer_word(True, chunk.slot, 0, 0))
+        return words
+
+
+def transfer_word(last, slot, lane, energy):
+    return int(last) << 48 | (slot & 7) << 40 | (lane & 0x3F) << 32 | (energy & 0xFFFFFFFF)
+
+
+def command_word(chunk, stage):
+    """Jump states, threshold, slot, coherent code, stage and last flag of one pass."""
+    phase = (chunk.phase + model.PASS_CHIPS * stage) % model.PERIOD
+    state_i, pend_i = model.jump_state(phase, model.POLY_I)
+    state_q, pend_q = model.jump_state(phase, model.POLY_Q)
+    jump = state_i | pend_i << 15 | state_q << 16 | pend_q << 31
+    code = {128: 0, 256: 1, 512: 2}[chunk.coherent]
+    control = chunk.slot | code << 3 | stage << 5 | int(stage == chunk.stages - 1) << 8
+    return jump | chunk.thresholds[stage] << 32 | control << 64
+
+
+def engine_chunk(chunk, lanes, rng):
+    """Samples, thresholds and the model's result of one stream starting at chip 0."""
+    chips = model.PASS_CHIPS * chunk.stages
+    written = chips + lanes // 2 + model.WRITER_GUARD
+    wave = model.noise(written, SIGMA, rng)
+    for lane, ratio in chunk.pilots:
+        gains = amplitude_for(ratio, chunk.coherent, rng, mean_noise=SIGMA ** 2 * 256)
+        delay = (lane - 2 * chunk.phase) % (2 * model.PERIOD)
+        wave += model.pilot(written, 0, delay, gains)
+    samples = model.quantize(wave)
+    buffer = model.Buffer(samples, written)
+    entry = model.Entry(0, -chunk.phase, 1, chunk.stages, chunk.coherent, False)
+    half_chips = buffer.half_chips(0, lanes, chips)
+
+    # stage 0 splits the pilots from the rest, or keeps all or nothing
+    opened = model.search_chunk(half_chips, entry, 0, 0, [0] * 7, lanes)
+    wanted = [lane for lane, _ in chunk.pilots]
+    if chunk.keep == "all":
+        first = 0
+    elif chunk.keep == "none":
+        first = int(opened.energy[:, 0].max()) + 1
+    else:
+        others = [int(opened.energy[lane, 0]) for lane in range(lanes) if lane not in wanted]
+        kept = [int(opened.energy[lane, 0]) for lane in wanted]
+        check(min(kept) > max(others), f"engine: slot {chunk.slot} pilots do not stand out")
+        first = int(np.sqrt(min(kept) * max(others)))
+    chunk.thresholds = [first] + [0] * 6
+    chunk.result = model.search_chunk(half_chips, entry, 0, 0, chunk.thresholds, lanes)
+
+    # chip words after capture, two a stream pair, even chip low
+    fields = model.sample_fields(samples)
+    captured = model.pack_samples(*(fields[:, k] for k in range(4)))
+    words = model.chip_words(captured).astype(np.uint64)
+    count = chips // 2 + lanes // 4
+    chunk.pairs = words[0:2 * count:2] | words[1:2 * count:2] << np.uint64(32)
+
+
+def case_engine(lanes):
+    """Eight chunks on one engine, one in every slot, drained only after all have ended."""
+    rng = np.random.default_rng(91)
+    groups = lanes // 8
+    top = 8 * (groups - 1)
+    chunks = [
+        # the last group dropped at stage 0, in a high slot
+        EngineChunk(4, 1, 256, 1200, [(3, 10.0), (9, 10.0)]),
+        # survivors between dropped lanes, drained across another slot's threshold
+        EngineChunk(3, 2, 128, 32700, [(2, 12.0), (6, 12.0), (11, 12.0), (top + 4, 12.0)]),
+        # the last group alive into stage 2, read in the low slot of the same name
+        EngineChunk(0, 3, 512, 20000, [(top + 2, 10.0), (5, 10.0)]),
+        EngineChunk(6, 2, 256, 7, [(12, 12.0)]),
+        EngineChunk(1, 1, 256, 32767, [], keep="none"),
+        EngineChunk(2, 1, 512, 9000, [], keep="all"),
+        EngineChunk(5, 1, 128, 31000, [(17, 12.0)]),
+        EngineChunk(7, 3, 128, 16384, [(1, 12.0), (top + 7, 12.0)]),
+    ]
+    for chunk in chunks:
+        engine_chunk(chunk, lanes, rng)
+    case = EngineCase("engine", lanes, chunks)
+    check(sorted(c.slot for c in chunks) == list(range(8)), "engine: not one chunk a slot")
+    check(not case.chunks[0].result.alive[top:top + 8, 0].any(), "engine: last group survives in slot 4")
+    check(case.chunks[2].result.alive[top:top + 8, -1].any(), "engine: last group dropped in slot 0")
+    for chunk in chunks:
+        alive = chunk.result.alive[:, -1]
+        case.notes.append(f"slot {chunk.slot}: S {chunk.stages} N {chunk.coherent} phi {chunk.phase}, "
+                          f"threshold {chunk.thresholds[0]}, survivors {[int(lane) for lane in np.flatnonzero(alive)]}")
+    return case
+
+
+def engine_files(case):
+    config = [case.lanes, len(case.chunks), len(case.transfers())]
+    config += [value for c in case.chunks for value in (c.stages, len(c.pairs))]
+    return {
+        "config.hex": "".join(f"{v:08x}\n" for v in config),
+        "command.hex": "".join(f"{command_word(c, s):032x}\n" for c in case.chunks
+                               for s in range(c.stages)),
+        "stream.hex": "".join(f"{int(v):016x}\n" for c in case.chunks for v in c.pairs),
+        "expect.hex": "".join(f"{v:016x}\n" for v in case.transfers()),
+    }
+
+
 # Files
 
 def case_files(case):
@@ -497,12 +626,13 @@ def main():
     lanes = args.lanes if args.lanes is not None else model.package_lanes()
     check(lanes % 8 == 0 and 16 <= lanes <= 56, f"LANES {lanes} is not a multiple of 8 in 16..56")
     cases = all_cases(lanes)
+    engine = case_engine(lanes)
     stale = []
     print(f"LANES {lanes}")
     print(f"{'case':12} {'chips':>6} {'samples':>8} {'windows':>7} {'words':>5} {'passes':>6} "
           f"{'per engine':>10}")
-    for case in cases:
-        files = case_files(case)
+    for case in cases + [engine]:
+        files = case_files(case) if case is not engine else engine_files(engine)
         folder = args.out / case.name
         if args.check:
             for name, text in files.items():
@@ -513,8 +643,12 @@ def main():
             folder.mkdir(parents=True, exist_ok=True)
             for name, text in files.items():
                 (folder / name).write_text(text)
-        print(f"{case.name:12} {case.written:6} {len(case.samples):8} {len(case.windows):7} "
-              f"{len(case.words()):5} {case.passes():6} {case.passes() / model.ENGINES:10.1f}")
+        if case is engine:
+            print(f"{case.name:12} {len(case.chunks)} chunks on one engine, "
+                  f"{len(case.transfers())} transfers")
+        else:
+            print(f"{case.name:12} {case.written:6} {len(case.samples):8} {len(case.windows):7} "
+                  f"{len(case.words()):5} {case.passes():6} {case.passes() / model.ENGINES:10.1f}")
         if args.verbose:
             for note in case.notes:
                 print(f"    {note}")

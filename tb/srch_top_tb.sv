@@ -57,6 +57,50 @@ module srch_top_tb;
 
   srch_top dut (.*);
 
+  // One more engine, driven at its own ports with every slot in use
+  logic unit_rst_n;
+  logic unit_smp_valid = 1'b0;
+  logic [63:0] unit_smp_data = '0;
+  logic unit_cmd_valid = 1'b0;
+  logic unit_cmd_ready;
+  logic [127:0] unit_command = '0;
+  logic unit_pk_valid;
+  logic unit_pk_ready = 1'b0;
+  logic unit_pk_end;
+  logic [2:0] unit_pk_slot;
+  logic [5:0] unit_pk_index;
+  logic [31:0] unit_pk_energy;
+  logic [3:0] unit_scan_out;
+  logic unit_test_mode = 1'b0;
+
+  srch_engine engine_unit (
+    .clk           (core_clk),
+    .rst_n         (unit_rst_n),
+    .scan_en       (1'b0),
+    .test_mode     (unit_test_mode),
+    .scan_in       (4'd0),
+    .scan_out      (unit_scan_out),
+    .smp_valid     (unit_smp_valid),
+    .smp_data      (unit_smp_data),
+    .cmd_valid     (unit_cmd_valid),
+    .cmd_ready     (unit_cmd_ready),
+    .cmd_state_i   (unit_command[14:0]),
+    .cmd_pend_i    (unit_command[15]),
+    .cmd_state_q   (unit_command[30:16]),
+    .cmd_pend_q    (unit_command[31]),
+    .cmd_threshold (unit_command[63:32]),
+    .cmd_slot      (unit_command[66:64]),
+    .cmd_coh       (unit_command[68:67]),
+    .cmd_stage     (unit_command[71:69]),
+    .cmd_last      (unit_command[72]),
+    .pk_valid      (unit_pk_valid),
+    .pk_ready      (unit_pk_ready),
+    .pk_end        (unit_pk_end),
+    .pk_slot       (unit_pk_slot),
+    .pk_index      (unit_pk_index),
+    .pk_energy     (unit_pk_energy)
+  );
+
   // Port values a quarter nanosecond before each rising edge, which are the values that the edge
   // takes. Every check reads these, and the bench drives its inputs half a nanosecond after the
   // edge, so the order in which a simulator runs processes at an edge never matters. A checker
@@ -80,6 +124,11 @@ module srch_top_tb;
   logic rready_seen = 1'b0;
   logic [1:0] rresp_seen = '0;
   logic [31:0] rdata_seen = '0;
+  logic unit_rst_seen = 1'b0;
+  logic unit_cmd_ready_seen = 1'b0;
+  logic unit_pk_valid_seen = 1'b0;
+  logic unit_pk_ready_seen = 1'b0;
+  logic [63:0] unit_transfer_seen = '0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -91,6 +140,11 @@ module srch_top_tb;
       res_valid_seen = res_valid;
       res_ready_seen = res_ready;
       res_data_seen = res_data;
+      unit_rst_seen = unit_rst_n;
+      unit_cmd_ready_seen = unit_cmd_ready;
+      unit_pk_valid_seen = unit_pk_valid;
+      unit_pk_ready_seen = unit_pk_ready;
+      unit_transfer_seen = {15'd0, unit_pk_end, 5'd0, unit_pk_slot, 2'd0, unit_pk_index, unit_pk_energy};
       if (!axi_clk) begin
         axi_rst_seen = axi_rst_n;
         core_rst_axi_seen = core_rst_n;
@@ -867,6 +921,184 @@ module srch_top_tb;
     end
   endtask
 
+  // Engine at its own ports
+
+  // A case holds chunks that one engine runs back to back, each chunk's pass commands, its
+  // stream pairs and the transfers expected in drain order.
+  logic [31:0] unit_config [32];
+  logic [127:0] unit_commands [64];
+  logic [63:0] unit_pairs [8192];
+  logic [63:0] unit_expect [256];
+  int unit_chunks = 0;
+  int unit_expect_count = 0;
+  int unit_received = 0;
+  int unit_ready_low = 0;
+  int unit_pairs_sent = 0;
+  bit unit_armed = 1'b0;
+  bit unit_active = 1'b0;
+  bit unit_done = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!unit_rst_seen) begin
+      if (unit_armed && (unit_cmd_ready_seen !== 1'b0 || unit_pk_valid_seen !== 1'b0))
+        fail("engine unit: cmd_ready or pk_valid high in reset");
+      unit_armed = 1'b1;
+    end else if (unit_armed) begin
+      if ($isunknown({unit_cmd_ready_seen, unit_pk_valid_seen})) begin
+        fail("engine unit: cmd_ready or pk_valid unknown");
+      end else if (!unit_pk_valid_seen) begin
+        if (unit_transfer_seen !== '0)
+          fail($sformatf("engine unit: pk_ fields 0x%013h while pk_valid is low", unit_transfer_seen));
+      end else begin
+        if (unit_ready_low > 4)
+          fail($sformatf("engine unit: transfer %0d cycles after pk_ready fell", unit_ready_low));
+        if (!unit_active || unit_received >= unit_expect_count)
+          fail($sformatf("engine unit: transfer 0x%013h not expected", unit_transfer_seen));
+        else if (unit_transfer_seen !== unit_expect[unit_received])
+          fail($sformatf("engine unit: transfer %0d is 0x%013h, expected 0x%013h", unit_received,
+                         unit_transfer_seen, unit_expect[unit_received]));
+        unit_received++;
+      end
+    end
+    unit_ready_low = unit_pk_ready_seen ? 0 : unit_ready_low + 1;
+  end
+
+  // The command and stream fields carry nothing while their valid is low, so they change then
+  always @(posedge core_clk) begin
+    #0.6;
+    if (unit_active && !unit_cmd_valid) unit_command = {$urandom(), $urandom(), $urandom(), $urandom()};
+    if (unit_active && !unit_smp_valid) unit_smp_data = {$urandom(), $urandom()};
+  end
+
+  task automatic unit_tick();
+    @(posedge core_clk);
+    #0.5;
+  endtask
+
+  task automatic unit_send_command(logic [127:0] command);
+    int n;
+    for (n = 0; n < 2000 && !unit_cmd_ready_seen; n++) unit_tick();
+    if (n == 2000) fail("engine unit: cmd_ready stays low");
+    unit_command = command;
+    unit_cmd_valid = 1'b1;
+    unit_tick();
+    unit_cmd_valid = 1'b0;
+    for (n = 0; n < 20 && unit_cmd_ready_seen; n++) unit_tick();
+    if (n == 20) fail("engine unit: command not taken");
+  endtask
+
+  task automatic unit_stream(int first, int count);
+    for (int k = 0; k < count; k++) begin
+      unit_smp_data = unit_pairs[first + k];
+      unit_smp_valid = 1'b1;
+      unit_pairs_sent++;
+      unit_tick();
+    end
+    unit_smp_valid = 1'b0;
+  endtask
+
+  // Transfers are held back until every slot holds a chunk. While the last chunk runs, the drain
+  // is stopped again after the first transfer of the second slot to drain and stays stopped
+  // beyond the last chunk's first threshold, which turns another slot's drop flags.
+  task automatic unit_permission(int first_drain);
+    int hold_at;
+    unit_pk_ready = 1'b1;
+    while (unit_received <= first_drain) unit_tick();
+    hold_at = unit_pairs_sent;
+    unit_pk_ready = 1'b0;
+    note($sformatf("engine unit: drain held from pair %0d of the last stream", hold_at));
+    if (hold_at > 280)
+      fail($sformatf("engine unit: second drain started at pair %0d of the last stream, after its first threshold",
+                     hold_at));
+    while (unit_pairs_sent < 400 && unit_smp_valid) unit_tick();
+    while (unit_received < unit_expect_count) begin
+      unit_pk_ready = $urandom_range(99) < 40;
+      unit_tick();
+    end
+    unit_pk_ready = 1'b1;
+  endtask
+
+  task automatic engine_unit_run();
+    string dir;
+    int command_index, pair_index, stages, pairs, first_drain;
+    dir = {case_root, "/engine"};
+    if (count_lines({dir, "/config.hex"}) != 3 + 2 * srch_pkg::SLOTS || count_lines({dir, "/command.hex"}) < 1 ||
+        count_lines({dir, "/stream.hex"}) < 1 || count_lines({dir, "/expect.hex"}) < 1) begin
+      fail($sformatf("engine unit: missing or short files in %s", dir));
+      unit_done = 1'b1;
+      return;
+    end
+    $readmemh({dir, "/config.hex"}, unit_config);
+    $readmemh({dir, "/command.hex"}, unit_commands);
+    $readmemh({dir, "/stream.hex"}, unit_pairs);
+    $readmemh({dir, "/expect.hex"}, unit_expect);
+    unit_chunks = int'(unit_config[1]);
+    unit_expect_count = int'(unit_config[2]);
+    if (unit_config[0] != srch_pkg::LANES || unit_chunks != srch_pkg::SLOTS || unit_expect_count > 256) begin
+      fail($sformatf("engine unit: case made for LANES %0d with %0d chunks, the package gives %0d and %0d slots",
+                     unit_config[0], unit_chunks, srch_pkg::LANES, srch_pkg::SLOTS));
+      unit_done = 1'b1;
+      return;
+    end
+    first_drain = 0;
+    while (first_drain < unit_expect_count && !unit_expect[first_drain][48]) first_drain++;
+    note($sformatf("engine unit: %0d chunks, %0d transfers", unit_chunks, unit_expect_count));
+
+    // test_mode takes the reset past the synchronizer, which otherwise delays cmd_ready by two edges
+    for (int mode = 1; mode >= 0; mode--) begin
+      int edges;
+      @(posedge core_clk);
+      #0.3;
+      unit_rst_n = 1'b0;
+      unit_test_mode = 1'(mode);
+      #600.0;
+      unit_rst_n = 1'b1;
+      for (edges = 1; edges <= 6; edges++) begin
+        @(posedge core_clk);
+        if (unit_cmd_ready_seen) break;
+      end
+      note($sformatf("engine unit: cmd_ready high at edge %0d after the reset with test_mode %0d", edges, mode));
+      if (mode == 1 ? edges > 2 : edges < 3)
+        fail($sformatf("engine unit: cmd_ready high at edge %0d after the reset with test_mode %0d", edges, mode));
+    end
+    repeat (4) unit_tick();
+    unit_active = 1'b1;
+    command_index = 0;
+    pair_index = 0;
+    for (int k = 0; k < unit_chunks; k++) begin
+      stages = int'(unit_config[3 + 2 * k]);
+      pairs = int'(unit_config[4 + 2 * k]);
+      unit_pairs_sent = 0;
+      if (k == unit_chunks - 1) begin
+        fork
+          unit_permission(first_drain);
+        join_none
+      end
+      unit_send_command(unit_commands[command_index]);
+      fork
+        unit_stream(pair_index, pairs);
+        for (int stage = 1; stage < stages; stage++) unit_send_command(unit_commands[command_index + stage]);
+      join
+      command_index += stages;
+      pair_index += pairs;
+      unit_tick();
+    end
+
+    for (int n = 0; unit_received < unit_expect_count; n++) begin
+      if (n == 20000) begin
+        fail($sformatf("engine unit: %0d of %0d transfers after the last stream", unit_received,
+                       unit_expect_count));
+        break;
+      end
+      unit_tick();
+    end
+    core_cycles(50);
+    if (unit_received != unit_expect_count)
+      fail($sformatf("engine unit: %0d transfers, expected %0d", unit_received, unit_expect_count));
+    unit_active = 1'b0;
+    unit_done = 1'b1;
+  endtask
+
   // Procedures, each written once and run by one process, so that their bodies are not copied
   // into every caller
   localparam int DO_RESET_ALL = 1;
@@ -1220,7 +1452,14 @@ module srch_top_tb;
     expect_reg(REG_COUNT, 32'hc3, "COUNT written with 195");
     model_count = 32'hc3;
 
-    // CTRL and BUSY, with no phase so no window opens
+    // CTRL and BUSY, with no phase so no window opens. The set table is not reset, and an entry
+    // read while RUN is set waits for phase-valid as a window and keeps BUSY set, so every entry
+    // that the walk can reach is disabled first.
+    for (int i = 0; i < 256; i++) begin
+      write_reg(table_addr(i), 0);
+      model_table[i] = '0;
+      table_known[i] = 1'b1;
+    end
     write_reg(REG_CTRL, 32'hffff_fffe);
     model_ctrl = CTRL_ONCE;
     expect_reg(REG_CTRL, CTRL_ONCE, "CTRL with ONCE alone");
@@ -1339,11 +1578,16 @@ module srch_top_tb;
     run_case(second);
   endtask
 
-  // Chunks whose one survivor is the first lane of its group, on every engine and group
+  // Chunks whose one survivor is the first lane of its group, on every engine and group, and
+  // alongside them one engine at its own ports with a chunk in every slot
   task automatic test_deal();
+    fork
+      engine_unit_run();
+    join_none
     test_pair("deal", "empty");
     ready_percent = 70;
     run_case("gating");
+    wait (unit_done);
   endtask
 
   task automatic test_backpressure();
@@ -1917,6 +2161,7 @@ module srch_top_tb;
     core_rst_n = 1'b1;
     axi_rst_n = 1'b1;
     smp_rst_n = 1'b1;
+    unit_rst_n = 1'b1;
     for (int i = 0; i < 256; i++) begin
       model_table[i] = '0;
       table_known[i] = 1'b0;
@@ -1940,6 +2185,7 @@ module srch_top_tb;
     core_rst_n = 1'b0;
     axi_rst_n = 1'b0;
     smp_rst_n = 1'b0;
+    unit_rst_n = 1'b0;
     case (test_name)
       "workload": test_workload();
       "axi": test_axi();
