@@ -410,7 +410,11 @@ no write response is pending, and AR only while no read response is
 pending. A write to COUNT saturates at 256, and a CTRL write in the same
 cycle as the scheduler's clear of RUN wins. Clearing RUN stops the walk
 before its next table read, and setting it again starts from entry 0. With
-ONCE set and COUNT at 0, RUN clears at once.
+ONCE set and COUNT at 0, RUN clears at once, even while both windows wait.
+An entry that was read before RUN cleared is not dropped: if its window is
+still waiting for phase-valid, it opens once phase-valid is set, and BUSY
+stays set until it has closed. A host that wants nothing more after
+clearing RUN waits for BUSY to fall and then reads the results.
 
 The sample FIFO's two sides each take the AND of both domains' resets,
 released through a synchronizer of their own. A roll-flagged word whose

@@ -196,7 +196,9 @@ module scheduler
 
   assign free_tag_exists = (win_state[0] == WIN_FREE) || (win_state[1] == WIN_FREE);
   assign free_tag        = (win_state[0] == WIN_FREE) ? 1'b0 : 1'b1;
-  assign walk_go         = ctrl_run && !walk_hold && !walk_wait && !resp_valid && free_tag_exists;
+  // The end of the table needs no free tag, so ONCE clears RUN even while both windows wait
+  assign walk_go         = ctrl_run && !walk_hold && !walk_wait && !resp_valid
+                           && (free_tag_exists || {1'b0, walk_index} >= {1'b0, count});
   assign walk_wrap       = {1'b0, walk_index} + 10'd1 >= {1'b0, count};
 
   // Entry fields
