@@ -1,10 +1,14 @@
 include = "signoff/srch_engine.limits.toml"
 design = "signoff/designs/srch_engine.json"
 
+# The build folder, which -D build=FOLDER moves
+[vars]
+build = "build"
+
 [files]
-synth = "build/engine/1_synth.v"
-def = "build/engine/6_final.def"
-gds = "build/engine/6_final.gds"
+synth = "$build/engine/1_synth.v"
+def = "$build/engine/6_final.def"
+gds = "$build/engine/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -50,3 +54,18 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # die size, so the decks run as at a release
 [decks]
 extra_rules = false
+
+# Reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-stage synchronizer u_reset_sync"
+
+# Shift mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode takes rst_n past the reset synchronizer to every clear pin in shift, so rst_n must stay high while the chains shift"

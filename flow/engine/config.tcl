@@ -35,6 +35,24 @@ set scan_twins {
 ## Scan
 
 set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# Four chains on clk, the engine's only clock
+set scan_chains {0 clk 1 clk 2 clk 3 clk}
+
+# Cells that a clock passes on its way from the port, with their clock input
+set scan_clock_cells {sg13g2_buf_* A sg13g2_inv_* A sg13g2_slgcp_* CLK sg13g2_lgcp_* CLK}
+
+# No chain ends on these, whose output would then reach scan_out
+set scan_first_stages {u_*sync*.stage1*}
+
+set scan_tie_cells sg13g2_tie*
+set scan_out_buffer sg13g2_buf_4
+
+# scan_in enters through a buffer at its pin; hold in shift, which has no
+# minimum input delay, is repaired by the stage after the clock tree
+set scan_in_buffer sg13g2_buf_4
 
 ## Grid
 

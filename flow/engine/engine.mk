@@ -81,7 +81,7 @@ $(ENGINE_DIR)/2_2_pdn.odb: $(ENGINE_DIR)/stamps/2_2_pdn.hash
 # Placement and its repairs
 $(ENGINE_DIR)/stamps/3_place.hash: $(ENGINE_DIR)/2_2_pdn.odb FORCE
 	$(call stamp,$(ENGINE_DIR)/2_2_pdn.odb $(ENGINE_DIR)/1_synth.sdc $(ENGINE_SDC_ALL) flow/engine/place.tcl \
-	  flow/common/reports.tcl $(ENGINE_COMMON) $(ENGINE_LIBS) $(PLATFORM_DIR)/setRC.tcl, \
+	  flow/common/scan_stitch.tcl flow/common/reports.tcl $(ENGINE_COMMON) $(ENGINE_LIBS) $(PLATFORM_DIR)/setRC.tcl, \
 	  $(ENGINE_SETTINGS) $(call settings_through,$(ENGINE_CONFIG),Placement))
 
 $(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/3_place.def &: $(ENGINE_DIR)/stamps/3_place.hash
@@ -111,9 +111,19 @@ $(ENGINE_DIR)/4_cts.odb: $(ENGINE_DIR)/stamps/4_cts.hash
 	$(call logged,$(ENGINE_DIR)/logs/4_cts.log,$(ENGINE_ENV) FAST_LIB_FILES="$(ENGINE_LIBS_FAST)" \
 	  $(PNR) flow/engine/cts.tcl)
 
+# Hold repair in scan shift, whose scan paths the functional constraints hold still
+$(ENGINE_DIR)/stamps/4_1_shift_hold.hash: $(ENGINE_DIR)/4_cts.odb FORCE
+	$(call stamp,$(ENGINE_DIR)/4_cts.odb $(ENGINE_SDC_ALL) flow/common/shift_hold.tcl \
+	  $(ENGINE_COMMON) $(ENGINE_LIBS) $(ENGINE_LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl, \
+	  $(ENGINE_SETTINGS) $(call settings_through,$(ENGINE_CONFIG),Clock tree))
+
+$(ENGINE_DIR)/4_1_shift_hold.odb: $(ENGINE_DIR)/stamps/4_1_shift_hold.hash
+	$(call logged,$(ENGINE_DIR)/logs/4_1_shift_hold.log,$(ENGINE_ENV) FAST_LIB_FILES="$(ENGINE_LIBS_FAST)" \
+	  SHIFT_SDC_FILE=constraints/engine/shift.sdc $(PNR) flow/common/shift_hold.tcl)
+
 # Global and detailed routing
-$(ENGINE_DIR)/stamps/5_route.hash: $(ENGINE_DIR)/4_cts.odb FORCE
-	$(call stamp,$(ENGINE_DIR)/4_cts.odb $(ENGINE_DIR)/1_synth.sdc $(ENGINE_SDC_ALL) flow/engine/route.tcl \
+$(ENGINE_DIR)/stamps/5_route.hash: $(ENGINE_DIR)/4_1_shift_hold.odb FORCE
+	$(call stamp,$(ENGINE_DIR)/4_1_shift_hold.odb $(ENGINE_DIR)/1_synth.sdc $(ENGINE_SDC_ALL) flow/engine/route.tcl \
 	  $(ENGINE_COMMON) $(ENGINE_LIBS) $(ENGINE_LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl, \
 	  $(ENGINE_SETTINGS) $(call settings_through,$(ENGINE_CONFIG),Routing))
 

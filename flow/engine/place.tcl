@@ -22,6 +22,7 @@ foreach port {scan_en test_mode} {
 }
 
 global_placement -timing_driven -routability_driven -density $place_density
+source flow/common/scan_stitch.tcl
 
 estimate_parasitics -placement
 repair_design

@@ -8,7 +8,7 @@ foreach lib $::env(LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-read_db $build_dir/4_cts.odb
+read_db $build_dir/4_1_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
