@@ -47,6 +47,7 @@ include flow/engine/engine.mk
 -include flow/top/top.mk
 -include flow/checks/checks.mk
 -include flow/checks/route.mk
+-include flow/checks/scan.mk
 
 .PHONY: all lint cases clean ci
 all: engine top
@@ -74,8 +75,9 @@ bench:
 	done; exit $$failed
 
 # Continuous integration: the model's self-tests, the function checks and mutants of
-# both levels, the flow at full size through placement, the placed
-# floorplan against its targets, and the early sign-off of both layouts
+# both levels, the flow at full size through detailed routing, the placed
+# floorplan against its targets, the early sign-off of both layouts, the
+# routed databases' checks and the equivalence of each level's last netlist
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
@@ -85,7 +87,9 @@ ci:
 	$(MAKE) bench
 	$(SIGNOFF) run signoff/srch_engine.toml --only lock,design,bench,mutants --out $(CI_DIR)/engine-function
 	$(SIGNOFF) run signoff/srch_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top-function
-	$(MAKE) engine engine-views top
+	$(MAKE) engine-views top-final
 	$(MAKE) check-floorplan
 	$(SIGNOFF) run signoff/srch_engine.toml --early $(BUILD)/engine/3_place.def --out $(CI_DIR)/engine-early
 	$(SIGNOFF) run signoff/srch_top.toml --early $(BUILD)/top/3_place.def --out $(CI_DIR)/top-early
+	$(MAKE) route-checks-engine route-checks-top
+	$(MAKE) equiv-engine equiv-top

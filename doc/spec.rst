@@ -332,9 +332,9 @@ from the requirements' estimates is 3,000 by 2,140 um.
    | ports on south edge   | ports on south edge   | mask,  | out    |
    |                       |                       | set    |        |
    +-----------------------+-----------------------+--------+--------+
-   |  bank 0 (R0)  |  bank 2  |  bank 4  |  bank 6  |   upper row      |
+   |bank 0 (R0)| |  bank 2  | |  bank 4  |   |  bank 6  |  upper row  |
    |=== crossbar band: capture, FIFO, writer, bank registers, xbar ===|
-   |  bank 1 (MX)  |  bank 3  |  bank 5  |  bank 7  |   lower row      |
+   |bank 1 (MX)| |  bank 3  | |  bank 5  |   |  bank 7  |  lower row  |
    +-----------------------+-----------------------+-----------------+
    | engine 2 (R0)         | engine 3 (MY)         | AXI, regfile,   |
    | ports on north edge   | ports on north edge   | peak sort,      |
@@ -345,7 +345,21 @@ Bank pair ``p`` is stacked in one column, so its output register sits in the
 band between its two banks. A bank blocks Metal1 to Metal4, so each engine
 reaches the band through a gap of at least 60 um between banks under its
 port group (DR-7); engines 1 and 3 are mirrored in x so that one abstract
-serves all four. Channels between engines are at most 40 um. The
+serves all four. The row's spare width lies in one gap between banks 4 and
+6, beside the east column, and in a 60 um strip at the core's east edge.
+These carry the east column's wires to the band and between its two halves,
+which only Metal2 and Metal4 can take past a bank. Channels between engines
+are at most 40 um.
+
+The top's logic is placed by region. The scheduler, the mask unit and the
+register file, each with the logic in front of its registers, fill the
+north-east half of the east column beside the set table; the peak sorter
+(all but its stage 0), the result stream and the AXI slave the south-east
+half beside the result list. The sample path sits at the band's west end
+by its pins, and each SRAM's registers in a strip along its pin edge. The
+core reset synchronizer stands in the middle of the band, and the core
+reset and ``scan_en`` each get one buffer for every region before their
+trees are built, so that only those nets cross a bank row. The
 north-east keep-out, a square of a fifth of the die's short side for the
 chip's process monitor, has no cells and no routing below TopMetal1. Sample
 pins are on the west edge at the band's height, AXI and result pins on the
@@ -382,10 +396,12 @@ the largest value that fits. An engine has 4,134 flip-flops and ``SLOTS`` is
 |                              | energy banks) / 0.62 = 0.819 mm2 of core, 1,144.8 x        |
 |                              | 718.2 um; die 1,154.4 x 733.3 um                           |
 +------------------------------+------------------------------------------------------------+
-| die                          | set by the bank row ``[bank][gap][bank][gap][bank][bank]   |
-|                              | [east gap]`` with 100 um gaps under the port groups and an |
-|                              | 88 um east gap: 3,126.24 um wide, 2,233.98 um high         |
-|                              | (1.399:1), 6.984 mm2                                       |
+| die                          | set by the bank row ``[bank][gap][bank][gap][bank][east    |
+|                              | gap][bank][edge]`` with 100 um gaps under the port groups  |
+|                              | and 108 um of east gap and edge: 3,126.24 um wide,         |
+|                              | 2,233.98 um high (1.399:1), 6.984 mm2. Banks 0 to 4 stand  |
+|                              | at the core's west edge, which widens the east gap to      |
+|                              | 89 um beside a 60 um edge strip                            |
 +------------------------------+------------------------------------------------------------+
 | crossbar band                | what the height leaves after two engines, two bank rows    |
 |                              | and two 37 um spaces: 230.1 um                             |

@@ -1,6 +1,10 @@
 include = "signoff/srch_top.limits.toml"
 design = "design.json"
 
+# axi_clk is core_clk divided by two in the chip's clock generator, with
+# rising edges aligned at our pins, so the link between them is timed
+related_clocks = [["axi_clk", "core_clk"]]
+
 [files]
 synth = "build/top/1_synth.v"
 def = "build/top/6_final.def"
@@ -39,3 +43,51 @@ name = ["scan_*", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# AXI4-Lite ports that the register map leaves fixed
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]"]
+reason = "every register and set-table entry is a 32-bit word, so the byte address bits are not decoded"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n", "smp_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_axi_reset_sync.stage1", "u_axi_reset_sync.stage2", "u_smp_reset_sync.stage1", "u_smp_reset_sync.stage2"]
+modes = ["func"]
+reason = "each domain's reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2", "u_smp_reset_sync.stage2"]
+modes = ["func"]
+reason = "the sample FIFO holds both sides in reset while either domain's reset is active, so each side's synchronized reset joins the other side's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "axi_rst_n"]
+to = ["u_core_clear_sync.stage1", "u_axi_clear_sync.stage1"]
+reason = "the clears of the AXI link take both edges of their domain's reset through two flip-flops without asynchronous clear (DR-9)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_fifo.wr_gray", "u_smp_fifo.rd_gray"]
+reason = "Gray-coded pointers of the sample FIFO, each through a two-stage synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_fifo.entries"]
+to = ["u_smp_fifo.rd_data"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n", "smp_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes each reset past its synchronizers to every clear pin in shift, so the resets must stay high while the chains shift"

@@ -111,6 +111,12 @@ if {$shift_mode} {
 # synchronizer, and in shift every clear pin, within a cycle of the fastest
 # clock. No hold check applies to an asynchronous input.
 set reset_ports [get_ports {core_rst_n axi_rst_n smp_rst_n}]
+# Each port is referred to its own clock, so that the paths into the clear
+# synchronizers' first stages, whose D the core and AXI resets drive, are
+# timed by the bound below instead of being left without a constraint
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
+set_input_delay 0.0 -clock smp_clk [get_ports smp_rst_n]
 set_max_delay -ignore_clock_latency 8.0 -from $reset_ports
 set_false_path -hold -from $reset_ports
 

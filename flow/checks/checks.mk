@@ -3,8 +3,8 @@
 CHECKS_DIR := $(BUILD)/checks
 CHECK_ENGINE_DIR ?= $(ENGINE_DIR)
 CHECK_TOP_DIR ?= $(TOP_DIR)
-ENGINE_SIGNOFF_DIR ?= $(BUILD)/engine_signoff
-TOP_SIGNOFF_DIR ?= $(BUILD)/top_signoff
+ENGINE_SIGNOFF_DIR ?= $(BUILD)/signoff/srch_engine
+TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/srch_top
 
 # Parasitics of the routed levels. The engine's flow extracts once at
 # nominal RC, and that file serves both corners.

@@ -17,14 +17,11 @@ route-checks-engine: $(ENGINE_DIR)/5_route.odb
 	  $(PNR) $(ROUTE_CHECKS))
 	@cat $(ENGINE_DIR)/reports/route_checks.rpt
 
-# The top has no route stage yet, so the check reads whatever routed
-# database is there and fails when there is none
+# The top is routed on demand too
 TOP_ROUTE_LIBS_SLOW := $(TOP_LIBS)
-TOP_ROUTE_LIBS_FAST := $(STDCELL_LIB_FAST) \
-  $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) \
-  $(ENGINE_VIEWS_DIR)/srch_engine_fast.lib
+TOP_ROUTE_LIBS_FAST := $(TOP_LIBS_FAST)
 
-route-checks-top: $(TOP_ENGINE_VIEWS) $(ENGINE_VIEWS_DIR)/srch_engine_fast.lib
+route-checks-top: $(TOP_DIR)/5_route.odb
 	$(call logged,$(TOP_DIR)/logs/route_checks.log,LEVEL=top \
 	  CHECK_DB=$(TOP_DIR)/5_route.odb SPEF_FILE=$(TOP_DIR)/5_route.spef \
 	  MODE_SDCS="func constraints/top/func.sdc shift constraints/top/shift.sdc" \
@@ -51,10 +48,9 @@ equiv-engine: $(ENGINE_DIR)/6_final.v
 	@tail -n 2 $(ENGINE_DIR)/logs/equiv.log | head -n 1
 
 # The engines are compared at their pins, as their own proof covers them.
-# The top's flow writes no netlist yet, so TOP_EQUIV_NETLIST names the one to prove.
 TOP_EQUIV_NETLIST ?= $(TOP_DIR)/6_final.v
 
-equiv-top:
+equiv-top: $(TOP_EQUIV_NETLIST)
 	$(call logged,$(TOP_DIR)/logs/equiv.log,EQUIV_TOP=$(TOP_TOP) EQUIV_NETLIST=$(TOP_EQUIV_NETLIST) \
 	  EQUIV_DIR=$(TOP_DIR)/equiv RTL_FILES="$(TOP_RTL)" LIB_FILES="$(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS)" \
 	  EQUIV_BOXES="$(TOP_MACROS) $(ENGINE_TOP)" EQUIV_CLOCKS="core_clk axi_clk smp_clk" $(EQUIV_SCAN) \

@@ -105,12 +105,26 @@ foreach {mode sdc} $mode_sdcs {
       lappend unparsed $line
     }
   }
+  # An input port that nothing reads is listed too, though no path ends
+  # there; it is counted apart, and the structure check holds it to the
+  # design's own list of unread inputs
+  set unread {}
+  foreach name $names {
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+      lappend unread $name
+    }
+  }
+  set count [expr {$count - [llength $unread]}]
+  set names [lmap name $names {expr {$name in $unread ? [continue] : $name}}]
+  set note [expr {[llength $unread] ? ", [llength $unread] unread input ports left out ([join $unread { }])" : ""}]
   if {[llength $unparsed]} {
     item FAIL "endpoints $mode" "unparsed: [lindex $unparsed 0]"
   } elseif {$count == 0} {
-    item PASS "endpoints $mode" "0 unconstrained"
+    item PASS "endpoints $mode" "0 unconstrained$note"
   } else {
-    item FAIL "endpoints $mode" "$count unconstrained, first [lrange $names 0 3]"
+    item FAIL "endpoints $mode" "$count unconstrained, first [lrange $names 0 3]$note"
   }
 }
 

@@ -34,6 +34,7 @@ set engine_bank_space 40.0
 set bank_gap 100.0
 set bank_space 20.16
 set east_gap 88.0
+set east_edge_gap 60.0
 set band_height_min 120.0
 set east_width 450.0
 set table_space 20.0
@@ -64,6 +65,22 @@ set scan_twins {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
+# Scan chains
+#
+# The top stitches its own four chains after global placement, and chains 0
+# to 15 run inside the engines.
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {16 core_clk 17 core_clk 18 axi_clk 19 smp_clk}
+set scan_clock_cells {sg13g2_buf_* A sg13g2_inv_* A sg13g2_slgcp_* CLK sg13g2_lgcp_* CLK}
+set scan_first_stages {u_*sync*.stage1*}
+set scan_tie_cells sg13g2_tie*
+set scan_out_buffer sg13g2_buf_4
+
+# scan_in enters through a buffer at its pin; hold in shift, which has no
+# minimum input delay, is repaired by the stage after the clock tree
+set scan_in_buffer sg13g2_buf_4
+
 # Power grid
 set rail_width 0.44
 set strap_width 2.2
@@ -84,14 +101,45 @@ set path_report_count 20
 set fanout_copies u_xbar.bank_out*
 
 # Modules kept in each half of the east column, with the logic that feeds
-# their registers. The peak sorter's input FIFOs, their drain and stage 0
-# stay in the band beside the crossbar, so only stage 0 leaves it.
+# their registers. The peak sorter's stage 0, which takes the engines'
+# transfers, stays in the band beside the crossbar, so only stage 0 leaves it.
 set north_east_modules {u_scheduler u_mask_unit u_regfile}
-set south_east_modules {u_peak_sort u_res_stream u_axi_slave u_core_reset_sync u_axi_reset_sync
-  u_core_clear_sync u_axi_clear_sync}
-set band_front {u_peak_sort.fifo* u_peak_sort.wr_ptr* u_peak_sort.rd_ptr* u_peak_sort.occupancy*
-  u_peak_sort.non_empty* u_peak_sort.pk_ready* u_peak_sort.turn* u_peak_sort.s0_*}
+set south_east_modules {u_peak_sort u_res_stream u_axi_slave u_axi_reset_sync u_core_clear_sync
+  u_axi_clear_sync}
+set band_front {u_peak_sort.s0_* u_peak_sort.grant* u_peak_sort.pk_ready*}
 set south_east_ports {s_axi_* res_*}
+
+# Stretches of the band: {west edge, east edge, registers}. The sample path
+# sits at the west end beside its pins, and the core reset synchronizer in
+# the middle of the die, whose registers its tree reaches.
+set band_parts {
+  samples {west 400 {u_smp_capture.* u_smp_fifo.* u_smp_reset_sync.*}}
+  core_reset {1500 1560 {u_core_reset_sync.*}}
+}
+
+# Nets split by region before placement
+set split_fanout 200
+set split_buffer sg13g2_buf_16
+
+# Regions that take the repair buffers of their own loads
+set adopting_groups {north_east south_east samples}
 
 # Global route estimate
 set congestion_iterations 50
+
+# Clock trees: the kit's fan-out limit of 8 binds the tree's leaves too
+set cts_cluster_size 8
+set cts_buffer_distance 100.0
+set hold_margin 0.1
+set route_hold_margin 0.05
+
+# axi_clk's root delay: buffers added until its registers' arrival meets
+# core_clk's at the link, each worth about the step
+set axi_root_buffer sg13g2_buf_8
+set axi_root_step 0.1
+set axi_root_buffers_max 24
+set core_link_clock_pins {u_regfile.link_*/CLK}
+set axi_link_clock_pins {u_axi_slave.link_*/CLK}
+
+# Final stage
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -32,7 +32,9 @@ foreach row {upper lower} {
     }
   }
   set last [lindex $banks end]
-  dict set areas "$row east gap" [list [lindex $last 2] [lindex $last 1] $core_x1 [lindex $last 3]]
+  if {$core_x1 > [lindex $last 2] + 1} {
+    dict set areas "$row east edge" [list [lindex $last 2] [lindex $last 1] $core_x1 [lindex $last 3]]
+  }
   dict set areas "$row banks" [list [lindex [lindex $banks 0] 0] [lindex $last 1] [lindex $last 2] [lindex $last 3]]
 }
 set upper [box_of [lindex $upper_banks 0]]

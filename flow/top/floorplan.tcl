@@ -146,6 +146,31 @@ if {$die_area > $die_area_max} {
   fault [format "the die exceeds %.1f mm2" [expr {$die_area_max / 1e6}]]
 }
 
+# East gap
+#
+# The row's spare width goes into one gap between banks 4 and 6, beside the
+# east column, where the column's wires to the band cross the bank rows.
+# Split into a space between the banks and a gap at the core's east edge,
+# it was two narrow channels 700 um apart, and both overflowed. Banks 0 to
+# 4 move west to the core's edge as far as the port groups allow, and bank
+# 6 stands a little way from the core's east edge, where the wires between
+# the two halves of the east column run.
+set row_shift [expr {min([lindex $bank_x 0] - $core_margin_x, $reach - $shift)}]
+set row_shift [snap_down $row_shift $site_width]
+set bank_x [lreplace $bank_x 0 2 {*}[lmap x [lrange $bank_x 0 2] {expr {$x - $row_shift}}]]
+set core_east [expr {$die_width - $core_margin_x}]
+lset bank_x 3 [snap_down [expr {$core_east - $east_edge_gap - $bank_width}] $site_width]
+set east_gap_width [expr {[lindex $bank_x 3] - [lindex $bank_x 2] - $bank_width}]
+puts [format "floorplan: banks 0 to 4 moved %.2f west, bank 6 at %.2f, one east gap %.2f wide" \
+  $row_shift [lindex $bank_x 3] $east_gap_width]
+foreach left {0 1} group [list $group_1 $group_2] {
+  set gap_west [expr {[lindex $bank_x $left] + $bank_width}]
+  set gap_east [lindex $bank_x [expr {$left + 1}]]
+  if {$gap_west < $group - $group_half || $gap_east > $group + $group_half} {
+    fault [format "the gap from %.2f to %.2f is not wholly under its port group at %.2f" $gap_west $gap_east $group]
+  }
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] \

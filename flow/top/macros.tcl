@@ -50,8 +50,8 @@ foreach row [$block getRows] {
 puts "floorplan: $cut rows cut at the keep-out"
 
 # Wiring channels, kept free of cells: the channel between the engines of a
-# row, the space between each engine row and its bank row, the gaps between
-# banks and the east gaps. The engines' port nets and the band's wires to the
+# row, the space between each engine row and its bank row and the gaps
+# between banks. The engines' port nets and the band's wires to the
 # east column have no other way past the banks.
 proc inst_box {name} {
   set box [[[ord::get_db_block] findInst $name] getBBox]
@@ -72,7 +72,9 @@ foreach row {upper lower} {
     lappend channels [list [lindex $left 2] [lindex $left 1] [lindex $right 0] [lindex $left 3]]
   }
   set last [lindex $boxes end]
-  lappend channels [list [lindex $last 2] [lindex $last 1] [$core_box xMax] [lindex $last 3]]
+  if {[$core_box xMax] > [lindex $last 2]} {
+    lappend channels [list [lindex $last 2] [lindex $last 1] [$core_box xMax] [lindex $last 3]]
+  }
   if {$row eq "upper"} {
     lappend channels [list [$core_box xMin] [lindex $last 3] $engines_x1 $north_y0]
   } else {

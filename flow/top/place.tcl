@@ -173,35 +173,241 @@ dict for {name entry} $columns {
     [llength $members] $area $room [expr {100.0 * $area / $room}]]
 }
 
-# Repairs add cells that join no group, and legalization would push them out
-# of every region. Each new cell that lies in a region joins that region's
-# group before the cells are legalized.
-proc adopt_new_cells {} {
+# Parts of the band
+#
+# The sample path gets a stretch of the band between the bank strips. Left
+# free, the placer had put it at the east end, three millimetres from its
+# pins.
+proc band_members {patterns} {
   set block [ord::get_db_block]
-  set adopted 0
-  foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    foreach box [$region getBoundaries] {
-      foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-          continue
-        }
-        lassign [$inst getLocation] x y
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          $group addInst $inst
-          incr adopted
-        }
+  set names {}
+  set pins {}
+  foreach pattern $patterns {
+    foreach cell [get_cells -quiet $pattern] {
+      set name [get_full_name $cell]
+      lappend names $name
+      set pin [get_pins -quiet $name/D]
+      if {[llength $pin]} {
+        lappend pins {*}$pin
       }
     }
   }
-  puts "place: $adopted new cells joined their region"
+  if {[llength $pins]} {
+    foreach cell [get_fanin -to $pins -flat -only_cells] {
+      set name [get_full_name $cell]
+      if {![string match u_* $name]} {
+        lappend names $name
+      }
+    }
+  }
+  set members {}
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lappend members $inst
+  }
+  return $members
 }
+
+lassign [box_of_inst [lindex $lower_banks 0]] - - - band_y0
+lassign [box_of_inst [lindex $upper_banks 0]] - band_y1 - -
+set band_y0 [expr {$band_y0 + [dbu $bank_region_depth]}]
+set band_y1 [expr {$band_y1 - [dbu $bank_region_depth]}]
+dict for {name entry} $band_parts {
+  lassign $entry x0 x1 patterns
+  set x0 [expr {$x0 eq "west" ? [$core_box xMin] : [dbu $x0]}]
+  set x1 [expr {$x1 eq "east" ? [$core_box xMax] : [dbu $x1]}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $band_y0 $x1 $band_y1
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  set members [band_members $patterns]
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set room [expr {[microns [expr {$x1 - $x0}]] * [microns [expr {$band_y1 - $band_y0}]]}]
+  puts [format "place: region %s, %d cells, %.0f um2 of cells in %.0f um2 (%.0f%%)" $name \
+    [llength $members] $area $room [expr {100.0 * $area / $room}]]
+}
+
+# New cells
+#
+# Tie cells and repair buffers join no group, and the placer keeps every
+# cell that is not in a region's group out of it. A tie for a pin in the
+# east column was then placed in the band, and its wire crossed a bank row.
+# Each new cell joins the group that most of its loads belong to (an SRAM
+# counts as its strip's group): a tie cell any group, a buffer only the
+# larger regions, since the SRAM strips have no room for them. Legalizing
+# moves such buffers some way, so the design is repaired a second time.
+proc load_group {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set home [lindex [split [$inst getName] .] 0]
+    foreach group [[ord::get_db_block] getGroups] {
+      if {[$group getName] eq $home} {
+        return $group
+      }
+    }
+    return NULL
+  }
+  return [$inst getGroup]
+}
+
+proc remember_cells {} {
+  set ::known_cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::known_cells [$inst getName] 1
+  }
+}
+
+proc loads_group {inst} {
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $inst} {
+        set group [load_group $load]
+        dict incr votes [expr {$group eq "NULL" ? "none" : [$group getName]}]
+      }
+    }
+  }
+  set best none
+  set most 0
+  dict for {key count} $votes {
+    if {$count > $most} {
+      set best $key
+      set most $count
+    }
+  }
+  return [expr {$best eq "none" ? "NULL" : [[ord::get_db_block] findGroup $best]}]
+}
+
+proc adopt_new_cells {} {
+  set block [ord::get_db_block]
+  set adopted 0
+  # Buffers drive buffers, so a tree joins from its leaves up, a pass a level
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [dict exists $::known_cells [$inst getName]]} {
+        continue
+      }
+      set group [loads_group $inst]
+      if {$group ne "NULL" && ![string match sg13g2_tie* [[$inst getMaster] getName]]
+          && [$group getName] ni $::adopting_groups} {
+        set group NULL
+      }
+      if {$group ne "NULL"} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+    incr adopted $joined
+    if {$joined == 0} {
+      break
+    }
+  }
+  puts "place: $adopted new cells joined a region"
+  remember_cells
+}
+
+# High-fanout nets by region
+#
+# The core reset and the scan enable reach every register, and a buffer tree
+# built over the whole die mixes loads of the band and of both halves of the
+# east column, so hundreds of its nets crossed the bank rows. Each such net
+# first gets one buffer for the loads of each region, and of the band, so
+# that only those few nets cross and the tree is built inside each region.
+proc split_by_region {net buffer_master} {
+  set block [ord::get_db_block]
+  set loads [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set group [load_group $iterm]
+    dict lappend loads [expr {$group eq "NULL" ? "band" : [$group getName]}] $iterm
+  }
+  set master [[ord::get_db] findMaster $buffer_master]
+  foreach name [lsort [dict keys $loads]] {
+    set iterms [dict get $loads $name]
+    set buffer [odb::dbInst_create $block $master "[$net getName]_${name}_root"]
+    set branch [odb::dbNet_create $block "[$net getName]_${name}_root"]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    if {$name ne "band"} {
+      [$block findGroup $name] addInst $buffer
+    }
+  }
+  puts "place: [$net getName] split into [dict size $loads] branches, [join [lmap name [lsort [dict keys $loads]] {format "%s %d" $name [llength [dict get $loads $name]]}] ", "]"
+}
+
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] < $split_fanout} {
+    continue
+  }
+  set clock 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clock 1
+      break
+    }
+  }
+  if {!$clock} {
+    split_by_region $net $split_buffer
+  }
+}
+
+# One tie cell for each constant pin, placed with its load
+remember_cells
+repair_tie_fanout -separation 0.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 0.0 sg13g2_tielo/L_LO
+adopt_new_cells
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Timing-driven placement strings its own buffers (rebuffer*) along the
+# high-fanout nets, and on the core reset they made chains of 40 buffers
+# that wander across the die and missed recovery by 1.3 ns. They are taken
+# out by name, since an empty list would strip every buffer, and the
+# repairs below build the trees inside each region again.
+set placer_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match rebuffer* [$inst getName]]} {
+    lappend placer_buffers [$inst getName]
+  }
+}
+puts "place: [llength $placer_buffers] buffers of global placement removed"
+if {[llength $placer_buffers]} {
+  remove_buffers {*}$placer_buffers
+}
+source flow/common/scan_stitch.tcl
 estimate_parasitics -placement
 
 # Repairs
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+adopt_new_cells
+detailed_placement
+estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 adopt_new_cells
 detailed_placement

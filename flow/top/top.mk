@@ -1,4 +1,4 @@
-# srch_top: synthesis to placement, with the engines as hardened blocks
+# srch_top: synthesis to GDS, with the engines as hardened blocks
 
 TOP_DIR := $(BUILD)/top
 TOP_TOP := srch_top
@@ -11,14 +11,17 @@ TOP_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_SRAM_LIBS := $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 TOP_SRAM_LEFS := $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
-# The engine's abstract and slow view come from its own flow, which makes
-# them on demand. The view is written from the placed partition, before its
-# clock tree.
+# The engine's abstract and timing views come from its own flow, which
+# makes them on demand from the final partition.
 TOP_ENGINE_LEF ?= $(BUILD)/engine/views/srch_engine.lef
 TOP_ENGINE_LIB ?= $(BUILD)/engine/views/srch_engine_slow.lib
 TOP_ENGINE_VIEWS := $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB)
 
 TOP_LIBS := $(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS) $(TOP_ENGINE_LIB)
+TOP_ENGINE_LIB_FAST ?= $(BUILD)/engine/views/srch_engine_fast.lib
+TOP_SRAM_LIBS_FAST := $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+TOP_LIBS_FAST := $(STDCELL_LIB_FAST) $(TOP_SRAM_LIBS_FAST) $(TOP_ENGINE_LIB_FAST)
 TOP_SYNTH_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(TOP_SRAM_LEFS)
 # Layout reads the platform's technology LEF, as sign-off does
 TOP_LEFS := $(PLATFORM_TECH_LEF) $(PLATFORM_STDCELL_LEF) $(TOP_SRAM_LEFS) $(TOP_ENGINE_LEF)
@@ -36,7 +39,8 @@ TOP_ENV = LEVEL=top DESIGN=$(TOP_TOP) BUILD_DIR=$(TOP_DIR) \
 
 TOP_SETTINGS = $(TOOL_VERSIONS) THREADS=$(THREADS) DESIGN=$(TOP_TOP)
 
-.PHONY: top top-synth top-floorplan top-place top-congestion top-clean check-floorplan
+.PHONY: top top-synth top-floorplan top-place top-congestion top-cts top-route top-final top-gds top-clean \
+  check-floorplan
 top: top-place
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_2_pdn.odb
@@ -84,7 +88,7 @@ $(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/stamps/2_2_pdn.hash
 
 # Placement, repairs and reports
 $(TOP_DIR)/stamps/3_place.hash: $(TOP_DIR)/2_2_pdn.odb FORCE
-	$(call stamp,$(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) flow/top/place.tcl flow/common/reports.tcl \
+	$(call stamp,$(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/reports.tcl \
 	  $(TOP_CONFIG) $(TOP_COMMON) $(TOP_LIBS) $(PLATFORM_DIR)/setRC.tcl,$(TOP_SETTINGS))
 
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(TOP_DIR)/stamps/3_place.hash
@@ -115,3 +119,68 @@ check-floorplan:
 	$(PYTHON) flow/checks/floorplan.py --level top --def $(TOP_DIR)/3_place.def \
 	  --config $(TOP_CONFIG) --engine-config flow/engine/config.tcl --lef $(TOP_LEFS) \
 	  --liberty $(STDCELL_LIB_SLOW)
+
+# Clock trees and their repairs
+.PHONY: top-cts top-route top-final top-gds
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_route.def
+top-final: $(TOP_DIR)/6_final.def
+top-gds: $(TOP_DIR)/6_final.gds
+
+$(TOP_DIR)/stamps/4_cts.hash: $(TOP_DIR)/3_place.odb $(TOP_ENGINE_LIB_FAST) FORCE
+	$(call stamp,$(TOP_DIR)/3_place.odb $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) flow/top/cts.tcl \
+	  $(TOP_CONFIG) $(TOP_COMMON) $(TOP_LIBS) $(TOP_LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl,$(TOP_SETTINGS))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/4_cts.hash
+	$(call logged,$(TOP_DIR)/logs/4_cts.log,$(TOP_ENV) FAST_LIB_FILES="$(TOP_LIBS_FAST)" \
+	  $(PNR) flow/top/cts.tcl)
+
+# Hold repair in scan shift, whose scan paths the functional constraints hold still
+$(TOP_DIR)/stamps/4_1_shift_hold.hash: $(TOP_DIR)/4_cts.odb FORCE
+	$(call stamp,$(TOP_DIR)/4_cts.odb $(TOP_SDC_ALL) flow/common/shift_hold.tcl \
+	  $(TOP_CONFIG) $(TOP_COMMON) $(TOP_LIBS) $(TOP_LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl,$(TOP_SETTINGS))
+
+$(TOP_DIR)/4_1_shift_hold.odb: $(TOP_DIR)/stamps/4_1_shift_hold.hash
+	$(call logged,$(TOP_DIR)/logs/4_1_shift_hold.log,$(TOP_ENV) FAST_LIB_FILES="$(TOP_LIBS_FAST)" \
+	  SHIFT_SDC_FILE=constraints/top/shift.sdc $(PNR) flow/common/shift_hold.tcl)
+
+# Antenna diodes at the engines, global and detailed routing
+$(TOP_DIR)/stamps/5_route.hash: $(TOP_DIR)/4_1_shift_hold.odb FORCE
+	$(call stamp,$(TOP_DIR)/4_1_shift_hold.odb $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) flow/top/route.tcl \
+	  flow/common/block_antennas.tcl $(TOP_CONFIG) $(TOP_COMMON) $(TOP_LIBS) $(TOP_LIBS_FAST) \
+	  $(PLATFORM_DIR)/setRC.tcl,$(TOP_SETTINGS))
+
+$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/stamps/5_route.hash
+	$(call logged,$(TOP_DIR)/logs/5_route.log,$(TOP_ENV) FAST_LIB_FILES="$(TOP_LIBS_FAST)" \
+	  $(PNR) flow/top/route.tcl)
+
+# Filler cells and the final database
+$(TOP_DIR)/stamps/6_final.hash: $(TOP_DIR)/5_route.odb FORCE
+	$(call stamp,$(TOP_DIR)/5_route.odb $(TOP_DIR)/1_synth.sdc flow/top/final.tcl $(TOP_CONFIG) \
+	  $(TOP_COMMON) $(TOP_LIBS) $(PLATFORM_DIR)/setRC.tcl,$(TOP_SETTINGS))
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def &: $(TOP_DIR)/stamps/6_final.hash
+	$(call logged,$(TOP_DIR)/logs/6_final.log,$(TOP_ENV) $(PNR) flow/top/final.tcl)
+
+# Layout of the final DEF, with the kit's cell and SRAM layouts and the
+# engine's own GDS merged in
+TOP_ENGINE_GDS ?= $(BUILD)/engine/views/srch_engine.gds
+TOP_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(TOP_ENGINE_GDS)
+
+$(TOP_DIR)/stamps/6_gds.hash: $(TOP_DIR)/6_final.def $(TOP_ENGINE_GDS) FORCE
+	$(call stamp,$(TOP_DIR)/6_final.def flow/common/gds.py $(TOP_LEFS) $(TOP_GDS) \
+	  $(PLATFORM_DIR)/sg13g2.map,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/6_gds.hash
+	$(call logged,$(TOP_DIR)/logs/6_gds.log,LEF_FILES="$(TOP_LEFS)" GDS_FILES="$(TOP_GDS)" \
+	  LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map DEF_FILE=$(TOP_DIR)/6_final.def GDS_FILE=$@ \
+	  TOP_CELL=$(TOP_TOP) $(KLAYOUT) -zz -r flow/common/gds.py)
+
+# Picture of the final top
+$(TOP_DIR)/stamps/6_final_png.hash: $(TOP_DIR)/6_final.def FORCE
+	$(call stamp,$(TOP_DIR)/6_final.def flow/common/picture.tcl $(TOP_LEFS),$(TOOL_VERSIONS))
+
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/stamps/6_final_png.hash
+	$(call logged,$(TOP_DIR)/logs/6_final_png.log,LEF_FILES="$(TOP_LEFS)" \
+	  DEF_FILE=$(TOP_DIR)/6_final.def IMAGE_FILE=$@ $(OPENROAD) flow/common/picture.tcl)

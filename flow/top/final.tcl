@@ -1,0 +1,65 @@
+# srch_top filler cells, the final database and its netlist, parasitics and constraints
+source flow/common/setup.tcl
+
+read_libraries
+read_db $build_dir/5_route.odb
+
+# Filler cells
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Routing check
+drt::check_drc -output_file $reports_dir/6_final_markers.rpt
+
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+
+# Netlist without the fillers, which have no signal pins
+write_verilog -remove_cells $filler_cells $build_dir/6_final.v
+
+# Extraction drops the router's patches, so it runs after the database is
+# written. The kit gives one set of rules, so one nominal extraction serves
+# every corner.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+
+# Constraints as timed on the built tree, with the port budgets resolved to
+# the register whose clock arrival lies nearest the mean
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+write_sdc -digits 4 $build_dir/6_final.sdc
+
+# Reports
+report_to 6_final_drc {
+  set markers 0
+  set drc [open $reports_dir/6_final_markers.rpt]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $drc
+  puts "router violations $markers"
+}
+
+report_to 6_final_area {
+  set fillers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      incr fillers
+    }
+  }
+  puts "filler cells $fillers"
+  report_design_area
+}
+
+report_to 6_final_timing {
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  foreach clock {core_clk axi_clk smp_clk} {
+    report_clock_latency -clock $clock -digits 3
+  }
+}
