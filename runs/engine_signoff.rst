@@ -40,3 +40,44 @@ Routing, antennas, the grid, DRC and LVS passed. What failed:
 * mutants: 25 of 30, as in CI.
 
 Not checked: the kit's extra DRC rules and the density rules.
+
+Second whole run: SIGNOFF PASS
+------------------------------
+
+After the chains were stitched (f6d3164), the reset synchronizer got its
+crossing entry, the bench cleared the set table before its AXI run and
+drove an engine at its own ports, the same command passed every check:
+
+.. code-block:: text
+
+   SIGNOFF PASS srch_engine: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   setup_slack_ns=0.94931 hold_slack_ns=0.041765 power_mw=18.914 synth_cells=19238
+
+The run was made with ``--record``, so its figures are the rows of
+runs/signoff.csv.
+
++--------------------------------+---------------------------------------------------+
+| figure                         | second run                                        |
++================================+===================================================+
+| setup slack, func slow / fast  | +1.608 / +2.273 ns                                |
++--------------------------------+---------------------------------------------------+
+| hold slack, func slow / fast   | +0.269 / +0.042 ns (energy bank data input)       |
++--------------------------------+---------------------------------------------------+
+| worst slack in shift           | recovery +0.949 ns at slow, rst_n to the energy   |
+|                                | stage (test_mode takes rst_n past the             |
+|                                | synchronizer); hold +0.042 ns at fast             |
++--------------------------------+---------------------------------------------------+
+| power (workload run)           | 18.91 mW                                          |
++--------------------------------+---------------------------------------------------+
+| static IR drop                 | 0.037% on VDD, 0.039% on VSS (the partition's     |
+|                                | share is 2.0%)                                    |
++--------------------------------+---------------------------------------------------+
+| coverage                       | lines 99.3%, branches 98.9% (the drain state      |
+|                                | machine's default is the only branch left)        |
++--------------------------------+---------------------------------------------------+
+| mutants                        | 30 of 30, control 18 of 20                        |
++--------------------------------+---------------------------------------------------+
+
+Not checked: the kit's extra DRC rules and the density rules, as before.
+The equivalence rests for 19 of 12,754 compare points on 20,000 random
+cycles (energy accumulator bits), and power leaves out glitches.

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run that decided something. Slacks are at the slow corner
-with 5% OCV and 0.25 ns uncertainty; hold, DRC and detailed routing come
-with the clock trees in the next stage. The records beside this table give
-the causes and fixes.
+Each row is one run that decided something. Slacks are the flow's own, at
+the slow corner with 5% OCV and 0.25 ns uncertainty unless a row says
+otherwise, and hold is at both corners once the clock trees are built. The
+records beside this table give the causes and fixes; the sign-off runs are
+in the engine and top sign-off records and in ``signoff.csv``.
 
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
 | run                 | level  | stage     | WNS (ns) | TNS    | hold  | overflow           | DRC   | area               | record       |
@@ -39,4 +40,17 @@ the causes and fixes.
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
 | LANES = 24, run 9   | top    | placement | +0.40    | 0      | n/a   | 29,987             | n/a   | 6.984 mm2 die      | top_place    |
 | (88fc286)           |        |           |          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| top overflow runs   | top    | global    | -1.52 to | varies | n/a   | 37,712 to 1,308    | n/a   | 23,001 cells       | top_route    |
+| (scratch)           |        | route     | +0.42    |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| first full pass     | top    | detailed  | +0.275   | 0      | +0.088| 2,292 tracks       | 0     | 23,221 cells,      | top_route    |
+| (16d2a3e)           |        | route     | (fast    |        | slow, | after GRT, cleared |       | 6.984 mm2 die      |              |
+|                     |        |           | +2.813)  |        | +0.039| by the router      |       |                    |              |
+|                     |        |           |          |        | fast  |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| first full pass     | engine | detailed  | +1.501   | 0      | +0.169| not kept           | 0     | 22,774 instances   | engine_route |
+| (16d2a3e)           |        | route     | (fast    |        | slow, |                    |       |                    |              |
+|                     |        |           | +2.259)  |        | +0.044|                    |       |                    |              |
+|                     |        |           |          |        | fast  |                    |       |                    |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+

@@ -23,7 +23,8 @@ gui::set_display_controls "Nets/Ground" visible false
 set die [[ord::get_db_block] getDieArea]
 set scale [expr {1.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value * $scale}}]
-save_image -area $area -resolution [expr {([lindex $area 2] - [lindex $area 0]) / 2400.0}] $image
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2400}]
+save_image -area $area -resolution [expr {([lindex $area 2] - [lindex $area 0]) / double($width)}] $image
 
 if {![file exists $image]} {
   error "no picture written to $image"

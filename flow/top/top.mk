@@ -177,10 +177,10 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/6_gds.hash
 	  LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map DEF_FILE=$(TOP_DIR)/6_final.def GDS_FILE=$@ \
 	  TOP_CELL=$(TOP_TOP) $(KLAYOUT) -zz -r flow/common/gds.py)
 
-# Picture of the final top
+# Picture of the final top, 1,000 pixels wide for the README
 $(TOP_DIR)/stamps/6_final_png.hash: $(TOP_DIR)/6_final.def FORCE
-	$(call stamp,$(TOP_DIR)/6_final.def flow/common/picture.tcl $(TOP_LEFS),$(TOOL_VERSIONS))
+	$(call stamp,$(TOP_DIR)/6_final.def flow/common/picture.tcl $(TOP_LEFS),$(TOOL_VERSIONS) IMAGE_WIDTH=1000)
 
 $(TOP_DIR)/6_final.png: $(TOP_DIR)/stamps/6_final_png.hash
-	$(call logged,$(TOP_DIR)/logs/6_final_png.log,LEF_FILES="$(TOP_LEFS)" \
+	$(call logged,$(TOP_DIR)/logs/6_final_png.log,LEF_FILES="$(TOP_LEFS)" IMAGE_WIDTH=1000 \
 	  DEF_FILE=$(TOP_DIR)/6_final.def IMAGE_FILE=$@ $(OPENROAD) flow/common/picture.tcl)

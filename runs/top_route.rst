@@ -1,0 +1,138 @@
+Top routing
+===========
+
+The top now goes from synthesis to GDS in ``make top-gds`` (about four
+minutes at four threads, two of them in routing). Before this record the
+placed top overflowed by 29,987 tracks at global route (run 9 of the top
+placement record), and DR-7 was open. Five causes were found by reading the
+census of the nets that cross a bank row, the congestion markers by area
+and the layout picture, and each fix below went into the flow.
+
+Causes and fixes
+----------------
+
+**The peak sorter's input queues.** The four FIFOs of 12 transfers held
+2,016 flip-flops and, with their read multiplexers, about 196,000 um2 of
+cells, spread along the whole band. They existed only because all four
+engines could send in one cycle. The top now grants each engine ``pk_ready``
+for one cycle in four, in turn; every transfer comes back a fixed number of
+cycles after its grant, so no two arrive together (an assertion checks it).
+The top fell from 32,000 to 23,001 cells and from 7,378 to 5,310 registers,
+and the band's horizontal overflow from 2,683 to 324 tracks.
+
+**New cells outside their regions.** The placer keeps every cell that is
+not in a region's group out of that region. A tie cell for a pin in the
+east column, or a repair buffer in front of one, was therefore placed in
+the band, and its wire crossed a bank row: 305 tie nets and about 340 reset
+nets did. Each new cell now joins the group that most of its loads belong
+to, over as many passes as a buffer tree has levels, and the core reset and
+``scan_en`` get one buffer per region before their trees are built.
+
+**The placer's own buffer chains.** Timing-driven global placement strings
+``rebuffer`` cells along high-fanout nets. On the core reset they made
+chains of 40 buffers across the die that missed recovery by up to 1.5 ns,
+and they ignored the regions. They are now removed by name after global
+placement (7,705 in the last run) and the repairs rebuild the trees.
+
+.. code-block:: text
+
+   before:  u_core_reset_sync.stage2 -> 40 rebuffer/fanout cells -> u_res_stream.list_wdata[15]/RESET_B
+            slack -1.196 (recovery)
+   after:   global route overflow 1,794 tracks (was 7,730), placement WNS +0.28 ns
+
+**Two narrow channels at the east end.** The bank rows' spare width was a
+20 um space between banks 4 and 6 and an 88 um gap at the core's east edge,
+700 um apart. Banks 0 to 4 now stand at the core's west edge (40.8 um
+further west, still under the port groups), and the spare goes into one
+89 um gap between banks 4 and 6 beside the east column and a 60 um strip at
+the east edge, which carries the wires between the column's two halves.
+With 30 um at the edge that strip overflowed by 1,021 tracks, with 80 um the
+gap did; 60 um gave the least total.
+
+**The sample path at the wrong end.** Left free, capture and the sample
+FIFO were placed at the band's east end, 3 mm from their pins. They now
+have a region at the band's west end.
+
++-----------------------------------------+-------------+--------------+-----------+
+| run (scratch copies, placement and      | overflow    | placement    | cells     |
+| global route of the committed settings) | (tracks)    | WNS (ns)     |           |
++=========================================+=============+==============+===========+
+| 9, committed at 88fc286                 | 29,987      | +0.40        | 32,000    |
++-----------------------------------------+-------------+--------------+-----------+
+| new cells join their loads' region      | 6,761       | +0.15        | 32,000    |
++-----------------------------------------+-------------+--------------+-----------+
+| no input queues, sample region          | 6,417       | -0.30        | 23,001    |
++-----------------------------------------+-------------+--------------+-----------+
+| one east gap of 149 um                  | 5,678       | -1.20        | 23,001    |
++-----------------------------------------+-------------+--------------+-----------+
+| new buffers by place, not by loads      | 37,712      | +0.30        | 23,001    |
++-----------------------------------------+-------------+--------------+-----------+
+| reset and scan_en split by region       | 8,624       | -1.52        | 23,001    |
++-----------------------------------------+-------------+--------------+-----------+
+| placer's buffers removed                | 1,684       | -0.92        | 23,001    |
++-----------------------------------------+-------------+--------------+-----------+
+| 60 um edge strip (committed)            | 1,308       | -0.22        | 23,001    |
++-----------------------------------------+-------------+--------------+-----------+
+| the same with scan chains and the final | 1,897       | -0.91        | 23,221    |
+| engine views                            |             |              |           |
++-----------------------------------------+-------------+--------------+-----------+
+
+Moving the scheduler and the mask unit into the band's empty east end was
+tried and dropped: the register file's interface to them is wider than the
+crossbar's, and the overflow rose to 22,237 tracks. Placement slack swings
+between -1.5 and +0.4 ns from run to run, always on the core reset's
+recovery to the far corner of the south-east half; the tree stage repairs
+it in every run.
+
+Clock trees and routing
+-----------------------
+
+The trees are built with clusters of at most 8 sinks and a buffer every
+100 um. core_clk reaches the engines' ``clk`` pins at 1.22 ns and the top's
+registers at up to 2.79 ns (slow corner), since each engine adds about
+1.2 ns of its own tree behind its pin. axi_clk's own tree is small, and its
+registers were clocked 0.8 ns before the core registers that take the link,
+which left -0.005 ns of hold at the fast corner after routing. The tree
+stage now adds buffers at axi_clk's root until its mean arrival at the AXI
+slave meets core_clk's at the register file (20 buffers, 0.89 to 2.72 ns
+against 2.80 ns).
+
+The stage after the tree repairs hold in shift mode (4 buffers), and the
+route stage repairs hold once more on the global routes before detailed
+routing. Each engine input and each gate that an engine drives gets an
+antenna diode (784 cells). Global routing ended at 2,292 tracks of
+overflow after its own iterations, and detailed routing cleared all of it:
+0 violations, with 86,495 filler cells placed after.
+
++--------------------------+--------------+-------------+
+| routed, extracted (ns)   | slow         | fast        |
++==========================+==============+=============+
+| setup WNS, core_clk      | +0.275       | +2.813      |
++--------------------------+--------------+-------------+
+| setup WNS, axi_clk       | +3.462       | +5.887      |
++--------------------------+--------------+-------------+
+| hold WNS, core_clk       | +0.088       | +0.039      |
++--------------------------+--------------+-------------+
+| hold WNS, axi_clk        | +0.303       | +0.087      |
++--------------------------+--------------+-------------+
+| recovery / removal       | +2.148       | +0.299      |
++--------------------------+--------------+-------------+
+
+The route checks (``make route-checks-top``) pass: no unconstrained
+endpoint, no unmatched constraint, 14 macros legal, every supply pin
+joined, every signal net routed, no router violation and no negative slack
+in either mode at either corner. The four AXI byte-address inputs, which
+nothing reads, are counted apart. The netlist equals the RTL
+(``make equiv-top``, with the engines as boxes).
+
+Not checked here
+----------------
+
+* These are the flow's figures. One nominal extraction serves both
+  corners, where sign-off takes maximum RC at slow and minimum at fast.
+* DR-7 asks for no overflow at global route. The committed flow leaves
+  2,292 tracks that the detailed router then clears, so the target as
+  written is not met.
+* 592 of the antenna diodes stand more than 20 um from their pins (the
+  farthest 303 um), because the engines' port edges and the bank gaps are
+  kept free of cells; the diodes protect the gates but not every wire.
