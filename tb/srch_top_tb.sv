@@ -18,7 +18,9 @@ module srch_top_tb;
   real core_period = 8.0;
   real smp_fast = 5.3;
   real smp_live = 80.0;
+  real smp_rated = SMP_PERIOD;
   real smp_period = SMP_PERIOD;
+  bit smp_exact = 1'b0;
   logic core_clk = 1'b0;
   logic axi_clk = 1'b0;
   logic smp_clk = 1'b0;
@@ -134,6 +136,13 @@ module srch_top_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("smp_fast_ns=%f", smp_fast));
     void'($value$plusargs("smp_live_ns=%f", smp_live));
+    // One sample period for the whole run, so that a power run sees smp_clk only at its rated period
+    if ($value$plusargs("smp_ns=%f", smp_rated)) begin
+      smp_exact = 1'b1;
+      smp_fast = smp_rated;
+      smp_live = smp_rated;
+      smp_period = smp_rated;
+    end
     forever begin
       #(core_period / 2.0 - 0.25);
       core_rst_seen = core_rst_n;
@@ -170,10 +179,16 @@ module srch_top_tb;
     end
   end
 
+  // Each half is rounded to the 1 ps time step, which makes 101.725 ns a cycle of 101.726 ns. With
+  // +smp_ns the low half takes the spare picosecond instead, so the cycle is exact. The default
+  // runs keep the rounded halves, so their sample edges and cycle counts stay as they were.
   initial begin
+    longint period_ps;
     #1.37;
     forever begin
-      #(smp_period / 2.0);
+      period_ps = longint'(smp_period * 1000.0);
+      if (smp_exact) #(real'(smp_clk ? period_ps / 2 : period_ps - period_ps / 2) / 1000.0);
+      else #(smp_period / 2.0);
       smp_clk = ~smp_clk;
     end
   end
@@ -684,6 +699,7 @@ module srch_top_tb;
   int ready_percent = 60;
   logic [63:0] results [$];
   longint unsigned result_cycles [$];
+  real last_result_ns = 0.0;
   int core_edges = 0;
   bit res_hold = 1'b0;
   logic [63:0] res_hold_data = '0;
@@ -717,6 +733,7 @@ module srch_top_tb;
           if (res_ready_seen) begin
             results.push_back(res_data_seen);
             result_cycles.push_back(cycle);
+            last_result_ns = $realtime;
           end
         end
         res_hold = res_valid_seen && !res_ready_seen;
@@ -1382,7 +1399,7 @@ module srch_top_tb;
     run(DO_RESET_ALL);
     run(DO_CHECK_CONFIG);
     run(DO_PREPARE_CASE, .text("workload"));
-    smp_period = SMP_PERIOD;
+    smp_period = smp_rated;
     @(posedge smp_clk);
     $display("FIGURE power_from_ns %0d", longint'($realtime));
     run(DO_SEARCH, 0, 0, 0, 0);
@@ -1394,6 +1411,7 @@ module srch_top_tb;
     end
     elapsed = result_cycles[results.size() - 1] - search_start;
     sustained = 4.0 * real'(elapsed) / real'(passes);
+    $display("FIGURE power_to_ns %0d", longint'(last_result_ns));
     $display("FIGURE cycles %0d", elapsed);
     $display("FIGURE pass_cycles %0d", (pass_cycles + passes / 2) / passes);
     $display("FIGURE sustained_pass_cycles %0d", longint'(sustained + 0.5));
@@ -1837,7 +1855,7 @@ module srch_top_tb;
 
   task automatic test_reset_min();
     ready_mode = READY_HIGH;
-    smp_period = SMP_PERIOD;
+    smp_period = smp_rated;
 
     // all together from the state the flip-flops power up in, each released at its minimum
     fork
@@ -2169,7 +2187,8 @@ module srch_top_tb;
     for (int s = 0; s < 14; s++) model_threshold[s] = '0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "axi";
     void'($value$plusargs("cases=%s", case_root));
-    limit_ns = 1.5e6;
+    // A fill at the rated sample period takes 1.7 ms
+    limit_ns = $test$plusargs("smp_ns=") ? 3.0e6 : 1.5e6;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     fork
       begin
