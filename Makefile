@@ -74,6 +74,26 @@ bench:
 	  else echo "FAIL  $$name, see $(BENCH_DIR)/$$name.log"; failed=1; fi; \
 	done; exit $$failed
 
+# Sign-off: every level rebuilt to GDS, the command run on each level in
+# turn (the engine first, into a folder of its own, since the top's run
+# reads its report and rewrites build/signoff/srch_engine), then
+# the project's own scripts. Each step runs even when one before it fails,
+# and the target fails if any did; a level counts only with SIGNOFF PASS,
+# not OPEN.
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	$(MAKE) engine-views engine-gds top-gds || failed=1; \
+	$(SIGNOFF) run signoff/srch_engine.toml --out $(BUILD)/signoff_engine | tee $(BUILD)/signoff_engine.log; \
+	tail -n 1 $(BUILD)/signoff_engine.log | grep -q '^SIGNOFF PASS' || failed=1; \
+	$(SIGNOFF) run signoff/srch_top.toml | tee $(BUILD)/signoff_top.log; \
+	tail -n 1 $(BUILD)/signoff_top.log | grep -q '^SIGNOFF PASS' || failed=1; \
+	for target in route-checks-engine route-checks-top equiv-engine equiv-top scan-shift checks-engine checks-top; do \
+	  $(MAKE) $$target || failed=1; \
+	done; \
+	if [ $$failed = 1 ]; then echo "make signoff: FAIL, see the messages above"; exit 1; fi; \
+	echo "make signoff: every level and every script passed"
+
 # Continuous integration: the model's self-tests, the function checks and mutants of
 # both levels, the flow at full size through detailed routing, the placed
 # floorplan against its targets, the early sign-off of both layouts, the
@@ -85,8 +105,8 @@ ci:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) bench
-	$(SIGNOFF) run signoff/srch_engine.toml --only lock,design,bench,mutants --out $(CI_DIR)/engine-function
-	$(SIGNOFF) run signoff/srch_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/top-function
+	$(SIGNOFF) run signoff/srch_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/engine-function
+	$(SIGNOFF) run signoff/srch_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top-function
 	$(MAKE) engine-views top-final
 	$(MAKE) check-floorplan
 	$(SIGNOFF) run signoff/srch_engine.toml --early $(BUILD)/engine/3_place.def --out $(CI_DIR)/engine-early

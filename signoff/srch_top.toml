@@ -21,6 +21,8 @@ name = "srch_engine"
 lef = "build/engine/views/srch_engine.lef"
 gds = "build/engine/6_final.gds"
 lib = { slow = "build/engine/views/srch_engine_slow.lib", typical = "build/engine/views/srch_engine_typ.lib", fast = "build/engine/views/srch_engine_fast.lib" }
+# The engine's own whole run, kept apart because the top's run rewrites build/signoff/srch_engine
+report = "build/signoff_engine/report.json"
 
 [[mode]]
 name = "func"
@@ -91,3 +93,11 @@ scheme = "other"
 from = ["core_rst_n", "axi_rst_n", "smp_rst_n"]
 modes = ["shift"]
 reason = "test_mode takes each reset past its synchronizers to every clear pin in shift, so the resets must stay high while the chains shift"
+
+# Power is taken over the whole walk of the workload table, with smp_clk at
+# its rated period, which the workload run otherwise shortens to fill the
+# sample buffer quickly
+[power]
+workload = "test=workload +smp_ns=101.725"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

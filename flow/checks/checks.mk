@@ -3,7 +3,7 @@
 CHECKS_DIR := $(BUILD)/checks
 CHECK_ENGINE_DIR ?= $(ENGINE_DIR)
 CHECK_TOP_DIR ?= $(TOP_DIR)
-ENGINE_SIGNOFF_DIR ?= $(BUILD)/signoff/srch_engine
+ENGINE_SIGNOFF_DIR ?= $(BUILD)/signoff_engine
 TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/srch_top
 
 # Parasitics of the routed levels. The engine's flow extracts once at

@@ -43,6 +43,8 @@ set keepout_share 0.2
 set keepout_clearance 5.0
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set macro_halo 2.0
+# Rows left along each engine port group for its pins' antenna diodes
+set pin_strip_depth 7.56
 
 # Pins
 set pin_layers_ver {Metal2 Metal4}
@@ -94,7 +96,8 @@ set place_density 0.60
 set table_region_depth 50.0
 set bank_region_depth 20.0
 set slew_margin 20
-set cap_margin 20
+# Six pins ended 8 to 10% over their load limit once routed at a margin of 20%
+set cap_margin 30
 set setup_margin 0.0
 set max_buffer_percent 20
 set path_report_count 20
@@ -117,6 +120,9 @@ set band_parts {
   core_reset {1500 1560 {u_core_reset_sync.*}}
 }
 
+# Buffers at the ports
+set port_buffer sg13g2_buf_4
+
 # Nets split by region before placement
 set split_fanout 200
 set split_buffer sg13g2_buf_16
@@ -132,6 +138,8 @@ set cts_cluster_size 8
 set cts_buffer_distance 100.0
 set hold_margin 0.1
 set route_hold_margin 0.05
+set antenna_iterations 3
+set antenna_ratio_margin 10
 
 # axi_clk's root delay: buffers added until its registers' arrival meets
 # core_clk's at the link, each worth about the step

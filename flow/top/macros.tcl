@@ -75,11 +75,33 @@ foreach row {upper lower} {
   if {[$core_box xMax] > [lindex $last 2]} {
     lappend channels [list [lindex $last 2] [lindex $last 1] [$core_box xMax] [lindex $last 3]]
   }
+  # The space between the engine row and the bank row is kept free except
+  # for a strip of rows along each port group, where the antenna diodes of
+  # the engines' pins stand next to their pins
   if {$row eq "upper"} {
-    lappend channels [list [$core_box xMin] [lindex $last 3] $engines_x1 $north_y0]
+    set space_y0 [lindex $last 3]
+    set space_y1 $north_y0
+    set strip_y0 [expr {$space_y1 - [dbu $pin_strip_depth]}]
+    set strip_y1 $space_y1
+    set open_y0 $space_y0
+    set open_y1 $strip_y0
   } else {
-    lappend channels [list [$core_box xMin] $south_y1 $engines_x1 [lindex $last 1]]
+    set space_y0 $south_y1
+    set space_y1 [lindex $last 1]
+    set strip_y0 $space_y0
+    set strip_y1 [expr {$space_y0 + [dbu $pin_strip_depth]}]
+    set open_y0 $strip_y1
+    set open_y1 $space_y1
   }
+  lappend channels [list [$core_box xMin] $open_y0 $engines_x1 $open_y1]
+  set x [$core_box xMin]
+  foreach group [lsort -real [list $group_1 $group_2]] {
+    set group_x0 [dbu [expr {$group - $group_half}]]
+    set group_x1 [dbu [expr {$group + $group_half}]]
+    lappend channels [list $x $strip_y0 $group_x0 $strip_y1]
+    set x $group_x1
+  }
+  lappend channels [list $x $strip_y0 $engines_x1 $strip_y1]
 }
 foreach channel $channels {
   odb::dbBlockage_create $block {*}$channel

@@ -76,10 +76,9 @@ dict for {name entry} $regions {
 # Halves of the east column
 #
 # Each half is a region of its own modules' registers and of the logic in
-# front of them, so that the placer keeps the peak sorter's FIFOs and the
-# register file's thresholds, which it had pulled half into the band, out of
-# the column. The boxes step round the table strips, which are regions of
-# their own.
+# front of them, so that the placer keeps the register file's thresholds and
+# the peak sorter, which it had pulled half into the band, in the column.
+# The boxes step round the table strips, which are regions of their own.
 proc box_of_inst {name} {
   set box [[[ord::get_db_block] findInst $name] getBBox]
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -360,6 +359,16 @@ proc split_by_region {net buffer_master} {
   puts "place: [$net getName] split into [dict size $loads] branches, [join [lmap name [lsort [dict keys $loads]] {format "%s %d" $name [llength [dict get $loads $name]]}] ", "]"
 }
 
+# Port buffers. scan_en and test_mode are held by case analysis, which
+# buffer_ports passes over, so they get a buffer each by hand. Like the ties
+# below, the buffers then join the region of their loads.
+remember_cells
+buffer_ports
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell $port_buffer -net [get_name [get_nets -of_objects [get_ports $port]]] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] < $split_fanout} {
     continue
@@ -377,7 +386,6 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # One tie cell for each constant pin, placed with its load
-remember_cells
 repair_tie_fanout -separation 0.0 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 0.0 sg13g2_tielo/L_LO
 adopt_new_cells

@@ -26,9 +26,10 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $reports_dir/5_route_congestion.rpt -verbose
 
 # Hold again on the global routes. At the fast corner the routed wires took
-# about 0.1 ns of hold from the placement's estimate, which left -0.002 ns
-# after detailed routing, so the repair is made on the routes' own
-# parasitics and the new buffers are routed incrementally.
+# about 0.1 ns of hold from the placement's estimate, so the repair is made
+# on the routes' own parasitics and the new buffers are routed
+# incrementally. A repair of loads here strung 40 repeaters along the core
+# reset and missed recovery, so loads keep the margin set at placement.
 estimate_parasitics -global_routing
 report_to 5_1_grt_hold_before {
   report_worst_slack -min -digits 3
@@ -37,6 +38,10 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
+
+# Antennas that the diodes at the engines' pins leave
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
 
 estimate_parasitics -global_routing
 report_to 5_1_grt_timing {
@@ -92,4 +97,22 @@ report_to 5_route_timing {
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Hold into every SRAM input, at both corners (DR-12)
+report_to 5_route_srams {
+  foreach macro [block_macros] {
+    if {[[$macro getMaster] getName] eq $engine_master} {
+      continue
+    }
+    foreach pins {A_DIN* A_ADDR* A_BM* B_ADDR*} {
+      if {[llength [get_pins -quiet [$macro getName]/$pins]] == 0} {
+        continue
+      }
+      foreach corner {slow fast} {
+        puts "hold into [$macro getName]/$pins at $corner"
+        report_checks -path_delay min -scenes $corner -to [get_pins [$macro getName]/$pins] -format end -digits 3
+      }
+    }
+  }
 }
