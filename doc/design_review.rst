@@ -85,8 +85,8 @@ are named by their ``+test=`` argument.
 Status
 ------
 
-The status below is from the sign-off bench check of both levels (all
-twelve runs pass) and from the placement runs of both levels.
+The status below is from the whole sign-off runs of both levels, whose
+bench runs all pass, and from the routed layouts of both levels.
 
 +-------+-------------------------------------------------------------------------+
 | case  | status                                                                  |
@@ -95,8 +95,8 @@ twelve runs pass) and from the placement runs of both levels.
 |       | the model's                                                             |
 +-------+-------------------------------------------------------------------------+
 | DR-2  | passes at LANES = 24 with the shadow assertion in every run. The bench  |
-|       | cannot change LANES, so the largest LANES is covered only by the        |
-|       | engine's unit simulation at 56 lanes, not by the bench                  |
+|       | cannot change LANES, so the largest LANES was covered only by a unit    |
+|       | simulation of the engine at 56 lanes outside the bench                  |
 +-------+-------------------------------------------------------------------------+
 | DR-3  | passes (``deal``: 23 chunks of up to four stages on four engines)       |
 +-------+-------------------------------------------------------------------------+
@@ -107,8 +107,10 @@ twelve runs pass) and from the placement runs of both levels.
 +-------+-------------------------------------------------------------------------+
 | DR-6  | done: LANES = 24, derivation in the runs record on LANES                |
 +-------+-------------------------------------------------------------------------+
-| DR-7  | open: the floorplan check holds every port group over a gap of about    |
-|       | 107 um, but global route still overflows (29,987 tracks)                |
+| DR-7  | partly met: every port group lies over a gap of about 107 um and the    |
+|       | top routes with 0 violations, but global route ends at about 2,300      |
+|       | tracks of overflow (from 29,987), which detailed routing clears; the    |
+|       | target of no overflow at global route is not met (top routing record)   |
 +-------+-------------------------------------------------------------------------+
 | DR-8  | passes: passes start at phases 32766, 32767 and 0, and cross the        |
 |       | insertion on even and odd chips                                         |
@@ -120,9 +122,11 @@ twelve runs pass) and from the placement runs of both levels.
 +-------+-------------------------------------------------------------------------+
 | DR-11 | done at placement: no data net over 8 pins after repair                 |
 +-------+-------------------------------------------------------------------------+
-| DR-12 | open: hold on the SRAM inputs comes with the clock trees                |
+| DR-12 | met in the engine: the energy banks' data inputs have +0.269 ns of hold |
+|       | at slow and +0.042 ns at fast in its sign-off run; the top's bank       |
+|       | inputs are in the route stage's SRAM report (top routing record)        |
 +-------+-------------------------------------------------------------------------+
-| DR-13 | measured: 256 cycles a pass, 263.2 sustained over the whole workload    |
+| DR-13 | measured: 256 cycles a pass, 264 sustained over the whole workload      |
 |       | (start and drain of the walk included), against 257.9 derived for       |
 |       | streams alone                                                           |
 +-------+-------------------------------------------------------------------------+

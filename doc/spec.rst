@@ -432,6 +432,30 @@ the largest value that fits. An engine has 4,134 flip-flops and ``SLOTS`` is
 |                              | cycles a pass sustained at four stages                     |
 +------------------------------+------------------------------------------------------------+
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 29e9fd8. Every later change to rtl/ needs a
+reason from a report, a review or a failing test, given in its commit.
+Coverage over all bench runs was then 99.3% of lines and 98.9% of branches
+in the engine and 98.8% and 98.3% at the top.
+
++-------------------------+-----------------------------------------------------------+
+| measured at freeze      | value                                                     |
++=========================+===========================================================+
+| engine                  | 19,238 cells as synthesized, 4,134 flip-flops; 441,964 um2|
+|                         | of cells in the final layout and 98,977 um2 of energy     |
+|                         | banks, in a core of 823,574 um2 (61.7% at the floorplan,  |
+|                         | 65.2% in the final layout)                                |
++-------------------------+-----------------------------------------------------------+
+| engine outline          | 1,156.32 x 733.32 um (0.848 mm2), from 62% of the core at |
+|                         | the floorplan                                             |
++-------------------------+-----------------------------------------------------------+
+| top                     | 23,221 cells as synthesized, 5,310 flip-flops             |
++-------------------------+-----------------------------------------------------------+
+| die                     | 3,126.24 x 2,233.98 um, 6.984 mm2, 1.399:1                |
++-------------------------+-----------------------------------------------------------+
+
 Budgets
 -------
 

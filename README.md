@@ -10,37 +10,42 @@ built in IHP SG13G2 at 125 MHz as the top level `srch_top`, which holds four
 copies of the hardened partition `srch_engine`, each with 24 correlator
 lanes at half-chip spacing.
 
-![srch_top as placed](runs/top_place.png)
+![srch_top, final layout](runs/top_final.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size, and the testbench passes at both levels; clock trees, routing,
-GDS and the full sign-off run come next. Open items stand in signoff/pending.
-The specification is in doc/ (`spec.rst`, `interface.rst`,
-`design_review.rst`), and the records of the runs are in runs/.
+The design is **not signed off**. The engine passes its whole sign-off run
+(SIGNOFF PASS, recorded in runs/signoff.csv); the top reaches GDS from
+`make` with 0 router violations and timing met at both corners, and its
+whole sign-off run is the next item (see signoff/pending). The RTL is
+frozen at 29e9fd8 (doc/spec.rst, RTL freeze). The specification is in doc/
+(`spec.rst`, `interface.rst`, `design_review.rst`), and the records of the
+runs are in runs/.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.0 ns | engine placed WNS +1.933 ns, top placed WNS +0.40 ns (ideal clocks); engine routed +1.682 ns setup, hold +0.251 / +0.083 ns at slow / fast (flow's own figures) | `make ci` in a clean clone, 88fc286; runs/engine_route.rst |
-| uncertainty | 0.25 ns setup, 50 ps hold | in both levels' constraints, early sign-off PASS | CI early runs, 88fc286 |
-| core to AXI pin skew | 150 ps (doc/spec.rst) | added to the inter-clock uncertainty (0.40 / 0.20 ns) | constraints/top/func.sdc |
-| I/O budgets | AXI 7.2 ns, results 3.2 / 3.6 ns, samples 45 ns | early sign-off sdc PASS, 22 of 22 items | CI early run, 88fc286 |
-| outline | 1.4:1, at most 7 mm2 | 3,126.24 x 2,233.98 um, 6.984 mm2, 1.399 | floorplan check, 88fc286 |
-| utilization in the partition | 62% | 61.7% at the floorplan, 63.7% placed | floorplan check, 88fc286 |
-| channels between partitions | at most 40 um | 39.84 um | floorplan check, 88fc286 |
-| keep-out | a fifth of the short side, north-east | 446.80 um square, no cells, no wires below TopMetal1 | floorplan check, 88fc286 |
-| pin sides | samples west, AXI and results south | 20 of 20 west, 172 of 172 south | floorplan check, 88fc286 |
-| routing layers | engine Metal1-Metal4, top to Metal5 | settings and check PASS; routing not run yet | floorplan check |
-| global route | no overflow (DR-7) | top 29,987 tracks of overflow: **open**; engine 13 tracks, detailed route with 0 violations | runs/top_place.rst, runs/engine_route.rst |
-| cells | engine about 25,000 (limit 50,000), top about 22,000 (limit 44,000) | engine 19,240 at LANES = 24, top 32,000 as synthesized | `make ci`, 88fc286 |
+| core clock, slow corner with OCV | 8.0 ns | engine sign-off setup slack +0.949 ns (worst over both modes and three corners); top routed +0.275 ns (flow's own figure, one nominal extraction) | engine whole run, 50c214e; runs/top_route.rst, 16d2a3e |
+| hold at fast | no violation | engine +0.042 ns (sign-off); top +0.039 ns (flow's own figure) | same |
+| uncertainty | 0.25 ns setup, 50 ps hold | in both levels' constraints; engine sdc check PASS | engine whole run, 50c214e |
+| core to AXI pin skew | 150 ps (doc/spec.rst) | added to the inter-clock uncertainty (0.40 / 0.20 ns); axi_clk's insertion matched to core_clk's at the link | constraints/top/func.sdc; runs/top_route.rst |
+| I/O budgets | AXI 7.2 ns, results 3.2 / 3.6 ns, samples 45 ns | constrained; the top's whole run is due | |
+| outline | 1.4:1, at most 7 mm2 | 3,126.24 x 2,233.98 um, 6.984 mm2, 1.399 | floorplan check, 16d2a3e |
+| utilization in the partition | 62% | 61.7% at the floorplan, 65.2% in the final engine | floorplan check and `make checks-engine`, 50c214e |
+| channels between partitions | at most 40 um | 39.84 um | floorplan check |
+| keep-out | a fifth of the short side, north-east | 446.80 um square, no cells, no wires below TopMetal1 | floorplan check |
+| pin sides | samples west, AXI and results south | 20 of 20 west, 172 of 172 south | floorplan check |
+| bank read to lane input | at most 5 cycles, registered read and partition ports included | 5 register stages (the bank's read, its output register, the crossbar register, the engine's pin register, the delay line's head) on each of the 32 paths | five-cycle count of `make checks-top` on the placed top, 037cd59 |
+| routing layers | engine Metal1-Metal4, top to Metal5 | engine routed on Metal2-Metal4, top on Metal2-Metal5 | route stages |
+| global route | no overflow (DR-7) | engine 13 tracks; top about 2,300 tracks (from 29,987) that detailed routing clears, 0 router violations at both levels: **partly met** | runs/top_route.rst |
+| cells | engine about 25,000 (limit 50,000), top about 22,000 (limit 44,000) | engine 19,238, top 23,221 as synthesized | engine whole run; top synthesis, 41f41f2 |
 | LANES | 48 planned, 16 to 56 | 24, set by the outline (DR-6) | runs/lanes.rst |
-| pass time | at most 256 cycles | 256 (`FIGURE pass_cycles`, workload run); 263.2 sustained over the whole walk | sign-off bench check, 88fc286 |
-| bench | every run passes | 12 of 12 runs, 18 s in Verilator, at both levels | sign-off bench check |
-| mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 16 of 20; engine 25 of 30: **open** (signoff/pending) | sign-off mutants check |
-| engine sign-off | SIGNOFF PASS | first whole run: 24 checks pass (timing, layout, DRC and LVS among them; setup +0.525 ns, hold +0.037 ns), 4 fail and 1 open, each in signoff/pending | `signoff run`, engine only |
-| static IR drop, EM | 3% per rail, LEF DC limits | engine 0.035% (limit 2.0%) in its sign-off run; top not run yet; EM not checked | `signoff run`, engine only |
-| hold at fast | no violation | not run yet | |
+| pass time | at most 256 cycles | 256 (`FIGURE pass_cycles`, workload run); 264 sustained over the whole walk | engine whole run |
+| bench, coverage | every run passes; 90% of lines and branches | 12 runs pass at both levels; engine 99.3% / 98.9%, top 98.8% / 98.3% | engine whole run; top coverage check |
+| mutants | 26 of 30, 14 of 20 in control | engine 30 of 30 and 18 of 20; top 26 of 30 and 16 of 20 | engine whole run; top mutants check |
+| static IR drop, EM | 3% per rail (2.0% engine, 1.0% top), LEF DC limits | engine 0.039% worst rail; EM worst 11.2% of the Metal1 limit | engine whole run; `make checks-engine` |
+| scan | full scan, every chain shifts | 4 chains in each engine, 4 at the top; every chain gives its pattern back, and a cut chain is caught | `make scan-shift` |
+| engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | `signoff run`, 50c214e |
+| top sign-off | SIGNOFF PASS | first whole run: antenna, electrical, power and lvs failed, each fixed in 41f41f2; the next run is due | runs/top_route.rst |
 
 ## Tools
 
@@ -55,11 +60,17 @@ and Python 3.11 with NumPy; the IHP SG13G2 PDK in `$PDK_ROOT`; and the
 | command | what it does |
 |---|---|
 | `make engine`, `make top` | each level from RTL to placement, stage by stage, redone when an input's content changes |
-| `make engine-views` | the engine's abstract and timing views for the top |
+| `make engine-gds`, `make top-gds` | each level on to its clock tree, routing, final database and GDS |
+| `make engine-views` | the engine's hand-off views from its final database: abstract, Liberty for each corner, netlist, SPEF, SDC and GDS |
+| `make route-checks-engine`, `make route-checks-top` | each routed level against the CI rules (unconstrained endpoints, unmatched constraints, macros, supplies, unrouted nets, router violations, slack) |
+| `make equiv-engine`, `make equiv-top` | the final netlist of each level proved equal to its RTL |
+| `make scan-shift` | a pattern shifted through every chain of both levels in the simulator |
+| `make checks-engine`, `make checks-top` | the own sign-off scripts: four-state reset check, flat timing, utilization, skew and insertion, EM, clock-path slew, floorplan and the five-cycle bound |
+| `make signoff` | every level rebuilt to GDS, `signoff run` on the engine and then the top, and every script above; fails unless each level says SIGNOFF PASS |
 | `make check-floorplan` | the placed layouts against the floorplan and scan targets |
 | `make cases` | the bench's cases from the reference model |
 | `make bench` | every bench run in the four-state simulator |
-| `make ci` | the test command: model self-tests, the bench in the four-state simulator, the function checks of both levels (`signoff run --only lock,design,bench`), placement of both levels, the floorplan targets and `signoff run --early` on both placed layouts |
+| `make ci` | the test command: model self-tests, the bench in the four-state simulator, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), both levels through detailed routing and their final stage, the floorplan targets, `signoff run --early` on both placed layouts, the route checks and the equivalence of both levels |
 
 `build/` is a link to a folder under `/var/cache` that the user makes; the
 Makefile creates a plain folder when it is missing. CI runs `bash .ci/run`,
