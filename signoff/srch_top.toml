@@ -101,3 +101,9 @@ reason = "test_mode takes each reset past its synchronizers to every clear pin i
 workload = "test=workload +smp_ns=101.725"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# The kit's extra rules run on one core and took over half an hour at this
+# die size (the first whole run found nothing in them), so the decks run as
+# at a release, as in the engine
+[decks]
+extra_rules = false

@@ -107,9 +107,11 @@ if {$shift_mode} {
 #
 # Each reset is asserted asynchronously and released through a two-stage
 # synchronizer in its domain, so it has no clocked budget. Its buffer tree is
-# bounded to one core period so that a release reaches both stages of every
-# synchronizer, and in shift every clear pin, within a cycle of the fastest
-# clock. No hold check applies to an asynchronous input.
+# bounded so that a release reaches both stages of every synchronizer within
+# one core period. In shift, where test_mode takes the reset past the
+# synchronizers to every clear pin, the bound is the 16 ns that every port
+# has in that mode, well inside the 40 ns shift period. No hold check applies
+# to an asynchronous input.
 set reset_ports [get_ports {core_rst_n axi_rst_n smp_rst_n}]
 # Each port is referred to its own clock, so that the paths into the clear
 # synchronizers' first stages, whose D the core and AXI resets drive, are
@@ -117,7 +119,7 @@ set reset_ports [get_ports {core_rst_n axi_rst_n smp_rst_n}]
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
 set_input_delay 0.0 -clock smp_clk [get_ports smp_rst_n]
-set_max_delay -ignore_clock_latency 8.0 -from $reset_ports
+set_max_delay -ignore_clock_latency [expr {$shift_mode ? 16.0 : 8.0}] -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # The sample FIFO is held in reset while the other side's reset is active:

@@ -8,12 +8,16 @@ def paths(name):
     return os.environ[name].split()
 
 
-# Cell layouts, by name
-cell_layouts = []
+# Cell layouts, by name, in one layout. A hardened block's GDS holds its
+# own copies of the kit's cells and SRAMs; read apart, they came in again
+# renamed (NAME$1), and such a copy is no longer the kit's cell to the
+# checks. The first layout of a name is kept and the block's references use it.
+cells = pya.Layout()
+read_options = pya.LoadLayoutOptions()
+read_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in paths("GDS_FILES"):
-    layout = pya.Layout()
-    layout.read(path)
-    cell_layouts.append(layout)
+    cells.read(path, read_options)
+cell_layouts = [cells]
 
 # DEF with the LEF views, instances taken from the cell layouts
 options = pya.LoadLayoutOptions()

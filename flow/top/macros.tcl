@@ -17,6 +17,17 @@ foreach inst [block_macros] {
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# A row right above a 256x32 table puts its n-well 1.79 um from the table's
+# own n-well, under the 1.8 um that NW.b1 asks between wells of different
+# nets, so no cell stands within the wider halo above or below a table
+foreach name [list $set_table $result_list] {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - [dbu $macro_halo]}]
+  set x1 [expr {[$box xMax] + [dbu $macro_halo]}]
+  odb::dbBlockage_create $block $x0 [$box yMax] $x1 [expr {[$box yMax] + [dbu $table_halo_y]}]
+  odb::dbBlockage_create $block $x0 [expr {[$box yMin] - [dbu $table_halo_y]}] $x1 [$box yMin]
+}
+
 # Keep-out: no cells, and no wires below TopMetal1
 lassign [lmap value $keepout {dbu $value}] keep_x0 keep_y0 keep_x1 keep_y1
 odb::dbBlockage_create $block $keep_x0 $keep_y0 $keep_x1 $keep_y1
