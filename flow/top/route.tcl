@@ -25,16 +25,19 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $reports_dir/5_route_congestion.rpt -verbose
 
-# Hold again on the global routes. At the fast corner the routed wires took
-# about 0.1 ns of hold from the placement's estimate, so the repair is made
-# on the routes' own parasitics and the new buffers are routed
-# incrementally. A repair of loads here strung 40 repeaters along the core
-# reset and missed recovery, so loads keep the margin set at placement.
+# Loads, setup and hold again on the global routes. Once routed, 19 pins
+# were over their load limit and the fast corner had lost about 0.1 ns of
+# hold against the placement's estimate, so the repairs are made on the
+# routes' own parasitics and the new cells are routed incrementally. The
+# load repair strings repeaters along the core reset, whose recovery the
+# setup repair then restores.
 estimate_parasitics -global_routing
 report_to 5_1_grt_hold_before {
   report_worst_slack -min -digits 3
 }
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
@@ -59,6 +62,19 @@ set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $reports_dir/5_route_markers.rpt
+
+# Antennas of the detailed routes. The repair on the global routes left
+# seven nets into the engines' pins with Metal2 ratios up to 484, so the
+# detailed routes are checked, repaired and routed once more.
+set antenna_nets [check_antennas -report_file $reports_dir/5_route_antennas.rpt]
+puts "route: $antenna_nets nets break an antenna rule after detailed routing"
+if {$antenna_nets > 0} {
+  repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports_dir/5_route_markers.rpt
+  set antenna_nets [check_antennas -report_file $reports_dir/5_route_antennas.rpt]
+  puts "route: $antenna_nets nets break an antenna rule after the repair"
+}
 
 # The router's antenna diodes need their supply pins joined
 global_connect

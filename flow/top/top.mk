@@ -184,3 +184,34 @@ $(TOP_DIR)/stamps/6_final_png.hash: $(TOP_DIR)/6_final.def FORCE
 $(TOP_DIR)/6_final.png: $(TOP_DIR)/stamps/6_final_png.hash
 	$(call logged,$(TOP_DIR)/logs/6_final_png.log,LEF_FILES="$(TOP_LEFS)" IMAGE_WIDTH=1000 \
 	  DEF_FILE=$(TOP_DIR)/6_final.def IMAGE_FILE=$@ $(OPENROAD) flow/common/picture.tcl)
+
+# Hand-off views of the final top, gathered in one folder: the abstract, a
+# Liberty view for each corner written in a session of its own, and the
+# netlist, parasitics, constraints and layout
+TOP_VIEWS_DIR := $(TOP_DIR)/views
+TOP_VIEW_LIBS_slow := $(TOP_LIBS)
+TOP_VIEW_LIBS_typ := $(STDCELL_LIB_TYP) \
+  $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) $(BUILD)/engine/views/srch_engine_typ.lib
+TOP_VIEW_LIBS_fast := $(TOP_LIBS_FAST)
+TOP_VIEW_COPIES := $(addprefix $(TOP_VIEWS_DIR)/srch_top.,v spef sdc gds)
+TOP_VIEWS := $(TOP_VIEWS_DIR)/srch_top.lef $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/srch_top_$(corner).lib) \
+  $(TOP_VIEW_COPIES)
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+
+.PRECIOUS: $(TOP_DIR)/stamps/6_views_%.hash
+$(TOP_DIR)/stamps/6_views_%.hash: $(TOP_DIR)/6_final.odb $(ENGINE_VIEWS) FORCE
+	$(call stamp,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef flow/top/views.tcl constraints/top/views.sdc \
+	  $(TOP_SDC_ALL) $(TOP_COMMON) $(TOP_VIEW_LIBS_$*),$(TOP_SETTINGS) CORNER=$*)
+
+$(TOP_VIEWS_DIR)/srch_top.lef: $(TOP_DIR)/stamps/6_views_abstract.hash
+	$(call logged,$(TOP_DIR)/logs/6_views_abstract.log,$(TOP_ENV) VIEW_CORNER=abstract $(PNR) flow/top/views.tcl)
+
+$(TOP_VIEWS_DIR)/srch_top_%.lib: $(TOP_DIR)/stamps/6_views_%.hash
+	$(call logged,$(TOP_DIR)/logs/6_views_$*.log,$(TOP_ENV) LIB_FILES="$(TOP_VIEW_LIBS_$*)" \
+	  VIEW_CORNER=$* $(PNR) flow/top/views.tcl)
+
+$(TOP_VIEW_COPIES): $(TOP_VIEWS_DIR)/srch_top.%: $(TOP_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
