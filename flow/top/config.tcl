@@ -44,8 +44,8 @@ set keepout_clearance 5.0
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set macro_halo 2.0
 set table_halo_y 4.0
-# Rows left along each engine port group for its pins' antenna diodes
-set pin_strip_depth 7.56
+# Four rows left along each engine port group for its pins' antenna diodes
+set pin_strip_depth 15.12
 
 # Pins
 set pin_layers_ver {Metal2 Metal4}
