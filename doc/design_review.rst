@@ -108,9 +108,9 @@ bench runs all pass, and from the routed layouts of both levels.
 | DR-6  | done: LANES = 24, derivation in the runs record on LANES                |
 +-------+-------------------------------------------------------------------------+
 | DR-7  | partly met: every port group lies over a gap of about 107 um and the    |
-|       | top routes with 0 violations, but global route ends at about 2,300      |
-|       | tracks of overflow (from 29,987), which detailed routing clears; the    |
-|       | target of no overflow at global route is not met (top routing record)   |
+|       | top routes with 0 violations, but global route ends at 5,497 tracks of  |
+|       | overflow, which detailed routing clears; no overflow at global route is |
+|       | not met and is listed as open (top routing record)                      |
 +-------+-------------------------------------------------------------------------+
 | DR-8  | passes: passes start at phases 32766, 32767 and 0, and cross the        |
 |       | insertion on even and odd chips                                         |
@@ -122,9 +122,9 @@ bench runs all pass, and from the routed layouts of both levels.
 +-------+-------------------------------------------------------------------------+
 | DR-11 | done at placement: no data net over 8 pins after repair                 |
 +-------+-------------------------------------------------------------------------+
-| DR-12 | met in the engine: the energy banks' data inputs have +0.269 ns of hold |
-|       | at slow and +0.042 ns at fast in its sign-off run; the top's bank       |
-|       | inputs are in the route stage's SRAM report (top routing record)        |
+| DR-12 | met: the engine's energy banks' data inputs have +0.269 ns of hold      |
+|       | at slow and +0.042 ns at fast in its sign-off run; the sample banks'    |
+|       | inputs +0.065 and +0.034 ns in the top's route stage (flow's figures)   |
 +-------+-------------------------------------------------------------------------+
 | DR-13 | measured: 256 cycles a pass, 264 sustained over the whole workload      |
 |       | (start and drain of the walk included), against 257.9 derived for       |
@@ -141,7 +141,8 @@ bench runs all pass, and from the routed layouts of both levels.
 +-------+-------------------------------------------------------------------------+
 | R2-4  | passes (``smp_reset``: discarded windows rerun, peak at the pilot)      |
 +-------+-------------------------------------------------------------------------+
-| R2-5  | in the constraints; judged by the timing of the next stage              |
+| R2-5  | met: the whole sign-off runs of the top time core_clk and axi_clk       |
+|       | together with the added uncertainty, and pass                           |
 +-------+-------------------------------------------------------------------------+
 | R2-6  | passes (``core_reset``: SLVERR, and the access never acts later)        |
 +-------+-------------------------------------------------------------------------+

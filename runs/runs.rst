@@ -54,3 +54,14 @@ in the engine and top sign-off records and in ``signoff.csv``.
 |                     |        |           | +2.259)  |        | +0.044|                    |       |                    |              |
 |                     |        |           |          |        | fast  |                    |       |                    |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| top whole sign-off  | top    | sign-off  | +0.036   | 0      | +0.046| n/a                | 4,096 | 569,340 um2 of     | top_signoff  |
+| run 1 (16d2a3e)     |        | (FAIL, 7) |          |        |       |                    | + 262 | cells              |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| top whole sign-off  | top    | sign-off  | +0.963   | 0      | +0.047| 5,497 tracks after | 0     | 569,920 um2 of     | top_signoff  |
+| run 4 (ef3c85e      |        | (29 pass, |          |        |       | GRT, cleared by    |       | cells              |              |
+| layout)             |        | 1 open)   |          |        |       | the router         |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| engine whole        | engine | sign-off  | +0.949   | 0      | +0.042| 17 tracks          | 0     | 441,964 um2 of     | engine       |
+| sign-off run 3      |        | (PASS)    |          |        |       |                    |       | cells              | signoff      |
+| (20ef3f8)           |        |           |          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+

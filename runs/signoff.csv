@@ -2,6 +2,7 @@ name,figure,value
 srch_engine,bench_cycles,9482
 srch_engine,bench_pass_cycles,256
 srch_engine,bench_power_from_ns,89303
+srch_engine,bench_power_to_ns,165292
 srch_engine,bench_sustained_pass_cycles,264
 srch_engine,cell_area_um2,441964
 srch_engine,core_area_um2,823574
@@ -16,3 +17,21 @@ srch_engine,setup_slack_ns,0.949311
 srch_engine,synth_cells,19238
 srch_engine,timed_endpoints,17455
 srch_engine,wire_length_um,1.09883e+06
+srch_top,bench_cycles,9482
+srch_top,bench_pass_cycles,256
+srch_top,bench_power_from_ns,89303
+srch_top,bench_power_to_ns,165292
+srch_top,bench_sustained_pass_cycles,264
+srch_top,cell_area_um2,569925
+srch_top,core_area_um2,6.86847e+06
+srch_top,die_area_um2,6.98396e+06
+srch_top,excepted_endpoints,6862
+srch_top,exceptions,14
+srch_top,hold_slack_ns,0.046556
+srch_top,max_delays_ns,24
+srch_top,period_ns,8
+srch_top,power_mw,153.745
+srch_top,setup_slack_ns,0.963418
+srch_top,synth_cells,23207
+srch_top,timed_endpoints,30381
+srch_top,wire_length_um,3.7483e+06

@@ -141,3 +141,17 @@ missing buffer stands in signoff/pending.
 | DRC, LVS, antenna, levels    | pass, the engine a black box judged by    |
 |                              | its own run                               |
 +------------------------------+-------------------------------------------+
+
+A sixth run on the rebuilt layout, with the missing buffer listed in
+signoff/pending, gave the fourth run's figures again and recorded them:
+
+.. code-block:: text
+
+   SIGNOFF OPEN srch_top (not signed off): 29 passed; open: electrical
+
+``make checks-top`` on that layout passed the four-state reset check (all 8
+control outputs known), flat timing in both modes at both corners (setup
++0.924 ns, hold +0.034 ns, with the engines' netlists and parasitics), the
+floorplan targets and the five-cycle bound. Its skew check stopped for want
+of a skew bound in the top's settings, and its EM check could not read the
+top grid's via definitions; both stand in signoff/pending.

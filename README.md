@@ -12,40 +12,46 @@ lanes at half-chip spacing.
 
 ![srch_top, final layout](runs/top_final.png)
 
-The design is **not signed off**. The engine passes its whole sign-off run
-(SIGNOFF PASS, recorded in runs/signoff.csv); the top reaches GDS from
-`make` with 0 router violations and timing met at both corners, and its
-whole sign-off run is the next item (see signoff/pending). The RTL is
-frozen at 29e9fd8 (doc/spec.rst, RTL freeze). The specification is in doc/
-(`spec.rst`, `interface.rst`, `design_review.rst`), and the records of the
-runs are in runs/.
+The design is **not signed off** while any item stands in signoff/pending.
+Both levels go from RTL to GDS with `make`. The engine passes its whole
+sign-off run; the top passes 29 of its 30 checks, and one port without a
+buffer stands open. Three own checks are open at the top and listed too:
+its global route still ends with overflow that detailed routing then
+clears, and its skew and EM checks could not judge it.
+The RTL is frozen at 29e9fd8 (doc/spec.rst, RTL freeze). The specification
+is in doc/ (`spec.rst`, `interface.rst`, `design_review.rst`), and the
+records of the runs are in runs/.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner with OCV | 8.0 ns | engine sign-off setup slack +0.949 ns (worst over both modes and three corners); top routed +0.275 ns (flow's own figure, one nominal extraction) | engine whole run, 50c214e; runs/top_route.rst, 16d2a3e |
-| hold at fast | no violation | engine +0.042 ns (sign-off); top +0.039 ns (flow's own figure) | same |
-| uncertainty | 0.25 ns setup, 50 ps hold | in both levels' constraints; engine sdc check PASS | engine whole run, 50c214e |
+| core clock, slow corner with OCV | 8.0 ns | engine sign-off setup slack +0.949 ns, top +0.963 ns (worst over both modes and three corners, extracted) | engine run 3 (build/signoff_engine), 20ef3f8; top run 4, runs/top_signoff.rst |
+| hold at fast | no violation | engine +0.042 ns, top +0.047 ns (sign-off) | same runs |
+| uncertainty | 0.25 ns setup, 50 ps hold | in both levels' constraints; sdc checks PASS at both levels | same runs |
 | core to AXI pin skew | 150 ps (doc/spec.rst) | added to the inter-clock uncertainty (0.40 / 0.20 ns); axi_clk's insertion matched to core_clk's at the link | constraints/top/func.sdc; runs/top_route.rst |
-| I/O budgets | AXI 7.2 ns, results 3.2 / 3.6 ns, samples 45 ns | constrained; the top's whole run is due | |
-| outline | 1.4:1, at most 7 mm2 | 3,126.24 x 2,233.98 um, 6.984 mm2, 1.399 | floorplan check, 16d2a3e |
-| utilization in the partition | 62% | 61.7% at the floorplan, 65.2% in the final engine | floorplan check and `make checks-engine`, 50c214e |
+| I/O budgets | AXI 7.2 ns, results 3.2 / 3.6 ns, samples 45 ns | timing and port checks PASS | top run 4 |
+| outline | 1.4:1, at most 7 mm2 | 3,126.24 x 2,233.98 um, 6.984 mm2, 1.399 | floorplan check |
+| utilization in the partition | 62% | 61.7% at the floorplan, 65.2% in the final engine | floorplan check and `make checks-engine` |
 | channels between partitions | at most 40 um | 39.84 um | floorplan check |
 | keep-out | a fifth of the short side, north-east | 446.80 um square, no cells, no wires below TopMetal1 | floorplan check |
 | pin sides | samples west, AXI and results south | 20 of 20 west, 172 of 172 south | floorplan check |
 | bank read to lane input | at most 5 cycles, registered read and partition ports included | 5 register stages (the bank's read, its output register, the crossbar register, the engine's pin register, the delay line's head) on each of the 32 paths | five-cycle count of `make checks-top` on the placed top, 037cd59 |
+| SRAM input hold (DR-12) | no violation at slow or fast | engine banks +0.269 / +0.042 ns; sample banks +0.065 / +0.034 ns (flow's own figures) | engine run 3; top route stage |
 | routing layers | engine Metal1-Metal4, top to Metal5 | engine routed on Metal2-Metal4, top on Metal2-Metal5 | route stages |
-| global route | no overflow (DR-7) | engine 13 tracks; top about 2,300 tracks (from 29,987) that detailed routing clears, 0 router violations at both levels: **partly met** | runs/top_route.rst |
-| cells | engine about 25,000 (limit 50,000), top about 22,000 (limit 44,000) | engine 19,238, top 23,221 as synthesized | engine whole run; top synthesis, 41f41f2 |
+| global route | no overflow (DR-7) | engine 17 tracks, top 5,497 tracks after the global router's iterations, both cleared by detailed routing (0 violations): **missed**, in signoff/pending | runs/top_route.rst |
+| cells | engine about 25,000 (limit 50,000), top about 22,000 (limit 44,000) | engine 19,238, top 23,207 as synthesized | sign-off size checks |
 | LANES | 48 planned, 16 to 56 | 24, set by the outline (DR-6) | runs/lanes.rst |
-| pass time | at most 256 cycles | 256 (`FIGURE pass_cycles`, workload run); 264 sustained over the whole walk | engine whole run |
-| bench, coverage | every run passes; 90% of lines and branches | 12 runs pass at both levels; engine 99.3% / 98.9%, top 98.8% / 98.3% | engine whole run; top coverage check |
-| mutants | 26 of 30, 14 of 20 in control | engine 30 of 30 and 18 of 20; top 26 of 30 and 16 of 20 | engine whole run; top mutants check |
-| static IR drop, EM | 3% per rail (2.0% engine, 1.0% top), LEF DC limits | engine 0.039% worst rail; EM worst 11.2% of the Metal1 limit | engine whole run; `make checks-engine` |
+| pass time | at most 256 cycles | 256 (`FIGURE pass_cycles`, workload run); 264 sustained over the whole walk | bench checks |
+| bench, coverage | every run passes; 90% of lines and branches | 12 runs pass at both levels, on RTL and netlists; engine 99.3% / 98.9%, top 98.8% / 98.3% | both levels' whole runs |
+| mutants | 26 of 30, 14 of 20 in control | engine 30 of 30 and 18 of 20; top 26 of 30 and 16 of 20 | both levels' whole runs |
+| static IR drop | 3% per rail (2.0% engine, 1.0% top) | engine 0.039%, top 0.144% worst rail | both levels' whole runs |
+| EM | the LEF's DC limits | engine worst 11.2% of the Metal1 limit; top unchecked, the own check cannot read the top grid's vias: **open**, in signoff/pending | `make checks-engine`, `make checks-top` |
+| power | no target; reported by the sign-off | engine 18.91 mW, top 153.7 mW on the workload walk | both levels' whole runs |
 | scan | full scan, every chain shifts | 4 chains in each engine, 4 at the top; every chain gives its pattern back, and a cut chain is caught | `make scan-shift` |
-| engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | `signoff run`, 50c214e |
-| top sign-off | SIGNOFF PASS | first whole run: antenna, electrical, power and lvs failed, each fixed in 41f41f2; the next run is due | runs/top_route.rst |
+| engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | engine run 3, 20ef3f8 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass; port_buffers fails on one port (axi_rst_n), in signoff/pending | top runs 4 and 6, runs/top_signoff.rst |
+| clock skew and insertion | (own check) | engine 0.147 ns slow, 0.071 ns fast, insertion 1.20 to 1.35 ns; top unchecked for want of a skew bound in its settings: **open**, in signoff/pending | `make checks-engine`, `make checks-top` |
 
 ## Tools
 
