@@ -81,3 +81,33 @@ runs/signoff.csv.
 Not checked: the kit's extra DRC rules and the density rules, as before.
 The equivalence rests for 19 of 12,754 compare points on 20,000 random
 cycles (energy accumulator bits), and power leaves out glitches.
+
+Fourth whole run
+----------------
+
+The engine's route stage now repairs hold on the global routes with 0.1 ns
+in hand, and its final stage extracts per corner as sign-off does. The
+whole run on that layout (512924e) passed, within the recorded figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS srch_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   setup_slack_ns=0.96737 hold_slack_ns=0.057271 power_mw=18.906
+
+The flow's own final report and sign-off, side by side (functional mode
+unless noted):
+
++--------------------------------+-------------------+-------------------+
+| figure                         | flow, final stage | sign-off          |
++================================+===================+===================+
+| setup, slow                    | +1.403 ns         | +1.570 ns         |
++--------------------------------+-------------------+-------------------+
+| hold, slow                     | +0.288 ns         | +0.320 ns         |
++--------------------------------+-------------------+-------------------+
+| hold, fast                     | +0.035 ns         | +0.057 ns         |
++--------------------------------+-------------------+-------------------+
+| worst of all (shift recovery)  | not reported      | +0.967 ns         |
++--------------------------------+-------------------+-------------------+
+
+The flow reads 20 to 170 ps pessimistic at the engine. Its final report
+times the functional mode only.

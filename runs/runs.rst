@@ -65,3 +65,29 @@ in the engine and top sign-off records and in ``signoff.csv``.
 | sign-off run 3      |        | (PASS)    |          |        |       |                    |       | cells              | signoff      |
 | (20ef3f8)           |        |           |          |        |       |                    |       |                    |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| top closure,        | top    | global    | n/a      | n/a    | n/a   | 4,109 to 211       | n/a   | 23,207 cells       | top_route    |
+| scratch attempts    |        | route     |          |        |       | (without diodes)   |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| top, 40 um engine   | top    | detailed  | n/a      | n/a    | n/a   | 994 tracks         | 40 to | stopped            | top_route    |
+| channels, final     |        | route     |          |        |       |                    | 50    |                    |              |
+| tree (stopped)      |        |           |          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| top tree bound 0.20 | top    | final     | +0.464   | 0      | +0.048| n/a                | n/a   | core_clk 5.0 ns at | top_clocks   |
+| (scratch)           |        |           |          |        | fast  |                    |       | the crossing       |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| engine whole        | engine | sign-off  | +0.967   | 0      | +0.057| 17 tracks          | 0     | 442,530 um2 of     | engine       |
+| sign-off run 4      |        | (PASS)    |          |        |       |                    |       | cells              | signoff      |
+| (512924e)           |        |           |          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| top whole sign-off  | top    | sign-off  | +0.525   | 0      | +0.041| 707 tracks after   | 0     | 577,221 um2 of     | top_signoff  |
+| run 7 (82eec1d      |        | (PASS,    |          |        |       | GRT, cleared by    |       | cells              |              |
+| layout)             |        | recorded) |          |        |       | the router         |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| engine ECO          | engine | sign-off  | +0.828   | 0      | +0.103| n/a (incremental)  | 0     | 454,788 um2 of     | eco          |
+| sign-off run 1      |        | (PASS,    |          |        |       |                    |       | cells              |              |
+| (95b34e3)           |        | recorded) |          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| top ECO sign-off    | top    | sign-off  | +0.283   | 0      | +0.127| n/a (incremental)  | 0     | 595,134 um2 of     | eco          |
+| run 1 (95b34e3)     |        | (PASS,    |          |        |       |                    |       | cells              |              |
+|                     |        | recorded) |          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+

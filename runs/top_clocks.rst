@@ -135,7 +135,7 @@ both runs routed with no router violations.
 Further attempts on the two misses
 ----------------------------------
 
-Three more runs went after the two misses, each from the tree stage of the
+Four more runs went after the two misses, each from the tree stage of the
 committed placement (``make check-top-clocks`` on the final stage):
 
 * The root buffers of ``axi_clk`` now stop at the middle of ``core_clk``'s
@@ -151,6 +151,10 @@ committed placement (``make check-top-clocks`` on the final stage):
 * A bound of 0.20 ns brought the flip-flops to 0.262 ns, but ``core_clk``
   grew to about 5.0 ns at the crossing, 32 root buffers no longer reached
   it, and the link was 0.735 ns apart at slow. Setup at slow was +0.464 ns.
+
+* The place-and-route tool's own repair of a built tree, asked for 0.20 ns
+  right after the tree was built, undid its only round because setup got
+  worse, and the figures stayed as they were.
 
 So a tighter tree costs about 2 ns of insertion on ``core_clk``, which is
 not worth 33 ps of skew that timing already accounts for, and the flow keeps

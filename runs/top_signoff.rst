@@ -155,3 +155,43 @@ control outputs known), flat timing in both modes at both corners (setup
 floorplan targets and the five-cycle bound. Its skew check stopped for want
 of a skew bound in the top's settings, and its EM check could not read the
 top grid's via definitions; both stand in signoff/pending.
+
+Seventh whole run: SIGNOFF PASS
+-------------------------------
+
+The closure round changed the layout (global-route fixes, the port buffers
+put back after the route stage's repairs, the skew-bounded tree with the
+bank read clocks taken early, and per-corner extraction in the flow), so
+the sixth run's figures no longer held. A first whole run on it failed only
+where it should: the pending row for ``port_buffers`` had nothing left to
+cover, and the record differed from the sixth run. The row was removed and
+the seventh run, on the layout of 82eec1d, was made with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS srch_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   setup_slack_ns=0.52514 hold_slack_ns=0.040852 power_mw=153.44
+
++------------------------------+-------------------------------------------+
+| figure (seventh run)         | value                                     |
++==============================+===========================================+
+| setup slack, worst of modes  | +0.525 ns (bank 6's read into the         |
+| and corners                  | crossbar's bank register, slow)           |
++------------------------------+-------------------------------------------+
+| hold slack                   | +0.041 ns                                 |
++------------------------------+-------------------------------------------+
+| power (workload walk)        | 153.4 mW                                  |
++------------------------------+-------------------------------------------+
+| static IR drop               | 0.144% on VDD, 0.113% on VSS              |
++------------------------------+-------------------------------------------+
+| DRC, LVS, antenna, levels,   | pass                                      |
+| port buffers                 |                                           |
++------------------------------+-------------------------------------------+
+
+Setup is 0.44 ns below the sixth run's. The bank read binds in both; the
+skew-bounded tree no longer clocks the banks 0.36 ns ahead of their output
+registers by chance, and the 0.30 ns taken back on purpose (Top clock skew
+and insertion) leaves the read +0.525 ns. The flow's own final report on the
+same layout, with the same spread of the parasitics, gives +0.514 ns and
++0.033 ns, so the flow now reads within 11 ps of sign-off on setup and
+8 ps under it on hold.

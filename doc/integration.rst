@@ -1,0 +1,357 @@
+Plainsong-SRCH integration notes
+================================
+
+``srch_top`` is integrated as one hard block of 3,126.24 by 2,233.98 um
+(6.984 mm2) in IHP SG13G2. It holds the four correlator engines
+(``u_engine0`` to ``u_engine3``, one hardened partition ``srch_engine``
+placed four times), the eight sample banks, the set table and the result
+list, so the chip sees none of them. The block has one supply pair on
+TopMetal2, three clocks with a reset each, and 238 signal pins on its west
+and south edges. The function of every pin and the register map are in the
+Plainsong-SRCH interface, and the reasons behind the clocks, floorplan and
+budgets are in the Plainsong-SRCH specification. These notes give what the
+chip has to provide and keep clear of.
+
+Both levels pass their whole sign-off runs, frozen and after the kit
+update's ECO. The block is still not signed off, because two of the
+project's own targets are missed (see Status).
+
+Views
+-----
+
+We build each level from the checkout with ``make`` and write its views
+from the final database. Nothing under ``build/`` is committed, so
+every view below is rebuilt rather than fetched. ``make engine-views`` and
+``make top-views`` gather one level's views in ``build/engine/views`` and
+``build/top/views``. ``make handoff`` collects the full set for both levels,
+for the frozen design and for the ECO (see Kit update and ECO), in
+``build/handoff/<level>/<frozen|eco>/``, where ``<level>`` is ``engine`` or
+``top``. In the table ``<design>`` stands for ``srch_engine`` or
+``srch_top``.
+
++-------------------------------+------------------------------------------------------------+
+| file                          | use                                                        |
++===============================+============================================================+
+| ``<design>.odb``              | final database with fillers, the start point of any ECO    |
++-------------------------------+------------------------------------------------------------+
+| ``<design>.v``                | routed netlist without fillers, for gate-level simulation, |
+|                               | equivalence and flat timing                                |
++-------------------------------+------------------------------------------------------------+
+| ``<design>.lef``              | abstract: outline, pins and obstructions for the chip      |
+|                               | floorplan and router                                       |
++-------------------------------+------------------------------------------------------------+
+| ``<design>_slow.lib``,        | timing model of each corner, written from the final layout |
+| ``<design>_typ.lib``,         | with that corner's parasitics and ideal drivers at the     |
+| ``<design>_fast.lib``         | ports                                                      |
++-------------------------------+------------------------------------------------------------+
+| ``<design>_slow.spef``,       | parasitics of the final layout. The typical file is the    |
+| ``<design>_typ.spef``,        | nominal extraction, and the slow and fast files scale its  |
+| ``<design>_fast.spef``        | capacitance up and down by 12%, as sign-off takes its      |
+|                               | corners                                                    |
++-------------------------------+------------------------------------------------------------+
+| ``<design>_func.sdc``,        | constraints of each mode as timed on the built clock tree, |
+| ``<design>_shift.sdc``        | with every port budget written against a named register    |
++-------------------------------+------------------------------------------------------------+
+| ``<design>.gds``              | layout with the kit's cells and SRAMs merged in. The top's |
+|                               | GDS holds the engine's as well                             |
++-------------------------------+------------------------------------------------------------+
+| ``files.txt``                 | list of the files in the folder                            |
++-------------------------------+------------------------------------------------------------+
+
+The chip needs only the top's folder. The engine's folder is there for flat
+timing through the engines and for anyone who reopens the hierarchy.
+
+The constraints in the checkout source a procedure of the sign-off
+installation that ties each port budget to the register whose clock arrives
+nearest the mean. The written SDC files carry that register by name
+(``-reference_pin``), so they read without the installation.
+
+Note that the top's abstract obstructs every layer from Metal1 to TopMetal2
+over the whole outline, the keep-out included. The monitor's place must
+therefore be taken from these notes (see Keep-out), not from the abstract.
+
+Corners are the kit's slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C.
+At the fast corner the SRAMs are read from the kit's fast_1p32V_m55C
+views, because the kit has no -40 C view of them.
+
+Clocks
+------
+
++--------------+-------------+------------+--------------------------------------------+
+| clock (port) | function    | scan shift | source                                     |
++==============+=============+============+============================================+
+| ``core_clk`` | 8.0 ns      | 40 ns      | chip clock, also the engines' ``clk``      |
+|              | (125 MHz)   |            |                                            |
++--------------+-------------+------------+--------------------------------------------+
+| ``axi_clk``  | 16.0 ns     | 40 ns      | ``core_clk`` divided by two in the chip's  |
+|              | (62.5 MHz)  |            | clock generator, rising edges aligned with |
+|              |             |            | ``core_clk`` at the block's pins           |
++--------------+-------------+------------+--------------------------------------------+
+| ``smp_clk``  | 101.725 ns  | 40 ns      | the transceiver's clock, asynchronous to   |
+|              | (9.8304 MHz)|            | both others                                |
++--------------+-------------+------------+--------------------------------------------+
+
+``core_clk`` and ``axi_clk`` are timed as one synchronous pair, so the
+register link between them has no synchronizer. For that to hold, the
+chip must bring ``axi_clk`` to its pin within 150 ps of ``core_clk`` at its
+pin, early or late, at every corner. The constraints add those 150 ps to the
+uncertainty between the two clocks, giving 0.40 ns for setup and 0.20 ns
+for hold against 0.25 ns and 0.05 ns within each clock (Plainsong-SRCH
+specification, Clocks, modes and resets). Timing also carries 5% OCV on
+cells and nets.
+
+The block's insertion delays are in its Liberty views. In the top clock
+record (Top clock skew and insertion), ``core_clk`` reaches engine 0's
+``clk`` pin at 1.79 ns and the top's own flip-flops at 2.87 to 3.20 ns (slow
+corner, late), because each engine adds about 1.2 ns of its own tree behind
+its pin. ``axi_clk`` gets buffers at its root until its registers that meet
+``core_clk`` arrive in the middle of their partners' arrivals (23 buffers in
+the signed-off layout). The trees hold the AXI and core registers that a
+path joins to 0.182 ns at slow, against the 0.15 ns that the specification
+allows, so the chip's 150 ps at the pins and the trees' spread both count;
+sign-off times these paths with both and passes.
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own domain. The minimum lengths below are
+counted with the clocks running, and each covers the slowest clock that the
+reset has to cross.
+
++----------------+----------+--------------------------+------------------------------------------+
+| reset          | domain   | minimum length           | alone it clears                          |
++================+==========+==========================+==========================================+
+| ``core_rst_n`` | core_clk | 4 smp_clk cycles         | the search, the engines, the registers   |
+|                |          | (407 ns)                 | and the result stream, and holds the     |
+|                |          |                          | sample FIFO. The set table keeps its     |
+|                |          |                          | contents                                 |
++----------------+----------+--------------------------+------------------------------------------+
+| ``axi_rst_n``  | axi_clk  | 4 axi_clk cycles (64 ns) | the AXI protocol state only              |
++----------------+----------+--------------------------+------------------------------------------+
+| ``smp_rst_n``  | smp_clk  | 4 smp_clk cycles         | sample capture, and holds the sample     |
+|                |          | (407 ns)                 | FIFO                                     |
++----------------+----------+--------------------------+------------------------------------------+
+
+A port takes its first transfer on the third edge of its clock after its
+reset rises, at the earliest. The reset pins need no timing from the chip.
+The constraints refer each to its own clock with no input delay, and bound
+only the block's own buffer tree (8 ns, or 16 ns in scan shift). In scan
+shift ``test_mode`` takes every reset past its synchronizers to the clear
+pins, so all three resets must stay high while the chains shift.
+
+Ports
+-----
+
+Every budget is an external input or output delay against the named clock,
+with a minimum of 0 ns. In scan shift every clock runs at 40 ns. The budgets
+assume a driver of sg13g2_buf_4 and a load of 20 fF on every pin, so a
+weaker driver or a heavier load eats into them.
+
++----------------------------------------------+----------+---------------+-------------+------------+
+| ports                                        | clock    | input delay   | output      | scan shift |
+|                                              |          |               | delay       |            |
++==============================================+==========+===============+=============+============+
+| ``s_axi_*``                                  | axi_clk  | 7.2 ns        | 7.2 ns      | 16 ns      |
++----------------------------------------------+----------+---------------+-------------+------------+
+| ``res_data[63:0]``, ``res_valid``            | core_clk |               | 3.2 ns      | 16 ns      |
++----------------------------------------------+----------+---------------+-------------+------------+
+| ``res_ready``                                | core_clk | 3.6 ns        |             | 16 ns      |
++----------------------------------------------+----------+---------------+-------------+------------+
+| ``smp_data[15:0]``, ``smp_valid``,           | smp_clk  | 45 ns         |             | 16 ns      |
+| ``smp_pn_roll``                              |          |               |             |            |
++----------------------------------------------+----------+---------------+-------------+------------+
+| ``scan_in``, ``scan_out`` bits 0 to 17       | core_clk | 2.0 ns        | 2.0 ns      | 16 ns      |
++----------------------------------------------+----------+---------------+-------------+------------+
+| ``scan_in[18]``, ``scan_out[18]``            | axi_clk  | 4.0 ns        | 4.0 ns      | 16 ns      |
++----------------------------------------------+----------+---------------+-------------+------------+
+| ``scan_in[19]``, ``scan_out[19]``            | smp_clk  | 25.4 ns       | 25.4 ns     | 16 ns      |
++----------------------------------------------+----------+---------------+-------------+------------+
+| ``scan_en``, ``test_mode``                   | static   | held at 0     |             | held at 1  |
++----------------------------------------------+----------+---------------+-------------+------------+
+
+In functional mode the scan ports only hold still, and the constraints give
+them a quarter of their clock's period outside. The AXI4-Lite slave has no
+AWPROT or ARPROT inputs, and bit 0 of each response is always 0 because it
+answers only OKAY and SLVERR.
+
+Pins are 0.2 by 0.8 um shapes at the die edge. The south pins alternate
+between Metal2 and Metal4 at a pitch of 2.88 to 3.36 um, and the west pins
+are on Metal3 at 11.34 to 11.76 um. The places below are those of the final
+layout, with the origin at the block's lower-left corner.
+
++------------------------------------------+-------+-------+-------------------+----------------------+
+| group (in order along the edge)          | pins  | edge  | layer             | place (um)           |
++==========================================+=======+=======+===================+======================+
+| ``smp_clk``, ``smp_rst_n``,              | 20    | west  | Metal3            | y = 1,008.00 to      |
+| ``smp_valid``, ``smp_pn_roll``,          |       |       |                   | 1,226.40, within the |
+| ``smp_data[15:0]``                       |       |       |                   | crossbar band        |
++------------------------------------------+-------+-------+-------------------+----------------------+
+| ``scan_en``, ``test_mode``,              | 42    | south | Metal2 and Metal4 | x = 2,404.32 to      |
+| ``scan_in[19:0]``, ``scan_out[19:0]``    |       |       |                   | 2,538.24             |
++------------------------------------------+-------+-------+-------------------+----------------------+
+| ``res_data[63:0]``, ``res_ready``,       | 66    | south | Metal2 and Metal4 | x = 2,541.60 to      |
+| ``res_valid``                            |       |       |                   | 2,754.24             |
++------------------------------------------+-------+-------+-------------------+----------------------+
+| ``core_clk``, ``core_rst_n``,            | 4     | south | Metal2 and Metal4 | x = 2,757.60 to      |
+| ``axi_clk``, ``axi_rst_n``               |       |       |                   | 2,767.68             |
++------------------------------------------+-------+-------+-------------------+----------------------+
+| ``s_axi_*``                              | 106   | south | Metal2 and Metal4 | x = 2,771.04 to      |
+|                                          |       |       |                   | 3,114.72             |
++------------------------------------------+-------+-------+-------------------+----------------------+
+
+The north and east edges carry no pins.
+
+Scan and test mode
+------------------
+
+The block is full scan with 20 chains, one clock domain each. Chains 0 to
+15 run inside the engines, four to an engine (``4e`` to ``4e + 3`` for
+engine ``e``), and the top has four of its own. The lengths are those of the
+chains as stitched at placement, and they add up to the flip-flop counts at
+RTL freeze (4,134 an engine, 5,310 at the top).
+
++-------------+--------------------------+-----------+---------------------+
+| chains      | place                    | clock     | flip-flops a chain  |
++=============+==========================+===========+=====================+
+| 0 to 15     | engines, 4 each          | core_clk  | 1,034, 1,034,       |
+|             |                          |           | 1,033, 1,033        |
++-------------+--------------------------+-----------+---------------------+
+| 16, 17      | top                      | core_clk  | 2,420 each          |
++-------------+--------------------------+-----------+---------------------+
+| 18          | top, AXI side            | axi_clk   | 115                 |
++-------------+--------------------------+-----------+---------------------+
+| 19          | top, sample side         | smp_clk   | 355                 |
++-------------+--------------------------+-----------+---------------------+
+
+To shift, the tester holds ``scan_en`` and ``test_mode`` high and all three
+resets high, and runs every clock at 25 MHz. The longest chain takes 2,420
+cycles to load, 96.8 us. The lane clock gates pass the clock while
+``scan_en`` is high, and ``test_mode`` bypasses the reset synchronizers. In
+functional use both pins are held low. Only these two modes are timed, so
+a capture cycle with ``test_mode`` high and ``scan_en`` low has no
+constraints of its own. ``make scan-shift`` shifts a pattern through every chain of both
+placed levels in the simulator, and also checks that a cut chain is caught.
+
+Power
+-----
+
+The block has one supply pair. The SRAMs' array and periphery supplies are
+joined to the same nets inside it.
+
++-------+--------+-----------+-----------------------------------------------------------+
+| pin   | use    | layer     | shapes                                                    |
++=======+========+===========+===========================================================+
+| VDD   | power  | TopMetal2 | 29 horizontal straps, 2.2 um wide at a pitch of 75.6 um,  |
+|       |        |           | centres y = 62.74 to 2,179.54 um                          |
++-------+--------+-----------+-----------------------------------------------------------+
+| VSS   | ground | TopMetal2 | 30 horizontal straps, 2.2 um wide at a pitch of 75.6 um,  |
+|       |        |           | centres y = 24.94 to 2,217.34 um                          |
++-------+--------+-----------+-----------------------------------------------------------+
+
+VDD and VSS straps alternate 37.8 um apart. Each runs from x = 10.08 to
+3,116.16 um and ends 10.08 um inside the west and east edges, where the
+chip's TopMetal2 can meet it.
+
++--------+-----------------+----------------------------------------------------------+-------------+
+| level  | signal layers   | grid                                                     | supply pins |
++========+=================+==========================================================+=============+
+| engine | Metal1 to       | Metal1 rails, TopMetal1 straps (2.2 um at 50.16 um),     | TopMetal1   |
+|        | Metal4          | Metal5 straps across the energy banks                    |             |
++--------+-----------------+----------------------------------------------------------+-------------+
+| top    | Metal1 to       | Metal1 rails, TopMetal1 and TopMetal2 straps (2.2 um at  | TopMetal2   |
+|        | Metal5          | 75.6 um), Metal5 straps across the SRAMs only, TopMetal2 |             |
+|        |                 | onto each engine's TopMetal1 pins by vias                |             |
++--------+-----------------+----------------------------------------------------------+-------------+
+
+The static drop limit is 3% per rail, counted from the TopMetal2 pins to
+every cell, and shared between the levels because their drops add. The
+chip's own grid up to those pins is outside it. The figures below are
+sign-off's, on the workload walk's power at the typical corner.
+
++--------+--------+------------------------------+-------------------------------------------+
+| level  | share  | measured                     | run                                       |
++========+========+==============================+===========================================+
+| engine | 2.0%   | 0.038% VDD, 0.039% VSS       | engine sign-off run 4 (512924e)           |
++--------+--------+------------------------------+-------------------------------------------+
+| top    | 1.0%   | 0.144% VDD, 0.113% VSS       | top sign-off run 7 (Top sign-off runs,    |
+|        |        |                              | Seventh whole run)                        |
++--------+--------+------------------------------+-------------------------------------------+
+
+The same top run gives 153.4 mW on the workload walk, each engine counted
+with the 18.91 mW of its own run. Every rail segment and via of both levels
+is within the LEF's DC current limits (``make checks-engine``,
+``make checks-top`` on those runs' currents): the worst is 9.3% of the
+Metal1 limit in the engine and 39.9% at the top, where the figure counts
+unmatched Metal1 rail pieces at the layer's least width and so overstates
+it.
+
+Keep-out
+--------
+
+The north-east corner is kept free for the chip's process monitor: a
+446.80 um square, a fifth of the block's short side, from
+x = 2,679.44 to 3,126.24 um and y = 1,787.18 to 2,233.98 um. It touches the
+north and east edges. It has a placement blockage and routing blockages on
+Metal1 to Metal5, and the floorplan check finds no cell and no wire below
+TopMetal1 in it. The block's own TopMetal1 and TopMetal2 supply straps do
+cross it (six VDD and five VSS straps on TopMetal1, six of each on
+TopMetal2), so the monitor and its wiring must stay below TopMetal1.
+
+Kit update and ECO
+------------------
+
+The kit's late update bans four cells (sg13g2_mux4_1, sg13g2_a221oi_1,
+sg13g2_xnor2_1 and sg13g2_dlygate4sd3_1) and raises the capacitance per
+unit length of Metal1 to Metal5 by 12%, which the build applies by script.
+Note that this rise is a change of the kit, separate from the 12% spread
+between the nominal, slow and fast parasitics described under Views.
+
+The update lands as an ECO on both levels of the frozen design. The RTL
+stays frozen at 29e9fd8 and the frozen scripts still rebuild the frozen
+databases, and the ECO works on those databases. Outlines, pins and macro
+placement stay as frozen, and one ECO engine serves all four instances, so
+the chip floorplan, the pin places and the keep-out above hold for both
+hand-off sets. The netlists, timing views, parasitics and layouts change.
+
+The ECO replaced 2,094 banned instances in the engine and 1,385 at the
+top (kit update ECO record), with no banned instance left in either
+netlist or DEF. Both ECO levels pass their own sign-off runs against the
+same limits, with a frozen table that finds no change of ports, pins, pin
+order or outline.
+
++-----------------------------+------------------+------------------+------------------+------------------+
+| figure (sign-off)           | engine, frozen   | engine, ECO      | top, frozen      | top, ECO         |
++=============================+==================+==================+==================+==================+
+| setup slack                 | +0.967 ns        | +0.828 ns        | +0.525 ns        | +0.283 ns        |
++-----------------------------+------------------+------------------+------------------+------------------+
+| hold slack                  | +0.057 ns        | +0.103 ns        | +0.041 ns        | +0.127 ns        |
++-----------------------------+------------------+------------------+------------------+------------------+
+| power (workload walk)       | 18.91 mW         | 19.40 mW         | 153.4 mW         | 156.4 mW         |
++-----------------------------+------------------+------------------+------------------+------------------+
+| static IR drop, worst rail  | 0.039%           | 0.040%           | 0.144%           | 0.118%           |
++-----------------------------+------------------+------------------+------------------+------------------+
+
+For the chip, the ECO changes the timing views, the parasitics, the netlists
+and the GDS of both levels; the abstracts keep their outline and pins (the
+engine's antenna areas at its pins differ slightly, since nets there were
+routed again). Take the ECO hand-off set for a chip on the updated kit.
+
+Status
+------
+
+Every whole sign-off run of both levels passes: the frozen engine (run 4,
+512924e) and top (run 7, layout of 82eec1d), and both ECO levels (run 1 of
+each, 95b34e3). Two of the project's own targets stand open in the pending
+list, so the block is not signed off:
+
++------------------------------+-----------------------------------------------------------+
+| item                         | what it means for the chip                                |
++==============================+===========================================================+
+| global route overflow        | a target of the block's own flow (707 tracks). Detailed   |
+|                              | routing clears it, and the routed top has 0 violations    |
++------------------------------+-----------------------------------------------------------+
+| top clock skew               | ``core_clk`` spreads 0.333 ns over the top's flip-flops   |
+|                              | and the AXI link 0.182 ns at slow, against 0.30 and       |
+|                              | 0.15 ns. Timing, which counts both, passes                |
++------------------------------+-----------------------------------------------------------+

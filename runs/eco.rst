@@ -1,0 +1,199 @@
+Kit update ECO
+==============
+
+The kit update bans four cells (``sg13g2_mux4_1``, ``sg13g2_a221oi_1``,
+``sg13g2_xnor2_1``, ``sg13g2_dlygate4sd3_1``) and raises the capacitance of
+Metal1 to Metal5 by 12%. We take it as an ECO on each level's frozen final
+database, so the frozen RTL and scripts still rebuild the frozen layouts.
+``make engine-eco`` writes the ECO engine into ``BUILD/engine_eco`` with its
+views, and ``make top-eco`` runs the top's ECO on the frozen top with the
+ECO engine's timing views and merges the ECO engine's GDS. Both folders hold
+the same file names as the frozen levels (``6_final.odb``, ``.v``, ``.def``,
+``6_final*.spef``, ``.sdc``, ``.gds``). The updated technology LEF,
+extraction rules and wire values come from ``make kit-update``.
+
+How the ECO runs
+----------------
+
+Each level's script reads the frozen database, extracts it with the updated
+rules and reports that timing first, so the cost of the kit update alone
+can be seen. It then replaces every banned instance, with the choices timed
+on the updated wire values, and routes only what changed: the fillers are
+removed, unchanged cells are locked while the new cells are legalized, and
+every net whose pins changed or moved loses its wires before the
+incremental global route and detailed route. The routed level is extracted
+with the updated rules, and the repairs run on that extraction only where
+setup or hold misses its margin (0.05 ns of hold at both levels). The four
+cells stay on the don't-use list through every step, so no repair brings
+one back.
+
++------------------------+--------------------------------------------------------------+
+| banned cell            | replacement                                                  |
++========================+==============================================================+
+| ``xnor2_1``            | ``xor2_1`` with the inverter taken into a lone inverter at   |
+|                        | its output or input, or else an ``inv_1`` in front of the    |
+|                        | input with more setup slack                                  |
++------------------------+--------------------------------------------------------------+
+| ``a221oi_1``           | ``a22oi_1`` and ``nor2b_1`` when C1 is the latest input,     |
+|                        | else ``a21o_1`` and ``a21oi_1`` with the latest AND pair on  |
+|                        | the second stage                                             |
++------------------------+--------------------------------------------------------------+
+| ``mux4_1``             | three ``mux2_1``, with the later select on the output stage  |
++------------------------+--------------------------------------------------------------+
+| ``dlygate4sd3_1``      | two ``dlygate4sd2_1``, and an ``dlygate4sd1_1`` behind them  |
+|                        | where the pair is faster than the sd3 at the fast corner and |
+|                        | the cell's hold slack does not cover the shortfall and the   |
+|                        | margin                                                       |
++------------------------+--------------------------------------------------------------+
+
+Two ``sd2`` cells come out up to 24 ps faster than one ``sd3`` at the fast
+corner. Where the sd3 pads hold, the chain gets the third cell and is then
+at least as slow as the sd3 was. The hold slack that decides it is read on
+placement estimates, which read hold about 0.025 ns better than extraction
+at the top, and the hold repair after routing takes up the rest.
+
+Results
+-------
+
+The figures are from the build of the signed-off frozen databases (top
+82eec1d, whose final DEF is the one the top's recorded sign-off run read),
+with the updated rules and sign-off's spread of 12% at each corner. The
+flow's figures are the functional mode with the constraints' 5% derates.
+
++------------------------------+-----------------+-----------------+
+| banned instances             | engine          | top             |
+|                              | (before, after) | (before, after) |
++==============================+=================+=================+
+| ``sg13g2_mux4_1``            | 0, 0            | 0, 0            |
++------------------------------+-----------------+-----------------+
+| ``sg13g2_a221oi_1``          | 234, 0          | 470, 0          |
++------------------------------+-----------------+-----------------+
+| ``sg13g2_xnor2_1``           | 1,760, 0        | 284, 0          |
++------------------------------+-----------------+-----------------+
+| ``sg13g2_dlygate4sd3_1``     | 100, 0          | 631, 0          |
++------------------------------+-----------------+-----------------+
+
++------------------------------------------+----------------------+----------------------+
+| worst slack (ns), setup at slow / hold   | engine               | top                  |
+| at fast                                  |                      |                      |
++==========================================+======================+======================+
+| frozen, kit's rules (flow's final report)| +1.403 / +0.035      | +0.514 / +0.033      |
++------------------------------------------+----------------------+----------------------+
+| frozen, updated rules                    | +1.234 / +0.059      | +0.242 / +0.044      |
++------------------------------------------+----------------------+----------------------+
+| cells replaced and routed, updated rules | +1.192 / +0.093      | +0.265 / +0.035      |
++------------------------------------------+----------------------+----------------------+
+| ECO final, updated rules                 | +1.188 / +0.093      | +0.267 / +0.082      |
++------------------------------------------+----------------------+----------------------+
+
++--------------------------------+-----------------------------+-------------------------------+
+| change                         | engine                      | top                           |
++================================+=============================+===============================+
+| cells removed                  | 2,094                       | 1,386                         |
++--------------------------------+-----------------------------+-------------------------------+
+| cells added                    | 4,188                       | 2,815, and 646 in the hold    |
+|                                |                             | repair (645 hold buffers)     |
++--------------------------------+-----------------------------+-------------------------------+
+| cells resized, cells moved     | 0, 0                        | 48, 0                         |
++--------------------------------+-----------------------------+-------------------------------+
+| nets routed again              | 7,853                       | 6,149                         |
++--------------------------------+-----------------------------+-------------------------------+
+| router violations, antenna     | 0, 0                        | 0, 0                          |
+| nets                           |                             |                               |
++--------------------------------+-----------------------------+-------------------------------+
+| cell area                      | 541,507 to 553,765 um2      | 5,273,209 to 5,291,123 um2    |
+|                                | (66% to 67%)                | (77%)                         |
++--------------------------------+-----------------------------+-------------------------------+
+| script run time, three threads | 10 s                        | 21 s                          |
++--------------------------------+-----------------------------+-------------------------------+
+
+The engine needed no repair after routing. At the top the frozen hold at
+the fast corner read 0.044 ns with the updated rules, under the margin, so
+the hold repair ran on the extraction and added 645 buffers at 80 endpoints.
+The ECO engine's abstract has the frozen outline and pins; only the antenna
+areas of its pins differ, because nets at the pins were routed again. The
+top's ECO keeps the frozen abstract inside its database.
+
+Both ECO netlists were proved equal to the unchanged RTL (``make
+equiv-engine-eco``, ``make equiv-top-eco``), and ``make check-engine-eco``
+and ``make check-top-eco`` passed: no banned instance, and the die, every
+macro and every pin as frozen. An ECO netlist with one new XOR turned into
+an OR failed the proof, as it should.
+
+What failed on the way
+----------------------
+
+**Repair on placement estimates.** The first script repaired setup and hold
+on placement estimates before routing. At the top those read the frozen
+design at -1.603 ns against -0.114 ns extracted (that day's frozen top), and
+the setup repair removed 815 buffers, added 749 and resized 2,522 cells.
+The incremental global route then stopped on congestion. Even at the engine,
+which met by 1.2 ns, the same repair resized 689 cells and removed 444
+buffers. The repairs now wait for the routed, extracted level, and setup
+repair runs only on a miss.
+
+**Three-cell delay chains.** With an ``sd1`` behind every pair, the top got
+2,508 delay cells for 836 sd3 cells. Detailed routing stopped with 160
+violations (125 shorts), 157 of them in one 50 um square among the
+scheduler's nets. The third cell now
+goes only where the hold slack needs it (46 of 631), and a route that does
+not close is taken up twice more with the wires of the nets at its markers
+removed. The last run closed at the first call, so those further calls
+have not yet been exercised.
+
+Sign-off
+--------
+
+Each ECO level has its own configuration (``signoff/srch_engine_eco.toml``,
+``signoff/srch_top_eco.toml``) on the same locked limits as its frozen
+level, with the updated technology LEF and extraction rules and a
+``[frozen]`` table started from the frozen final DEF. Both runs were made
+with ``--record`` (runs/signoff.csv):
+
+.. code-block:: text
+
+   SIGNOFF PASS srch_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS srch_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
++--------------------------------+---------------------+---------------------+---------------------+---------------------+
+| sign-off figure                | engine, frozen      | engine, ECO         | top, frozen         | top, ECO            |
++================================+=====================+=====================+=====================+=====================+
+| setup slack, worst of modes    | +0.967 ns           | +0.828 ns           | +0.525 ns           | +0.283 ns           |
+| and corners                    |                     |                     |                     |                     |
++--------------------------------+---------------------+---------------------+---------------------+---------------------+
+| hold slack                     | +0.057 ns           | +0.103 ns           | +0.041 ns           | +0.127 ns           |
++--------------------------------+---------------------+---------------------+---------------------+---------------------+
+| power (workload walk)          | 18.91 mW            | 19.40 mW            | 153.4 mW            | 156.4 mW            |
++--------------------------------+---------------------+---------------------+---------------------+---------------------+
+| static IR drop, worst rail     | 0.039%              | 0.040%              | 0.144%              | 0.118%              |
++--------------------------------+---------------------+---------------------+---------------------+---------------------+
+| cell area                      | 442,530 um2         | 454,788 um2         | 577,221 um2         | 595,134 um2         |
++--------------------------------+---------------------+---------------------+---------------------+---------------------+
+| frozen ports, pins, pin order, | n/a                 | 0 changes           | n/a                 | 0 changes           |
+| outline                        |                     |                     |                     |                     |
++--------------------------------+---------------------+---------------------+---------------------+---------------------+
+
+Cell area is sign-off's figure for each level, and the top's power counts
+each engine with its own run's figure. DRC,
+LVS, antenna and the electrical checks pass at both ECO levels.
+
+The slow corner took the update and the spread together. The ECO engine's
+sign-off extracted with ``build/kit_eco/IHP_rcx_patterns.rules`` and wrote
+its slow parasitics with a capacitance unit of 1.12 pF, as the frozen run
+did with the kit's rules, and the total capacitance of unchanged clock nets
+rose by 1.119 to 1.143 times against the frozen run's slow file.
+
+``make check-engine-eco`` and ``make check-top-eco`` pass on the ECO
+netlists and DEFs, and ``make eco-checks-selftest`` shows both checks
+failing on their bad inputs (the frozen netlists, and the frozen top with
+one bank moved by a site).
+
+Not checked
+-----------
+
+The ``mux4_1`` replacement had no instance to work on in either level; it
+was checked only on a single instance in a scratch session (all 64 rows of
+its truth table). The replacement that takes an inverter at an ``xnor2_1``
+input into the XOR found no such case. The typical corner was not reported
+by the flow (sign-off times it). The retry of a detailed route that does not
+close has not been exercised.
