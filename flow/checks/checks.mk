@@ -8,8 +8,9 @@ TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/srch_top
 
 # Parasitics of the routed levels. The engine's flow extracts once at
 # nominal RC, and that file serves both corners.
-ENGINE_SPEF ?= $(CHECK_ENGINE_DIR)/5_route.spef
-TOP_SPEF ?= $(CHECK_TOP_DIR)/5_route.spef
+# Final parasitics of each level, one file a corner (CORNER in the name)
+ENGINE_SPEF ?= $(CHECK_ENGINE_DIR)/6_final_CORNER.spef
+TOP_SPEF ?= $(CHECK_TOP_DIR)/6_final_CORNER.spef
 
 # Libraries by corner
 SRAM_1P := RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -154,26 +155,26 @@ check-top-em:
 
 # Clock-path slew at each corner and mode, where an SDC limits it
 check-engine-clock-slew:
-	$(call check_needs,$(CHECK_ENGINE_DIR)/6_final.odb $(ENGINE_SPEF),engine clock-path slew)
+	$(call check_needs,$(CHECK_ENGINE_DIR)/6_final.odb $(subst CORNER,slow,$(ENGINE_SPEF)) $(subst CORNER,fast,$(ENGINE_SPEF)),engine clock-path slew)
 	@mkdir -p $(CHECKS_DIR)/engine
 	@failed=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 	  libs="$(CHECK_LIBS_slow)"; [ $$corner = fast ] && libs="$(CHECK_LIBS_fast)"; \
 	  echo "$$corner $$mode:"; \
 	  SDC_SCAN="$(wildcard constraints/engine/*.sdc)" CORNER=$$corner LIB_FILES="$$libs" \
-	    ODB_FILE=$(CHECK_ENGINE_DIR)/6_final.odb SDC_FILE=constraints/engine/$$mode.sdc SPEF_FILE=$(ENGINE_SPEF) \
+	    ODB_FILE=$(CHECK_ENGINE_DIR)/6_final.odb SDC_FILE=constraints/engine/$$mode.sdc SPEF_FILE=$(subst CORNER,$$corner,$(ENGINE_SPEF)) \
 	    $(PNR) flow/checks/clock_slew.tcl > $(CHECKS_DIR)/engine/clock_slew_$${corner}_$$mode.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|N/A|limit|      )' $(CHECKS_DIR)/engine/clock_slew_$${corner}_$$mode.log || failed=1; \
 	done; done; exit $$failed
 
 check-top-clock-slew:
-	$(call check_needs,$(CHECK_TOP_DIR)/6_final.odb $(TOP_SPEF),top clock-path slew)
+	$(call check_needs,$(CHECK_TOP_DIR)/6_final.odb $(subst CORNER,slow,$(TOP_SPEF)) $(subst CORNER,fast,$(TOP_SPEF)),top clock-path slew)
 	@mkdir -p $(CHECKS_DIR)/top
 	@failed=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 	  libs="$(CHECK_TOP_LIBS_slow) $(CHECK_ENGINE_DIR)/views/srch_engine_slow.lib"; \
 	  [ $$corner = fast ] && libs="$(CHECK_TOP_LIBS_fast) $(CHECK_ENGINE_DIR)/views/srch_engine_fast.lib"; \
 	  echo "$$corner $$mode:"; \
 	  SDC_SCAN="$(wildcard constraints/top/*.sdc)" CORNER=$$corner LIB_FILES="$$libs" \
-	    ODB_FILE=$(CHECK_TOP_DIR)/6_final.odb SDC_FILE=constraints/top/$$mode.sdc SPEF_FILE=$(TOP_SPEF) \
+	    ODB_FILE=$(CHECK_TOP_DIR)/6_final.odb SDC_FILE=constraints/top/$$mode.sdc SPEF_FILE=$(subst CORNER,$$corner,$(TOP_SPEF)) \
 	    $(PNR) flow/checks/clock_slew.tcl > $(CHECKS_DIR)/top/clock_slew_$${corner}_$$mode.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|N/A|limit|      )' $(CHECKS_DIR)/top/clock_slew_$${corner}_$$mode.log || failed=1; \
 	done; done; exit $$failed
@@ -181,11 +182,11 @@ check-top-clock-slew:
 # Flat timing across the hierarchy, one corner and mode a session. Before
 # the top is routed it runs on the placed top with estimated wires.
 check-top-flat: $(CHECKS_DIR)/engine/6_final.v
-	$(call check_needs,$(ENGINE_SPEF),flat timing)
+	$(call check_needs,$(subst CORNER,slow,$(ENGINE_SPEF)) $(subst CORNER,fast,$(ENGINE_SPEF)),flat timing)
 	@mkdir -p $(CHECKS_DIR)/top/flat
 	@if [ -e $(CHECK_TOP_DIR)/6_final.odb ]; then \
 	  $(CHECK_MAKE) $(CHECKS_DIR)/top/6_final.v || exit 1; \
-	  netlist=$(CHECKS_DIR)/top/6_final.v; spef=$(TOP_SPEF); routed=1; \
+	  netlist=$(CHECKS_DIR)/top/6_final.v; spef='$(TOP_SPEF)'; routed=1; \
 	else \
 	  echo "top not routed yet: the placed top with parasitics estimated from placement"; \
 	  $(CHECK_MAKE) $(CHECKS_DIR)/top/3_place.v || exit 1; \
@@ -195,7 +196,8 @@ check-top-flat: $(CHECKS_DIR)/engine/6_final.v
 	  libs="$(CHECK_TOP_LIBS_slow)"; [ $$corner = fast ] && libs="$(CHECK_TOP_LIBS_fast)"; \
 	  log=$(CHECKS_DIR)/top/flat/$${corner}_$$mode.log; \
 	  CORNER=$$corner MODE=$$mode TOP_ROUTED=$$routed LIB_FILES="$$libs" ENGINE_NETLIST=$< \
-	    TOP_NETLIST=$$netlist SDC_FILE=constraints/top/$$mode.sdc TOP_SPEF=$$spef ENGINE_SPEF=$(ENGINE_SPEF) \
+	    TOP_NETLIST=$$netlist SDC_FILE=constraints/top/$$mode.sdc TOP_SPEF=$$(echo $$spef | sed s/CORNER/$$corner/) \
+	    ENGINE_SPEF=$(subst CORNER,$$corner,$(ENGINE_SPEF)) \
 	    $(PNR) flow/checks/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	  grep -E '^(top:|corner|PASS|FAIL|worst|  +-?[0-9]|flat timing)' $$log || failed=1; \
 	done; done; exit $$failed

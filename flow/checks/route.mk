@@ -17,16 +17,17 @@ route-checks-engine: $(ENGINE_DIR)/5_route.odb
 	  $(PNR) $(ROUTE_CHECKS))
 	@cat $(ENGINE_DIR)/reports/route_checks.rpt
 
-# The top is routed on demand too
+# The top is routed on demand too. Its last routed database is the clock
+# trim's, whose incremental route the final stage takes.
 TOP_ROUTE_LIBS_SLOW := $(TOP_LIBS)
 TOP_ROUTE_LIBS_FAST := $(TOP_LIBS_FAST)
 
-route-checks-top: $(TOP_DIR)/5_route.odb
+route-checks-top: $(TOP_DIR)/5_2_trim.odb
 	$(call logged,$(TOP_DIR)/logs/route_checks.log,LEVEL=top \
-	  CHECK_DB=$(TOP_DIR)/5_route.odb SPEF_FILE=$(TOP_DIR)/5_route.spef \
+	  CHECK_DB=$(TOP_DIR)/5_2_trim.odb SPEF_FILE=$(TOP_DIR)/5_2_trim_route.spef \
 	  MODE_SDCS="func constraints/top/func.sdc shift constraints/top/shift.sdc" \
 	  SLOW_LIB_FILES="$(TOP_ROUTE_LIBS_SLOW)" FAST_LIB_FILES="$(TOP_ROUTE_LIBS_FAST)" \
-	  ROUTE_LOG=$(TOP_DIR)/logs/5_route.log DRC_REPORT=$(TOP_DIR)/reports/5_route_markers.rpt \
+	  ROUTE_LOG=$(TOP_DIR)/logs/5_2_trim.log DRC_REPORT=$(TOP_DIR)/reports/5_2_trim_markers.rpt \
 	  PENDING_FILE=$(ROUTE_CHECKS_PENDING) CHECK_REPORT=$(TOP_DIR)/reports/route_checks.rpt \
 	  $(PNR) $(ROUTE_CHECKS))
 	@cat $(TOP_DIR)/reports/route_checks.rpt

@@ -1,4 +1,5 @@
-# Kit update ECO: banned cells, their replacements and the incremental placement and routing
+# Kit update ECO: banned cells and their replacements
+source flow/common/incremental.tcl
 
 set banned_cells {sg13g2_mux4_1 sg13g2_a221oi_1 sg13g2_xnor2_1 sg13g2_dlygate4sd3_1}
 
@@ -320,163 +321,6 @@ proc swap_banned {hold_margin} {
   return $choices
 }
 
-# Incremental placement and routing
-#
-# A snapshot holds each cell's master and place and each net's pins. Cells
-# that kept all three are locked while the new and resized ones are
-# legalized, and every net whose pins changed or moved loses its wires.
-proc take_snapshot {} {
-  set cells [dict create]
-  set nets [dict create]
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    dict set nets [$net getName] [net_pins $net]
-  }
-  return [list $cells $nets]
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-proc unchanged_cell {inst cells} {
-  set name [$inst getName]
-  return [expr {[dict exists $cells $name] && [dict get $cells $name] eq
-    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
-}
-
-# Legalizes what is new or resized, with every other placed cell locked
-proc place_changed {snapshot} {
-  set cells [lindex $snapshot 0]
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged_cell $inst $cells]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  puts "eco: [llength $locked] cells locked during legalization"
-}
-
-# Wires off every net whose pins changed or whose cells moved; returns the nets
-proc destroy_touched_wires {snapshot} {
-  lassign $snapshot cells nets
-  set touched {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set name [$net getName]
-    set changed [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]}]
-    if {!$changed} {
-      foreach iterm [$net getITerms] {
-        if {![unchanged_cell [$iterm getInst] $cells]} {
-          set changed 1
-          break
-        }
-      }
-    }
-    if {$changed} {
-      lappend touched $net
-      set wire [$net getWire]
-      if {$wire ne "NULL" && $wire ne ""} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-  return $touched
-}
-
-# Legalizes and routes again what changed since the snapshot, inside an
-# incremental global route; returns the nets whose wires were taken off
-proc route_changed {snapshot layers} {
-  place_changed $snapshot
-  set touched [destroy_touched_wires $snapshot]
-  global_route -end_incremental
-  lassign [split $layers -] bottom top
-  set markers $::reports_dir/6_eco_route_markers.rpt
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $markers
-
-  # A route that does not close is taken up again with the wires of the
-  # nets at its markers taken off, since the router goes on from the wires
-  # that it is given
-  for {set try 1} {$try <= 2 && [count_markers $markers] > 0} {incr try} {
-    set nets [marker_nets $markers]
-    puts "eco: [count_markers $markers] router violations left, $try. new route of [llength $nets] nets"
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL" && $wire ne ""} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    lappend touched {*}$nets
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $markers
-  }
-  return $touched
-}
-
-proc marker_nets {path} {
-  set block [ord::get_db_block]
-  set nets {}
-  set file [open $path]
-  foreach line [split [read $file] \n] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map [list "\\" ""] $name]]
-      }
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
-      }
-    }
-  }
-  close $file
-  return [lsort -unique $nets]
-}
-
-# Cells added, removed, resized and moved since the snapshot
-proc changed_cells {snapshot} {
-  set cells [lindex $snapshot 0]
-  set added 0
-  set resized 0
-  set moved 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name]} {
-      incr added
-    } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
-      incr resized
-    } elseif {![unchanged_cell $inst $cells]} {
-      incr moved
-    }
-  }
-  set removed 0
-  set block [ord::get_db_block]
-  foreach name [dict keys $cells] {
-    if {[$block findInst $name] eq "NULL"} {
-      incr removed
-    }
-  }
-  return "added $added, removed $removed, resized $resized, moved $moved"
-}
-
 # Reports
 proc report_eco_timing {} {
   foreach corner {slow fast} {
@@ -497,16 +341,4 @@ proc report_banned {} {
     incr left $count
   }
   return $left
-}
-
-proc count_markers {path} {
-  set markers 0
-  set drc [open $path]
-  foreach line [split [read $drc] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $drc
-  return $markers
 }

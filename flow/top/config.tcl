@@ -178,5 +178,14 @@ set axi_root_buffer sg13g2_buf_8
 set axi_root_step 0.1
 set axi_root_buffers_max 32
 
+# Clock trim on the routed top's extraction: a core_clk leaf whose
+# flip-flops all come more than the bound before the clock's latest gets
+# one buffer, axi_clk's root chain may change by this many buffers, and hold
+# is repaired where the trim leaves it under its margin
+set clock_trim_bound 0.25
+set clock_trim_buffer sg13g2_buf_4
+set clock_trim_root_changes 4
+set trim_hold_margin 0.03
+
 # Final stage
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,5 +1,6 @@
 # srch_top clock trees and their repairs, at the slow and fast corners
 source flow/common/setup.tcl
+source flow/top/clock_link.tcl
 
 define_corners slow fast
 foreach lib $::env(LIB_FILES) {
@@ -91,59 +92,9 @@ foreach bank [get_cells -filter "ref_name == $bank_master" *] {
 # the core registers that take the link, and hold on the link needed long
 # delay chains. Buffers go in at the root of axi_clk, one at a time, until
 # its mean arrival at the AXI registers that meet core_clk reaches the
-# middle of core_clk's arrivals at their partners. The partners are every
-# core register joined to one of them by a path, either way, which is more
-# than the register file's link registers: AXI write data also reaches the
-# thresholds and the table address directly.
-proc clock_pin_of {cell} {
-  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-    if {[get_property $pin is_clock]} {
-      return $pin
-    }
-  }
-  return ""
-}
-
-set core_registers [dict create]
-foreach cell [all_registers -clock core_clk -cells] {
-  dict set core_registers [get_full_name $cell] 1
-}
-set axi_crossing {}
-set core_crossing {}
-foreach cell [all_registers -clock axi_clk -cells] {
-  set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
-  set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
-  set partners {}
-  foreach pin [concat [get_fanout -from $outputs -endpoints_only] [get_fanin -to $inputs -startpoints_only]] {
-    set other [get_cells -quiet -of_objects $pin]
-    if {$other ne "" && [dict exists $core_registers [get_full_name $other]]} {
-      lappend partners [get_full_name $other]
-    }
-  }
-  if {[llength $partners]} {
-    lappend axi_crossing [clock_pin_of $cell]
-    foreach name [lsort -unique $partners] {
-      lappend core_crossing [clock_pin_of [get_cells $name]]
-    }
-  }
-}
-set core_crossing [lsort -unique $core_crossing]
-if {![llength $axi_crossing] || ![llength $core_crossing]} {
-  error "cts: no path joins axi_clk and core_clk registers"
-}
+# middle of core_clk's arrivals at their partners (link_crossing_pins).
+lassign [link_crossing_pins] axi_crossing core_crossing
 puts "cts: [llength $axi_crossing] AXI and [llength $core_crossing] core registers meet across the link"
-
-proc arrivals {pins} {
-  set times {}
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq ""} {
-      error "cts: no clock arrival at [get_full_name $pin]"
-    }
-    lappend times $arrival
-  }
-  return [lsort -real $times]
-}
 
 set axi_port [$block findBTerm axi_clk]
 set root_buffers 0

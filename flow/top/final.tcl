@@ -3,7 +3,7 @@ source flow/common/setup.tcl
 source flow/common/extract.tcl
 
 read_corner_libraries
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_2_trim.odb
 
 # Filler cells
 filler_placement $filler_cells

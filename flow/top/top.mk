@@ -128,7 +128,7 @@ top-final: $(TOP_DIR)/6_final.def
 top-gds: $(TOP_DIR)/6_final.gds
 
 $(TOP_DIR)/stamps/4_cts.hash: $(TOP_DIR)/3_place.odb $(TOP_ENGINE_LIB_FAST) FORCE
-	$(call stamp,$(TOP_DIR)/3_place.odb $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) flow/top/cts.tcl \
+	$(call stamp,$(TOP_DIR)/3_place.odb $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) flow/top/cts.tcl flow/top/clock_link.tcl \
 	  $(TOP_CONFIG) $(TOP_COMMON) $(TOP_LIBS) $(TOP_LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl,$(TOP_SETTINGS))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/4_cts.hash
@@ -154,9 +154,19 @@ $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/stamps/5_route.hash
 	$(call logged,$(TOP_DIR)/logs/5_route.log,$(TOP_ENV) FAST_LIB_FILES="$(TOP_LIBS_FAST)" \
 	  $(PNR) flow/top/route.tcl)
 
+# Clock trim on the routed top's extraction
+$(TOP_DIR)/stamps/5_2_trim.hash: $(TOP_DIR)/5_route.odb FORCE
+	$(call stamp,$(TOP_DIR)/5_route.odb $(TOP_DIR)/1_synth.sdc flow/top/trim.tcl flow/top/clock_trim.tcl \
+	  flow/top/clock_link.tcl flow/common/incremental.tcl flow/common/extract.tcl $(TOP_CONFIG) $(TOP_COMMON) \
+	  $(TOP_LIBS) $(TOP_LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(TOP_SETTINGS))
+
+$(TOP_DIR)/5_2_trim.odb: $(TOP_DIR)/stamps/5_2_trim.hash
+	$(call logged,$(TOP_DIR)/logs/5_2_trim.log,$(TOP_ENV) FAST_LIB_FILES="$(TOP_LIBS_FAST)" \
+	  $(PNR) flow/top/trim.tcl)
+
 # Filler cells and the final database
-$(TOP_DIR)/stamps/6_final.hash: $(TOP_DIR)/5_route.odb FORCE
-	$(call stamp,$(TOP_DIR)/5_route.odb $(TOP_DIR)/1_synth.sdc flow/top/final.tcl $(TOP_CONFIG) \
+$(TOP_DIR)/stamps/6_final.hash: $(TOP_DIR)/5_2_trim.odb FORCE
+	$(call stamp,$(TOP_DIR)/5_2_trim.odb $(TOP_DIR)/1_synth.sdc flow/top/final.tcl $(TOP_CONFIG) \
 	  $(TOP_COMMON) flow/common/extract.tcl $(TOP_LIBS) $(TOP_LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl \
 	  $(PLATFORM_DIR)/rcx_patterns.rules,$(TOP_SETTINGS))
 
