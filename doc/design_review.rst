@@ -108,10 +108,10 @@ bench runs all pass, and from the routed layouts of both levels.
 | DR-6  | done: LANES = 24, derivation in the runs record on LANES                |
 +-------+-------------------------------------------------------------------------+
 | DR-7  | partly met: every port group lies over a gap of about 107 um and the    |
-|       | top routes with 0 violations, but global route ends at 707 tracks of    |
-|       | overflow (4,088 before the second round of fixes), which detailed       |
-|       | routing clears; no overflow at global route is not met after three      |
-|       | attempts and is listed as open (top routing record)                     |
+|       | top routes with 0 violations, but global route ends at 846 tracks of    |
+|       | overflow in a clean build (4,088 before the second round of fixes),     |
+|       | which detailed routing clears; no overflow at global route is not met   |
+|       | after three attempts and is listed as open (top routing record)         |
 +-------+-------------------------------------------------------------------------+
 | DR-8  | passes: passes start at phases 32766, 32767 and 0, and cross the        |
 |       | insertion on even and odd chips                                         |
@@ -145,9 +145,10 @@ bench runs all pass, and from the routed layouts of both levels.
 | R2-4  | passes (``smp_reset``: discarded windows rerun, peak at the pilot)      |
 +-------+-------------------------------------------------------------------------+
 | R2-5  | met: the whole sign-off runs of the top time core_clk and axi_clk       |
-|       | together with the added uncertainty, and pass. The trees hold AXI and   |
-|       | core registers to 0.182 ns at slow against the specification's 0.15 ns, |
-|       | a miss of the top's own skew check that is listed (top clock record)    |
+|       | together with the added uncertainty, and pass. Since the clock trim on  |
+|       | the routed top, the trees hold AXI and core registers to 0.084 ns at    |
+|       | slow and 0.130 ns at fast against the specification's 0.15 ns (top      |
+|       | clock record)                                                           |
 +-------+-------------------------------------------------------------------------+
 | R2-6  | passes (``core_reset``: SLVERR, and the access never acts later)        |
 +-------+-------------------------------------------------------------------------+

@@ -13,8 +13,8 @@ budgets are in the Plainsong-SRCH specification. These notes give what the
 chip has to provide and keep clear of.
 
 Both levels pass their whole sign-off runs, frozen and after the kit
-update's ECO. The block is still not signed off, because two of the
-project's own targets are missed (see Status).
+update's ECO. The block is still not signed off, because one of the
+project's own targets is missed (see Status).
 
 Views
 -----
@@ -102,13 +102,14 @@ cells and nets.
 
 The block's insertion delays are in its Liberty views. In the top clock
 record (Top clock skew and insertion), ``core_clk`` reaches engine 0's
-``clk`` pin at 1.79 ns and the top's own flip-flops at 2.87 to 3.20 ns (slow
+``clk`` pin at 1.79 ns and the top's own flip-flops at 2.95 to 3.20 ns (slow
 corner, late), because each engine adds about 1.2 ns of its own tree behind
 its pin. ``axi_clk`` gets buffers at its root until its registers that meet
-``core_clk`` arrive in the middle of their partners' arrivals (23 buffers in
-the signed-off layout). The trees hold the AXI and core registers that a
-path joins to 0.182 ns at slow, against the 0.15 ns that the specification
-allows, so the chip's 150 ps at the pins and the trees' spread both count;
+``core_clk`` arrive in the middle of their partners' arrivals (22 buffers in
+the signed-off layout, after the clock trim on the routed top took one
+out). The trees hold the AXI and core registers that a path joins to
+0.084 ns at slow and 0.130 ns at fast, within the 0.15 ns that the
+specification allows; the chip's 150 ps at the pins comes on top, and
 sign-off times these paths with both and passes.
 
 Resets
@@ -341,17 +342,13 @@ Status
 ------
 
 Every whole sign-off run of both levels passes: the frozen engine (run 4,
-512924e) and top (run 7, layout of 82eec1d), and both ECO levels (run 1 of
-each, 95b34e3). Two of the project's own targets stand open in the pending
-list, so the block is not signed off:
+512924e) and top (run 8, layout of 7fce7a9), and both ECO levels (engine
+run 1 on 95b34e3, top run 2 on 7fce7a9). One of the project's own targets
+stands open in the pending list, so the block is not signed off:
 
 +------------------------------+-----------------------------------------------------------+
 | item                         | what it means for the chip                                |
 +==============================+===========================================================+
-| global route overflow        | a target of the block's own flow (707 tracks). Detailed   |
+| global route overflow        | a target of the block's own flow (846 tracks). Detailed   |
 |                              | routing clears it, and the routed top has 0 violations    |
-+------------------------------+-----------------------------------------------------------+
-| top clock skew               | ``core_clk`` spreads 0.333 ns over the top's flip-flops   |
-|                              | and the AXI link 0.182 ns at slow, against 0.30 and       |
-|                              | 0.15 ns. Timing, which counts both, passes                |
 +------------------------------+-----------------------------------------------------------+

@@ -55,10 +55,12 @@ at the top, and the hold repair after routing takes up the rest.
 Results
 -------
 
-The figures are from the build of the signed-off frozen databases (top
-82eec1d, whose final DEF is the one the top's recorded sign-off run read),
-with the updated rules and sign-off's spread of 12% at each corner. The
-flow's figures are the functional mode with the constraints' 5% derates.
+The figures are from the build of the signed-off frozen databases (engine
+512924e, top 7fce7a9 with the clock trim, whose final DEF is the one the
+top's recorded sign-off run read), with the updated rules and sign-off's
+spread of 12% at each corner. The flow's figures are the functional mode
+with the constraints' 5% derates. The engine's ECO is the same as on the
+first ECO run (95b34e3); the top's was run again on the trimmed top.
 
 +------------------------------+-----------------+-----------------+
 | banned instances             | engine          | top             |
@@ -77,13 +79,13 @@ flow's figures are the functional mode with the constraints' 5% derates.
 | worst slack (ns), setup at slow / hold   | engine               | top                  |
 | at fast                                  |                      |                      |
 +==========================================+======================+======================+
-| frozen, kit's rules (flow's final report)| +1.403 / +0.035      | +0.514 / +0.033      |
+| frozen, kit's rules (flow's final report)| +1.403 / +0.035      | +0.514 / +0.055      |
 +------------------------------------------+----------------------+----------------------+
-| frozen, updated rules                    | +1.234 / +0.059      | +0.242 / +0.044      |
+| frozen, updated rules                    | +1.234 / +0.059      | +0.259 / +0.060      |
 +------------------------------------------+----------------------+----------------------+
-| cells replaced and routed, updated rules | +1.192 / +0.093      | +0.265 / +0.035      |
+| cells replaced and routed, updated rules | +1.192 / +0.093      | +0.264 / +0.060      |
 +------------------------------------------+----------------------+----------------------+
-| ECO final, updated rules                 | +1.188 / +0.093      | +0.267 / +0.082      |
+| ECO final, updated rules                 | +1.188 / +0.093      | +0.264 / +0.122      |
 +------------------------------------------+----------------------+----------------------+
 
 +--------------------------------+-----------------------------+-------------------------------+
@@ -91,25 +93,26 @@ flow's figures are the functional mode with the constraints' 5% derates.
 +================================+=============================+===============================+
 | cells removed                  | 2,094                       | 1,386                         |
 +--------------------------------+-----------------------------+-------------------------------+
-| cells added                    | 4,188                       | 2,815, and 646 in the hold    |
-|                                |                             | repair (645 hold buffers)     |
+| cells added                    | 4,188                       | 2,810, and 703 in the hold    |
+|                                |                             | repair (702 hold buffers)     |
 +--------------------------------+-----------------------------+-------------------------------+
-| cells resized, cells moved     | 0, 0                        | 48, 0                         |
+| cells resized, cells moved     | 0, 0                        | 55, 0                         |
 +--------------------------------+-----------------------------+-------------------------------+
-| nets routed again              | 7,853                       | 6,149                         |
+| nets routed again              | 7,853                       | 6,234                         |
 +--------------------------------+-----------------------------+-------------------------------+
 | router violations, antenna     | 0, 0                        | 0, 0                          |
 | nets                           |                             |                               |
 +--------------------------------+-----------------------------+-------------------------------+
-| cell area                      | 541,507 to 553,765 um2      | 5,273,209 to 5,291,123 um2    |
+| cell area                      | 541,507 to 553,765 um2      | 5,276,771 to 5,295,080 um2    |
 |                                | (66% to 67%)                | (77%)                         |
 +--------------------------------+-----------------------------+-------------------------------+
-| script run time, three threads | 10 s                        | 21 s                          |
+| script run time, four threads  | 11 s                        | 29 s                          |
 +--------------------------------+-----------------------------+-------------------------------+
 
 The engine needed no repair after routing. At the top the frozen hold at
-the fast corner read 0.044 ns with the updated rules, under the margin, so
-the hold repair ran on the extraction and added 645 buffers at 80 endpoints.
+the fast corner read 0.060 ns with the updated rules, under the margin of
+0.1 ns, so the hold repair ran on the extraction and added 702 buffers at
+73 endpoints.
 The ECO engine's abstract has the frozen outline and pins; only the antenna
 areas of its pins differ, because nets at the pins were routed again. The
 top's ECO keeps the frozen abstract inside its database.
@@ -148,7 +151,8 @@ Each ECO level has its own configuration (``signoff/srch_engine_eco.toml``,
 ``signoff/srch_top_eco.toml``) on the same locked limits as its frozen
 level, with the updated technology LEF and extraction rules and a
 ``[frozen]`` table started from the frozen final DEF. Both runs were made
-with ``--record`` (runs/signoff.csv):
+with ``--record`` (runs/signoff.csv): the engine's on 95b34e3, and the top's
+again on 7fce7a9, after the clock trim changed the frozen top:
 
 .. code-block:: text
 
@@ -158,16 +162,16 @@ with ``--record`` (runs/signoff.csv):
 +--------------------------------+---------------------+---------------------+---------------------+---------------------+
 | sign-off figure                | engine, frozen      | engine, ECO         | top, frozen         | top, ECO            |
 +================================+=====================+=====================+=====================+=====================+
-| setup slack, worst of modes    | +0.967 ns           | +0.828 ns           | +0.525 ns           | +0.283 ns           |
+| setup slack, worst of modes    | +0.967 ns           | +0.828 ns           | +0.525 ns           | +0.281 ns           |
 | and corners                    |                     |                     |                     |                     |
 +--------------------------------+---------------------+---------------------+---------------------+---------------------+
-| hold slack                     | +0.057 ns           | +0.103 ns           | +0.041 ns           | +0.127 ns           |
+| hold slack                     | +0.057 ns           | +0.103 ns           | +0.062 ns           | +0.127 ns           |
 +--------------------------------+---------------------+---------------------+---------------------+---------------------+
-| power (workload walk)          | 18.91 mW            | 19.40 mW            | 153.4 mW            | 156.4 mW            |
+| power (workload walk)          | 18.91 mW            | 19.40 mW            | 154.8 mW            | 157.7 mW            |
 +--------------------------------+---------------------+---------------------+---------------------+---------------------+
-| static IR drop, worst rail     | 0.039%              | 0.040%              | 0.144%              | 0.118%              |
+| static IR drop, worst rail     | 0.039%              | 0.040%              | 0.144%              | 0.126%              |
 +--------------------------------+---------------------+---------------------+---------------------+---------------------+
-| cell area                      | 442,530 um2         | 454,788 um2         | 577,221 um2         | 595,134 um2         |
+| cell area                      | 442,530 um2         | 454,788 um2         | 580,782 um2         | 599,091 um2         |
 +--------------------------------+---------------------+---------------------+---------------------+---------------------+
 | frozen ports, pins, pin order, | n/a                 | 0 changes           | n/a                 | 0 changes           |
 | outline                        |                     |                     |                     |                     |

@@ -79,7 +79,7 @@ in the engine and top sign-off records and in ``signoff.csv``.
 | sign-off run 4      |        | (PASS)    |          |        |       |                    |       | cells              | signoff      |
 | (512924e)           |        |           |          |        |       |                    |       |                    |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
-| top whole sign-off  | top    | sign-off  | +0.525   | 0      | +0.041| 707 tracks after   | 0     | 577,221 um2 of     | top_signoff  |
+| top whole sign-off  | top    | sign-off  | +0.525   | 0      | +0.041| 846 tracks after   | 0     | 577,221 um2 of     | top_signoff  |
 | run 7 (82eec1d      |        | (PASS,    |          |        |       | GRT, cleared by    |       | cells              |              |
 | layout)             |        | recorded) |          |        |       | the router         |       |                    |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
@@ -89,5 +89,17 @@ in the engine and top sign-off records and in ``signoff.csv``.
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
 | top ECO sign-off    | top    | sign-off  | +0.283   | 0      | +0.127| n/a (incremental)  | 0     | 595,134 um2 of     | eco          |
 | run 1 (95b34e3)     |        | (PASS,    |          |        |       |                    |       | cells              |              |
+|                     |        | recorded) |          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| top clock trim      | top    | final     | +0.514   | 0      | +0.055| 846 tracks after   | 0     | core_clk 0.250 ns, | top_clocks   |
+| (7fce7a9)           |        | (flow)    |          |        | fast  | GRT, cleared by    |       | link 0.084 ns      |              |
+|                     |        |           |          |        |       | the router         |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| top whole sign-off  | top    | sign-off  | +0.525   | 0      | +0.062| 846 tracks after   | 0     | 580,782 um2 of     | top_signoff  |
+| run 8 (7fce7a9)     |        | (PASS,    |          |        |       | GRT, cleared by    |       | cells              |              |
+|                     |        | recorded) |          |        |       | the router         |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| top ECO sign-off    | top    | sign-off  | +0.281   | 0      | +0.127| n/a (incremental)  | 0     | 599,091 um2 of     | eco          |
+| run 2 (7fce7a9)     |        | (PASS,    |          |        |       |                    |       | cells              |              |
 |                     |        | recorded) |          |        |       |                    |       |                    |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+

@@ -6,7 +6,8 @@ settings gave its tree no skew bound. The specification now gives the bounds
 (Clocking, Clock skew and insertion), the tree is built to them, and
 ``make check-top-clocks`` measures every clock and every group at the slow
 and fast corners in both modes, on the final stage's parasitics of each
-corner. The check still fails at the top on two figures, listed below.
+corner. Two figures failed until the clock trim on the routed top (Clock
+trim on the extraction, below); all pass since.
 
 All runs in this record are full rebuilds of one checkout from the
 floorplan to the final stage, with the tree settings as the only difference
@@ -156,28 +157,85 @@ committed placement (``make check-top-clocks`` on the final stage):
   right after the tree was built, undid its only round because setup got
   worse, and the figures stayed as they were.
 
-So a tighter tree costs about 2 ns of insertion on ``core_clk``, which is
-not worth 33 ps of skew that timing already accounts for, and the flow keeps
-the bound at 0.30 ns. Both figures stay listed as misses, with the best
-figures of the committed flow.
+A tighter tree costs about 2 ns of insertion on ``core_clk``, which is not
+worth 33 ps of skew, so the tree keeps its bound of 0.30 ns.
 
-Verdict and what is open
-------------------------
+Clock trim on the extraction (fifth attempt, committed)
+--------------------------------------------------------
 
-The engine passes its own check (0.114 ns at slow, 0.052 ns at fast,
-against 0.15 ns, both modes). The top fails two figures at slow: ``core_clk``
-spreads 0.333 ns over its flip-flops against 0.30, and the link is 0.182 ns
-(0.173 at fast) against 0.15. The engine group and the banks pass at both
-corners.
+Read on the final layout (slow, late), the two misses had plain causes, and
+neither showed before extraction:
 
-The link is measured over every pair that a path joins (7,354 pairs), not
-only the ``link_`` registers. Its worst pairs are the register file's
-threshold and table address registers, which the AXI write data reaches
-directly. The root buffers of ``axi_clk`` match the mean of the register
-file's ``link_`` registers only, and the register file spreads 0.2 to 0.3 ns
-on ``core_clk``. Matching to the mean over all the crossing registers, or
-holding the register file's leaves together, is the next step. The root
-buffers also come near their limit of 24 once ``core_clk`` grows past 3 ns.
+* ``core_clk``'s flip-flops fell in two groups: about 950 of the crossbar's
+  registers in the band at 3.09 to 3.20 ns, and the east column's earliest
+  leaves (scheduler, result stream and peak sorter, all east of x = 2,365 um)
+  at 2.87 to 2.90 ns. 586 flip-flops on about 75 leaf nets lay more than
+  0.30 ns before the latest.
+* The core partners of the AXI registers spread only 2.988 to 3.072 ns
+  (0.085 ns), but ``axi_clk``'s registers came at 3.160 to 3.174 ns, 0.137 ns
+  after the partners' middle. The tree stage had matched them on placement
+  estimates (3.104 against a middle of 3.077), and routing moved them apart.
+  The earlier record's reading, that the link was held by the partners'
+  spread, was wrong: it was held by where ``axi_clk`` landed.
+
+On the global routes, where the tree stage's figures were tried again first,
+the same layout read 3.237 to 3.486 ns (0.249 ns) and the link within 17 ps
+of the middle, so a trim there changed nothing. The trim therefore runs as
+its own stage on the routed top (``flow/top/trim.tcl``, database
+``5_2_trim.odb``), on the same per-corner extraction as the final stage, as
+an ECO with every other cell locked:
+
+* each ``core_clk`` leaf net whose flip-flops all come more than 0.25 ns
+  before the clock's latest flip-flop gets one ``sg13g2_buf_4`` after its
+  driver, at the middle of its loads (247 of 618 leaf nets);
+* ``axi_clk``'s root chain loses or gains as many buffers as the distance
+  from its registers' mean to the partners' middle holds whole steps of
+  0.1 ns (one buffer out of 23);
+* only the nets whose pins changed are routed again (495 nets, 0 router
+  violations, 0 antenna nets), and hold and setup are repaired only where
+  the trim takes them under their margins (they were not).
+
+Both steps only add delay to early branches or take it from a late root, so
+no register comes later than the latest one already did. The trim's own
+report on the extraction (``5_2_trim_before.rpt``, ``5_2_trim_after.rpt``):
+
++--------------------------------+--------------------+--------------------+
+| slow, late (ns)                | before the trim    | after the trim     |
++================================+====================+====================+
+| ``core_clk`` flip-flops        | 2.871 to 3.203     | 2.953 to 3.204     |
++--------------------------------+--------------------+--------------------+
+| ``axi_clk`` flip-flops         | 3.160 to 3.174     | 3.062 to 3.076     |
++--------------------------------+--------------------+--------------------+
+| link partners, middle          | 2.988 to 3.072,    | unchanged          |
+|                                | 3.030              |                    |
++--------------------------------+--------------------+--------------------+
+| worst setup / hold (flow)      | +0.514 / +0.033    | +0.514 / +0.055    |
++--------------------------------+--------------------+--------------------+
+
+``make check-top-clocks`` on the final stage of commit 7fce7a9 then passed
+every figure at both corners and in both modes:
+
+.. code-block:: text
+
+   PASS  core_clk skew 0.250 ns at 4840 flip-flops (target 0.300 ns, the tree's bound)
+   PASS  axi_clk skew 0.014 ns at 115 flip-flops (target 0.300 ns, the tree's bound)
+   PASS  smp_clk skew 0.017 ns at 355 flip-flops (target 0.300 ns, the tree's bound)
+   PASS  group engines: skew 0.244 ns over 736 pairs (target 0.300 ns), worst u_xbar.eng_smp_data[10]$_DFF_P_/CLK against u_engine0 registers
+   PASS  group link: skew 0.084 ns over 7354 pairs (target 0.150 ns), worst u_axi_slave.link_addr[3]$_DFFE_PP_/CLK against u_regfile.tbl_addr_q[3]$_DFFE_PP_/CLK
+   PASS  group banks: bank clock later than its output register by -0.232 ns over 256 pairs (target 0.000 ns), worst u_bank5.u_macro/B_CLK against u_xbar.bank_out[179]$_DFF_P_/CLK
+
+At the fast corner ``core_clk`` spreads 0.101 ns and the link 0.130 ns.
+
+Verdict
+-------
+
+Both top figures that the earlier runs missed now pass, at both corners and
+in both modes, and the row leaves the pending list. The engine passes its
+own check (0.114 ns at slow, 0.052 ns at fast, against 0.15 ns, both modes).
+
+The trim's bound of 0.25 ns leaves 50 ps under the tree's bound for what a
+later change moves; the kit update's ECO keeps the trimmed tree as it is.
+The trim reads the slow corner only, and the fast corner follows it (above).
 
 The engine's timing view carries one clock tree delay each for early and
 late (1.17 ns late at slow), below the 1.23 to 1.34 ns that the engine's own

@@ -167,8 +167,8 @@ each other, not with the route stage.
 | 3. and output-pin buffers kept in their pins' | 828, route   |
 |    region (route stage, with diodes)          | stage        |
 +-----------------------------------------------+--------------+
-| 4. and 50 um between engines and bank rows    | 707, route   |
-|    (route stage, committed)                   | stage        |
+| 4. and 50 um between engines and bank rows    | 707 scratch, |
+|    (route stage, committed)                   | 846 clean    |
 +-----------------------------------------------+--------------+
 
 **Layer adjustments.** In the cell-free channels beside the east banks,
@@ -204,10 +204,35 @@ an engine row and its bank row is no channel between partitions (those are
 the 40 um channels between the engines), so the floorplan check now holds
 it to its setting instead of to 40 um.
 
-The committed flow ends global route at 707 tracks (Metal2 296, Metal3 196,
-Metal4 223, Metal5 72); detailed routing clears it to 0 violations. DR-7's
-"no overflow before detailed routing" is still not met, and stands in the
-pending list with this figure.
+A clean build of the committed flow (CI's clone of 82eec1d, and again at
+7fce7a9, whose route stage is the same) ends global route at 846 tracks
+(Metal2 357, Metal3 201, Metal4 203, Metal5 85). The 707 tracks recorded
+for attempt 4 came from a scratch copy whose inputs were not the committed
+ones, and are withdrawn. Detailed routing clears the overflow to 0
+violations. DR-7's "no overflow before detailed routing" is still not met,
+and stands in the pending list with the clean build's figure.
+
+Binned by 200 um, the 758 tracks of the congestion report's markers lie in
+four places: horizontal at the mouth of the east gap beside the south-east
+corner of the north-east engine (x 2,200 to 2,400, y 1,400 to 1,600 um,
+182 tracks, with 120 vertical beside it), where the scheduler's command
+nets, the result stream and the register file's read data turn west into
+the 50 um channel between that engine and its bank row; horizontal in the
+middle of the band (x 1,200 to 1,600, y 1,000 to 1,200 um, 160); and
+vertical in the east-edge strip (x 3,000 to 3,126 um, 252), where the
+tightest area of the die (3,096 to 3,126 by 518 to 547 um) reaches 135%
+of what detailed routing can fill.
+
+Not tried: the engine's abstract blocks Metal5 over the whole partition
+(``write_abstract_lef -bloat_occupied_layers``), although the partition uses
+Metal5 only for its straps over the energy banks and for via pads of
+0.62 x 1.93 um every 7.56 um along its supply columns, about 5% of the
+layer. An abstract with the partition's own Metal5 shapes would give the
+top horizontal Metal5 tracks over all four engines. It would ease the turn
+at the east gap's mouth, where wires run along an engine, but not the band
+or the east-edge strip, which lie beside no engine, so it would not bring
+the overflow to zero on its own; it also changes the view that the top's
+DRC and antenna checks rely on, and was left for a later round.
 
 Route-stage and final figures of the committed top (flow, per-corner
 extraction, ns):

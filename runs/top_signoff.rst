@@ -195,3 +195,43 @@ and insertion) leaves the read +0.525 ns. The flow's own final report on the
 same layout, with the same spread of the parasitics, gives +0.514 ns and
 +0.033 ns, so the flow now reads within 11 ps of sign-off on setup and
 8 ps under it on hold.
+
+Eighth whole run: SIGNOFF PASS on the trimmed top
+-------------------------------------------------
+
+The clock trim on the routed top (7fce7a9, Top clock skew and insertion)
+added 247 leaf buffers and took one root buffer out of ``axi_clk``, so the
+seventh run's record no longer held (hold moved by more than the record's
+2%). The eighth run, on the final layout of 7fce7a9, was made with
+``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS srch_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   setup_slack_ns=0.52514 hold_slack_ns=0.062009 power_mw=154.8
+
++------------------------------+-------------------------------------------+
+| figure (eighth run)          | value                                     |
++==============================+===========================================+
+| setup slack, worst of modes  | +0.525 ns (the same bank read as in the   |
+| and corners                  | seventh run)                              |
++------------------------------+-------------------------------------------+
+| hold slack                   | +0.062 ns (fast, was +0.041 ns)           |
++------------------------------+-------------------------------------------+
+| power (workload walk)        | 154.8 mW (was 153.4 mW; the 247 leaf      |
+|                              | buffers)                                  |
++------------------------------+-------------------------------------------+
+| static IR drop               | 0.144%                                    |
++------------------------------+-------------------------------------------+
+| cell area                    | 580,782 um2 (was 577,221 um2)             |
++------------------------------+-------------------------------------------+
+| sign-off's clock skew figure | 0.252 ns                                  |
++------------------------------+-------------------------------------------+
+| DRC, LVS, antenna, levels,   | pass                                      |
+| port buffers                 |                                           |
++------------------------------+-------------------------------------------+
+
+The flow's final report on the same layout gives +0.514 ns and +0.055 ns.
+``make checks-top`` passed every own check on it, the skew check included,
+with flat timing at +0.514 ns setup and +0.035 ns hold (fast), and the
+worst rail segment at 13.8% of its EM limit (Metal1).

@@ -8,50 +8,70 @@ reports the four strongest peaks of each window on a 64-bit valid/ready
 stream. Tables and thresholds are loaded over a 32-bit AXI4-Lite port. It is
 built in IHP SG13G2 at 125 MHz as the top level `srch_top`, which holds four
 copies of the hardened partition `srch_engine`, each with 24 correlator
-lanes at half-chip spacing.
+lanes at half-chip spacing. After closure, the kit's late update (four
+banned cells, 12% more wire capacitance on Metal1 to Metal5) was taken on
+both levels by ECO.
 
 ![srch_top, final layout](runs/top_final.png)
 
-The design is **not signed off** while any item stands in signoff/pending.
-Both levels go from RTL to GDS with `make`. The engine passes its whole
-sign-off run; the top passes 29 of its 30 checks, and one port without a
-buffer stands open. Three own checks are open at the top and listed too:
-its global route still ends with overflow that detailed routing then
-clears, and its skew and EM checks could not judge it.
+## Status: release 1.0, not signed off
+
+All four configurations pass their whole sign-off runs: the frozen engine
+and top, and both after the kit update's ECO (**SIGNOFF PASS** each). The
+design is nevertheless **not signed off**, because one of the project's own
+targets stands open in signoff/pending: the top's global route ends with
+846 tracks of overflow where the review's DR-7 asks for none before
+detailed routing (detailed routing clears it, 0 violations; three attempts
+in runs/top_route.rst). Every other own script passes, the top's clock
+skew included since the clock trim of 7fce7a9 (runs/top_clocks.rst).
+
 The RTL is frozen at 29e9fd8 (doc/spec.rst, RTL freeze). The specification
-is in doc/ (`spec.rst`, `interface.rst`, `design_review.rst`), and the
-records of the runs are in runs/.
+is in doc/ (`spec.rst`, `interface.rst`, `design_review.rst`), the notes for
+the chip team in `doc/integration.rst`, and the records of the runs in
+runs/ (`runs.rst` lists them; `eco.rst` is the kit update).
 
 ## Targets
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| core clock, slow corner with OCV | 8.0 ns | engine sign-off setup slack +0.949 ns, top +0.963 ns (worst over both modes and three corners, extracted) | engine run 3 (build/signoff_engine), 20ef3f8; top run 4, runs/top_signoff.rst |
-| hold at fast | no violation | engine +0.042 ns, top +0.047 ns (sign-off) | same runs |
-| uncertainty | 0.25 ns setup, 50 ps hold | in both levels' constraints; sdc checks PASS at both levels | same runs |
-| core to AXI pin skew | 150 ps (doc/spec.rst) | added to the inter-clock uncertainty (0.40 / 0.20 ns); axi_clk's insertion matched to core_clk's at the link | constraints/top/func.sdc; runs/top_route.rst |
-| I/O budgets | AXI 7.2 ns, results 3.2 / 3.6 ns, samples 45 ns | timing and port checks PASS | top run 4 |
-| outline | 1.4:1, at most 7 mm2 | 3,126.24 x 2,233.98 um, 6.984 mm2, 1.399 | floorplan check |
-| utilization in the partition | 62% | 61.7% at the floorplan, 65.2% in the final engine | floorplan check and `make checks-engine` |
-| channels between partitions | at most 40 um | 39.84 um | floorplan check |
-| keep-out | a fifth of the short side, north-east | 446.80 um square, no cells, no wires below TopMetal1 | floorplan check |
-| pin sides | samples west, AXI and results south | 20 of 20 west, 172 of 172 south | floorplan check |
-| bank read to lane input | at most 5 cycles, registered read and partition ports included | 5 register stages (the bank's read, its output register, the crossbar register, the engine's pin register, the delay line's head) on each of the 32 paths | five-cycle count of `make checks-top` on the placed top, 037cd59 |
-| SRAM input hold (DR-12) | no violation at slow or fast | engine banks +0.269 / +0.042 ns; sample banks +0.065 / +0.034 ns (flow's own figures) | engine run 3; top route stage |
-| routing layers | engine Metal1-Metal4, top to Metal5 | engine routed on Metal2-Metal4, top on Metal2-Metal5 | route stages |
-| global route | no overflow (DR-7) | engine 17 tracks, top 5,497 tracks after the global router's iterations, both cleared by detailed routing (0 violations): **missed**, in signoff/pending | runs/top_route.rst |
-| cells | engine about 25,000 (limit 50,000), top about 22,000 (limit 44,000) | engine 19,238, top 23,207 as synthesized | sign-off size checks |
-| LANES | 48 planned, 16 to 56 | 24, set by the outline (DR-6) | runs/lanes.rst |
-| pass time | at most 256 cycles | 256 (`FIGURE pass_cycles`, workload run); 264 sustained over the whole walk | bench checks |
-| bench, coverage | every run passes; 90% of lines and branches | 12 runs pass at both levels, on RTL and netlists; engine 99.3% / 98.9%, top 98.8% / 98.3% | both levels' whole runs |
-| mutants | 26 of 30, 14 of 20 in control | engine 30 of 30 and 18 of 20; top 26 of 30 and 16 of 20 | both levels' whole runs |
-| static IR drop | 3% per rail (2.0% engine, 1.0% top) | engine 0.039%, top 0.144% worst rail | both levels' whole runs |
-| EM | the LEF's DC limits | engine worst 11.2% of the Metal1 limit; top unchecked, the own check cannot read the top grid's vias: **open**, in signoff/pending | `make checks-engine`, `make checks-top` |
-| power | no target; reported by the sign-off | engine 18.91 mW, top 153.7 mW on the workload walk | both levels' whole runs |
-| scan | full scan, every chain shifts | 4 chains in each engine, 4 at the top; every chain gives its pattern back, and a cut chain is caught | `make scan-shift` |
-| engine sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | engine run 3, 20ef3f8 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass; port_buffers fails on one port (axi_rst_n), in signoff/pending | top runs 4 and 6, runs/top_signoff.rst |
-| clock skew and insertion | (own check) | engine 0.147 ns slow, 0.071 ns fast, insertion 1.20 to 1.35 ns; top unchecked for want of a skew bound in its settings: **open**, in signoff/pending | `make checks-engine`, `make checks-top` |
+Sign-off figures are the worst over both modes and the three corners, on
+per-corner extraction. "Frozen" is the closed design in the kit as first
+released; "ECO" is the same design after the kit update. Runs: engine
+frozen, sign-off run 4 on the layout of 512924e (runs/engine_signoff.rst);
+top frozen, sign-off run 8 on the layout of 7fce7a9, recorded
+(runs/top_signoff.rst); both ECO levels, ECO sign-off runs, recorded
+(engine on 95b34e3, top run 2 on 7fce7a9; runs/eco.rst). Own checks are
+from `make checks-engine`, `make checks-top` and `make check-floorplan`
+on 7fce7a9.
+
+| target | specification | frozen | ECO | status |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | engine PASS (30 checks), top PASS (30) | engine PASS (30), top PASS (31) | closed |
+| core clock, slow corner with OCV | 8.0 ns | setup slack engine +0.967 ns, top +0.525 ns | engine +0.828 ns, top +0.281 ns | closed |
+| hold | no violation at any corner | engine +0.057 ns, top +0.062 ns | engine +0.103 ns, top +0.127 ns | closed |
+| uncertainty | 0.25 ns setup, 50 ps hold | in both levels' constraints; sdc checks pass | same constraints | closed |
+| core to AXI pin skew | 150 ps (specification, Clocks) | added to the inter-clock uncertainty (0.40 / 0.20 ns) | same | closed |
+| I/O budgets | AXI 7.2 ns, results 3.2 / 3.6 ns, samples 45 ns | timing and port checks pass | pass | closed |
+| outline (locked goal) | 1.4:1, at most 7 mm2; top 6,984,000 um2, engine 848,000 um2 | top 3,126.24 x 2,233.98 um (6.984 mm2, 1.399:1), engine 1,156.32 x 733.32 um | frozen outlines kept (0 changes) | closed |
+| utilization in the partition | 62% | 65.8% of the engine's core in the final engine | 67% (design area, ECO record) | closed |
+| channels between partitions | at most 40 um | 39.84 um | unchanged | closed |
+| keep-out | a fifth of the short side, north-east | 446.80 um square, no cells, no wires below TopMetal1 | unchanged | closed |
+| pin sides | samples west, AXI and results south | 20 of 20 west, 172 of 172 south | pins frozen | closed |
+| bank read to lane input | at most 5 cycles | 5 register stages on each of the 32 paths | unchanged RTL | closed |
+| SRAM input hold (DR-12) | no violation at slow or fast | engine banks +0.320 / +0.057 ns (slow / fast, sign-off run 4); sample banks within the top's worst hold of +0.062 ns | within sign-off hold | closed |
+| routing layers | engine Metal1-Metal4, top to Metal5 | engine Metal2-Metal4, top Metal2-Metal5 | same | closed |
+| global route (DR-7) | no overflow before detailed routing | engine 17 tracks; top 846 tracks (Metal2 357, Metal3 201, Metal4 203, Metal5 85), both cleared by detailed routing | incremental routes only | **open**, in signoff/pending |
+| clock skew, engine | 0.15 ns (tree's bound) | 0.114 ns slow, 0.052 ns fast | tree unchanged | closed |
+| clock skew, top | flip-flops 0.30 ns, engines 0.30 ns, link 0.15 ns, banks not later than their registers | core_clk 0.250 / 0.101 ns (slow / fast), engines 0.244 ns, link 0.084 / 0.130 ns, banks 0.232 ns early | tree unchanged | closed (runs/top_clocks.rst) |
+| cells | engine about 25,000 (limit 50,000), top about 22,000 (limit 44,000) | engine 19,238, top 23,207 as synthesized | same netlists, cells swapped | closed |
+| banned cells (kit update) | none of mux4_1, a221oi_1, xnor2_1, dlygate4sd3_1 | engine 2,094, top 1,385 | 0 at both levels | closed (runs/eco.rst) |
+| LANES | 48 planned, 16 to 56 | 24, set by the outline (DR-6) | same | closed (runs/lanes.rst) |
+| pass time | at most 256 cycles | 256, 264 sustained over the whole walk | same | closed |
+| bench, coverage | every run passes; 90% of lines and branches | 12 runs at both levels; engine 99.3% / 98.9%, top 98.8% / 98.3% | same | closed |
+| mutants | 26 of 30, 14 of 20 in control | engine 30 of 30 and 18 of 20; top 26 of 30 and 16 of 20 | same | closed |
+| static IR drop | 3% a rail (2.0% engine, 1.0% top) | engine 0.039%, top 0.144% | engine 0.040%, top 0.126% | closed |
+| EM | the LEF's DC limits | engine worst 9.3% (Metal1), top 13.8% (Metal1) | not run on the ECO grids | closed (frozen) |
+| power | reported by sign-off | engine 18.91 mW, top 154.8 mW on the workload walk | engine 19.40 mW, top 157.7 mW | reported |
+| scan | full scan, every chain shifts | 4 chains in each engine and 4 of the top's own, 20 at the top's ports; every chain gives its pattern back, and a cut chain is caught | ECO keeps the chains (equivalence with scan off only) | closed (frozen) |
+| equivalence | final netlists equal the RTL | both levels proved | both ECO netlists proved | closed |
 
 ## Tools
 
@@ -66,18 +86,23 @@ and Python 3.11 with NumPy; the IHP SG13G2 PDK in `$PDK_ROOT`; and the
 | command | what it does |
 |---|---|
 | `make engine`, `make top` | each level from RTL to placement, stage by stage, redone when an input's content changes |
-| `make engine-gds`, `make top-gds` | each level on to its clock tree, routing, final database and GDS |
-| `make engine-views` | the engine's hand-off views from its final database: abstract, Liberty for each corner, netlist, SPEF, SDC and GDS |
+| `make engine-gds`, `make top-gds` | each level on to its clock tree, routing, final database and GDS (the top with its clock trim on the routed layout) |
+| `make engine-views`, `make top-views` | each level's views from its final database: abstract, Liberty for each corner, netlist, SPEF, SDC and GDS |
+| `make kit-update` | the kit update's technology view, extraction rules and wire values, written into `build/kit_eco` from the installed kit |
+| `make engine-eco`, `make top-eco` | the kit update's ECO on each level's frozen final database, into `build/engine_eco` and `build/top_eco` |
+| `make handoff` | the hand-off views of both levels, frozen and ECO, in `build/handoff/<level>/<frozen\|eco>/`, with a list of the files (doc/integration.rst, Views) |
 | `make route-checks-engine`, `make route-checks-top` | each routed level against the CI rules (unconstrained endpoints, unmatched constraints, macros, supplies, unrouted nets, router violations, slack) |
-| `make equiv-engine`, `make equiv-top` | the final netlist of each level proved equal to its RTL |
+| `make equiv-engine`, `make equiv-top`, `make equiv-engine-eco`, `make equiv-top-eco` | each final netlist proved equal to its RTL |
 | `make scan-shift` | a pattern shifted through every chain of both levels in the simulator |
 | `make checks-engine`, `make checks-top` | the own sign-off scripts: four-state reset check, flat timing, utilization, skew and insertion, EM, clock-path slew, floorplan and the five-cycle bound |
-| `make signoff` | every level rebuilt to GDS, `signoff run` on the engine and then the top, and every script above; fails unless each level says SIGNOFF PASS |
+| `make check-engine-eco`, `make check-top-eco`, `make eco-checks-selftest` | the ECO's own targets (no banned cell; macros, pins and outline as frozen) and both seen failing on bad inputs |
+| `make signoff` | every level rebuilt to GDS, both ECOs, `signoff run` on the four configurations (engine, top, engine ECO, top ECO), and every script above; fails unless each says SIGNOFF PASS and every script passes |
 | `make check-floorplan` | the placed layouts against the floorplan and scan targets |
 | `make cases` | the bench's cases from the reference model |
 | `make bench` | every bench run in the four-state simulator |
-| `make ci` | the test command: model self-tests, the bench in the four-state simulator, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), both levels through detailed routing and their final stage, the floorplan targets, `signoff run --early` on both placed layouts, the route checks and the equivalence of both levels |
+| `make ci` | the test command: model self-tests, the bench in the four-state simulator, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), both levels through detailed routing and their final stage, the floorplan targets, `signoff run --early` on both placed layouts, the route checks and the equivalence of both levels, then the ECO of both levels with the banned-cell and place checks and the equivalence of both ECO netlists |
 
 `build/` is a link to a folder under `/var/cache` that the user makes; the
 Makefile creates a plain folder when it is missing. CI runs `bash .ci/run`,
-which checks the tools and runs `make ci`.
+which checks the tools and runs `make ci`. The whole sign-off runs only in
+`make signoff`.
