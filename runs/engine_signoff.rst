@@ -111,3 +111,16 @@ unless noted):
 
 The flow reads 20 to 170 ps pessimistic at the engine. Its final report
 times the functional mode only.
+
+Fifth whole run: the record brought up to the final engine
+----------------------------------------------------------
+
+The recorded figures still came from the third run, on an earlier engine
+layout. A fifth run on the same layout as the fourth (built at 6a7ed37,
+whose engine flow is that of 512924e) was made with ``--record``, so that
+runs/signoff.csv holds the final engine:
+
+.. code-block:: text
+
+   SIGNOFF PASS srch_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   setup_slack_ns=0.96737 hold_slack_ns=0.057271 power_mw=18.906

@@ -4,19 +4,19 @@ srch_engine,bench_pass_cycles,256
 srch_engine,bench_power_from_ns,89303
 srch_engine,bench_power_to_ns,165292
 srch_engine,bench_sustained_pass_cycles,264
-srch_engine,cell_area_um2,441964
+srch_engine,cell_area_um2,442530
 srch_engine,core_area_um2,823574
 srch_engine,die_area_um2,847953
 srch_engine,excepted_endpoints,644
 srch_engine,exceptions,4
-srch_engine,hold_slack_ns,0.041765
+srch_engine,hold_slack_ns,0.057271
 srch_engine,max_delays_ns,4
 srch_engine,period_ns,8
-srch_engine,power_mw,18.9136
-srch_engine,setup_slack_ns,0.949311
+srch_engine,power_mw,18.9057
+srch_engine,setup_slack_ns,0.967369
 srch_engine,synth_cells,19238
 srch_engine,timed_endpoints,17455
-srch_engine,wire_length_um,1.09883e+06
+srch_engine,wire_length_um,1.10046e+06
 srch_engine_eco,bench_cycles,9482
 srch_engine_eco,bench_pass_cycles,256
 srch_engine_eco,bench_power_from_ns,89303
@@ -40,34 +40,34 @@ srch_top,bench_pass_cycles,256
 srch_top,bench_power_from_ns,89303
 srch_top,bench_power_to_ns,165292
 srch_top,bench_sustained_pass_cycles,264
-srch_top,cell_area_um2,577221
+srch_top,cell_area_um2,580782
 srch_top,core_area_um2,6.86847e+06
 srch_top,die_area_um2,6.98396e+06
 srch_top,excepted_endpoints,6866
 srch_top,exceptions,14
-srch_top,hold_slack_ns,0.040852
+srch_top,hold_slack_ns,0.062009
 srch_top,max_delays_ns,24
 srch_top,period_ns,8
-srch_top,power_mw,153.439
+srch_top,power_mw,154.803
 srch_top,setup_slack_ns,0.525143
 srch_top,synth_cells,23207
 srch_top,timed_endpoints,30383
-srch_top,wire_length_um,3.40017e+06
+srch_top,wire_length_um,3.40421e+06
 srch_top_eco,bench_cycles,9482
 srch_top_eco,bench_pass_cycles,256
 srch_top_eco,bench_power_from_ns,89303
 srch_top_eco,bench_power_to_ns,165292
 srch_top_eco,bench_sustained_pass_cycles,264
-srch_top_eco,cell_area_um2,595134
+srch_top_eco,cell_area_um2,599091
 srch_top_eco,core_area_um2,6.86847e+06
 srch_top_eco,die_area_um2,6.98396e+06
 srch_top_eco,excepted_endpoints,6866
 srch_top_eco,exceptions,14
-srch_top_eco,hold_slack_ns,0.126577
+srch_top_eco,hold_slack_ns,0.126576
 srch_top_eco,max_delays_ns,24
 srch_top_eco,period_ns,8
-srch_top_eco,power_mw,156.366
-srch_top_eco,setup_slack_ns,0.283432
+srch_top_eco,power_mw,157.742
+srch_top_eco,setup_slack_ns,0.280685
 srch_top_eco,synth_cells,23207
 srch_top_eco,timed_endpoints,30383
-srch_top_eco,wire_length_um,3.42126e+06
+srch_top_eco,wire_length_um,3.42543e+06

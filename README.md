@@ -35,7 +35,8 @@ runs/ (`runs.rst` lists them; `eco.rst` is the kit update).
 Sign-off figures are the worst over both modes and the three corners, on
 per-corner extraction. "Frozen" is the closed design in the kit as first
 released; "ECO" is the same design after the kit update. Runs: engine
-frozen, sign-off run 4 on the layout of 512924e (runs/engine_signoff.rst);
+frozen, sign-off runs 4 and 5 (recorded) on the layout of 512924e
+(runs/engine_signoff.rst);
 top frozen, sign-off run 8 on the layout of 7fce7a9, recorded
 (runs/top_signoff.rst); both ECO levels, ECO sign-off runs, recorded
 (engine on 95b34e3, top run 2 on 7fce7a9; runs/eco.rst). Own checks are
