@@ -103,3 +103,8 @@ in the engine and top sign-off records and in ``signoff.csv``.
 | run 2 (7fce7a9)     |        | (PASS,    |          |        |       |                    |       | cells              |              |
 |                     |        | recorded) |          |        |       |                    |       |                    |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| release 1.0:        | all    | sign-off  | +0.281   | 0      | +0.057| 846 tracks (top)   | 0     | 2,515 s, clean     | release      |
+| make signoff, clean |        | (4 PASS,  | to       |        | to    |                    |       | clone              |              |
+| clone of 13b1fcc    |        | scripts   | +0.967   |        | +0.127|                    |       |                    |              |
+|                     |        | pass)     |          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+

@@ -16,8 +16,11 @@ both levels by ECO.
 
 ## Status: release 1.0, not signed off
 
-All four configurations pass their whole sign-off runs: the frozen engine
-and top, and both after the kit update's ECO (**SIGNOFF PASS** each). The
+Release 1.0 is one `make signoff` from a clean clone of 13b1fcc with an
+empty `build/` (runs/release.rst, 2,515 s). All four configurations pass
+their whole sign-off runs there: the frozen engine and top, and both after
+the kit update's ECO (**SIGNOFF PASS** each), and every own script passes,
+with no banned cell left. The
 design is nevertheless **not signed off**, because one of the project's own
 targets stands open in signoff/pending: the top's global route ends with
 846 tracks of overflow where the review's DR-7 asks for none before
@@ -41,7 +44,7 @@ top frozen, sign-off run 8 on the layout of 7fce7a9, recorded
 (runs/top_signoff.rst); both ECO levels, ECO sign-off runs, recorded
 (engine on 95b34e3, top run 2 on 7fce7a9; runs/eco.rst). Own checks are
 from `make checks-engine`, `make checks-top` and `make check-floorplan`
-on 7fce7a9.
+on 7fce7a9, and gave the same figures in the release run.
 
 | target | specification | frozen | ECO | status |
 |---|---|---|---|---|
