@@ -223,16 +223,21 @@ vertical in the east-edge strip (x 3,000 to 3,126 um, 252), where the
 tightest area of the die (3,096 to 3,126 by 518 to 547 um) reaches 135%
 of what detailed routing can fill.
 
-Not tried: the engine's abstract blocks Metal5 over the whole partition
+Tried once more after release 1.0, in a scratch copy judged at global
+route: the engine's abstract blocks Metal5 over the whole partition
 (``write_abstract_lef -bloat_occupied_layers``), although the partition uses
 Metal5 only for its straps over the energy banks and for via pads of
-0.62 x 1.93 um every 7.56 um along its supply columns, about 5% of the
-layer. An abstract with the partition's own Metal5 shapes would give the
-top horizontal Metal5 tracks over all four engines. It would ease the turn
-at the east gap's mouth, where wires run along an engine, but not the band
-or the east-edge strip, which lie beside no engine, so it would not bring
-the overflow to zero on its own; it also changes the view that the top's
-DRC and antenna checks rely on, and was left for a later round.
+0.62 x 1.93 um every 7.56 um along its supply columns. An abstract with the
+partition's own Metal5 shapes (taken from ``-bloat_factor 1``) and every
+other layer as before more than doubled the top's Metal5 capacity
+(729,020 to 1,596,689), and global route ended at 714 tracks (Metal2 267,
+Metal3 188, Metal4 184, Metal5 75), detailed routing at 0 violations. The
+turn at the east gap's mouth fell only from 182 to 155 tracks, because its
+wires run to the engine's pins on the partition's edge and must come down
+in the channel anyway; the band and the east-edge strip lie beside no
+engine. For 16% less overflow the change would alter the view that the
+top's DRC and antenna checks rely on and need both levels signed off
+again, so it was not taken, and the committed figure stays 846.
 
 Route-stage and final figures of the committed top (flow, per-corner
 extraction, ns):

@@ -25,8 +25,8 @@ design is nevertheless **not signed off**, because one of the project's own
 targets stands open in signoff/pending: the top's global route ends with
 846 tracks of overflow where the review's DR-7 asks for none before
 detailed routing (detailed routing clears it, 0 violations; three attempts
-in runs/top_route.rst). Every other own script passes, the top's clock
-skew included since the clock trim of 7fce7a9 (runs/top_clocks.rst).
+and a later trial in runs/top_route.rst). The top's clock skew passes since
+the clock trim of 7fce7a9 (runs/top_clocks.rst).
 
 The RTL is frozen at 29e9fd8 (doc/spec.rst, RTL freeze). The specification
 is in doc/ (`spec.rst`, `interface.rst`, `design_review.rst`), the notes for
