@@ -267,5 +267,6 @@ margin is there for the kit update, whose ECO adds 12% of wire capacitance
 and replaces the delay gate ``sg13g2_dlygate4sd3_1``. Extraction reads hold
 at fast 0.06 to 0.07 ns below the estimates at the SRAM data inputs, so the
 routed figures are lower: sign-off gives +0.057 ns in the engine (energy
-bank data) and +0.041 ns at the top. A stage that repairs hold again on the
+bank data) and +0.062 ns at the top (eighth run; +0.041 ns before the clock
+trim). A stage that repairs hold again on the
 extracted routes would keep the full margin; it was not added.
