@@ -152,3 +152,37 @@ bench runs all pass, and from the routed layouts of both levels.
 +-------+-------------------------------------------------------------------------+
 | R2-6  | passes (``core_reset``: SLVERR, and the access never acts later)        |
 +-------+-------------------------------------------------------------------------+
+
+Closure items
+-------------
+
+The closure of the frozen design left five items beside the review's
+cases. Their final status, from release 1.0 (the ``make signoff`` of a
+clean clone of 13b1fcc, runs record on release 1.0):
+
++------------------------+------------------------------------------------------------------+
+| item                   | final status                                                     |
++========================+==================================================================+
+| port buffers           | closed: an input port whose buffer a repair removed gets a new   |
+| (``axi_rst_n``)        | one after the route stage's repairs and before detailed routing; |
+|                        | sign-off's port_buffers check passes (top routing record)        |
++------------------------+------------------------------------------------------------------+
+| global-route overflow  | open: 846 tracks at the top, 17 at the engine, cleared by        |
+| (DR-7)                 | detailed routing; three attempts and a later trial are in the    |
+|                        | top routing record, and the row stands in the pending list       |
++------------------------+------------------------------------------------------------------+
+| top skew and insertion | closed: the specification's bounds are given to the tree stage   |
+|                        | and measured at both corners and modes; the clock trim on the    |
+|                        | routed top brings ``core_clk`` to 0.250 ns against 0.30 and the  |
+|                        | link to 0.084 ns against 0.15 (top clock record)                 |
++------------------------+------------------------------------------------------------------+
+| top EM                 | closed: the parser gives a generated via without ROWCOL one row  |
+|                        | and one column, as the DEF syntax does, fails on an unread line, |
+|                        | and passes on both rails of both levels (worst 9.3% of the       |
+|                        | Metal1 limit in the engine, 13.8% at the top)                    |
++------------------------+------------------------------------------------------------------+
+| flow against sign-off  | closed: the final stage of each level extracts per corner with   |
+|                        | sign-off's spread; the flow reads within 11 ps of sign-off on    |
+|                        | the top's setup and 7 ps under it on hold, and 20 to 170 ps      |
+|                        | pessimistic at the engine (engine and top sign-off records)      |
++------------------------+------------------------------------------------------------------+
