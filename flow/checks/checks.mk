@@ -1,10 +1,12 @@
 # Checks of both levels that the sign-off run does not make
 
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks
 CHECK_ENGINE_DIR ?= $(ENGINE_DIR)
 CHECK_TOP_DIR ?= $(TOP_DIR)
 ENGINE_SIGNOFF_DIR ?= $(BUILD)/signoff_engine
 TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/srch_top
+CHECK_TECH_LEF ?= $(PLATFORM_TECH_LEF)
+CHECK_SET ?=
 
 # Parasitics of the routed levels. The engine's flow extracts once at
 # nominal RC, and that file serves both corners.
@@ -47,10 +49,26 @@ ENGINE_CHECKS := check-engine-reset check-engine-floorplan check-engine-clocks c
 TOP_CHECKS := check-top-reset check-top-flat check-top-floorplan check-top-clocks check-top-em check-top-clock-slew
 
 checks-engine:
-	$(call check_all,$(ENGINE_CHECKS),checks-engine)
+	$(call check_all,$(ENGINE_CHECKS),checks-engine$(CHECK_SET))
 
 checks-top:
-	$(call check_all,$(TOP_CHECKS),checks-top)
+	$(call check_all,$(TOP_CHECKS),checks-top$(CHECK_SET))
+
+# The same checks on the kit update's ECO levels, with their outputs in a
+# folder of their own. The ECO top is read with the ECO engine's netlist,
+# views and parasitics, EM takes the ECO sign-off runs' currents, and the
+# current limits come from the updated technology LEF.
+.PHONY: checks-engine-eco checks-top-eco
+ECO_CHECK_VARS = CHECK_SET=-eco CHECKS_DIR=$(BUILD)/checks_eco \
+  CHECK_ENGINE_DIR=$(BUILD)/engine_eco CHECK_TOP_DIR=$(BUILD)/top_eco \
+  ENGINE_SIGNOFF_DIR=$(BUILD)/signoff_engine_eco TOP_SIGNOFF_DIR=$(BUILD)/signoff/srch_top_eco \
+  CHECK_TECH_LEF=$(BUILD)/kit_eco/sg13g2_tech.lef
+
+checks-engine-eco:
+	@$(CHECK_MAKE) checks-engine $(ECO_CHECK_VARS)
+
+checks-top-eco:
+	@$(CHECK_MAKE) checks-top $(ECO_CHECK_VARS)
 
 # Netlists of the stage databases
 $(CHECKS_DIR)/engine/6_final.v: FORCE
@@ -139,16 +157,16 @@ check-top-clocks:
 
 # Electromigration against the IR run's currents of the sign-off run
 check-engine-em:
-	$(call check_needs,$(CHECK_ENGINE_DIR)/6_final.def $(ENGINE_SIGNOFF_DIR)/ir/VDD.current.csv \
+	$(call check_needs,$(CHECK_TECH_LEF) $(CHECK_ENGINE_DIR)/6_final.def $(ENGINE_SIGNOFF_DIR)/ir/VDD.current.csv \
 	  $(ENGINE_SIGNOFF_DIR)/ir/VSS.current.csv,engine EM)
-	$(PYTHON) flow/checks/em.py --tech-lef $(PLATFORM_TECH_LEF) \
+	$(PYTHON) flow/checks/em.py --tech-lef $(CHECK_TECH_LEF) \
 	  --lef $(PLATFORM_STDCELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef --def $(CHECK_ENGINE_DIR)/6_final.def \
 	  --current VDD=$(ENGINE_SIGNOFF_DIR)/ir/VDD.current.csv VSS=$(ENGINE_SIGNOFF_DIR)/ir/VSS.current.csv
 
 check-top-em:
-	$(call check_needs,$(CHECK_TOP_DIR)/6_final.def $(TOP_SIGNOFF_DIR)/ir/VDD.current.csv \
+	$(call check_needs,$(CHECK_TECH_LEF) $(CHECK_TOP_DIR)/6_final.def $(TOP_SIGNOFF_DIR)/ir/VDD.current.csv \
 	  $(TOP_SIGNOFF_DIR)/ir/VSS.current.csv,top EM)
-	$(PYTHON) flow/checks/em.py --tech-lef $(PLATFORM_TECH_LEF) \
+	$(PYTHON) flow/checks/em.py --tech-lef $(CHECK_TECH_LEF) \
 	  --lef $(PLATFORM_STDCELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef $(CHECK_ENGINE_DIR)/views/srch_engine.lef \
 	  --def $(CHECK_TOP_DIR)/6_final.def \
 	  --current VDD=$(TOP_SIGNOFF_DIR)/ir/VDD.current.csv VSS=$(TOP_SIGNOFF_DIR)/ir/VSS.current.csv
