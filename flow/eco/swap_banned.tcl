@@ -99,13 +99,22 @@ proc signal_loads {net} {
   return $loads
 }
 
+set xnor_fanout_limit 8
+
+proc net_fanout {net} {
+  return [expr {[llength [signal_loads $net]] + [llength [$net getBTerms]]}]
+}
+
 proc is_inverter {inst} {
   return [string match sg13g2_inv_* [[$inst getMaster] getName]]
 }
 
 # A lone inverter on the output, or in front of one input, is taken into
-# the XOR. Otherwise the inverter goes in front of the input with more
-# setup slack, which keeps it off the later of the two paths.
+# the XOR. Otherwise a NAND and an OAI give !((A | B) & !(A & B)), for
+# 3.6 um2 less than an XOR and an inverter, which the engine's frozen
+# outline needs. Each input then drives one more pin, so where one would
+# pass the Liberty fanout limit, an inverter goes in front of the input with
+# more setup slack, which keeps it off the later of the two paths.
 proc swap_xnor2 {inst} {
   set output [pin_net $inst Y]
   set loads [signal_loads $output]
@@ -148,6 +157,18 @@ proc swap_xnor2 {inst} {
     odb::dbNet_destroy $net
     new_cell $site xor sg13g2_xor2_1 [list $pin $plain $other $kept X $output]
     return input_absorbed
+  }
+
+  set a [pin_net $inst A]
+  set b [pin_net $inst B]
+  if {[net_fanout $a] < $::xnor_fanout_limit && [net_fanout $b] < $::xnor_fanout_limit} {
+    set output [pin_net $inst Y]
+    set both [new_net [$inst getName]_eco_nand]
+    set site [cell_site $inst]
+    remove_cell $inst
+    new_cell $site nand sg13g2_nand2_1 [list A $a B $b Y $both]
+    new_cell $site oai sg13g2_o21ai_1 [list A1 $a A2 $b B1 $both Y $output]
+    return nand_oai
   }
 
   set pin [expr {[pin_slack $inst A] >= [pin_slack $inst B] ? "A" : "B"}]
