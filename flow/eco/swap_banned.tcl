@@ -163,7 +163,7 @@ proc swap_xnor2 {inst} {
   set b [pin_net $inst B]
   if {[net_fanout $a] < $::xnor_fanout_limit && [net_fanout $b] < $::xnor_fanout_limit} {
     set output [pin_net $inst Y]
-    set both [new_net [$inst getName]_eco_nand]
+    set both [new_net [$inst getName]_eco_nand_y]
     set site [cell_site $inst]
     remove_cell $inst
     new_cell $site nand sg13g2_nand2_1 [list A $a B $b Y $both]
