@@ -189,7 +189,8 @@ def read_report(path):
             continue
         row = ROW.match(line)
         if row:
-            chains[int(row.group(1))] = (row.group(2), int(row.group(3)))
+            first, last = (name.replace("\\", "") for name in row.group(5, 6))
+            chains[int(row.group(1))] = (row.group(2), int(row.group(3)), first, last)
     if count is None:
         raise Failure(f"{path}: no chain count")
     if len(chains) != count:
@@ -204,6 +205,66 @@ def first_flop(connectivity, port):
     if len(loads) != 1:
         raise Failure(f"{port} reaches {len(loads)} pins past its buffers, not one")
     return loads[0]
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def scan_sources(connectivity):
+    """For every flip-flop, the scan flip-flops whose SCD its Q drives past buffers."""
+    following = {}
+    for name, (cell, pins) in connectivity.module.instances.items():
+        if "SCD" in pins:
+            source = backward(connectivity, connectivity.net(name, "SCD"))
+            if source is not None and source[1] == "Q":
+                following.setdefault(source[0], []).append(name)
+    return following
+
+
+def walk_chain(connectivity, following, chain, entry, exit, first, last, length):
+    """Follows a chain from the flop at entry to the one that drives exit, and
+    holds it to the report's first and last flops and its length."""
+    names = {plain(name) for name in connectivity.module.instances}
+    for flop in (first, last):
+        if flop not in names:
+            raise Failure(f"chain {chain}: flip-flop {flop} of the report is not in {connectivity.module.name}")
+    name, pin = first_flop(connectivity, entry)
+    if pin != "SCD" or plain(name) != first:
+        raise Failure(f"chain {chain}: {entry} enters {plain(name)} on {pin}, the report starts at {first}")
+    end = backward(connectivity, exit)
+    if end is None or end[1] != "Q" or plain(end[0]) != last:
+        raise Failure(f"chain {chain}: {exit} comes from {end}, the report ends at {last}")
+    count = 1
+    while plain(name) != last:
+        successors = following.get(name, [])
+        if len(successors) != 1:
+            raise Failure(f"chain {chain}: {plain(name)}, flip-flop {count}, shifts into {len(successors)} "
+                          f"scan inputs before the report's last flop")
+        if count >= length:
+            raise Failure(f"chain {chain}: {last} not reached after the report's {length} flip-flops")
+        name = successors[0]
+        count += 1
+    if count != length:
+        raise Failure(f"chain {chain}: {count} flip-flops from {first} to {last}, the report gives {length}")
+
+
+def clock_root(connectivity, net):
+    """The input port at the root of a clock net, past the tree's buffers."""
+    inverted = False
+    while True:
+        driver = connectivity.driver.get(net)
+        if driver is None:
+            break
+        name, _ = driver
+        cell = connectivity.cell(name)
+        if not is_buffer(cell):
+            raise Failure(f"clock net {net} comes from {name} ({cell}), which is no buffer")
+        inverted ^= cell.startswith("sg13g2_inv_")
+        net = connectivity.net(name, "A")
+    if inverted:
+        raise Failure(f"clock net {net} reaches a block inverted")
+    return net
 
 
 def check_enable_tree(connectivity, port, scan_pins, log):
@@ -369,9 +430,24 @@ def main():
             raise Failure(f"{netlist} has no module {name}")
         modules.update(block_modules)
         block_files.append(netlist)
-        block_lengths[name] = {chain: length for chain, (_, length) in read_report(report).items()}
+        block_chains = read_report(report)
+        block_lengths[name] = {chain: row[1] for chain, row in block_chains.items()}
+
+        # The block's chains in its own netlist, against its report
+        block = Connectivity(block_modules[name], block_modules)
+        following = scan_sources(block)
+        block_in = port_bits(block.module, "scan_in")[::-1]
+        block_out = port_bits(block.module, "scan_out")[::-1]
+        if len(block_in) != len(block_chains) or len(block_out) != len(block_chains):
+            raise Failure(f"{name} has {len(block_in)} scan inputs and {len(block_out)} scan outputs, "
+                          f"{report} lists {len(block_chains)} chains")
+        for chain, (_, length, first, last) in sorted(block_chains.items()):
+            walk_chain(block, following, chain, block_in[chain], block_out[chain], first, last, length)
+        log(f"{name}: {len(block_chains)} chains in {netlist} run from their first to their last "
+            f"flip-flop as {report} lists them")
     module = modules[args.top]
     connectivity = Connectivity(module, modules)
+    following = scan_sources(connectivity)
     own = read_report(args.report)
 
     # Chains: the level's own from its report, a block's through its pins
@@ -399,15 +475,16 @@ def main():
             lengths[chain] = block_lengths[cell][index]
             log(f"chain {chain}: {name} chain {index}, {lengths[chain]} flip-flops")
         elif chain in own:
-            domain, length = own[chain]
+            domain, length, first, last = own[chain]
+            walk_chain(connectivity, following, chain, port, scan_out[chain], first, last, length)
             lengths[chain] = length
             clocks.add(domain)
-            log(f"chain {chain}: {domain}, {length} flip-flops from {name}")
+            log(f"chain {chain}: {domain}, {length} flip-flops from {plain(name)} to {last}, as the report lists them")
         else:
             raise Failure(f"chain {chain}: {port} enters {name} ({cell}), and no report lists the chain")
     for name, (cell, pins) in module.instances.items():
         if cell in block_lengths:
-            clocks.update(pins.get("clk", []))
+            clocks.update(clock_root(connectivity, net) for net in pins.get("clk", []))
     inputs = {name for direction, name, _ in module.ports if direction == "input"}
     if not clocks <= inputs:
         raise Failure(f"clocks {sorted(clocks - inputs)} are no input ports of {args.top}")
