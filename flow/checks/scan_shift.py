@@ -442,7 +442,10 @@ def main():
             raise Failure(f"{name} has {len(block_in)} scan inputs and {len(block_out)} scan outputs, "
                           f"{report} lists {len(block_chains)} chains")
         for chain, (_, length, first, last) in sorted(block_chains.items()):
-            walk_chain(block, following, chain, block_in[chain], block_out[chain], first, last, length)
+            try:
+                walk_chain(block, following, chain, block_in[chain], block_out[chain], first, last, length)
+            except Failure as error:
+                raise Failure(f"{name} in {netlist}: {error}")
         log(f"{name}: {len(block_chains)} chains in {netlist} run from their first to their last "
             f"flip-flop as {report} lists them")
     module = modules[args.top]
