@@ -82,8 +82,9 @@ bench:
 # level's frozen final database, the command run on each of the four in
 # turn (each engine first, into a folder of its own, since a top's run reads
 # its report and rewrites build/signoff/srch_engine), then the project's own
-# scripts. Each step runs even when one before it fails, and the target
-# fails if any did; a level counts only with SIGNOFF PASS, not OPEN.
+# scripts on the frozen and the ECO levels. Each step runs even when one
+# before it fails, and the target fails if any did; a level counts only with
+# SIGNOFF PASS, not OPEN.
 .PHONY: signoff
 signoff:
 	@failed=0; \
@@ -96,7 +97,8 @@ signoff:
 	  tail -n 1 $(BUILD)/signoff_$$1.log | grep -q '^SIGNOFF PASS' || failed=1; \
 	done; \
 	for target in route-checks-engine route-checks-top equiv-engine equiv-top equiv-engine-eco equiv-top-eco \
-	  scan-shift checks-engine checks-top check-engine-eco check-top-eco eco-checks-selftest kit-update-selftest; do \
+	  scan-shift scan-shift-final scan-shift-eco checks-engine checks-top checks-engine-eco checks-top-eco \
+	  check-engine-eco check-top-eco eco-checks-selftest kit-update-selftest; do \
 	  $(MAKE) $$target || failed=1; \
 	done; \
 	if [ $$failed = 1 ]; then echo "make signoff: FAIL, see the messages above"; exit 1; fi; \
@@ -107,7 +109,8 @@ signoff:
 # floorplan against its targets, the early sign-off of both layouts, the
 # routed databases' checks and the equivalence of each level's last netlist,
 # then the kit update's ECO at both levels with its banned-cell and place
-# checks and the equivalence of both ECO netlists
+# checks and the equivalence of both ECO netlists, and the scan shift of the
+# final layouts, frozen and ECO
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
@@ -126,3 +129,4 @@ ci:
 	$(MAKE) kit-update kit-update-selftest engine-eco top-eco
 	$(MAKE) check-engine-eco check-top-eco eco-checks-selftest
 	$(MAKE) equiv-engine-eco equiv-top-eco
+	$(MAKE) scan-shift-final scan-shift-eco
