@@ -31,8 +31,10 @@ one back.
 | banned cell            | replacement                                                  |
 +========================+==============================================================+
 | ``xnor2_1``            | ``xor2_1`` with the inverter taken into a lone inverter at   |
-|                        | its output or input, or else an ``inv_1`` in front of the    |
-|                        | input with more setup slack                                  |
+|                        | its output or input; else ``nand2_1`` and ``o21ai_1``        |
+|                        | (!((A + B) & !(A B))) where both inputs stay under the       |
+|                        | fanout limit of 8; else ``xor2_1`` and an ``inv_1`` in front |
+|                        | of the input with more setup slack                           |
 +------------------------+--------------------------------------------------------------+
 | ``a221oi_1``           | ``a22oi_1`` and ``nor2b_1`` when C1 is the latest input,     |
 |                        | else ``a21o_1`` and ``a21oi_1`` with the latest AND pair on  |
@@ -59,8 +61,10 @@ The figures are from the build of the signed-off frozen databases (engine
 512924e, top 7fce7a9 with the clock trim, whose final DEF is the one the
 top's recorded sign-off run read), with the updated rules and sign-off's
 spread of 12% at each corner. The flow's figures are the functional mode
-with the constraints' 5% derates. The engine's ECO is the same as on the
-first ECO run (95b34e3); the top's was run again on the trimmed top.
+with the constraints' 5% derates. Both ECOs were run again at 6c5d06c, with
+the NAND and OAI form of the XNOR (see Utilization of the ECO engine below):
+1,442 of the engine's 1,760 XNORs and 273 of the top's 284 took it, and the
+rest an inverter, except one at the top whose output inverter was absorbed.
 
 +------------------------------+-----------------+-----------------+
 | banned instances             | engine          | top             |
@@ -83,9 +87,9 @@ first ECO run (95b34e3); the top's was run again on the trimmed top.
 +------------------------------------------+----------------------+----------------------+
 | frozen, updated rules                    | +1.234 / +0.059      | +0.259 / +0.060      |
 +------------------------------------------+----------------------+----------------------+
-| cells replaced and routed, updated rules | +1.192 / +0.093      | +0.264 / +0.060      |
+| cells replaced and routed, updated rules | +1.006 / +0.093      | +0.265 / +0.060      |
 +------------------------------------------+----------------------+----------------------+
-| ECO final, updated rules                 | +1.188 / +0.093      | +0.264 / +0.122      |
+| ECO final, updated rules                 | +0.997 / +0.093      | +0.265 / +0.122      |
 +------------------------------------------+----------------------+----------------------+
 
 +--------------------------------+-----------------------------+-------------------------------+
@@ -96,17 +100,16 @@ first ECO run (95b34e3); the top's was run again on the trimmed top.
 | cells added                    | 4,188                       | 2,810, and 703 in the hold    |
 |                                |                             | repair (702 hold buffers)     |
 +--------------------------------+-----------------------------+-------------------------------+
-| cells resized, cells moved     | 0, 0                        | 55, 0                         |
+| cells resized, cells moved     | 0, 0                        | 54, 0                         |
 +--------------------------------+-----------------------------+-------------------------------+
-| nets routed again              | 7,853                       | 6,234                         |
+| nets routed again              | 7,853                       | 6,229                         |
 +--------------------------------+-----------------------------+-------------------------------+
 | router violations, antenna     | 0, 0                        | 0, 0                          |
 | nets                           |                             |                               |
 +--------------------------------+-----------------------------+-------------------------------+
-| cell area                      | 541,507 to 553,765 um2      | 5,276,771 to 5,295,080 um2    |
-|                                | (66% to 67%)                | (77%)                         |
+| design area, macros included   | 541,507 to 548,535 um2      | 5,276,771 to 5,294,076 um2    |
 +--------------------------------+-----------------------------+-------------------------------+
-| script run time, four threads  | 11 s                        | 29 s                          |
+| script run time, four threads  | 11 s                        | 17 s                          |
 +--------------------------------+-----------------------------+-------------------------------+
 
 The engine needed no repair after routing. At the top the frozen hold at
@@ -125,6 +128,18 @@ an OR failed the proof, as it should.
 
 What failed on the way
 ----------------------
+
+**Utilization of the ECO engine.** With every XNOR replaced by an XOR and
+an inverter, the engine's own floorplan check read 67.2% on the ECO DEF
+(cells and banks over the core) against its band of 61.5% to 67.0%. The
+1,760 inverters added 9,580 um2, and the outline is frozen. Area recovery on
+the routed ECO engine (``repair_timing -recover_power`` in a scratch
+session) took back only 1,574 um2 at a setup margin of 0.3 ns, and 1,066 um2
+with the delay cells held, for 1.07 ns of setup, so it was not used. The
+NAND and OAI pair costs 16.3 um2 against 20.0 for an XOR and an inverter,
+and the ECO engine now reads 66.6%. Its first run named the NAND's output
+net as its cell, which stopped sign-off's netlist reader (ten checks
+errored on ``_15386__eco_nand``); the net is now named ``_eco_nand_y``.
 
 **Repair on placement estimates.** The first script repaired setup and hold
 on placement estimates before routing. At the top those read the frozen
@@ -151,8 +166,8 @@ Each ECO level has its own configuration (``signoff/srch_engine_eco.toml``,
 ``signoff/srch_top_eco.toml``) on the same locked limits as its frozen
 level, with the updated technology LEF and extraction rules and a
 ``[frozen]`` table started from the frozen final DEF. Both runs were made
-with ``--record`` (runs/signoff.csv): the engine's on 95b34e3, and the top's
-again on 7fce7a9, after the clock trim changed the frozen top:
+again with ``--record`` (runs/signoff.csv) on the ECO of 6c5d06c, with the
+NAND and OAI form of the XNOR (engine ECO run 2, top ECO run 3):
 
 .. code-block:: text
 
@@ -162,16 +177,16 @@ again on 7fce7a9, after the clock trim changed the frozen top:
 +--------------------------------+---------------------+---------------------+---------------------+---------------------+
 | sign-off figure                | engine, frozen      | engine, ECO         | top, frozen         | top, ECO            |
 +================================+=====================+=====================+=====================+=====================+
-| setup slack, worst of modes    | +0.967 ns           | +0.828 ns           | +0.525 ns           | +0.281 ns           |
+| setup slack, worst of modes    | +0.967 ns           | +0.825 ns           | +0.525 ns           | +0.282 ns           |
 | and corners                    |                     |                     |                     |                     |
 +--------------------------------+---------------------+---------------------+---------------------+---------------------+
-| hold slack                     | +0.057 ns           | +0.103 ns           | +0.062 ns           | +0.127 ns           |
+| hold slack                     | +0.057 ns           | +0.102 ns           | +0.062 ns           | +0.127 ns           |
 +--------------------------------+---------------------+---------------------+---------------------+---------------------+
-| power (workload walk)          | 18.91 mW            | 19.40 mW            | 154.8 mW            | 157.7 mW            |
+| power (workload walk)          | 18.91 mW            | 19.38 mW            | 154.8 mW            | 157.7 mW            |
 +--------------------------------+---------------------+---------------------+---------------------+---------------------+
 | static IR drop, worst rail     | 0.039%              | 0.040%              | 0.144%              | 0.126%              |
 +--------------------------------+---------------------+---------------------+---------------------+---------------------+
-| cell area                      | 442,530 um2         | 454,788 um2         | 580,782 um2         | 599,091 um2         |
+| cell area                      | 442,530 um2         | 449,558 um2         | 580,782 um2         | 598,088 um2         |
 +--------------------------------+---------------------+---------------------+---------------------+---------------------+
 | frozen ports, pins, pin order, | n/a                 | 0 changes           | n/a                 | 0 changes           |
 | outline                        |                     |                     |                     |                     |
@@ -192,6 +207,63 @@ netlists and DEFs, and ``make eco-checks-selftest`` shows both checks
 failing on their bad inputs (the frozen netlists, and the frozen top with
 one bank moved by a site).
 
+Own checks on the ECO levels
+----------------------------
+
+``make checks-engine-eco`` and ``make checks-top-eco`` run the frozen
+levels' own checks, with the same bounds, on the ECO folders: the ECO
+netlists and DEFs, their per-corner extraction with the updated rules and
+sign-off's spread, the ECO engine's netlist, parasitics and timing views
+inside the ECO top, the ECO sign-off runs' currents for EM, and the updated
+technology LEF's current limits. The outputs go to ``build/checks_eco``.
+``make scan-shift-eco`` shifts every chain of the ECO netlists, the top with
+its ECO engines, and breaks one chain of each. Figures from the runs on
+6c5d06c, against the frozen levels' on the same build:
+
++----------------------------------+-----------------------------+-----------------------------+
+| own check                        | engine, frozen / ECO        | top, frozen / ECO           |
++==================================+=============================+=============================+
+| flat timing, worst of modes:     | n/a                         | +0.514 / +0.265 ns setup    |
+| setup at slow, hold at fast      |                             | (func), +0.035 / +0.093 ns  |
+|                                  |                             | hold                        |
++----------------------------------+-----------------------------+-----------------------------+
+| skew, slow / fast                | 0.114 / 0.052 ns, ECO 0.118 | ``core_clk`` 0.250 / 0.101, |
+|                                  | / 0.049 (bound 0.15)        | ECO 0.270 / 0.106 ns (0.30) |
++----------------------------------+-----------------------------+-----------------------------+
+| engines, link, banks (ECO, slow  | n/a                         | 0.275 / 0.063, 0.096 /      |
+| / fast)                          |                             | 0.100, -0.224 / -0.095 ns   |
++----------------------------------+-----------------------------+-----------------------------+
+| insertion at slow, late (ECO)    | 1.280 to 1.398 ns           | ``core_clk`` 3.068 to 3.339 |
+|                                  |                             | ns                          |
++----------------------------------+-----------------------------+-----------------------------+
+| EM, worst rail segment (ECO)     | 9.8% of Metal1's limit      | 14.9% of Metal1's limit     |
++----------------------------------+-----------------------------+-----------------------------+
+| clock-path slew                  | N/A: no SDC sets a          | same                        |
+|                                  | clock-path limit            |                             |
++----------------------------------+-----------------------------+-----------------------------+
+| four-state reset, control        | 3 of 3 known                | 8 of 8 known                |
+| outputs known (ECO)              |                             |                             |
++----------------------------------+-----------------------------+-----------------------------+
+| utilization (ECO)                | 66.6% (band 61.5 to 67.0%)  | 71.9% outside macros and    |
+|                                  |                             | keep-out (reported)         |
++----------------------------------+-----------------------------+-----------------------------+
+| floorplan targets, five-cycle    | pass                        | pass, 5 cycles over 8 banks |
+| bound (ECO)                      |                             |                             |
++----------------------------------+-----------------------------+-----------------------------+
+| scan shift (ECO)                 | 4 chains; chain 1 broken    | 20 chains with the engines; |
+|                                  | fails alone                 | chain 18 broken fails alone |
++----------------------------------+-----------------------------+-----------------------------+
+
+The own checks read the SRAMs' fast view at -55 C (``fast_1p32V_m55C``)
+beside the standard cells' -40 C fast corner, as sign-off does, because the
+kit has no -40 C view of the SRAMs. Note that the own checks and the flow
+read the standard cells' Liberty from the kit (revision 0.1.4), while
+sign-off reads the platform's copy (revision 0.1.3), whose pin capacitance
+ranges and SDF conditions differ; the figures above are the own checks'.
+The ECO top's flat hold is better than
+the frozen top's because the ECO's hold repair (702 buffers) worked on the
+extraction.
+
 Not checked
 -----------
 
@@ -200,4 +272,6 @@ was checked only on a single instance in a scratch session (all 64 rows of
 its truth table). The replacement that takes an inverter at an ``xnor2_1``
 input into the XOR found no such case. The typical corner was not reported
 by the flow (sign-off times it). The retry of a detailed route that does not
-close has not been exercised.
+close has not been exercised. The scan shift runs in the four-state
+simulator with one clock-to-output delay on every flip-flop and no wire
+delays, so the shift paths' timing rests on sign-off's shift mode.

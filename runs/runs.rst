@@ -108,3 +108,11 @@ in the engine and top sign-off records and in ``signoff.csv``.
 | clone of 13b1fcc    |        | scripts   | +0.967   |        | +0.127|                    |       |                    |              |
 |                     |        | pass)     |          |        |       |                    |       |                    |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| engine ECO sign-off | engine | sign-off  | +0.825   | 0      | +0.102| n/a (incremental)  | 0     | 449,558 um2 of     | eco          |
+| run 2 (6c5d06c,     |        | (PASS,    |          |        |       |                    |       | cells              |              |
+| NAND and OAI XNOR)  |        | recorded) |          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| top ECO sign-off    | top    | sign-off  | +0.282   | 0      | +0.127| n/a (incremental)  | 0     | 598,088 um2 of     | eco          |
+| run 3 (6c5d06c)     |        | (PASS,    |          |        |       |                    |       | cells              |              |
+|                     |        | recorded) |          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+

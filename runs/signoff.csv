@@ -22,19 +22,19 @@ srch_engine_eco,bench_pass_cycles,256
 srch_engine_eco,bench_power_from_ns,89303
 srch_engine_eco,bench_power_to_ns,165292
 srch_engine_eco,bench_sustained_pass_cycles,264
-srch_engine_eco,cell_area_um2,454788
+srch_engine_eco,cell_area_um2,449558
 srch_engine_eco,core_area_um2,823574
 srch_engine_eco,die_area_um2,847953
 srch_engine_eco,excepted_endpoints,644
 srch_engine_eco,exceptions,4
-srch_engine_eco,hold_slack_ns,0.102927
+srch_engine_eco,hold_slack_ns,0.102144
 srch_engine_eco,max_delays_ns,4
 srch_engine_eco,period_ns,8
-srch_engine_eco,power_mw,19.4039
-srch_engine_eco,setup_slack_ns,0.827783
+srch_engine_eco,power_mw,19.384
+srch_engine_eco,setup_slack_ns,0.825481
 srch_engine_eco,synth_cells,19238
 srch_engine_eco,timed_endpoints,17455
-srch_engine_eco,wire_length_um,1.11995e+06
+srch_engine_eco,wire_length_um,1.13139e+06
 srch_top,bench_cycles,9482
 srch_top,bench_pass_cycles,256
 srch_top,bench_power_from_ns,89303
@@ -58,7 +58,7 @@ srch_top_eco,bench_pass_cycles,256
 srch_top_eco,bench_power_from_ns,89303
 srch_top_eco,bench_power_to_ns,165292
 srch_top_eco,bench_sustained_pass_cycles,264
-srch_top_eco,cell_area_um2,599091
+srch_top_eco,cell_area_um2,598088
 srch_top_eco,core_area_um2,6.86847e+06
 srch_top_eco,die_area_um2,6.98396e+06
 srch_top_eco,excepted_endpoints,6866
@@ -66,8 +66,8 @@ srch_top_eco,exceptions,14
 srch_top_eco,hold_slack_ns,0.126576
 srch_top_eco,max_delays_ns,24
 srch_top_eco,period_ns,8
-srch_top_eco,power_mw,157.742
-srch_top_eco,setup_slack_ns,0.280685
+srch_top_eco,power_mw,157.666
+srch_top_eco,setup_slack_ns,0.281999
 srch_top_eco,synth_cells,23207
 srch_top_eco,timed_endpoints,30383
-srch_top_eco,wire_length_um,3.42543e+06
+srch_top_eco,wire_length_um,3.42739e+06
