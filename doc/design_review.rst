@@ -157,8 +157,9 @@ Closure items
 -------------
 
 The closure of the frozen design left five items beside the review's
-cases. Their final status, from release 1.0 (the ``make signoff`` of a
-clean clone of 13b1fcc, runs record on release 1.0):
+cases, and release 1.1 added a sixth. Their final status, from release 1.0
+(the ``make signoff`` of a clean clone of 13b1fcc, runs record on release
+1.0) and, for the last row, release 1.1:
 
 +------------------------+------------------------------------------------------------------+
 | item                   | final status                                                     |
@@ -185,4 +186,15 @@ clean clone of 13b1fcc, runs record on release 1.0):
 |                        | sign-off's spread; the flow reads within 11 ps of sign-off on    |
 |                        | the top's setup and 7 ps under it on hold, and 20 to 170 ps      |
 |                        | pessimistic at the engine (engine and top sign-off records)      |
++------------------------+------------------------------------------------------------------+
+| own checks off the ECO | closed: until release 1.0 the own checks ran on the frozen       |
+| and final netlists     | levels only, and the chains were shifted only in the placed      |
+|                        | netlists. ``make checks-engine-eco`` and ``make checks-top-eco`` |
+|                        | now run every own check on the ECO levels, and ``make            |
+|                        | scan-shift-final`` and ``make scan-shift-eco`` shift every chain |
+|                        | of the four final netlists, each with a cut chain caught alone.  |
+|                        | The one miss, the ECO engine's utilization at 67.2% against      |
+|                        | 67.0%, was closed by the NAND and OAI form of the XNOR (66.6%).  |
+|                        | Covered by release 1.1 (kit update ECO record, runs record on    |
+|                        | release 1.1)                                                     |
 +------------------------+------------------------------------------------------------------+

@@ -42,29 +42,35 @@ frozen, sign-off runs 4 and 5 (recorded) on the layout of 512924e
 (runs/engine_signoff.rst);
 top frozen, sign-off run 8 on the layout of 7fce7a9, recorded
 (runs/top_signoff.rst); both ECO levels, ECO sign-off runs, recorded
-(engine on 95b34e3, top run 2 on 7fce7a9; runs/eco.rst). Own checks are
-from `make checks-engine`, `make checks-top` and `make check-floorplan`
-on 7fce7a9, and gave the same figures in the release run.
+(engine run 2 and top run 3, both on the ECO of 6c5d06c; runs/eco.rst).
+Own checks are from `make checks-engine`, `make checks-top` and
+`make check-floorplan` on 7fce7a9 for the frozen levels, and from
+`make checks-engine-eco`, `make checks-top-eco` and `make scan-shift-eco`
+on 6c5d06c for the ECO levels (runs/eco.rst, Own checks on the ECO
+levels).
 
 | target | specification | frozen | ECO | status |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | engine PASS (30 checks), top PASS (30) | engine PASS (30), top PASS (31) | closed |
-| core clock, slow corner with OCV | 8.0 ns | setup slack engine +0.967 ns, top +0.525 ns | engine +0.828 ns, top +0.281 ns | closed |
-| hold | no violation at any corner | engine +0.057 ns, top +0.062 ns | engine +0.103 ns, top +0.127 ns | closed |
+| core clock, slow corner with OCV | 8.0 ns | setup slack engine +0.967 ns, top +0.525 ns | engine +0.825 ns, top +0.282 ns | closed |
+| hold | no violation at any corner | engine +0.057 ns, top +0.062 ns | engine +0.102 ns, top +0.127 ns | closed |
+| flat timing across the hierarchy (own check) | no violation, both modes, slow and fast | setup +0.514 ns (slow), hold +0.035 ns (fast) | setup +0.265 ns, hold +0.093 ns | closed |
 | uncertainty | 0.25 ns setup, 50 ps hold | in both levels' constraints; sdc checks pass | same constraints | closed |
 | core to AXI pin skew | 150 ps (specification, Clocks) | added to the inter-clock uncertainty (0.40 / 0.20 ns) | same | closed |
 | I/O budgets | AXI 7.2 ns, results 3.2 / 3.6 ns, samples 45 ns | timing and port checks pass | pass | closed |
 | outline (locked goal) | 1.4:1, at most 7 mm2; top 6,984,000 um2, engine 848,000 um2 | top 3,126.24 x 2,233.98 um (6.984 mm2, 1.399:1), engine 1,156.32 x 733.32 um | frozen outlines kept (0 changes) | closed |
-| utilization in the partition | 62% | 65.8% of the engine's core in the final engine | 67% (design area, ECO record) | closed |
-| channels between partitions | at most 40 um | 39.84 um | unchanged | closed |
-| keep-out | a fifth of the short side, north-east | 446.80 um square, no cells, no wires below TopMetal1 | unchanged | closed |
-| pin sides | samples west, AXI and results south | 20 of 20 west, 172 of 172 south | pins frozen | closed |
-| bank read to lane input | at most 5 cycles | 5 register stages on each of the 32 paths | unchanged RTL | closed |
+| utilization in the partition | 62% (own check's band 61.5% to 67.0% with repairs) | 65.8% of the engine's core in the final engine | 66.6% on the ECO DEF | closed |
+| channels between partitions | at most 40 um | 39.84 um | 39.84 um on the ECO DEF | closed |
+| keep-out | a fifth of the short side, north-east | 446.80 um square, no cells, no wires below TopMetal1 | same on the ECO DEF | closed |
+| pin sides | samples west, AXI and results south | 20 of 20 west, 172 of 172 south | same on the ECO DEF | closed |
+| bank read to lane input | at most 5 cycles | 5 register stages on each of the 32 paths | 5 cycles over 8 banks in the ECO netlists | closed |
+| four-state reset (own check) | every control output known after reset | engine 3 of 3, top 8 of 8 | engine 3 of 3, top 8 of 8 | closed |
 | SRAM input hold (DR-12) | no violation at slow or fast | engine banks +0.320 / +0.057 ns (slow / fast, sign-off run 4); sample banks within the top's worst hold of +0.062 ns | within sign-off hold | closed |
 | routing layers | engine Metal1-Metal4, top to Metal5 | engine Metal2-Metal4, top Metal2-Metal5 | same | closed |
 | global route (DR-7) | no overflow before detailed routing | engine 17 tracks; top 846 tracks (Metal2 357, Metal3 201, Metal4 203, Metal5 85), both cleared by detailed routing | incremental routes only | **open**, in signoff/pending |
-| clock skew, engine | 0.15 ns (tree's bound) | 0.114 ns slow, 0.052 ns fast | tree unchanged | closed |
-| clock skew, top | flip-flops 0.30 ns, engines 0.30 ns, link 0.15 ns, banks not later than their registers | core_clk 0.250 / 0.101 ns (slow / fast), engines 0.244 ns, link 0.084 / 0.130 ns, banks 0.232 ns early | tree unchanged | closed (runs/top_clocks.rst) |
+| clock skew, engine | 0.15 ns (tree's bound) | 0.114 ns slow, 0.052 ns fast | 0.118 ns slow, 0.049 ns fast | closed |
+| clock skew, top | flip-flops 0.30 ns, engines 0.30 ns, link 0.15 ns, banks not later than their registers | core_clk 0.250 / 0.101 ns (slow / fast), engines 0.244 ns, link 0.084 / 0.130 ns, banks 0.232 ns early | core_clk 0.270 / 0.106 ns, engines 0.275 ns, link 0.096 / 0.100 ns, banks 0.224 ns early | closed (runs/top_clocks.rst, runs/eco.rst) |
+| clock-path slew (own check) | a clock-path limit where an SDC sets one | N/A at both levels: no SDC sets one (sign-off holds the general limits) | N/A, same | closed |
 | cells | engine about 25,000 (limit 50,000), top about 22,000 (limit 44,000) | engine 19,238, top 23,207 as synthesized | same netlists, cells swapped | closed |
 | banned cells (kit update) | none of mux4_1, a221oi_1, xnor2_1, dlygate4sd3_1 | engine 2,094, top 1,385 | 0 at both levels | closed (runs/eco.rst) |
 | LANES | 48 planned, 16 to 56 | 24, set by the outline (DR-6) | same | closed (runs/lanes.rst) |
@@ -72,9 +78,9 @@ on 7fce7a9, and gave the same figures in the release run.
 | bench, coverage | every run passes; 90% of lines and branches | 12 runs at both levels; engine 99.3% / 98.9%, top 98.8% / 98.3% | same | closed |
 | mutants | 26 of 30, 14 of 20 in control | engine 30 of 30 and 18 of 20; top 26 of 30 and 16 of 20 | same | closed |
 | static IR drop | 3% a rail (2.0% engine, 1.0% top) | engine 0.039%, top 0.144% | engine 0.040%, top 0.126% | closed |
-| EM | the LEF's DC limits | engine worst 9.3% (Metal1), top 13.8% (Metal1) | not run on the ECO grids | closed (frozen) |
-| power | reported by sign-off | engine 18.91 mW, top 154.8 mW on the workload walk | engine 19.40 mW, top 157.7 mW | reported |
-| scan | full scan, every chain shifts | 4 chains in each engine and 4 of the top's own, 20 at the top's ports; every chain gives its pattern back, and a cut chain is caught | ECO keeps the chains (equivalence with scan off only) | closed (frozen) |
+| EM | the LEF's DC limits | engine worst 9.3% (Metal1), top 13.8% (Metal1) | engine 9.8% (Metal1), top 14.9% (Metal1), on the ECO sign-off runs' currents | closed |
+| power | reported by sign-off | engine 18.91 mW, top 154.8 mW on the workload walk | engine 19.38 mW, top 157.7 mW | reported |
+| scan | full scan, every chain shifts | 4 chains in each engine and 4 of the top's own, 20 at the top's ports; every chain of the placed and the final netlists gives its pattern back, and a cut chain is caught alone | every chain of both ECO netlists shifts, the top with its ECO engines, and a cut chain is caught alone | closed |
 | equivalence | final netlists equal the RTL | both levels proved | both ECO netlists proved | closed |
 
 ## Tools
@@ -97,14 +103,16 @@ and Python 3.11 with NumPy; the IHP SG13G2 PDK in `$PDK_ROOT`; and the
 | `make handoff` | the hand-off views of both levels, frozen and ECO, in `build/handoff/<level>/<frozen\|eco>/`, with a list of the files (doc/integration.rst, Views) |
 | `make route-checks-engine`, `make route-checks-top` | each routed level against the CI rules (unconstrained endpoints, unmatched constraints, macros, supplies, unrouted nets, router violations, slack) |
 | `make equiv-engine`, `make equiv-top`, `make equiv-engine-eco`, `make equiv-top-eco` | each final netlist proved equal to its RTL |
-| `make scan-shift` | a pattern shifted through every chain of both levels in the simulator |
+| `make scan-shift` | a pattern shifted through every chain of both placed levels in the simulator, and a cut chain caught |
+| `make scan-shift-final`, `make scan-shift-eco` | the same on the final netlists, frozen and ECO, each top with its engines |
 | `make checks-engine`, `make checks-top` | the own sign-off scripts: four-state reset check, flat timing, utilization, skew and insertion, EM, clock-path slew, floorplan and the five-cycle bound |
+| `make checks-engine-eco`, `make checks-top-eco` | the same scripts on the ECO levels, into `build/checks_eco` |
 | `make check-engine-eco`, `make check-top-eco`, `make eco-checks-selftest` | the ECO's own targets (no banned cell; macros, pins and outline as frozen) and both seen failing on bad inputs |
-| `make signoff` | every level rebuilt to GDS, both ECOs, `signoff run` on the four configurations (engine, top, engine ECO, top ECO), and every script above; fails unless each says SIGNOFF PASS and every script passes |
+| `make signoff` | every level rebuilt to GDS, both ECOs, `signoff run` on the four configurations (engine, top, engine ECO, top ECO), and every script above on the frozen and the ECO levels; fails unless each says SIGNOFF PASS and every script passes |
 | `make check-floorplan` | the placed layouts against the floorplan and scan targets |
 | `make cases` | the bench's cases from the reference model |
 | `make bench` | every bench run in the four-state simulator |
-| `make ci` | the test command: model self-tests, the bench in the four-state simulator, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), both levels through detailed routing and their final stage, the floorplan targets, `signoff run --early` on both placed layouts, the route checks and the equivalence of both levels, then the ECO of both levels with the banned-cell and place checks and the equivalence of both ECO netlists |
+| `make ci` | the test command: model self-tests, the bench in the four-state simulator, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), both levels through detailed routing and their final stage, the floorplan targets, `signoff run --early` on both placed layouts, the route checks and the equivalence of both levels, then the ECO of both levels with the banned-cell and place checks and the equivalence of both ECO netlists, and the scan shift of the four final netlists |
 
 `build/` is a link to a folder under `/var/cache` that the user makes; the
 Makefile creates a plain folder when it is missing. CI runs `bash .ci/run`,
