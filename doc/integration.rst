@@ -319,18 +319,21 @@ The ECO replaced 2,094 banned instances in the engine and 1,385 at the
 top (kit update ECO record), with no banned instance left in either
 netlist or DEF. Both ECO levels pass their own sign-off runs against the
 same limits, with a frozen table that finds no change of ports, pins, pin
-order or outline.
+order or outline. They also pass every own check of the frozen levels:
+flat timing across the hierarchy, skew and insertion, EM, the four-state
+reset, utilization and the floorplan targets, and the scan shift of every
+chain (kit update ECO record, Own checks on the ECO levels).
 
 +-----------------------------+------------------+------------------+------------------+------------------+
 | figure (sign-off)           | engine, frozen   | engine, ECO      | top, frozen      | top, ECO         |
 +=============================+==================+==================+==================+==================+
-| setup slack                 | +0.967 ns        | +0.828 ns        | +0.525 ns        | +0.283 ns        |
+| setup slack                 | +0.967 ns        | +0.825 ns        | +0.525 ns        | +0.282 ns        |
 +-----------------------------+------------------+------------------+------------------+------------------+
-| hold slack                  | +0.057 ns        | +0.103 ns        | +0.041 ns        | +0.127 ns        |
+| hold slack                  | +0.057 ns        | +0.102 ns        | +0.062 ns        | +0.127 ns        |
 +-----------------------------+------------------+------------------+------------------+------------------+
-| power (workload walk)       | 18.91 mW         | 19.40 mW         | 153.4 mW         | 156.4 mW         |
+| power (workload walk)       | 18.91 mW         | 19.38 mW         | 154.8 mW         | 157.7 mW         |
 +-----------------------------+------------------+------------------+------------------+------------------+
-| static IR drop, worst rail  | 0.039%           | 0.040%           | 0.144%           | 0.118%           |
+| static IR drop, worst rail  | 0.039%           | 0.040%           | 0.144%           | 0.126%           |
 +-----------------------------+------------------+------------------+------------------+------------------+
 
 For the chip, the ECO changes the timing views, the parasitics, the netlists
