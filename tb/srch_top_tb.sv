@@ -1078,41 +1078,59 @@ module srch_top_tb;
       if (mode == 1 ? edges > 2 : edges < 3)
         fail($sformatf("engine unit: cmd_ready high at edge %0d after the reset with test_mode %0d", edges, mode));
     end
-    repeat (4) unit_tick();
-    unit_active = 1'b1;
-    command_index = 0;
-    pair_index = 0;
-    for (int k = 0; k < unit_chunks; k++) begin
-      stages = int'(unit_config[3 + 2 * k]);
-      pairs = int'(unit_config[4 + 2 * k]);
-      unit_pairs_sent = 0;
-      if (k == unit_chunks - 1) begin
-        fork
-          unit_permission(first_drain);
-        join_none
-      end
-      unit_send_command(unit_commands[command_index]);
-      fork
-        unit_stream(pair_index, pairs);
-        for (int stage = 1; stage < stages; stage++) unit_send_command(unit_commands[command_index + stage]);
-      join
-      command_index += stages;
-      pair_index += pairs;
-      unit_tick();
-    end
 
-    for (int n = 0; unit_received < unit_expect_count; n++) begin
-      if (n == 20000) begin
-        fail($sformatf("engine unit: %0d of %0d transfers after the last stream", unit_received,
-                       unit_expect_count));
-        break;
+    // The second walk holds every transfer until all chunks have ended, so that every slot waits
+    // for its drain at once. The drain order is still the order in which the chunks ended.
+    for (int walk = 0; walk < 2; walk++) begin
+      repeat (4) unit_tick();
+      unit_pk_ready = 1'b0;
+      unit_received = 0;
+      unit_active = 1'b1;
+      command_index = 0;
+      pair_index = 0;
+      for (int k = 0; k < unit_chunks; k++) begin
+        stages = int'(unit_config[3 + 2 * k]);
+        pairs = int'(unit_config[4 + 2 * k]);
+        unit_pairs_sent = 0;
+        if (k == unit_chunks - 1 && walk == 0) begin
+          fork
+            unit_permission(first_drain);
+          join_none
+        end
+        unit_send_command(unit_commands[command_index]);
+        fork
+          unit_stream(pair_index, pairs);
+          for (int stage = 1; stage < stages; stage++) unit_send_command(unit_commands[command_index + stage]);
+        join
+        command_index += stages;
+        pair_index += pairs;
+        unit_tick();
       end
-      unit_tick();
+
+      if (walk == 1) begin
+        repeat (300) unit_tick();
+        if (unit_received != 0) fail($sformatf("engine unit: %0d transfers while pk_ready was low", unit_received));
+        for (int n = 0; n < 20000 && unit_received < unit_expect_count; n++) begin
+          unit_pk_ready = $urandom_range(99) < 40;
+          unit_tick();
+        end
+        unit_pk_ready = 1'b1;
+      end
+
+      for (int n = 0; unit_received < unit_expect_count; n++) begin
+        if (n == 20000) begin
+          fail($sformatf("engine unit: %0d of %0d transfers after the last stream", unit_received,
+                         unit_expect_count));
+          break;
+        end
+        unit_tick();
+      end
+      core_cycles(50);
+      if (unit_received != unit_expect_count)
+        fail($sformatf("engine unit: %0d transfers, expected %0d in walk %0d", unit_received,
+                       unit_expect_count, walk));
+      unit_active = 1'b0;
     end
-    core_cycles(50);
-    if (unit_received != unit_expect_count)
-      fail($sformatf("engine unit: %0d transfers, expected %0d", unit_received, unit_expect_count));
-    unit_active = 1'b0;
     unit_done = 1'b1;
   endtask
 
