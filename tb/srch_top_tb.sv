@@ -1871,6 +1871,59 @@ module srch_top_tb;
     stop_samples();
   endtask
 
+  // A roll is offered while the core reset is held, and the reset is released after the given
+  // number of sample edges. The roll's chip word reaches the FIFO at a fixed edge, so the last
+  // release that still lets the writer take it shows how long the FIFO's write side stays in
+  // reset after the core side leaves it.
+  task automatic roll_across_core_reset(bit bypass, int release_edges, output bit stored);
+    logic [31:0] status, fill;
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    test_mode = bypass;
+    #407.0;
+    @(posedge smp_clk);
+    #1.0;
+    live_samples(0, 8);
+    repeat (release_edges + 1) @(posedge smp_clk);
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+    wait_samples_done(100000.0);
+    read_status(status);
+    read_reg(REG_FILL, fill);
+    stored = status[0] === 1'b1;
+    if (stored ? fill !== 8 : (status[0] !== 1'b0 || fill !== 0))
+      fail($sformatf("roll %0d sample edges before the core reset's release, test_mode %0d: STATUS 0x%08h, FILL %0d",
+                     release_edges, bypass, status, fill));
+  endtask
+
+  // Both synchronizers of the FIFO's write side are passed over by test_mode, so without it the
+  // last release that keeps the roll comes exactly two sample edges earlier
+  task automatic fifo_release_sweep();
+    int last_kept [2];
+    int gap;
+    bit stored;
+    gap = smp_gap;
+    smp_gap = 1;
+    for (int bypass = 0; bypass < 2; bypass++) begin
+      last_kept[bypass] = -1;
+      for (int edges = 0; edges <= 6; edges++) begin
+        roll_across_core_reset(1'(bypass), edges, stored);
+        if (stored && last_kept[bypass] != edges - 1)
+          fail($sformatf("roll kept with a release %0d sample edges after it, lost with an earlier one", edges));
+        if (stored) last_kept[bypass] = edges;
+      end
+      note($sformatf("FIFO write side: roll kept up to a release %0d sample edges after it, test_mode %0d",
+                     last_kept[bypass], bypass));
+    end
+    test_mode = 1'b0;
+    smp_gap = gap;
+    if (last_kept[0] < 0 || last_kept[1] >= 6 || last_kept[1] - last_kept[0] != 2)
+      fail($sformatf("FIFO write side: last release keeping the roll at edge %0d, %0d with test_mode; expected two edges apart",
+                     last_kept[0], last_kept[1]));
+  endtask
+
   task automatic test_reset_min();
     ready_mode = READY_HIGH;
     smp_period = smp_rated;
@@ -1910,7 +1963,8 @@ module srch_top_tb;
     expect_reg(REG_STATUS, ST_PHASE_VALID, "STATUS after a new roll");
     expect_reg(REG_FILL, 10, "FILL after a new roll");
 
-    // core alone
+    // core alone, first across a roll on its way to the FIFO
+    fifo_release_sweep();
     #(real'($urandom_range(30)) + 0.1);
     pulse_core_reset(407.0);
     axi_tick();
