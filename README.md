@@ -76,7 +76,7 @@ levels).
 | LANES | 48 planned, 16 to 56 | 24, set by the outline (DR-6) | same | closed (runs/lanes.rst) |
 | pass time | at most 256 cycles | 256, 264 sustained over the whole walk | same | closed |
 | bench, coverage | every run passes; 90% of lines and branches | 12 runs at both levels; engine 99.3% / 98.9%, top 98.8% / 98.3% | same | closed |
-| mutants | 26 of 30, 14 of 20 in control | engine 30 of 30 and 18 of 20; top 26 of 30 and 16 of 20 | same | closed |
+| mutants | 26 of 30, 14 of 20 in control | engine 30 of 30 and 18 of 20; top 27 of 30 and 16 of 20; every survivor explained case by case in tb/README.rst | same RTL and bench | closed |
 | static IR drop | 3% a rail (2.0% engine, 1.0% top) | engine 0.039%, top 0.144% | engine 0.040%, top 0.126% | closed |
 | EM | the LEF's DC limits | engine worst 9.3% (Metal1), top 13.8% (Metal1) | engine 9.8% (Metal1), top 14.9% (Metal1), on the ECO sign-off runs' currents | closed |
 | power | reported by sign-off | engine 18.91 mW, top 154.8 mW on the workload walk | engine 19.38 mW, top 157.7 mW | reported |
