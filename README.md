@@ -47,7 +47,9 @@ Own checks are from `make checks-engine`, `make checks-top` and
 `make check-floorplan` on 7fce7a9 for the frozen levels, and from
 `make checks-engine-eco`, `make checks-top-eco` and `make scan-shift-eco`
 on 6c5d06c for the ECO levels (runs/eco.rst, Own checks on the ECO
-levels).
+levels). At the fast corner the SRAMs are read from the kit's -55 C views
+beside the cells' -40 C, in the own checks as in sign-off, because the kit
+has no -40 C view of them.
 
 | target | specification | frozen | ECO | status |
 |---|---|---|---|---|
