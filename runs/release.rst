@@ -1,3 +1,101 @@
+Release 1.1
+===========
+
+Release 1.1 holds both ECO levels to every own check of the frozen levels,
+and shifts the chains of the four final netlists. It is one ``make
+signoff`` from a clean clone of commit d0f6878 with an empty ``build/``, on
+this machine at four threads a tool, with a CI run of the same tree
+alongside it for most of its length. It rebuilt both levels from RTL to
+GDS, ran the kit update's ECO on both, ran the sign-off command on all four
+configurations and then every own script on the frozen and the ECO levels.
+It started at 20:31:29 UTC, took 3,042 s and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS srch_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srch_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS srch_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS srch_top_eco: 32 passed; not applicable: rebuilt, faults
+   ROUTE CHECKS PASS: engine, 0 failed, 0 of them listed in signoff/pending
+   ROUTE CHECKS PASS: top, 0 failed, 0 of them listed in signoff/pending
+   EQUIV PASS: srch_engine, 6_final.v equals the RTL      (frozen and ECO)
+   EQUIV PASS: srch_top, 6_final.v equals the RTL         (frozen and ECO)
+   SCAN CHECK PASS                                        (both placed levels)
+   PASS  scan shift engine_final: all 4 chains shift, 6 s
+   PASS  scan shift engine_final_broken: chain 1 alone fails, the other 3 shift, 4 s
+   PASS  scan shift top_final: all 20 chains shift, 129 s
+   PASS  scan shift top_final_broken: chain 18 alone fails, the other 19 shift, 139 s
+   PASS  scan shift engine_eco: all 4 chains shift, 9 s
+   PASS  scan shift engine_eco_broken: chain 1 alone fails, the other 3 shift, 4 s
+   PASS  scan shift top_eco: all 20 chains shift, 156 s
+   PASS  scan shift top_eco_broken: chain 18 alone fails, the other 19 shift, 146 s
+   PASS  checks-engine: every check
+   PASS  checks-top: every check
+   PASS  checks-engine-eco: every check
+   PASS  checks-top-eco: every check
+   banned cells: PASS, no banned instance in any file     (both ECO levels)
+   frozen placement: PASS, die area, every macro and every pin as frozen
+   make signoff: every level and every script passed
+
+The four final DEFs had the same SHA-256 as those of the working build that
+the recorded runs read (engine 57174e89, top e5756c99, engine ECO 2c9d7cdc,
+top ECO b72f4213, first eight digits), and each run's record check passed.
+
++---------------------+--------------+--------------+----------+---------+--------------+
+| configuration       | setup slack  | hold slack   | power    | IR drop | mutants      |
++=====================+==============+==============+==========+=========+==============+
+| ``srch_engine``     | +0.967 ns    | +0.057 ns    | 18.91 mW | 0.039%  | 30/30, 18/20 |
++---------------------+--------------+--------------+----------+---------+--------------+
+| ``srch_top``        | +0.525 ns    | +0.062 ns    | 154.8 mW | 0.144%  | 27/30, 16/20 |
++---------------------+--------------+--------------+----------+---------+--------------+
+| ``srch_engine_eco`` | +0.825 ns    | +0.102 ns    | 19.38 mW | 0.040%  | 30/30, 18/20 |
++---------------------+--------------+--------------+----------+---------+--------------+
+| ``srch_top_eco``    | +0.282 ns    | +0.127 ns    | 157.7 mW | 0.126%  | 27/30, 16/20 |
++---------------------+--------------+--------------+----------+---------+--------------+
+
+Own checks in the same run, frozen and ECO:
+
++------------------------------------+---------------------------+---------------------------+
+| own check                          | frozen                    | ECO                       |
++====================================+===========================+===========================+
+| flat timing, setup at slow / hold  | +0.514 / +0.035 ns        | +0.265 / +0.093 ns        |
+| at fast (functional mode)          |                           |                           |
++------------------------------------+---------------------------+---------------------------+
+| engine skew, slow / fast           | 0.114 / 0.052 ns          | 0.118 / 0.049 ns          |
++------------------------------------+---------------------------+---------------------------+
+| top ``core_clk`` skew, slow / fast | 0.250 / 0.101 ns          | 0.270 / 0.106 ns          |
++------------------------------------+---------------------------+---------------------------+
+| link skew, slow / fast             | 0.084 / 0.130 ns          | 0.096 / 0.100 ns          |
++------------------------------------+---------------------------+---------------------------+
+| EM, worst Metal1, engine / top     | 9.3% / 13.8%              | 9.8% / 14.9%              |
++------------------------------------+---------------------------+---------------------------+
+| engine utilization                 | 65.8%                     | 66.6%                     |
++------------------------------------+---------------------------+---------------------------+
+| bank read to delay line            | 5 cycles                  | 5 cycles                  |
++------------------------------------+---------------------------+---------------------------+
+
+Clock-path slew is N/A at every level, because no SDC sets a clock-path
+limit (sign-off holds the general slew limits). The own checks read the
+SRAMs' fast views at -55 C beside the cells' -40 C, as sign-off does.
+
+CI (``bash .ci/run`` on a clean clone of 5079d29, with an empty home and
+build) passed in 1,270 s, the four final netlists' scan shift included
+(about 520 s of it); it ran beside this release for most of its length.
+The bench changes after 5079d29 ran in this release's sign-off runs
+(bench, gate-level simulation, coverage and mutants at all four
+configurations), and the commits after d0f6878 change documents only.
+
+What stays open
+---------------
+
+The top's global route still ends with 846 tracks of overflow (signoff/
+pending, DR-7), which detailed routing clears; no check of this run
+measures it, so the run passes while that target is missed, and the design
+is therefore not signed off. The scan shift is a zero-wire-delay
+simulation; shift timing rests on sign-off's shift mode. Nine mutant
+survivors are explained in the bench document rather than killed (one, the
+sample FIFO's write-side synchronizer stage, is now caught).
+
 Release 1.0
 ===========
 

@@ -116,3 +116,8 @@ in the engine and top sign-off records and in ``signoff.csv``.
 | run 3 (6c5d06c)     |        | (PASS,    |          |        |       |                    |       | cells              |              |
 |                     |        | recorded) |          |        |       |                    |       |                    |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| release 1.1:        | all    | sign-off  | +0.282   | 0      | +0.057| 846 tracks (top)   | 0     | 3,042 s, clean     | release      |
+| make signoff, clean |        | (4 PASS,  | to       |        | to    |                    |       | clone; own checks  |              |
+| clone of d0f6878    |        | scripts   | +0.967   |        | +0.127|                    |       | and scan shift on  |              |
+|                     |        | pass)     |          |        |       |                    |       | ECO levels         |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+

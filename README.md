@@ -14,19 +14,19 @@ both levels by ECO.
 
 ![srch_top, final layout](runs/top_final.png)
 
-## Status: release 1.0, not signed off
+## Status: release 1.1, not signed off
 
-Release 1.0 is one `make signoff` from a clean clone of 13b1fcc with an
-empty `build/` (runs/release.rst, 2,515 s). All four configurations pass
+Release 1.1 is one `make signoff` from a clean clone of d0f6878 with an
+empty `build/` (runs/release.rst, 3,042 s). All four configurations pass
 their whole sign-off runs there: the frozen engine and top, and both after
-the kit update's ECO (**SIGNOFF PASS** each), and every own script passes,
-with no banned cell left. The
-design is nevertheless **not signed off**, because one of the project's own
-targets stands open in signoff/pending: the top's global route ends with
-846 tracks of overflow where the review's DR-7 asks for none before
-detailed routing (detailed routing clears it, 0 violations; three attempts
-and a later trial in runs/top_route.rst). The top's clock skew passes since
-the clock trim of 7fce7a9 (runs/top_clocks.rst).
+the kit update's ECO (**SIGNOFF PASS** each). Every own script passes on
+the frozen and on the ECO levels, and every chain of the placed, final and
+ECO netlists shifts, with a cut chain caught alone in each. The design is
+nevertheless **not signed off**, because one of the project's own targets
+stands open in signoff/pending: the top's global route ends with 846
+tracks of overflow where the review's DR-7 asks for none before detailed
+routing (detailed routing clears it, 0 violations; three attempts and a
+later trial in runs/top_route.rst).
 
 The RTL is frozen at 29e9fd8 (doc/spec.rst, RTL freeze). The specification
 is in doc/ (`spec.rst`, `interface.rst`, `design_review.rst`), the notes for
@@ -47,7 +47,7 @@ Own checks are from `make checks-engine`, `make checks-top` and
 `make check-floorplan` on 7fce7a9 for the frozen levels, and from
 `make checks-engine-eco`, `make checks-top-eco` and `make scan-shift-eco`
 on 6c5d06c for the ECO levels (runs/eco.rst, Own checks on the ECO
-levels). At the fast corner the SRAMs are read from the kit's -55 C views
+levels). Release 1.1 (d0f6878) gave the same figures at every level. At the fast corner the SRAMs are read from the kit's -55 C views
 beside the cells' -40 C, in the own checks as in sign-off, because the kit
 has no -40 C view of them.
 
