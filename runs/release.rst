@@ -81,9 +81,9 @@ SRAMs' fast views at -55 C beside the cells' -40 C, as sign-off does.
 CI (``bash .ci/run`` on a clean clone of 5079d29, with an empty home and
 build) passed in 1,270 s, the four final netlists' scan shift included
 (about 520 s of it); it ran beside this release for most of its length.
-The bench changes after 5079d29 ran in this release's sign-off runs
-(bench, gate-level simulation, coverage and mutants at all four
-configurations), and the commits after d0f6878 change documents only.
+CI passed again on a clean clone of 458943c, which holds the bench changes
+and this record, in 1,213 s with the machine otherwise idle. The commits
+after d0f6878 change documents only.
 
 What stays open
 ---------------
