@@ -48,6 +48,7 @@ include flow/engine/engine.mk
 -include flow/checks/checks.mk
 -include flow/checks/route.mk
 -include flow/checks/scan.mk
+-include flow/checks/power.mk
 -include flow/eco/kit.mk
 -include flow/eco/eco.mk
 -include flow/checks/eco_checks.mk
