@@ -181,10 +181,10 @@ def main():
         for name in rows:
             if unit[name] is not None:
                 continue
-            votes = collections.Counter(unit[other] for other in neighbours.get(name, ())
+            votes = collections.Counter(unit[other] for other in sorted(neighbours.get(name, ()))
                                         if other in unit and unit[other] not in (None, "clock tree"))
             if votes:
-                unit[name] = votes.most_common(1)[0][0]
+                unit[name] = max(sorted(votes), key=lambda label: votes[label])
                 changed += 1
         if not changed:
             break
@@ -223,6 +223,9 @@ def main():
     own = sum(kinds.values()) * 1e3 + leakage * 1e3 + blocks
     print(f"  {'total':26s} {own:9.3f} {sign_off_total:9.3f}  ({(own / sign_off_total - 1) * 100:+.2f}%)")
     print()
+    for kind, figure in sign_off_kind.items():
+        if abs(kinds[kind] * 1e3 - figure) > max(0.05, 0.01 * abs(figure)):
+            fail(f"{kind} gives {kinds[kind] * 1e3:.3f} mW against sign-off's {figure:.3f} mW")
 
     print("by unit                               cells  flops       mW")
     for label, power in sorted(unit_power.items(), key=lambda item: -item[1]):
