@@ -36,6 +36,15 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Power is taken over the top's workload walk with smp_clk at its rated
+# period, as in the top's configuration, which counts each engine with this
+# figure. Without it the run would be timed over the whole bench, whose
+# sample fill leaves the engines idle for more than half of it.
+[power]
+workload = "test=workload +smp_ns=101.725"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/engine/func.sdc"]
