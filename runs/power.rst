@@ -1,0 +1,198 @@
+Power on the workload walk
+==========================
+
+Sign-off's power check runs the bench's workload on the final netlist,
+counts the activity of every pin over the walk of the workload table
+(``power_from_ns`` to ``power_to_ns``, 75,974 ns or 9,497 core cycles, with
+``smp_clk`` at its rated 101.725 ns) and reads the power of each instance at
+the typical corner with the extracted parasitics. At the top each engine is
+counted with the figure of the engine's own sign-off run. ``make
+power-breakdown`` groups the run's own instance power by kind and by unit,
+from the run's ``power/instances.tsv``, its activity file and the level's
+final DEF (clock nets and connections), so its totals are sign-off's
+figures. Cells without a unit in their name (synthesized gates, repair
+buffers) take the unit of most of their neighbours on small nets. The
+script fails when a kind does not tie to sign-off's group within 1%; it was
+seen failing on a cut instance file.
+
+The engines' window
+-------------------
+
+The breakdown of release 1.1 showed that its engine figure did not stand for
+the walk. The engine's configurations had no ``[power]`` table, so the
+engine's run took the first bench run at the shortened sample period and
+counted the whole of it (168,372 ns), more than half of which is reset and
+the sample fill, with the engines idle. The top, which does count the walk
+alone, then added that average four times. The engine's sign-off power
+check on the release 1.1 databases, with the top's ``[power]`` table
+(commit cb18f84), gives:
+
++--------------------------------+----------------+----------------+
+| figure                         | frozen         | ECO            |
++================================+================+================+
+| engine, whole bench (release   | 18.91 mW       | 19.38 mW       |
+| 1.1 as recorded)               |                |                |
++--------------------------------+----------------+----------------+
+| engine, workload walk          | 32.74 mW       | 33.70 mW       |
++--------------------------------+----------------+----------------+
+| top, as recorded               | 154.8 mW       | 157.7 mW       |
++--------------------------------+----------------+----------------+
+| top, own cells                 | 79.18 mW       | 80.13 mW       |
++--------------------------------+----------------+----------------+
+| top on the walk, own cells and | 210.1 mW       | 214.9 mW       |
+| four engines on the walk       |                |                |
++--------------------------------+----------------+----------------+
+| 10% below                      | 189.1 mW       | 193.4 mW       |
++--------------------------------+----------------+----------------+
+
+The engine figures on the walk are sign-off runs of the power check alone
+(``--only power``) on the release 1.1 engine databases. The top on the walk
+is computed from the top's recorded run and those two figures, because the
+top's run reads the engine's figure from the engine's whole run. Release
+1.2 is judged against the last two rows, and its whole sign-off runs take
+the walk at both levels. Every engine figure below is on the walk.
+
+Release 1.1 by kind
+-------------------
+
++----------------------+--------------+--------------+--------------+
+| kind                 | top, own     | engine       | top on the   |
+|                      | cells        | (one copy)   | walk         |
++======================+==============+==============+==============+
+| clock network        | 12.33 mW     | 5.85 mW      | 35.71 mW     |
++----------------------+--------------+--------------+--------------+
+| sequential           | 29.45 mW     | 19.58 mW     | 107.76 mW    |
++----------------------+--------------+--------------+--------------+
+| combinational        | 2.90 mW      | 6.71 mW      | 29.74 mW     |
++----------------------+--------------+--------------+--------------+
+| SRAM macros          | 34.50 mW     | 0.60 mW      | 36.90 mW     |
++----------------------+--------------+--------------+--------------+
+| leakage              | 0.010 mW     | 0.006 mW     | 0.034 mW     |
++----------------------+--------------+--------------+--------------+
+| total                | 79.18 mW     | 32.74 mW     | 210.12 mW    |
++----------------------+--------------+--------------+--------------+
+
+Frozen level, typical corner. Nearly all of it is dynamic: leakage is
+0.02% of the total. The ECO levels differ by the wire capacitance (top own
+cells 80.13 mW, engine 33.70 mW), in the same proportions.
+
+Release 1.1 by unit
+-------------------
+
+Top, own cells (frozen):
+
++------------------------------------+-------+-------+-----------+
+| unit                               | cells | flops | power     |
++====================================+=======+=======+===========+
+| eight sample banks                 | 2,322 | 0     | 34.43 mW  |
++------------------------------------+-------+-------+-----------+
+| clock tree                         | 1,187 | 0     | 12.33 mW  |
++------------------------------------+-------+-------+-----------+
+| scheduler and set table            | 5,932 | 1,097 | 5.50 mW   |
++------------------------------------+-------+-------+-----------+
+| crossbar bank output registers     | 1,424 | 256   | 4.86 mW   |
++------------------------------------+-------+-------+-----------+
+| peak sorter and result list        | 5,895 | 929   | 4.83 mW   |
++------------------------------------+-------+-------+-----------+
+| AXI slave and register file        | 5,738 | 840   | 4.19 mW   |
++------------------------------------+-------+-------+-----------+
+| crossbar engine registers          | 648   | 260   | 3.77 mW   |
++------------------------------------+-------+-------+-----------+
+| result stream                      | 2,422 | 572   | 2.85 mW   |
++------------------------------------+-------+-------+-----------+
+| crossbar read control              | 1,065 | 210   | 1.98 mW   |
++------------------------------------+-------+-------+-----------+
+| crossbar command band              | 1,535 | 300   | 1.44 mW   |
++------------------------------------+-------+-------+-----------+
+| sample writer                      | 1,390 | 201   | 1.30 mW   |
++------------------------------------+-------+-------+-----------+
+| crossbar survivor band             | 617   | 176   | 1.04 mW   |
++------------------------------------+-------+-------+-----------+
+| sample FIFO                        | 1,542 | 335   | 0.41 mW   |
++------------------------------------+-------+-------+-----------+
+| mask unit                          | 230   | 53    | 0.30 mW   |
++------------------------------------+-------+-------+-----------+
+| sample capture, synchronizers,     | 524   | 81    | 0.06 mW   |
+| port buffers                       |       |       |           |
++------------------------------------+-------+-------+-----------+
+
+Cell counts include antenna diodes, tie cells and repair buffers. The
+top's clock tree is 910 ``clkbuf`` buffers of the tree builder and 247
+buffers of the clock trim and the AXI clock's root.
+
+Engine, one copy (frozen):
+
++------------------------------------+--------+-------+-----------+
+| unit                               | cells  | flops | power     |
++====================================+========+=======+===========+
+| lanes (sums and shadows)           | 11,015 | 2,496 | 11.91 mW  |
++------------------------------------+--------+-------+-----------+
+| delay line                         | 5,394  | 560   | 8.79 mW   |
++------------------------------------+--------+-------+-----------+
+| clock tree                         | 793    | 0     | 5.85 mW   |
++------------------------------------+--------+-------+-----------+
+| energy stage and its two banks     | 3,942  | 732   | 3.39 mW   |
++------------------------------------+--------+-------+-----------+
+| port and pass registers            | 987    | 276   | 1.79 mW   |
++------------------------------------+--------+-------+-----------+
+| PN generator and group copies      | 514    | 68    | 0.92 mW   |
++------------------------------------+--------+-------+-----------+
+| port buffers, reset synchronizer   | 206    | 2     | 0.09 mW   |
++------------------------------------+--------+-------+-----------+
+
+What the activity shows
+-----------------------
+
+Every bank's port B is read on 97.8% (banks 0 to 3) or 97.4% (banks 4 to 7)
+of the walk's cycles, and every engine takes a sample word (``smp_valid``)
+on 97.6%. A bank is read exactly when the engine that the rotation gives its
+pair has a stream running, and that read reaches the engine three cycles
+later as ``smp_valid``, so no read goes unused. The SRAM row (34.4 mW, 36.0
+pJ a read at the typical corner) is the function itself. The same holds for
+the crossbar's bank output and engine registers (8.6 mW), whose words change
+on every busy cycle.
+
+Each engine's command port is valid on 0.38% of cycles and its survivor
+port on 0.33% to 0.55%. AXI traffic in the window is a few accesses.
+
+Registers whose clock runs on every cycle but whose bits change on under 5%
+of cycles are 4,007 of the top's 5,310 flip-flops, and draw 20.4 mW, two
+thirds of the top's sequential power. Such a flip-flop costs about 5 uW at
+the typical corner for its clock pin alone, against 12 to 14 uW for one
+whose data move every cycle. The largest:
+
++-----------------------------------+------+---------+-----------+
+| register                          | bits | changes | power     |
++===================================+======+=========+===========+
+| ``u_res_stream.ahead``            | 256  | 0.01%   | 1.27 mW   |
++-----------------------------------+------+---------+-----------+
+| ``u_peak_sort.peak_energy``       | 256  | 0.03%   | 1.27 mW   |
++-----------------------------------+------+---------+-----------+
+| ``u_regfile.threshold_a``         | 224  | 0.00%   | 1.20 mW   |
++-----------------------------------+------+---------+-----------+
+| ``u_regfile.threshold_n``         | 224  | 0.00%   | 1.20 mW   |
++-----------------------------------+------+---------+-----------+
+| ``u_peak_sort.map_chunk``         | 160  | 0.00%   | 0.83 mW   |
++-----------------------------------+------+---------+-----------+
+| ``u_smp_writer.bank_wdata``       | 128  | 0.00%   | 0.75 mW   |
++-----------------------------------+------+---------+-----------+
+| ``u_xbar.pk_energy``              | 128  | 0.15%   | 0.73 mW   |
++-----------------------------------+------+---------+-----------+
+| ``u_xbar.eng_cmd_threshold``      | 128  | 0.09%   | 0.64 mW   |
++-----------------------------------+------+---------+-----------+
+| ``u_scheduler.job_buf_state``     | 128  | 0.18%   | 0.54 mW   |
++-----------------------------------+------+---------+-----------+
+| ``u_peak_sort.peak_hyp``          | 96   | 0.04%   | 0.45 mW   |
++-----------------------------------+------+---------+-----------+
+
+In each engine 752 of 4,134 flip-flops are of this kind (3.71 mW): the
+energy stage's pipeline registers, which load on every cycle while the stage
+works only on the 24 cycles of a dump, and four 32-bit copies of the
+stage's threshold. The lanes, the delay line and the PN registers change on
+most cycles, and the lanes' clock is already gated by group.
+
+The top has no clock gate, so every one of its flip-flops and the whole of
+its tree run on every cycle. The engine's gates sit at the leaves (lane
+groups, shadows, the delay line, the energy flags). Engines are busy on
+97.6% of cycles, so a gate above a whole engine would save at most 2.4% of
+its clocked power.

@@ -81,7 +81,7 @@ has no -40 C view of them.
 | mutants | 26 of 30, 14 of 20 in control | engine 30 of 30 and 18 of 20; top 27 of 30 and 16 of 20; every survivor explained case by case in tb/README.rst | same RTL and bench | closed |
 | static IR drop | 3% a rail (2.0% engine, 1.0% top) | engine 0.039%, top 0.144% | engine 0.040%, top 0.126% | closed |
 | EM | the LEF's DC limits | engine worst 9.3% (Metal1), top 13.8% (Metal1) | engine 9.8% (Metal1), top 14.9% (Metal1), on the ECO sign-off runs' currents | closed |
-| power | reported by sign-off | engine 18.91 mW, top 154.8 mW on the workload walk | engine 19.38 mW, top 157.7 mW | reported |
+| power | reported by sign-off | engine 18.91 mW over the whole bench, 32.74 mW on the workload walk; top 154.8 mW as recorded, 210.1 mW with the engines on the walk (runs/power.rst) | engine 19.38 mW, 33.70 mW on the walk; top 157.7 mW, 214.9 mW | reported |
 | scan | full scan, every chain shifts | 4 chains in each engine and 4 of the top's own, 20 at the top's ports; every chain of the placed and the final netlists gives its pattern back, and a cut chain is caught alone | every chain of both ECO netlists shifts, the top with its ECO engines, and a cut chain is caught alone | closed |
 | equivalence | final netlists equal the RTL | both levels proved | both ECO netlists proved | closed |
 
