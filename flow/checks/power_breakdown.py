@@ -4,6 +4,7 @@
 import argparse
 import collections
 import json
+import os
 import re
 import sys
 
@@ -140,12 +141,18 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     args = parser.parse_args()
 
-    report = json.load(open(f"{args.run}/report.json"))
+    try:
+        report = json.load(open(f"{args.run}/report.json"))
+    except (OSError, ValueError) as error:
+        fail(f"the sign-off report can't be read ({error})")
     figures = report.get("figures", {})
     for key in ["power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
                 "macro_power_mw", "leakage_power_mw", "workload_ns"]:
         if key not in figures:
             fail(f"the sign-off report has no {key}")
+    for path in [f"{args.run}/power/instances.tsv", f"{args.run}/activity/activity.tcl", args.def_file]:
+        if not os.path.isfile(path):
+            fail(f"{path} does not exist")
     rows = read_instances(f"{args.run}/power/instances.tsv")
     activity = read_activity(f"{args.run}/activity/activity.tcl")
     clock_instances, neighbours = read_def_nets(args.def_file)
