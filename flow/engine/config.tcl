@@ -80,6 +80,11 @@ set fanout_report_count 12
 set cts_cluster_size 8
 set cts_max_skew 0.15
 
+# Leaf buffers drive at most eight clock pins within a cluster, which a
+# buf_2 does inside the skew bound for less power than the default buf_4
+# (buf_1 misses the bound)
+set cts_leaf_buffer sg13g2_buf_2
+
 # Hold repair keeps 0.1 ns in hand, because the banks' data and address
 # inputs, which need about 1 ns of hold, lose some of it to routing
 set hold_margin 0.1

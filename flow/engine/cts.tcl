@@ -19,7 +19,8 @@ foreach {layer adjustment} $layer_adjustments {
 
 # Tree on clk, through the lane and shadow clock gates
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+  -sink_clustering_buffer $cts_leaf_buffer
 set_propagated_clock [all_clocks]
 
 report_to 4_cts_tree {

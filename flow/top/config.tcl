@@ -152,6 +152,10 @@ set congestion_iterations 50
 set cts_cluster_size 8
 set cts_buffer_distance 100.0
 
+# Leaf buffers drive at most eight clock pins within a cluster, which a
+# buf_2 does for less power than the default buf_4
+set cts_leaf_buffer sg13g2_buf_2
+
 # Skew bounds: the tree's own over each clock's flip-flops, an engine's
 # registers against the band registers that talk to it, the AXI registers
 # against the core registers they meet, and how much later a sample bank's

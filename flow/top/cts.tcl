@@ -36,7 +36,7 @@ foreach region [$block getRegions] {
 # bound the tree builder trades skew for slack, so -max_skew is always given.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew -sink_clustering_buffer $cts_leaf_buffer
 set_propagated_clock [all_clocks]
 
 report_to 4_cts_tree {
