@@ -351,11 +351,117 @@ For example, at slow a band register clocked at 3.20 ns that drives an engine
 whose ``clk`` pin sees the clock at 1.79 ns, with 1.17 ns of clock tree delay
 in the view, is 0.24 ns late against the engine's registers, inside its bound.
 
+Clock gating
+~~~~~~~~~~~~
+
+A register that holds its value on most cycles sits behind a clock gate
+opened by the condition on which it loads, so its clock pin, and the part
+of the tree below the gate, only toggle when it loads. Each gate is a
+``srch_clock_gate`` (the latch gate ``sg13g2_slgcp_1``) whose test enable
+is ``scan_en``, so every gate passes the clock in scan shift. A gate's
+enable is computed from flip-flops of its own clock, or from the AXI
+link's registers on ``axi_clk``, which is timed with ``core_clk``. No gate
+changes what is seen at a port, at an engine's pins or in a register that
+AXI reads, in any cycle. A gated register whose value is not used between
+two loads may hold an older value than before (for example the crossbar's
+survivor fields while ``pk_valid`` is low), and a register with a
+synchronous clear has the clear in its gate's enable. Registers that
+change on most busy cycles stay on the free clock: the sample path (bank
+output, crossbar and engine input registers), the stream counters, the
+delay line's shift (already gated by the stream), the lanes' sums and the
+PN registers.
+
+In the engine, the lane groups, their shadows, the delay line and the
+energy flags were gated from the start. The energy stage and the port and
+pass registers are gated as well:
+
++----------------------------------+------------------------------------------------+
+| registers                        | gate opens on                                  |
++==================================+================================================+
+| energy context of a dump         | the dump load                                  |
++----------------------------------+------------------------------------------------+
+| read value, pipeline stage 1 to 3| the valid of the stage before                  |
+| (partial sums, square, sum)      |                                                |
++----------------------------------+------------------------------------------------+
+| read word of each energy bank    | a read of that bank in the cycle before        |
++----------------------------------+------------------------------------------------+
+| survivor queue                   | a push                                         |
++----------------------------------+------------------------------------------------+
+| bank address                     | a bank access or a drain issue                 |
++----------------------------------+------------------------------------------------+
+| transfer pipeline and ``pk_``    | an issue, a transfer in flight or ``pk_valid`` |
+| port registers                   | (so the fields return to 0 after a transfer)   |
++----------------------------------+------------------------------------------------+
+| command register                 | the register empty, or a pass start; it takes  |
+|                                  | the command pins itself on ``cmd_valid``       |
++----------------------------------+------------------------------------------------+
+| pass settings, threshold, group  | a pass start                                   |
+| mask and restart bias copies     |                                                |
++----------------------------------+------------------------------------------------+
+
+The command register used to take the command one cycle after a port
+register that loaded on every cycle. It now is the port register of the
+command fields. A command can only arrive while the register is empty,
+because the top sends one only after it has seen ``cmd_ready`` high and
+the engine raises ``cmd_ready`` only once the register is free, so the
+gate is always open when ``cmd_valid`` is high. The pass keeps its own
+copy of the threshold, because the last dump's compare runs up to about
+30 cycles into the next pass.
+
+At the top, every unit but the sample capture and FIFO has gates:
+
++----------------------------------+------------------------------------------------+
+| registers                        | gate opens on                                  |
++==================================+================================================+
+| crossbar command band, one gate  | that engine's ``cmd_valid``                    |
+| an engine                        |                                                |
++----------------------------------+------------------------------------------------+
+| crossbar survivor band, one gate | that engine's ``pk_valid`` at the band's input |
+| an engine                        |                                                |
++----------------------------------+------------------------------------------------+
+| each threshold register          | a write to it                                  |
++----------------------------------+------------------------------------------------+
+| set-table port (address, word,   | a table access, and the read word in the cycle |
+| read word) and link read data    | that it leaves the macro                       |
++----------------------------------+------------------------------------------------+
+| pass counters                    | a pass end, and a carry into the upper part    |
++----------------------------------+------------------------------------------------+
+| each window's held peaks and its | the window's opening or an insert for it       |
+| entry, sequence and chunk count  |                                                |
++----------------------------------+------------------------------------------------+
+| peak sorter slot map, one gate an| a deal to that engine                          |
+| engine                           |                                                |
++----------------------------------+------------------------------------------------+
+| peak sorter stages 0 to 3, record| the valid of the stage before, a record word   |
++----------------------------------+------------------------------------------------+
+| each read-ahead word of the      | a push into it; the staging and result words   |
+| result stream                    | with their own loads, the list port with an    |
+|                                  | access                                         |
++----------------------------------+------------------------------------------------+
+| scheduler job fields, one gate   | the deal to that engine, the choice of ``c0``, |
+| an engine for each load          | the phase step of a grant, the jump state from |
+|                                  | the mask unit                                  |
++----------------------------------+------------------------------------------------+
+| scheduler windows, issue and     | a table word, a window's opening and deals, a  |
+| command registers, stream starts | pick, an issue, a stream's start               |
++----------------------------------+------------------------------------------------+
+| writer's bank pair registers and | a store into that pair, a stored chip          |
+| chip count                       |                                                |
++----------------------------------+------------------------------------------------+
+| mask unit's exponent and states  | a request, until done                          |
++----------------------------------+------------------------------------------------+
+
+Gates are not put where their load condition holds on most cycles, since
+the gate's own clock pin then costs as much as it saves. The stream
+counters run on 97% of cycles and were tried with gates that saved less
+than they cost. A gate above a whole engine would stop the clock on at most
+2.4% of cycles, the engines' idle share on the workload walk.
+
 Scan
 ~~~~
 
-Full scan, one clock domain per chain, with the lane clock gates passing
-the clock while ``scan_en`` is high. ``test_mode`` bypasses the reset
+Full scan, one clock domain per chain, with every clock gate passing the
+clock while ``scan_en`` is high. ``test_mode`` bypasses the reset
 synchronizers. Each engine has four chains on its own scan ports, and the
 top has four chains of its own (two on core_clk, one on axi_clk, one on
 smp_clk).
