@@ -153,6 +153,63 @@ bench runs all pass, and from the routed layouts of both levels.
 | R2-6  | passes (``core_reset``: SLVERR, and the access never acts later)        |
 +-------+-------------------------------------------------------------------------+
 
+Clock gating review
+-------------------
+
+The clock-gating plan of release 1.2 (specification, Clock gating) was
+reviewed before it joined the design by a reviewer who had no part in it,
+working cases through the requirements and the plan alone. Each finding
+was then checked against the gated RTL. Most showed a rule that the plan
+did not state while the RTL kept it, and the plan now states each one; the
+fix column says which. The runs named are those of release 1.2.
+
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| case  | severity | failing case                             | fix                                        | test or run                  |
++=======+==========+==========================================+============================================+==============================+
+| CG-1  | high     | The pass's threshold copy loads at the   | The dump's context (slot, flags, bank,     | bench ``workload``,          |
+|       |          | next pass start while the last dump's    | stage, threshold) loads at the dump load;  | ``coherent``, ``engine``     |
+|       |          | compare still runs, so stage s - 1 would | the RTL had it, the plan now says so       | (thresholds differ by stage  |
+|       |          | be judged with stage s's threshold       |                                            | and by chunk)                |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| CG-2  | high     | A valid behind a gate that opens only on | Valids, readies, counts, pointers and SRAM | bench ``deal``,              |
+|       |          | its own set never falls, so a command or | enables stay on the free clock or open     | ``backpressure``; assertions |
+|       |          | survivor repeats                         | their gate on their own change; the RTL    | that each band valid lasts   |
+|       |          |                                          | had it, the plan now says so               | one cycle                    |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| CG-3  | high     | A window's state gated on opening and    | The count of ended chunks and the open and | bench ``deal`` (a window of  |
+|       |          | insert never sees a closing transfer or  | dropped flags stay on the free clock; the  | closing transfers only),     |
+|       |          | a discard                                | RTL had it, the plan now says so           | ``smp_reset``                |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| CG-4  | high     | The link read data's gate opened only on | It opens on every register read that the   | bench ``axi``, ``crossing``  |
+|       |          | table events, so a register read after a | register file acts on, a table read's word |                              |
+|       |          | table read returned the table word       | and the DR-9 clear; the plan's row was     |                              |
+|       |          |                                          | short, the RTL had it                      |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| CG-5  | medium   | A gate enable taken from asynchronously  | Every gate in the link's cone takes its    | reading of the register      |
+|       |          | cleared state could give a runt pulse to | enable from the synchronously cleared link | file's gate enables; no      |
+|       |          | the link read data in a core reset       | state only (DR-9), stated in the plan      | script checks it             |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| CG-6  | medium   | The engine's ``pk_`` fields, gated and   | The port registers keep their asynchronous | assertion that the fields    |
+|       |          | without reset, would hold a value after  | clear, stated in the plan                  | are 0 while ``pk_valid`` is  |
+|       |          | a reset                                  |                                            | low, in every run; four-     |
+|       |          |                                          |                                            | state reset check            |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| CG-7  | medium   | The survivor bands now hold old fields,  | Stage 0 takes the one band whose valid is  | bench ``deal``; the one-     |
+|       |          | which a merge by OR would mix            | high; the RTL had it, the plan now says so | arrival assertion            |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| CG-8  | low      | Group copies loaded from the pass copies | The restart bias is computed from the      | bench ``engine`` (chunks of  |
+|       |          | at the same pass start would lag one     | command register at the pass start; the    | 256, 128, 512 and 128 chips  |
+|       |          | pass                                     | RTL had it, the plan now says so           | in turn on one engine)       |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+
+The reviewer also asked for an assertion at every gate that the flags
+behind it hold while its enable is low, and for an equivalence run of the
+gated RTL against release 1.1 at the ports. Neither is in the project: the
+first is covered only by the bench runs above, the second only by a
+cycle-by-cycle comparison of the two RTL versions at the engine's pins
+over every bench run (no mismatch), run outside the project during the
+work and not repeated by any target.
+
 Closure items
 -------------
 

@@ -365,11 +365,20 @@ changes what is seen at a port, at an engine's pins or in a register that
 AXI reads, in any cycle. A gated register whose value is not used between
 two loads may hold an older value than before (for example the crossbar's
 survivor fields while ``pk_valid`` is low), and a register with a
-synchronous clear has the clear in its gate's enable. Registers that
-change on most busy cycles stay on the free clock: the sample path (bank
-output, crossbar and engine input registers), the stream counters, the
-delay line's shift (already gated by the stream), the lanes' sums and the
-PN registers.
+synchronous clear has the clear in its gate's enable. Every valid, ready,
+count, pointer and SRAM enable either stays on the free clock or sits
+behind a gate whose enable holds its own next change (the engine's
+transfer valids open their own gate), because a flag behind a gate that
+opens only when the flag is set would never fall. Registers that change on
+most busy cycles stay on the free clock: the sample path (bank output,
+crossbar and engine input registers), the stream counters, the delay
+line's shift (already gated by the stream), the lanes' sums and the PN
+registers.
+
+The gates in the AXI link's cone (the link read data, the set-table port
+and the thresholds) take their enables only from the link state that is
+cleared synchronously (DR-9), so an asynchronous reset can never cut a
+gated clock pulse there.
 
 In the engine, the lane groups, their shadows, the delay line and the
 energy flags were gated from the start. The energy stage and the port and
@@ -390,7 +399,8 @@ pass registers are gated as well:
 | bank address                     | a bank access or a drain issue                 |
 +----------------------------------+------------------------------------------------+
 | transfer pipeline and ``pk_``    | an issue, a transfer in flight or ``pk_valid`` |
-| port registers                   | (so the fields return to 0 after a transfer)   |
+| port registers                   | (so the fields return to 0 after a transfer);  |
+|                                  | the port registers also clear at reset         |
 +----------------------------------+------------------------------------------------+
 | command register                 | the register empty, or a pass start; it takes  |
 |                                  | the command pins itself on ``cmd_valid``       |
@@ -404,9 +414,13 @@ register that loaded on every cycle. It now is the port register of the
 command fields. A command can only arrive while the register is empty,
 because the top sends one only after it has seen ``cmd_ready`` high and
 the engine raises ``cmd_ready`` only once the register is free, so the
-gate is always open when ``cmd_valid`` is high. The pass keeps its own
-copy of the threshold, because the last dump's compare runs up to about
-30 cycles into the next pass.
+gate is always open when ``cmd_valid`` is high. The dump's context (slot,
+first and last flags, bank, stage and threshold) loads at the dump load,
+so the last dump's compare, which runs up to about 30 cycles into the next
+pass, keeps its own stage's threshold while the pass copies take the next
+command's at its start. The lane groups' restart bias is computed from the
+command register at the pass start, not from the pass copies, so it takes
+the new pass's coherent length.
 
 At the top, every unit but the sample capture and FIFO has gates:
 
@@ -422,17 +436,23 @@ At the top, every unit but the sample capture and FIFO has gates:
 | each threshold register          | a write to it                                  |
 +----------------------------------+------------------------------------------------+
 | set-table port (address, word,   | a table access, and the read word in the cycle |
-| read word) and link read data    | that it leaves the macro                       |
+| read word)                       | that it leaves the macro; the DR-9 clear       |
++----------------------------------+------------------------------------------------+
+| link read data                   | every register read that the register file     |
+|                                  | acts on, an AXI table read's word, the DR-9    |
+|                                  | clear                                          |
 +----------------------------------+------------------------------------------------+
 | pass counters                    | a pass end, and a carry into the upper part    |
 +----------------------------------+------------------------------------------------+
-| each window's held peaks and its | the window's opening or an insert for it       |
-| entry, sequence and chunk count  |                                                |
+| each window's held peaks and its | the window's opening or an insert for it; the  |
+| entry, sequence and chunk count  | count of ended chunks and the open and dropped |
+|                                  | flags stay on the free clock                   |
 +----------------------------------+------------------------------------------------+
 | peak sorter slot map, one gate an| a deal to that engine                          |
 | engine                           |                                                |
 +----------------------------------+------------------------------------------------+
-| peak sorter stages 0 to 3, record| the valid of the stage before, a record word   |
+| peak sorter stages 0 to 3, record| the valid of the stage before, a record word;  |
+|                                  | stage 0 takes the one band whose valid is high |
 +----------------------------------+------------------------------------------------+
 | each read-ahead word of the      | a push into it; the staging and result words   |
 | result stream                    | with their own loads, the list port with an    |
