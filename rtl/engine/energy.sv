@@ -43,6 +43,7 @@ module energy
   endfunction
 
   // Dump context, held from one dump to the next
+  logic        context_clk;
   logic [2:0]  context_slot;
   logic        context_first;
   logic        context_bank;
@@ -51,16 +52,21 @@ module energy
   logic        context_last;
   logic [31:0] context_threshold;
 
-  always_ff @(posedge clk) begin
-    if (dump_load) begin
-      context_slot <= dump_slot;
-      context_first <= dump_first;
-      context_bank <= dump_bank;
-      context_apply <= dump_apply;
-      context_stage0 <= dump_stage0;
-      context_last <= dump_last;
-      context_threshold <= dump_threshold;
-    end
+  srch_clock_gate u_context_gate (
+    .clk       (clk),
+    .enable    (dump_load),
+    .scan_en   (scan_en),
+    .gated_clk (context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    context_slot <= dump_slot;
+    context_first <= dump_first;
+    context_bank <= dump_bank;
+    context_apply <= dump_apply;
+    context_stage0 <= dump_stage0;
+    context_last <= dump_last;
+    context_threshold <= dump_threshold;
   end
 
   // Shadow readout, starting the cycle after the shadows capture
@@ -91,6 +97,26 @@ module energy
     end
   end
 
+  // Each pipeline stage takes its own gate and moves only while a
+  // hypothesis enters it, so the stages hold between dumps
+  logic [4:1] stage_clk;
+
+  srch_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (reading),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk[1])
+  );
+
+  for (genvar stage = 2; stage <= 4; stage++) begin : g_stage
+    srch_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (stage_valid[stage-1]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[stage])
+    );
+  end
+
   logic [3:0][11:0]  value;
   logic [63:0][47:0] shadow_padded;
   logic [7:0]        read_address;
@@ -100,9 +126,17 @@ module energy
   assign shadow_padded = 3072'(shadow);
   assign read_address  = slot_base(context_slot) + 8'(read_lane);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     value <= shadow_padded[read_lane];
-    address <= {address[2:1], read_address};
+    address[1] <= read_address;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    address[2] <= address[1];
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    address[3] <= address[2];
   end
 
   // Squares in two stages: x^2 = 4096 h^2 + 128 h l + l^2 with x = 64 h + l,
@@ -126,27 +160,48 @@ module energy
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     for (int index = 0; index < 4; index++) begin
       part_high[index] <= 11'(value_high[index] * value_high[index]);
       part_cross[index] <= 12'(value_high[index] * signed'({1'b0, value_low[index]}));
       part_low[index] <= 12'(value_low[index] * value_low[index]);
     end
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
     square_sum <= part_sum;
   end
 
   // Partial energy, read from the bank while the shadow was read
   logic [1:0][31:0] bank_rdata;
   logic [1:0][31:0] read_data;
+  logic [1:0]       bank_read;
+  logic [1:0]       read_clk;
   logic [31:0]      previous;
   logic [31:0]      energy_sum;
   logic             below;
 
   assign previous = context_first ? 32'd0 : read_data[context_bank];
 
-  always_ff @(posedge clk) begin
-    read_data <= bank_rdata;
+  // A bank's read register loads only behind a read of that bank
+  for (genvar bank = 0; bank < 2; bank++) begin : g_read
+    srch_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (bank_read[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk[bank])
+    );
+
+    always_ff @(posedge read_clk[bank]) begin
+      read_data[bank] <= bank_rdata[bank];
+    end
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
     energy_sum <= 32'(square_sum) + previous;
+  end
+
+  always_ff @(posedge clk) begin
     below <= energy_sum < context_threshold;
   end
 
@@ -236,10 +291,17 @@ module energy
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_tail] <= {!context_bank, context_slot};
-    end
+  logic queue_clk;
+
+  srch_clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (push),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue[queue_tail] <= {!context_bank, context_slot};
   end
 
   assign queue_padded = 32'(queue);
@@ -315,13 +377,25 @@ module energy
     if (!rst_n) begin
       bank_enable <= '0;
       bank_write <= '0;
+      bank_read <= '0;
     end else begin
       bank_enable <= read_here | write_here | drain_here;
       bank_write <= write_here;
+      bank_read <= bank_enable & ~bank_write;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Addresses move only on a cycle that takes a bank
+  logic address_clk;
+
+  srch_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (bank_busy || drain_issue),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       if (write_here[bank]) begin
         bank_address[bank] <= address[3];
@@ -360,8 +434,19 @@ module energy
   logic [3:1][2:0] transfer_slot;
   logic [3:1][5:0] transfer_lane;
   logic            send_energy;
+  logic            transfer_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The transfer pipeline and the port registers share a gate that stays
+  // open from an issue until the port has returned to zero. Closed, every
+  // stage is empty and the port already reads zero, so holding is exact.
+  srch_clock_gate u_transfer_gate (
+    .clk       (clk),
+    .enable    (drain_issue || close_issue || transfer_valid != '0 || pk_valid),
+    .scan_en   (scan_en),
+    .gated_clk (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       transfer_valid <= '0;
     end else begin
@@ -369,7 +454,7 @@ module energy
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge transfer_clk) begin
     transfer_end <= {transfer_end[2:1], close_issue};
     transfer_bank <= {transfer_bank[2:1], drain_bank};
     transfer_slot <= {transfer_slot[2:1], drain_slot};
@@ -378,7 +463,7 @@ module energy
 
   assign send_energy = transfer_valid[3] && !transfer_end[3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       pk_valid <= 1'b0;
       pk_end <= 1'b0;
