@@ -53,15 +53,6 @@ module srch_engine
   logic [63:0] stream_word;
   logic        permit;
   logic        take;
-  logic [14:0] take_state_i;
-  logic        take_pend_i;
-  logic [14:0] take_state_q;
-  logic        take_pend_q;
-  logic [2:0]  take_slot;
-  logic [1:0]  take_coh;
-  logic [2:0]  take_stage;
-  logic        take_last;
-  logic [31:0] take_threshold;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -77,18 +68,12 @@ module srch_engine
 
   always_ff @(posedge clk) begin
     stream_word <= smp_data;
-    take_state_i <= cmd_state_i;
-    take_pend_i <= cmd_pend_i;
-    take_state_q <= cmd_state_q;
-    take_pend_q <= cmd_pend_q;
-    take_slot <= cmd_slot;
-    take_coh <= cmd_coh;
-    take_stage <= cmd_stage;
-    take_last <= cmd_last;
-    take_threshold <= cmd_threshold;
   end
 
-  // Command register, one command ahead of the running pass
+  // Command register, one command ahead of the running pass. It is also
+  // the port register of the command fields, which it takes on cmd_valid,
+  // a cycle before take marks it full.
+  logic        command_clk;
   logic        pass_start;
   logic        command_full;
   logic        command_full_next;
@@ -114,17 +99,26 @@ module srch_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      command_state_i <= take_state_i;
-      command_pend_i <= take_pend_i;
-      command_state_q <= take_state_q;
-      command_pend_q <= take_pend_q;
-      command_slot <= take_slot;
-      command_coh <= take_coh;
-      command_stage <= take_stage;
-      command_last <= take_last;
-      command_threshold <= take_threshold;
+  // A command can arrive only while the register is empty or being freed
+  // by a pass start, so the gate is closed while a command waits
+  srch_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (!command_full || pass_start),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (cmd_valid) begin
+      command_state_i <= cmd_state_i;
+      command_pend_i <= cmd_pend_i;
+      command_state_q <= cmd_state_q;
+      command_pend_q <= cmd_pend_q;
+      command_slot <= cmd_slot;
+      command_coh <= cmd_coh;
+      command_stage <= cmd_stage;
+      command_last <= cmd_last;
+      command_threshold <= cmd_threshold;
     end
   end
 
