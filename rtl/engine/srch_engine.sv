@@ -125,6 +125,7 @@ module srch_engine
   // Pass s starts on stream pair 256 s + LANES / 4 - 1, unless the pass
   // ending there was the chunk's last
   logic [10:0] pair_count;
+  logic        pass_clk;
   logic        pass_active;
   logic [7:0]  pass_cycle;
   logic [2:0]  pass_slot;
@@ -142,23 +143,37 @@ module srch_engine
       pair_count <= '0;
       pass_active <= 1'b0;
       pass_cycle <= '0;
-      pass_slot <= '0;
-      pass_coh <= '0;
-      pass_stage <= '0;
-      pass_last <= 1'b0;
     end else begin
       pair_count <= stream_valid ? pair_count + 11'd1 : 11'd0;
       if (pass_start) begin
         pass_active <= 1'b1;
         pass_cycle <= '0;
-        pass_slot <= command_slot;
-        pass_coh <= command_coh;
-        pass_stage <= command_stage;
-        pass_last <= command_last;
       end else if (pass_active) begin
         pass_active <= pass_cycle != 8'd255;
         pass_cycle <= pass_cycle + 8'd1;
       end
+    end
+  end
+
+  // Pass settings, taken from the command at the start
+  srch_clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (pass_start),
+    .scan_en   (scan_en),
+    .gated_clk (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pass_slot <= '0;
+      pass_coh <= '0;
+      pass_stage <= '0;
+      pass_last <= 1'b0;
+    end else begin
+      pass_slot <= command_slot;
+      pass_coh <= command_coh;
+      pass_stage <= command_stage;
+      pass_last <= command_last;
     end
   end
 
@@ -168,11 +183,9 @@ module srch_engine
   logic [GROUPS-1:0] group_alive;
   logic [GROUPS-1:0] group_mask;
 
-  always_ff @(posedge clk) begin
-    if (pass_start) begin
-      pass_threshold <= command_threshold;
-      group_mask <= command_stage < 3'd2 ? '1 : group_alive;
-    end
+  always_ff @(posedge pass_clk) begin
+    pass_threshold <= command_threshold;
+    group_mask <= command_stage < 3'd2 ? '1 : group_alive;
   end
 
   // Dump timing of the pass cycle that the lanes see next
