@@ -278,12 +278,8 @@ module energy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_head <= '0;
-      queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      if (push) begin
-        queue_tail <= queue_tail == 3'(SLOTS - 1) ? 3'd0 : queue_tail + 3'd1;
-      end
       if (pop) begin
         queue_head <= queue_head == 3'(SLOTS - 1) ? 3'd0 : queue_head + 3'd1;
       end
@@ -291,6 +287,7 @@ module energy
     end
   end
 
+  // Entries and the tail move only on a push
   logic queue_clk;
 
   srch_clock_gate u_queue_gate (
@@ -299,6 +296,14 @@ module energy
     .scan_en   (scan_en),
     .gated_clk (queue_clk)
   );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_tail <= '0;
+    end else begin
+      queue_tail <= queue_tail == 3'(SLOTS - 1) ? 3'd0 : queue_tail + 3'd1;
+    end
+  end
 
   always_ff @(posedge queue_clk) begin
     queue[queue_tail] <= {!context_bank, context_slot};

@@ -192,7 +192,6 @@ module srch_engine
   logic [7:0] interval_mask;
   logic       interval_start;
   logic       interval_end;
-  logic [1:0] restart_bias;
   logic       dump_load;
   logic       dump_first;
   logic       dump_bank;
@@ -213,7 +212,6 @@ module srch_engine
 
   assign interval_start = (pass_cycle & interval_mask) == 8'd0;
   assign interval_end = (pass_cycle & interval_mask) == interval_mask;
-  assign restart_bias = {!pass_coh[1], pass_coh == 2'd0};
   assign dump_load = pass_active && interval_end;
   assign dump_first = pass_stage == 3'd0 && (pass_cycle & ~interval_mask) == 8'd0;
   assign dump_apply = pass_cycle == 8'd255;
@@ -242,6 +240,7 @@ module srch_engine
   logic [GROUPS-1:0][1:0] group_negate_i;
   logic [GROUPS-1:0][1:0] group_negate_q;
   logic [GROUPS-1:0][1:0] group_bias;
+  logic [1:0]             restart_bias;
   logic [GROUPS-1:0]      lane_clk;
   logic [GROUPS-1:0]      shadow_clk;
 
@@ -260,6 +259,13 @@ module srch_engine
     group_swap <= {GROUPS{chip_i ^ chip_q}};
     group_negate_i <= {GROUPS{chip_i}};
     group_negate_q <= {GROUPS{~chip_q}};
+  end
+
+  // The bias is read only on a restart, and no restart falls in the cycle
+  // after a pass start, so the copies load with the pass settings
+  assign restart_bias = {!command_coh[1], command_coh == 2'd0};
+
+  always_ff @(posedge pass_clk) begin
     group_bias <= {GROUPS{restart_bias}};
   end
 
