@@ -53,15 +53,6 @@ module srch_engine
   logic [63:0] stream_word;
   logic        permit;
   logic        take;
-  logic [14:0] take_state_i;
-  logic        take_pend_i;
-  logic [14:0] take_state_q;
-  logic        take_pend_q;
-  logic [2:0]  take_slot;
-  logic [1:0]  take_coh;
-  logic [2:0]  take_stage;
-  logic        take_last;
-  logic [31:0] take_threshold;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -77,18 +68,12 @@ module srch_engine
 
   always_ff @(posedge clk) begin
     stream_word <= smp_data;
-    take_state_i <= cmd_state_i;
-    take_pend_i <= cmd_pend_i;
-    take_state_q <= cmd_state_q;
-    take_pend_q <= cmd_pend_q;
-    take_slot <= cmd_slot;
-    take_coh <= cmd_coh;
-    take_stage <= cmd_stage;
-    take_last <= cmd_last;
-    take_threshold <= cmd_threshold;
   end
 
-  // Command register, one command ahead of the running pass
+  // Command register, one command ahead of the running pass. It is also
+  // the port register of the command fields, which it takes on cmd_valid,
+  // a cycle before take marks it full.
+  logic        command_clk;
   logic        pass_start;
   logic        command_full;
   logic        command_full_next;
@@ -114,23 +99,33 @@ module srch_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      command_state_i <= take_state_i;
-      command_pend_i <= take_pend_i;
-      command_state_q <= take_state_q;
-      command_pend_q <= take_pend_q;
-      command_slot <= take_slot;
-      command_coh <= take_coh;
-      command_stage <= take_stage;
-      command_last <= take_last;
-      command_threshold <= take_threshold;
+  // A command can arrive only while the register is empty or being freed
+  // by a pass start, so the gate is closed while a command waits
+  srch_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (!command_full || pass_start),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (cmd_valid) begin
+      command_state_i <= cmd_state_i;
+      command_pend_i <= cmd_pend_i;
+      command_state_q <= cmd_state_q;
+      command_pend_q <= cmd_pend_q;
+      command_slot <= cmd_slot;
+      command_coh <= cmd_coh;
+      command_stage <= cmd_stage;
+      command_last <= cmd_last;
+      command_threshold <= cmd_threshold;
     end
   end
 
   // Pass s starts on stream pair 256 s + LANES / 4 - 1, unless the pass
   // ending there was the chunk's last
   logic [10:0] pair_count;
+  logic        pass_clk;
   logic        pass_active;
   logic [7:0]  pass_cycle;
   logic [2:0]  pass_slot;
@@ -148,23 +143,37 @@ module srch_engine
       pair_count <= '0;
       pass_active <= 1'b0;
       pass_cycle <= '0;
-      pass_slot <= '0;
-      pass_coh <= '0;
-      pass_stage <= '0;
-      pass_last <= 1'b0;
     end else begin
       pair_count <= stream_valid ? pair_count + 11'd1 : 11'd0;
       if (pass_start) begin
         pass_active <= 1'b1;
         pass_cycle <= '0;
-        pass_slot <= command_slot;
-        pass_coh <= command_coh;
-        pass_stage <= command_stage;
-        pass_last <= command_last;
       end else if (pass_active) begin
         pass_active <= pass_cycle != 8'd255;
         pass_cycle <= pass_cycle + 8'd1;
       end
+    end
+  end
+
+  // Pass settings, taken from the command at the start
+  srch_clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (pass_start),
+    .scan_en   (scan_en),
+    .gated_clk (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pass_slot <= '0;
+      pass_coh <= '0;
+      pass_stage <= '0;
+      pass_last <= 1'b0;
+    end else begin
+      pass_slot <= command_slot;
+      pass_coh <= command_coh;
+      pass_stage <= command_stage;
+      pass_last <= command_last;
     end
   end
 
@@ -174,18 +183,15 @@ module srch_engine
   logic [GROUPS-1:0] group_alive;
   logic [GROUPS-1:0] group_mask;
 
-  always_ff @(posedge clk) begin
-    if (pass_start) begin
-      pass_threshold <= command_threshold;
-      group_mask <= command_stage < 3'd2 ? '1 : group_alive;
-    end
+  always_ff @(posedge pass_clk) begin
+    pass_threshold <= command_threshold;
+    group_mask <= command_stage < 3'd2 ? '1 : group_alive;
   end
 
   // Dump timing of the pass cycle that the lanes see next
   logic [7:0] interval_mask;
   logic       interval_start;
   logic       interval_end;
-  logic [1:0] restart_bias;
   logic       dump_load;
   logic       dump_first;
   logic       dump_bank;
@@ -206,7 +212,6 @@ module srch_engine
 
   assign interval_start = (pass_cycle & interval_mask) == 8'd0;
   assign interval_end = (pass_cycle & interval_mask) == interval_mask;
-  assign restart_bias = {!pass_coh[1], pass_coh == 2'd0};
   assign dump_load = pass_active && interval_end;
   assign dump_first = pass_stage == 3'd0 && (pass_cycle & ~interval_mask) == 8'd0;
   assign dump_apply = pass_cycle == 8'd255;
@@ -235,6 +240,7 @@ module srch_engine
   logic [GROUPS-1:0][1:0] group_negate_i;
   logic [GROUPS-1:0][1:0] group_negate_q;
   logic [GROUPS-1:0][1:0] group_bias;
+  logic [1:0]             restart_bias;
   logic [GROUPS-1:0]      lane_clk;
   logic [GROUPS-1:0]      shadow_clk;
 
@@ -253,6 +259,13 @@ module srch_engine
     group_swap <= {GROUPS{chip_i ^ chip_q}};
     group_negate_i <= {GROUPS{chip_i}};
     group_negate_q <= {GROUPS{~chip_q}};
+  end
+
+  // The bias is read only on a restart, and no restart falls in the cycle
+  // after a pass start, so the copies load with the pass settings
+  assign restart_bias = {!command_coh[1], command_coh == 2'd0};
+
+  always_ff @(posedge pass_clk) begin
     group_bias <= {GROUPS{restart_bias}};
   end
 
