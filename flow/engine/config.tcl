@@ -2,9 +2,11 @@
 
 ## Floorplan
 
-# Cells, scan twins and macros at this share of the core
-set core_utilization 0.62
-set aspect_ratio 1.6
+# Core frozen with the RTL, which then held cells, scan twins and macros at
+# 62% (1.6:1); a later netlist may fill at most this share of it
+set core_width 1146.72
+set core_height 718.20
+set core_utilization_max 0.63
 set core_margin_x 4.8
 set core_margin_y 7.56
 set site CoreSite

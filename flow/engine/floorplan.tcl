@@ -11,10 +11,12 @@ read_sdc $::env(SDC_FILE)
 
 # Outline
 #
-# The core holds the cells and both banks at the set utilization, with the
-# width over the height at the set aspect ratio. Flip-flops count at the area
-# of their scan twins, which replace them in the next step. Both sides are
-# snapped up to whole sites and rows.
+# The core is the one frozen with the RTL, 1,146.72 x 718.20 um, which held
+# the cells and both banks at the set utilization then. Later RTL keeps it,
+# because the top's floorplan, its bank gaps and every copy's pins are
+# built around it. The utilization that the netlist gives in it is
+# reported. Flip-flops count at the area of their scan twins, which replace
+# them in the next step.
 set cell_area 0.0
 set macro_area 0.0
 set synth_area 0.0
@@ -31,14 +33,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "outline: cells %.0f um2 with their scan twins, macros %.0f um2 (netlist as synthesized %.0f um2)" \
   $cell_area $macro_area $synth_area]
-puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% of the core" $core_width $core_height \
+  $die_width $die_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+if {($cell_area + $macro_area) / ($core_width * $core_height) > $core_utilization_max} {
+  error "floorplan: the netlist fills more than $core_utilization_max of the frozen core"
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
