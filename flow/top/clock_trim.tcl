@@ -10,8 +10,8 @@
 #   before the clock's latest flip-flop gets one buffer after its driver,
 #   which delays its flip-flops by about one leaf stage;
 # - axi_clk's root chain loses or gains as many buffers as the distance
-#   between its registers' mean arrival and the middle of their partners'
-#   arrivals holds whole steps.
+#   between the middles of its registers' arrivals and of their partners'
+#   holds whole steps, which sets the worst pair's skew lowest.
 # Both only add delay to early branches or take it from a late root, so no
 # register moves beyond the range that its clock already spans.
 
@@ -74,21 +74,45 @@ proc report_trim {} {
   set core_times [arrivals $core_crossing]
   set axi_times [arrivals $axi_crossing]
   set middle [expr {([lindex $core_times 0] + [lindex $core_times end]) / 2}]
-  set axi_mean [expr {[tcl::mathop::+ {*}$axi_times] / [llength $axi_times]}]
-  puts [format "link: core partners %.3f to %.3f ns, middle %.3f; axi_clk %.3f to %.3f ns, mean %.3f" \
+  set axi_middle [expr {([lindex $axi_times 0] + [lindex $axi_times end]) / 2}]
+  puts [format "link: core partners %.3f to %.3f ns, middle %.3f; axi_clk %.3f to %.3f ns, middle %.3f" \
     [lindex $core_times 0] [lindex $core_times end] $middle \
-    [lindex $axi_times 0] [lindex $axi_times end] $axi_mean]
-  return [expr {$axi_mean - $middle}]
+    [lindex $axi_times 0] [lindex $axi_times end] $axi_middle]
+  return [expr {$axi_middle - $middle}]
 }
 
-# One buffer after the driver of each early leaf of a clock; returns the count
-proc lift_early_leaves {clock bound buffer_cell} {
+# One buffer after the driver of each early leaf of a clock; returns the count.
+# A leaf that holds a partner of axi_clk's registers across the link is
+# early already when it ends link_bound before the middle of axi_clk's
+# arrivals there, since the link's bound is tighter than the clock's.
+proc lift_early_leaves {clock bound buffer_cell link_bound} {
   set leaves [leaf_nets $clock]
   set last [lindex [clock_spread $clock] 1]
+  lassign [link_crossing_pins] axi_crossing core_crossing
+  set axi_times [arrivals $axi_crossing]
+  set axi_middle [expr {([lindex $axi_times 0] + [lindex $axi_times end]) / 2}]
+  set partners [dict create]
+  foreach pin $core_crossing {
+    dict set partners [get_full_name $pin] 1
+  }
   set lifted 0
+  set link_lifted 0
   dict for {net pins} $leaves {
-    if {[lindex [arrivals $pins] end] >= $last - $bound} {
+    set end [lindex [arrivals $pins] end]
+    set link_early 0
+    if {$end < $axi_middle - $link_bound} {
+      foreach pin $pins {
+        if {[dict exists $partners [get_full_name $pin]]} {
+          set link_early 1
+          break
+        }
+      }
+    }
+    if {$end >= $last - $bound && !$link_early} {
       continue
+    }
+    if {$end >= $last - $bound} {
+      incr link_lifted
     }
     set x 0.0
     set y 0.0
@@ -103,8 +127,8 @@ proc lift_early_leaves {clock bound buffer_cell} {
       -buffer_name clock_trim_buffer -net_name clock_trim_net
     incr lifted
   }
-  puts [format "clock trim: %d of %d %s leaf nets end before %.3f ns and get a buffer" \
-    $lifted [dict size $leaves] $clock [expr {$last - $bound}]]
+  puts [format "clock trim: %d of %d %s leaf nets end before %.3f ns, or before %.3f ns with a link partner (%d), and get a buffer" \
+    $lifted [dict size $leaves] $clock [expr {$last - $bound}] [expr {$axi_middle - $link_bound}] $link_lifted]
   return $lifted
 }
 

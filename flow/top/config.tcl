@@ -184,9 +184,12 @@ set axi_root_buffers_max 32
 
 # Clock trim on the routed top's extraction: a core_clk leaf whose
 # flip-flops all come more than the bound before the clock's latest gets
-# one buffer, axi_clk's root chain may change by this many buffers, and hold
+# one buffer, and so does one with a partner of the AXI registers that
+# comes more than the link bound before their middle (half the link's
+# 0.15 ns); axi_clk's root chain may change by this many buffers, and hold
 # is repaired where the trim leaves it under its margin
 set clock_trim_bound 0.25
+set clock_trim_link_bound 0.075
 set clock_trim_buffer sg13g2_buf_4
 set clock_trim_root_changes 4
 set trim_hold_margin 0.03

@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 extract_corners $::env(PLATFORM_DIR)/rcx_patterns.rules $build_dir/5_2_trim_before
 read_corner_spefs $build_dir/5_2_trim_before
 report_to 5_2_trim_before {
-  set offset [report_trim]
+  report_trim
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
@@ -31,10 +31,22 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set snapshot [take_snapshot]
 global_route -start_incremental
-set lifted [lift_early_leaves core_clk $clock_trim_bound $clock_trim_buffer]
-set root_change [trim_axi_root $offset $axi_root_step $axi_root_buffer $clock_trim_root_changes]
+set lifted [lift_early_leaves core_clk $clock_trim_bound $clock_trim_buffer $clock_trim_link_bound]
 set rerouted [route_changed $snapshot $signal_layers $reports_dir/5_2_trim_markers.rpt]
-set changes [list "trim: [changed_cells $snapshot]"]
+set changes [list "lift: [changed_cells $snapshot]"]
+
+# The lift moves axi_clk's core partners later too, so the root chain is
+# judged on a new extraction after it
+extract_corners $::env(PLATFORM_DIR)/rcx_patterns.rules $build_dir/5_2_trim_lift
+read_corner_spefs $build_dir/5_2_trim_lift
+report_to 5_2_trim_lift {
+  set offset [report_trim]
+}
+set snapshot [take_snapshot]
+global_route -start_incremental
+set root_change [trim_axi_root $offset $axi_root_step $axi_root_buffer $clock_trim_root_changes]
+lappend rerouted {*}[route_changed $snapshot $signal_layers $reports_dir/5_2_trim_markers.rpt]
+lappend changes "root: [changed_cells $snapshot]"
 
 # Antennas of the nets routed again
 set antenna_nets [check_antennas -report_file $reports_dir/5_2_trim_antennas.rpt]
