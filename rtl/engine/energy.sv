@@ -499,6 +499,10 @@ module energy
   queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     push |-> queue_count < 4'(SLOTS) || pop);
 
+  // The gated port registers still read 0 between transfers
+  idle_port_zero : assert property (@(posedge clk) disable iff (!rst_n)
+    !pk_valid |-> !pk_end && pk_slot == '0 && pk_index == '0 && pk_energy == '0);
+
   one_turn_a_slot : assert property (@(posedge clk) disable iff (!rst_n)
     !(threshold_turn && drain_turn && context_slot == drain_slot));
 
