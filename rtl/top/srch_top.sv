@@ -399,6 +399,7 @@ module srch_top
   xbar u_xbar (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .rotation          (rotation),
     .stream_start      (stream_start),
     .stream_pair       (stream_pair),

@@ -9,6 +9,7 @@ module xbar
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   output logic [1:0] rotation,
 
@@ -187,20 +188,48 @@ module xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENGINES; e++) begin
-      if (cmd_valid[e]) begin
-        eng_cmd_state_i[e]   <= cmd_state_i;
-        eng_cmd_pend_i[e]    <= cmd_pend_i;
-        eng_cmd_state_q[e]   <= cmd_state_q;
-        eng_cmd_pend_q[e]    <= cmd_pend_q;
-        eng_cmd_slot[e]      <= cmd_slot;
-        eng_cmd_coh[e]       <= cmd_coh;
-        eng_cmd_stage[e]     <= cmd_stage;
-        eng_cmd_last[e]      <= cmd_last;
-        eng_cmd_threshold[e] <= cmd_threshold;
-      end
+  // Each engine's command registers load only with its command
+  for (genvar e = 0; e < ENGINES; e++) begin : g_command
+    logic command_clk;
+
+    srch_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (cmd_valid[e]),
+      .scan_en   (scan_en),
+      .gated_clk (command_clk)
+    );
+
+    logic [14:0] state_i;
+    logic        pend_i;
+    logic [14:0] state_q;
+    logic        pend_q;
+    logic [2:0]  slot;
+    logic [1:0]  coh;
+    logic [2:0]  stage;
+    logic        last;
+    logic [31:0] threshold;
+
+    always_ff @(posedge command_clk) begin
+      state_i   <= cmd_state_i;
+      pend_i    <= cmd_pend_i;
+      state_q   <= cmd_state_q;
+      pend_q    <= cmd_pend_q;
+      slot      <= cmd_slot;
+      coh       <= cmd_coh;
+      stage     <= cmd_stage;
+      last      <= cmd_last;
+      threshold <= cmd_threshold;
     end
+
+    assign eng_cmd_state_i[e]   = state_i;
+    assign eng_cmd_pend_i[e]    = pend_i;
+    assign eng_cmd_state_q[e]   = state_q;
+    assign eng_cmd_pend_q[e]    = pend_q;
+    assign eng_cmd_slot[e]      = slot;
+    assign eng_cmd_coh[e]       = coh;
+    assign eng_cmd_stage[e]     = stage;
+    assign eng_cmd_last[e]      = last;
+    assign eng_cmd_threshold[e] = threshold;
   end
 
   // Survivor band registers
@@ -214,11 +243,34 @@ module xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    pk_end    <= eng_pk_end;
-    pk_slot   <= eng_pk_slot;
-    pk_index  <= eng_pk_index;
-    pk_energy <= eng_pk_energy;
+  // peak_sort reads a survivor's fields only with its valid, so they load
+  // only with the engine's valid
+  for (genvar e = 0; e < ENGINES; e++) begin : g_survivor
+    logic survivor_clk;
+
+    srch_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (eng_pk_valid[e]),
+      .scan_en   (scan_en),
+      .gated_clk (survivor_clk)
+    );
+
+    logic        last;
+    logic [2:0]  slot;
+    logic [5:0]  index;
+    logic [31:0] energy;
+
+    always_ff @(posedge survivor_clk) begin
+      last   <= eng_pk_end[e];
+      slot   <= eng_pk_slot[e];
+      index  <= eng_pk_index[e];
+      energy <= eng_pk_energy[e];
+    end
+
+    assign pk_end[e]    = last;
+    assign pk_slot[e]   = slot;
+    assign pk_index[e]  = index;
+    assign pk_energy[e] = energy;
   end
 
 `ifndef SYNTHESIS
