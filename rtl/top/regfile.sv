@@ -10,6 +10,7 @@ module regfile
   input  logic        clk,
   input  logic        rst_n,
   input  logic        sync_rst_n,
+  input  logic        scan_en,
 
   // Link from axi_slave
   input  logic        link_req,
@@ -92,6 +93,10 @@ module regfile
   logic [7:0][31:0] stage_threshold_n;
   logic [31:0] passes;
   logic [31:0] pass_cycles;
+  logic [7:0]  passes_byte;
+  logic [23:0] passes_high;
+  logic [7:0]  pass_cycles_byte;
+  logic [23:0] pass_cycles_high;
   logic [2:0]  active_count;
   logic [2:0]  end_count;
   logic [23:0] passes_upper;
@@ -130,7 +135,6 @@ module regfile
       table_issued <= 1'b0;
       table_data   <= 1'b0;
       link_ack     <= 1'b0;
-      link_rdata   <= '0;
       link_up      <= 1'b0;
     end else begin
       link_up   <= 1'b1;
@@ -139,16 +143,12 @@ module regfile
         armed <= 1'b1;
       end
       if (axi_read_pipe[2] && state == LINK_TABLE) begin
-        link_rdata <= tbl_rdata;
         table_data <= 1'b1;
       end
       case (state)
         LINK_IDLE: begin
           // A new request is seen first in the cycle after its axi_clk edge
           mid_cycle <= 1'b0;
-          if (reg_read) begin
-            link_rdata <= read_value;
-          end
           if (start) begin
             if (!table_access || (link_write && table_go)) begin
               link_ack <= 1'b1;
@@ -185,32 +185,84 @@ module regfile
     end
   end
 
+  // Link read data, loaded by a register read or a table read and by the clear
+  logic link_data_clk;
+
+  srch_clock_gate u_link_data_gate (
+    .clk       (clk),
+    .enable    (!sync_rst_n || reg_read || (axi_read_pipe[2] && state == LINK_TABLE)),
+    .scan_en   (scan_en),
+    .gated_clk (link_data_clk)
+  );
+
+  always_ff @(posedge link_data_clk) begin
+    if (!sync_rst_n) begin
+      link_rdata <= '0;
+    end else if (reg_read) begin
+      link_rdata <= read_value;
+    end else begin
+      link_rdata <= tbl_rdata;
+    end
+  end
+
   // Set-table port
+  logic [3:0] tbl_wstrb;
+  logic       tbl_request_clk;
+  logic       tbl_read_clk;
+
   always_ff @(posedge clk) begin
     if (!sync_rst_n) begin
       tbl_enable      <= 1'b0;
       tbl_write       <= 1'b0;
-      tbl_addr_q      <= '0;
-      tbl_wdata       <= '0;
-      tbl_wmask       <= '0;
       axi_read_pipe   <= '0;
       sched_read_pipe <= '0;
       tbl_rvalid      <= 1'b0;
-      tbl_rdata       <= '0;
     end else begin
       tbl_enable <= tbl_req || table_go;
       tbl_write  <= !tbl_req && table_go && link_write;
-      if (tbl_req) begin
-        tbl_addr_q <= tbl_addr;
-      end else if (table_go) begin
-        tbl_addr_q <= link_addr[7:0];
-        tbl_wdata  <= link_wdata;
-        tbl_wmask  <= byte_mask;
-      end
       axi_read_pipe   <= {axi_read_pipe[1:0], !tbl_req && table_go && !link_write};
       sched_read_pipe <= {sched_read_pipe[0], tbl_req};
       tbl_rvalid      <= sched_read_pipe[1];
-      // Taken every cycle: the macro holds its output until the next read
+    end
+  end
+
+  // Address and write word, only with an access
+  srch_clock_gate u_tbl_request_gate (
+    .clk       (clk),
+    .enable    (!sync_rst_n || tbl_req || table_go),
+    .scan_en   (scan_en),
+    .gated_clk (tbl_request_clk)
+  );
+
+  always_ff @(posedge tbl_request_clk) begin
+    if (!sync_rst_n) begin
+      tbl_addr_q <= '0;
+      tbl_wdata  <= '0;
+      tbl_wstrb  <= '0;
+    end else if (tbl_req) begin
+      tbl_addr_q <= tbl_addr;
+    end else begin
+      tbl_addr_q <= link_addr[7:0];
+      tbl_wdata  <= link_wdata;
+      tbl_wstrb  <= link_wstrb;
+    end
+  end
+
+  assign tbl_wmask = {{8{tbl_wstrb[3]}}, {8{tbl_wstrb[2]}}, {8{tbl_wstrb[1]}}, {8{tbl_wstrb[0]}}};
+
+  // The macro holds its output until the next read, so the read data is
+  // taken only in the cycle that a read's word appears
+  srch_clock_gate u_tbl_read_gate (
+    .clk       (clk),
+    .enable    (!sync_rst_n || sched_read_pipe[1] || axi_read_pipe[1]),
+    .scan_en   (scan_en),
+    .gated_clk (tbl_read_clk)
+  );
+
+  always_ff @(posedge tbl_read_clk) begin
+    if (!sync_rst_n) begin
+      tbl_rdata <= '0;
+    end else begin
       tbl_rdata <= tbl_rdata_raw;
     end
   end
@@ -237,18 +289,38 @@ module regfile
     end
   end
 
+  // One gate per threshold register, opened by its write
   for (genvar s = 0; s < STAGES; s++) begin : g_threshold
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic threshold_a_clk;
+    logic threshold_n_clk;
+
+    srch_clock_gate u_gate_a (
+      .clk       (clk),
+      .enable    (reg_write && link_addr == ADDR_THR_A + 10'(s)),
+      .scan_en   (scan_en),
+      .gated_clk (threshold_a_clk)
+    );
+
+    srch_clock_gate u_gate_n (
+      .clk       (clk),
+      .enable    (reg_write && link_addr == ADDR_THR_N + 10'(s)),
+      .scan_en   (scan_en),
+      .gated_clk (threshold_n_clk)
+    );
+
+    always_ff @(posedge threshold_a_clk or negedge rst_n) begin
       if (!rst_n) begin
         threshold_a[s] <= '0;
+      end else begin
+        threshold_a[s] <= (threshold_a[s] & ~byte_mask) | (link_wdata & byte_mask);
+      end
+    end
+
+    always_ff @(posedge threshold_n_clk or negedge rst_n) begin
+      if (!rst_n) begin
         threshold_n[s] <= '0;
       end else begin
-        if (reg_write && link_addr == ADDR_THR_A + 10'(s)) begin
-          threshold_a[s] <= (threshold_a[s] & ~byte_mask) | (link_wdata & byte_mask);
-        end
-        if (reg_write && link_addr == ADDR_THR_N + 10'(s)) begin
-          threshold_n[s] <= (threshold_n[s] & ~byte_mask) | (link_wdata & byte_mask);
-        end
+        threshold_n[s] <= (threshold_n[s] & ~byte_mask) | (link_wdata & byte_mask);
       end
     end
   end
@@ -274,27 +346,89 @@ module regfile
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_count      <= '0;
-      end_count         <= '0;
-      passes            <= '0;
-      pass_cycles       <= '0;
-      passes_upper      <= 24'd1;
-      pass_cycles_upper <= 24'd1;
+      active_count     <= '0;
+      end_count        <= '0;
+      pass_cycles_byte <= '0;
     end else begin
-      active_count      <= 3'($countones(pass_active));
-      end_count         <= 3'($countones(pass_end));
-      passes_upper      <= passes[31:8] + 1'b1;
-      pass_cycles_upper <= pass_cycles[31:8] + 1'b1;
-      passes[7:0]       <= passes_low[7:0];
-      pass_cycles[7:0]  <= pass_cycles_low[7:0];
+      active_count     <= 3'($countones(pass_active));
+      end_count        <= 3'($countones(pass_end));
+      pass_cycles_byte <= pass_cycles_low[7:0];
+    end
+  end
+
+  // The upper parts and their increments move only at a carry, and the
+  // increment in the cycle after it
+  logic passes_clk;
+  logic passes_upper_clk;
+  logic passes_carried;
+  logic pass_cycles_upper_clk;
+  logic pass_cycles_carried;
+
+  srch_clock_gate u_passes_gate (
+    .clk       (clk),
+    .enable    (end_count != '0),
+    .scan_en   (scan_en),
+    .gated_clk (passes_clk)
+  );
+
+  srch_clock_gate u_passes_upper_gate (
+    .clk       (clk),
+    .enable    (passes_low[8] || passes_carried),
+    .scan_en   (scan_en),
+    .gated_clk (passes_upper_clk)
+  );
+
+  srch_clock_gate u_pass_cycles_upper_gate (
+    .clk       (clk),
+    .enable    (pass_cycles_low[8] || pass_cycles_carried),
+    .scan_en   (scan_en),
+    .gated_clk (pass_cycles_upper_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passes_carried      <= 1'b0;
+      pass_cycles_carried <= 1'b0;
+    end else begin
+      passes_carried      <= passes_low[8];
+      pass_cycles_carried <= pass_cycles_low[8];
+    end
+  end
+
+  always_ff @(posedge passes_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passes_byte <= '0;
+    end else begin
+      passes_byte <= passes_low[7:0];
+    end
+  end
+
+  always_ff @(posedge passes_upper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passes_upper <= 24'd1;
+      passes_high  <= '0;
+    end else begin
+      passes_upper <= passes_high + 1'b1;
       if (passes_low[8]) begin
-        passes[31:8] <= passes_upper;
-      end
-      if (pass_cycles_low[8]) begin
-        pass_cycles[31:8] <= pass_cycles_upper;
+        passes_high <= passes_upper;
       end
     end
   end
+
+  always_ff @(posedge pass_cycles_upper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_cycles_upper <= 24'd1;
+      pass_cycles_high  <= '0;
+    end else begin
+      pass_cycles_upper <= pass_cycles_high + 1'b1;
+      if (pass_cycles_low[8]) begin
+        pass_cycles_high <= pass_cycles_upper;
+      end
+    end
+  end
+
+  assign passes      = {passes_high, passes_byte};
+  assign pass_cycles = {pass_cycles_high, pass_cycles_byte};
 
   // Register reads
   always_comb begin

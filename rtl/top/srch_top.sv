@@ -623,6 +623,7 @@ module srch_top
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .sync_rst_n      (core_clear_n),
+    .scan_en         (scan_en),
     .link_req        (link_req),
     .link_write      (link_write),
     .link_addr       (link_addr),
