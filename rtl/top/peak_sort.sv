@@ -11,6 +11,7 @@ module peak_sort
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Windows and deals from the scheduler
   input  logic        win_open,
@@ -95,13 +96,32 @@ module peak_sort
     end
   end
 
+  // Stage registers load only with a transfer
+  logic s0_clk;
+  logic s1_clk;
+  logic s2_clk;
+  logic s3_clk;
+
+  srch_clock_gate u_s0_gate (
+    .clk       (clk),
+    .enable    (|pk_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s0_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s0_valid  <= 1'b0;
+      s0_valid <= 1'b0;
+    end else begin
+      s0_valid <= |pk_valid;
+    end
+  end
+
+  always_ff @(posedge s0_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s0_engine <= '0;
       s0_item   <= '0;
     end else begin
-      s0_valid  <= |pk_valid;
       s0_engine <= arrival_engine;
       s0_item   <= arrival;
     end
@@ -115,12 +135,21 @@ module peak_sort
   logic [4:0] map_chunk [ENGINES][SLOTS];
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_map_engine
+    logic map_clk;
+
+    srch_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (deal && deal_engine == 2'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (map_clk)
+    );
+
     for (genvar s = 0; s < SLOTS; s++) begin : g_map_slot
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge map_clk or negedge rst_n) begin
         if (!rst_n) begin
           map_tag[e][s]   <= 1'b0;
           map_chunk[e][s] <= '0;
-        end else if (deal && deal_engine == 2'(e) && deal_slot == 3'(s)) begin
+        end else if (deal_slot == 3'(s)) begin
           map_tag[e][s]   <= deal_tag;
           map_chunk[e][s] <= deal_chunk;
         end
@@ -151,26 +180,40 @@ module peak_sort
     end
   end
 
+  srch_clock_gate u_s1_gate (
+    .clk       (clk),
+    .enable    (s0_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s1_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid    <= 1'b0;
+      s1_valid  <= 1'b0;
+      slot_free <= 1'b0;
+    end else begin
+      s1_valid  <= s0_valid;
+      // The slot is looked up above in this cycle, so it can be dealt again
+      slot_free <= s0_valid && s0_item.last;
+    end
+  end
+
+  // The scheduler reads the freed slot only with slot_free
+  always_ff @(posedge s1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s1_last     <= 1'b0;
       s1_tag      <= 1'b0;
       s1_chunk    <= '0;
       s1_lane     <= '0;
       s1_energy   <= '0;
-      slot_free   <= 1'b0;
       free_engine <= '0;
       free_slot   <= '0;
     end else begin
-      s1_valid  <= s0_valid;
-      s1_last   <= s0_item.last;
-      s1_tag    <= lookup_tag;
-      s1_chunk  <= lookup_chunk;
-      s1_lane   <= s0_item.lane;
-      s1_energy <= s0_item.energy;
-      // The slot is looked up above in this cycle, so it can be dealt again
-      slot_free   <= s0_valid && s0_item.last;
+      s1_last     <= s0_item.last;
+      s1_tag      <= lookup_tag;
+      s1_chunk    <= lookup_chunk;
+      s1_lane     <= s0_item.lane;
+      s1_energy   <= s0_item.energy;
       free_engine <= s0_engine;
       free_slot   <= s0_item.slot;
     end
@@ -183,15 +226,28 @@ module peak_sort
   logic [11:0] s2_hyp;
   logic [31:0] s2_energy;
 
+  srch_clock_gate u_s2_gate (
+    .clk       (clk),
+    .enable    (s1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s2_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_valid  <= 1'b0;
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge s2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s2_last   <= 1'b0;
       s2_tag    <= 1'b0;
       s2_hyp    <= '0;
       s2_energy <= '0;
     end else begin
-      s2_valid  <= s1_valid;
       s2_last   <= s1_last;
       s2_tag    <= s1_tag;
       s2_hyp    <= 12'(s1_chunk) * 12'(LANES) + 12'(s1_lane);
@@ -260,16 +316,29 @@ module peak_sort
     end
   end
 
+  srch_clock_gate u_s3_gate (
+    .clk       (clk),
+    .enable    (s2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s3_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s3_valid  <= 1'b0;
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge s3_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s3_last   <= 1'b0;
       s3_tag    <= 1'b0;
       s3_hyp    <= '0;
       s3_energy <= '0;
       s3_ahead  <= '0;
     end else begin
-      s3_valid  <= s2_valid;
       s3_last   <= s2_last;
       s3_tag    <= s2_tag;
       s3_hyp    <= s2_hyp;
@@ -303,6 +372,30 @@ module peak_sort
   assign record_done  = rec_state == REC_SEND && rec_accept && rec_rank == rec_count && !discard;
   assign next_rank    = rec_rank + 1'b1;
 
+  // Record words load only at a start or an accepted word that is not the last
+  logic rec_load;
+  logic rec_data_clk;
+
+  assign rec_load = (rec_state == REC_IDLE) ? rec_start : (!discard && rec_accept && rec_rank != rec_count);
+
+  srch_clock_gate u_record_gate (
+    .clk       (clk),
+    .enable    (rec_load),
+    .scan_en   (scan_en),
+    .gated_clk (rec_data_clk)
+  );
+
+  always_ff @(posedge rec_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_data <= '0;
+    end else if (rec_state == REC_IDLE) begin
+      rec_data <= {1'b1, oldest_peaks, entry[oldest], seq[oldest], 36'd0};
+    end else begin
+      rec_data <= {1'b0, rec_rank, entry[rec_tag], 8'd0, peak_hyp[rec_tag][rec_rank[1:0]],
+                   peak_energy[rec_tag][rec_rank[1:0]]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_state  <= REC_IDLE;
@@ -310,7 +403,6 @@ module peak_sort
       rec_rank   <= '0;
       rec_count  <= '0;
       rec_valid  <= 1'b0;
-      rec_data   <= '0;
       rec_commit <= 1'b0;
       rec_abort  <= 1'b0;
     end else begin
@@ -324,7 +416,6 @@ module peak_sort
             rec_rank  <= '0;
             rec_count <= oldest_peaks;
             rec_valid <= 1'b1;
-            rec_data  <= {1'b1, oldest_peaks, entry[oldest], seq[oldest], 36'd0};
           end
         end
         default: begin
@@ -340,8 +431,6 @@ module peak_sort
               rec_commit <= 1'b1;
             end else begin
               rec_rank <= next_rank;
-              rec_data <= {1'b0, rec_rank, entry[rec_tag], 8'd0, peak_hyp[rec_tag][rec_rank[1:0]],
-                           peak_energy[rec_tag][rec_rank[1:0]]};
             end
           end
         end
@@ -382,20 +471,13 @@ module peak_sort
       oldest         <= 1'b0;
       win_closed     <= 1'b0;
       closed_tag     <= 1'b0;
-      windows_closed <= '0;
       for (int t = 0; t < 2; t++) begin
-        entry[t]  <= '0;
-        seq[t]    <= '0;
-        chunks[t] <= '0;
         dealt[t]  <= '0;
         ended[t]  <= '0;
       end
     end else begin
       win_closed <= close;
       closed_tag <= close_tag;
-      if (record_done) begin
-        windows_closed <= windows_closed + 1'b1;
-      end
       if (!open_next[oldest] && open_next[!oldest]) begin
         oldest <= !oldest;
       end
@@ -415,9 +497,6 @@ module peak_sort
         if (win_open && win_tag == 1'(t)) begin
           open[t]    <= 1'b1;
           dropped[t] <= 1'b0;
-          entry[t]   <= win_entry;
-          seq[t]     <= win_seq;
-          chunks[t]  <= win_chunks;
           dealt[t]   <= (deal && deal_tag == 1'(t)) ? 5'd1 : 5'd0;
           ended[t]   <= '0;
         end
@@ -425,9 +504,49 @@ module peak_sort
     end
   end
 
+  // Count of records written
+  logic count_clk;
+
+  srch_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (record_done),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      windows_closed <= '0;
+    end else begin
+      windows_closed <= windows_closed + 1'b1;
+    end
+  end
+
   // Stage 4: insert
+  // One gate a window, for its opening and its inserts
   for (genvar t = 0; t < 2; t++) begin : g_peaks
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic window_clk;
+
+    srch_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    ((win_open && win_tag == 1'(t)) || (s3_insert && s3_tag == 1'(t))),
+      .scan_en   (scan_en),
+      .gated_clk (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry[t]  <= '0;
+        seq[t]    <= '0;
+        chunks[t] <= '0;
+      end else if (win_open && win_tag == 1'(t)) begin
+        entry[t]  <= win_entry;
+        seq[t]    <= win_seq;
+        chunks[t] <= win_chunks;
+      end
+    end
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
       if (!rst_n) begin
         peak_valid[t] <= '0;
         for (int i = 0; i < PEAKS; i++) begin
@@ -436,7 +555,7 @@ module peak_sort
         end
       end else if (win_open && win_tag == 1'(t)) begin
         peak_valid[t] <= '0;
-      end else if (s3_insert && s3_tag == 1'(t)) begin
+      end else begin
         for (int i = 0; i < PEAKS; i++) begin
           if (s3_ahead[i]) begin
             if (i == 0 || !s3_ahead[i == 0 ? 0 : i - 1]) begin

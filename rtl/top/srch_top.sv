@@ -688,6 +688,7 @@ module srch_top
   peak_sort u_peak_sort (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .win_open       (win_open),
     .win_tag        (win_tag),
     .win_entry      (win_entry),
