@@ -7,6 +7,7 @@
 module res_stream (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Result stream
   output logic [63:0] res_data,
@@ -84,27 +85,66 @@ module res_stream (
   assign load_out = (ahead_count != '0) && (!res_valid || res_ready);
 
   // List port, a read first
+  logic list_clk;
+  logic list_unmasked;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      list_enable <= 1'b0;
-      list_write  <= 1'b0;
-      list_addr   <= '0;
-      list_wdata  <= '0;
-      list_wmask  <= '0;
+      list_enable   <= 1'b0;
+      list_write    <= 1'b0;
+      list_unmasked <= 1'b0;
     end else begin
-      list_enable <= read_go || write_go;
-      list_write  <= write_go;
-      list_wmask  <= '1;
-      if (read_go) begin
-        list_addr <= {read_ptr[6:0], read_half};
-      end else if (write_go) begin
-        list_addr  <= {stage_word, stage_half};
-        list_wdata <= stage_half ? stage_data[63:32] : stage_data[31:0];
-      end
+      list_enable   <= read_go || write_go;
+      list_write    <= write_go;
+      list_unmasked <= 1'b1;
+    end
+  end
+
+  // Every write takes the whole word, so one flop stands for the mask
+  assign list_wmask = {32{list_unmasked}};
+
+  srch_clock_gate u_list_gate (
+    .clk       (clk),
+    .enable    (read_go || write_go),
+    .scan_en   (scan_en),
+    .gated_clk (list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_addr  <= '0;
+      list_wdata <= '0;
+    end else if (read_go) begin
+      list_addr <= {read_ptr[6:0], read_half};
+    end else begin
+      list_addr  <= {stage_word, stage_half};
+      list_wdata <= stage_half ? stage_data[63:32] : stage_data[31:0];
     end
   end
 
   // Write side
+  logic stage_load;
+  logic stage_clk;
+
+  assign stage_load = rec_valid && rec_ready && !(rec_abort && !commit_pending);
+
+  srch_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (stage_load),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_word <= '0;
+      stage_data <= '0;
+    end else begin
+      stage_word <= write_ptr[6:0];
+      stage_data <= rec_data;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr      <= '0;
@@ -112,8 +152,6 @@ module res_stream (
       commit_pending <= 1'b0;
       stage_valid    <= 1'b0;
       stage_half     <= 1'b0;
-      stage_word     <= '0;
-      stage_data     <= '0;
     end else begin
       if (rec_abort && !commit_pending) begin
         // Nothing of a withdrawn record was readable. While a commit is still
@@ -124,8 +162,6 @@ module res_stream (
         write_ptr   <= write_ptr + 1'b1;
         stage_valid <= 1'b1;
         stage_half  <= 1'b0;
-        stage_word  <= write_ptr[6:0];
-        stage_data  <= rec_data;
       end else if (write_go) begin
         stage_half <= 1'b1;
         if (stage_half) begin
@@ -148,7 +184,6 @@ module res_stream (
       read_half <= 1'b0;
       read_pipe <= '0;
       half_pipe <= '0;
-      low_half  <= '0;
     end else begin
       if (read_go) begin
         read_half <= !read_half;
@@ -158,21 +193,70 @@ module res_stream (
       end
       read_pipe <= {read_pipe[1:0], read_go};
       half_pipe <= {half_pipe[1:0], read_half};
-      if (read_pipe[2] && !half_pipe[2]) begin
-        low_half <= read_capture;
-      end
     end
   end
 
-  // Taken every cycle: the macro holds its output until the next read
-  always_ff @(posedge clk) begin
+  // The macro holds its output until the next read, so the word is taken
+  // only in the cycle that a read's word appears
+  logic capture_clk;
+  logic low_half_clk;
+  logic out_clk;
+
+  srch_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (read_pipe[1]),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_capture <= list_rdata;
   end
 
-  // Read-ahead buffer and output register
-  always_ff @(posedge clk) begin
-    if (push) begin
-      ahead[ahead_wr] <= {read_capture, low_half};
+  srch_clock_gate u_low_half_gate (
+    .clk       (clk),
+    .enable    (read_pipe[2] && !half_pipe[2]),
+    .scan_en   (scan_en),
+    .gated_clk (low_half_clk)
+  );
+
+  always_ff @(posedge low_half_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_half <= '0;
+    end else begin
+      low_half <= read_capture;
+    end
+  end
+
+  // Read-ahead buffer, one gate a word
+  for (genvar i = 0; i < AHEAD; i++) begin : g_ahead
+    logic word_clk;
+
+    srch_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (push && ahead_wr == AHEAD_W'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      ahead[i] <= {read_capture, low_half};
+    end
+  end
+
+  // Output register
+  srch_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (load_out),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_data <= '0;
+    end else begin
+      res_data <= ahead[ahead_rd];
     end
   end
 
@@ -182,7 +266,6 @@ module res_stream (
       ahead_rd        <= '0;
       ahead_count     <= '0;
       res_valid       <= 1'b0;
-      res_data        <= '0;
       results_pending <= 1'b0;
     end else begin
       if (push) begin
@@ -190,7 +273,6 @@ module res_stream (
       end
       if (load_out) begin
         ahead_rd <= ahead_rd + 1'b1;
-        res_data <= ahead[ahead_rd];
       end
       ahead_count <= ahead_count + COUNT_W'(push) - COUNT_W'(load_out);
       if (load_out) begin

@@ -723,6 +723,7 @@ module srch_top
   res_stream u_res_stream (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .res_data        (res_data),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
