@@ -12,6 +12,7 @@ module scheduler
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Control and status registers
   input  logic        ctrl_run,
@@ -201,6 +202,24 @@ module scheduler
                            && (free_tag_exists || {1'b0, walk_index} >= {1'b0, count});
   assign walk_wrap       = {1'b0, walk_index} + 10'd1 >= {1'b0, count};
 
+  // Table word, only with its valid
+  logic response_clk;
+
+  srch_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (tbl_rvalid),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resp_data <= '0;
+    end else begin
+      resp_data <= tbl_rdata;
+    end
+  end
+
   // Entry fields
   logic        entry_ok;
   logic [8:0]  entry_offset;
@@ -219,7 +238,6 @@ module scheduler
       walk_wait  <= 1'b0;
       walk_hold  <= 1'b0;
       resp_valid <= 1'b0;
-      resp_data  <= '0;
       tbl_req    <= 1'b0;
       tbl_addr   <= '0;
       run_clear  <= 1'b0;
@@ -227,9 +245,6 @@ module scheduler
       tbl_req    <= 1'b0;
       run_clear  <= 1'b0;
       resp_valid <= tbl_rvalid;
-      if (tbl_rvalid) begin
-        resp_data <= tbl_rdata;
-      end
 
       if (walk_go) begin
         if ({1'b0, walk_index} >= {1'b0, count}) begin
@@ -325,6 +340,8 @@ module scheduler
   logic [ENGINES-1:0]       job_committed;
   logic [ENGINES-1:0]       job_started;
   logic [ENGINES-1:0]       cmd_wait_low;
+  logic [ENGINES-1:0]       job_choose;
+  logic [ENGINES-1:0]       job_jump_back;
 
   logic [ENGINES-1:0][SLOTS-1:0] slot_busy;
   logic [ENGINES-1:0][10:0]      pairs_left;
@@ -454,56 +471,15 @@ module scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_state      <= {WIN_FREE, WIN_FREE};
-      win_entry_r    <= '0;
-      win_n          <= '0;
-      win_stages     <= '0;
-      win_coh        <= '0;
-      win_set        <= '0;
-      win_delay      <= '0;
-      win_next_chunk <= '0;
-      win_next_delay <= '0;
       older          <= 1'b0;
-      seq            <= '0;
       win_open       <= 1'b0;
-      win_tag        <= 1'b0;
-      win_entry      <= '0;
-      win_seq        <= '0;
-      win_chunks     <= '0;
       recovering     <= 1'b0;
       discard        <= 1'b0;
     end else begin
       win_state <= win_state_next;
       older     <= (win_state_next[older] == WIN_FREE) ? !older : older;
-      win_open  <= 1'b0;
+      win_open  <= open_go;
       discard   <= 1'b0;
-
-      if (resp_valid && entry_ok) begin
-        win_entry_r[free_tag] <= walk_index[7:0];
-        win_n[free_tag]       <= resp_data[23:19];
-        win_stages[free_tag]  <= resp_data[26:24];
-        win_coh[free_tag]     <= resp_data[28:27];
-        win_set[free_tag]     <= resp_data[29];
-        win_delay[free_tag]   <= entry_delay;
-      end
-
-      if (open_go) begin
-        win_next_chunk[open_tag] <= '0;
-        win_next_delay[open_tag] <= win_delay[open_tag];
-        win_open   <= 1'b1;
-        win_tag    <= open_tag;
-        win_entry  <= win_entry_r[open_tag];
-        win_seq    <= seq;
-        win_chunks <= win_n[open_tag];
-        seq        <= seq + 16'd1;
-      end
-
-      // One adder per tag, so the deal decision only enables it
-      for (int t = 0; t < 2; t++) begin
-        if (deal_go && deal_win == 1'(t)) begin
-          win_next_chunk[t] <= win_next_chunk[t] + 5'd1;
-          win_next_delay[t] <= win_next_delay[t] + DELAY_STEP;
-        end
-      end
 
       if (discard_go) begin
         recovering <= 1'b1;
@@ -515,39 +491,119 @@ module scheduler
     end
   end
 
+  // Opening, with the window's fields for peak_sort
+  logic open_clk;
+
+  srch_clock_gate u_open_gate (
+    .clk       (clk),
+    .enable    (open_go),
+    .scan_en   (scan_en),
+    .gated_clk (open_clk)
+  );
+
+  always_ff @(posedge open_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq        <= '0;
+      win_tag    <= 1'b0;
+      win_entry  <= '0;
+      win_seq    <= '0;
+      win_chunks <= '0;
+    end else begin
+      win_tag    <= open_tag;
+      win_entry  <= win_entry_r[open_tag];
+      win_seq    <= seq;
+      win_chunks <= win_n[open_tag];
+      seq        <= seq + 16'd1;
+    end
+  end
+
+  // Each window's fields load from its table entry, and its next chunk and
+  // delay at its opening and at each deal. One adder per tag, so the deal
+  // decision only enables it.
+  for (genvar t = 0; t < 2; t++) begin : g_window
+    logic entry_clk;
+    logic chunk_clk;
+    logic [7:0]  entry_index;
+    logic [4:0]  chunks;
+    logic [2:0]  stages;
+    logic [1:0]  coh;
+    logic        set;
+    logic [14:0] delay;
+    logic [4:0]  next_chunk;
+    logic [14:0] next_delay;
+
+    srch_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (resp_valid && entry_ok && free_tag == 1'(t)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_index <= '0;
+        chunks      <= '0;
+        stages      <= '0;
+        coh         <= '0;
+        set         <= '0;
+        delay       <= '0;
+      end else begin
+        entry_index <= walk_index[7:0];
+        chunks      <= resp_data[23:19];
+        stages      <= resp_data[26:24];
+        coh         <= resp_data[28:27];
+        set         <= resp_data[29];
+        delay       <= entry_delay;
+      end
+    end
+
+    srch_clock_gate u_chunk_gate (
+      .clk       (clk),
+      .enable    ((open_go && open_tag == 1'(t)) || (deal_go && deal_win == 1'(t))),
+      .scan_en   (scan_en),
+      .gated_clk (chunk_clk)
+    );
+
+    always_ff @(posedge chunk_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        next_chunk <= '0;
+        next_delay <= '0;
+      end else if (deal_go && deal_win == 1'(t)) begin
+        next_chunk <= next_chunk + 5'd1;
+        next_delay <= next_delay + DELAY_STEP;
+      end else begin
+        next_chunk <= '0;
+        next_delay <= delay;
+      end
+    end
+
+    assign win_entry_r[t]    = entry_index;
+    assign win_n[t]          = chunks;
+    assign win_stages[t]     = stages;
+    assign win_coh[t]        = coh;
+    assign win_set[t]        = set;
+    assign win_delay[t]      = delay;
+    assign win_next_chunk[t] = next_chunk;
+    assign win_next_delay[t] = next_delay;
+  end
+
   // ---------------------------------------------------------------------
   // Job state
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_valid     <= '0;
-      job_tag       <= '0;
-      job_chunk     <= '0;
-      job_slot      <= '0;
-      job_stages    <= '0;
-      job_coh       <= '0;
-      job_set       <= '0;
-      job_delay     <= '0;
       job_chosen    <= '0;
-      job_c0        <= '0;
-      job_written   <= '0;
-      job_avail     <= '0;
       job_phased    <= '0;
-      job_phase     <= '0;
       job_prepared  <= '0;
       job_mask_wait <= '0;
       job_buf_valid <= '0;
-      job_buf_stage <= '0;
-      job_buf_state <= '0;
       job_issued    <= '0;
       job_committed <= '0;
       job_started   <= '0;
       cmd_wait_low  <= '0;
       slot_busy     <= '0;
       mask_req      <= 1'b0;
-      mask_phase    <= '0;
-      mask_owner    <= '0;
-      mask_stage    <= '0;
     end else begin
       mask_req <= 1'b0;
 
@@ -558,13 +614,6 @@ module scheduler
       // Deal
       if (deal_go) begin
         job_valid[deal_to]     <= 1'b1;
-        job_tag[deal_to]       <= deal_win;
-        job_chunk[deal_to]     <= win_next_chunk[deal_win];
-        job_slot[deal_to]      <= lowest_slot[deal_to];
-        job_stages[deal_to]    <= win_stages[deal_win];
-        job_coh[deal_to]       <= win_coh[deal_win];
-        job_set[deal_to]       <= win_set[deal_win];
-        job_delay[deal_to]     <= win_next_delay[deal_win];
         job_chosen[deal_to]    <= 1'b0;
         job_phased[deal_to]    <= 1'b0;
         job_prepared[deal_to]  <= '0;
@@ -576,23 +625,17 @@ module scheduler
 
       for (int e = 0; e < ENGINES; e++) begin
         // First chip, then the phase of stage 0
-        if (job_valid[e] && !job_chosen[e] && pick_enough[job_stages[e]] && phase_valid && !recovering) begin
-          job_chosen[e]  <= 1'b1;
-          job_c0[e]      <= pick_c0;
-          job_written[e] <= pick_written;
-          job_avail[e]   <= pick_avail;
+        if (job_choose[e]) begin
+          job_chosen[e] <= 1'b1;
         end
         if (job_valid[e] && job_chosen[e] && !job_phased[e]) begin
           job_phased[e] <= 1'b1;
-          job_phase[e]  <= job_c0[e] - job_delay[e];
         end
 
         // Jump state back from the mask unit
-        if (mask_done && mask_owner == 2'(e) && job_mask_wait[e]) begin
+        if (job_jump_back[e]) begin
           job_mask_wait[e] <= 1'b0;
           job_buf_valid[e] <= 1'b1;
-          job_buf_stage[e] <= mask_stage;
-          job_buf_state[e] <= {mask_pend_q, mask_state_q, mask_pend_i, mask_state_i};
         end
 
         // The engine has taken the command
@@ -623,12 +666,8 @@ module scheduler
 
       if (grant_go) begin
         mask_req                <= 1'b1;
-        mask_phase              <= job_phase[grant_to];
-        mask_owner              <= grant_to;
-        mask_stage              <= job_prepared[grant_to];
         job_mask_wait[grant_to] <= 1'b1;
         job_prepared[grant_to]  <= job_prepared[grant_to] + 3'd1;
-        job_phase[grant_to]     <= job_phase[grant_to] + 15'd512;
       end
 
       if (pick_go) begin
@@ -638,6 +677,148 @@ module scheduler
         cmd_wait_low[pick_to]  <= 1'b1;
       end
     end
+  end
+
+  // Request to the mask unit
+  logic grant_clk;
+
+  srch_clock_gate u_grant_gate (
+    .clk       (clk),
+    .enable    (grant_go),
+    .scan_en   (scan_en),
+    .gated_clk (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_phase <= '0;
+      mask_owner <= '0;
+      mask_stage <= '0;
+    end else begin
+      mask_phase <= job_phase[grant_to];
+      mask_owner <= grant_to;
+      mask_stage <= job_prepared[grant_to];
+    end
+  end
+
+  // Each job's fields, one gate for each of their load conditions: the
+  // deal, the choice of c0, the phase and the jump state
+  for (genvar e = 0; e < ENGINES; e++) begin : g_job
+    logic deal_clk;
+    logic choice_clk;
+    logic phase_clk;
+    logic buffer_clk;
+    logic        tag;
+    logic [4:0]  chunk;
+    logic [2:0]  slot;
+    logic [2:0]  stages;
+    logic [1:0]  coh;
+    logic        set;
+    logic [14:0] delay;
+    logic [14:0] c0;
+    logic [14:0] written;
+    logic [12:0] avail;
+    logic [14:0] phase;
+    logic [2:0]  buffer_stage;
+    logic [31:0] buffer_state;
+
+    assign job_choose[e]    = job_valid[e] && !job_chosen[e] && pick_enough[job_stages[e]]
+                              && phase_valid && !recovering;
+    assign job_jump_back[e] = mask_done && mask_owner == 2'(e) && job_mask_wait[e];
+
+    srch_clock_gate u_deal_gate (
+      .clk       (clk),
+      .enable    (deal_go && deal_to == 2'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (deal_clk)
+    );
+
+    always_ff @(posedge deal_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag    <= 1'b0;
+        chunk  <= '0;
+        slot   <= '0;
+        stages <= '0;
+        coh    <= '0;
+        set    <= 1'b0;
+        delay  <= '0;
+      end else begin
+        tag    <= deal_win;
+        chunk  <= win_next_chunk[deal_win];
+        slot   <= lowest_slot[e];
+        stages <= win_stages[deal_win];
+        coh    <= win_coh[deal_win];
+        set    <= win_set[deal_win];
+        delay  <= win_next_delay[deal_win];
+      end
+    end
+
+    srch_clock_gate u_choice_gate (
+      .clk       (clk),
+      .enable    (job_choose[e]),
+      .scan_en   (scan_en),
+      .gated_clk (choice_clk)
+    );
+
+    always_ff @(posedge choice_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        c0      <= '0;
+        written <= '0;
+        avail   <= '0;
+      end else begin
+        c0      <= pick_c0;
+        written <= pick_written;
+        avail   <= pick_avail;
+      end
+    end
+
+    srch_clock_gate u_phase_gate (
+      .clk       (clk),
+      .enable    ((job_valid[e] && job_chosen[e] && !job_phased[e]) || (grant_go && grant_to == 2'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (phase_clk)
+    );
+
+    always_ff @(posedge phase_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase <= '0;
+      end else if (grant_go && grant_to == 2'(e)) begin
+        phase <= phase + 15'd512;
+      end else begin
+        phase <= c0 - delay;
+      end
+    end
+
+    srch_clock_gate u_buffer_gate (
+      .clk       (clk),
+      .enable    (job_jump_back[e]),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer_stage <= '0;
+        buffer_state <= '0;
+      end else begin
+        buffer_stage <= mask_stage;
+        buffer_state <= {mask_pend_q, mask_state_q, mask_pend_i, mask_state_i};
+      end
+    end
+
+    assign job_tag[e]       = tag;
+    assign job_chunk[e]     = chunk;
+    assign job_slot[e]      = slot;
+    assign job_stages[e]    = stages;
+    assign job_coh[e]       = coh;
+    assign job_set[e]       = set;
+    assign job_delay[e]     = delay;
+    assign job_c0[e]        = c0;
+    assign job_written[e]   = written;
+    assign job_avail[e]     = avail;
+    assign job_phase[e]     = phase;
+    assign job_buf_stage[e] = buffer_stage;
+    assign job_buf_state[e] = buffer_state;
   end
 
   // ---------------------------------------------------------------------
@@ -650,19 +831,66 @@ module scheduler
   logic        issue_tag;
   logic [4:0]  issue_chunk;
 
+  logic pick_clk;
+  logic issue_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid   <= 1'b0;
-      issue_engine  <= '0;
-      issue_state   <= '0;
-      issue_slot    <= '0;
-      issue_coh     <= '0;
-      issue_last    <= 1'b0;
-      issue_tag     <= 1'b0;
-      issue_chunk   <= '0;
-      thr_set       <= 1'b0;
-      thr_stage     <= '0;
-      cmd_valid     <= '0;
+      issue_valid <= 1'b0;
+      cmd_valid   <= '0;
+      deal        <= 1'b0;
+    end else begin
+      issue_valid <= pick_go;
+      cmd_valid   <= '0;
+      deal        <= 1'b0;
+      if (issue_valid) begin
+        cmd_valid[issue_engine] <= 1'b1;
+        deal                    <= thr_stage == '0;
+      end
+    end
+  end
+
+  srch_clock_gate u_pick_gate (
+    .clk       (clk),
+    .enable    (pick_go),
+    .scan_en   (scan_en),
+    .gated_clk (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_engine <= '0;
+      issue_state  <= '0;
+      issue_slot   <= '0;
+      issue_coh    <= '0;
+      issue_last   <= 1'b0;
+      issue_tag    <= 1'b0;
+      issue_chunk  <= '0;
+      thr_set      <= 1'b0;
+      thr_stage    <= '0;
+    end else begin
+      issue_engine <= pick_to;
+      issue_state  <= job_buf_state[pick_to];
+      issue_slot   <= job_slot[pick_to];
+      issue_coh    <= job_coh[pick_to];
+      issue_last   <= (job_buf_stage[pick_to] + 3'd1 == job_stages[pick_to]);
+      issue_tag    <= job_tag[pick_to];
+      issue_chunk  <= job_chunk[pick_to];
+      thr_set      <= job_set[pick_to];
+      thr_stage    <= job_buf_stage[pick_to];
+    end
+  end
+
+  // The threshold is the one held when the command leaves
+  srch_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (issue_valid),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cmd_state_i   <= '0;
       cmd_pend_i    <= 1'b0;
       cmd_state_q   <= '0;
@@ -672,47 +900,25 @@ module scheduler
       cmd_stage     <= '0;
       cmd_last      <= 1'b0;
       cmd_threshold <= '0;
-      deal          <= 1'b0;
       deal_engine   <= '0;
       deal_slot     <= '0;
       deal_tag      <= 1'b0;
       deal_chunk    <= '0;
     end else begin
-      issue_valid <= pick_go;
-      cmd_valid   <= '0;
-      deal        <= 1'b0;
-
-      if (pick_go) begin
-        issue_engine <= pick_to;
-        issue_state  <= job_buf_state[pick_to];
-        issue_slot   <= job_slot[pick_to];
-        issue_coh    <= job_coh[pick_to];
-        issue_last   <= (job_buf_stage[pick_to] + 3'd1 == job_stages[pick_to]);
-        issue_tag    <= job_tag[pick_to];
-        issue_chunk  <= job_chunk[pick_to];
-        thr_set      <= job_set[pick_to];
-        thr_stage    <= job_buf_stage[pick_to];
-      end
-
-      // The threshold is the one held when the command leaves
-      if (issue_valid) begin
-        cmd_valid[issue_engine] <= 1'b1;
-        cmd_state_i   <= issue_state[14:0];
-        cmd_pend_i    <= issue_state[15];
-        cmd_state_q   <= issue_state[30:16];
-        cmd_pend_q    <= issue_state[31];
-        cmd_slot      <= issue_slot;
-        cmd_coh       <= issue_coh;
-        cmd_stage     <= thr_stage;
-        cmd_last      <= issue_last;
-        cmd_threshold <= thr_value;
-        if (thr_stage == '0) begin
-          deal        <= 1'b1;
-          deal_engine <= issue_engine;
-          deal_slot   <= issue_slot;
-          deal_tag    <= issue_tag;
-          deal_chunk  <= issue_chunk;
-        end
+      cmd_state_i   <= issue_state[14:0];
+      cmd_pend_i    <= issue_state[15];
+      cmd_state_q   <= issue_state[30:16];
+      cmd_pend_q    <= issue_state[31];
+      cmd_slot      <= issue_slot;
+      cmd_coh       <= issue_coh;
+      cmd_stage     <= thr_stage;
+      cmd_last      <= issue_last;
+      cmd_threshold <= thr_value;
+      if (thr_stage == '0) begin
+        deal_engine <= issue_engine;
+        deal_slot   <= issue_slot;
+        deal_tag    <= issue_tag;
+        deal_chunk  <= issue_chunk;
       end
     end
   end
@@ -723,18 +929,12 @@ module scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_start  <= '0;
-      stream_pair   <= '0;
-      stream_length <= '0;
       pairs_left    <= '0;
       pass_active   <= '0;
       pass_end      <= '0;
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
         stream_start[e] <= start_go[e];
-        if (start_go[e]) begin
-          stream_pair[e]   <= job_c0[e][11:1];
-          stream_length[e] <= {job_stages[e], 8'd0} + TAIL_PAIRS;
-        end
 
         if (stream_start[e]) begin
           pairs_left[e] <= stream_length[e];
@@ -746,6 +946,33 @@ module scheduler
         pass_end[e]    <= (pairs_left[e][7:0] == 8'(FILL_PAIRS + 1)) && (pairs_left[e] != '0);
       end
     end
+  end
+
+  // The stream's first pair and length, only at its start
+  for (genvar e = 0; e < ENGINES; e++) begin : g_stream
+    logic        start_clk;
+    logic [10:0] first_pair;
+    logic [10:0] length;
+
+    srch_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (start_go[e]),
+      .scan_en   (scan_en),
+      .gated_clk (start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_pair <= '0;
+        length     <= '0;
+      end else begin
+        first_pair <= job_c0[e][11:1];
+        length     <= {job_stages[e], 8'd0} + TAIL_PAIRS;
+      end
+    end
+
+    assign stream_pair[e]   = first_pair;
+    assign stream_length[e] = length;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -298,6 +298,7 @@ module srch_top
   scheduler u_scheduler (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .ctrl_run      (ctrl_run),
     .ctrl_once     (ctrl_once),
     .count         (count),
