@@ -7,6 +7,7 @@ module mask_unit
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        req,
   input  logic [14:0] phase,
@@ -57,41 +58,55 @@ module mask_unit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running   <= 1'b0;
-      done      <= 1'b0;
+      running <= 1'b0;
+      done    <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (req && !running) begin
+        running <= 1'b1;
+      end else if (running && bits_left == 4'd1) begin
+        running <= 1'b0;
+        done    <= 1'b1;
+      end
+    end
+  end
+
+  // The state and exponent move only from a request to done
+  logic jump_clk;
+
+  srch_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (req || running),
+    .scan_en   (scan_en),
+    .gated_clk (jump_clk)
+  );
+
+  always_ff @(posedge jump_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bits_left <= '0;
       exponent  <= '0;
       state_i   <= 15'd1;
       state_q   <= 15'd1;
       pend_i    <= 1'b0;
       pend_q    <= 1'b0;
+    end else if (!running) begin
+      bits_left <= 4'd15;
+      exponent  <= phase;
+      state_i   <= 15'd1;
+      state_q   <= 15'd1;
+      // Phase 32767 is the inserted zero, whose state is 1 with the bit pending
+      pend_i    <= &phase;
+      pend_q    <= &phase;
     end else begin
-      done <= 1'b0;
-
-      if (req && !running) begin
-        running   <= 1'b1;
-        bits_left <= 4'd15;
-        exponent  <= phase;
-        state_i   <= 15'd1;
-        state_q   <= 15'd1;
-        // Phase 32767 is the inserted zero, whose state is 1 with the bit pending
-        pend_i    <= &phase;
-        pend_q    <= &phase;
-      end else if (running) begin
-        if (exponent[14]) begin
-          state_i <= times_x(square(state_i, SQUARE_I), POLY_I);
-          state_q <= times_x(square(state_q, SQUARE_Q), POLY_Q);
-        end else begin
-          state_i <= square(state_i, SQUARE_I);
-          state_q <= square(state_q, SQUARE_Q);
-        end
-        exponent  <= {exponent[13:0], 1'b0};
-        bits_left <= bits_left - 4'd1;
-        if (bits_left == 4'd1) begin
-          running <= 1'b0;
-          done    <= 1'b1;
-        end
+      if (exponent[14]) begin
+        state_i <= times_x(square(state_i, SQUARE_I), POLY_I);
+        state_q <= times_x(square(state_q, SQUARE_Q), POLY_Q);
+      end else begin
+        state_i <= square(state_i, SQUARE_I);
+        state_q <= square(state_q, SQUARE_Q);
       end
+      exponent  <= {exponent[13:0], 1'b0};
+      bits_left <= bits_left - 4'd1;
     end
   end
 

@@ -6,6 +6,7 @@
 module smp_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        link_up,
 
   input  logic        word_valid,
@@ -37,10 +38,8 @@ module smp_writer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_valid   <= 1'b0;
-      chips_written <= '0;
-      fill          <= '0;
-      bank_write    <= '0;
+      phase_valid <= 1'b0;
+      bank_write  <= '0;
     end else begin
       for (int b = 0; b < 8; b++) begin
         bank_write[b] <= store && (chip[2:0] == b[2:0]);
@@ -51,26 +50,53 @@ module smp_writer (
       end else if (first_chip) begin
         phase_valid <= 1'b1;
       end
+    end
+  end
 
-      if (store) begin
-        chips_written <= chip + 15'd1;
-        if (first_chip) begin
-          fill <= 13'd1;
-        end else if (fill != FULL) begin
-          fill <= fill + 13'd1;
-        end
+  // Count and fill move only with a stored chip
+  logic store_clk;
+
+  srch_clock_gate u_store_gate (
+    .clk       (clk),
+    .enable    (store),
+    .scan_en   (scan_en),
+    .gated_clk (store_clk)
+  );
+
+  always_ff @(posedge store_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chips_written <= '0;
+      fill          <= '0;
+    end else begin
+      chips_written <= chip + 15'd1;
+      if (first_chip) begin
+        fill <= 13'd1;
+      end else if (fill != FULL) begin
+        fill <= fill + 13'd1;
       end
     end
   end
 
   // Bank pair registers, loaded only for a write into the pair
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (store && chip[2:1] == p[1:0]) begin
-        bank_write_addr[p] <= chip[11:3];
-        bank_wdata[p]      <= word;
-      end
+  for (genvar p = 0; p < 4; p++) begin : g_pair
+    logic        pair_clk;
+    logic [8:0]  address;
+    logic [31:0] data;
+
+    srch_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (store && chip[2:1] == 2'(p)),
+      .scan_en   (scan_en),
+      .gated_clk (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      address <= chip[11:3];
+      data    <= word;
     end
+
+    assign bank_write_addr[p] = address;
+    assign bank_wdata[p]      = data;
   end
 
 endmodule

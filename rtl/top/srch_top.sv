@@ -135,6 +135,7 @@ module srch_top
   smp_writer u_smp_writer (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .link_up         (link_up),
     .word_valid      (chip_valid),
     .word            (chip_word[31:0]),
@@ -360,6 +361,7 @@ module srch_top
   mask_unit u_mask_unit (
     .clk     (core_clk),
     .rst_n   (core_reset_n),
+    .scan_en (scan_en),
     .req     (mask_req),
     .phase   (mask_phase),
     .idle    (mask_idle),
