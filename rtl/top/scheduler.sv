@@ -117,44 +117,87 @@ module scheduler
   logic [12:0] pick_avail;
   logic [7:0]  pick_enough;
 
+  // Each stage moves only in the cycle after the stage before it moved, so
+  // the stages load only then. The reset values agree with one another.
+  logic [12:0] avail_next;
+  logic        input_moved;
+  logic [2:0]  stage_moved;
+  logic [3:0]  stage_load;
+  logic [3:0]  stage_clk;
+
+  assign avail_next  = (fill > SPAN_LIMIT) ? SPAN_LIMIT : fill;
+  assign input_moved = (chips_written != written_q) || (avail_next != avail);
+  assign stage_load  = {stage_moved, input_moved};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      written_q     <= '0;
-      avail         <= '0;
-      avail_q       <= '0;
-      oldest        <= '0;
-      written_q2    <= '0;
-      first_chip    <= '0;
-      span          <= '0;
-      span_written  <= '0;
-      span_avail    <= '0;
+      stage_moved   <= '0;
       valid_history <= '0;
-      pick_c0       <= '0;
-      pick_written  <= '0;
-      pick_avail    <= '0;
       pick_enough   <= '0;
     end else begin
-      written_q <= chips_written;
-      avail     <= (fill > SPAN_LIMIT) ? SPAN_LIMIT : fill;
-
-      oldest     <= written_q - 15'(avail);
-      avail_q    <= avail;
-      written_q2 <= written_q;
-
-      first_chip   <= {oldest[14:1] + 14'(oldest[0]), 1'b0};
-      span         <= avail_q - 13'(oldest[0]);
-      span_written <= written_q2;
-      span_avail   <= avail_q;
-
+      stage_moved   <= {stage_moved[1:0], input_moved};
       valid_history <= {valid_history[1:0], phase_valid};
-
-      pick_c0      <= first_chip;
-      pick_written <= span_written;
-      pick_avail   <= span_avail;
       pick_enough[0] <= 1'b0;
       for (int s = 1; s < 8; s++) begin
         pick_enough[s] <= (span >= chips_needed(s)) && (&valid_history) && phase_valid;
       end
+    end
+  end
+
+  for (genvar stage = 0; stage < 4; stage++) begin : g_pick_stage
+    srch_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (stage_load[stage]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      written_q <= '0;
+      avail     <= '0;
+    end else begin
+      written_q <= chips_written;
+      avail     <= avail_next;
+    end
+  end
+
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest     <= '0;
+      avail_q    <= '0;
+      written_q2 <= '0;
+    end else begin
+      oldest     <= written_q - 15'(avail);
+      avail_q    <= avail;
+      written_q2 <= written_q;
+    end
+  end
+
+  always_ff @(posedge stage_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      first_chip   <= '0;
+      span         <= '0;
+      span_written <= '0;
+      span_avail   <= '0;
+    end else begin
+      first_chip   <= {oldest[14:1] + 14'(oldest[0]), 1'b0};
+      span         <= avail_q - 13'(oldest[0]);
+      span_written <= written_q2;
+      span_avail   <= avail_q;
+    end
+  end
+
+  always_ff @(posedge stage_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_c0      <= '0;
+      pick_written <= '0;
+      pick_avail   <= '0;
+    end else begin
+      pick_c0      <= first_chip;
+      pick_written <= span_written;
+      pick_avail   <= span_avail;
     end
   end
 
