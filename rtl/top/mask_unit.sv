@@ -71,12 +71,14 @@ module mask_unit
     end
   end
 
-  // The state and exponent move only from a request to done
+  // The state and exponent move only from a request to done. The gate is
+  // also open in reset, so the states' reset value of 1 is applied at a
+  // clock edge where a simulator starts at 0 and sees no reset edge.
   logic jump_clk;
 
   srch_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (req || running),
+    .enable    (!rst_n || req || running),
     .scan_en   (scan_en),
     .gated_clk (jump_clk)
   );

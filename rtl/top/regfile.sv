@@ -357,7 +357,9 @@ module regfile
   end
 
   // The upper parts and their increments move only at a carry, and the
-  // increment in the cycle after it
+  // increment in the cycle after it. Their gates also open in reset: the
+  // increment resets to 1, and a simulator that starts at 0 sees no reset
+  // edge, so it applies the reset only on a clock edge.
   logic passes_clk;
   logic passes_upper_clk;
   logic passes_carried;
@@ -373,14 +375,14 @@ module regfile
 
   srch_clock_gate u_passes_upper_gate (
     .clk       (clk),
-    .enable    (passes_low[8] || passes_carried),
+    .enable    (!rst_n || passes_low[8] || passes_carried),
     .scan_en   (scan_en),
     .gated_clk (passes_upper_clk)
   );
 
   srch_clock_gate u_pass_cycles_upper_gate (
     .clk       (clk),
-    .enable    (pass_cycles_low[8] || pass_cycles_carried),
+    .enable    (!rst_n || pass_cycles_low[8] || pass_cycles_carried),
     .scan_en   (scan_en),
     .gated_clk (pass_cycles_upper_clk)
   );
