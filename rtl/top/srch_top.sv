@@ -135,6 +135,7 @@ module srch_top
   smp_writer u_smp_writer (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .link_up         (link_up),
     .word_valid      (chip_valid),
     .word            (chip_word[31:0]),
@@ -298,6 +299,7 @@ module srch_top
   scheduler u_scheduler (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .ctrl_run      (ctrl_run),
     .ctrl_once     (ctrl_once),
     .count         (count),
@@ -359,6 +361,7 @@ module srch_top
   mask_unit u_mask_unit (
     .clk     (core_clk),
     .rst_n   (core_reset_n),
+    .scan_en (scan_en),
     .req     (mask_req),
     .phase   (mask_phase),
     .idle    (mask_idle),
@@ -399,6 +402,7 @@ module srch_top
   xbar u_xbar (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .rotation          (rotation),
     .stream_start      (stream_start),
     .stream_pair       (stream_pair),
@@ -622,6 +626,7 @@ module srch_top
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .sync_rst_n      (core_clear_n),
+    .scan_en         (scan_en),
     .link_req        (link_req),
     .link_write      (link_write),
     .link_addr       (link_addr),
@@ -686,6 +691,7 @@ module srch_top
   peak_sort u_peak_sort (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .win_open       (win_open),
     .win_tag        (win_tag),
     .win_entry      (win_entry),
@@ -720,6 +726,7 @@ module srch_top
   res_stream u_res_stream (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .res_data        (res_data),
     .res_valid       (res_valid),
     .res_ready       (res_ready),
