@@ -284,6 +284,14 @@ module xbar
       active[e] && pairs_left[e] != 11'd1 && !stream_start[e] |=>
         active[e] && pair[e] == $past(pair[e]) + 11'd1);
 
+    // The gated band fields are read only with their valid, which lasts
+    // one cycle and so never keeps a gate's load repeating
+    command_valid_single : assert property (@(posedge clk) disable iff (!rst_n)
+      eng_cmd_valid[e] |=> !eng_cmd_valid[e]);
+
+    survivor_valid_single : assert property (@(posedge clk) disable iff (!rst_n)
+      pk_valid[e] |=> !pk_valid[e]);
+
     // A stream starts only after a cycle without one
     stream_gap : assert property (@(posedge clk) disable iff (!rst_n)
       stream_start[e] |-> !active[e] && stream_length[e] != '0);
