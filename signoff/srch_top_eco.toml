@@ -125,6 +125,12 @@ workload = "test=workload +smp_ns=101.725"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
+# Release 1.2 power: 10% under release 1.1 on the workload walk, whose
+# figure was 214.9 mW with each engine taken over the same walk
+[[goal]]
+figure = "power_mw"
+max = 193.4
+
 # The kit's extra rules run on one core and took over half an hour at this
 # die size (the first whole run found nothing in them), so the decks run as
 # at a release, as in the engine
