@@ -56,7 +56,7 @@ module res_stream (
   logic [2:0]  half_pipe;
   logic [31:0] read_capture;
   logic [31:0] low_half;
-  logic [63:0] ahead [AHEAD];
+  logic [AHEAD-1:0][63:0] ahead;
   logic [AHEAD_W-1:0] ahead_wr;
   logic [AHEAD_W-1:0] ahead_rd;
   logic [COUNT_W-1:0] ahead_count;
