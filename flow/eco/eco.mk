@@ -6,7 +6,8 @@ ECO_TECH_LEF ?= $(KIT_ECO_DIR)/sg13g2_tech.lef
 ECO_RULES ?= $(KIT_ECO_DIR)/IHP_rcx_patterns.rules
 ECO_SET_RC ?= $(KIT_ECO_DIR)/setRC.tcl
 ECO_KIT := $(ECO_TECH_LEF) $(ECO_RULES) $(ECO_SET_RC)
-ECO_SCRIPTS := flow/eco/swap_banned.tcl flow/common/incremental.tcl flow/common/setup.tcl flow/common/extract.tcl
+ECO_SCRIPTS := flow/eco/swap_banned.tcl flow/common/incremental.tcl flow/common/setup.tcl flow/common/extract.tcl \
+  flow/top/clock_trim.tcl flow/top/clock_link.tcl
 ECO_ENV = ECO_RULES=$(ECO_RULES) ECO_SET_RC=$(ECO_SET_RC)
 
 # Engine

@@ -2,6 +2,8 @@
 source flow/common/setup.tcl
 source flow/common/extract.tcl
 source flow/eco/swap_banned.tcl
+source flow/top/clock_link.tcl
+source flow/top/clock_trim.tcl
 
 # Rerouted nets into the engines' pins can break an antenna rule again, so
 # they are checked, repaired and routed once more
@@ -57,6 +59,15 @@ report_to 6_eco_swap {
 set rerouted [route_changed $snapshot $signal_layers]
 repair_routed_antennas
 set changes [list "replacement: [changed_cells $snapshot]"]
+
+# Clock trim again, on the updated extraction. The wires' 12% more
+# capacitance moves the gated branches apart from the rest, so the frozen
+# top's lift and axi_clk's root are judged once more before the repairs.
+lassign [trim_clocks $::env(ECO_RULES) 6_eco $signal_layers $reports_dir/6_eco_route_markers.rpt] \
+  trim_changes trim_rerouted
+lappend changes {*}$trim_changes
+lappend rerouted {*}$trim_rerouted
+repair_routed_antennas
 
 # Repair on the updated extraction. Placement estimates read the frozen top
 # 1.5 ns worse than its extraction, and a setup repair on them resized 2,500

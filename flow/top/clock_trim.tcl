@@ -165,3 +165,38 @@ proc trim_axi_root {offset step buffer_cell limit} {
     $offset $change]
   return $change
 }
+
+# The whole trim on a routed database: rounds of the lift, each judged on a
+# new extraction with the given rules, until no leaf is early or the rounds
+# run out, then axi_clk's root on the last extraction. A round lifts a leaf
+# by one buffer, about 0.1 ns, and a leaf that comes 0.4 ns early needs more
+# than one. Returns the changes and the nets routed again.
+proc trim_clocks {rules prefix layers markers} {
+  set changes {}
+  set rerouted {}
+  for {set round 1} {$round <= $::clock_trim_rounds} {incr round} {
+    extract_corners $rules $::build_dir/${prefix}_trim
+    read_corner_spefs $::build_dir/${prefix}_trim
+    set snapshot [take_snapshot]
+    global_route -start_incremental
+    set lifted [lift_early_leaves core_clk $::clock_trim_bound $::clock_trim_buffer $::clock_trim_link_bound]
+    lappend rerouted {*}[route_changed $snapshot $layers $markers]
+    lappend changes "lift $round: [changed_cells $snapshot]"
+    if {$lifted == 0} {
+      break
+    }
+  }
+  extract_corners $rules $::build_dir/${prefix}_trim
+  read_corner_spefs $::build_dir/${prefix}_trim
+  # report_to runs its body at the global level
+  report_to ${prefix}_trim_lift {
+    set ::trim_offset [report_trim]
+  }
+  set offset $::trim_offset
+  set snapshot [take_snapshot]
+  global_route -start_incremental
+  trim_axi_root $offset $::axi_root_step $::axi_root_buffer $::clock_trim_root_changes
+  lappend rerouted {*}[route_changed $snapshot $layers $markers]
+  lappend changes "root: [changed_cells $snapshot]"
+  return [list $changes $rerouted]
+}

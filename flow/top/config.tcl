@@ -182,14 +182,17 @@ set axi_root_buffer sg13g2_buf_8
 set axi_root_step 0.1
 set axi_root_buffers_max 32
 
-# Clock trim on the routed top's extraction: a core_clk leaf whose
-# flip-flops all come more than the bound before the clock's latest gets
-# one buffer, and so does one with a partner of the AXI registers that
-# comes more than the link bound before their middle (half the link's
-# 0.15 ns); axi_clk's root chain may change by this many buffers, and hold
-# is repaired where the trim leaves it under its margin
+# Clock trim on the routed top's extraction, repeated in the kit update's
+# ECO: a core_clk leaf whose flip-flops all come more than the bound before
+# the clock's latest gets one buffer, and so does one with a partner of the
+# AXI registers that comes more than the link bound before their middle
+# (half the link's 0.15 ns), in as many rounds as set (a second round
+# lifted the link's core partners apart in their early arrivals); axi_clk's
+# root chain may change by this many buffers, and hold is repaired where
+# the trim leaves it under its margin
 set clock_trim_bound 0.25
 set clock_trim_link_bound 0.075
+set clock_trim_rounds 1
 set clock_trim_buffer sg13g2_buf_4
 set clock_trim_root_changes 4
 set trim_hold_margin 0.03

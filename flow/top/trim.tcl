@@ -29,24 +29,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set snapshot [take_snapshot]
-global_route -start_incremental
-set lifted [lift_early_leaves core_clk $clock_trim_bound $clock_trim_buffer $clock_trim_link_bound]
-set rerouted [route_changed $snapshot $signal_layers $reports_dir/5_2_trim_markers.rpt]
-set changes [list "lift: [changed_cells $snapshot]"]
-
-# The lift moves axi_clk's core partners later too, so the root chain is
-# judged on a new extraction after it
-extract_corners $::env(PLATFORM_DIR)/rcx_patterns.rules $build_dir/5_2_trim_lift
-read_corner_spefs $build_dir/5_2_trim_lift
-report_to 5_2_trim_lift {
-  set offset [report_trim]
-}
-set snapshot [take_snapshot]
-global_route -start_incremental
-set root_change [trim_axi_root $offset $axi_root_step $axi_root_buffer $clock_trim_root_changes]
-lappend rerouted {*}[route_changed $snapshot $signal_layers $reports_dir/5_2_trim_markers.rpt]
-lappend changes "root: [changed_cells $snapshot]"
+lassign [trim_clocks $::env(PLATFORM_DIR)/rcx_patterns.rules 5_2 $signal_layers \
+  $reports_dir/5_2_trim_markers.rpt] changes rerouted
 
 # Antennas of the nets routed again
 set antenna_nets [check_antennas -report_file $reports_dir/5_2_trim_antennas.rpt]
