@@ -626,6 +626,48 @@ in the engine and 98.8% and 98.3% at the top.
 | die                     | 3,126.24 x 2,233.98 um, 6.984 mm2, 1.399:1                |
 +-------------------------+-----------------------------------------------------------+
 
+Release 1.2 froze the RTL again at commit 69e5b82, after the clock gates
+of the section Clock gating. Each change was made for a row of the power
+breakdown of release 1.1 (power record), and no change alters what is seen
+at a port or an AXI register:
+
++-------------------------------+--------------------------------------------+--------------------------+
+| change                        | row of the breakdown                       | level                    |
++===============================+============================================+==========================+
+| gates on the energy stage's   | energy stage (3.05 mW), registers clocked  | engine                   |
+| context, pipeline, read words,| on every cycle whose bits change on few    |                          |
+| queue, addresses, transfers   |                                            |                          |
++-------------------------------+--------------------------------------------+--------------------------+
+| command register at the pins, | port and pass registers (1.79 mW), four    | engine                   |
+| take copy removed; gated pass | 32-bit threshold copies                    |                          |
+| settings                      |                                            |                          |
++-------------------------------+--------------------------------------------+--------------------------+
+| gates in every unit but the   | sequential (29.45 mW) and clock network    | top                      |
+| sample capture and FIFO       | (12.33 mW); 4,007 flip-flops clocked on    |                          |
+|                               | every cycle whose bits change on under 5%  |                          |
++-------------------------------+--------------------------------------------+--------------------------+
+| assertions on the band valids | review findings CG-2 and CG-6              | both                     |
+| and the idle survivor port    |                                            |                          |
++-------------------------------+--------------------------------------------+--------------------------+
+| read-ahead words as a packed  | keeps the gated words out of a memory with | top                      |
+| vector                        | four write clocks, which the mutant prover |                          |
+|                               | of sign-off cannot read                    |                          |
++-------------------------------+--------------------------------------------+--------------------------+
+
++-------------------------+-----------------------------------------------------------+
+| measured at freeze 1.2  | value                                                     |
++=========================+===========================================================+
+| engine                  | 18,952 cells as synthesized, 4,063 flip-flops, 27 clock   |
+|                         | gates; the core of freeze 1.1, filled to 61.1% at the     |
+|                         | floorplan                                                 |
++-------------------------+-----------------------------------------------------------+
+| top                     | 17,852 cells as synthesized, 5,256 flip-flops, 88 clock   |
+|                         | gates                                                     |
++-------------------------+-----------------------------------------------------------+
+| coverage                | engine 99.3% of lines and 98.9% of branches, top 98.9%    |
+|                         | and 98.4%                                                 |
++-------------------------+-----------------------------------------------------------+
+
 Budgets
 -------
 

@@ -196,3 +196,116 @@ its tree run on every cycle. The engine's gates sit at the leaves (lane
 groups, shadows, the delay line, the energy flags). Engines are busy on
 97.6% of cycles, so a gate above a whole engine would save at most 2.4% of
 its clocked power.
+
+Release 1.2: changes
+--------------------
+
+Every change below targets a row of the breakdown above. Each was judged
+on a routed trial layout with sign-off's power check alone (``--only
+power``), not at placement: the whole flow of a level takes about four
+minutes here, and the check reads extracted parasitics, which placement
+does not have. The top's steps count the engines at release 1.1's figure,
+so they show the top's own cells; the engine's steps were measured over
+the whole bench, before its window was corrected, and its final figure on
+the walk. Each step of the top also carries the clock trim's variation
+from one layout to the next (from 12 to 497 trim buffers, 0 to 4.3 mW).
+
++-------------------------------------+---------------------------------------+-------+----------------+
+| change                              | row and gain                          | gates | after          |
++=====================================+=======================================+=======+================+
+| top: crossbar command and survivor  | command band 1.36 to 0.04 mW,         | 8     | 151.97 mW      |
+| bands behind their engine's valid   | survivor band 0.95 to 0.04 mW         |       | (from 154.80)  |
++-------------------------------------+---------------------------------------+-------+----------------+
+| top: register file thresholds, table| thresholds 2.40 to 0.00 mW, table     | 20    | 148.05 mW      |
+| port, link read data, pass counters | port and link data 0.67 to 0, pass    |       |                |
+|                                     | counters 0.58 to 0.08 mW              |       |                |
++-------------------------------------+---------------------------------------+-------+----------------+
+| top: peak sorter windows, slot map, | held peaks 1.72 to 0.02 mW, slot map  | 12    | 140.84 mW      |
+| stages and record                   | 0.83 to 0, stages and record 1.2 to   |       |                |
+|                                     | 0.02 mW                               |       |                |
++-------------------------------------+---------------------------------------+-------+----------------+
+| top: result stream read-ahead words,| read-ahead 1.27 to 0, staging, result,| 9     | 136.25 mW      |
+| staging, result and list port       | list port 1.29 to 0.01 mW; 32 mask    |       |                |
+|                                     | flip-flops made one                   |       |                |
++-------------------------------------+---------------------------------------+-------+----------------+
+| top: scheduler job tables, windows, | scheduler 5.34 to 1.68 mW             | 29    | 131.43 mW      |
+| command path, stream starts         |                                       |       |                |
++-------------------------------------+---------------------------------------+-------+----------------+
+| top: writer's bank pair registers   | writer 0.99 to 0.09 mW, mask unit     | 6     | 130.15 mW      |
+| and count, mask unit's jump state   | 0.26 to 0.09 mW                       |       |                |
++-------------------------------------+---------------------------------------+-------+----------------+
+| top: scheduler's chunk start        | 0.55 to 0 mW                          | 4     | 129.30 mW      |
+| pipeline                            |                                       |       |                |
++-------------------------------------+---------------------------------------+-------+----------------+
+| engine: energy stage's context,     | energy stage 3.05 to 0.68 mW, engine  | 10    | 15.67 mW (from |
+| pipeline, bank read words, queue,   | clock tree 3.74 to 2.87 mW            |       | 18.91, whole   |
+| addresses and transfers             |                                       |       | bench)         |
++-------------------------------------+---------------------------------------+-------+----------------+
+| engine: command register at the     | command and take copies 0.71 to 0.25  | 1     | 15.18 mW       |
+| pins, the take copy removed         | mW (73 flip-flops fewer)              |       |                |
++-------------------------------------+---------------------------------------+-------+----------------+
+| engine: pass settings, threshold    | 0.26 to 0.05 mW                       | 1     | 14.65 mW       |
+| and group copies at the pass start  |                                       |       |                |
++-------------------------------------+---------------------------------------+-------+----------------+
+
+The synthesized top fell from 23,221 to 17,852 cells, mostly enable
+multiplexers that the gates replace, and the engine from 19,240 to 18,952.
+The engine's core stays the one frozen with the RTL, which its netlist now
+fills to 61.1% at the floorplan.
+
+Rows examined and left alone:
+
+* The sample banks' reads (34.4 mW). Every read is taken by an engine, as
+  the activity shows, so a bank can only be read less if the engines read
+  fewer chips, which is the function.
+* The crossbar's bank output and engine registers, the stream counters and
+  the delay line. They change on 97.6% of cycles. Gates on the stream
+  counters were tried and saved 0.015 mW against 0.023 mW of their own.
+* A gate above a whole engine. The engines are idle on 2.4% of the walk's
+  cycles (229 of 9,499 for engine 0), worth at most 0.05 mW each.
+* The lanes' sums and the delay line's shift (together 19.8 mW an engine on
+  the walk). They carry the samples and sums of every busy cycle, and the
+  lane groups and shadows are gated already.
+* The sample FIFO's read word (about 0.15 mW), which is the destination of
+  the FIFO's qualified crossing, and the AXI slave (0.30 mW), whose load
+  conditions come straight from its ports.
+* Cell sizes beyond what timing needs. Combinational cells draw 2.7 mW at
+  the top and 6.7 mW in an engine, most of it in the lanes' adders, which
+  sit on the accumulate loop. No sizing run was made.
+
+Clock trees
+-----------
+
+The tree builder's default leaf buffer is ``buf_4``. A cluster of eight
+clock pins is driven by a ``buf_2`` for less power: on the release 1.1 RTL
+the top's clock network fell from 12.33 to 11.31 mW and an engine from
+32.74 to 32.35 mW on the walk. ``buf_1`` leaves saved more in the engine
+(31.76 mW) but broke its skew bound of 0.15 ns (0.158 ns), and ``buf_2``
+trim buffers at the top broke the link's bound (0.154 ns against 0.15).
+
+With the gates in place, the kit update's ECO moved the trees apart: the
+gated branches reached 0.167 ns in the engine against its bound of 0.15
+(0.149 ns frozen), and 0.304 ns (``core_clk``) and 0.160 ns (link) at the
+top against 0.30 and 0.15. The top's clock trim was corrected and now runs
+again in the top's ECO on the updated extraction. It had judged axi_clk's
+root chain on arrivals from before its own lift of the early leaves, and
+by the mean of the AXI registers' arrivals where the worst pair depends on
+their middle. It now also lifts a leaf with a link partner that comes more
+than 0.075 ns before the AXI registers' middle. A trial of the top's ECO
+with the trim gave 0.248 ns and 0.145 ns.
+
+The engine's ECO skew stays open (signoff/pending). Three attempts missed:
+
+* Building the engine's tree to 0.10 ns held it at 0.131 ns frozen and
+  0.122 ns after the ECO, but the deeper engine tree raised the top's
+  insertion from 3.0 to 3.9 ns, and the top's trim then left ``core_clk``
+  at 0.315 ns and the link at 0.188 ns (0.196 ns with three rounds of the
+  lift, which pulled the link's early arrivals apart). The engine also drew
+  28.88 mW against 27.81 mW on the walk.
+* A lift of the engine's early leaves in its ECO, as at the top, closed
+  the late spread to 0.135 ns but left the early spread at 0.164 ns.
+* The tree builder's default leaves gave 0.176 ns already in the frozen
+  engine.
+
+Sign-off's timing of the ECO engine, which propagates the clock, passes
+with this skew.
