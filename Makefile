@@ -94,11 +94,11 @@ signoff:
 	for run in "srch_engine $(BUILD)/signoff_engine" "srch_top $(BUILD)/signoff/srch_top" \
 	  "srch_engine_eco $(BUILD)/signoff_engine_eco" "srch_top_eco $(BUILD)/signoff/srch_top_eco"; do \
 	  set -- $$run; \
-	  $(SIGNOFF) run signoff/$$1.toml --out $$2 | tee $(BUILD)/signoff_$$1.log; \
+	  $(SIGNOFF) run signoff/$$1.toml --out $$2 | tee $(BUILD)/signoff_$$1.log || true; \
 	  tail -n 1 $(BUILD)/signoff_$$1.log | grep -q '^SIGNOFF PASS' || failed=1; \
 	done; \
 	for target in route-checks-engine route-checks-top equiv-engine equiv-top equiv-engine-eco equiv-top-eco \
-	  scan-shift scan-shift-final scan-shift-eco checks-engine checks-top checks-engine-eco checks-top-eco \
+	  scan-shift scan-shift-final scan-shift-eco checks-engine checks-top checks-engine-eco checks-top-eco power-breakdown \
 	  check-engine-eco check-top-eco eco-checks-selftest kit-update-selftest; do \
 	  $(MAKE) $$target || failed=1; \
 	done; \
