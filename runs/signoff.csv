@@ -4,19 +4,19 @@ srch_engine,bench_pass_cycles,256
 srch_engine,bench_power_from_ns,89303
 srch_engine,bench_power_to_ns,165292
 srch_engine,bench_sustained_pass_cycles,264
-srch_engine,cell_area_um2,442530
+srch_engine,cell_area_um2,435275
 srch_engine,core_area_um2,823574
 srch_engine,die_area_um2,847953
-srch_engine,excepted_endpoints,644
+srch_engine,excepted_endpoints,648
 srch_engine,exceptions,4
-srch_engine,hold_slack_ns,0.057271
+srch_engine,hold_slack_ns,0.097468
 srch_engine,max_delays_ns,4
 srch_engine,period_ns,8
-srch_engine,power_mw,18.9057
-srch_engine,setup_slack_ns,0.967369
-srch_engine,synth_cells,19238
-srch_engine,timed_endpoints,17455
-srch_engine,wire_length_um,1.10046e+06
+srch_engine,power_mw,27.8046
+srch_engine,setup_slack_ns,0.703916
+srch_engine,synth_cells,18950
+srch_engine,timed_endpoints,17199
+srch_engine,wire_length_um,1.07295e+06
 srch_engine_eco,bench_cycles,9482
 srch_engine_eco,bench_pass_cycles,256
 srch_engine_eco,bench_power_from_ns,89303
