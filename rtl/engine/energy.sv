@@ -233,7 +233,7 @@ module energy
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     srch_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (flag_turn[slot]),
+      .enable    (flag_turn[slot] || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (flag_clk[slot])
     );
@@ -278,8 +278,12 @@ module energy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_head <= '0;
+      queue_tail <= '0;
       queue_count <= '0;
     end else begin
+      if (push) begin
+        queue_tail <= queue_tail == 3'(SLOTS - 1) ? 3'd0 : queue_tail + 3'd1;
+      end
       if (pop) begin
         queue_head <= queue_head == 3'(SLOTS - 1) ? 3'd0 : queue_head + 3'd1;
       end
@@ -287,7 +291,7 @@ module energy
     end
   end
 
-  // Entries and the tail move only on a push
+  // Entries move only on a push
   logic queue_clk;
 
   srch_clock_gate u_queue_gate (
@@ -296,14 +300,6 @@ module energy
     .scan_en   (scan_en),
     .gated_clk (queue_clk)
   );
-
-  always_ff @(posedge queue_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_tail <= '0;
-    end else begin
-      queue_tail <= queue_tail == 3'(SLOTS - 1) ? 3'd0 : queue_tail + 3'd1;
-    end
-  end
 
   always_ff @(posedge queue_clk) begin
     queue[queue_tail] <= {!context_bank, context_slot};
@@ -446,7 +442,7 @@ module energy
   // stage is empty and the port already reads zero, so holding is exact.
   srch_clock_gate u_transfer_gate (
     .clk       (clk),
-    .enable    (drain_issue || close_issue || transfer_valid != '0 || pk_valid),
+    .enable    ((drain_issue || close_issue || transfer_valid != '0 || pk_valid) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (transfer_clk)
   );
@@ -499,9 +495,22 @@ module energy
   queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     push |-> queue_count < 4'(SLOTS) || pop);
 
-  // The gated port registers still read 0 between transfers
-  idle_port_zero : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // The gated port registers still read 0 between transfers. Checked only
+  // once a reset has been seen, since a random start leaves them undefined.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  idle_port_zero : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !pk_valid |-> !pk_end && pk_slot == '0 && pk_index == '0 && pk_energy == '0);
+`endif
 
   one_turn_a_slot : assert property (@(posedge clk) disable iff (!rst_n)
     !(threshold_turn && drain_turn && context_slot == drain_slot));

@@ -158,7 +158,7 @@ module srch_engine
   // Pass settings, taken from the command at the start
   srch_clock_gate u_pass_gate (
     .clk       (clk),
-    .enable    (pass_start),
+    .enable    (pass_start || !reset_n),
     .scan_en   (scan_en),
     .gated_clk (pass_clk)
   );

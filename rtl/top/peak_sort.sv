@@ -104,7 +104,7 @@ module peak_sort
 
   srch_clock_gate u_s0_gate (
     .clk       (clk),
-    .enable    (|pk_valid),
+    .enable    (|pk_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (s0_clk)
   );
@@ -139,7 +139,7 @@ module peak_sort
 
     srch_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (deal && deal_engine == 2'(e)),
+      .enable    ((deal && deal_engine == 2'(e)) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (map_clk)
     );
@@ -182,7 +182,7 @@ module peak_sort
 
   srch_clock_gate u_s1_gate (
     .clk       (clk),
-    .enable    (s0_valid),
+    .enable    (s0_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (s1_clk)
   );
@@ -228,7 +228,7 @@ module peak_sort
 
   srch_clock_gate u_s2_gate (
     .clk       (clk),
-    .enable    (s1_valid),
+    .enable    (s1_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (s2_clk)
   );
@@ -318,7 +318,7 @@ module peak_sort
 
   srch_clock_gate u_s3_gate (
     .clk       (clk),
-    .enable    (s2_valid),
+    .enable    (s2_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (s3_clk)
   );
@@ -380,7 +380,7 @@ module peak_sort
 
   srch_clock_gate u_record_gate (
     .clk       (clk),
-    .enable    (rec_load),
+    .enable    (rec_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (rec_data_clk)
   );
@@ -509,7 +509,7 @@ module peak_sort
 
   srch_clock_gate u_count_gate (
     .clk       (clk),
-    .enable    (record_done),
+    .enable    (record_done || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );
@@ -529,7 +529,7 @@ module peak_sort
 
     srch_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    ((win_open && win_tag == 1'(t)) || (s3_insert && s3_tag == 1'(t))),
+      .enable    (((win_open && win_tag == 1'(t)) || (s3_insert && s3_tag == 1'(t))) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (window_clk)
     );

@@ -296,14 +296,14 @@ module regfile
 
     srch_clock_gate u_gate_a (
       .clk       (clk),
-      .enable    (reg_write && link_addr == ADDR_THR_A + 10'(s)),
+      .enable    ((reg_write && link_addr == ADDR_THR_A + 10'(s)) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (threshold_a_clk)
     );
 
     srch_clock_gate u_gate_n (
       .clk       (clk),
-      .enable    (reg_write && link_addr == ADDR_THR_N + 10'(s)),
+      .enable    ((reg_write && link_addr == ADDR_THR_N + 10'(s)) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (threshold_n_clk)
     );
@@ -368,7 +368,7 @@ module regfile
 
   srch_clock_gate u_passes_gate (
     .clk       (clk),
-    .enable    (end_count != '0),
+    .enable    (end_count != '0 || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (passes_clk)
   );

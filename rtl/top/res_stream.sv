@@ -105,7 +105,7 @@ module res_stream (
 
   srch_clock_gate u_list_gate (
     .clk       (clk),
-    .enable    (read_go || write_go),
+    .enable    ((read_go || write_go) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (list_clk)
   );
@@ -130,7 +130,7 @@ module res_stream (
 
   srch_clock_gate u_stage_gate (
     .clk       (clk),
-    .enable    (stage_load),
+    .enable    (stage_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (stage_clk)
   );
@@ -215,7 +215,7 @@ module res_stream (
 
   srch_clock_gate u_low_half_gate (
     .clk       (clk),
-    .enable    (read_pipe[2] && !half_pipe[2]),
+    .enable    ((read_pipe[2] && !half_pipe[2]) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (low_half_clk)
   );
@@ -247,7 +247,7 @@ module res_stream (
   // Output register
   srch_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (load_out),
+    .enable    (load_out || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );

@@ -147,7 +147,7 @@ module scheduler
   for (genvar stage = 0; stage < 4; stage++) begin : g_pick_stage
     srch_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (stage_load[stage]),
+      .enable    (stage_load[stage] || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (stage_clk[stage])
     );
@@ -250,7 +250,7 @@ module scheduler
 
   srch_clock_gate u_response_gate (
     .clk       (clk),
-    .enable    (tbl_rvalid),
+    .enable    (tbl_rvalid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (response_clk)
   );
@@ -539,7 +539,7 @@ module scheduler
 
   srch_clock_gate u_open_gate (
     .clk       (clk),
-    .enable    (open_go),
+    .enable    (open_go || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (open_clk)
   );
@@ -577,7 +577,7 @@ module scheduler
 
     srch_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (resp_valid && entry_ok && free_tag == 1'(t)),
+      .enable    ((resp_valid && entry_ok && free_tag == 1'(t)) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -602,7 +602,7 @@ module scheduler
 
     srch_clock_gate u_chunk_gate (
       .clk       (clk),
-      .enable    ((open_go && open_tag == 1'(t)) || (deal_go && deal_win == 1'(t))),
+      .enable    (((open_go && open_tag == 1'(t)) || (deal_go && deal_win == 1'(t))) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (chunk_clk)
     );
@@ -727,7 +727,7 @@ module scheduler
 
   srch_clock_gate u_grant_gate (
     .clk       (clk),
-    .enable    (grant_go),
+    .enable    (grant_go || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (grant_clk)
   );
@@ -771,7 +771,7 @@ module scheduler
 
     srch_clock_gate u_deal_gate (
       .clk       (clk),
-      .enable    (deal_go && deal_to == 2'(e)),
+      .enable    ((deal_go && deal_to == 2'(e)) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (deal_clk)
     );
@@ -798,7 +798,7 @@ module scheduler
 
     srch_clock_gate u_choice_gate (
       .clk       (clk),
-      .enable    (job_choose[e]),
+      .enable    (job_choose[e] || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (choice_clk)
     );
@@ -817,7 +817,7 @@ module scheduler
 
     srch_clock_gate u_phase_gate (
       .clk       (clk),
-      .enable    ((job_valid[e] && job_chosen[e] && !job_phased[e]) || (grant_go && grant_to == 2'(e))),
+      .enable    (((job_valid[e] && job_chosen[e] && !job_phased[e]) || (grant_go && grant_to == 2'(e))) || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (phase_clk)
     );
@@ -834,7 +834,7 @@ module scheduler
 
     srch_clock_gate u_buffer_gate (
       .clk       (clk),
-      .enable    (job_jump_back[e]),
+      .enable    (job_jump_back[e] || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (buffer_clk)
     );
@@ -895,7 +895,7 @@ module scheduler
 
   srch_clock_gate u_pick_gate (
     .clk       (clk),
-    .enable    (pick_go),
+    .enable    (pick_go || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (pick_clk)
   );
@@ -927,7 +927,7 @@ module scheduler
   // The threshold is the one held when the command leaves
   srch_clock_gate u_issue_gate (
     .clk       (clk),
-    .enable    (issue_valid),
+    .enable    (issue_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (issue_clk)
   );
@@ -999,7 +999,7 @@ module scheduler
 
     srch_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (start_go[e]),
+      .enable    (start_go[e] || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (start_clk)
     );

@@ -58,7 +58,7 @@ module smp_writer (
 
   srch_clock_gate u_store_gate (
     .clk       (clk),
-    .enable    (store),
+    .enable    (store || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (store_clk)
   );

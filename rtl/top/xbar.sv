@@ -274,6 +274,18 @@ module xbar
   end
 
 `ifndef SYNTHESIS
+  // The band valids are checked only once a reset has been seen, since a
+  // random start leaves them undefined
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar e = 0; e < ENGINES; e++) begin : g_checks
     // The next rotation must give the engine the pair it reads
     stream_aligned : assert property (@(posedge clk) disable iff (!rst_n)
@@ -286,10 +298,10 @@ module xbar
 
     // The gated band fields are read only with their valid, which lasts
     // one cycle and so never keeps a gate's load repeating
-    command_valid_single : assert property (@(posedge clk) disable iff (!rst_n)
+    command_valid_single : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       eng_cmd_valid[e] |=> !eng_cmd_valid[e]);
 
-    survivor_valid_single : assert property (@(posedge clk) disable iff (!rst_n)
+    survivor_valid_single : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       pk_valid[e] |=> !pk_valid[e]);
 
     // A stream starts only after a cycle without one
