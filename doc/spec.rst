@@ -375,10 +375,18 @@ crossbar and engine input registers), the stream counters, the delay
 line's shift (already gated by the stream), the lanes' sums and the PN
 registers.
 
-The gates in the AXI link's cone (the link read data, the set-table port
-and the thresholds) take their enables only from the link state that is
-cleared synchronously (DR-9), so an asynchronous reset can never cut a
-gated clock pulse there.
+The gate of every register with an asynchronous reset also opens while
+that reset is asserted. The reset clears such a register whatever its
+clock does, but a simulation that starts with the reset already low sees
+no reset edge, and the register took its reset value only at a clock edge;
+the queue tail of the energy stage once stayed at a random value that way
+and lost the drains.
+
+The gates in the AXI link's cone (the link read data and the set-table
+port) take their enables only from the link state that is cleared
+synchronously (DR-9), so an asynchronous reset can never cut a gated clock
+pulse there. The thresholds' gates open on a write and on the core reset,
+which clears the thresholds itself.
 
 In the engine, the lane groups, their shadows, the delay line and the
 energy flags were gated from the start. The energy stage and the port and
@@ -626,7 +634,7 @@ in the engine and 98.8% and 98.3% at the top.
 | die                     | 3,126.24 x 2,233.98 um, 6.984 mm2, 1.399:1                |
 +-------------------------+-----------------------------------------------------------+
 
-Release 1.2 froze the RTL again at commit 69e5b82, after the clock gates
+Release 1.2 froze the RTL again at commit d57dc80, after the clock gates
 of the section Clock gating. Each change was made for a row of the power
 breakdown of release 1.1 (power record), and no change alters what is seen
 at a port or an AXI register:
@@ -648,6 +656,9 @@ at a port or an AXI register:
 +-------------------------------+--------------------------------------------+--------------------------+
 | assertions on the band valids | review findings CG-2 and CG-6              | both                     |
 | and the idle survivor port    |                                            |                          |
++-------------------------------+--------------------------------------------+--------------------------+
+| gates open during reset, the  | gate-level runs from a random start (see   | both                     |
+| queue tail on the free clock  | Clock gating)                              |                          |
 +-------------------------------+--------------------------------------------+--------------------------+
 | read-ahead words as a packed  | keeps the gated words out of a memory with | top                      |
 | vector                        | four write clocks, which the mutant prover |                          |
