@@ -185,9 +185,10 @@ fix column says which. The runs named are those of release 1.2.
 |       |          | table read returned the table word       | and the DR-9 clear; the plan's row was     |                              |
 |       |          |                                          | short, the RTL had it                      |                              |
 +-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
-| CG-5  | medium   | A gate enable taken from asynchronously  | Every gate in the link's cone takes its    | reading of the register      |
-|       |          | cleared state could give a runt pulse to | enable from the synchronously cleared link | file's gate enables; no      |
-|       |          | the link read data in a core reset       | state only (DR-9), stated in the plan      | script checks it             |
+| CG-5  | medium   | A gate enable taken from asynchronously  | The link read data's and the table port's  | reading of the register      |
+|       |          | cleared state could give a runt pulse to | gates take their enables from the          | file's gate enables; no      |
+|       |          | the link read data in a core reset       | synchronously cleared link state only      | script checks it             |
+|       |          |                                          | (DR-9), stated in the plan                 |                              |
 +-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
 | CG-6  | medium   | The engine's ``pk_`` fields, gated and   | The port registers keep their asynchronous | assertion that the fields    |
 |       |          | without reset, would hold a value after  | clear, stated in the plan                  | are 0 while ``pk_valid`` is  |
