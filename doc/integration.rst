@@ -279,8 +279,10 @@ sign-off's, on the workload walk's power at the typical corner.
 |        |        |                              | Seventh whole run)                        |
 +--------+--------+------------------------------+-------------------------------------------+
 
-The same top run gives 153.4 mW on the workload walk, each engine counted
-with the 18.91 mW of its own run. Every rail segment and via of both levels
+Release 1.2's top run gives 165.3 mW on the workload walk (170.6 mW after
+the kit update), each engine counted with the 27.91 mW (28.83 mW) of its own
+run over the same walk; its drops are 0.058% in the engine and 0.109% at the
+top (power record, Release 1.2 results). Every rail segment and via of both levels
 is within the LEF's DC current limits (``make checks-engine``,
 ``make checks-top`` on those runs' currents): the worst is 9.3% of the
 Metal1 limit in the engine and 39.9% at the top, where the figure counts
@@ -315,25 +317,26 @@ placement stay as frozen, and one ECO engine serves all four instances, so
 the chip floorplan, the pin places and the keep-out above hold for both
 hand-off sets. The netlists, timing views, parasitics and layouts change.
 
-The ECO replaced 2,094 banned instances in the engine and 1,385 at the
-top (kit update ECO record), with no banned instance left in either
-netlist or DEF. Both ECO levels pass their own sign-off runs against the
-same limits, with a frozen table that finds no change of ports, pins, pin
-order or outline. They also pass every own check of the frozen levels:
-flat timing across the hierarchy, skew and insertion, EM, the four-state
-reset, utilization and the floorplan targets, and the scan shift of every
-chain (kit update ECO record, Own checks on the ECO levels).
+In release 1.1 the ECO replaced 2,094 banned instances in the engine and
+1,385 at the top (kit update ECO record), with no banned instance left in
+either netlist or DEF, and both ECO levels passed their own sign-off runs
+against the same limits and every own check of the frozen levels. In
+release 1.2 no banned instance is left either, but three items stand open
+in the pending list: the ECO engine's clock skew (0.167 ns against its
+tree's bound of 0.15 ns), and at both tops one net with partial parasitics
+and bank 6's read clock slew. The chip team should take release 1.2's
+views with those items in mind (README, Status).
 
 +-----------------------------+------------------+------------------+------------------+------------------+
-| figure (sign-off)           | engine, frozen   | engine, ECO      | top, frozen      | top, ECO         |
+| figure (sign-off, 1.2)      | engine, frozen   | engine, ECO      | top, frozen      | top, ECO         |
 +=============================+==================+==================+==================+==================+
-| setup slack                 | +0.967 ns        | +0.825 ns        | +0.525 ns        | +0.282 ns        |
+| setup slack                 | +0.994 ns        | +0.887 ns        | +0.371 ns        | +0.107 ns        |
 +-----------------------------+------------------+------------------+------------------+------------------+
-| hold slack                  | +0.057 ns        | +0.102 ns        | +0.062 ns        | +0.127 ns        |
+| hold slack                  | +0.070 ns        | +0.078 ns        | +0.075 ns        | +0.128 ns        |
 +-----------------------------+------------------+------------------+------------------+------------------+
-| power (workload walk)       | 18.91 mW         | 19.38 mW         | 154.8 mW         | 157.7 mW         |
+| power (workload walk)       | 27.91 mW         | 28.83 mW         | 165.3 mW         | 170.6 mW         |
 +-----------------------------+------------------+------------------+------------------+------------------+
-| static IR drop, worst rail  | 0.039%           | 0.040%           | 0.144%           | 0.126%           |
+| static IR drop, worst rail  | 0.058%           | 0.061%           | 0.109%           | 0.116%           |
 +-----------------------------+------------------+------------------+------------------+------------------+
 
 For the chip, the ECO changes the timing views, the parasitics, the netlists

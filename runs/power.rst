@@ -309,3 +309,43 @@ The engine's ECO skew stays open (signoff/pending). Three attempts missed:
 
 Sign-off's timing of the ECO engine, which propagates the clock, passes
 with this skew.
+
+Release 1.2 results
+-------------------
+
+Sign-off's power check in release 1.2's whole runs (runs record on release
+1.2), workload walk at the typical corner, each engine counted with its own
+run on the walk:
+
++--------------------------------+------------+------------+------------+------------+
+| figure                         | 1.1 frozen | 1.2 frozen | 1.1 ECO    | 1.2 ECO    |
++================================+============+============+============+============+
+| engine                         | 32.74 mW   | 27.91 mW   | 33.70 mW   | 28.83 mW   |
++--------------------------------+------------+------------+------------+------------+
+| top's own clock network        | 12.33 mW   | 5.25 mW    | 12.69 mW   | 6.28 mW    |
++--------------------------------+------------+------------+------------+------------+
+| top's own sequential cells     | 29.46 mW   | 11.14 mW   | 29.75 mW   | 11.45 mW   |
++--------------------------------+------------+------------+------------+------------+
+| top's own combinational cells  | 2.90 mW    | 2.72 mW    | 3.20 mW    | 2.98 mW    |
++--------------------------------+------------+------------+------------+------------+
+| sample banks and other SRAMs   | 34.50 mW   | 34.53 mW   | 34.50 mW   | 34.53 mW   |
++--------------------------------+------------+------------+------------+------------+
+| top (power_mw)                 | 210.1 mW   | 165.3 mW   | 214.9 mW   | 170.6 mW   |
++--------------------------------+------------+------------+------------+------------+
+| goal (10% under release 1.1)   |            | 189.1 mW   |            | 193.4 mW   |
++--------------------------------+------------+------------+------------+------------+
+
+The top is 21.3% under release 1.1 frozen and 20.6% after the ECO. The
+release 1.1 column is computed as in The engines' window above. What
+remains is mostly the function: the banks' reads (34.5 mW), the crossbar's
+sample path (8.6 mW), and in each engine the lanes and the delay line.
+
+On release 1.1's own basis, with each engine taken over the whole bench,
+an engine of release 1.2 drew 14.34 mW (a power check alone on the frozen
+engine of a trial build one RTL commit before the release, whose gates did
+not yet open in reset), which would put the frozen top near 53.6 + 4 x
+14.3 = 111 mW against the 139.3 mW that 10% under 154.8 mW would be. That
+figure is an estimate and no goal rests on it.
+
+``make power-breakdown`` gives the units of each of the four runs in
+``build/checks/power``.

@@ -14,26 +14,72 @@ both levels by ECO.
 
 ![srch_top, final layout](runs/top_final.png)
 
-## Status: release 1.1, not signed off
+## Status: release 1.2, not signed off
 
-Release 1.1 is one `make signoff` from a clean clone of d0f6878 with an
-empty `build/` (runs/release.rst, 3,042 s). All four configurations pass
-their whole sign-off runs there: the frozen engine and top, and both after
-the kit update's ECO (**SIGNOFF PASS** each). Every own script passes on
-the frozen and on the ECO levels, and every chain of the placed, final and
-ECO netlists shifts, with a cut chain caught alone in each. The design is
-nevertheless **not signed off**, because one of the project's own targets
-stands open in signoff/pending: the top's global route ends with 846
-tracks of overflow where the review's DR-7 asks for none before detailed
-routing (detailed routing clears it, 0 violations; three attempts and a
-later trial in runs/top_route.rst).
+Release 1.2 recovers power on the workload walk. Clock gates in every unit
+of the top and in the engines' energy stage and port registers, smaller
+leaf buffers in the clock trees and a corrected clock trim bring the top
+from 210.1 mW (release 1.1, each engine taken over the same walk) to
+165.3 mW, 21% less, and each engine from 32.74 to 27.91 mW
+(runs/power.rst). Release 1.1's recorded 154.8 mW counted each engine over
+the whole bench, more than half of it idle; the engines' sign-off runs now
+take the walk too.
 
-The RTL is frozen at 29e9fd8 (doc/spec.rst, RTL freeze). The specification
-is in doc/ (`spec.rst`, `interface.rst`, `design_review.rst`), the notes for
-the chip team in `doc/integration.rst`, and the records of the runs in
-runs/ (`runs.rst` lists them; `eco.rst` is the kit update).
+Release 1.2 is one `make signoff` from a clean clone of bd9cca9
+(runs/release.rst, Release 1.2). Its runs give **SIGNOFF OPEN** for the
+engine and the ECO engine and **SIGNOFF FAIL** for the frozen top. Open
+items, each in signoff/pending:
+
+- the frozen top's sign-off finds one net without full parasitics and one
+  sample bank's read clock pin at 0.635 ns of slew against 0.595 ns at the
+  slow corner (found by this run, not yet worked on);
+- the record check, whose figures were release 1.1's until this run
+  (re-recorded from it);
+- the ECO engine's clock skew, 0.167 ns against its tree's bound of 0.15
+  ns after three attempts;
+- the top's global route, 686 tracks of overflow before detailed routing
+  (846 in release 1.1), where DR-7 asks for none.
+
+Release 1.1 can still be built from d0f6878 (the commits up to 715f933
+change documents only). The RTL is frozen again at d57dc80 (doc/spec.rst,
+RTL freeze). The specification is in doc/ (`spec.rst`, `interface.rst`,
+`design_review.rst`), the notes for the chip team in `doc/integration.rst`,
+and the records of the runs in runs/ (`runs.rst` lists them; `power.rst`
+is the power recovery, `eco.rst` the kit update).
 
 ## Targets
+
+### Release 1.2 against release 1.1
+
+Release 1.2's figures are from its `make signoff` on a clean clone of
+bd9cca9 (runs/release.rst, Release 1.2); release 1.1's from its own
+(d0f6878) and the runs named in the next table. Only figures that moved
+are here; every other target keeps release 1.1's row below, since release
+1.2 left it as it was or measured it again to the same result. "On the walk"
+counts each engine over the workload walk at the rated sample period, as
+both levels' sign-off runs now do.
+
+| target | specification | release 1.1, frozen / ECO | release 1.2, frozen / ECO | status |
+|---|---|---|---|---|
+| power, top (goal) | 10% under release 1.1 on the walk: 189.1 / 193.4 mW | 210.1 / 214.9 mW on the walk (154.8 / 157.7 mW as recorded, engines over the whole bench) | 165.3 / 170.6 mW (goals pass) | closed |
+| power, engine | reported beside the top | 32.74 / 33.70 mW on the walk (18.91 / 19.38 mW over the whole bench) | 27.91 / 28.83 mW | reported |
+| sign-off verdicts | SIGNOFF PASS at both levels | four PASS | engine OPEN, top FAIL, engine ECO OPEN, top ECO FAIL | **open** (signoff/pending) |
+| setup slack, slow with OCV | no violation | engine +0.967 / +0.825 ns, top +0.525 / +0.282 ns | engine +0.994 / +0.887 ns, top +0.371 / +0.107 ns | closed |
+| hold slack | no violation at any corner | engine +0.057 / +0.102 ns, top +0.062 / +0.127 ns | engine +0.070 / +0.078 ns, top +0.075 / +0.128 ns | closed |
+| slew and capacitance | Liberty's and the SDC's limits | pass | bank 6's read clock 0.635 / 0.696 ns against 0.595 ns | **open** (signoff/pending) |
+| parasitics of every net | every loaded net extracted | pass | one repair net partial at the top, frozen and ECO | **open** (signoff/pending) |
+| static IR drop | 2.0% engine, 1.0% top | engine 0.039% / 0.040%, top 0.144% / 0.126% | engine 0.058% / 0.061%, top 0.109% / 0.116% | closed |
+| cells as synthesized | engine about 25,000, top about 22,000 | engine 19,238, top 23,207 | engine 18,978, top 17,844 (88 clock gates at the top, 27 in the engine) | closed |
+| coverage | 90% of lines and branches | engine 99.3% / 98.9%, top 98.8% / 98.3% | engine 99.3% / 98.9%, top 98.9% / 98.4% | closed |
+| mutants | 26 of 30, 14 of 20 in control | engine 30 / 18, top 27 / 16 | engine 28 / 19, top 26 / 15 (survivors in tb/README.rst) | closed |
+| global route (DR-7) | no overflow before detailed routing | 846 tracks at the top | 686 tracks, cleared by detailed routing | **open** (signoff/pending) |
+| clock skew, engine | 0.15 ns (tree's bound) | 0.114 / 0.118 ns | 0.149 / 0.167 ns | **open** for the ECO (signoff/pending) |
+| engine core | outline and pins as frozen | 1,156.32 x 733.32 um | same outline, core frozen with the RTL and filled to 61.1% at the floorplan | closed |
+
+### Release 1.1
+
+The rows below are release 1.1's, as recorded then.
+
 
 Sign-off figures are the worst over both modes and the three corners, on
 per-corner extraction. "Frozen" is the closed design in the kit as first
