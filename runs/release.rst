@@ -1,3 +1,64 @@
+Release 1.2
+===========
+
+Release 1.2 is the power recovery (power record). It is one ``make
+signoff`` from a clean clone of commit bd9cca9 with an empty ``build/``, on
+this machine at four threads a tool, with a CI run of the same tree beside
+it for most of its length. It started at 02:33:57 UTC, took 4,872 s and
+ended ``make signoff: FAIL``. The sign-off lines:
+
+.. code-block:: text
+
+   SIGNOFF OPEN srch_engine (not signed off): 29 passed; open: record
+   SIGNOFF FAIL srch_top (not signed off): 27 passed; failed: parasitics, electrical; open: levels, record
+   SIGNOFF OPEN srch_engine_eco (not signed off): 30 passed; open: record
+   SIGNOFF FAIL srch_top_eco (not signed off): 28 passed; failed: parasitics, electrical; open: levels, record
+   ROUTE CHECKS PASS: engine, 0 failed
+   ROUTE CHECKS PASS: top, 0 failed
+   EQUIV PASS: srch_engine, 6_final.v equals the RTL      (frozen and ECO)
+   EQUIV PASS: srch_top, 6_final.v equals the RTL         (frozen and ECO)
+   SCAN CHECK PASS                                        (both placed levels)
+   PASS  scan shift, all eight cases (each chain of the four final netlists,
+         and each cut chain caught alone)
+   PASS  checks-engine: every check
+   FAIL  checks-top: check-top-clocks (core_clk 0.483 ns, link 0.277 ns)
+   FAIL  checks-engine-eco: check-engine-clocks (clk 0.156 ns)
+   FAIL  checks-top-eco: check-top-clocks (core_clk 0.394 ns, link 0.198 ns)
+   PASS  power breakdown of the four runs
+   banned cells: PASS, no banned instance in any file     (both ECO levels)
+   frozen placement: PASS, die area, every macro and every pin as frozen
+
++---------------------+--------------+--------------+----------+---------+--------------+
+| configuration       | setup slack  | hold slack   | power    | IR drop | mutants      |
++=====================+==============+==============+==========+=========+==============+
+| ``srch_engine``     | +0.994 ns    | +0.070 ns    | 27.91 mW | 0.058%  | 28/30, 19/20 |
++---------------------+--------------+--------------+----------+---------+--------------+
+| ``srch_top``        | +0.371 ns    | +0.075 ns    | 165.3 mW | 0.109%  | 26/30, 15/20 |
++---------------------+--------------+--------------+----------+---------+--------------+
+| ``srch_engine_eco`` | +0.887 ns    | +0.078 ns    | 28.83 mW | 0.061%  | 28/30, 19/20 |
++---------------------+--------------+--------------+----------+---------+--------------+
+| ``srch_top_eco``    | +0.107 ns    | +0.128 ns    | 170.6 mW | 0.116%  | 26/30, 15/20 |
++---------------------+--------------+--------------+----------+---------+--------------+
+
+The power goals (189.1 mW frozen, 193.4 mW ECO) pass. The record check was
+listed as open, because the recorded figures predated this run; they were
+recorded from it afterwards and the row removed. The items that fail are in
+the pending list: one repair net of the top without full parasitics and
+bank 6's read clock slew (0.635 ns, 0.696 ns after the ECO, against 0.595
+ns), both found by this run and not yet worked on; the top's skew in the
+own check, which a trial build one RTL commit earlier had met (0.250 ns
+and 0.145 ns); and the ECO engine's skew. The design is not signed off.
+
+A first pass of this release on an earlier commit stopped after the
+engine's run, because a failing run ended ``make signoff`` under pipefail
+(fixed in d12d2dd), and its top's gate-level runs failed from one random
+start: gated registers with an asynchronous reset were never reset in a
+simulation that starts with the reset low (fixed in d57dc80). CI (``bash
+.ci/run`` on a clean clone of bd9cca9, with an empty home and build)
+passed in 2,998 s beside the release; the top's ECO, whose clock trim
+routes more nets again, takes most of the growth over release 1.1's 1,213
+s, and the machine was shared with the release throughout.
+
 Release 1.1
 ===========
 

@@ -35,7 +35,11 @@ items, each in signoff/pending:
   slow corner (found by this run, not yet worked on);
 - the record check, whose figures were release 1.1's until this run
   (re-recorded from it);
-- the ECO engine's clock skew, 0.167 ns against its tree's bound of 0.15
+- the top's clock skew in the own check, ``core_clk`` 0.483 ns (0.394 ns
+  after the ECO) against 0.30 ns and the link 0.277 ns (0.198 ns) against
+  0.15 ns, which the trial one RTL commit earlier met (found by this run,
+  not yet worked on);
+- the ECO engine's clock skew, 0.156 ns against its tree's bound of 0.15
   ns after three attempts;
 - the top's global route, 686 tracks of overflow before detailed routing
   (846 in release 1.1), where DR-7 asks for none.
@@ -73,7 +77,10 @@ both levels' sign-off runs now do.
 | coverage | 90% of lines and branches | engine 99.3% / 98.9%, top 98.8% / 98.3% | engine 99.3% / 98.9%, top 98.9% / 98.4% | closed |
 | mutants | 26 of 30, 14 of 20 in control | engine 30 / 18, top 27 / 16 | engine 28 / 19, top 26 / 15 (survivors in tb/README.rst) | closed |
 | global route (DR-7) | no overflow before detailed routing | 846 tracks at the top | 686 tracks, cleared by detailed routing | **open** (signoff/pending) |
-| clock skew, engine | 0.15 ns (tree's bound) | 0.114 / 0.118 ns | 0.149 / 0.167 ns | **open** for the ECO (signoff/pending) |
+| clock skew, engine | 0.15 ns (tree's bound) | 0.114 / 0.118 ns | 0.145 / 0.156 ns | **open** for the ECO (signoff/pending) |
+| clock skew, top | ``core_clk`` 0.30 ns, link 0.15 ns | 0.250 / 0.270 ns, link 0.084 / 0.096 ns | 0.483 / 0.394 ns, link 0.277 / 0.198 ns | **open** (signoff/pending) |
+| flat timing (own check) | no violation | +0.514 / +0.035 ns (setup slow / hold fast, frozen) | every mode and corner passes, frozen and ECO (figures in the release log, not transcribed) | closed |
+| utilization in the partition | band 61.5% to 67.0% | 65.8% / 66.6% | 65.0% / 65.8% | closed |
 | engine core | outline and pins as frozen | 1,156.32 x 733.32 um | same outline, core frozen with the RTL and filled to 61.1% at the floorplan | closed |
 
 ### Release 1.1
