@@ -310,6 +310,13 @@ The engine's ECO skew stays open (signoff/pending). Three attempts missed:
 Sign-off's timing of the ECO engine, which propagates the clock, passes
 with this skew.
 
+Release 1.2's whole run, on the final RTL (whose gates of reset registers
+also open in reset), left the engine at 0.145 ns frozen and 0.156 ns after
+the ECO, and the top over its bounds at both levels: ``core_clk`` 0.483 ns
+frozen and 0.394 ns after the ECO, the link 0.277 and 0.198 ns. The trial
+one RTL commit earlier had met them, so the trim does not yet hold the
+final netlist's tree; this stands open in the pending list.
+
 Release 1.2 results
 -------------------
 

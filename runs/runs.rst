@@ -121,3 +121,8 @@ in the engine and top sign-off records and in ``signoff.csv``.
 | clone of d0f6878    |        | scripts   | +0.967   |        | +0.127|                    |       | and scan shift on  |              |
 |                     |        | pass)     |          |        |       |                    |       | ECO levels         |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| release 1.2:        | all    | sign-off  | +0.107   | 0      | +0.070| 686 tracks (top)   | 0     | 4,872 s, clean     | release,     |
+| make signoff, clean |        | (engines  | to       |        | to    |                    |       | clone; top 165.3   | power        |
+| clone of bd9cca9    |        | OPEN,     | +0.994   |        | +0.128|                    |       | mW, ECO 170.6 mW   |              |
+|                     |        | tops FAIL)|          |        |       |                    |       | on the walk        |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
