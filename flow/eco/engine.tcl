@@ -2,6 +2,8 @@
 source flow/common/setup.tcl
 source flow/common/extract.tcl
 source flow/eco/swap_banned.tcl
+source flow/top/clock_link.tcl
+source flow/top/clock_trim.tcl
 
 read_corner_libraries
 read_db $::env(FROZEN_DB)
@@ -67,6 +69,42 @@ if {$setup_miss || $hold_miss} {
   repair_timing -hold -hold_margin $eco_hold_margin
   lappend rerouted {*}[route_changed $snapshot $route_layers]
   lappend changes "repair: [changed_cells $snapshot]"
+}
+
+# Clock trim on the updated extraction. The kit update's wire change moves
+# the gated branches of the energy stage later against the earliest free
+# leaves, over the tree's bound (0.156 ns against 0.15 in release 1.2's
+# run). The drivers above the leaves within eco_speed_window of the latest
+# are sized up a step, and the leaves that end more than eco_lift_bound
+# before the latest get a leaf buffer, the earliest first; each step stays
+# only where the skew at the slow corner falls.
+set eco_speed_window 0.03
+set eco_lift_bound 0.12
+extract_corners $::env(ECO_RULES) $build_dir/6_eco_trim
+read_corner_spefs $build_dir/6_eco_trim
+set snapshot [take_snapshot]
+global_route -start_incremental
+report_to 6_eco_clock_trim {
+  speed_late_branches clk $::eco_speed_window
+  lift_leaves_measured clk $::eco_lift_bound $::cts_leaf_buffer
+}
+lappend rerouted {*}[route_changed $snapshot $route_layers]
+lappend changes "clock trim: [changed_cells $snapshot]"
+
+# Setup and hold again where the trim took them under their margins
+extract_corners $::env(ECO_RULES) $build_dir/6_eco_trim
+read_corner_spefs $build_dir/6_eco_trim
+set setup_miss [expr {[worst_slack -max] < $setup_margin}]
+set hold_miss [expr {[worst_slack -min] < $eco_hold_margin}]
+if {$setup_miss || $hold_miss} {
+  set snapshot [take_snapshot]
+  global_route -start_incremental
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+  lappend rerouted {*}[route_changed $snapshot $route_layers]
+  lappend changes "trim repair: [changed_cells $snapshot]"
 }
 
 report_to 6_eco_changes {

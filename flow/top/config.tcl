@@ -168,6 +168,12 @@ set cts_bank_lateness 0.0
 # Each bank's read clock is taken this much earlier up its branch
 set cts_bank_lead 0.30
 
+# Slew bound of a clock net at the slow corner, to which the tree stage
+# sizes the drivers of the nets that took a bank's read clock and the trim
+# sizes every tree driver on the extraction; the leaf buffers' nets of up to
+# eight flip-flops stay under 0.17 ns
+set clock_net_slew 0.20
+
 set hold_margin 0.1
 # Hold is repaired again on the global routes, at each corner's spread of
 # the wire estimates, with 0.1 ns in hand for the kit update's wire change
@@ -184,17 +190,20 @@ set axi_root_buffers_max 32
 
 # Clock trim on the routed top's extraction, repeated in the kit update's
 # ECO: a core_clk leaf whose flip-flops all come more than the bound before
-# the clock's latest gets one buffer, and so does one with a partner of the
-# AXI registers that comes more than the link bound before their middle
-# (half the link's 0.15 ns), in as many rounds as set (a second round
-# lifted the link's core partners apart in their early arrivals); axi_clk's
-# root chain may change by this many buffers, and hold is repaired where
-# the trim leaves it under its margin
+# the clock's latest gets one buffer; leaves with a core partner of the AXI
+# registers are lifted one at a time while the partners' spread narrows and
+# core_clk stays the margin inside its bound; all in as many rounds as set
+# (a second round lifted the link's core partners apart in their early
+# arrivals); axi_clk's root chain may change by this many buffers, and hold
+# is repaired where the trim leaves it under its margin
 set clock_trim_bound 0.25
-set clock_trim_link_bound 0.075
+set clock_trim_link_margin 0.02
 set clock_trim_rounds 1
 set clock_trim_buffer sg13g2_buf_4
 set clock_trim_root_changes 4
+# Sizes that the trim tries for each buffer of axi_clk's root chain after
+# the whole buffers, for the link's finer steps
+set axi_root_fine_buffers {sg13g2_buf_4 sg13g2_buf_16}
 set trim_hold_margin 0.03
 
 # Final stage

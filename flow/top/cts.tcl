@@ -51,6 +51,7 @@ report_to 4_cts_tree {
 # first net of the same polarity that the clock reaches cts_bank_lead
 # earlier, so the bank can never come later than its registers.
 estimate_parasitics -placement
+set bank_nets {}
 foreach bank [get_cells -filter "ref_name == $bank_master" *] {
   set name [get_full_name $bank]
   set clock_pin [$block findITerm $name/B_CLK]
@@ -84,7 +85,14 @@ foreach bank [get_cells -filter "ref_name == $bank_master" *] {
   $clock_pin connect $target
   puts [format "cts: %s/B_CLK moved to %s, %.3f ns earlier on the estimate" $name [$target getName] \
     [expr {$arrival - $upstream}]]
+  lappend bank_nets $target
 }
+
+# Each net that took a read clock pin was sized by the tree builder for its
+# flip-flops alone, so its driver is sized again for the bank's load
+estimate_parasitics -placement
+set steps [size_clock_drivers [lsort -unique $bank_nets] $clock_net_slew]
+puts "cts: $steps drive steps on the nets that took the banks' read clocks"
 
 # axi_clk's insertion matched to core_clk's at the crossing registers
 #
