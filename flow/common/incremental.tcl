@@ -95,12 +95,23 @@ proc route_changed {snapshot layers {markers ""}} {
   }
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $markers
 
-  # A route that does not close is taken up again with the wires of the
-  # nets at its markers taken off, since the router goes on from the wires
-  # that it is given
-  for {set try 1} {$try <= 2 && [count_markers $markers] > 0} {incr try} {
+  lappend touched {*}[close_route $layers $markers]
+  return $touched
+}
+
+# A route that does not close is taken up again with the wires of the nets
+# at its markers taken off, since the router goes on from the wires that it
+# is given, and each new try draws the router's choices from a seed of its
+# own. In a top ECO of release 1.2's flow, tries on the same seed went 4, 1,
+# 3 and 6 violations at the east gap's mouth, and taking up the nets of the
+# cells around the markers as well made it 20; the second try on a new seed
+# closed it. Returns the nets taken up.
+proc close_route {layers markers {tries 6}} {
+  lassign [split $layers -] bottom top
+  set touched {}
+  for {set try 1} {$try <= $tries && [count_markers $markers] > 0} {incr try} {
     set nets [marker_nets $markers]
-    puts "incremental: [count_markers $markers] router violations left, $try. new route of [llength $nets] nets"
+    puts "incremental: [count_markers $markers] router violations left, $try. new route of [llength $nets] nets on seed $try"
     foreach net $nets {
       set wire [$net getWire]
       if {$wire ne "NULL" && $wire ne ""} {
@@ -108,7 +119,7 @@ proc route_changed {snapshot layers {markers ""}} {
       }
     }
     lappend touched {*}$nets
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $markers
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $markers -or_seed $try
   }
   return $touched
 }

@@ -15,6 +15,7 @@ proc repair_routed_antennas {} {
     lassign [split $::signal_layers -] bottom top
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
       -output_drc $::reports_dir/6_eco_route_markers.rpt
+    close_route $::signal_layers $::reports_dir/6_eco_route_markers.rpt
     set antenna_nets [check_antennas -report_file $::reports_dir/6_eco_antennas.rpt]
     puts "eco: $antenna_nets nets break an antenna rule after the repair"
   }
@@ -80,14 +81,18 @@ report_to 6_eco_route_timing {
   report_eco_timing
 }
 
-set setup_miss [expr {[worst_slack -max] < $setup_margin}]
+# Setup is repaired to a margin of its own: repaired to 0, release 1.2's
+# flow ended its top ECO at -0.004 ns once the repair's cells were routed
+# and extracted, on the core reset into a clock gate of the register file.
+set eco_setup_margin 0.05
+set setup_miss [expr {[worst_slack -max] < $eco_setup_margin}]
 set hold_miss [expr {[worst_slack -min] < $route_hold_margin}]
 if {$setup_miss || $hold_miss} {
   set snapshot [take_snapshot]
   global_route -start_incremental
   repair_design
   if {$setup_miss} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
   repair_timing -hold -hold_margin $route_hold_margin
   lappend rerouted {*}[route_changed $snapshot $signal_layers]
