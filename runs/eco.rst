@@ -23,9 +23,18 @@ removed, unchanged cells are locked while the new cells are legalized, and
 every net whose pins changed or moved loses its wires before the
 incremental global route and detailed route. The routed level is extracted
 with the updated rules, and the repairs run on that extraction only where
-setup or hold misses its margin (0.05 ns of hold at both levels). The four
-cells stay on the don't-use list through every step, so no repair brings
-one back.
+setup or hold misses its margin (0.05 ns of hold at both levels; 0.05 ns
+of setup at the top since release 1.2's clock work, whose top ECO ended at
+-0.004 ns with the repair held to 0). The four cells stay on the don't-use
+list through every step, so no repair brings one back.
+
+Between the replacement and the repairs each level trims its clock tree
+again on the updated extraction: the top with the same trim as its route
+stage (runs/top_clocks.rst), the engine with a measured trim of its own
+(late branches' drivers a step larger, its earliest leaves lifted, each
+step kept only where the skew at the slow corner falls). A route that does
+not close after the router's own passes is taken up again with the nets at
+its markers, each try on a new seed of the router (runs/top_route.rst).
 
 +------------------------+--------------------------------------------------------------+
 | banned cell            | replacement                                                  |

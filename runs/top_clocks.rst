@@ -245,3 +245,93 @@ with every target set to 0.001 ns through ``SKEW_TARGET``, on a level
 without sample banks or an AXI clock (both groups empty), and with the
 engine's view replaced by a file that lacks the engine. A missing arrival
 was not produced on a real layout.
+
+Release 1.2: tree sizing and a measured trim
+--------------------------------------------
+
+Release 1.2's first whole run (runs/release.rst, Release 1.2) left the top
+over both bounds: ``core_clk`` 0.483 ns frozen and 0.394 ns after the ECO,
+the link 0.277 and 0.198 ns. Its trim had lifted 889 of 908 leaf nets and
+still ended at 0.483 ns. Read on that run's routed top (``5_route.odb`` with
+the trim's own extraction, slow, late), the latest flip-flops were 19 leaf
+nets, not a group of leaves:
+
+* two branches with a slow inner net: ``clknet_14_0_0_core_clk``
+  (``buf_1``, 0.357 ns of slew) above the band's west leaves at 3.09 to
+  3.11 ns, and ``clknet_15_3_0_core_clk`` (``buf_2`` over 296 um, 0.634 ns)
+  above three east leaves at 3.17 to 3.23 ns;
+* both nets had taken sample banks' read clock pins in the tree stage
+  (banks 0 and 1, and bank 6), so the tree builder had sized their drivers
+  for flip-flops alone. The same net gave bank 6's ``B_CLK`` its 0.635 ns
+  of slew against 0.595 ns, the electrical miss of that run.
+
+Sized up in a timing session on that database alone (eight drive steps on
+the nets over 0.20 ns), ``core_clk`` fell from 0.589 to 0.335 ns before any
+lift, and every bank's read clock to 0.20 ns of slew or less. The flow now
+does this in two places (``size_clock_drivers`` in
+``flow/top/clock_link.tcl``, bound ``clock_net_slew`` = 0.20 ns):
+
+* the tree stage sizes the driver of each net that takes a bank's read
+  clock, on the placement estimate;
+* the trim sizes every tree driver whose net is over the bound on the
+  extraction, before it lifts any leaf.
+
+The link was then held by something the trim did not read. The project's
+check takes each pair's late and early arrivals at the slow corner; the
+trim balanced ``axi_clk``'s root on the late ones alone. On the frozen
+top before the root step, the AXI registers came at 2.902 to 2.944 ns late
+and 2.588 to 2.622 ns early, their core partners at 2.760 to 2.876 ns late
+and 2.383 to 2.515 ns early: the partners' early arrivals lie about
+0.15 ns further below their late ones than the AXI registers' do, so no
+whole number of 0.1 ns root buffers met both. Lifting the partners'
+leaves by distance did not help either: a lift adds 0.1 to 0.12 ns, about
+the partners' whole spread, and only moved the spread up (0.114 to
+0.116 ns late). The trim now:
+
+* lifts core_clk's leaves that end more than 0.25 ns before its latest, as
+  before (146 of 908 leaf nets in the frozen run, against 889);
+* lifts leaves that hold link partners one at a time, the earliest first,
+  each kept only where the partners' spread at the slow corner narrows and
+  ``core_clk`` stays 0.02 ns inside its bound (2 kept);
+* sets the root by the whole buffers that give the least worst pair, late
+  and early, at the slow corner (``report_arrival -scene slow``, since with
+  both corners loaded a pin's early arrival is the fast corner's), then
+  tries each root buffer at ``buf_4`` and ``buf_16`` and keeps a size only
+  where the worst pair improves (two buffers out, four resized).
+
+At the engine the same trap shows after the ECO: its gated energy branches
+came 0.156 ns after five small free leaves. The engine's ECO now runs a
+trim of its own on the updated extraction (``flow/eco/engine.tcl``): the
+drivers above the leaves within 0.03 ns of the latest are tried a drive
+step larger, and the leaves that end more than 0.12 ns before the latest
+are lifted, the earliest first, each step kept only where the skew at the
+slow corner falls (two drivers and five leaves kept).
+
+Own checks on the main build of this flow (``make checks-top``,
+``make checks-engine-eco``, ``make checks-top-eco`` on commits 2dad7b6
+and a5337b4; the frozen engine is release 1.2's, whose flow did not
+change):
+
++--------------------------------+--------------------+--------------------+
+| slow corner (ns)               | release 1.2 run    | this flow          |
++================================+====================+====================+
+| ``core_clk``, top frozen       | 0.483              | 0.258              |
++--------------------------------+--------------------+--------------------+
+| link, top frozen               | 0.277              | 0.111              |
++--------------------------------+--------------------+--------------------+
+| engines group, top frozen      |                    | 0.169              |
++--------------------------------+--------------------+--------------------+
+| banks, top frozen (lateness)   |                    | -0.104             |
++--------------------------------+--------------------+--------------------+
+| ``core_clk``, top ECO          | 0.394              | 0.168              |
++--------------------------------+--------------------+--------------------+
+| link, top ECO                  | 0.198              | 0.115              |
++--------------------------------+--------------------+--------------------+
+| ``clk``, engine ECO            | 0.156              | 0.127              |
++--------------------------------+--------------------+--------------------+
+
+The fast corner reads lower everywhere (``core_clk`` 0.077 ns and the link
+0.085 ns at the top ECO). In the top's ECO the trim lifted three leaves,
+added one root buffer and resized four. The frozen top's sign-off run on
+this layout passes its electrical check with bank 6's read clock pin
+inside its limit, and finds every net extracted (runs/release.rst).

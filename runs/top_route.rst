@@ -270,3 +270,22 @@ routed figures are lower: sign-off gives +0.057 ns in the engine (energy
 bank data) and +0.062 ns at the top (eighth run; +0.041 ns before the clock
 trim). A stage that repairs hold again on the
 extracted routes would keep the full margin; it was not added.
+
+Release 1.2's figures
+---------------------
+
+The route stage's final congestion report (``GRT-0096`` in
+``logs/5_route.log``) gives 1,014 tracks of overflow in release 1.2's first
+whole run (Metal2 355, Metal3 257, Metal4 284, Metal5 118) and 1,126 on
+the flow that sizes the banks' clock nets in the tree stage (Metal2 479,
+Metal3 255, Metal4 282, Metal5 110; main build of commit 2dad7b6's flow).
+The 686 tracks recorded for release 1.2 before are not in that run's route
+log, and are withdrawn. Detailed routing still clears the overflow.
+
+The kit update's ECO reroutes every net whose cells it swaps, and on this
+layout its router left one to four shorts at the east gap's mouth (x 2,358
+to 2,375 um, y 1,437 to 1,490 um) through repeated tries. Tries on the
+same seed went 4, 1, 3 and 6 violations, and taking up the nets of every
+cell within 5 um of the markers too made it 20; the second try with a new
+seed of the router's choices closed it. Each try of ``close_route``
+(``flow/common/incremental.tcl``) now routes on a seed of its own.
