@@ -279,15 +279,14 @@ sign-off's, on the workload walk's power at the typical corner.
 |        |        |                              | Seventh whole run)                        |
 +--------+--------+------------------------------+-------------------------------------------+
 
-Release 1.2's top run gives 165.3 mW on the workload walk (170.6 mW after
-the kit update), each engine counted with the 27.91 mW (28.83 mW) of its own
-run over the same walk; its drops are 0.058% in the engine and 0.109% at the
-top (power record, Release 1.2 results). Every rail segment and via of both levels
+Release 1.2's top run gives 164.4 mW on the workload walk (169.0 mW after
+the kit update), each engine counted with the 27.91 mW (28.85 mW) of its own
+run over the same walk; its drops are 0.058% in the engine and 0.103% at the
+top (release record, Release 1.2, second run). Every rail segment and via of both levels
 is within the LEF's DC current limits (``make checks-engine``,
-``make checks-top`` on those runs' currents): the worst is 9.3% of the
-Metal1 limit in the engine and 39.9% at the top, where the figure counts
-unmatched Metal1 rail pieces at the layer's least width and so overstates
-it.
+``make checks-top`` on those runs' currents): in release 1.2's second run
+the worst is 15.5% of the Metal1 limit in the engine and 21.2% at the top
+(16.0% and 22.1% after the ECO).
 
 Keep-out
 --------
@@ -320,23 +319,21 @@ hand-off sets. The netlists, timing views, parasitics and layouts change.
 In release 1.1 the ECO replaced 2,094 banned instances in the engine and
 1,385 at the top (kit update ECO record), with no banned instance left in
 either netlist or DEF, and both ECO levels passed their own sign-off runs
-against the same limits and every own check of the frozen levels. In
-release 1.2 no banned instance is left either, but three items stand open
-in the pending list: the ECO engine's clock skew (0.167 ns against its
-tree's bound of 0.15 ns), and at both tops one net with partial parasitics
-and bank 6's read clock slew. The chip team should take release 1.2's
-views with those items in mind (README, Status).
+against the same limits and every own check of the frozen levels. Release
+1.2's second run does the same: no banned instance is left, all four
+configurations give SIGNOFF PASS and every own check passes on the frozen
+and the ECO levels (README, Status).
 
 +-----------------------------+------------------+------------------+------------------+------------------+
-| figure (sign-off, 1.2)      | engine, frozen   | engine, ECO      | top, frozen      | top, ECO         |
+| figure (sign-off, 1.2, 2nd) | engine, frozen   | engine, ECO      | top, frozen      | top, ECO         |
 +=============================+==================+==================+==================+==================+
-| setup slack                 | +0.994 ns        | +0.887 ns        | +0.371 ns        | +0.107 ns        |
+| setup slack                 | +0.994 ns        | +0.887 ns        | +0.154 ns        | +0.149 ns        |
 +-----------------------------+------------------+------------------+------------------+------------------+
-| hold slack                  | +0.070 ns        | +0.078 ns        | +0.075 ns        | +0.128 ns        |
+| hold slack                  | +0.070 ns        | +0.077 ns        | +0.069 ns        | +0.131 ns        |
 +-----------------------------+------------------+------------------+------------------+------------------+
-| power (workload walk)       | 27.91 mW         | 28.83 mW         | 165.3 mW         | 170.6 mW         |
+| power (workload walk)       | 27.91 mW         | 28.85 mW         | 164.4 mW         | 169.0 mW         |
 +-----------------------------+------------------+------------------+------------------+------------------+
-| static IR drop, worst rail  | 0.058%           | 0.061%           | 0.109%           | 0.116%           |
+| static IR drop, worst rail  | 0.058%           | 0.061%           | 0.103%           | 0.111%           |
 +-----------------------------+------------------+------------------+------------------+------------------+
 
 For the chip, the ECO changes the timing views, the parasitics, the netlists
@@ -347,14 +344,14 @@ routed again). Take the ECO hand-off set for a chip on the updated kit.
 Status
 ------
 
-Every whole sign-off run of both levels passes: the frozen engine (run 4,
-512924e) and top (run 8, layout of 7fce7a9), and both ECO levels (engine
-run 1 on 95b34e3, top run 2 on 7fce7a9). One of the project's own targets
-stands open in the pending list, so the block is not signed off:
+Every whole sign-off run of both levels passes in release 1.2's second
+run (one ``make signoff`` from a clean clone of 5fd0643): the frozen engine
+and top and both ECO levels. One of the project's own targets stands open
+in the pending list:
 
 +------------------------------+-----------------------------------------------------------+
 | item                         | what it means for the chip                                |
 +==============================+===========================================================+
-| global route overflow        | a target of the block's own flow (846 tracks). Detailed   |
+| global route overflow        | a target of the block's own flow (1,126 tracks). Detailed |
 |                              | routing clears it, and the routed top has 0 violations    |
 +------------------------------+-----------------------------------------------------------+

@@ -354,5 +354,14 @@ not yet open in reset), which would put the frozen top near 53.6 + 4 x
 14.3 = 111 mW against the 139.3 mW that 10% under 154.8 mW would be. That
 figure is an estimate and no goal rests on it.
 
+Release 1.2's second run (runs/release.rst, Release 1.2, second run; same
+RTL, clock and routing fixes of the first run's misses) gives 164.41 mW
+frozen and 169.00 mW after the ECO, 21.7% and 21.4% under release 1.1 on
+the walk, with the engines at 27.91 and 28.85 mW. The top's own clock
+network falls from 5.25 to 4.43 mW frozen (6.28 to 4.65 mW after the ECO): the
+trim now sizes the slow tree nets first and lifts 146 leaf nets, where the
+first run's lifted 889 of 908 (clock trees record, Release 1.2: tree sizing
+and a measured trim). The other rows are within 0.05 mW of the first run.
+
 ``make power-breakdown`` gives the units of each of the four runs in
 ``build/checks/power``.

@@ -1,5 +1,69 @@
-Release 1.2
-===========
+Release 1.2, second run
+=======================
+
+Release 1.2's second run takes the same RTL (freeze 1.2, d57dc80) through
+the clock and routing fixes of the misses that its first run left (clock
+trees record, Release 1.2: tree sizing and a measured trim; routing record,
+Release 1.2's figures; kit update ECO record, How the ECO runs). It is one
+``make signoff`` from a clean clone of commit 5fd0643 with an empty
+``build/``, on this machine at four threads a tool, with a CI run of the
+same tree beside it for most of its length. It started at 08:23:08 UTC,
+took 4,275 s and ended ``make signoff: every level and every script passed``. The sign-off lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS srch_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srch_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS srch_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS srch_top_eco: 32 passed; not applicable: rebuilt, faults
+   ROUTE CHECKS PASS: engine, 0 failed, 0 of them listed in signoff/pending
+   ROUTE CHECKS PASS: top, 0 failed, 0 of them listed in signoff/pending
+   EQUIV PASS: srch_engine, 6_final.v equals the RTL      (frozen and ECO)
+   EQUIV PASS: srch_top, 6_final.v equals the RTL         (frozen and ECO)
+   SCAN CHECK PASS                                        (both placed levels)
+   PASS  scan shift, all eight cases (each chain of the four final netlists,
+         and each cut chain caught alone)
+   PASS  checks-engine: every check
+   PASS  checks-top: every check
+   PASS  checks-engine-eco: every check
+   PASS  checks-top-eco: every check
+   banned cells: PASS, no banned instance in any file     (both ECO levels)
+   frozen placement: PASS, die area, every macro and every pin as frozen
+
++---------------------+--------------+--------------+-----------+---------+--------------+
+| configuration       | setup slack  | hold slack   | power     | IR drop | mutants      |
++=====================+==============+==============+===========+=========+==============+
+| ``srch_engine``     | +0.994 ns    | +0.070 ns    | 27.91 mW  | 0.058%  | 28/30, 19/20 |
++---------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_top``        | +0.154 ns    | +0.069 ns    | 164.41 mW | 0.103%  | 26/30, 15/20 |
++---------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_engine_eco`` | +0.887 ns    | +0.077 ns    | 28.85 mW  | 0.061%  | 28/30, 19/20 |
++---------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_top_eco``    | +0.149 ns    | +0.131 ns    | 169.00 mW | 0.111%  | 26/30, 15/20 |
++---------------------+--------------+--------------+-----------+---------+--------------+
+
+Every check of the four runs passes, the record among them: the figures
+of the top, the ECO engine and the ECO top were recorded by the sign-off
+command's ``--record`` from whole runs of the same layouts on the main
+build before this run (commit f635fc4), and this run's figures lie within
+its 2%. The frozen engine's flow did not change, and it gives release 1.2's
+first run's figures again. The power goals (189.1 mW frozen, 193.4 mW ECO)
+pass with 164.4 and 169.0 mW, 21.7% and 21.4% under release 1.1 on the
+walk. The top's setup slack is +0.154 ns, against +0.371 ns in the first
+run; its worst path in this run is the core reset's recovery into the
+sample writer through its long buffer chain (the first run's worst path
+was not read for this record).
+
+Own checks: core_clk skew 0.258 ns frozen and 0.168 ns after the ECO
+(bound 0.30 ns), the link 0.111 and 0.115 ns (bound 0.15 ns), and the ECO
+engine 0.127 ns (bound 0.15 ns), each at the slow corner, from this run's
+``checks-*`` logs. The global-route overflow (1,126 tracks) stays in the
+pending list, the only row left there. CI (``bash .ci/run`` on a clean
+clone of 5fd0643, with an empty home and build) passed in 2,567 s beside
+the release.
+
+Release 1.2, first run
+======================
 
 Release 1.2 is the power recovery (power record). It is one ``make
 signoff`` from a clean clone of commit bd9cca9 with an empty ``build/``, on

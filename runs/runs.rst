@@ -121,8 +121,13 @@ in the engine and top sign-off records and in ``signoff.csv``.
 | clone of d0f6878    |        | scripts   | +0.967   |        | +0.127|                    |       | and scan shift on  |              |
 |                     |        | pass)     |          |        |       |                    |       | ECO levels         |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
-| release 1.2:        | all    | sign-off  | +0.107   | 0      | +0.070| 686 tracks (top)   | 0     | 4,872 s, clean     | release,     |
-| make signoff, clean |        | (engines  | to       |        | to    |                    |       | clone; top 165.3   | power        |
-| clone of bd9cca9    |        | OPEN,     | +0.994   |        | +0.128|                    |       | mW, ECO 170.6 mW   |              |
+| release 1.2:        | all    | sign-off  | +0.107   | 0      | +0.070| 1,014 tracks (top; | 0     | 4,872 s, clean     | release,     |
+| make signoff, clean |        | (engines  | to       |        | to    | 686 recorded       |       | clone; top 165.3   | power        |
+| clone of bd9cca9    |        | OPEN,     | +0.994   |        | +0.128| before, withdrawn) |       | mW, ECO 170.6 mW   |              |
 |                     |        | tops FAIL)|          |        |       |                    |       | on the walk        |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| release 1.2, second | all    | sign-off  | +0.149   | 0      | +0.069| 1,126 tracks (top) | 0     | 4,275 s, clean     | release,     |
+| run: make signoff,  |        | (4 PASS,  | to       |        | to    |                    |       | clone; top 164.4   | power,       |
+| clean clone of      |        | scripts   | +0.994   |        | +0.131|                    |       | mW, ECO 169.0 mW   | top_clocks   |
+| 5fd0643             |        | pass)     |          |        |       |                    |       | on the walk        |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+

@@ -14,49 +14,45 @@ both levels by ECO.
 
 ![srch_top, final layout](runs/top_final.png)
 
-## Status: release 1.2, not signed off
+## Status: release 1.2, signed off
 
 Release 1.2 recovers power on the workload walk. Clock gates in every unit
 of the top and in the engines' energy stage and port registers, smaller
-leaf buffers in the clock trees and a corrected clock trim bring the top
-from 210.1 mW (release 1.1, each engine taken over the same walk) to
-165.3 mW, 21% less, and each engine from 32.74 to 27.91 mW
-(runs/power.rst). Release 1.1's recorded 154.8 mW counted each engine over
-the whole bench, more than half of it idle; the engines' sign-off runs now
-take the walk too.
+leaf buffers in the clock trees and a clock trim that sizes slow tree nets
+before it lifts early leaves bring the top from 210.1 mW (release 1.1,
+each engine taken over the same walk) to 164.4 mW, 21.7% less, and each
+engine from 32.74 to 27.91 mW (runs/power.rst). Release 1.1's recorded
+154.8 mW counted each engine over the whole bench, more than half of it
+idle; the engines' sign-off runs now take the walk too.
 
-Release 1.2 is one `make signoff` from a clean clone of bd9cca9
-(runs/release.rst, Release 1.2). Its runs give **SIGNOFF OPEN** for the
-engine and the ECO engine and **SIGNOFF FAIL** for the frozen top. Open
-items, each in signoff/pending:
+Release 1.2's second run is one `make signoff` from a clean clone of
+5fd0643 (runs/release.rst, Release 1.2, second run): **SIGNOFF PASS** for
+the engine, the top, the ECO engine and the ECO top, and every own script
+of the frozen and ECO levels passes. Its first run, on bd9cca9, had left
+the top's clock skew, one net's parasitics, a bank's read clock slew and
+the ECO engine's skew open; their cause (the banks' read clocks on tree
+nets sized for flip-flops) and fixes are in runs/top_clocks.rst (Release
+1.2: tree sizing and a measured trim). One item stays in signoff/pending:
 
-- the frozen top's sign-off finds one net without full parasitics and one
-  sample bank's read clock pin at 0.635 ns of slew against 0.595 ns at the
-  slow corner (found by this run, not yet worked on);
-- the record check, whose figures were release 1.1's until this run
-  (re-recorded from it);
-- the top's clock skew in the own check, ``core_clk`` 0.483 ns (0.394 ns
-  after the ECO) against 0.30 ns and the link 0.277 ns (0.198 ns) against
-  0.15 ns, which the trial one RTL commit earlier met (found by this run,
-  not yet worked on);
-- the ECO engine's clock skew, 0.156 ns against its tree's bound of 0.15
-  ns after three attempts;
-- the top's global route, 686 tracks of overflow before detailed routing
-  (846 in release 1.1), where DR-7 asks for none.
+- the top's global route, 1,126 tracks of overflow before detailed routing
+  (route log of this flow; 1,014 in the first run, 846 in release 1.1),
+  where DR-7 asks for none. Detailed routing clears it.
 
 Release 1.1 can still be built from d0f6878 (the commits up to 715f933
-change documents only). The RTL is frozen again at d57dc80 (doc/spec.rst,
-RTL freeze). The specification is in doc/ (`spec.rst`, `interface.rst`,
-`design_review.rst`), the notes for the chip team in `doc/integration.rst`,
-and the records of the runs in runs/ (`runs.rst` lists them; `power.rst`
-is the power recovery, `eco.rst` the kit update).
+change documents only). The RTL is frozen at d57dc80 (doc/spec.rst, RTL
+freeze); release 1.2's second run changed the flow only. The specification
+is in doc/ (`spec.rst`, `interface.rst`, `design_review.rst`), the notes
+for the chip team in `doc/integration.rst`, and the records of the runs in
+runs/ (`runs.rst` lists them; `power.rst` is the power recovery, `eco.rst`
+the kit update).
 
 ## Targets
 
 ### Release 1.2 against release 1.1
 
-Release 1.2's figures are from its `make signoff` on a clean clone of
-bd9cca9 (runs/release.rst, Release 1.2); release 1.1's from its own
+Release 1.2's figures are from its second `make signoff`, on a clean clone
+of 5fd0643 (runs/release.rst, Release 1.2, second run), with the own
+checks' figures from that run's logs; release 1.1's from its own
 (d0f6878) and the runs named in the next table. Only figures that moved
 are here; every other target keeps release 1.1's row below, since release
 1.2 left it as it was or measured it again to the same result. "On the walk"
@@ -65,20 +61,20 @@ both levels' sign-off runs now do.
 
 | target | specification | release 1.1, frozen / ECO | release 1.2, frozen / ECO | status |
 |---|---|---|---|---|
-| power, top (goal) | 10% under release 1.1 on the walk: 189.1 / 193.4 mW | 210.1 / 214.9 mW on the walk (154.8 / 157.7 mW as recorded, engines over the whole bench) | 165.3 / 170.6 mW (goals pass) | closed |
-| power, engine | reported beside the top | 32.74 / 33.70 mW on the walk (18.91 / 19.38 mW over the whole bench) | 27.91 / 28.83 mW | reported |
-| sign-off verdicts | SIGNOFF PASS at both levels | four PASS | engine OPEN, top FAIL, engine ECO OPEN, top ECO FAIL | **open** (signoff/pending) |
-| setup slack, slow with OCV | no violation | engine +0.967 / +0.825 ns, top +0.525 / +0.282 ns | engine +0.994 / +0.887 ns, top +0.371 / +0.107 ns | closed |
-| hold slack | no violation at any corner | engine +0.057 / +0.102 ns, top +0.062 / +0.127 ns | engine +0.070 / +0.078 ns, top +0.075 / +0.128 ns | closed |
-| slew and capacitance | Liberty's and the SDC's limits | pass | bank 6's read clock 0.635 / 0.696 ns against 0.595 ns | **open** (signoff/pending) |
-| parasitics of every net | every loaded net extracted | pass | one repair net partial at the top, frozen and ECO | **open** (signoff/pending) |
-| static IR drop | 2.0% engine, 1.0% top | engine 0.039% / 0.040%, top 0.144% / 0.126% | engine 0.058% / 0.061%, top 0.109% / 0.116% | closed |
+| power, top (goal) | 10% under release 1.1 on the walk: 189.1 / 193.4 mW | 210.1 / 214.9 mW on the walk (154.8 / 157.7 mW as recorded, engines over the whole bench) | 164.4 / 169.0 mW (goals pass; first run 165.3 / 170.6 mW) | closed |
+| power, engine | reported beside the top | 32.74 / 33.70 mW on the walk (18.91 / 19.38 mW over the whole bench) | 27.91 / 28.85 mW | reported |
+| sign-off verdicts | SIGNOFF PASS at both levels | four PASS | four PASS (first run: engines OPEN, tops FAIL) | closed |
+| setup slack, slow with OCV | no violation | engine +0.967 / +0.825 ns, top +0.525 / +0.282 ns | engine +0.994 / +0.887 ns, top +0.154 / +0.149 ns | closed |
+| hold slack | no violation at any corner | engine +0.057 / +0.102 ns, top +0.062 / +0.127 ns | engine +0.070 / +0.077 ns, top +0.069 / +0.131 ns | closed |
+| slew and capacitance | Liberty's and the SDC's limits | pass | pass (first run: bank 6's read clock 0.635 / 0.696 ns against 0.595 ns) | closed |
+| parasitics of every net | every loaded net extracted | pass | pass (first run: one repair net partial at the top) | closed |
+| static IR drop | 2.0% engine, 1.0% top | engine 0.039% / 0.040%, top 0.144% / 0.126% | engine 0.058% / 0.061%, top 0.103% / 0.111% | closed |
 | cells as synthesized | engine about 25,000, top about 22,000 | engine 19,238, top 23,207 | engine 18,978, top 17,844 (88 clock gates at the top, 27 in the engine) | closed |
 | coverage | 90% of lines and branches | engine 99.3% / 98.9%, top 98.8% / 98.3% | engine 99.3% / 98.9%, top 98.9% / 98.4% | closed |
 | mutants | 26 of 30, 14 of 20 in control | engine 30 / 18, top 27 / 16 | engine 28 / 19, top 26 / 15 (survivors in tb/README.rst) | closed |
-| global route (DR-7) | no overflow before detailed routing | 846 tracks at the top | 686 tracks, cleared by detailed routing | **open** (signoff/pending) |
-| clock skew, engine | 0.15 ns (tree's bound) | 0.114 / 0.118 ns | 0.145 / 0.156 ns | **open** for the ECO (signoff/pending) |
-| clock skew, top | ``core_clk`` 0.30 ns, link 0.15 ns | 0.250 / 0.270 ns, link 0.084 / 0.096 ns | 0.483 / 0.394 ns, link 0.277 / 0.198 ns | **open** (signoff/pending) |
+| global route (DR-7) | no overflow before detailed routing | 846 tracks at the top | 1,126 tracks (first run 1,014; the 686 recorded before is withdrawn), cleared by detailed routing | **open** (signoff/pending) |
+| clock skew, engine | 0.15 ns (tree's bound) | 0.114 / 0.118 ns | 0.145 / 0.127 ns (first run's ECO 0.156 ns) | closed |
+| clock skew, top | ``core_clk`` 0.30 ns, link 0.15 ns | 0.250 / 0.270 ns, link 0.084 / 0.096 ns | 0.258 / 0.168 ns, link 0.111 / 0.115 ns (first run 0.483 / 0.394, link 0.277 / 0.198) | closed |
 | flat timing (own check) | no violation | +0.514 / +0.035 ns (setup slow / hold fast, frozen) | every mode and corner passes, frozen and ECO (figures in the release log, not transcribed) | closed |
 | utilization in the partition | band 61.5% to 67.0% | 65.8% / 66.6% | 65.0% / 65.8% | closed |
 | engine core | outline and pins as frozen | 1,156.32 x 733.32 um | same outline, core frozen with the RTL and filled to 61.1% at the floorplan | closed |
@@ -171,5 +167,8 @@ and Python 3.11 with NumPy; the IHP SG13G2 PDK in `$PDK_ROOT`; and the
 
 `build/` is a link to a folder under `/var/cache` that the user makes; the
 Makefile creates a plain folder when it is missing. CI runs `bash .ci/run`,
-which checks the tools and runs `make ci`. The whole sign-off runs only in
-`make signoff`.
+which checks the tools and runs `make ci`; on a clean clone of 5fd0643
+it passed in 2,567 s beside release 1.2's second run (runs/release.rst),
+most of it in the top's kit update ECO, whose incremental detailed route
+takes about 17 minutes. The whole sign-off runs only in `make signoff`
+(4,275 s in that release run).
