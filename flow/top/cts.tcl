@@ -1,5 +1,6 @@
 # srch_top clock trees and their repairs, at the slow and fast corners
 source flow/common/setup.tcl
+source flow/top/repair.tcl
 source flow/top/clock_link.tcl
 
 define_corners slow fast
@@ -88,6 +89,8 @@ foreach bank [get_cells -filter "ref_name == $bank_master" *] {
   lappend bank_nets $target
 }
 
+split_clock_fanout $cts_cluster_size
+
 # Each net that took a read clock pin was sized by the tree builder for its
 # flip-flops alone, so its driver is sized again for the bank's load
 estimate_parasitics -placement
@@ -141,7 +144,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_test_pins_free
 detailed_placement
 
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 # srch_top placement: bank registers at their SRAMs, global placement, repairs and reports
 source flow/common/setup.tcl
+source flow/top/repair.tcl
 source flow/common/reports.tcl
 load_stage 2_2_pdn
 set block [ord::get_db_block]
@@ -329,7 +330,9 @@ proc loads_group {inst} {
       continue
     }
     foreach load [$net getITerms] {
-      if {[$load getInst] ne $inst} {
+      if {[dict exists $::region_roots [[$load getInst] getName]]} {
+        dict incr votes none
+      } elseif {[$load getInst] ne $inst} {
         set group [load_group $load]
         dict incr votes [expr {$group eq "NULL" ? "none" : [$group getName]}]
       }
@@ -386,6 +389,14 @@ proc adopt_new_cells {} {
 # east column, so hundreds of its nets crossed the bank rows. Each such net
 # first gets one buffer for the loads of each region, and of the band, so
 # that only those few nets cross and the tree is built inside each region.
+#
+# Timing-driven placement took every such root out again, and the repairs
+# then built one tree over the die whose buffers joined the regions of
+# their loads and were legalized into and out of them in turn: the core
+# reset's recovery path to the sample writer zigzagged through 45 buffers
+# and 6.7 ns. The roots are therefore held, and the buffers that drive a
+# root (the trunk from the synchronizer) join no region.
+set region_roots [dict create]
 proc split_by_region {net buffer_master} {
   set block [ord::get_db_block]
   set loads [dict create]
@@ -400,7 +411,9 @@ proc split_by_region {net buffer_master} {
   foreach name [lsort [dict keys $loads]] {
     set iterms [dict get $loads $name]
     set buffer [odb::dbInst_create $block $master "[$net getName]_${name}_root"]
-    set branch [odb::dbNet_create $block "[$net getName]_${name}_root"]
+    # The branch net must not share the buffer's name, or a parasitics
+    # reader takes the net's inner nodes for pins of the buffer
+    set branch [odb::dbNet_create $block "[$net getName]_${name}_branch"]
     set x 0
     set y 0
     foreach iterm $iterms {
@@ -412,6 +425,8 @@ proc split_by_region {net buffer_master} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
+    $buffer setDoNotTouch 1
+    dict set ::region_roots [$buffer getName] [expr {$name eq "band" ? "" : $name}]
     $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
     if {$name ne "band"} {
       [$block findGroup $name] addInst $buffer
@@ -469,15 +484,47 @@ puts "place: [llength $placer_buffers] buffers of global placement removed"
 if {[llength $placer_buffers]} {
   remove_buffers {*}$placer_buffers
 }
+# Each region's root moves to the point of its region nearest the trunk's
+# driver, so that the trunk ends at the region's edge and the tree inside
+# starts there
+set moved_roots 0
+dict for {name group_name} $region_roots {
+  if {$group_name eq ""} {
+    continue
+  }
+  set root [$block findInst $name]
+  set driver [net_driver [[$root findITerm A] getNet]]
+  if {$driver eq ""} {
+    error "place: region root $name has no driver"
+  }
+  set driver_box [$driver getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  set best ""
+  set best_distance Inf
+  foreach box [[[$block findGroup $group_name] getRegion] getBoundaries] {
+    set x [expr {max([$box xMin], min($driver_x, [$box xMax] - [[$root getMaster] getWidth]))}]
+    set y [expr {max([$box yMin], min($driver_y, [$box yMax] - [[$root getMaster] getHeight]))}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance < $best_distance} {
+      set best [list $x $y]
+      set best_distance $distance
+    }
+  }
+  $root setLocation {*}$best
+  incr moved_roots
+}
+puts "place: $moved_roots region roots moved to their region's edge nearest the trunk, [dict size $region_roots] held"
+
 source flow/common/scan_stitch.tcl
 estimate_parasitics -placement
 
 # Repairs
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_test_pins_free
 adopt_new_cells
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_test_pins_free
 adopt_new_cells
 detailed_placement
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 # srch_top global and detailed routing, timed at the slow and fast corners
 source flow/common/setup.tcl
+source flow/top/repair.tcl
 source flow/common/block_antennas.tcl
 source flow/common/extract.tcl
 source flow/common/port_buffers.tcl
@@ -39,7 +40,7 @@ report_to 5_1_grt_hold_before {
   report_worst_slack -min -digits 3
 }
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_test_pins_free
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 restore_port_buffers $port_buffer

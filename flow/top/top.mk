@@ -16,6 +16,10 @@ TOP_SRAM_LEFS := $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 TOP_ENGINE_LEF ?= $(BUILD)/engine/views/srch_engine.lef
 TOP_ENGINE_LIB ?= $(BUILD)/engine/views/srch_engine_slow.lib
 TOP_ENGINE_VIEWS := $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB)
+# The engine's chain lengths, which the top's chains through it add to,
+# written by the engine's placement
+TOP_ENGINE_SCAN_REPORT ?= $(BUILD)/engine/reports/3_place_scan.rpt
+$(BUILD)/engine/reports/3_place_scan.rpt: $(BUILD)/engine/3_place.odb ;
 
 TOP_LIBS := $(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS) $(TOP_ENGINE_LIB)
 TOP_ENGINE_LIB_FAST ?= $(BUILD)/engine/views/srch_engine_fast.lib
@@ -29,13 +33,14 @@ TOP_LEFS := $(PLATFORM_TECH_LEF) $(PLATFORM_STDCELL_LEF) $(TOP_SRAM_LEFS) $(TOP_
 TOP_SDC := constraints/top/func.sdc
 TOP_SDC_ALL := $(TOP_SDC) constraints/top/shift.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl
 TOP_CONFIG := flow/top/config.tcl
-TOP_COMMON := flow/common/setup.tcl
+TOP_COMMON := flow/common/setup.tcl flow/top/repair.tcl
 
 TOP_ENV = LEVEL=top DESIGN=$(TOP_TOP) BUILD_DIR=$(TOP_DIR) \
   RTL_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_DIR)/1_synth.sdc SYNTH_SDC=$(TOP_SDC) \
   SDC_DIR=$(SIGNOFF_SDC_DIR) \
   LIB_FILES="$(TOP_LIBS)" LEF_FILES="$(TOP_LEFS)" \
-  CONFIG=$(TOP_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+  CONFIG=$(TOP_CONFIG) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  SCAN_BLOCK_REPORT=$(TOP_ENGINE_SCAN_REPORT)
 
 TOP_SETTINGS = $(TOOL_VERSIONS) THREADS=$(THREADS) DESIGN=$(TOP_TOP)
 
@@ -87,8 +92,9 @@ $(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/stamps/2_2_pdn.hash
 	$(call logged,$(TOP_DIR)/logs/2_2_pdn.log,$(TOP_ENV) $(PNR) flow/top/pdn.tcl)
 
 # Placement, repairs and reports
-$(TOP_DIR)/stamps/3_place.hash: $(TOP_DIR)/2_2_pdn.odb FORCE
+$(TOP_DIR)/stamps/3_place.hash: $(TOP_DIR)/2_2_pdn.odb $(TOP_ENGINE_SCAN_REPORT) FORCE
 	$(call stamp,$(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/reports.tcl \
+	  $(TOP_ENGINE_SCAN_REPORT) \
 	  $(TOP_CONFIG) $(TOP_COMMON) $(TOP_LIBS) $(PLATFORM_DIR)/setRC.tcl,$(TOP_SETTINGS))
 
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(TOP_DIR)/stamps/3_place.hash
