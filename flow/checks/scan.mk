@@ -5,8 +5,9 @@
 # zero-delay run
 SCAN_Q_DELAY ?= 0.1
 
-# The top's chain to break on purpose, and the engine's
-SCAN_BROKEN_TOP ?= 18
+# The top's chain to break on purpose (one that goes on at the top behind an
+# engine), and the engine's
+SCAN_BROKEN_TOP ?= 9
 SCAN_BROKEN_ENGINE ?= 1
 
 SCAN_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \

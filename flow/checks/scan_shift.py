@@ -176,9 +176,12 @@ def backward(connectivity, net):
 # Stitch report
 
 ROW = re.compile(r"^(\d+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s*$")
+THROUGH = re.compile(r"^scan: chain (\d+) comes out of (\S+)/(scan_out\[\d+\]) after (\d+) flip-flops in the block, (\d+) in all$")
 
 
-def read_report(path):
+def read_report(path, through=None):
+    """The chains of a stitch report, and in through the chains that leave a block
+    and go on at this level."""
     lines = pathlib.Path(path).read_text().splitlines()
     count = None
     chains = {}
@@ -186,6 +189,13 @@ def read_report(path):
         match = re.match(r"^scan: (\d+) chains, (\d+) flip-flops", line)
         if match:
             count = int(match.group(1))
+            continue
+        match = THROUGH.match(line)
+        if match:
+            if through is None:
+                raise Failure(f"{path}: a chain through a block in a block's own report: {line}")
+            number, instance, pin, inside, total = match.groups()
+            through[int(number)] = (instance, pin, int(inside), int(total))
             continue
         row = ROW.match(line)
         if row:
@@ -195,6 +205,10 @@ def read_report(path):
         raise Failure(f"{path}: no chain count")
     if len(chains) != count:
         raise Failure(f"{path}: {count} chains announced, {len(chains)} rows read")
+    if through:
+        for number, (_, _, inside, total) in through.items():
+            if number not in chains or chains[number][1] + inside != total:
+                raise Failure(f"{path}: chain {number} through a block does not add up to {total}")
     return chains
 
 
@@ -407,6 +421,8 @@ def main():
     parser.add_argument("--sim", required=True, help="the simulator's command")
     parser.add_argument("--q-delay", type=float, default=0.0, metavar="NS",
                         help="clock-to-Q delay annotated on every scan flip-flop, 0 for none")
+    parser.add_argument("--balance", type=float, default=0.03, metavar="FRACTION",
+                        help="how far the longest chain of a clock domain may lie over the domain's balance")
     parser.add_argument("--broken-chain", type=int, metavar="N",
                         help="break chain N in a copy of the netlist, and pass only if the shift fails on it alone")
     parser.add_argument("--out", required=True)
@@ -451,7 +467,8 @@ def main():
     module = modules[args.top]
     connectivity = Connectivity(module, modules)
     following = scan_sources(connectivity)
-    own = read_report(args.report)
+    through = {}
+    own = read_report(args.report, through)
 
     # Chains: the level's own from its report, a block's through its pins
     scan_in = port_bits(module, "scan_in")[::-1]
@@ -459,6 +476,7 @@ def main():
     if len(scan_in) != len(scan_out):
         raise Failure("scan_in and scan_out differ in width")
     lengths = {}
+    domains = {}
     clocks = set()
     problems = []
     flops = [(cell, [name]) for name, (cell, pins) in module.instances.items() if "SCD" in pins]
@@ -471,16 +489,37 @@ def main():
         cell = connectivity.cell(name)
         if cell in block_lengths:
             index = int(pin[pin.index("[") + 1:-1])
-            out_driver = backward(connectivity, scan_out[chain])
-            if out_driver != (name, f"scan_out[{index}]"):
-                problems.append(f"chain {chain}: {port} enters {name} chain {index}, but {scan_out[chain]} "
-                                f"comes from {out_driver}")
-            lengths[chain] = block_lengths[cell][index]
-            log(f"chain {chain}: {name} chain {index}, {lengths[chain]} flip-flops")
+            inside = block_lengths[cell][index]
+            block_clock = clock_root(connectivity, connectivity.net(name, "clk"))
+            if chain in through:
+                instance, block_pin, listed, total = through[chain]
+                if (plain(name), f"scan_out[{index}]") != (plain(instance), block_pin) or listed != inside:
+                    raise Failure(f"chain {chain}: {port} enters {name} chain {index} of {inside} flip-flops, "
+                                  f"the report has it leave {instance}/{block_pin} after {listed}")
+                domain, length, first, last = own[chain]
+                entry = connectivity.net(name, f"scan_out[{index}]")
+                walk_chain(connectivity, following, chain, entry, scan_out[chain], first, last, length)
+                if domain != block_clock:
+                    problems.append(f"chain {chain}: {length} flip-flops on {domain} behind {name}, "
+                                    f"whose chain shifts on {block_clock}")
+                lengths[chain] = inside + length
+                domains[chain] = domain
+                clocks.add(domain)
+                log(f"chain {chain}: {name} chain {index}, {inside} flip-flops, then {length} here from "
+                    f"{first} to {last}, {lengths[chain]} in all")
+            else:
+                out_driver = backward(connectivity, scan_out[chain])
+                if out_driver != (name, f"scan_out[{index}]"):
+                    problems.append(f"chain {chain}: {port} enters {name} chain {index}, but {scan_out[chain]} "
+                                    f"comes from {out_driver}")
+                lengths[chain] = inside
+                domains[chain] = block_clock
+                log(f"chain {chain}: {name} chain {index}, {lengths[chain]} flip-flops")
         elif chain in own:
             domain, length, first, last = own[chain]
             walk_chain(connectivity, following, chain, port, scan_out[chain], first, last, length)
             lengths[chain] = length
+            domains[chain] = domain
             clocks.add(domain)
             log(f"chain {chain}: {domain}, {length} flip-flops from {plain(name)} to {last}, as the report lists them")
         else:
@@ -492,6 +531,18 @@ def main():
     if not clocks <= inputs:
         raise Failure(f"clocks {sorted(clocks - inputs)} are no input ports of {args.top}")
     log(f"clocks: {', '.join(sorted(clocks))}, all driven by one 25 MHz clock")
+
+    # Balance: within each domain the longest chain sets the pattern load
+    for domain in sorted(set(domains.values())):
+        members = [chain for chain, chain_domain in domains.items() if chain_domain == domain]
+        balance = sum(lengths[chain] for chain in members) / len(members)
+        longest = max(members, key=lambda chain: lengths[chain])
+        over = lengths[longest] / balance - 1
+        log(f"balance {domain}: {len(members)} chains, {sum(lengths[chain] for chain in members)} flip-flops, "
+            f"balance {balance:.1f}, longest chain {longest} with {lengths[longest]} ({over * 100:+.1f}%)")
+        if over > args.balance:
+            problems.append(f"{domain}: chain {longest} holds {lengths[longest]} flip-flops, "
+                            f"{over * 100:.1f}% over the balance of {balance:.1f} (limit {args.balance * 100:.0f}%)")
 
     # scan_en tree, this level only
     scan_pins = [(name, "SCE") for name, (cell, pins) in module.instances.items() if "SCE" in pins]
@@ -505,7 +556,10 @@ def main():
     if args.broken_chain is not None:
         name, pin = first_flop(connectivity, scan_in[args.broken_chain])
         if connectivity.cell(name) in block_lengths:
-            raise Failure(f"chain {args.broken_chain} starts in a block; break one of this level's own")
+            if args.broken_chain not in through:
+                raise Failure(f"chain {args.broken_chain} runs only in a block; break one that has flip-flops here")
+            index = int(pin[pin.index("[") + 1:-1])
+            name, pin = first_flop(connectivity, connectivity.net(name, f"scan_out[{index}]"))
         start, end = module.spans[name]
         statement = text[start:end]
         q_net = connectivity.net(name, "Q")

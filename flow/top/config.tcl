@@ -76,11 +76,14 @@ set scan_twins {
 
 # Scan chains
 #
-# The top stitches its own four chains after global placement, and chains 0
-# to 15 run inside the engines.
+# The top stitches its own four chains after global placement. Chains 0 to
+# 15 run through an engine's chain first and then through the top's core_clk
+# flip-flops nearest that engine's scan_out pin, so that all 18 core_clk
+# chains come out at one length.
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains {16 core_clk 17 core_clk 18 axi_clk 19 smp_clk}
+set scan_block_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
 set scan_clock_cells {sg13g2_buf_* A sg13g2_inv_* A sg13g2_slgcp_* CLK sg13g2_lgcp_* CLK}
 set scan_first_stages {u_*sync*.stage1*}
 set scan_tie_cells sg13g2_tie*
