@@ -22,6 +22,14 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
+# Scan capture at the tester's clock, as in shift
+[[timing.clock]]
+name = ["clk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+optional = true
+
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.25]

@@ -34,6 +34,12 @@ sdc = ["constraints/engine/func.sdc"]
 name = "shift"
 sdc = ["constraints/engine/shift.sdc"]
 
+# Capture: scan_en low and test_mode high, every clock at the tester's
+# 25 MHz
+[[mode]]
+name = "capture"
+sdc = ["constraints/engine/capture.sdc"]
+
 # Partition port budgets: every port is registered at its pin, and the top
 # drives or takes it from a band register about 0.5 mm away
 [[timing.port]]
@@ -44,7 +50,7 @@ output_ns = [0.3, 5.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
@@ -72,9 +78,9 @@ to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
 modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the two-stage synchronizer u_reset_sync"
 
-# Shift mode
+# Test modes
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode takes rst_n past the reset synchronizer to every clear pin in shift, so rst_n must stay high while the chains shift"
+modes = ["shift", "capture"]
+reason = "test_mode takes rst_n past the reset synchronizer to every clear pin in shift and capture, so rst_n stays high while the chains shift and is a timed input of its own in capture"

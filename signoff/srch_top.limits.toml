@@ -35,6 +35,14 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
+# Scan capture at the tester's clock, as in shift
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+optional = true
+
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.25]
@@ -67,6 +75,14 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# Port budgets, scan capture
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+optional = true
 
 # Drivers and loads, every mode
 [[timing.port]]

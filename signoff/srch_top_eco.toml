@@ -55,6 +55,12 @@ sdc = ["constraints/top/func.sdc"]
 name = "shift"
 sdc = ["constraints/top/shift.sdc"]
 
+# Capture: scan_en low and test_mode high, every clock at the tester's
+# 25 MHz
+[[mode]]
+name = "capture"
+sdc = ["constraints/top/capture.sdc"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -114,8 +120,8 @@ reason = "FIFO words, read only below the synchronized write pointer"
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "axi_rst_n", "smp_rst_n"]
-modes = ["shift"]
-reason = "test_mode takes each reset past its synchronizers to every clear pin in shift, so the resets must stay high while the chains shift"
+modes = ["shift", "capture"]
+reason = "test_mode takes each reset past its synchronizers to every clear pin in shift and capture, so the resets stay high while the chains shift and are timed inputs of their own in capture"
 
 # Power is taken over the whole walk of the workload table, with smp_clk at
 # its rated period, which the workload run otherwise shortens to fill the

@@ -1,15 +1,19 @@
-# srch_top functional mode. shift.sdc sets shift_mode to 1 and reads this file.
-if {![info exists shift_mode]} {
-  set shift_mode 0
+# srch_top functional mode. shift.sdc and capture.sdc set test_sdc_mode to
+# their mode and read this file.
+if {![info exists test_sdc_mode]} {
+  set test_sdc_mode none
 }
+set test_clocks [expr {$test_sdc_mode ne "none"}]
+set shift_mode [expr {$test_sdc_mode eq "shift"}]
 
 # Clocks
 #
 # axi_clk is core_clk divided by two outside the block, with rising edges
 # aligned at our pins, so the two are timed together and their paths are
 # ordinary synchronous paths. smp_clk is asynchronous to both, and its only
-# crossings are bounded below. In scan shift every clock runs at 25 MHz.
-if {$shift_mode} {
+# crossings are bounded below. In scan shift and capture every clock runs at
+# 25 MHz.
+if {$test_clocks} {
   set core_period 40.0
   set axi_period 40.0
   set smp_period 40.0
@@ -30,9 +34,10 @@ foreach {from to} {core_clk axi_clk axi_clk core_clk} {
   set_clock_uncertainty -hold 0.20 -from [get_clocks $from] -to [get_clocks $to]
 }
 
-# Mode: scan_en and test_mode are static pins, held at the mode's value
+# Mode: scan_en and test_mode are static pins, held at the mode's value.
+# Capture has test_mode high and scan_en low.
 set_case_analysis $shift_mode [get_ports scan_en]
-set_case_analysis $shift_mode [get_ports test_mode]
+set_case_analysis $test_clocks [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -68,7 +73,7 @@ set axi_scan_out [get_ports {scan_out[18]}]
 set smp_scan_in [get_ports {scan_in[19]}]
 set smp_scan_out [get_ports {scan_out[19]}]
 
-if {$shift_mode} {
+if {$test_clocks} {
   foreach {outside inputs outputs} [list \
     $core_outside [concat $result_inputs $core_scan_in] [concat $result_outputs $core_scan_out] \
     $axi_outside [concat $axi_inputs $axi_scan_in] [concat $axi_outputs $axi_scan_out] \
@@ -108,10 +113,10 @@ if {$shift_mode} {
 # Each reset is asserted asynchronously and released through a two-stage
 # synchronizer in its domain, so it has no clocked budget. Its buffer tree is
 # bounded so that a release reaches both stages of every synchronizer within
-# one core period. In shift, where test_mode takes the reset past the
-# synchronizers to every clear pin, the bound is the 16 ns that every port
-# has in that mode, well inside the 40 ns shift period. No hold check applies
-# to an asynchronous input.
+# one core period. In shift and capture, where test_mode takes the reset
+# past the synchronizers to every clear pin, the bound is the 16 ns that
+# every port has in those modes, well inside the 40 ns tester period. No
+# hold check applies to an asynchronous input.
 set reset_ports [get_ports {core_rst_n axi_rst_n smp_rst_n}]
 # Each port is referred to its own clock, so that the paths into the clear
 # synchronizers' first stages, whose D the core and AXI resets drive, are
@@ -119,7 +124,7 @@ set reset_ports [get_ports {core_rst_n axi_rst_n smp_rst_n}]
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
 set_input_delay 0.0 -clock smp_clk [get_ports smp_rst_n]
-set_max_delay -ignore_clock_latency [expr {$shift_mode ? 16.0 : 8.0}] -from $reset_ports
+set_max_delay -ignore_clock_latency [expr {$test_clocks ? 16.0 : 8.0}] -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # The sample FIFO is held in reset while the other side's reset is active:

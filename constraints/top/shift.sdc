@@ -1,3 +1,3 @@
 # srch_top scan shift: every clock at 25 MHz, scan_en and test_mode held high
-set shift_mode 1
+set test_sdc_mode shift
 source constraints/top/func.sdc

@@ -22,7 +22,7 @@ CHECK_LIBS_fast := $(STDCELL_LIB_FAST) $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55
 CHECK_TOP_LIBS_slow := $(CHECK_LIBS_slow) $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
 CHECK_TOP_LIBS_fast := $(CHECK_LIBS_fast) $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib
 CHECK_CORNERS := slow fast
-CHECK_MODES := func shift
+CHECK_MODES := func shift capture
 
 SIM_MODELS := $(SRAM_DIR)/verilog/$(SRAM_1P).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_DIR)/verilog/$(SRAM_2P).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -43,10 +43,11 @@ endef
 
 .PHONY: checks-engine checks-top check-engine-reset check-engine-floorplan check-engine-clocks \
   check-engine-em check-engine-clock-slew check-top-reset check-top-reset-synth check-top-flat \
-  check-top-floorplan check-top-clocks check-top-em check-top-clock-slew
+  check-top-floorplan check-top-clocks check-top-em check-top-clock-slew check-top-scan-hops
 
 ENGINE_CHECKS := check-engine-reset check-engine-floorplan check-engine-clocks check-engine-em check-engine-clock-slew
-TOP_CHECKS := check-top-reset check-top-flat check-top-floorplan check-top-clocks check-top-em check-top-clock-slew
+TOP_CHECKS := check-top-reset check-top-flat check-top-floorplan check-top-clocks check-top-em check-top-clock-slew \
+  check-top-scan-hops
 
 checks-engine:
 	$(call check_all,$(ENGINE_CHECKS),checks-engine$(CHECK_SET))
@@ -219,3 +220,13 @@ check-top-flat: $(CHECKS_DIR)/engine/6_final.v
 	    $(PNR) flow/checks/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	  grep -E '^(top:|corner|PASS|FAIL|worst|  +-?[0-9]|flat timing)' $$log || failed=1; \
 	done; done; exit $$failed
+
+# Shift hold at each hop from an engine's chain into the top's flip-flops,
+# from sign-off's shift timing at the fast corner. The ECO keeps the frozen
+# chains, so both read the frozen stitch report.
+TOP_SCAN_REPORT ?= $(TOP_DIR)/reports/3_place_scan.rpt
+TOP_SHIFT_FAST := $(TOP_SIGNOFF_DIR)/timing/shift/fast_1p32V_m40C/sta.tsv
+
+check-top-scan-hops:
+	$(call check_needs,$(TOP_SCAN_REPORT) $(TOP_SHIFT_FAST),scan hops)
+	$(PYTHON) flow/checks/scan_hops.py --report $(TOP_SCAN_REPORT) --timing $(TOP_SHIFT_FAST)
