@@ -45,7 +45,7 @@ $(HANDOFF_DIR)/%/files.txt: FORCE
 	cp $$source/6_final_slow.spef $$out/$${design}_slow.spef; \
 	cp $$source/6_final.spef $$out/$${design}_typ.spef; \
 	cp $$source/6_final_fast.spef $$out/$${design}_fast.spef; \
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  LIB_FILES="$(HANDOFF_LIBS_$(subst /,_,$*))" LEF_FILES="$(HANDOFF_LEFS_$(word 1,$(subst /, ,$*)))" \
 	  CONFIG=flow/$$level/config.tcl BUILD_DIR=$$out/.work ODB_FILE=$$source/6_final.odb \
 	  MODE_SDC=constraints/$$level/$$mode.sdc OUT_SDC=$$out/$${design}_$$mode.sdc \
