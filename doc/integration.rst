@@ -50,7 +50,8 @@ for the frozen design and for the ECO (see Kit update and ECO), in
 |                               | corners                                                    |
 +-------------------------------+------------------------------------------------------------+
 | ``<design>_func.sdc``,        | constraints of each mode as timed on the built clock tree, |
-| ``<design>_shift.sdc``        | with every port budget written against a named register    |
+| ``<design>_shift.sdc``,       | with every port budget written against a named register    |
+| ``<design>_capture.sdc``      |                                                            |
 +-------------------------------+------------------------------------------------------------+
 | ``<design>.gds``              | layout with the kit's cells and SRAMs merged in. The top's |
 |                               | GDS holds the engine's as well                             |
@@ -77,19 +78,19 @@ views, because the kit has no -40 C view of them.
 Clocks
 ------
 
-+--------------+-------------+------------+--------------------------------------------+
-| clock (port) | function    | scan shift | source                                     |
-+==============+=============+============+============================================+
-| ``core_clk`` | 8.0 ns      | 40 ns      | chip clock, also the engines' ``clk``      |
-|              | (125 MHz)   |            |                                            |
-+--------------+-------------+------------+--------------------------------------------+
-| ``axi_clk``  | 16.0 ns     | 40 ns      | ``core_clk`` divided by two in the chip's  |
-|              | (62.5 MHz)  |            | clock generator, rising edges aligned with |
-|              |             |            | ``core_clk`` at the block's pins           |
-+--------------+-------------+------------+--------------------------------------------+
-| ``smp_clk``  | 101.725 ns  | 40 ns      | the transceiver's clock, asynchronous to   |
-|              | (9.8304 MHz)|            | both others                                |
-+--------------+-------------+------------+--------------------------------------------+
++--------------+-------------+----------------------+--------------------------------------------+
+| clock (port) | function    | scan shift, capture  | source                                     |
++==============+=============+======================+============================================+
+| ``core_clk`` | 8.0 ns      | 40 ns                | chip clock, also the engines' ``clk``      |
+|              | (125 MHz)   |                      |                                            |
++--------------+-------------+----------------------+--------------------------------------------+
+| ``axi_clk``  | 16.0 ns     | 40 ns                | ``core_clk`` divided by two in the chip's  |
+|              | (62.5 MHz)  |                      | clock generator, rising edges aligned with |
+|              |             |                      | ``core_clk`` at the block's pins           |
++--------------+-------------+----------------------+--------------------------------------------+
+| ``smp_clk``  | 101.725 ns  | 40 ns                | the transceiver's clock, asynchronous to   |
+|              | (9.8304 MHz)|                      | both others                                |
++--------------+-------------+----------------------+--------------------------------------------+
 
 ``core_clk`` and ``axi_clk`` are timed as one synchronous pair, so the
 register link between them has no synchronizer. For that to hold, the
@@ -137,21 +138,23 @@ reset has to cross.
 A port takes its first transfer on the third edge of its clock after its
 reset rises, at the earliest. The reset pins need no timing from the chip.
 The constraints refer each to its own clock with no input delay, and bound
-only the block's own buffer tree (8 ns, or 16 ns in scan shift). In scan
-shift ``test_mode`` takes every reset past its synchronizers to the clear
-pins, so all three resets must stay high while the chains shift.
+only the block's own buffer tree (8 ns, or 16 ns in scan shift and
+capture). In both test modes ``test_mode`` takes every reset past its
+synchronizers to the clear pins, so all three resets must stay high while
+the chains shift.
 
 Ports
 -----
 
 Every budget is an external input or output delay against the named clock,
-with a minimum of 0 ns. In scan shift every clock runs at 40 ns. The budgets
+with a minimum of 0 ns. In scan shift and capture every clock runs at
+40 ns and every port has 16 ns each way. The budgets
 assume a driver of sg13g2_buf_4 and a load of 20 fF on every pin, so a
 weaker driver or a heavier load eats into them.
 
 +----------------------------------------------+----------+---------------+-------------+------------+
-| ports                                        | clock    | input delay   | output      | scan shift |
-|                                              |          |               | delay       |            |
+| ports                                        | clock    | input delay   | output      | shift and  |
+|                                              |          |               | delay       | capture    |
 +==============================================+==========+===============+=============+============+
 | ``s_axi_*``                                  | axi_clk  | 7.2 ns        | 7.2 ns      | 16 ns      |
 +----------------------------------------------+----------+---------------+-------------+------------+
@@ -168,11 +171,13 @@ weaker driver or a heavier load eats into them.
 +----------------------------------------------+----------+---------------+-------------+------------+
 | ``scan_in[19]``, ``scan_out[19]``            | smp_clk  | 25.4 ns       | 25.4 ns     | 16 ns      |
 +----------------------------------------------+----------+---------------+-------------+------------+
-| ``scan_en``, ``test_mode``                   | static   | held at 0     |             | held at 1  |
+| ``scan_en``, ``test_mode``                   | static   | held at 0     |             | see below  |
 +----------------------------------------------+----------+---------------+-------------+------------+
 
 In functional mode the scan ports only hold still, and the constraints give
-them a quarter of their clock's period outside. The AXI4-Lite slave has no
+them a quarter of their clock's period outside. Scan shift holds
+``scan_en`` and ``test_mode`` at 1, and capture holds ``test_mode`` at 1
+and ``scan_en`` at 0. The AXI4-Lite slave has no
 AWPROT or ARPROT inputs, and bit 0 of each response is always 0 because it
 answers only OKAY and SLVERR.
 
@@ -206,33 +211,46 @@ The north and east edges carry no pins.
 Scan and test mode
 ------------------
 
-The block is full scan with 20 chains, one clock domain each. Chains 0 to
-15 run inside the engines, four to an engine (``4e`` to ``4e + 3`` for
-engine ``e``), and the top has four of its own. The lengths are those of the
-chains as stitched at placement, and they add up to the flip-flop counts at
-RTL freeze (4,134 an engine, 5,310 at the top).
+The block is full scan with 20 chains, one clock domain each. Chain ``k``
+from 0 to 15 enters engine ``k / 4`` at its chain ``k mod 4`` and, past the
+engine's ``scan_out``, goes on through a share of the top's core_clk
+flip-flops to the top's ``scan_out[k]``. The top has four chains of its
+own. The lengths are those stitched at placement from the flip-flop counts
+at freeze 1.2 (4,063 an engine, 5,256 at the top, 4,786 of them on
+core_clk), and release 1.3 balances the 18 core_clk chains (specification,
+Scan).
 
-+-------------+--------------------------+-----------+---------------------+
-| chains      | place                    | clock     | flip-flops a chain  |
-+=============+==========================+===========+=====================+
-| 0 to 15     | engines, 4 each          | core_clk  | 1,034, 1,034,       |
-|             |                          |           | 1,033, 1,033        |
-+-------------+--------------------------+-----------+---------------------+
-| 16, 17      | top                      | core_clk  | 2,420 each          |
-+-------------+--------------------------+-----------+---------------------+
-| 18          | top, AXI side            | axi_clk   | 115                 |
-+-------------+--------------------------+-----------+---------------------+
-| 19          | top, sample side         | smp_clk   | 355                 |
-+-------------+--------------------------+-----------+---------------------+
++-------------+------------------------------------+-----------+-------------------------------+
+| chains      | place                              | clock     | flip-flops a chain            |
++=============+====================================+===========+===============================+
+| 0 to 15     | an engine's chain, then the top    | core_clk  | 1,169 (chains 14 and 15:      |
+|             |                                    |           | 1,168); 1,016 or 1,015 of     |
+|             |                                    |           | them in the engine            |
++-------------+------------------------------------+-----------+-------------------------------+
+| 16, 17      | top                                | core_clk  | 1,168 each                    |
++-------------+------------------------------------+-----------+-------------------------------+
+| 18          | top, AXI side                      | axi_clk   | 115                           |
++-------------+------------------------------------+-----------+-------------------------------+
+| 19          | top, sample side                   | smp_clk   | 355                           |
++-------------+------------------------------------+-----------+-------------------------------+
 
 To shift, the tester holds ``scan_en`` and ``test_mode`` high and all three
-resets high, and runs every clock at 25 MHz. The longest chain takes 2,420
-cycles to load, 96.8 us. The lane clock gates pass the clock while
-``scan_en`` is high, and ``test_mode`` bypasses the reset synchronizers. In
-functional use both pins are held low. Only these two modes are timed, so
-a capture cycle with ``test_mode`` high and ``scan_en`` low has no
-constraints of its own. ``make scan-shift`` shifts a pattern through every chain of both
-placed levels in the simulator, and also checks that a cut chain is caught.
+resets high, and runs every clock at 25 MHz. The longest chain takes 1,169
+cycles to load, 46.8 us (95.7 us in release 1.2, whose longest chains held
+2,393). The clock gates pass the clock while ``scan_en`` is high, and
+``test_mode`` bypasses the reset synchronizers. In functional use both pins
+are held low.
+
+A capture cycle has ``test_mode`` high and ``scan_en`` low, and is timed as
+the ``capture`` mode at every corner. The tester pulses core_clk and
+axi_clk together with aligned rising edges, and smp_clk in a capture cycle
+of its own. The resets reach the clear pins directly, so a pattern may hold
+them high or assert them, with 16 ns from the clock edge to the pin as in
+shift. The clock gates follow their functional enables, and the SRAMs,
+which are on no chain, are clocked and enabled as in functional use. Their
+outputs are unknown to the patterns. ``make scan-shift`` shifts a pattern
+through every chain of both placed levels in the simulator, and also checks
+that a cut chain is caught.
 
 Power
 -----

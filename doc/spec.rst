@@ -275,15 +275,19 @@ prints the measured rate over its whole workload.
 Clocks, modes and resets
 ------------------------
 
-+----------+-------------+----------+--------+-------------------------------------------+
-| clock    | port        | func     | shift  | use                                       |
-+==========+=============+==========+========+===========================================+
-| core_clk | ``core_clk``| 8.0 ns   | 40 ns  | top logic, banks, engines (engine ``clk``)|
-+----------+-------------+----------+--------+-------------------------------------------+
-| axi_clk  | ``axi_clk`` | 16.0 ns  | 40 ns  | AXI4-Lite slave                           |
-+----------+-------------+----------+--------+-------------------------------------------+
-| smp_clk  | ``smp_clk`` | 101.725 ns| 40 ns | sample capture, FIFO write side           |
-+----------+-------------+----------+--------+-------------------------------------------+
++----------+-------------+------------+--------+---------+-------------------------------------------+
+| clock    | port        | func       | shift  | capture | use                                       |
++==========+=============+============+========+=========+===========================================+
+| core_clk | ``core_clk``| 8.0 ns     | 40 ns  | 40 ns   | top logic, banks, engines (engine ``clk``)|
++----------+-------------+------------+--------+---------+-------------------------------------------+
+| axi_clk  | ``axi_clk`` | 16.0 ns    | 40 ns  | 40 ns   | AXI4-Lite slave                           |
++----------+-------------+------------+--------+---------+-------------------------------------------+
+| smp_clk  | ``smp_clk`` | 101.725 ns | 40 ns  | 40 ns   | sample capture, FIFO write side           |
++----------+-------------+------------+--------+---------+-------------------------------------------+
+
+The three timed modes are ``func`` (``scan_en`` and ``test_mode`` low),
+``shift`` (both high) and ``capture`` (``test_mode`` high, ``scan_en``
+low), described under Scan and Scan capture.
 
 ``axi_clk`` is ``core_clk`` divided by two outside the block, with rising
 edges aligned at our pins. It is timed together with ``core_clk``, so paths
@@ -488,11 +492,87 @@ than they cost. A gate above a whole engine would stop the clock on at most
 Scan
 ~~~~
 
-Full scan, one clock domain per chain, with every clock gate passing the
-clock while ``scan_en`` is high. ``test_mode`` bypasses the reset
-synchronizers. Each engine has four chains on its own scan ports, and the
-top has four chains of its own (two on core_clk, one on axi_clk, one on
-smp_clk).
+The block is full scan, one clock domain per chain, with every clock gate
+passing the clock while ``scan_en`` is high. ``test_mode`` bypasses the
+reset synchronizers. There are 20 chains on the top's scan pins, and
+release 1.3 balances the 18 on core_clk:
+
++-------------+------------------------------------------------+-----------+------------------------+
+| chains      | path                                           | clock     | flip-flops (1.3)       |
++=============+================================================+===========+========================+
+| 0 to 15     | engine ``e = chain / 4``, its chain            | core_clk  | 1,168 or 1,169         |
+|             | ``chain mod 4``, then about 153 of the top's   |           | (1,016 or 1,015 in the |
+|             | core_clk flip-flops                            |           | engine)                |
++-------------+------------------------------------------------+-----------+------------------------+
+| 16, 17      | the rest of the top's core_clk flip-flops      | core_clk  | 1,168 each             |
++-------------+------------------------------------------------+-----------+------------------------+
+| 18          | the AXI slave                                  | axi_clk   | 115                    |
++-------------+------------------------------------------------+-----------+------------------------+
+| 19          | sample capture and the FIFO's write side       | smp_clk   | 355                    |
++-------------+------------------------------------------------+-----------+------------------------+
+
+The balance is the core_clk flip-flops over the 18 core_clk chains. At
+freeze 1.2 each engine's chains hold 1,016, 1,016, 1,016 and 1,015
+flip-flops, 16,252 in the four engines, and the top has 4,786 on core_clk,
+so the balance is 21,038 / 18 = 1,168.8.
+The placement stage counts both on the netlist it stitches and gives each
+chain 1,168 or 1,169. Before release 1.3 the top's core_clk flip-flops sat
+on chains 16 and 17 alone, 2,393 each, and a pattern load took twice as
+long as the balance allows. A pattern load at 25 MHz now takes 1,169
+cycles, 46.8 us.
+
+We keep the engine partition and its four chains as they are, so the four
+instances stay one layout, and the scan pins and chain count stay too. The
+only place left for the extra length is behind each engine's ``scan_out``
+at the top, so chains 0 to 15 go on there. Each such chain takes its share
+from the region that its engine pin faces: the chains take turns, and each
+takes the free flip-flop nearest its end, with a step away from its top
+``scan_out`` pin (all scan pins are on the south edge under the south-east
+region) counted twice. The shares come first from the crossbar band in
+front of each engine's gap and then from the east column, and chains 16
+and 17 take what is left, in two strips ordered from their ``scan_in``
+pins. A chain never ends on a synchronizer's first stage.
+
+Each of the 16 hops from an engine's last flip-flop to the top's first one
+passes from the engine's own tree, behind its ``clk`` pin, into the top's
+tree. No lock-up latch is used. The stage after the tree repairs hold in
+shift, and the hold slack of every hop is read from sign-off's shift
+timing at the fast corner by ``make check-top-scan-hops``, which fails on
+a missing hop or one below zero. The ECO swaps no flip-flop, so it keeps
+the chains and their order.
+
+Scan capture
+~~~~~~~~~~~~
+
+A capture cycle has ``test_mode`` high and ``scan_en`` low, with every
+clock at the tester's 25 MHz as in shift. The tester pulses core_clk and
+axi_clk together, with rising edges aligned as in functional use, and
+pulses smp_clk in a capture cycle of its own, never with the other two.
+
+- Between core_clk and axi_clk every path is an ordinary synchronous path,
+  timed at 40 ns with the same added uncertainty (0.40 ns setup, 0.20 ns
+  hold) as in functional mode.
+- The sample FIFO's crossings (Gray pointers, FIFO words, and the resets
+  held across it) keep their functional bounds of 8 ns, so a layout that
+  meets capture never widens them. Since smp_clk never pulses in the same
+  cycle as core_clk, a capture never takes a value that the other side
+  launched in that cycle.
+- ``test_mode`` takes each reset port past its synchronizers to every
+  clear pin, as in shift. A pattern may hold a reset high or assert it as
+  a data input, and the constraints time each reset port to every clear
+  pin within 16 ns, the port budget of the tester modes.
+- Each clock gate's test enable is low, so a gate passes the clock only
+  where its functional enable is high, and those enables are timed into
+  the gates as in functional mode.
+- The SRAMs are not bypassed and are on no chain. They are clocked with
+  core_clk and see their functional enables and addresses from the scan
+  flip-flops, so a capture can write a bank, and the bank and table output
+  registers take whatever the macro returns. Patterns treat the macros'
+  outputs as unknown.
+
+``constraints/top/capture.sdc`` and ``constraints/engine/capture.sdc``
+hold this mode. Every port has the 16 ns budget of the tester modes, and
+the exceptions are those of functional mode with the reset bound of shift.
 
 Floorplan
 ---------

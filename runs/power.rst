@@ -294,7 +294,8 @@ their middle. It now also lifts a leaf with a link partner that comes more
 than 0.075 ns before the AXI registers' middle. A trial of the top's ECO
 with the trim gave 0.248 ns and 0.145 ns.
 
-The engine's ECO skew stays open (signoff/pending). Three attempts missed:
+The engine's ECO skew stayed open in the pending list through release
+1.2's first run. Three attempts missed:
 
 * Building the engine's tree to 0.10 ns held it at 0.131 ns frozen and
   0.122 ns after the ECO, but the deeper engine tree raised the top's
@@ -315,7 +316,12 @@ also open in reset), left the engine at 0.145 ns frozen and 0.156 ns after
 the ECO, and the top over its bounds at both levels: ``core_clk`` 0.483 ns
 frozen and 0.394 ns after the ECO, the link 0.277 and 0.198 ns. The trial
 one RTL commit earlier had met them, so the trim does not yet hold the
-final netlist's tree; this stands open in the pending list.
+final netlist's tree. Both items stood open in the pending list until
+release 1.2's second run, which closed them with the tree sizing and the
+measured trims of the clock trees record (Release 1.2: tree sizing and a
+measured trim): 0.127 ns in the ECO engine, and at the top ``core_clk``
+0.258 and 0.168 ns, the link 0.111 and 0.115 ns. Neither is in the pending
+list now.
 
 Release 1.2 results
 -------------------
