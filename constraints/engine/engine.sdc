@@ -1,17 +1,18 @@
 # srch_engine clock, ports and margins, for every mode and view
 #
-# Set before sourcing: period, scan (0 or 1), input_max, input_min,
-# output_max, output_min, drivers (1 to drive the ports with sg13g2_buf_4).
+# Set before sourcing: period, scan and test (the values of scan_en and
+# test_mode), input_max, input_min, output_max, output_min, drivers (1 to
+# drive the ports with sg13g2_buf_4).
 
 # Clock
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
-# Mode: scan_en and test_mode are static pins, held by the mode's value
+# Mode: scan_en and test_mode are static pins, held by the mode's value.
+# test_mode bypasses the reset synchronizer in shift and capture.
 set_case_analysis $scan [get_ports scan_en]
-# test_mode follows scan_en: it bypasses the reset synchronizer in shift only
-set_case_analysis $scan [get_ports test_mode]
+set_case_analysis $test [get_ports test_mode]
 
 # Drivers and loads
 if {$drivers} {
@@ -51,7 +52,9 @@ set_output_delay {*}$outside -min $output_min $data_outputs
 # rst_n is asserted asynchronously and released by the top's synchronizer,
 # so it has no clocked budget. Bound its wire and buffer tree to half a
 # period so that it reaches every clear pin early in a cycle (all flip-flops
-# in shift, where test_mode bypasses the synchronizer).
+# in shift and capture, where test_mode bypasses the synchronizer).
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports rst_n]
-# The release is synchronized inside, so no hold check applies to rst_n
+# The release is synchronized inside, and in the test modes the tester
+# changes a reset only in a cycle in which no clock pulses, so no hold
+# check applies to rst_n
 set_false_path -hold -from [get_ports rst_n]

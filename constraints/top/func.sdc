@@ -116,7 +116,9 @@ if {$test_clocks} {
 # one core period. In shift and capture, where test_mode takes the reset
 # past the synchronizers to every clear pin, the bound is the 16 ns that
 # every port has in those modes, well inside the 40 ns tester period. No
-# hold check applies to an asynchronous input.
+# hold check applies: outside the test modes the input is asynchronous, and
+# in them the tester changes a reset only in a cycle in which no clock
+# pulses.
 set reset_ports [get_ports {core_rst_n axi_rst_n smp_rst_n}]
 # Each port is referred to its own clock, so that the paths into the clear
 # synchronizers' first stages, whose D the core and AXI resets drive, are
