@@ -211,6 +211,50 @@ cycle-by-cycle comparison of the two RTL versions at the engine's pins
 over every bench run (no mismatch), run outside the project during the
 work and not repeated by any target.
 
+Scan architecture review
+------------------------
+
+The scan changes of release 1.3 (specification, Scan and Scan capture)
+were reviewed by a reviewer who had no part in them, working cases through
+the requirements, the plan and the constraints of each mode: chain lengths
+against the pins, hops between trees, capture across the crossings, and
+the ECO. The reviewer recomputed the counts (21,038 core_clk flip-flops,
+balance 1,168.8, 14 chains of 1,169 and 4 of 1,168, 46.8 us a load) and
+found them right, as well as the capture constraints' clocks, case
+analysis, FIFO bounds and gate enables. The runs named are those of
+release 1.3.
+
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| case  | severity | failing case                             | fix                                        | test or run                  |
++=======+==========+==========================================+============================================+==============================+
+| SC-1  | low      | Chains 16 and 17 end in the band's west  | None needed: the stitch already moves the  | sign-off's crossings check   |
+|       |          | end, among the FIFO's synchronizers, and | last flip-flop that is not a first stage   | on both levels, frozen and   |
+|       |          | the plan did not say what keeps a first  | to a chain's end, on every chain through a | ECO; the stitch report's     |
+|       |          | stage from ending a chain                | block as well; the plan states the rule    | last flip-flops              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| SC-2  | medium   | In capture a pattern could change a      | The tester changes a reset only in a cycle | the capture protocol in the  |
+|       |          | reset as a data input at a clock edge,   | in which no clock pulses, stated in the    | specification and the        |
+|       |          | where the bypass takes it straight to    | plan and the integration notes, and the    | integration notes; no run    |
+|       |          | the clear pins with no removal check     | hold exception's reason says so at both    | can check the tester's       |
+|       |          |                                          | levels                                     | patterns                     |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| SC-3  | low      | In the test modes axi_clk does not come  | The integration notes hold the two pins    | sign-off's capture and shift |
+|       |          | from the divider, so nothing bounded its | within 150 ps in shift and capture too,    | timing, which add the 150 ps |
+|       |          | offset from core_clk, which the timing's | as in functional use                       | at both corners              |
+|       |          | 0.20 ns of hold uncertainty assumes      |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| SC-4  | low      | A reset reaches an engine's clear pins   | The plan gives the bound as 16 ns to the   | sign-off's capture and shift |
+|       |          | in up to 16 ns at the top plus 4 ns      | engine's pin plus 4 ns inside, 20 ns of    | timing of both levels        |
+|       |          | inside the engine, not the 16 ns that    | the 40 ns tester cycle                     |                              |
+|       |          | the plan gave                            |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| SC-5  | medium   | The ECO replaces ``dlygate4sd3_1``, the  | The ECO keeps the frozen stitch and swaps  | the ECO levels' sign-off in  |
+|       |          | longest delay cell, which the shift hold | no flip-flop. Its sign-off times shift     | shift, ``make                |
+|       |          | repair may have put on a hop, and moves  | hold on the ECO views, the own hop check   | checks-top-eco`` (hops), and |
+|       |          | the trees, so the hops' hold after the   | reads the ECO top's shift timing, and the  | ``make scan-shift-eco``      |
+|       |          | ECO was not shown                        | scan shift runs on the four ECO netlists   |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+
 Closure items
 -------------
 

@@ -244,9 +244,12 @@ are held low.
 A capture cycle has ``test_mode`` high and ``scan_en`` low, and is timed as
 the ``capture`` mode at every corner. The tester pulses core_clk and
 axi_clk together with aligned rising edges, and smp_clk in a capture cycle
-of its own. The resets reach the clear pins directly, so a pattern may hold
-them high or assert them, with 16 ns from the clock edge to the pin as in
-shift. The clock gates follow their functional enables, and the SRAMs,
+of its own. In both test modes the two pins must stay within 150 ps of each
+other, as in functional use, since the timing adds that figure between the
+two clocks. The resets reach the clear pins directly, so a pattern may hold
+them high or change them, but only in a tester cycle in which no clock
+pulses. A change settles within 20 ns, 16 ns at the top and 4 ns more
+inside an engine. The clock gates follow their functional enables, and the SRAMs,
 which are on no chain, are clocked and enabled as in functional use. Their
 outputs are unknown to the patterns. ``make scan-shift`` shifts a pattern
 through every chain of both placed levels in the simulator, and also checks

@@ -531,7 +531,8 @@ takes the free flip-flop nearest its end, with a step away from its top
 region) counted twice. The shares come first from the crossbar band in
 front of each engine's gap and then from the east column, and chains 16
 and 17 take what is left, in two strips ordered from their ``scan_in``
-pins. A chain never ends on a synchronizer's first stage.
+pins. A chain never ends on a synchronizer's first stage: where one would,
+the last other flip-flop of the chain moves to its end.
 
 Each of the 16 hops from an engine's last flip-flop to the top's first one
 passes from the engine's own tree, behind its ``clk`` pin, into the top's
@@ -558,9 +559,12 @@ pulses smp_clk in a capture cycle of its own, never with the other two.
   cycle as core_clk, a capture never takes a value that the other side
   launched in that cycle.
 - ``test_mode`` takes each reset port past its synchronizers to every
-  clear pin, as in shift. A pattern may hold a reset high or assert it as
-  a data input, and the constraints time each reset port to every clear
-  pin within 16 ns, the port budget of the tester modes.
+  clear pin, as in shift. A pattern may hold a reset high or change it,
+  but only in a tester cycle in which no clock pulses, so no removal or
+  hold check applies. The constraints bound each reset port's tree to
+  16 ns at the top, the port budget of the tester modes, and the engine
+  bounds ``rst_n`` to its clear pins to 4 ns more, so a change settles
+  within 20 ns of the 40 ns cycle.
 - Each clock gate's test enable is low, so a gate passes the clock only
   where its functional enable is high, and those enables are timed into
   the gates as in functional mode.
