@@ -106,12 +106,24 @@ proc route_changed {snapshot layers {markers ""}} {
 # 3 and 6 violations at the east gap's mouth, and taking up the nets of the
 # cells around the markers as well made it 20; the second try on a new seed
 # closed it. Returns the nets taken up.
-proc close_route {layers markers {tries 6}} {
+#
+# From the second try on, the signal nets with a wire near a marker go too,
+# within a margin that grows from try to try. Release 1.3's top ECO stayed
+# at one violation at engine 1's corner in the east gap's mouth for six
+# seeds on the marker nets alone, each time between another pair of nets,
+# with 76 nets' wires within 10 um of the corner.
+proc close_route {layers markers {margins {0 2 5 10 20 40}}} {
   lassign [split $layers -] bottom top
   set touched {}
+  set tries [llength $margins]
   for {set try 1} {$try <= $tries && [count_markers $markers] > 0} {incr try} {
     set nets [marker_nets $markers]
-    puts "incremental: [count_markers $markers] router violations left, $try. new route of [llength $nets] nets on seed $try"
+    set margin [lindex $margins [expr {$try - 1}]]
+    if {$margin > 0} {
+      set nets [lsort -unique [concat $nets [nets_near_markers $markers $margin]]]
+    }
+    puts "incremental: [count_markers $markers] router violations left, $try. new route of [llength $nets] nets\
+      (wires within $margin um) on seed $try"
     foreach net $nets {
       set wire [$net getWire]
       if {$wire ne "NULL" && $wire ne ""} {
@@ -122,6 +134,59 @@ proc close_route {layers markers {tries 6}} {
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $markers -or_seed $try
   }
   return $touched
+}
+
+# Signal nets, clock nets aside, with a wire shape within margin um of a
+# marker's box
+proc nets_near_markers {path margin} {
+  set block [ord::get_db_block]
+  set reach [expr {int($margin * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] offset [list -$reach -$reach $reach $reach] {
+        expr {int(round($value * [$block getDbUnitsPerMicron])) + $offset}
+      }]
+    }
+  }
+  close $file
+  set found {}
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL" || $wire eq ""} {
+      continue
+    }
+    set net_box [$wire getBBox]
+    set candidate 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$net_box xMax] >= $x0 && [$net_box xMin] <= $x1 && [$net_box yMax] >= $y0 && [$net_box yMin] <= $y1} {
+        set candidate 1
+        break
+      }
+    }
+    if {!$candidate} {
+      continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set near 0
+    while {!$near && [$shapes next $shape]} {
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      lappend found $net
+    }
+  }
+  return $found
 }
 
 proc marker_nets {path} {

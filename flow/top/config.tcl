@@ -34,6 +34,8 @@ set engine_channel 40.0
 # the east gap through this channel beside the engines' corners, and 40 um
 # overflowed there at global route. It is no channel between partitions.
 set engine_bank_space 50.0
+# Cells kept this far east of the engines' east corners in that space
+set engine_corner_clearance 20.0
 set bank_gap 100.0
 set bank_space 20.16
 set east_gap 88.0

@@ -77,6 +77,16 @@ foreach {west east} {u_engine0 u_engine1 u_engine2 u_engine3} {
 }
 lassign [inst_box u_engine1] - north_y0 engines_x1 -
 lassign [inst_box u_engine3] - - - south_y1
+
+# The space beside the banks stays free a little past the engines' east
+# corners too, and so does the foot of the channel east of each engine.
+# Cells that stood 2.4 um from engine 1's corner, where the east column's
+# wires turn into this space, left the ECO's router one violation there on
+# every seed.
+set corner [dbu $engine_corner_clearance]
+set channels_x1 [expr {$engines_x1 + $corner}]
+lappend channels [list $engines_x1 $north_y0 $channels_x1 [expr {$north_y0 + $corner}]]
+lappend channels [list $engines_x1 [expr {$south_y1 - $corner}] $channels_x1 $south_y1]
 foreach row {upper lower} {
   set boxes [lsort -integer -index 0 [lmap name [set ${row}_banks] {inst_box $name}]]
   foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
@@ -104,7 +114,7 @@ foreach row {upper lower} {
     set open_y0 $strip_y1
     set open_y1 $space_y1
   }
-  lappend channels [list [$core_box xMin] $open_y0 $engines_x1 $open_y1]
+  lappend channels [list [$core_box xMin] $open_y0 $channels_x1 $open_y1]
   set x [$core_box xMin]
   foreach group [lsort -real [list $group_1 $group_2]] {
     set group_x0 [dbu [expr {$group - $group_half}]]
@@ -112,7 +122,7 @@ foreach row {upper lower} {
     lappend channels [list $x $strip_y0 $group_x0 $strip_y1]
     set x $group_x1
   }
-  lappend channels [list $x $strip_y0 $engines_x1 $strip_y1]
+  lappend channels [list $x $strip_y0 $channels_x1 $strip_y1]
 }
 foreach channel $channels {
   odb::dbBlockage_create $block {*}$channel

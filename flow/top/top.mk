@@ -27,8 +27,19 @@ TOP_SRAM_LIBS_FAST := $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 TOP_LIBS_FAST := $(STDCELL_LIB_FAST) $(TOP_SRAM_LIBS_FAST) $(TOP_ENGINE_LIB_FAST)
 TOP_SYNTH_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(TOP_SRAM_LEFS)
+# The engine's abstract gives each input's gate area on the layer by which
+# the engine's own wiring reaches the gate (Metal3), so the antenna check
+# leaves out a Metal2 wire on the pin, which sign-off counts: two nets into
+# the engines broke the rule at sign-off with ratios of 445 and 541 while
+# the flow found none. The layout reads a copy that gives the gate area on
+# every layer, and its check then finds what sign-off finds.
+TOP_LAYOUT_ENGINE_LEF := $(TOP_DIR)/srch_engine_gates.lef
+$(TOP_LAYOUT_ENGINE_LEF): $(TOP_ENGINE_LEF)
+	@mkdir -p $(@D)
+	sed -E 's/^( *ANTENNAGATEAREA [0-9.]+) LAYER [^ ]+ ;/\1 ;/' $< > $@
+
 # Layout reads the platform's technology LEF, as sign-off does
-TOP_LEFS := $(PLATFORM_TECH_LEF) $(PLATFORM_STDCELL_LEF) $(TOP_SRAM_LEFS) $(TOP_ENGINE_LEF)
+TOP_LEFS := $(PLATFORM_TECH_LEF) $(PLATFORM_STDCELL_LEF) $(TOP_SRAM_LEFS) $(TOP_LAYOUT_ENGINE_LEF)
 
 TOP_SDC := constraints/top/func.sdc
 TOP_SDC_ALL := $(TOP_SDC) constraints/top/shift.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl
@@ -67,7 +78,7 @@ $(TOP_DIR)/1_synth.v $(TOP_DIR)/1_synth.sdc &: $(TOP_DIR)/stamps/1_synth.hash
 	cp $(TOP_SDC) $(TOP_DIR)/1_synth.sdc
 
 # Floorplan, macros and pins
-$(TOP_DIR)/stamps/2_floorplan.hash: $(TOP_DIR)/1_synth.v $(TOP_ENGINE_VIEWS) FORCE
+$(TOP_DIR)/stamps/2_floorplan.hash: $(TOP_DIR)/1_synth.v $(TOP_ENGINE_VIEWS) $(TOP_LAYOUT_ENGINE_LEF) FORCE
 	$(call stamp,$(TOP_DIR)/1_synth.v $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) \
 	  flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl $(TOP_CONFIG) $(TOP_COMMON) \
 	  $(TOP_LIBS) $(TOP_LEFS),$(TOP_SETTINGS))
