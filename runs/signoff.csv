@@ -7,15 +7,15 @@ srch_engine,bench_sustained_pass_cycles,264
 srch_engine,cell_area_um2,436004
 srch_engine,core_area_um2,823574
 srch_engine,die_area_um2,847953
-srch_engine,excepted_endpoints,668
-srch_engine,exceptions,4
+srch_engine,excepted_endpoints,1330
+srch_engine,exceptions,5
 srch_engine,hold_slack_ns,0.070499
 srch_engine,max_delays_ns,4
 srch_engine,period_ns,8
 srch_engine,power_mw,27.9057
 srch_engine,setup_slack_ns,0.993848
 srch_engine,synth_cells,18978
-srch_engine,timed_endpoints,17199
+srch_engine,timed_endpoints,25798
 srch_engine,wire_length_um,1.07373e+06
 srch_engine_eco,bench_cycles,9482
 srch_engine_eco,bench_pass_cycles,256
@@ -25,49 +25,49 @@ srch_engine_eco,bench_sustained_pass_cycles,264
 srch_engine_eco,cell_area_um2,442998
 srch_engine_eco,core_area_um2,823574
 srch_engine_eco,die_area_um2,847953
-srch_engine_eco,excepted_endpoints,668
-srch_engine_eco,exceptions,4
+srch_engine_eco,excepted_endpoints,1330
+srch_engine_eco,exceptions,5
 srch_engine_eco,hold_slack_ns,0.077403
 srch_engine_eco,max_delays_ns,4
 srch_engine_eco,period_ns,8
 srch_engine_eco,power_mw,28.8512
 srch_engine_eco,setup_slack_ns,0.886757
 srch_engine_eco,synth_cells,18978
-srch_engine_eco,timed_endpoints,17199
+srch_engine_eco,timed_endpoints,25798
 srch_engine_eco,wire_length_um,1.1055e+06
 srch_top,bench_cycles,9482
 srch_top,bench_pass_cycles,256
 srch_top,bench_power_from_ns,89303
 srch_top,bench_power_to_ns,165292
 srch_top,bench_sustained_pass_cycles,264
-srch_top,cell_area_um2,546523
+srch_top,cell_area_um2,547247
 srch_top,core_area_um2,6.86847e+06
 srch_top,die_area_um2,6.98396e+06
-srch_top,excepted_endpoints,6946
+srch_top,excepted_endpoints,13780
 srch_top,exceptions,14
-srch_top,hold_slack_ns,0.06892
+srch_top,hold_slack_ns,0.062797
 srch_top,max_delays_ns,24
 srch_top,period_ns,8
-srch_top,power_mw,164.414
-srch_top,setup_slack_ns,0.154466
+srch_top,power_mw,165.299
+srch_top,setup_slack_ns,0.594476
 srch_top,synth_cells,17844
-srch_top,timed_endpoints,30287
-srch_top,wire_length_um,3.50436e+06
+srch_top,timed_endpoints,45431
+srch_top,wire_length_um,3.4764e+06
 srch_top_eco,bench_cycles,9482
 srch_top_eco,bench_pass_cycles,256
 srch_top_eco,bench_power_from_ns,89303
 srch_top_eco,bench_power_to_ns,165292
 srch_top_eco,bench_sustained_pass_cycles,264
-srch_top_eco,cell_area_um2,566214
+srch_top_eco,cell_area_um2,569816
 srch_top_eco,core_area_um2,6.86847e+06
 srch_top_eco,die_area_um2,6.98396e+06
-srch_top_eco,excepted_endpoints,6946
+srch_top_eco,excepted_endpoints,13780
 srch_top_eco,exceptions,14
-srch_top_eco,hold_slack_ns,0.130779
+srch_top_eco,hold_slack_ns,0.1342
 srch_top_eco,max_delays_ns,24
 srch_top_eco,period_ns,8
-srch_top_eco,power_mw,168.999
-srch_top_eco,setup_slack_ns,0.149303
+srch_top_eco,power_mw,169.992
+srch_top_eco,setup_slack_ns,0.299876
 srch_top_eco,synth_cells,17844
-srch_top_eco,timed_endpoints,30287
-srch_top_eco,wire_length_um,3.52206e+06
+srch_top_eco,timed_endpoints,45431
+srch_top_eco,wire_length_um,3.50146e+06
