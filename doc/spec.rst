@@ -324,7 +324,7 @@ later, and its insertion is set by the engine, not by the die. Skew is taken
 between two clock pins joined by a data path, comparing late arrival with late
 and early with early, so that the on-chip variation derates are not counted
 as skew. It is measured on the final layout at the slow and fast corners, in
-both modes.
+every mode.
 
 +----------------------------+----------+-----------------------------------------------------------+
 | where                      | bound    | derivation                                                |
