@@ -74,8 +74,9 @@ Top ports
 +-----------------------+-----+-------+----------+-------+---------------------------------------------+
 | ``test_mode``         | in  | 1     | static   | south | bypasses the reset synchronizers            |
 +-----------------------+-----+-------+----------+-------+---------------------------------------------+
-| ``scan_in[19:0]``     | in  | 20    | shift    | south | chains 0-15 engines (4e to 4e+3 for engine  |
-|                       |     |       |          |       | e), 16-17 core, 18 AXI, 19 sample           |
+| ``scan_in[19:0]``     | in  | 20    | shift    | south | chains 0-15 through engine e = chain / 4,   |
+|                       |     |       |          |       | then top core_clk flip-flops; 16-17 core,   |
+|                       |     |       |          |       | 18 AXI, 19 sample                           |
 +-----------------------+-----+-------+----------+-------+---------------------------------------------+
 | ``scan_out[19:0]``    | out | 20    | shift    | south | the same chains' outputs                    |
 +-----------------------+-----+-------+----------+-------+---------------------------------------------+
@@ -86,8 +87,8 @@ protection, so they are left at the interconnect.
 Port timing budgets (functional mode) are 7.2 ns in and out on ``s_axi_*``
 against axi_clk, 3.2 ns out on ``res_data`` and ``res_valid`` and 3.6 ns in
 on ``res_ready`` against core_clk, and 45 ns in on the sample bus and strobe
-against smp_clk. In scan shift every clock runs at 25 MHz and every port has
-16 ns in and out.
+against smp_clk. In scan shift and scan capture every clock runs at 25 MHz
+and every port has 16 ns in and out.
 
 Sample input
 ~~~~~~~~~~~~

@@ -131,3 +131,19 @@ in the engine and top sign-off records and in ``signoff.csv``.
 | clean clone of      |        | scripts   | +0.994   |        | +0.131|                    |       | mW, ECO 169.0 mW   | top_clocks   |
 | 5fd0643             |        | pass)     |          |        |       |                    |       | on the walk        |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| release 1.3 trial:  | top    | sign-off  | +0.736   | 0      | +0.067| 994 tracks         | 0     | timing only, 3     | scan         |
+| reset roots held,   |        | timing    |          |        |       |                    |       | modes; 46 branch   |              |
+| balanced chains     |        | (FAIL:    |          |        |       |                    |       | nets partial, 4    |              |
+| (main build)        |        | parasitics|          |        |       |                    |       | slew, 2 fan-out    |              |
+|                     |        | , elec.)  |          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| release 1.3 trial:  | top    | ECO       | n/a      | n/a    | n/a   | n/a (incremental)  | 1     | six seeds at       | scan         |
+| ECO of that top     |        | detailed  |          |        |       |                    |       | engine 1's corner, |              |
+| (main build)        |        | route     |          |        |       |                    |       | stopped            |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| release 1.3 records | all    | sign-off  | +0.300   | 0      | +0.063| 1,132 tracks (top) | 0     | top 165.3 mW, ECO  | scan,        |
+| (main build, four   |        | (4 PASS,  | to       |        | to    |                    |       | 170.0 mW on the    | release      |
+| whole runs with     |        | recorded; |          |        | +0.134|                    |       | walk; first frozen |              |
+| --record)           |        | first top | +0.994   |        |       |                    |       | top run FAIL on 2  |              |
+|                     |        | run FAIL) |          |        |       |                    |       | antennas           |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
