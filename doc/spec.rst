@@ -763,6 +763,12 @@ at a port or an AXI register:
 |                         | and 98.4%                                                 |
 +-------------------------+-----------------------------------------------------------+
 
+Release 1.3 changed no RTL. Its fix of the core reset's slow recovery
+paths, the top's worst paths in both runs of release 1.2, is in the
+placement stage, because the cause lay in how the reset's buffer tree was
+built and placed, not in the logic (release 1.3 run record, The core
+reset).
+
 Budgets
 -------
 
