@@ -8,7 +8,7 @@ srch_engine,cell_area_um2,436004
 srch_engine,core_area_um2,823574
 srch_engine,die_area_um2,847953
 srch_engine,excepted_endpoints,1330
-srch_engine,exceptions,5
+srch_engine,exceptions,4
 srch_engine,hold_slack_ns,0.070499
 srch_engine,max_delays_ns,4
 srch_engine,period_ns,8
@@ -26,7 +26,7 @@ srch_engine_eco,cell_area_um2,442998
 srch_engine_eco,core_area_um2,823574
 srch_engine_eco,die_area_um2,847953
 srch_engine_eco,excepted_endpoints,1330
-srch_engine_eco,exceptions,5
+srch_engine_eco,exceptions,4
 srch_engine_eco,hold_slack_ns,0.077403
 srch_engine_eco,max_delays_ns,4
 srch_engine_eco,period_ns,8
