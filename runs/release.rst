@@ -1,3 +1,85 @@
+Release 1.3
+===========
+
+Release 1.3 balances the scan chains, adds the capture mode at both
+levels, frozen and ECO, and fixes the top's core reset distribution (Scan
+and Scan capture in the specification, release 1.3 run record). The RTL
+is freeze 1.2's. It is one ``make signoff`` from a clean clone of commit
+321a56b with an empty ``build/``, on this machine at four threads a
+tool, with a CI run of the same tree beside it. It started at 13:29:48
+UTC, took 2,660 s and ended ``make signoff: every level and every script
+passed``. The sign-off lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS srch_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srch_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS srch_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS srch_top_eco: 32 passed; not applicable: rebuilt, faults
+   ROUTE CHECKS PASS: engine, 0 failed, 0 of them listed in signoff/pending
+   ROUTE CHECKS PASS: top, 0 failed, 0 of them listed in signoff/pending
+   EQUIV PASS: srch_engine, 6_final.v equals the RTL      (frozen and ECO)
+   EQUIV PASS: srch_top, 6_final.v equals the RTL         (frozen and ECO)
+   SCAN CHECK PASS                                        (both placed levels)
+   PASS  scan shift top_final: all 20 chains shift, 45 s
+   PASS  scan shift top_final_broken: chain 9 alone fails, the other 19 shift, 44 s
+   PASS  scan shift top_eco: all 20 chains shift, 45 s
+   PASS  scan shift top_eco_broken: chain 9 alone fails, the other 19 shift, 47 s
+         (and the same for both engines, chain 1 cut)
+   SCAN HOPS PASS: worst hold slack 0.208 ns              (frozen)
+   SCAN HOPS PASS: worst hold slack 0.226 ns              (ECO)
+   PASS  checks-engine: every check
+   PASS  checks-top: every check
+   PASS  checks-engine-eco: every check
+   PASS  checks-top-eco: every check
+   banned cells: PASS, no banned instance in any file     (both ECO levels)
+   frozen placement: PASS, die area, every macro and every pin as frozen
+   make signoff: every level and every script passed
+
++---------------------+--------------+--------------+-----------+---------+--------------+
+| configuration       | setup slack  | hold slack   | power     | IR drop | mutants      |
++=====================+==============+==============+===========+=========+==============+
+| ``srch_engine``     | +0.994 ns    | +0.070 ns    | 27.91 mW  | 0.058%  | 28/30, 19/20 |
++---------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_top``        | +0.594 ns    | +0.063 ns    | 165.30 mW | 0.110%  | 26/30, 15/20 |
++---------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_engine_eco`` | +0.887 ns    | +0.077 ns    | 28.85 mW  | 0.061%  | 28/30, 19/20 |
++---------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_top_eco``    | +0.300 ns    | +0.134 ns    | 169.99 mW | 0.114%  | 26/30, 15/20 |
++---------------------+--------------+--------------+-----------+---------+--------------+
+
+The slacks are the worst of the three modes and three corners. Capture
+gives +6.032 ns of setup and +0.063 ns of hold at the top (+5.950 and
++0.134 ns after the ECO), and the engine's capture figures are those of
+shift (+0.994 and +0.070 ns, +0.887 and +0.077 ns). The top's worst path is
+now bank 7's read into its output register. After the ECO it is the core
+reset into a scheduler clock gate's enable, +0.300 ns against +0.651 ns
+frozen. Power is within 2% of release 1.2's on the walk: the top 0.5% and
+0.6% over 164.4 and 169.0 mW, the goals (189.1 and 193.4 mW) passing.
+
+Own checks: the longest core_clk chain holds 1,169 flip-flops against a
+balance of 1,168.8, every chain of the four final netlists shifts and chain
+9 is caught alone when cut, the hops from the engines into the top's chains
+hold by +0.208 ns frozen and +0.226 ns after the ECO (sign-off's shift
+timing at the fast corner), ``core_clk`` skew is 0.252 and 0.250 ns (bound
+0.30 ns), the link 0.138 and 0.128 ns (bound 0.15 ns) and the engine 0.145
+and 0.127 ns (bound 0.15 ns), each at the slow corner in every mode. The
+global-route overflow, 1,132 tracks in the route log, stays in the pending
+list, the only row there. CI (``bash .ci/run`` with an empty home and
+build) passed in 1,336 s on the same tree.
+
+Release 1.3's first run, from a clean clone of eff8530 at 12:34:19 UTC,
+took 3,194 s and ended ``make signoff: FAIL``. Every check passed but one:
+the engine's capture constraints were changed after the engine's figures
+were recorded (``test_mode``'s value became a setting of the shared file
+instead of a second case analysis in the capture file), so the engine's
+runs counted 4 exceptions against the 5 recorded, and the record
+check failed at both engine levels (and the level check of both tops,
+which reads the engine's verdict). The two engine levels were recorded
+again from whole runs (321a56b) and the release run again. The first run's
+final layouts are the same files as the second's, every other figure is the
+same, and CI passed on eff8530 in 1,363 s.
+
 Release 1.2, second run
 =======================
 

@@ -147,3 +147,13 @@ in the engine and top sign-off records and in ``signoff.csv``.
 | --record)           |        | first top | +0.994   |        |       |                    |       | top run FAIL on 2  |              |
 |                     |        | run FAIL) |          |        |       |                    |       | antennas           |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| release 1.3: make   | all    | sign-off  | +0.300   | 0      | +0.063| 1,132 tracks (top) | 0     | 3,194 s, clean     | release      |
+| signoff, clean      |        | (engines  | to       |        | to    |                    |       | clone; only the    |              |
+| clone of eff8530    |        | FAIL on   | +0.994   |        | +0.134|                    |       | engine's recorded  |              |
+|                     |        | record)   |          |        |       |                    |       | exceptions missed  |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| release 1.3, second | all    | sign-off  | +0.300   | 0      | +0.063| 1,132 tracks (top) | 0     | 2,660 s, clean     | release,     |
+| run: make signoff,  |        | (4 PASS,  | to       |        | to    |                    |       | clone; top 165.3   | scan         |
+| clean clone of      |        | scripts   | +0.994   |        | +0.134|                    |       | mW, ECO 170.0 mW;  |              |
+| 321a56b             |        | pass)     |          |        |       |                    |       | CI 1,336 s beside  |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+

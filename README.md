@@ -14,39 +14,63 @@ both levels by ECO.
 
 ![srch_top, final layout](runs/top_final.png)
 
-## Status: release 1.2, signed off
+## Status: release 1.3, signed off
 
-Release 1.2 recovers power on the workload walk. Clock gates in every unit
-of the top and in the engines' energy stage and port registers, smaller
-leaf buffers in the clock trees and a clock trim that sizes slow tree nets
-before it lifts early leaves bring the top from 210.1 mW (release 1.1,
-each engine taken over the same walk) to 164.4 mW, 21.7% less, and each
-engine from 32.74 to 27.91 mW (runs/power.rst). Release 1.1's recorded
-154.8 mW counted each engine over the whole bench, more than half of it
-idle; the engines' sign-off runs now take the walk too.
+Release 1.3 balances the scan chains and times scan capture. Chains 0 to
+15 now go on at the top behind each engine's `scan_out` through a share of
+the top's core_clk flip-flops, so the 18 core_clk chains hold 1,168 or
+1,169 flip-flops (the balance is 1,168.8) where chains 16 and 17 held 2,393,
+and a pattern load at 25 MHz takes 46.8 us instead of 95.7 us. Both levels,
+frozen and ECO, are timed in a third mode, `capture` (`test_mode` high,
+`scan_en` low), whose protocol is in the specification (Scan capture). The
+top's core reset no longer limits its timing: its region roots, which
+timing-driven placement had removed, are held, and its trunk no longer
+zigzags through region boundaries, so its worst recovery went from +0.154
+to +1.544 ns and the top's worst path is bank 7's read at +0.594 ns
+(runs/scan.rst). The engine partition, its chains and the RTL are as in
+release 1.2.
 
-Release 1.2's second run is one `make signoff` from a clean clone of
-5fd0643 (runs/release.rst, Release 1.2, second run): **SIGNOFF PASS** for
-the engine, the top, the ECO engine and the ECO top, and every own script
-of the frozen and ECO levels passes. Its first run, on bd9cca9, had left
-the top's clock skew, one net's parasitics, a bank's read clock slew and
-the ECO engine's skew open; their cause (the banks' read clocks on tree
-nets sized for flip-flops) and fixes are in runs/top_clocks.rst (Release
-1.2: tree sizing and a measured trim). One item stays in signoff/pending:
+Release 1.3 is one `make signoff` from a clean clone of 321a56b
+(runs/release.rst, Release 1.3): **SIGNOFF PASS** for the engine, the top,
+the ECO engine and the ECO top, and every own script of the frozen and ECO
+levels passes. One item stays in signoff/pending:
 
-- the top's global route, 1,126 tracks of overflow before detailed routing
-  (route log of this flow; 1,014 in the first run, 846 in release 1.1),
-  where DR-7 asks for none. Detailed routing clears it.
+- the top's global route, 1,132 tracks of overflow before detailed routing
+  (route log of this flow; 1,126 in release 1.2), where DR-7 asks for none.
+  Detailed routing clears it.
 
-Release 1.1 can still be built from d0f6878 (the commits up to 715f933
-change documents only). The RTL is frozen at d57dc80 (doc/spec.rst, RTL
-freeze); release 1.2's second run changed the flow only. The specification
-is in doc/ (`spec.rst`, `interface.rst`, `design_review.rst`), the notes
-for the chip team in `doc/integration.rst`, and the records of the runs in
-runs/ (`runs.rst` lists them; `power.rst` is the power recovery, `eco.rst`
-the kit update).
+Release 1.2 can still be built from 5fd0643 (the commits up to fd17ea1
+change documents and the layout picture only), and release 1.1 from
+d0f6878. The RTL is frozen at d57dc80 (doc/spec.rst, RTL freeze); release
+1.3 changed the flow, the constraints and the sign-off configurations only.
+The specification is in doc/ (`spec.rst`, `interface.rst`,
+`design_review.rst`), the notes for the chip team in `doc/integration.rst`,
+and the records of the runs in runs/ (`runs.rst` lists them; `scan.rst` is
+release 1.3's, `power.rst` the power recovery, `eco.rst` the kit update).
 
 ## Targets
+
+### Release 1.3 against release 1.2
+
+Release 1.3's figures are from its `make signoff` on a clean clone of
+321a56b (runs/release.rst, Release 1.3), with the own checks'
+figures from that run's logs; release 1.2's from its second run (5fd0643).
+Only figures that moved are here, and every other target keeps its row in
+the tables below.
+
+| target | specification | release 1.2, frozen / ECO | release 1.3, frozen / ECO | status |
+|---|---|---|---|---|
+| longest core_clk chain | within 3% of the balance (1,168.8) | 2,393 (104.7% over) | 1,169 (+0.0%) | closed |
+| pattern load at 25 MHz | reported | 95.7 us | 46.8 us | reported |
+| scan wire, pin to pin | reported | 144,942 um | 163,208 um | reported |
+| hold at the engine-to-top hops, shift, fast | no violation | (no such hop) | +0.208 / +0.226 ns, 16 hops (own check on sign-off's shift timing) | closed |
+| capture mode, slow setup / fast hold | no violation | not timed | top +6.032 / +0.063 ns, ECO top +5.950 / +0.134 ns; engine +0.994 / +0.070 ns, ECO engine +0.887 / +0.077 ns | closed |
+| setup slack, slow with OCV | no violation | top +0.154 / +0.149 ns | top +0.594 / +0.300 ns (engine unchanged, +0.994 / +0.887 ns) | closed |
+| hold slack | no violation at any corner | top +0.069 / +0.131 ns | top +0.063 / +0.134 ns (engine unchanged) | closed |
+| power, top | within 2% of release 1.2 on the walk; goals 189.1 / 193.4 mW | 164.4 / 169.0 mW | 165.3 / 170.0 mW (+0.5% / +0.6%) | closed |
+| global route (DR-7) | no overflow before detailed routing | 1,126 tracks | 1,132 tracks, cleared by detailed routing | **open** (signoff/pending) |
+| clock skew, top | `core_clk` 0.30 ns, link 0.15 ns | 0.258 / 0.168 ns, link 0.111 / 0.115 ns | 0.252 / 0.250 ns, link 0.138 / 0.128 ns | closed |
+| CI | near 30 minutes | 2,567 s | 1,336 s on the release tree (321a56b), beside the release run; 1,363 s on its first run's tree | closed |
 
 ### Release 1.2 against release 1.1
 
