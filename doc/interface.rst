@@ -133,7 +133,11 @@ highest energy first.
 | 51:36  | window sequence number, counting windows opened since    |
 |        | the core reset from 0, modulo 65536                      |
 +--------+----------------------------------------------------------+
-| 35:0   | 0                                                        |
+| 35:10  | 0                                                        |
++--------+----------------------------------------------------------+
+| 9:0    | survivors: the window's hypotheses that passed the       |
+|        | threshold of every one of its dwell stages, 0 to         |
+|        | ``n * LANES`` (744 at most with 24 lanes)                |
 +--------+----------------------------------------------------------+
 
 +--------+----------------------------------------------------------+
@@ -153,8 +157,16 @@ highest energy first.
 | 31:0   | energy                                                   |
 +--------+----------------------------------------------------------+
 
-A discarded window (see Resets) uses a sequence number too, and its rerun
-gets a new one.
+The survivors are the set from which the peaks are chosen, so the peak
+count is always the smaller of 4 and the survivor count. The firmware reads
+the count to set THRESHOLD_A and THRESHOLD_N for a constant false-alarm
+rate. A discarded window (see Resets) uses a sequence number too, its count
+is dropped with it, and its rerun gets a new sequence number and counts
+afresh.
+
+The survivor count is the one change of release 1.4, made as an ECO on the
+kit-updated top. The frozen design and release 1.3's kit-update ECO give 0
+in bits 9:0, and are otherwise the same at every port and register.
 
 Registers
 ---------
@@ -348,6 +360,20 @@ Where requests meet
 +--------------------------------------+----------------------------------------------------------+
 | survivors from several engines       | never in one cycle: each engine is granted one cycle in  |
 |                                      | four; the sorted result does not depend on the order     |
++--------------------------------------+----------------------------------------------------------+
+| two windows open at once             | each survivor counts only in the window whose chunk it   |
+|                                      | belongs to, by the chunk's deal, whatever the order in   |
+|                                      | which the two windows' survivors arrive                  |
++--------------------------------------+----------------------------------------------------------+
+| result list full                     | the waiting record keeps its count unchanged; survivors  |
+|                                      | of the other open window still count in that window      |
++--------------------------------------+----------------------------------------------------------+
+| core reset in mid-window             | the open windows and their counts are cleared and give   |
+|                                      | no header; the first window after the reset counts from 0|
++--------------------------------------+----------------------------------------------------------+
+| a window discarded in mid-count      | its count is dropped. The rerun counts its own survivors |
+|                                      | from 0; transfers of the discarded run's chunks, which   |
+|                                      | are dropped, never count                                 |
 +--------------------------------------+----------------------------------------------------------+
 
 Resets

@@ -131,7 +131,9 @@ its chunks, ordered by energy, highest first; of two equal energies the
 lower hypothesis index comes first. When every chunk of the window has
 ended, the window's record (a header and up to four peaks) is written to
 the result list. Records leave in window order. A window without survivors
-still gives its header, with a peak count of zero.
+still gives its header, with a peak count of zero. From release 1.4 the
+header also carries the window's survivor count, the number of its
+hypotheses that passed every dwell stage (see Survivor count ECO).
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -143,6 +145,9 @@ every chunk of the window has the same ``c0``, the smallest even chip with
 ``c0 >= w - 4080`` and ``c0 >= w - fill``, and the model is exact for the
 whole result stream. With samples arriving during a search, ``c0`` depends
 on when each chunk starts, and the model is checked on the peaks' places.
+The model gives each window's survivor count as well, and writes it into
+the header only when asked to, so the frozen design's cases stay as they
+are.
 
 Data flow and pipeline
 ----------------------
@@ -768,6 +773,54 @@ paths, the top's worst paths in both runs of release 1.2, is in the
 placement stage, because the cause lay in how the reset's buffer tree was
 built and placed, not in the logic (release 1.3 run record, The core
 reset).
+
+Survivor count ECO
+------------------
+
+The firmware sets the dwell thresholds (THRESHOLD_A and THRESHOLD_N) for a
+constant false-alarm rate, and for that it needs, for every closed window,
+the number of hypotheses that passed every dwell stage. Only the four
+strongest reach the result stream, so release 1.4 adds the count to bits
+9:0 of the header word (interface, Result stream). Nothing else changes at
+the ports, in the registers or in the engines.
+
+The change comes after release 1.3 signed off the kit update at both
+levels, and the database that goes to the chip is the kit-updated top. It
+is therefore a functional ECO on that top's routed database. Outline, pins,
+macro placement and the engine partition stay exactly as they are, and the
+engine is not touched.
+
+In ``peak_sort`` each window tag gets a 10-bit count on the window's own
+gated clock. It is cleared when the window opens and counts one for every
+survivor inserted into the window, the same event that may change its
+peaks. The header takes the count of the window whose record is written.
+That is 20 flip-flops, an incrementer and a clear for each tag, and a
+selection in front of the ten low header bits, which held 0 before.
+
+The frozen RTL, the frozen and kit-update scripts and the cases in
+tests/cases stay as they are, so the build still makes release 1.3's four
+levels unchanged. The RTL change and the testbench change are patches in
+eco/ that the build applies to copies of rtl/ and tb/ in its own folder.
+The ECO's cases come from the reference model with the count switched on,
+written into the build folder. The testbench change checks every header of
+every run against the model's count and against its peak words.
+
+The ECO is a stage of its own on the kit-updated top's routed database:
+
+1. ``peak_sort`` alone is synthesized from the patched RTL, without the
+   cells that the kit update bans.
+2. Its registers whose next state differs from the frozen module's, and the
+   new ones, take their fan-in cones from that netlist, down to registers
+   and module inputs. The new cells are placed in free sites near their
+   fan-in and fan-out, other cells move only where legalization must, and
+   the gates that no longer drive anything are removed.
+3. Each new flip-flop becomes a scan flip-flop on the chain of its
+   neighbourhood, next to its nearest chain neighbour, and hangs on the
+   nearest leaf of its clock gate's tree.
+4. An incremental route follows, with hold, slew and antennas repaired.
+
+The ECO has its own sign-off configuration with the top's locked limits and
+a frozen table against the kit-updated top, and its own run record.
 
 Budgets
 -------
