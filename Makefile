@@ -51,6 +51,7 @@ include flow/engine/engine.mk
 -include flow/checks/power.mk
 -include flow/eco/kit.mk
 -include flow/eco/eco.mk
+-include flow/eco/survivor_count.mk
 -include flow/checks/eco_checks.mk
 -include flow/handoff.mk
 
