@@ -55,8 +55,8 @@ class Case:
                           neighbour if neighbour is not None else self.thresholds_neighbour,
                           self.lanes)
 
-    def words(self):
-        return [word for window in self.windows for word in window.words()]
+    def words(self, survivors=False):
+        return [word for window in self.windows for word in window.words(survivors)]
 
     def passes(self):
         return sum(window.entry.chunks * window.entry.stages for window in self.windows)
@@ -186,7 +186,8 @@ def note_windows(case):
             f"entry {window.entry_index} seq {window.sequence}: o {entry.offset} t {entry.start} "
             f"n {entry.chunks} S {entry.stages} N {entry.coherent} "
             f"set {'N' if entry.neighbour else 'A'}, dropped by stage "
-            f"{drop_counts(window, case.lanes)}, peaks {window.peaks}")
+            f"{drop_counts(window, case.lanes)}, survivors {window.survivor_count}, "
+            f"peaks {window.peaks}")
 
 
 # Cases
@@ -598,8 +599,8 @@ def engine_files(case):
 
 # Files
 
-def case_files(case):
-    words = case.words()
+def case_files(case, survivors=False):
+    words = case.words(survivors)
     config = ([case.lanes, case.count] + list(case.thresholds_active)
               + list(case.thresholds_neighbour)
               + [case.written, len(words), len(case.samples)])
@@ -616,11 +617,22 @@ def case_files(case):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lanes", type=int, default=None, help="LANES (default: the package's)")
-    parser.add_argument("--out", type=pathlib.Path, default=CASES_DIR)
+    parser.add_argument("--out", type=pathlib.Path, default=None, help="default: tests/cases")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in --out instead of writing them")
+    parser.add_argument("--survivors", action="store_true",
+                        help="survivor count in every header, as the survivor count ECO gives "
+                        "it (needs --out outside tests/cases)")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
+
+    # The frozen design's cases keep bits 9:0 at 0, so the count never goes into tests/cases
+    if args.out is None:
+        if args.survivors:
+            parser.error("--survivors needs --out")
+        args.out = CASES_DIR
+    if args.survivors and args.out.resolve() == CASES_DIR:
+        parser.error("--survivors cannot write into tests/cases")
 
     begin = time.perf_counter()
     lanes = args.lanes if args.lanes is not None else model.package_lanes()
@@ -632,7 +644,7 @@ def main():
     print(f"{'case':12} {'chips':>6} {'samples':>8} {'windows':>7} {'words':>5} {'passes':>6} "
           f"{'per engine':>10}")
     for case in cases + [engine]:
-        files = case_files(case) if case is not engine else engine_files(engine)
+        files = case_files(case, args.survivors) if case is not engine else engine_files(engine)
         folder = args.out / case.name
         if args.check:
             for name, text in files.items():

@@ -276,8 +276,14 @@ class Window:
     chunks: list
     peaks: list
 
-    def words(self):
-        words = [header_word(self.entry_index, self.sequence, len(self.peaks))]
+    @property
+    def survivor_count(self):
+        return sum(int(chunk.alive[:, -1].sum()) for chunk in self.chunks)
+
+    def words(self, survivors=False):
+        """Header and peak words; the header carries the survivor count only when asked to."""
+        count = self.survivor_count if survivors else 0
+        words = [header_word(self.entry_index, self.sequence, len(self.peaks), count)]
         words += [peak_word(rank, self.entry_index, int(h), int(energy))
                   for rank, (h, energy) in enumerate(self.peaks)]
         return words
@@ -367,17 +373,23 @@ def walk(buffer, table, count, thresholds_active, thresholds_neighbour, lanes, f
 
 
 def expected_results(samples, table, count, thresholds_active, thresholds_neighbour,
-                     written, lanes):
+                     written, lanes, survivors=False):
     """Result words of one walk (CTRL = RUN | ONCE) after `written` chips were stored."""
     buffer = Buffer(samples, written)
     windows = walk(buffer, table, count, thresholds_active, thresholds_neighbour, lanes)
-    return [word for window in windows for word in window.words()]
+    return [word for window in windows for word in window.words(survivors)]
 
 
 # Result words
 
-def header_word(entry_index, sequence, peaks):
-    return 1 << 63 | (peaks & 0x7) << 60 | (entry_index & 0xFF) << 52 | (sequence & 0xFFFF) << 36
+SURVIVOR_BITS = 10
+
+
+def header_word(entry_index, sequence, peaks, survivors=0):
+    if not 0 <= survivors < 1 << SURVIVOR_BITS:
+        raise ValueError(f"survivor count {survivors} does not fit in {SURVIVOR_BITS} bits")
+    return (1 << 63 | (peaks & 0x7) << 60 | (entry_index & 0xFF) << 52 | (sequence & 0xFFFF) << 36
+            | survivors)
 
 
 def peak_word(rank, entry_index, hypothesis, energy):
@@ -389,7 +401,8 @@ def decode_word(word):
     word = int(word)
     if word >> 63:
         return {"header": True, "peaks": word >> 60 & 7, "entry": word >> 52 & 0xFF,
-                "sequence": word >> 36 & 0xFFFF, "zero": word & ((1 << 36) - 1)}
+                "sequence": word >> 36 & 0xFFFF, "zero": word >> 10 & ((1 << 26) - 1),
+                "survivors": word & ((1 << SURVIVOR_BITS) - 1)}
     return {"header": False, "rank": word >> 60 & 7, "entry": word >> 52 & 0xFF,
             "zero": word >> 44 & 0xFF, "hypothesis": word >> 32 & 0xFFF,
             "energy": word & 0xFFFFFFFF}

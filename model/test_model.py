@@ -1,5 +1,7 @@
 """Self-tests of the reference model and of the generated cases."""
 
+import contextlib
+import io
 import pathlib
 import sys
 import traceback
@@ -261,6 +263,17 @@ def test_entry_fields():
 def test_result_words():
     assert model.header_word(5, 0x1234, 3) == 0xB051234000000000
     assert model.header_word(0xFF, 0, 0) == 0x8FF0000000000000
+    assert model.header_word(5, 0x1234, 3, 3) == 0xB051234000000003
+    assert model.header_word(0xFF, 0xFFFF, 4, 744) == 0xCFFFFFF0000002E8
+    fields = model.decode_word(0xCFFFFFF0000002E8)
+    assert (fields["peaks"], fields["survivors"], fields["zero"]) == (4, 744, 0)
+    assert model.decode_word(0x8000000000000400)["zero"] == 1
+    try:
+        model.header_word(0, 0, 4, 1024)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a survivor count of 1024 accepted")
     assert model.peak_word(2, 0x7F, 0x6C7, 0xDEADBEEF) == 0x27F006C7DEADBEEF
     fields = model.decode_word(0x27F006C7DEADBEEF)
     assert (fields["rank"], fields["entry"], fields["hypothesis"], fields["energy"]) == \
@@ -295,6 +308,119 @@ def test_walk_order_and_sequence():
     assert all(p["entry"] == 0 and p["zero"] == 0 for p in peaks)
     energies = [p["energy"] for p in peaks]
     assert energies == sorted(energies, reverse=True)
+
+
+# Survivor count
+
+def pilot_comb():
+    """Six clean pilots of one offset, spread over three chunks of 24 lanes."""
+    written, lanes = 4096, 24
+    hypotheses = [6, 17, 30, 41, 52, 66]
+    entry = model.Entry(offset=5, start=3, chunks=3, stages=2, coherent=256, neighbour=False)
+    wave = sum(model.pilot(written, entry.offset, 2 * entry.start + h, (1, 0)) for h in hypotheses)
+    buffer = model.Buffer(model.quantize(wave), written)
+    return buffer, entry, hypotheses, lanes
+
+
+def comb_window(thresholds):
+    buffer, entry, hypotheses, lanes = pilot_comb()
+    c0 = model.chunk_start(buffer.written, buffer.fill)
+    return model.search_window(buffer, entry, c0, thresholds + [0] * 5, lanes, 3, 9)
+
+
+def test_survivor_count_of_pilots():
+    # stage 0 energies of the pilots lie above 25,000 and the rest below 11,000, the final
+    # ones above 59,000 and below 21,000
+    _, _, hypotheses, lanes = pilot_comb()
+    window = comb_window([18000, 40000])
+    survivors = [h for chunk in window.chunks for h, _ in chunk.survivors(lanes)]
+    assert survivors == hypotheses
+    assert window.survivor_count == 6
+    header = model.decode_word(window.words(survivors=True)[0])
+    assert (header["peaks"], header["survivors"], header["zero"]) == (4, 6, 0)
+    assert header["entry"] == 3 and header["sequence"] == 9
+    assert window.words(survivors=True)[1:] == window.words()[1:]
+    assert model.decode_word(window.words()[0])["survivors"] == 0
+
+    # pilots dropped at stage 0 do not count, though their final energy passes stage 1
+    window = comb_window([28000, 40000])
+    assert sorted(h for h, _ in window.peaks) == [17, 41, 52]
+    assert window.survivor_count == 3
+    assert model.decode_word(window.words(survivors=True)[0])["peaks"] == 3
+    opened = comb_window([0, 40000])
+    assert opened.survivor_count == 6
+
+
+def test_survivor_count_none():
+    window = comb_window([1 << 31, 0])
+    assert window.survivor_count == 0 and window.peaks == []
+    words = window.words(survivors=True)
+    assert words == window.words() == [model.header_word(3, 9, 0, 0)]
+
+
+def test_survivor_count_at_its_cap():
+    samples, _, written, _ = small_case()
+    lanes = 24
+    buffer = model.Buffer(samples, written)
+    entry = model.Entry(offset=77, start=-9, chunks=31, stages=1, coherent=128, neighbour=False)
+    window = model.search_window(buffer, entry, model.chunk_start(written, buffer.fill), [0] * 7, lanes)
+    assert window.survivor_count == 31 * lanes == 744
+    header = model.decode_word(window.words(survivors=True)[0])
+    assert (header["peaks"], header["survivors"], header["zero"]) == (4, 744, 0)
+
+
+def test_survivor_count_matches_slow_model():
+    samples, entry, written, lanes = small_case()
+    buffer = model.Buffer(samples, written)
+    c0 = model.chunk_start(written, buffer.fill)
+    opened = model.search_window(buffer, entry, c0, [0] * 7, lanes)
+    energy = np.sort(np.concatenate([c.energy[:, 0] for c in opened.chunks]))
+    thresholds = [int(energy[len(energy) // 3]), int(1.5 * energy[len(energy) // 2])] + [0] * 5
+    window = model.search_window(buffer, entry, c0, thresholds, lanes)
+    slow = sum(len(slow_chunk(samples, entry, j, c0, thresholds, lanes)) for j in range(entry.chunks))
+    assert window.survivor_count == slow > model.PEAKS
+    assert model.decode_word(window.words(survivors=True)[0])["survivors"] == slow
+
+
+def test_survivor_cases():
+    lanes = model.package_lanes()
+    for case in gen_cases.all_cases(lanes):
+        frozen = gen_cases.case_files(case)
+        counted = gen_cases.case_files(case, survivors=True)
+        assert sorted(frozen) == sorted(counted)
+        for name in frozen:
+            if name != "expect.hex":
+                assert frozen[name] == counted[name], (case.name, name)
+        old = [int(line, 16) for line in frozen["expect.hex"].split()]
+        new = [int(line, 16) for line in counted["expect.hex"].split()]
+        assert [word & ~0x3FF if word >> 63 else word for word in new] == old, case.name
+        headers = [model.decode_word(word) for word in new if word >> 63]
+        assert len(headers) == len(case.windows)
+        for header, window in zip(headers, case.windows):
+            assert header["survivors"] == window.survivor_count <= window.entry.chunks * lanes
+            assert header["peaks"] == min(model.PEAKS, header["survivors"]), case.name
+            assert header["zero"] == 0
+        config = [int(line, 16) for line in counted["config.hex"].split()]
+        samples = [int(line, 16) for line in counted["samples.hex"].split()]
+        table = [int(line, 16) for line in counted["table.hex"].split()]
+        assert model.expected_results(samples, table, config[1], config[2:9], config[9:16],
+                                      config[16], lanes, survivors=True) == new, case.name
+
+
+def test_survivor_cases_stay_out_of_tests_cases():
+    saved = sys.argv
+    try:
+        for options in (["--survivors"], ["--survivors", "--out", str(gen_cases.CASES_DIR)]):
+            sys.argv = ["gen_cases.py"] + options
+            try:
+                with contextlib.redirect_stderr(io.StringIO()):
+                    gen_cases.main()
+            except SystemExit as stop:
+                assert stop.code == 2, options
+            else:
+                raise AssertionError(f"gen_cases.py {' '.join(options)} wrote cases")
+    finally:
+        sys.argv = saved
 
 
 # Generated cases
