@@ -37,3 +37,9 @@ EQUIV_CHECK = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) tools/equiv.sh
 # redoes the stages that it runs.
 TOOL_VERSIONS := $(shell for t in "$(SYNTH_EXE) --version" "$(PNR_EXE) --version" "$(OPENROAD_EXE) -version"; do \
   $$t 2>/dev/null | head -1 | tr -c 'A-Za-z0-9._=\n-' '_'; done)
+
+# Registers whose next state differs between two netlists of one module:
+# tools/changed_registers.sh runs the equivalence checker with registers
+# paired by name and lists the differing and unpaired ones (see
+# tools/README.rst)
+CHANGED_REGISTERS = EQUIV_EXE=$(EQUIV_EXE) PYTHON=$(PYTHON) tools/changed_registers.sh
