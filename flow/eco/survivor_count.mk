@@ -48,3 +48,176 @@ survivor-bench: $(SURVIVOR_SOURCE)/design.json
 	  if [ "$$(tail -n 1 $(SURVIVOR_BENCH_DIR)/$$name.log)" = "BENCH PASS" ]; then echo "pass  $$name"; \
 	  else echo "FAIL  $$name, see $(SURVIVOR_BENCH_DIR)/$$name.log"; failed=1; fi; \
 	done; exit $$failed
+
+# The changed module alone, synthesized from the frozen and the patched RTL
+# without the kit update's banned cells; their comparison names the changed
+# registers, and the patched netlist gives their fan-in cones
+SURVIVOR_MODULE := peak_sort
+SURVIVOR_MODULE_DIR := $(SURVIVOR_DIR)/module
+SURVIVOR_MODULE_SDC := constraints/eco/peak_sort.sdc
+SURVIVOR_MODULE_RTL = rtl/common/srch_pkg.sv rtl/common/srch_clock_gate.sv rtl/top/$(SURVIVOR_MODULE).sv
+SURVIVOR_MODULE_ENV = DESIGN=$(SURVIVOR_MODULE) SYNTH_SDC=$(SURVIVOR_MODULE_SDC) SDC_DIR=$(SIGNOFF_SDC_DIR) \
+  LIB_FILES=$(STDCELL_LIB_SLOW) LEF_FILES="$(TECH_LEF) $(STDCELL_LEF)" THREADS=$(THREADS) \
+  SYNTH_DONT_USE="$(ECO_BANNED_CELLS)"
+
+.PRECIOUS: $(SURVIVOR_MODULE_DIR)/%/stamps/1_synth.hash
+$(SURVIVOR_MODULE_DIR)/frozen/stamps/1_synth.hash: FORCE
+	$(call stamp,$(SURVIVOR_MODULE_RTL) $(SURVIVOR_MODULE_SDC) $(SYNTH_SCRIPT) $(STDCELL_LIB_SLOW),$(TOOL_VERSIONS) \
+	  DONT_USE=$(ECO_BANNED_CELLS))
+
+$(SURVIVOR_MODULE_DIR)/patched/stamps/1_synth.hash: $(SURVIVOR_RTL) FORCE
+	$(call stamp,$(addprefix $(SURVIVOR_SOURCE)/,$(SURVIVOR_MODULE_RTL)) $(SURVIVOR_MODULE_SDC) $(SYNTH_SCRIPT) \
+	  $(STDCELL_LIB_SLOW),$(TOOL_VERSIONS) DONT_USE=$(ECO_BANNED_CELLS))
+
+$(SURVIVOR_MODULE_DIR)/frozen/1_synth.v: $(SURVIVOR_MODULE_DIR)/frozen/stamps/1_synth.hash
+	$(call logged,$(@D)/logs/1_synth.log,$(SURVIVOR_MODULE_ENV) BUILD_DIR=$(@D) \
+	  RTL_FILES="$(SURVIVOR_MODULE_RTL)" $(SYNTH))
+
+$(SURVIVOR_MODULE_DIR)/patched/1_synth.v: $(SURVIVOR_MODULE_DIR)/patched/stamps/1_synth.hash
+	$(call logged,$(@D)/logs/1_synth.log,$(SURVIVOR_MODULE_ENV) BUILD_DIR=$(@D) \
+	  RTL_FILES="$(addprefix $(SURVIVOR_SOURCE)/,$(SURVIVOR_MODULE_RTL))" $(SYNTH))
+
+SURVIVOR_MODULE_NETLISTS := $(SURVIVOR_MODULE_DIR)/frozen/1_synth.v $(SURVIVOR_MODULE_DIR)/patched/1_synth.v
+
+$(SURVIVOR_MODULE_DIR)/stamps/plan.hash: $(SURVIVOR_MODULE_NETLISTS) FORCE
+	$(call stamp,$(SURVIVOR_MODULE_NETLISTS) tools/changed_registers.sh tools/changed_registers.py \
+	  flow/eco/cones.py $(STDCELL_LIB_SLOW),$(TOOL_VERSIONS))
+
+$(SURVIVOR_MODULE_DIR)/changed.txt $(SURVIVOR_MODULE_DIR)/plan.tcl &: $(SURVIVOR_MODULE_DIR)/stamps/plan.hash
+	$(call logged,$(SURVIVOR_MODULE_DIR)/logs/changed.log,CHANGED_TOP=$(SURVIVOR_MODULE) \
+	  CHANGED_FROM=$(word 1,$(SURVIVOR_MODULE_NETLISTS)) CHANGED_TO=$(word 2,$(SURVIVOR_MODULE_NETLISTS)) \
+	  CHANGED_DIR=$(SURVIVOR_MODULE_DIR)/compare CHANGED_LIST=$(SURVIVOR_MODULE_DIR)/changed.txt \
+	  LIB_FILES=$(STDCELL_LIB_SLOW) CHANGED_CLOCK=clk THREADS=$(THREADS) $(CHANGED_REGISTERS))
+	@head -n 1 $(SURVIVOR_MODULE_DIR)/logs/changed.log
+	$(call logged,$(SURVIVOR_MODULE_DIR)/logs/plan.log,$(PYTHON) flow/eco/cones.py \
+	  --netlist $(word 2,$(SURVIVOR_MODULE_NETLISTS)) --changes $(SURVIVOR_MODULE_DIR)/changed.txt \
+	  --liberty $(STDCELL_LIB_SLOW) --out $(SURVIVOR_MODULE_DIR)/plan.tcl)
+	@grep '^cones: [0-9]' $(SURVIVOR_MODULE_DIR)/logs/plan.log
+
+# The whole patched top synthesized as the frozen top is, the reference of
+# sign-off's equivalence and netlist simulations for this level
+SURVIVOR_TOP_RTL = $(addprefix $(SURVIVOR_SOURCE)/,$(TOP_RTL))
+
+$(SURVIVOR_DIR)/stamps/1_synth.hash: $(SURVIVOR_RTL) $(TOP_ENGINE_VIEWS) FORCE
+	$(call stamp,$(SURVIVOR_TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC_ALL) $(TOP_LIBS) \
+	  $(TOP_SYNTH_LEFS),$(TOOL_VERSIONS) DESIGN=$(TOP_TOP))
+
+$(SURVIVOR_DIR)/1_synth.v: $(SURVIVOR_DIR)/stamps/1_synth.hash
+	$(call logged,$(SURVIVOR_DIR)/logs/1_synth.log,$(TOP_ENV) BUILD_DIR=$(SURVIVOR_DIR) \
+	  RTL_FILES="$(SURVIVOR_TOP_RTL)" LEF_FILES="$(TOP_SYNTH_LEFS)" SYNTH_BLACKBOX=srch_engine $(SYNTH))
+
+# The layout stage on the kit-updated top's final database
+SURVIVOR_ENV = $(TOP_ECO_ENV) BUILD_DIR=$(SURVIVOR_DIR)
+SURVIVOR_SCRIPTS := flow/eco/survivor_count.tcl flow/eco/functional.tcl flow/eco/swap_banned.tcl \
+  flow/common/incremental.tcl flow/common/setup.tcl flow/common/extract.tcl
+
+.PHONY: top-survivor-count
+top-survivor-count: $(SURVIVOR_DIR)/6_final.gds $(SURVIVOR_DIR)/1_synth.v
+
+$(SURVIVOR_DIR)/stamps/6_final.hash: $(TOP_ECO_DIR)/6_final.odb $(SURVIVOR_MODULE_DIR)/plan.tcl FORCE
+	$(call stamp,$(TOP_ECO_DIR)/6_final.odb $(SURVIVOR_MODULE_DIR)/plan.tcl $(TOP_DIR)/reports/3_place_scan.rpt \
+	  $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) \
+	  $(SURVIVOR_SCRIPTS) $(TOP_CONFIG) $(TOP_ECO_LIBS) $(TOP_ECO_LIBS_FAST) $(ECO_KIT),$(TOP_SETTINGS))
+
+$(SURVIVOR_DIR)/6_final.odb $(SURVIVOR_DIR)/6_final.def $(SURVIVOR_DIR)/6_final.v \
+  $(SURVIVOR_DIR)/6_final.spef $(SURVIVOR_DIR)/6_final_slow.spef $(SURVIVOR_DIR)/6_final_fast.spef \
+  $(SURVIVOR_DIR)/6_final.sdc &: $(SURVIVOR_DIR)/stamps/6_final.hash
+	$(call logged,$(SURVIVOR_DIR)/logs/6_final.log,$(SURVIVOR_ENV) START_DB=$(TOP_ECO_DIR)/6_final.odb \
+	  ECO_PLAN=$(SURVIVOR_MODULE_DIR)/plan.tcl SCAN_REPORT=$(TOP_DIR)/reports/3_place_scan.rpt \
+	  $(PNR) flow/eco/survivor_count.tcl)
+
+$(SURVIVOR_DIR)/stamps/6_gds.hash: $(SURVIVOR_DIR)/6_final.def $(ENGINE_ECO_VIEWS_DIR)/srch_engine.gds \
+  $(ENGINE_ECO_VIEWS_DIR)/srch_engine.lef FORCE
+	$(call stamp,$(SURVIVOR_DIR)/6_final.def flow/common/gds.py $(TOP_ECO_LEFS) $(TOP_ECO_GDS) \
+	  $(PLATFORM_DIR)/sg13g2.map,$(TOOL_VERSIONS))
+
+$(SURVIVOR_DIR)/6_final.gds: $(SURVIVOR_DIR)/stamps/6_gds.hash
+	$(call logged,$(SURVIVOR_DIR)/logs/6_gds.log,LEF_FILES="$(TOP_ECO_LEFS)" GDS_FILES="$(TOP_ECO_GDS)" \
+	  LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map DEF_FILE=$(SURVIVOR_DIR)/6_final.def GDS_FILE=$@ \
+	  TOP_CELL=$(TOP_TOP) $(KLAYOUT) -zz -r flow/common/gds.py)
+
+# Views, written as the kit-updated top's are
+SURVIVOR_VIEWS_DIR := $(SURVIVOR_DIR)/views
+SURVIVOR_VIEW_COPIES := $(addprefix $(SURVIVOR_VIEWS_DIR)/srch_top.,v spef sdc gds)
+SURVIVOR_VIEWS := $(SURVIVOR_VIEWS_DIR)/srch_top.lef \
+  $(foreach corner,slow typ fast,$(SURVIVOR_VIEWS_DIR)/srch_top_$(corner).lib) $(SURVIVOR_VIEW_COPIES)
+
+.PHONY: top-survivor-count-views
+top-survivor-count-views: $(SURVIVOR_VIEWS)
+
+.PRECIOUS: $(SURVIVOR_DIR)/stamps/6_views_%.hash
+$(SURVIVOR_DIR)/stamps/6_views_%.hash: $(SURVIVOR_DIR)/6_final.odb $(ENGINE_ECO_VIEWS) FORCE
+	$(call stamp,$(SURVIVOR_DIR)/6_final.odb $(SURVIVOR_DIR)/6_final.spef flow/top/views.tcl flow/common/extract.tcl \
+	  constraints/top/views.sdc $(TOP_SDC_ALL) $(TOP_COMMON) $(TOP_ECO_VIEW_LIBS_$*),$(TOP_SETTINGS) CORNER=$*)
+
+$(SURVIVOR_VIEWS_DIR)/srch_top.lef: $(SURVIVOR_DIR)/stamps/6_views_abstract.hash
+	$(call logged,$(SURVIVOR_DIR)/logs/6_views_abstract.log,$(SURVIVOR_ENV) VIEW_CORNER=abstract $(PNR) flow/top/views.tcl)
+
+$(SURVIVOR_VIEWS_DIR)/srch_top_%.lib: $(SURVIVOR_DIR)/stamps/6_views_%.hash
+	$(call logged,$(SURVIVOR_DIR)/logs/6_views_$*.log,$(SURVIVOR_ENV) LIB_FILES="$(TOP_ECO_VIEW_LIBS_$*)" \
+	  VIEW_CORNER=$* $(PNR) flow/top/views.tcl)
+
+$(SURVIVOR_VIEW_COPIES): $(SURVIVOR_VIEWS_DIR)/srch_top.%: $(SURVIVOR_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Equivalence of the ECO's final netlist with the patched RTL
+.PHONY: equiv-top-survivor-count
+equiv-top-survivor-count: $(SURVIVOR_DIR)/6_final.v $(SURVIVOR_RTL)
+	$(call logged,$(SURVIVOR_DIR)/logs/equiv.log,EQUIV_TOP=$(TOP_TOP) EQUIV_NETLIST=$(SURVIVOR_DIR)/6_final.v \
+	  EQUIV_DIR=$(SURVIVOR_DIR)/equiv RTL_FILES="$(SURVIVOR_TOP_RTL)" LIB_FILES="$(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS)" \
+	  EQUIV_BOXES="$(TOP_MACROS) $(ENGINE_TOP)" EQUIV_CLOCKS="core_clk axi_clk smp_clk" $(EQUIV_SCAN) \
+	  $(EQUIV_CHECK))
+	@tail -n 2 $(SURVIVOR_DIR)/logs/equiv.log | head -n 1
+
+# Checks of this level: the banned cells, the frozen places of the macros
+# against the kit-updated top, the route checks of its routed database, the
+# top's own checks with the ECO engines, and the scan shift of all 20 chains
+.PHONY: check-top-survivor-count checks-top-survivor-count route-checks-top-survivor-count \
+  scan-shift-survivor-count
+
+check-top-survivor-count:
+	$(call check_needs,$(SURVIVOR_DIR)/6_final.v $(SURVIVOR_DIR)/6_final.def $(TOP_ECO_DIR)/6_final.def,survivor count ECO)
+	@failed=0; \
+	$(PYTHON) flow/checks/banned_cells.py --banned $(ECO_BANNED_CELLS) -- \
+	  $(SURVIVOR_DIR)/6_final.v $(SURVIVOR_DIR)/6_final.def || failed=1; \
+	$(PYTHON) flow/checks/frozen_place.py --frozen $(TOP_ECO_DIR)/6_final.def \
+	  --eco $(SURVIVOR_DIR)/6_final.def --lef $(ECO_TOP_LEFS) || failed=1; \
+	exit $$failed
+
+route-checks-top-survivor-count:
+	$(call check_needs,$(SURVIVOR_DIR)/6_final.odb $(SURVIVOR_DIR)/6_final.spef,survivor count route checks)
+	$(call logged,$(SURVIVOR_DIR)/logs/route_checks.log,LEVEL=top \
+	  CHECK_DB=$(SURVIVOR_DIR)/6_final.odb SPEF_FILE=$(SURVIVOR_DIR)/6_final.spef \
+	  MODE_SDCS="func constraints/top/func.sdc shift constraints/top/shift.sdc capture constraints/top/capture.sdc" \
+	  SLOW_LIB_FILES="$(TOP_ECO_LIBS)" FAST_LIB_FILES="$(TOP_ECO_LIBS_FAST)" \
+	  ROUTE_LOG=$(SURVIVOR_DIR)/logs/6_final.log DRC_REPORT=$(SURVIVOR_DIR)/reports/6_final_markers.rpt \
+	  PENDING_FILE=$(ROUTE_CHECKS_PENDING) CHECK_REPORT=$(SURVIVOR_DIR)/reports/route_checks.rpt \
+	  $(PNR) $(ROUTE_CHECKS))
+	@cat $(SURVIVOR_DIR)/reports/route_checks.rpt
+
+SURVIVOR_CHECK_VARS = CHECK_SET=-survivor-count CHECKS_DIR=$(BUILD)/checks_survivor_count \
+  CHECK_ENGINE_DIR=$(BUILD)/engine_eco CHECK_TOP_DIR=$(SURVIVOR_DIR) \
+  ENGINE_SIGNOFF_DIR=$(BUILD)/signoff_engine_eco TOP_SIGNOFF_DIR=$(BUILD)/signoff/srch_top_survivor_count \
+  CHECK_TECH_LEF=$(BUILD)/kit_eco/sg13g2_tech.lef TOP_SCAN_REPORT=$(SURVIVOR_DIR)/reports/6_survivor_scan.rpt
+
+checks-top-survivor-count:
+	@$(CHECK_MAKE) checks-top $(SURVIVOR_CHECK_VARS)
+
+# The ECO's chains are walked again by its own stage, so this level reads
+# that stage's report
+SCAN_SURVIVOR_CASE = --netlist $(SCAN_DIR)/top_survivor_count/6_final.v --top $(TOP_TOP) \
+  --report $(SURVIVOR_DIR)/reports/6_survivor_scan.rpt \
+  --block $(ENGINE_TOP) $(SCAN_DIR)/engine_eco/6_final.v $(SCAN_ENGINE_REPORT)
+
+$(SCAN_DIR)/top_survivor_count/6_final.v: FORCE
+	$(call check_needs,$(SURVIVOR_DIR)/6_final.odb,scan netlist of the survivor count ECO)
+	@mkdir -p $(@D)
+	ODB_FILE=$(SURVIVOR_DIR)/6_final.odb NETLIST_FILE=$@ $(PNR) flow/checks/scan_shift.tcl > $(@D)/export.log 2>&1
+
+scan-shift-survivor-count: $(SCAN_DIR)/engine_eco/6_final.v $(SCAN_DIR)/top_survivor_count/6_final.v
+	$(call check_needs,$(SCAN_ENGINE_REPORT) $(SURVIVOR_DIR)/reports/6_survivor_scan.rpt,scan shift of the survivor count ECO)
+	@failed=0; \
+	$(call scan_case,top_survivor_count,$(SCAN_SURVIVOR_CASE),); \
+	$(call scan_case,top_survivor_count_broken,$(SCAN_SURVIVOR_CASE),$(SCAN_BROKEN_TOP)); \
+	exit $$failed

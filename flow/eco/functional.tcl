@@ -1,0 +1,666 @@
+# Functional ECO on a routed database: the plan of flow/eco/cones.py applied
+# to one module's registers, with the new cells placed, clocked and stitched
+
+proc plain_name {name} {
+  return [string map [list "\\" ""] $name]
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm Q] ne "NULL" && [$master findMTerm CLK] ne "NULL"}]
+}
+
+# Registers of the module, by their RTL names. A name that synthesis gave
+# twice (a register copy) is kept aside and refused if the plan needs it.
+proc module_registers {prefix} {
+  set registers [dict create]
+  set ::functional_twice {}
+  set length [string length $prefix]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [plain_name [$inst getName]]
+    if {[string first $prefix $name] != 0 || ![is_register $inst]} {
+      continue
+    }
+    set base [regsub {\$_[A-Z0-9_]+$} [string range $name $length end] ""]
+    if {[dict exists $registers $base]} {
+      lappend ::functional_twice $base
+    }
+    dict set registers $base $inst
+  }
+  return $registers
+}
+
+proc plan_register {base} {
+  if {$base in $::functional_twice} {
+    error "functional: register $base has two cells in the database"
+  }
+  if {![dict exists $::functional_registers $base]} {
+    error "functional: register $base is not in the database"
+  }
+  return [dict get $::functional_registers $base]
+}
+
+# A module input is the net of the register or port that drives it at the
+# top, which carries the driver's name
+proc module_input_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  set found {}
+  foreach net [$block getNets] {
+    set net_name [plain_name [$net getName]]
+    if {[string match "*.$name" $net_name] && [string first $::functional_prefix $net_name] != 0} {
+      lappend found $net
+    }
+  }
+  if {[llength $found] != 1} {
+    error "functional: module input $name matches [llength $found] nets"
+  }
+  return [lindex $found 0]
+}
+
+# Nets of the plan: new ones are made on first use
+proc plan_net {ref} {
+  set block [ord::get_db_block]
+  lassign [split $ref :] kind name pin
+  switch -- $kind {
+    new {
+      if {![dict exists $::functional_nets $name]} {
+        if {[dict exists $::functional_register_nets $name]} {
+          set net_name $::functional_prefix$name
+        } else {
+          set net_name $::functional_net_prefix[string trim $name _]
+        }
+        if {[$block findNet $net_name] ne "NULL"} {
+          error "functional: net $net_name is already in the database"
+        }
+        dict set ::functional_nets $name [odb::dbNet_create $block $net_name]
+      }
+      return [dict get $::functional_nets $name]
+    }
+    q {
+      set net [[[plan_register $name] findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        error "functional: $name/$pin has no net"
+      }
+      dict set ::functional_old_loads [$net getName] $net
+      return $net
+    }
+    port {
+      set net [module_input_net $name]
+      dict set ::functional_old_loads [$net getName] $net
+      return $net
+    }
+    default {
+      error "functional: reference $ref is not understood"
+    }
+  }
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  lassign [inst_center $a] ax ay
+  lassign [inst_center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Inputs of cells with an output; antenna diodes are no loads
+proc signal_load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc is_diode {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Applies the plan's cells, registers and rewires; returns the new cells
+proc apply_plan {path} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+
+  set ::functional_nets [dict create]
+  set ::functional_register_nets [dict create]
+  set ::functional_old_loads [dict create]
+  set ::functional_like [dict create]
+  set ::functional_rewired {}
+  foreach line $lines {
+    if {[lindex $line 0] eq "register"} {
+      foreach {pin ref} [lindex $line 4] {
+        if {$pin eq "Q"} {
+          dict set ::functional_register_nets [lindex [split $ref :] 1] 1
+        }
+      }
+    }
+  }
+
+  set created {}
+  foreach line $lines {
+    switch -- [lindex $line 0] {
+      cell {
+        lassign $line kind name master_name pins
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+          error "functional: no master $master_name"
+        }
+        set inst [odb::dbInst_create $block $master $::functional_cell_prefix[string trim $name _]]
+        foreach {pin ref} $pins {
+          [$inst findITerm $pin] connect [plan_net $ref]
+        }
+        lappend created $inst
+      }
+      register {
+        # New flip-flops go in as their scan twins, as every other one is
+        lassign $line kind base name master_name pins
+        if {![dict exists $::scan_twins $master_name]} {
+          error "functional: register master $master_name has no scan twin"
+        }
+        set master [$db findMaster [dict get $::scan_twins $master_name]]
+        set inst [odb::dbInst_create $block $master $::functional_prefix$name]
+        foreach {pin ref} $pins {
+          if {[string match like:* $ref]} {
+            dict set ::functional_like $inst $pin [split [string range $ref 5 end] ,]
+          } else {
+            [$inst findITerm $pin] connect [plan_net $ref]
+          }
+        }
+        dict set ::functional_registers $base $inst
+        lappend created $inst
+      }
+      rewire {
+        lassign $line kind base pin ref
+        set inst [plan_register $base]
+        set iterm [$inst findITerm $pin]
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect [plan_net $ref]
+        lappend ::functional_rewired [list $inst $pin $old]
+      }
+      default {
+        error "functional: plan line '$line' is not understood"
+      }
+    }
+  }
+  return $created
+}
+
+# New cells start at the middle of the placed cells that they connect to,
+# and move a few rounds toward their neighbours, new ones included. Nets of
+# more than bound pins (clocks, resets, scan enable) do not pull.
+proc place_new_cells {created {rounds 20} {bound 24}} {
+  set new [dict create]
+  foreach inst $created {
+    dict set new $inst 1
+  }
+  set anchors [dict create]
+  foreach inst $created {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+        continue
+      }
+      if {[llength [$net getITerms]] > $bound} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst && ![dict exists $new $other_inst]} {
+          lassign [inst_center $other_inst] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    dict set anchors $inst [list $xs $ys]
+  }
+
+  # Start: each cell's own anchors, else the middle of all anchors
+  set all_x {}
+  set all_y {}
+  dict for {inst points} $anchors {
+    lappend all_x {*}[lindex $points 0]
+    lappend all_y {*}[lindex $points 1]
+  }
+  if {$all_x eq ""} {
+    error "functional: the new cells connect to no placed cell"
+  }
+  set middle [list [expr {[tcl::mathop::+ {*}$all_x] / [llength $all_x]}] \
+    [expr {[tcl::mathop::+ {*}$all_y] / [llength $all_y]}]]
+  set place [dict create]
+  dict for {inst points} $anchors {
+    lassign $points xs ys
+    if {$xs eq ""} {
+      dict set place $inst $middle
+    } else {
+      dict set place $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+  }
+
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $created {
+      lassign [dict get $anchors $inst] xs ys
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getITerms]] > $bound} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst ne $inst && [dict exists $new $other_inst]} {
+            lassign [dict get $place $other_inst] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if {$xs ne ""} {
+        dict set place $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+          [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      }
+    }
+  }
+
+  foreach inst $created {
+    lassign [dict get $place $inst] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $inst setOrient R0
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Clock and reset of each new flip-flop: the net of its nearest sibling on
+# the same clock gate or reset whose net has room for one more load
+proc connect_like_pins {limit} {
+  set report {}
+  dict for {inst pins} $::functional_like {
+    dict for {pin siblings} $pins {
+      set best ""
+      set best_distance 0
+      foreach base $siblings {
+        set sibling [plan_register $base]
+        set net [[$sibling findITerm $pin] getNet]
+        if {$net eq "NULL" || [signal_load_count $net] >= $limit} {
+          continue
+        }
+        set d [distance $inst $sibling]
+        if {$best eq "" || $d < $best_distance} {
+          set best $sibling
+          set best_distance $d
+        }
+      }
+      if {$best eq ""} {
+        error "functional: no sibling of [$inst getName] has room on its $pin net"
+      }
+      set net [[$best findITerm $pin] getNet]
+      [$inst findITerm $pin] connect $net
+      lappend report [list [plain_name [$inst getName]] $pin [plain_name [$net getName]] \
+        [format %.1f [microns $best_distance]]]
+    }
+  }
+  return $report
+}
+
+# Each new flip-flop goes into the chain ahead of its nearest sibling on the
+# same clock, so it shifts in that sibling's chain, whose length grows by
+# one. New flip-flops that share a sibling are walked nearest first from
+# the flip-flop that feeds the sibling, so the chain does not zigzag.
+proc stitch_new_flops {} {
+  set groups [dict create]
+  dict for {inst pins} $::functional_like {
+    set best ""
+    set best_distance 0
+    foreach base [dict get $pins CLK] {
+      set sibling [plan_register $base]
+      if {[$sibling findITerm SCD] eq "NULL" || [[$sibling findITerm SCD] getNet] eq "NULL"} {
+        continue
+      }
+      set d [distance $inst $sibling]
+      if {$best eq "" || $d < $best_distance} {
+        set best $sibling
+        set best_distance $d
+      }
+    }
+    if {$best eq ""} {
+      error "functional: no scan flip-flop beside [$inst getName]"
+    }
+    dict lappend groups $best $inst
+  }
+
+  set report {}
+  dict for {sibling flops} $groups {
+    set scan_in [[$sibling findITerm SCD] getNet]
+    set from $sibling
+    foreach iterm [$scan_in getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set from [$iterm getInst]
+      }
+    }
+    set left $flops
+    while {[llength $left]} {
+      set next ""
+      foreach inst $left {
+        set d [distance $inst $from]
+        if {$next eq "" || $d < $next_distance} {
+          set next $inst
+          set next_distance $d
+        }
+      }
+      set left [lsearch -all -inline -not -exact $left $next]
+      [$next findITerm SCD] connect $scan_in
+      [$next findITerm SCE] connect [[$sibling findITerm SCE] getNet]
+      set scan_in [[$next findITerm Q] getNet]
+      lappend report [list [plain_name [$next getName]] [plain_name [$sibling getName]] \
+        [format %.1f [microns $next_distance]]]
+      set from $next
+    }
+    [$sibling findITerm SCD] disconnect
+    [$sibling findITerm SCD] connect $scan_in
+  }
+  return $report
+}
+
+# An existing net that took new loads past the fan-out limit hands the new
+# loads to a buffer of their own
+proc split_new_loads {limit buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set split 0
+  dict for {name net} $::functional_old_loads {
+    if {[signal_load_count $net] <= $limit} {
+      continue
+    }
+    set moved {}
+    foreach iterm [$net getITerms] {
+      set owner [$iterm getInst]
+      if {[$iterm isInputSignal] && [string first $::functional_cell_prefix [$owner getName]] == 0} {
+        lappend moved $iterm
+      }
+    }
+    if {[llength $moved] > $limit} {
+      error "functional: $name takes [llength $moved] new loads, over the limit"
+    }
+    set buffer [odb::dbInst_create $block $master $::functional_cell_prefix[incr split]_split]
+    set output [odb::dbNet_create $block $::functional_net_prefix${split}_split]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set xs {}
+    set ys {}
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+      lassign [inst_center [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+  }
+  return $split
+}
+
+# Gates whose outputs no longer reach anything, from the rewired inputs'
+# old nets back through their fan-in
+proc remove_dead_logic {} {
+  set removed 0
+  set work {}
+  foreach item $::functional_rewired {
+    lappend work [lindex $item 2]
+  }
+  while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    if {[signal_load_count $net] > 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [is_register $driver] || [[$driver getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set dead 1
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && $iterm ne "" && [$iterm getNet] ne $net} {
+        if {[signal_load_count [$iterm getNet]] > 0} {
+          set dead 0
+        }
+      }
+    }
+    if {!$dead} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      set input_net [$iterm getNet]
+      if {$input_net ne "NULL" && [$iterm isInputSignal]} {
+        lappend inputs $input_net
+      }
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $driver
+    incr removed
+    foreach iterm [$net getITerms] {
+      set diode [$iterm getInst]
+      $iterm disconnect
+      odb::dbInst_destroy $diode
+      incr removed
+    }
+    if {[llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    lappend work {*}$inputs
+  }
+  return $removed
+}
+
+# Buffers, inverters and delay cells
+proc single_input {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master findMTerm SCD] ne "NULL"} {
+    return 0
+  }
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1}]
+}
+
+# The next flip-flop of a chain: the one whose scan input the flip-flop's Q
+# reaches through buffers, inverter pairs and delay cells
+proc next_in_chain {inst} {
+  set work [list [[$inst findITerm Q] getNet]]
+  set found {}
+  set seen 0
+  while {[llength $work] && $seen < 200} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    incr seen
+    foreach iterm [$net getITerms] {
+      set owner [$iterm getInst]
+      if {![$iterm isInputSignal] || $owner eq $inst} {
+        continue
+      }
+      set master [[$owner getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found $owner
+      } elseif {[single_input $owner]} {
+        foreach other [$owner getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend work [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    error "functional: [$inst getName] reaches [llength $found] scan inputs"
+  }
+  return [lindex $found 0]
+}
+
+# The level's stitch report, as the placement writes it, with each chain
+# walked again from its first flip-flop to its last
+proc write_scan_report {frozen_report path} {
+  set block [ord::get_db_block]
+  set file [open $frozen_report]
+  set lines [split [read $file] \n]
+  close $file
+  set rows {}
+  set through {}
+  foreach line $lines {
+    if {[regexp {^(\d+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s*$} $line -> number domain length wire first last]} {
+      lappend rows [list $number $domain $length [plain_name $first] [plain_name $last]]
+    } elseif {[regexp {^scan: chain (\d+) comes out of (\S+)/(scan_out\[\d+\]) after (\d+) flip-flops in the block} \
+      $line -> number instance pin inside]} {
+      dict set through $number [list $instance $pin $inside]
+    }
+  }
+  if {$rows eq ""} {
+    error "functional: no chains in $frozen_report"
+  }
+
+  set total_flops 0
+  set total_wire 0
+  set table {}
+  set grown {}
+  foreach row $rows {
+    lassign $row number domain length first last
+    set inst [$block findInst $first]
+    set end [$block findInst $last]
+    if {$inst eq "NULL" || $end eq "NULL"} {
+      error "functional: chain $number's ends $first and $last are not in the database"
+    }
+    set count 1
+    set wire 0
+    while {$inst ne $end} {
+      set next [next_in_chain $inst]
+      if {$next eq ""} {
+        error "functional: chain $number stops after [$inst getName]"
+      }
+      set wire [expr {$wire + [distance $inst $next]}]
+      set inst $next
+      incr count
+      if {$count > 100000} {
+        error "functional: chain $number does not end"
+      }
+    }
+    incr total_flops $count
+    incr total_wire $wire
+    if {$count != $length} {
+      lappend grown "$number $length to $count"
+    }
+    lappend table [list $number $domain $count $wire $first $last]
+  }
+
+  set out [open $path w]
+  puts $out [format "scan: %d chains, %d flip-flops in %d clock domains" [llength $table] $total_flops \
+    [llength [lsort -unique [lmap row $table {lindex $row 1}]]]]
+  puts $out "scan: chains of the kit-updated top walked again after the survivor count ECO"
+  puts $out [format "%-6s %-10s %7s %10s  %-40s %s" chain domain length wire_um first last]
+  foreach row $table {
+    lassign $row number domain count wire first last
+    puts $out [format "%-6d %-10s %7d %10.0f  %-40s %s" $number $domain $count [microns $wire] $first $last]
+  }
+  foreach row $table {
+    lassign $row number domain count
+    if {[dict exists $through $number]} {
+      lassign [dict get $through $number] instance pin inside
+      puts $out [format "scan: chain %d comes out of %s/%s after %d flip-flops in the block, %d in all" \
+        $number $instance $pin $inside [expr {$inside + $count}]]
+    }
+  }
+  puts $out [format "scan: %.0f um of scan wire from flip-flop to flip-flop over %d chains" [microns $total_wire] [llength $table]]
+  close $out
+  return $grown
+}
+
+# Legalizes the new and resized cells. Placed cells within window um of one
+# of them may give way; every other placed cell is locked.
+proc place_new_legal {snapshot window} {
+  set cells [lindex $snapshot 0]
+  set block [ord::get_db_block]
+  set margin [dbu $window]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![unchanged_cell $inst $cells]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set locked {}
+  set free 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![unchanged_cell $inst $cells]} {
+      continue
+    }
+    lassign [inst_center $inst] x y
+    set near 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set near 1
+        break
+      }
+    }
+    if {$near && [[$inst getMaster] getType] eq "CORE"} {
+      incr free
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "functional: $free cells near the new ones may move, [llength $locked] locked"
+}
+
+# As route_changed, with the new cells legalized among their neighbours
+proc route_new {snapshot layers window} {
+  place_new_legal $snapshot $window
+  set touched [destroy_touched_wires $snapshot]
+  global_route -end_incremental
+  lassign [split $layers -] bottom top
+  set markers $::reports_dir/6_eco_route_markers.rpt
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $markers
+  lappend touched {*}[close_route $layers $markers]
+  return $touched
+}
