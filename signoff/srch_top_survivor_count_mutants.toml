@@ -1,0 +1,86 @@
+# Mutants of the survivor count ECO's changed module alone: every other
+# module is simulated as written, so the whole draw of 30 and 20 more in
+# control logic falls in peak_sort, which holds the count. Only the function
+# checks are run from this file (signoff run ... --only mutants).
+include = "signoff/srch_top_survivor_count.toml"
+name = "srch_top_survivor_count_mutants"
+
+[[mutants.keep]]
+module = "smp_capture"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "smp_fifo"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "smp_writer"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "xbar"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "mask_unit"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "scheduler"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "axi_slave"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "regfile"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "res_stream"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "srch_top"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "srch_sync"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "srch_reset_sync"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "srch_clock_gate"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "srch_sram_1p"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "srch_sram_2p"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "srch_engine"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "pn_gen"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "delay_line"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "lane"
+reason = "the draw is held to the changed module"
+
+[[mutants.keep]]
+module = "energy"
+reason = "the draw is held to the changed module"
