@@ -1,6 +1,8 @@
-# Mutants of the survivor count ECO's changed module alone: every other
-# module is simulated as written, so the whole draw of 30 and 20 more in
-# control logic falls in peak_sort, which holds the count. Only the function
+# Mutants of the survivor count ECO's changed module: every other module is
+# simulated as written, so the draw of 30 and 20 more in control logic falls
+# in peak_sort, which holds the count, and in the top's own glue, which
+# sign-off does not let a configuration keep. The engine's own modules lie
+# inside srch_engine, which is kept whole. Only the function
 # checks are run from this file (signoff run ... --only mutants).
 include = "signoff/srch_top_survivor_count.toml"
 name = "srch_top_survivor_count_mutants"
@@ -42,10 +44,6 @@ module = "res_stream"
 reason = "the draw is held to the changed module"
 
 [[mutants.keep]]
-module = "srch_top"
-reason = "the draw is held to the changed module"
-
-[[mutants.keep]]
 module = "srch_sync"
 reason = "the draw is held to the changed module"
 
@@ -67,20 +65,4 @@ reason = "the draw is held to the changed module"
 
 [[mutants.keep]]
 module = "srch_engine"
-reason = "the draw is held to the changed module"
-
-[[mutants.keep]]
-module = "pn_gen"
-reason = "the draw is held to the changed module"
-
-[[mutants.keep]]
-module = "delay_line"
-reason = "the draw is held to the changed module"
-
-[[mutants.keep]]
-module = "lane"
-reason = "the draw is held to the changed module"
-
-[[mutants.keep]]
-module = "energy"
 reason = "the draw is held to the changed module"
