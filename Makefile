@@ -81,7 +81,8 @@ bench:
 	done; exit $$failed
 
 # Sign-off: every level rebuilt to GDS, then the kit update's ECO on each
-# level's frozen final database, the command run on each of the four in
+# level's frozen final database and the survivor count ECO on the
+# kit-updated top, the command run on each of the five in
 # turn (each engine first, into a folder of its own, since a top's run reads
 # its report and rewrites build/signoff/srch_engine), then the project's own
 # scripts on the frozen and the ECO levels. Each step runs even when one
@@ -92,15 +93,19 @@ signoff:
 	@failed=0; \
 	$(MAKE) engine-views engine-gds top-gds top-views || failed=1; \
 	$(MAKE) kit-update engine-eco top-eco top-eco-views || failed=1; \
+	$(MAKE) top-survivor-count top-survivor-count-views || failed=1; \
 	for run in "srch_engine $(BUILD)/signoff_engine" "srch_top $(BUILD)/signoff/srch_top" \
-	  "srch_engine_eco $(BUILD)/signoff_engine_eco" "srch_top_eco $(BUILD)/signoff/srch_top_eco"; do \
+	  "srch_engine_eco $(BUILD)/signoff_engine_eco" "srch_top_eco $(BUILD)/signoff/srch_top_eco" \
+	  "srch_top_survivor_count $(BUILD)/signoff/srch_top_survivor_count"; do \
 	  set -- $$run; \
 	  $(SIGNOFF) run signoff/$$1.toml --out $$2 | tee $(BUILD)/signoff_$$1.log || true; \
 	  tail -n 1 $(BUILD)/signoff_$$1.log | grep -q '^SIGNOFF PASS' || failed=1; \
 	done; \
 	for target in route-checks-engine route-checks-top equiv-engine equiv-top equiv-engine-eco equiv-top-eco \
 	  scan-shift scan-shift-final scan-shift-eco checks-engine checks-top checks-engine-eco checks-top-eco power-breakdown \
-	  check-engine-eco check-top-eco eco-checks-selftest kit-update-selftest; do \
+	  check-engine-eco check-top-eco eco-checks-selftest kit-update-selftest \
+	  survivor-bench survivor-mutants route-checks-top-survivor-count equiv-top-survivor-count \
+	  check-top-survivor-count checks-top-survivor-count scan-shift-survivor-count; do \
 	  $(MAKE) $$target || failed=1; \
 	done; \
 	if [ $$failed = 1 ]; then echo "make signoff: FAIL, see the messages above"; exit 1; fi; \
@@ -112,7 +117,10 @@ signoff:
 # routed databases' checks and the equivalence of each level's last netlist,
 # then the kit update's ECO at both levels with its banned-cell and place
 # checks and the equivalence of both ECO netlists, and the scan shift of the
-# final layouts, frozen and ECO
+# final layouts, frozen and ECO; last, the survivor count ECO's bench on the
+# patched sources, its stage on the kit-updated top, its route, banned-cell
+# and frozen-placement checks, its equivalence with the patched RTL and its
+# scan shift
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
@@ -132,3 +140,8 @@ ci:
 	$(MAKE) check-engine-eco check-top-eco eco-checks-selftest
 	$(MAKE) equiv-engine-eco equiv-top-eco
 	$(MAKE) scan-shift-final scan-shift-eco
+	$(SIGNOFF) run signoff/srch_top_survivor_count.toml --only lock,design,bench --out $(CI_DIR)/survivor-function
+	$(MAKE) top-survivor-count
+	$(MAKE) route-checks-top-survivor-count check-top-survivor-count
+	$(MAKE) equiv-top-survivor-count
+	$(MAKE) scan-shift-survivor-count

@@ -664,3 +664,30 @@ proc route_new {snapshot layers window} {
   lappend touched {*}[close_route $layers $markers]
   return $touched
 }
+
+# Names of the cells added, resized and moved since the snapshot, and of
+# those removed, one a line with its kind
+proc write_changed_cells {snapshot path} {
+  set cells [lindex $snapshot 0]
+  set block [ord::get_db_block]
+  set out [open $path w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match *FILLER* $name] || [string match sg13g2_fill* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![dict exists $cells $name]} {
+      puts $out "added $name"
+    } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+      puts $out "resized $name"
+    } elseif {![unchanged_cell $inst $cells]} {
+      puts $out "moved $name"
+    }
+  }
+  foreach name [dict keys $cells] {
+    if {[$block findInst $name] eq "NULL"} {
+      puts $out "removed $name"
+    }
+  }
+  close $out
+}

@@ -221,3 +221,23 @@ scan-shift-survivor-count: $(SCAN_DIR)/engine_eco/6_final.v $(SCAN_DIR)/top_surv
 	$(call scan_case,top_survivor_count,$(SCAN_SURVIVOR_CASE),); \
 	$(call scan_case,top_survivor_count_broken,$(SCAN_SURVIVOR_CASE),$(SCAN_BROKEN_TOP)); \
 	exit $$failed
+
+# Pictures of the ECO's layout with the changed cells highlighted
+$(SURVIVOR_DIR)/stamps/6_final_png.hash: $(SURVIVOR_DIR)/6_final.def FORCE
+	$(call stamp,$(SURVIVOR_DIR)/6_final.def $(SURVIVOR_DIR)/reports/6_survivor_cells.txt \
+	  flow/eco/changed_picture.tcl $(TOP_ECO_LEFS),$(TOOL_VERSIONS))
+
+$(SURVIVOR_DIR)/6_final.png $(SURVIVOR_DIR)/6_final_detail.png &: $(SURVIVOR_DIR)/stamps/6_final_png.hash
+	$(call logged,$(SURVIVOR_DIR)/logs/6_final_png.log,LEF_FILES="$(TOP_ECO_LEFS)" \
+	  DEF_FILE=$(SURVIVOR_DIR)/6_final.def CHANGED_CELLS=$(SURVIVOR_DIR)/reports/6_survivor_cells.txt \
+	  IMAGE_FILE=$(SURVIVOR_DIR)/6_final.png DETAIL_FILE=$(SURVIVOR_DIR)/6_final_detail.png \
+	  $(OPENROAD) flow/eco/changed_picture.tcl)
+
+# Mutants drawn over the changed module (see its configuration)
+SURVIVOR_MUTANTS_DIR := $(BUILD)/signoff/srch_top_survivor_count_mutants
+
+.PHONY: survivor-mutants
+survivor-mutants: $(SURVIVOR_SOURCE)/design.json
+	$(SIGNOFF) run signoff/srch_top_survivor_count_mutants.toml --only mutants --out $(SURVIVOR_MUTANTS_DIR) \
+	  | tee $(SURVIVOR_DIR)/logs/mutants.log
+	@grep -q '^PASS  mutants' $(SURVIVOR_DIR)/logs/mutants.log || { echo "FAIL  mutants of the changed module"; exit 1; }

@@ -44,6 +44,7 @@ report_to 6_survivor_start_timing {
 
 remove_fillers
 set snapshot [take_snapshot]
+set start_snapshot $snapshot
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -108,8 +109,10 @@ lappend changes "repair: $repair"
 
 report_to 6_survivor_changes {
   puts "cells [join $changes {; }]"
+  puts "cells against the kit-updated top: [changed_cells $start_snapshot]"
   puts "nets routed again [llength [lsort -unique $rerouted]]"
 }
+write_changed_cells $start_snapshot $reports_dir/6_survivor_cells.txt
 
 # Filler cells and the final database
 filler_placement $filler_cells
