@@ -47,3 +47,11 @@
      always_ff @(posedge window_clk or negedge rst_n) begin
        if (!rst_n) begin
          peak_valid[t] <= '0;
+@@ -581,4 +594,7 @@
+   end_of_open_window : assert property (@(posedge clk) disable iff (!rst_n)
+     s3_valid && s3_last |-> open[s3_tag]);
+ 
++  // Ten bits of count hold 31 chunks of up to 33 lanes
++  survivor_count_fits : assert property (@(posedge clk) 31 * LANES <= 1023);
++
+ endmodule
