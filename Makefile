@@ -141,7 +141,7 @@ ci:
 	$(MAKE) equiv-engine-eco equiv-top-eco
 	$(MAKE) scan-shift-final scan-shift-eco
 	$(SIGNOFF) run signoff/srch_top_survivor_count.toml --only lock,design,bench --out $(CI_DIR)/survivor-function
-	$(MAKE) top-survivor-count
+	$(MAKE) $(SURVIVOR_DIR)/6_final.odb
 	$(MAKE) route-checks-top-survivor-count check-top-survivor-count
 	$(MAKE) equiv-top-survivor-count
 	$(MAKE) scan-shift-survivor-count

@@ -1,5 +1,6 @@
-# Hand-off views of both levels, frozen and after the kit update's ECO, in
-# build/handoff/LEVEL/VARIANT with a list of the files and their hashes
+# Hand-off views of both levels, frozen and after the kit update's ECO, and
+# of the top after the survivor count ECO, in build/handoff/LEVEL/VARIANT
+# with a list of the files and their hashes
 
 HANDOFF_DIR := $(BUILD)/handoff
 
@@ -8,26 +9,30 @@ HANDOFF_engine_frozen := $(ENGINE_DIR) $(ENGINE_DIR)/views
 HANDOFF_engine_eco := $(ENGINE_ECO_DIR) $(ENGINE_ECO_DIR)/views
 HANDOFF_top_frozen := $(TOP_DIR) $(TOP_DIR)/views
 HANDOFF_top_eco := $(TOP_ECO_DIR) $(TOP_ECO_DIR)/views
+HANDOFF_top_survivor_count := $(SURVIVOR_DIR) $(SURVIVOR_DIR)/views
 HANDOFF_DESIGN_engine := $(ENGINE_TOP)
 HANDOFF_DESIGN_top := $(TOP_TOP)
 HANDOFF_LIBS_engine_frozen := $(ENGINE_LIBS)
 HANDOFF_LIBS_engine_eco := $(ENGINE_LIBS)
 HANDOFF_LIBS_top_frozen := $(TOP_LIBS)
 HANDOFF_LIBS_top_eco := $(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS) $(ENGINE_ECO_DIR)/views/srch_engine_slow.lib
+HANDOFF_LIBS_top_survivor_count := $(HANDOFF_LIBS_top_eco)
 HANDOFF_LEFS_engine := $(PLATFORM_TECH_LEF) $(PLATFORM_STDCELL_LEF) $(SRAM_DIR)/lef/$(ENGINE_MACRO).lef
 HANDOFF_LEFS_top := $(TOP_LEFS)
 
-HANDOFF_SETS := engine/frozen engine/eco top/frozen top/eco
+HANDOFF_SETS := engine/frozen engine/eco top/frozen top/eco top/survivor_count
 
-.PHONY: handoff handoff-frozen handoff-eco
+.PHONY: handoff handoff-frozen handoff-eco handoff-survivor-count
 handoff: $(addprefix $(HANDOFF_DIR)/,$(addsuffix /files.txt,$(HANDOFF_SETS)))
 handoff-frozen: $(HANDOFF_DIR)/engine/frozen/files.txt $(HANDOFF_DIR)/top/frozen/files.txt
 handoff-eco: $(HANDOFF_DIR)/engine/eco/files.txt $(HANDOFF_DIR)/top/eco/files.txt
+handoff-survivor-count: $(HANDOFF_DIR)/top/survivor_count/files.txt
 
 $(HANDOFF_DIR)/engine/frozen/files.txt: engine-views engine-gds
 $(HANDOFF_DIR)/top/frozen/files.txt: top-views top-gds
 $(HANDOFF_DIR)/engine/eco/files.txt: engine-eco
 $(HANDOFF_DIR)/top/eco/files.txt: top-eco top-eco-views
+$(HANDOFF_DIR)/top/survivor_count/files.txt: top-survivor-count top-survivor-count-views
 
 # Every view is copied under the design's name; the SDCs of both modes are
 # written from the final database with the tree built, so that they read

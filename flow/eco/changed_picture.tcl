@@ -1,5 +1,6 @@
 # Picture of the ECO's layout with its added, resized and moved cells
-# highlighted, and a second one of the area around them
+# highlighted, and a second one of the area around the cells whose names
+# match DETAIL_PATTERNS
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -21,18 +22,46 @@ set block [ord::get_db_block]
 set file [open $::env(CHANGED_CELLS)]
 set box ""
 set count 0
+set detail_cells {}
 foreach line [split [read $file] \n] {
-  lassign $line kind name
-  if {$kind ni {added resized moved}} {
+  if {![regexp {^(\S+) (.+)$} $line -> kind name] || $kind ni {added resized moved}} {
     continue
   }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
+    set inst [$block findInst [string map [list "\\" ""] $name]]
+  }
+  if {$inst eq "NULL"} {
     error "changed cell $name is not in the layout"
   }
-  select -type Inst -name [string map {\\ \\\\ [ \\[ ] \\]} [$inst getName]] -highlight 0
+  gui::highlight_inst [$inst getName] 0
   incr count
+  set plain [string map [list "\\" ""] [$inst getName]]
+  set in_detail 0
+  foreach pattern $::env(DETAIL_PATTERNS) {
+    if {[string match $pattern $plain]} {
+      set in_detail 1
+    }
+  }
+  if {!$in_detail} {
+    continue
+  }
+  lappend detail_cells $inst
+}
+close $file
+
+# The detail is the box of those cells within 150 um of their median, as a
+# few of them sit far off beside their fan-in
+set xs [lsort -integer [lmap inst $detail_cells {expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}}]]
+set ys [lsort -integer [lmap inst $detail_cells {expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}}]]
+set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
+set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
+set reach [expr {150 * [$block getDbUnitsPerMicron]}]
+foreach inst $detail_cells {
   set bbox [$inst getBBox]
+  if {abs([$bbox xMin] - $middle_x) > $reach || abs([$bbox yMin] - $middle_y) > $reach} {
+    continue
+  }
   if {$box eq ""} {
     set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
   } else {
@@ -41,9 +70,8 @@ foreach line [split [read $file] \n] {
       [expr {max($x1, [$bbox xMax])}] [expr {max($y1, [$bbox yMax])}]]
   }
 }
-close $file
-if {$count == 0} {
-  error "no changed cells in $::env(CHANGED_CELLS)"
+if {$count == 0 || $detail_cells eq ""} {
+  error "no changed cells, or none in the detail, in $::env(CHANGED_CELLS)"
 }
 puts "picture: $count changed cells highlighted"
 

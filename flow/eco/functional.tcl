@@ -5,6 +5,12 @@ proc plain_name {name} {
   return [string map [list "\\" ""] $name]
 }
 
+# Brackets in a name are escaped in the database, as the netlist reader
+# leaves them, so that a bit of a register is not taken for a bus bit
+proc database_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc is_register {inst} {
   set master [$inst getMaster]
   return [expr {[$master findMTerm Q] ne "NULL" && [$master findMTerm CLK] ne "NULL"}]
@@ -69,9 +75,9 @@ proc plan_net {ref} {
     new {
       if {![dict exists $::functional_nets $name]} {
         if {[dict exists $::functional_register_nets $name]} {
-          set net_name $::functional_prefix$name
+          set net_name [database_name $::functional_prefix$name]
         } else {
-          set net_name $::functional_net_prefix[string trim $name _]
+          set net_name [database_name $::functional_net_prefix[string trim $name _]]
         }
         if {[$block findNet $net_name] ne "NULL"} {
           error "functional: net $net_name is already in the database"
@@ -91,6 +97,7 @@ proc plan_net {ref} {
     port {
       set net [module_input_net $name]
       dict set ::functional_old_loads [$net getName] $net
+      dict set ::functional_port_nets $net 1
       return $net
     }
     default {
@@ -141,6 +148,7 @@ proc apply_plan {path} {
   set ::functional_nets [dict create]
   set ::functional_register_nets [dict create]
   set ::functional_old_loads [dict create]
+  set ::functional_port_nets [dict create]
   set ::functional_like [dict create]
   set ::functional_rewired {}
   foreach line $lines {
@@ -162,7 +170,7 @@ proc apply_plan {path} {
         if {$master eq "NULL"} {
           error "functional: no master $master_name"
         }
-        set inst [odb::dbInst_create $block $master $::functional_cell_prefix[string trim $name _]]
+        set inst [odb::dbInst_create $block $master [database_name $::functional_cell_prefix[string trim $name _]]]
         foreach {pin ref} $pins {
           [$inst findITerm $pin] connect [plan_net $ref]
         }
@@ -175,7 +183,7 @@ proc apply_plan {path} {
           error "functional: register master $master_name has no scan twin"
         }
         set master [$db findMaster [dict get $::scan_twins $master_name]]
-        set inst [odb::dbInst_create $block $master $::functional_prefix$name]
+        set inst [odb::dbInst_create $block $master [database_name $::functional_prefix$name]]
         foreach {pin ref} $pins {
           if {[string match like:* $ref]} {
             dict set ::functional_like $inst $pin [split [string range $ref 5 end] ,]
@@ -205,7 +213,10 @@ proc apply_plan {path} {
 
 # New cells start at the middle of the placed cells that they connect to,
 # and move a few rounds toward their neighbours, new ones included. Nets of
-# more than bound pins (clocks, resets, scan enable) do not pull.
+# more than bound pins (clocks, resets, scan enable) do not pull, nor do the
+# module's inputs: their drivers lie in other units, and a first run of this
+# stage put the counters' clear beside the scheduler, 1,050 um from the
+# counters.
 proc place_new_cells {created {rounds 20} {bound 24}} {
   set new [dict create]
   foreach inst $created {
@@ -220,7 +231,7 @@ proc place_new_cells {created {rounds 20} {bound 24}} {
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
         continue
       }
-      if {[llength [$net getITerms]] > $bound} {
+      if {[llength [$net getITerms]] > $bound || [dict exists $::functional_port_nets $net]} {
         continue
       }
       foreach other [$net getITerms] {
@@ -323,33 +334,95 @@ proc connect_like_pins {limit} {
   return $report
 }
 
-# Each new flip-flop goes into the chain ahead of its nearest sibling on the
-# same clock, so it shifts in that sibling's chain, whose length grows by
-# one. New flip-flops that share a sibling are walked nearest first from
-# the flip-flop that feeds the sibling, so the chain does not zigzag.
-proc stitch_new_flops {} {
+# Chain of every flip-flop of the stitch report's chains, and each chain's
+# length with its part inside a block
+proc chain_members {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set members [dict create]
+  set lengths [dict create]
+  set inside [dict create]
+  set ::functional_chain_heads {}
+  foreach line $lines {
+    if {[regexp {^scan: chain (\d+) comes out of \S+ after (\d+) flip-flops in the block} $line -> number count]} {
+      dict set inside $number $count
+    }
+  }
+  foreach line $lines {
+    if {![regexp {^(\d+)\s+(\S+)\s+(\d+)\s+\d+\s+(\S+)\s+(\S+)\s*$} $line -> number domain length first last]} {
+      continue
+    }
+    set inst [$block findInst [plain_name $first]]
+    set end [$block findInst [plain_name $last]]
+    if {$inst eq "NULL" || $end eq "NULL"} {
+      error "functional: chain $number's ends are not in the database"
+    }
+    set count 1
+    lappend ::functional_chain_heads $inst
+    dict set members $inst $number
+    while {$inst ne $end} {
+      set inst [next_in_chain $inst]
+      if {$inst eq "" || [incr count] > 100000} {
+        error "functional: chain $number does not reach its last flip-flop"
+      }
+      dict set members $inst $number
+    }
+    set extra [expr {[dict exists $inside $number] ? [dict get $inside $number] : 0}]
+    dict set lengths $number [expr {$count + $extra}]
+  }
+  return [list $members $lengths]
+}
+
+# Each new flip-flop goes into a chain ahead of a sibling on the same clock,
+# so its chain grows by one. Of the siblings within reach um of the nearest
+# one, the one on the shortest chain is taken: with the nearest alone, a
+# first run of this stage put 19 of the 20 new flip-flops on one chain.
+# New flip-flops that share a sibling are walked nearest first from the
+# flip-flop that feeds the sibling, so the chain does not zigzag.
+proc stitch_new_flops {report reach} {
+  lassign [chain_members $report] members lengths
   set groups [dict create]
+  set chosen [dict create]
   dict for {inst pins} $::functional_like {
-    set best ""
-    set best_distance 0
+    set candidates {}
     foreach base [dict get $pins CLK] {
       set sibling [plan_register $base]
       if {[$sibling findITerm SCD] eq "NULL" || [[$sibling findITerm SCD] getNet] eq "NULL"} {
         continue
       }
-      set d [distance $inst $sibling]
-      if {$best eq "" || $d < $best_distance} {
+      # A chain's first flip-flop keeps its place, as the report names it
+      if {![dict exists $members $sibling] || $sibling in $::functional_chain_heads} {
+        continue
+      }
+      lappend candidates [list [distance $inst $sibling] $sibling]
+    }
+    if {$candidates eq ""} {
+      error "functional: no scan flip-flop on a chain beside [$inst getName]"
+    }
+    set candidates [lsort -integer -index 0 $candidates]
+    set limit [expr {[lindex $candidates 0 0] + [dbu $reach]}]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate d sibling
+      if {$d > $limit} {
+        break
+      }
+      set length [dict get $lengths [dict get $members $sibling]]
+      if {$best eq "" || $length < $best_length} {
         set best $sibling
+        set best_length $length
         set best_distance $d
       }
     }
-    if {$best eq ""} {
-      error "functional: no scan flip-flop beside [$inst getName]"
-    }
+    set chain [dict get $members $best]
+    dict incr lengths $chain
     dict lappend groups $best $inst
+    dict set chosen $inst $chain
   }
 
-  set report {}
+  set report_lines {}
   dict for {sibling flops} $groups {
     set scan_in [[$sibling findITerm SCD] getNet]
     set from $sibling
@@ -372,14 +445,14 @@ proc stitch_new_flops {} {
       [$next findITerm SCD] connect $scan_in
       [$next findITerm SCE] connect [[$sibling findITerm SCE] getNet]
       set scan_in [[$next findITerm Q] getNet]
-      lappend report [list [plain_name [$next getName]] [plain_name [$sibling getName]] \
-        [format %.1f [microns $next_distance]]]
+      lappend report_lines [list [plain_name [$next getName]] [plain_name [$sibling getName]] \
+        [dict get $chosen $next] [format %.1f [microns $next_distance]]]
       set from $next
     }
     [$sibling findITerm SCD] disconnect
     [$sibling findITerm SCD] connect $scan_in
   }
-  return $report
+  return $report_lines
 }
 
 # An existing net that took new loads past the fan-out limit hands the new

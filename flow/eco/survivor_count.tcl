@@ -56,7 +56,7 @@ set ::functional_registers [module_registers $::functional_prefix]
 set created [apply_plan $::env(ECO_PLAN)]
 place_new_cells $created
 set like_report [connect_like_pins $fanout_limit]
-set chain_report [stitch_new_flops]
+set chain_report [stitch_new_flops $::env(SCAN_REPORT) 200]
 set splits [split_new_loads $fanout_limit sg13g2_buf_2]
 set removed [remove_dead_logic]
 report_to 6_survivor_edit {
@@ -66,7 +66,8 @@ report_to 6_survivor_edit {
     puts "joined [join $line { }]"
   }
   foreach line $chain_report {
-    puts "chain [lindex $line 0] ahead of [lindex $line 1], [lindex $line 2] um"
+    lassign $line flop sibling chain step
+    puts "chain $chain: $flop ahead of $sibling, $step um from the flip-flop before it"
   }
 }
 
