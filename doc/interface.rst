@@ -135,9 +135,10 @@ highest energy first.
 +--------+----------------------------------------------------------+
 | 35:10  | 0                                                        |
 +--------+----------------------------------------------------------+
-| 9:0    | survivors: the window's hypotheses that passed the       |
-|        | threshold of every one of its dwell stages, 0 to         |
-|        | ``n * LANES`` (744 at most with 24 lanes)                |
+| 9:0    | survivors: the window's hypotheses whose energy at the   |
+|        | last dump of every one of its dwell stages was not below |
+|        | that stage's threshold, 0 to ``n * LANES`` (744 at most  |
+|        | with 24 lanes)                                           |
 +--------+----------------------------------------------------------+
 
 +--------+----------------------------------------------------------+
@@ -344,9 +345,10 @@ Where requests meet
 |                                      | own response. One access of each kind is outstanding     |
 +--------------------------------------+----------------------------------------------------------+
 | result list full                     | the window's record waits for room; survivors of the     |
-|                                      | other open window are still sorted, no further window    |
-|                                      | opens, and engines hold their drained slots. Nothing is  |
-|                                      | lost or changed                                          |
+|                                      | other open window are still sorted and counted, no       |
+|                                      | further window opens, and engines hold their drained     |
+|                                      | slots. Nothing is lost or changed, and the waiting       |
+|                                      | record keeps its survivor count                          |
 +--------------------------------------+----------------------------------------------------------+
 | list written and read in one cycle   | the single port serves ``res_stream``'s read first; the  |
 |                                      | record waits a cycle                                     |
@@ -365,8 +367,9 @@ Where requests meet
 |                                      | belongs to, by the chunk's deal, whatever the order in   |
 |                                      | which the two windows' survivors arrive                  |
 +--------------------------------------+----------------------------------------------------------+
-| result list full                     | the waiting record keeps its count unchanged; survivors  |
-|                                      | of the other open window still count in that window      |
+| a window opened on a tag just freed  | the new window counts only its own survivors, from 0: a  |
+|                                      | tag is freed only once every chunk dealt to its old      |
+|                                      | window has ended                                         |
 +--------------------------------------+----------------------------------------------------------+
 | core reset in mid-window             | the open windows and their counts are cleared and give   |
 |                                      | no header; the first window after the reset counts from 0|

@@ -462,8 +462,9 @@ At the top, every unit but the sample capture and FIFO has gates:
 | pass counters                    | a pass end, and a carry into the upper part    |
 +----------------------------------+------------------------------------------------+
 | each window's held peaks and its | the window's opening or an insert for it; the  |
-| entry, sequence and chunk count  | count of ended chunks and the open and dropped |
-|                                  | flags stay on the free clock                   |
+| entry, sequence and chunk count, | count of ended chunks and the open and dropped |
+| and from release 1.4 its         | flags stay on the free clock                   |
+| survivor count                   |                                                |
 +----------------------------------+------------------------------------------------+
 | peak sorter slot map, one gate an| a deal to that engine                          |
 | engine                           |                                                |
