@@ -128,9 +128,10 @@ reason = "test_mode takes each reset past its synchronizers to every clear pin i
 
 # Power is taken over the whole walk of the workload table, with smp_clk at
 # its rated period, which the workload run otherwise shortens to fill the
-# sample buffer quickly
+# sample buffer quickly. Each run of this level also names the ECO's cases,
+# which gives the run its name.
 [power]
-workload = "test=workload +smp_ns=101.725"
+workload = "test=workload,cases=cases +smp_ns=101.725"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
