@@ -140,6 +140,7 @@ ci:
 	$(MAKE) check-engine-eco check-top-eco eco-checks-selftest
 	$(MAKE) equiv-engine-eco equiv-top-eco
 	$(MAKE) scan-shift-final scan-shift-eco
+	$(MAKE) survivor-source
 	$(SIGNOFF) run signoff/srch_top_survivor_count.toml --only lock,design,bench --out $(CI_DIR)/survivor-function
 	$(MAKE) $(SURVIVOR_DIR)/6_final.odb
 	$(MAKE) route-checks-top-survivor-count check-top-survivor-count

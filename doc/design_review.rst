@@ -255,6 +255,50 @@ release 1.3.
 |       |          | ECO was not shown                        | scan shift runs on the four ECO netlists   |                              |
 +-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
 
+Survivor count ECO review
+-------------------------
+
+The survivor count of release 1.4 (specification, Survivor count ECO) was
+reviewed by a reviewer who had no part in it, working cases through the
+interface, the RTL patch and the ECO stage: two windows on the two tags, a
+full result list, a core reset and a discard in mid-count, a tag reused at
+once, the largest window, the new registers' clock, reset and scan, and the
+stage's placement and stitching. The reviewer found the count right in
+every case (the header packs to 64 bits, 31 x 24 = 744 fits in 10 bits, a
+clear and an insert never meet on one tag, a waiting record's count cannot
+change) and the changed registers right (``rec_data[9:0]`` and the 20 new
+ones). The first two cases came from the stage's first run, and the runs
+named are the stage's after the fixes.
+
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| case  | severity | failing case                             | fix                                        | test or run                  |
++=======+==========+==========================================+============================================+==============================+
+| SV-1  | medium   | The counters' clear is built from the    | Module inputs no longer pull new cells;    | the stage's route report     |
+|       |          | scheduler's ``win_open`` and             | the clear lands beside the counters. Route | before repair, and sign-off  |
+|       |          | ``win_tag``, and the placement put it    | slack before repair went from -1.021 to    | of this level                |
+|       |          | beside their drivers, 1,050 um from the  | -0.356 ns and the cells that gave way from |                              |
+|       |          | counters, with -1.021 ns before repair   | 29 to 8                                    |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| SV-2  | low      | Each new flip-flop went ahead of its     | The shortest chain among siblings within   | the stage's stitch report    |
+|       |          | nearest sibling, so 19 of 20 landed on   | 200 um of the nearest is taken: chains 4,  | and ``make                   |
+|       |          | chain 17 (1,187, a load of 47.5 us), and | 6, 9 and 17 grow, the longest to 1,175     | scan-shift-survivor-count``  |
+|       |          | the Scan section still said the ECO kept | (+0.4% on 1,169.9); the Scan section says  |                              |
+|       |          | the chains                               | so                                         |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| SV-3  | low      | ``LANES`` may be 16 to 56, and at 40     | An assertion that 31 chunks of ``LANES``   | a short run with ``LANES``   |
+|       |          | lanes 31 chunks give 1,240 survivors,    | fit 10 bits; ``LANES`` is frozen at 24     | at 40 fails it, at 24 passes |
+|       |          | which 10 bits wrap to 216                |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| SV-4  | low      | The interface said "passed the           | The header row says "not below" each       | the bench's expected counts  |
+|       |          | threshold", and an energy equal to it    | stage's threshold, as the energy stage and | come from the model          |
+|       |          | survives, so a bench written from the    | the model drop only below it               |                              |
+|       |          | text could expect one fewer              |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| SV-5  | low      | Two rows for a full result list, none    | Rows merged, a row for a freed tag, and    | interface, Where requests    |
+|       |          | for a window on a tag just freed, and    | the count in the clock-gating table        | meet; specification, Clock   |
+|       |          | the gating table without the count       |                                            | gating                       |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+
 Closure items
 -------------
 

@@ -26,8 +26,9 @@ every view below is rebuilt rather than fetched. ``make engine-views`` and
 ``build/top/views``. ``make handoff`` collects the full set for both levels,
 for the frozen design and for the ECO (see Kit update and ECO), in
 ``build/handoff/<level>/<frozen|eco>/``, where ``<level>`` is ``engine`` or
-``top``. In the table ``<design>`` stands for ``srch_engine`` or
-``srch_top``.
+``top``, and the top after the survivor count ECO in
+``build/handoff/top/survivor_count/`` (see Survivor count ECO). In the
+table ``<design>`` stands for ``srch_engine`` or ``srch_top``.
 
 +-------------------------------+------------------------------------------------------------+
 | file                          | use                                                        |
@@ -361,6 +362,26 @@ For the chip, the ECO changes the timing views, the parasitics, the netlists
 and the GDS of both levels; the abstracts keep their outline and pins (the
 engine's antenna areas at its pins differ slightly, since nets there were
 routed again). Take the ECO hand-off set for a chip on the updated kit.
+
+Survivor count ECO
+------------------
+
+Release 1.4 adds one field to the result stream: bits 9:0 of each header
+word give the window's survivor count, the number of its hypotheses that
+passed every dwell stage (interface, Result stream). The firmware reads it
+to set the dwell thresholds for a constant false-alarm rate. Bits 35:10
+stay 0 and the peak count is the smaller of 4 and the count, so a reader
+that ignored bits 35:0 reads the stream as before. Nothing changes at the
+pins, in the register map, in the engines, in the outline or in the macro
+placement. The pin places and the keep-out above hold unchanged.
+
+The change is a functional ECO on the kit-updated top, in
+``build/handoff/top/survivor_count/`` beside the other sets, with the ECO
+engine's views unchanged. Take this set for a chip that reads the count.
+Its timing views, netlist, parasitics and GDS differ from the kit-updated
+top's. Its abstract keeps the outline and pins. In test, the new flip-flops
+lengthen chains 4, 6, 9 and 17, and the longest chain now takes 1,175
+cycles, 47.0 us a load (specification, Scan).
 
 Status
 ------

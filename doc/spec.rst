@@ -545,8 +545,12 @@ passes from the engine's own tree, behind its ``clk`` pin, into the top's
 tree. No lock-up latch is used. The stage after the tree repairs hold in
 shift, and the hold slack of every hop is read from sign-off's shift
 timing at the fast corner by ``make check-top-scan-hops``, which fails on
-a missing hop or one below zero. The ECO swaps no flip-flop, so it keeps
-the chains and their order.
+a missing hop or one below zero. The kit update's ECO swaps no flip-flop,
+so it keeps the chains and their order. The survivor count ECO adds 20
+core_clk flip-flops, each ahead of a flip-flop of its own clock gate on
+the shortest chain within 200 um of the nearest such flip-flop. Chains 4,
+6, 9 and 17 then hold 1,171, 1,175, 1,174 and 1,175, against a balance of
+21,058 / 18 = 1,169.9, and a pattern load takes 1,175 cycles, 47.0 us.
 
 Scan capture
 ~~~~~~~~~~~~
@@ -820,8 +824,14 @@ The ECO is a stage of its own on the kit-updated top's routed database:
    nearest leaf of its clock gate's tree.
 4. An incremental route follows, with hold, slew and antennas repaired.
 
+Module inputs do not pull the new cells in placement, since their drivers
+lie in other units. New flip-flops go to the shortest chain near them, as
+the Scan section says, and the stage walks every chain again into its own
+stitch report, which the scan shift and hop checks of this level read.
+
 The ECO has its own sign-off configuration with the top's locked limits and
-a frozen table against the kit-updated top, and its own run record.
+a frozen table against the kit-updated top, and its own run record
+(survivor count ECO record).
 
 Budgets
 -------

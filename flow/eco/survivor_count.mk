@@ -112,7 +112,7 @@ SURVIVOR_SCRIPTS := flow/eco/survivor_count.tcl flow/eco/functional.tcl flow/eco
   flow/common/incremental.tcl flow/common/setup.tcl flow/common/extract.tcl
 
 .PHONY: top-survivor-count
-top-survivor-count: $(SURVIVOR_DIR)/6_final.gds $(SURVIVOR_DIR)/1_synth.v
+top-survivor-count: $(SURVIVOR_DIR)/6_final.gds $(SURVIVOR_DIR)/1_synth.v $(SURVIVOR_SOURCE)/design.json
 
 $(SURVIVOR_DIR)/stamps/6_final.hash: $(TOP_ECO_DIR)/6_final.odb $(SURVIVOR_MODULE_DIR)/plan.tcl FORCE
 	$(call stamp,$(TOP_ECO_DIR)/6_final.odb $(SURVIVOR_MODULE_DIR)/plan.tcl $(TOP_DIR)/reports/3_place_scan.rpt \

@@ -84,8 +84,10 @@ lappend rerouted {*}[repair_routed_antennas edit]
 set changes [list "edit: [changed_cells $snapshot]"]
 
 # Repair on the routed wires, as in the kit update's ECO: slew, capacitance
-# and fan-out of the new nets, hold on the new paths (shift included, since
-# the flow's constraints leave scan_en free), and setup only on a miss
+# and fan-out of the new nets, then setup and hold only on a miss (shift
+# hold included, since the flow's constraints leave scan_en free). Hold
+# repaired without a miss padded 170 endpoints all over the top that meet
+# it narrowly, with 120 buffers, in a first run of this stage.
 extract_corners $::env(ECO_RULES) $build_dir/6_survivor_route
 read_corner_spefs $build_dir/6_survivor_route
 report_to 6_survivor_route_timing {
@@ -98,7 +100,9 @@ repair_design
 if {[worst_slack -max] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
-repair_timing -hold -hold_margin $route_hold_margin
+if {[worst_slack -min] < $route_hold_margin} {
+  repair_timing -hold -hold_margin $route_hold_margin
+}
 set repair [changed_cells $snapshot]
 if {$repair ne "added 0, removed 0, resized 0, moved 0"} {
   lappend rerouted {*}[route_changed $snapshot $signal_layers]
