@@ -71,3 +71,21 @@ srch_top_eco,setup_slack_ns,0.299876
 srch_top_eco,synth_cells,17844
 srch_top_eco,timed_endpoints,45431
 srch_top_eco,wire_length_um,3.50146e+06
+srch_top_survivor_count,bench_cycles,9482
+srch_top_survivor_count,bench_pass_cycles,256
+srch_top_survivor_count,bench_power_from_ns,89303
+srch_top_survivor_count,bench_power_to_ns,165292
+srch_top_survivor_count,bench_sustained_pass_cycles,264
+srch_top_survivor_count,cell_area_um2,572521
+srch_top_survivor_count,core_area_um2,6.86847e+06
+srch_top_survivor_count,die_area_um2,6.98396e+06
+srch_top_survivor_count,excepted_endpoints,13860
+srch_top_survivor_count,exceptions,14
+srch_top_survivor_count,hold_slack_ns,0.1342
+srch_top_survivor_count,max_delays_ns,24
+srch_top_survivor_count,period_ns,8
+srch_top_survivor_count,power_mw,169.996
+srch_top_survivor_count,setup_slack_ns,0.296183
+srch_top_survivor_count,synth_cells,17986
+srch_top_survivor_count,timed_endpoints,45611
+srch_top_survivor_count,wire_length_um,3.52518e+06

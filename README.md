@@ -175,7 +175,10 @@ and Python 3.11 with NumPy; the IHP SG13G2 PDK in `$PDK_ROOT`; and the
 | `make engine-views`, `make top-views` | each level's views from its final database: abstract, Liberty for each corner, netlist, SPEF, SDC and GDS |
 | `make kit-update` | the kit update's technology view, extraction rules and wire values, written into `build/kit_eco` from the installed kit |
 | `make engine-eco`, `make top-eco` | the kit update's ECO on each level's frozen final database, into `build/engine_eco` and `build/top_eco` |
-| `make handoff` | the hand-off views of both levels, frozen and ECO, in `build/handoff/<level>/<frozen\|eco>/`, with a list of the files (doc/integration.rst, Views) |
+| `make survivor-source`, `make survivor-bench` | the survivor count ECO's sources: copies of `rtl/` and `tb/` with the patches of `eco/survivor_count/` applied, the ECO's cases from the model, and every bench run on them in the four-state simulator |
+| `make top-survivor-count`, `make top-survivor-count-views` | the survivor count ECO on the kit-updated top's final database, into `build/top_survivor_count`, and its views |
+| `make route-checks-top-survivor-count`, `make check-top-survivor-count`, `make checks-top-survivor-count`, `make scan-shift-survivor-count`, `make equiv-top-survivor-count`, `make survivor-mutants` | that level's route checks, banned cells and frozen places against the kit-updated top, the own scripts with the ECO engines, the scan shift of all 20 chains with a cut chain, the proof against the patched RTL, and the mutants drawn over the changed module |
+| `make handoff` | the hand-off views of both levels, frozen and ECO, and of the survivor count ECO's top, in `build/handoff/<level>/<frozen\|eco\|survivor_count>/`, with a list of the files (doc/integration.rst, Views) |
 | `make route-checks-engine`, `make route-checks-top` | each routed level against the CI rules (unconstrained endpoints, unmatched constraints, macros, supplies, unrouted nets, router violations, slack) |
 | `make equiv-engine`, `make equiv-top`, `make equiv-engine-eco`, `make equiv-top-eco` | each final netlist proved equal to its RTL |
 | `make scan-shift` | a pattern shifted through every chain of both placed levels in the simulator, and a cut chain caught |
@@ -183,11 +186,11 @@ and Python 3.11 with NumPy; the IHP SG13G2 PDK in `$PDK_ROOT`; and the
 | `make checks-engine`, `make checks-top` | the own sign-off scripts: four-state reset check, flat timing, utilization, skew and insertion, EM, clock-path slew, floorplan and the five-cycle bound |
 | `make checks-engine-eco`, `make checks-top-eco` | the same scripts on the ECO levels, into `build/checks_eco` |
 | `make check-engine-eco`, `make check-top-eco`, `make eco-checks-selftest` | the ECO's own targets (no banned cell; macros, pins and outline as frozen) and both seen failing on bad inputs |
-| `make signoff` | every level rebuilt to GDS, both ECOs, `signoff run` on the four configurations (engine, top, engine ECO, top ECO), and every script above on the frozen and the ECO levels; fails unless each says SIGNOFF PASS and every script passes |
+| `make signoff` | every level rebuilt to GDS, the three ECOs, `signoff run` on the five configurations (engine, top, engine ECO, top ECO, survivor count ECO), and every script above on every level; fails unless each says SIGNOFF PASS and every script passes (the mutants of the changed module pass as a miss listed in signoff/pending) |
 | `make check-floorplan` | the placed layouts against the floorplan and scan targets |
 | `make cases` | the bench's cases from the reference model |
 | `make bench` | every bench run in the four-state simulator |
-| `make ci` | the test command: model self-tests, the bench in the four-state simulator, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), both levels through detailed routing and their final stage, the floorplan targets, `signoff run --early` on both placed layouts, the route checks and the equivalence of both levels, then the ECO of both levels with the banned-cell and place checks and the equivalence of both ECO netlists, and the scan shift of the four final netlists |
+| `make ci` | the test command: model self-tests, the bench in the four-state simulator, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), both levels through detailed routing and their final stage, the floorplan targets, `signoff run --early` on both placed layouts, the route checks and the equivalence of both levels, then the ECO of both levels with the banned-cell and place checks and the equivalence of both ECO netlists, the scan shift of the four final netlists, then the survivor count ECO: its bench on the patched sources (`signoff run --only lock,design,bench`), its stage, route, banned-cell and frozen-placement checks, its equivalence with the patched RTL and its scan shift |
 
 `build/` is a link to a folder under `/var/cache` that the user makes; the
 Makefile creates a plain folder when it is missing. CI runs `bash .ci/run`,
