@@ -157,12 +157,12 @@ in the engine and top sign-off records and in ``signoff.csv``.
 | clean clone of      |        | scripts   | +0.994   |        | +0.134|                    |       | mW, ECO 170.0 mW;  |              |
 | 321a56b             |        | pass)     |          |        |       |                    |       | CI 1,336 s beside  |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
-| survivor count ECO, | top    | ECO route | +0.128   | 0      | +0.127| n/a (incremental)  | 0     | 351 cells added,   | survivor_    |
+| survivor count ECO, | top    | ECO route | +0.128   | 0      | +0.127| n/a (incremental)  | 0     | 351 cells added,   | survivor     |
 | first stage runs    | (ECO)  | (sign-off | (flow)   |        |       |                    |       | 50 removed, 29     | count        |
 |                     |        | FAIL:     |          |        |       |                    |       | moved; -1.021 ns   |              |
 |                     |        | names)    |          |        |       |                    |       | before repair      |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
-| survivor count ECO, | top    | sign-off  | +0.296   | 0      | +0.134| n/a (incremental)  | 0     | 241 added, 50      | survivor_    |
+| survivor count ECO, | top    | sign-off  | +0.296   | 0      | +0.134| n/a (incremental)  | 0     | 241 added, 50      | survivor     |
 | final stage         | (ECO)  | (PASS,    |          |        |       |                    |       | removed, 8 moved;  | count        |
 |                     |        | recorded) |          |        |       |                    |       | 170.00 mW          |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
