@@ -779,6 +779,11 @@ placement stage, because the cause lay in how the reset's buffer tree was
 built and placed, not in the logic (release 1.3 run record, The core
 reset).
 
+Release 1.4 leaves rtl/ as frozen too. Its one change, the survivor count,
+is a patch in eco/ on ``peak_sort`` that the build applies to a copy (see
+Survivor count ECO), so the frozen design and its kit update still build
+from rtl/ unchanged.
+
 Survivor count ECO
 ------------------
 
