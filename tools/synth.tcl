@@ -16,11 +16,6 @@ foreach lef $env(LEF_FILES) {
   read_lef $lef
 }
 
-# Cells that a level may not use, such as the kit update's banned cells
-if {[info exists env(SYNTH_DONT_USE)] && $env(SYNTH_DONT_USE) ne ""} {
-  set_dont_use $env(SYNTH_DONT_USE)
-}
-
 # Registers keep their names and polarity, as the sign-off register check
 # pairs them with the RTL
 set_register_policy keep

@@ -43,3 +43,7 @@ TOOL_VERSIONS := $(shell for t in "$(SYNTH_EXE) --version" "$(PNR_EXE) --version
 # paired by name and lists the differing and unpaired ones (see
 # tools/README.rst)
 CHANGED_REGISTERS = EQUIV_EXE=$(EQUIV_EXE) PYTHON=$(PYTHON) tools/changed_registers.sh
+
+# One module alone for a functional ECO (tools/synth_module.tcl)
+SYNTH_MODULE = $(SYNTH_EXE) tools/synth_module.tcl
+SYNTH_MODULE_SCRIPT = tools/synth_module.tcl
