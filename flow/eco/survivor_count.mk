@@ -62,20 +62,20 @@ SURVIVOR_MODULE_ENV = DESIGN=$(SURVIVOR_MODULE) SYNTH_SDC=$(SURVIVOR_MODULE_SDC)
 
 .PRECIOUS: $(SURVIVOR_MODULE_DIR)/%/stamps/1_synth.hash
 $(SURVIVOR_MODULE_DIR)/frozen/stamps/1_synth.hash: FORCE
-	$(call stamp,$(SURVIVOR_MODULE_RTL) $(SURVIVOR_MODULE_SDC) $(SYNTH_SCRIPT) $(STDCELL_LIB_SLOW),$(TOOL_VERSIONS) \
+	$(call stamp,$(SURVIVOR_MODULE_RTL) $(SURVIVOR_MODULE_SDC) $(SYNTH_MODULE_SCRIPT) $(STDCELL_LIB_SLOW),$(TOOL_VERSIONS) \
 	  DONT_USE=$(ECO_BANNED_CELLS))
 
 $(SURVIVOR_MODULE_DIR)/patched/stamps/1_synth.hash: $(SURVIVOR_RTL) FORCE
-	$(call stamp,$(addprefix $(SURVIVOR_SOURCE)/,$(SURVIVOR_MODULE_RTL)) $(SURVIVOR_MODULE_SDC) $(SYNTH_SCRIPT) \
+	$(call stamp,$(addprefix $(SURVIVOR_SOURCE)/,$(SURVIVOR_MODULE_RTL)) $(SURVIVOR_MODULE_SDC) $(SYNTH_MODULE_SCRIPT) \
 	  $(STDCELL_LIB_SLOW),$(TOOL_VERSIONS) DONT_USE=$(ECO_BANNED_CELLS))
 
 $(SURVIVOR_MODULE_DIR)/frozen/1_synth.v: $(SURVIVOR_MODULE_DIR)/frozen/stamps/1_synth.hash
 	$(call logged,$(@D)/logs/1_synth.log,$(SURVIVOR_MODULE_ENV) BUILD_DIR=$(@D) \
-	  RTL_FILES="$(SURVIVOR_MODULE_RTL)" $(SYNTH))
+	  RTL_FILES="$(SURVIVOR_MODULE_RTL)" $(SYNTH_MODULE))
 
 $(SURVIVOR_MODULE_DIR)/patched/1_synth.v: $(SURVIVOR_MODULE_DIR)/patched/stamps/1_synth.hash
 	$(call logged,$(@D)/logs/1_synth.log,$(SURVIVOR_MODULE_ENV) BUILD_DIR=$(@D) \
-	  RTL_FILES="$(addprefix $(SURVIVOR_SOURCE)/,$(SURVIVOR_MODULE_RTL))" $(SYNTH))
+	  RTL_FILES="$(addprefix $(SURVIVOR_SOURCE)/,$(SURVIVOR_MODULE_RTL))" $(SYNTH_MODULE))
 
 SURVIVOR_MODULE_NETLISTS := $(SURVIVOR_MODULE_DIR)/frozen/1_synth.v $(SURVIVOR_MODULE_DIR)/patched/1_synth.v
 
