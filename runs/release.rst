@@ -1,3 +1,62 @@
+Release 1.4
+===========
+
+Release 1.4 adds each window's survivor count to the result stream's
+header as a functional ECO on the kit-updated top (specification, Survivor
+count ECO; survivor count ECO record). rtl/, the frozen and kit-update
+scripts and the cases are release 1.3's. It is one ``make signoff`` from a
+clean clone of commit 61cd126 with an empty ``build/``, on this machine at
+four threads a tool, with a CI run of the same tree beside it. It started at
+16:38:00 UTC, took 3,589 s and ended ``make signoff: every level and every
+script passed``. The sign-off lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS srch_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srch_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS srch_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS srch_top_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS srch_top_survivor_count: 32 passed; not applicable: rebuilt, faults
+   ROUTE CHECKS PASS: top, 0 failed, 0 of them listed in signoff/pending   (survivor count ECO)
+   EQUIV PASS: srch_top, 6_final.v equals the RTL          (survivor count ECO, patched RTL)
+   PASS  scan shift top_survivor_count: all 20 chains shift, 41 s
+   PASS  scan shift top_survivor_count_broken: chain 9 alone fails, the other 19 shift, 45 s
+   balance core_clk: 18 chains, 21058 flip-flops, balance 1169.9, longest chain 6 with 1175 (+0.4%)
+   SCAN HOPS PASS: worst hold slack 0.226 ns               (survivor count ECO)
+   PASS  checks-top-survivor-count: every check
+   banned cells: PASS, no banned instance in any file     (three ECO levels)
+   frozen placement: PASS, die area, every macro and every pin as frozen
+   OPEN  mutants of the changed module: below the bars, listed in signoff/pending
+   make signoff: every level and every script passed
+
+with every line of release 1.3's list above it as before. The four
+levels of release 1.3 came out as that release's files: the final DEFs of
+the engine, the top and both kit-update levels are byte for byte those of
+release 1.3's first run, and their figures are the same.
+
++-----------------------------+--------------+--------------+-----------+---------+--------------+
+| configuration               | setup slack  | hold slack   | power     | IR drop | mutants      |
++=============================+==============+==============+===========+=========+==============+
+| ``srch_engine``             | +0.994 ns    | +0.070 ns    | 27.91 mW  | 0.058%  | 28/30, 19/20 |
++-----------------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_top``                | +0.594 ns    | +0.063 ns    | 165.30 mW | 0.110%  | 26/30, 15/20 |
++-----------------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_engine_eco``         | +0.887 ns    | +0.077 ns    | 28.85 mW  | 0.061%  | 28/30, 19/20 |
++-----------------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_top_eco``            | +0.300 ns    | +0.134 ns    | 169.99 mW | 0.114%  | 26/30, 15/20 |
++-----------------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_top_survivor_count`` | +0.296 ns    | +0.134 ns    | 170.00 mW | 0.114%  | 27/30, 15/20 |
++-----------------------------+--------------+--------------+-----------+---------+--------------+
+
+The survivor count ECO's own figures: 241 cells added, 50 removed, none
+resized and 8 moved against the kit-updated top, 754 nets routed again,
+capture +5.950 ns of setup and +0.134 ns of hold, ``core_clk`` skew
+0.250 ns and the link 0.129 ns, power 0.003% over the kit-updated top's.
+The one miss is the mutant draw held to ``peak_sort`` (24 of 30, 13 of 20),
+which stands in signoff/pending with its reasons; ``make survivor-mutants``
+passes on that listed miss. CI passed on the same tree in 1,416 s.
+The commits after 61cd126 change documents and records only.
+
 Release 1.3
 ===========
 

@@ -166,3 +166,8 @@ in the engine and top sign-off records and in ``signoff.csv``.
 | final stage         | (ECO)  | (PASS,    |          |        |       |                    |       | removed, 8 moved;  | count        |
 |                     |        | recorded) |          |        |       |                    |       | 170.00 mW          |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| release 1.4: make   | all    | sign-off  | +0.296   | 0      | +0.063| 1,132 tracks (top) | 0     | 3,589 s, clean     | release,     |
+| signoff, clean      |        | (5 PASS,  | to       |        | to    |                    |       | clone; survivor    | survivor     |
+| clone of 61cd126    |        | scripts   | +0.994   |        | +0.134|                    |       | count top 170.00   | count        |
+|                     |        | pass)     |          |        |       |                    |       | mW; CI 1,416 s     |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+

@@ -10,45 +10,78 @@ built in IHP SG13G2 at 125 MHz as the top level `srch_top`, which holds four
 copies of the hardened partition `srch_engine`, each with 24 correlator
 lanes at half-chip spacing. After closure, the kit's late update (four
 banned cells, 12% more wire capacitance on Metal1 to Metal5) was taken on
-both levels by ECO.
+both levels by ECO. Release 1.4 adds each window's survivor count to the
+result stream's header, as a functional ECO on the kit-updated top.
 
 ![srch_top, final layout](runs/top_final.png)
 
-## Status: release 1.3, signed off
+## Status: release 1.4, signed off
 
-Release 1.3 balances the scan chains and times scan capture. Chains 0 to
-15 now go on at the top behind each engine's `scan_out` through a share of
-the top's core_clk flip-flops, so the 18 core_clk chains hold 1,168 or
-1,169 flip-flops (the balance is 1,168.8) where chains 16 and 17 held 2,393,
-and a pattern load at 25 MHz takes 46.8 us instead of 95.7 us. Both levels,
-frozen and ECO, are timed in a third mode, `capture` (`test_mode` high,
-`scan_en` low), whose protocol is in the specification (Scan capture). The
-top's core reset no longer limits its timing: its region roots, which
-timing-driven placement had removed, are held, and its trunk no longer
-zigzags through region boundaries, so its worst recovery went from +0.154
-to +1.544 ns and the top's worst path is bank 7's read at +0.594 ns
-(runs/scan.rst). The engine partition, its chains and the RTL are as in
-release 1.2.
+Release 1.4 puts each window's survivor count, the number of its
+hypotheses that passed every dwell stage, into bits 9:0 of the header word,
+for the firmware's false-alarm control (doc/interface.rst, Result stream).
+The change is an ECO on the kit-updated top's routed database: `peak_sort`
+alone is synthesized from a patch in `eco/`, the cones of its 10 changed
+and 20 new registers are copied into the layout, and the new flip-flops are
+stitched, clocked and routed incrementally (runs/survivor_count.rst). It
+adds 241 cells and removes 50, moves 8, and keeps the outline, pins, macro
+placement and the engine partition. `rtl/`, the frozen and kit-update
+scripts and the cases are release 1.3's, and so are those four levels'
+layouts, byte for byte.
 
-Release 1.3 is one `make signoff` from a clean clone of 321a56b
-(runs/release.rst, Release 1.3): **SIGNOFF PASS** for the engine, the top,
-the ECO engine and the ECO top, and every own script of the frozen and ECO
-levels passes. One item stays in signoff/pending:
+Release 1.4 is one `make signoff` from a clean clone of 61cd126
+(runs/release.rst, Release 1.4): **SIGNOFF PASS** for the engine, the top,
+the ECO engine, the ECO top and the survivor count ECO's top, and every own
+script passes. Two items stay in signoff/pending:
 
 - the top's global route, 1,132 tracks of overflow before detailed routing
-  (route log of this flow; 1,126 in release 1.2), where DR-7 asks for none.
-  Detailed routing clears it.
+  (route log of this flow), where DR-7 asks for none. Detailed routing
+  clears it.
+- the mutants drawn over the changed module alone, 24 of 30 and 13 of 20
+  against 26 and 14. Both mutants on the count's own lines are caught, and
+  12 of the 13 survivors lie in logic that the ports cannot reach with this
+  scheduler (tb/README.rst). The draw over the whole patched top passes.
 
-Release 1.2 can still be built from 5fd0643 (the commits up to fd17ea1
-change documents and the layout picture only), and release 1.1 from
-d0f6878. The RTL is frozen at d57dc80 (doc/spec.rst, RTL freeze); release
-1.3 changed the flow, the constraints and the sign-off configurations only.
+Release 1.3 can still be built from 321a56b, release 1.2 from 5fd0643 and
+release 1.1 from d0f6878. The RTL is frozen at d57dc80 (doc/spec.rst, RTL
+freeze); release 1.4's RTL and testbench changes are patches in
+`eco/survivor_count/`, applied by make to copies in the build folder.
 The specification is in doc/ (`spec.rst`, `interface.rst`,
 `design_review.rst`), the notes for the chip team in `doc/integration.rst`,
-and the records of the runs in runs/ (`runs.rst` lists them; `scan.rst` is
-release 1.3's, `power.rst` the power recovery, `eco.rst` the kit update).
+and the records of the runs in runs/ (`runs.rst` lists them;
+`survivor_count.rst` is release 1.4's, `scan.rst` release 1.3's,
+`power.rst` the power recovery, `eco.rst` the kit update).
 
 ## Targets
+
+### Release 1.4 against release 1.3
+
+Release 1.4's figures are from its `make signoff` on a clean clone of
+61cd126 (runs/release.rst, Release 1.4), release 1.3's from its own
+(321a56b). The four levels of release 1.3 gave the same figures in both
+runs, so only the new level and the figures that moved are here.
+
+| target | specification | release 1.3 (kit-updated top) | release 1.4 (survivor count ECO) | status |
+|---|---|---|---|---|
+| survivor count in the header | bits 9:0, 0 to n x LANES, every header checked | (0) | every header of all 12 runs checked against the model, on the patched RTL and the final netlist | closed |
+| sign-off verdicts | SIGNOFF PASS at every level | four PASS | five PASS (the new level `srch_top_survivor_count` in all three modes) | closed |
+| frozen against the kit-updated top | outline, pins, macros, engines as they were | (start) | pass; 241 cells added, 50 removed, 0 resized, 8 moved, 754 nets routed again | closed |
+| banned cells | none | 0 | 0 | closed |
+| setup slack, slow with OCV | no violation | +0.300 ns | +0.296 ns (new registers +1.514 ns) | closed |
+| hold slack | no violation at any corner | +0.134 ns | +0.134 ns (new registers +0.173 ns) | closed |
+| capture, slow setup / fast hold | no violation | +5.950 / +0.134 ns | +5.950 / +0.134 ns | closed |
+| power on the walk | within 1% of release 1.3's kit-updated top | 169.99 mW | 170.00 mW (+0.003%) | closed |
+| static IR drop | 1.0% at the top | 0.114% | 0.114% | closed |
+| clock skew | `core_clk` 0.30 ns, link 0.15 ns | 0.250 / 0.128 ns | 0.250 / 0.129 ns | closed |
+| longest core_clk chain | within 3% of the balance | 1,169 (balance 1,168.8) | 1,175 (balance 1,169.9, +0.4%), 47.0 us a load | closed |
+| hold at the engine-to-top hops | no violation | +0.226 ns | +0.226 ns | closed |
+| coverage | 90% of lines and branches | 98.9% / 98.4% | 98.9% / 98.3% | closed |
+| mutants, whole top | 26 of 30, 14 of 20 in control | 26 / 15 | 27 / 15 | closed |
+| mutants, changed module alone | 26 of 30, 14 of 20 in control | (no such draw) | 24 / 13 | **open** (signoff/pending) |
+| equivalence with the RTL | proved | kit-updated top with rtl/ | survivor count top with the patched RTL (and it fails against rtl/, as it must) | closed |
+| flow antenna check (own, stricter than sign-off's) | ratio 200 | `u_xbar.eng_smp_data[195]` at 239 | the same net at 239; sign-off passes it | reported |
+| CI | near 30 minutes | 1,336 s | 1,416 s on the release tree (61cd126), beside the release run | closed |
+| `make signoff` | one run | 2,660 s | 3,589 s | reported |
 
 ### Release 1.3 against release 1.2
 
@@ -194,8 +227,6 @@ and Python 3.11 with NumPy; the IHP SG13G2 PDK in `$PDK_ROOT`; and the
 
 `build/` is a link to a folder under `/var/cache` that the user makes; the
 Makefile creates a plain folder when it is missing. CI runs `bash .ci/run`,
-which checks the tools and runs `make ci`; on a clean clone of 5fd0643
-it passed in 2,567 s beside release 1.2's second run (runs/release.rst),
-most of it in the top's kit update ECO, whose incremental detailed route
-takes about 17 minutes. The whole sign-off runs only in `make signoff`
-(4,275 s in that release run).
+which checks the tools and runs `make ci`; on a clean clone of 61cd126
+it passed in 1,416 s beside release 1.4's run (runs/release.rst). The
+whole sign-off runs only in `make signoff` (3,589 s in that release run).
