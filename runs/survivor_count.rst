@@ -165,10 +165,14 @@ What failed or went unchecked
   patched top passes.
 - The flow's own antenna check still finds ``u_xbar.eng_smp_data[195]`` at
   a Metal3 cumulative ratio of 239 against 200, at engine 3's pin
-  ``smp_data[3]``, as in release 1.3. The net's diode sits beside the pin,
-  and ``repair_antennas`` with margins of 15 and 30 on this database left
-  it as it was, since the pin leads into a block. The stage did not route
-  it again. Sign-off's antenna check passes it.
+  ``smp_data[3]``, as in release 1.3. The net's diode sits beside the pin.
+  Two tries in a scratch session on this level's final database left the
+  ratio at 239.17: ``repair_antennas`` with margins of 15 and 30 (the
+  router reports that the pin leads into a block, where it can add
+  neither a diode nor a bridge), and the net's wires taken off and routed
+  again on Metal4 and Metal5 alone (``set_net_routing``, 0 router
+  violations). The stage therefore leaves the net as routed. Sign-off's
+  antenna check passes it.
 - The live bench runs see the count only with every threshold at 0 (every
   hypothesis survives). Partial counts are checked in the case walks over a
   stopped buffer.
