@@ -383,6 +383,52 @@ top's. Its abstract keeps the outline and pins. In test, the new flip-flops
 lengthen chains 4, 6, 9 and 17, and the longest chain now takes 1,175
 cycles, 47.0 us a load (specification, Scan).
 
+137.5 MHz speed grade
+---------------------
+
+Release 1.5 adds a second speed grade of the same function, release 1.4's
+with the survivor count, at 137.5 MHz. Both levels are laid out again from
+synthesis in the updated kit, with the same outline, pins and pin order as
+the kit-updated 125 MHz levels, so the chip can take either grade. The
+register map, the result stream and the test scheme are the same in both
+(Plainsong-SRCH specification, Speed grades).
+
+The chip supplies these clocks for each grade:
+
++--------------+-------------------------+-------------------------+---------------------+
+| clock (port) | 125 MHz grade           | 137.5 MHz grade         | scan shift, capture |
++==============+=========================+=========================+=====================+
+| ``core_clk`` | 8.0 ns (125 MHz)        | 7.272 ns (137.5 MHz)    | 40 ns               |
++--------------+-------------------------+-------------------------+---------------------+
+| ``axi_clk``  | 16.0 ns (62.5 MHz)      | 14.544 ns (68.75 MHz)   | 40 ns               |
++--------------+-------------------------+-------------------------+---------------------+
+| ``smp_clk``  | 101.725 ns (9.8304 MHz) | 101.725 ns (9.8304 MHz) | 40 ns               |
++--------------+-------------------------+-------------------------+---------------------+
+
+In both grades ``axi_clk`` is ``core_clk`` divided by two with rising edges
+aligned at the block's pins, and the two pins stay within 150 ps of each
+other at every corner. The reset minimum lengths stay 407 ns for
+``core_rst_n`` and ``smp_rst_n``, and the four axi_clk cycles of
+``axi_rst_n`` come to 58.2 ns at 137.5 MHz. The block bounds its own reset
+trees to one core period, 7.272 ns in this grade.
+
+The port budgets of the Ports section hold for this grade as they are, and
+so do the engine's (5.0 ns outside each port). Only the scan ports'
+functional-mode figures, a quarter of their clock's period, become 1.818 ns
+on core_clk and 3.636 ns on axi_clk.
+
+``make handoff`` writes the grade's views into
+``build/handoff/engine/137p5mhz/`` and ``build/handoff/top/137p5mhz/``. Each
+folder holds the GDS, the abstract (LEF), the Liberty views and parasitics
+(SPEF) at the three corners, the netlist and the SDC of each mode. As for
+the other sets, the chip needs only the top's folder. Take this set for a
+chip at 137.5 MHz.
+
+The grade's sign-off figures (slacks, power, IR drop and chain lengths) are
+given in the README and the release record once its runs are done. The
+frequency alone raises the dynamic power by 10% over the 125 MHz grade's,
+and there is no power goal at this grade.
+
 Status
 ------
 
@@ -403,3 +449,6 @@ them a fault that the chip sees:
 |                              | caught, most survivors lying in logic that the ports      |
 |                              | cannot reach. The draw over the whole top passes          |
 +------------------------------+-----------------------------------------------------------+
+
+Release 1.5 adds the 137.5 MHz speed grade (see 137.5 MHz speed grade), which
+is in progress and not yet signed off.

@@ -6,17 +6,22 @@ This document gives what is seen at the ports of ``srch_top`` and
 outcome wherever two requests can meet on one address or resource. Every
 port of both levels is driven by sg13g2_buf_4 and loads 20 fF.
 
+The block comes in two speed grades, 125 MHz and 137.5 MHz, with the same
+ports, registers and behaviour. Counts of cycles hold in both, and a figure
+in time is given for each grade where the period moves it.
+
 Top ports
 ---------
 
 +-----------------------+-----+-------+----------+-------+---------------------------------------------+
 | port                  | dir | width | clock    | side  | function                                    |
 +=======================+=====+=======+==========+=======+=============================================+
-| ``core_clk``          | in  | 1     |          | south | core clock, 125 MHz                         |
+| ``core_clk``          | in  | 1     |          | south | core clock, 125 MHz or 137.5 MHz by grade   |
 +-----------------------+-----+-------+----------+-------+---------------------------------------------+
 | ``core_rst_n``        | in  | 1     | async    | south | core reset, active low                      |
 +-----------------------+-----+-------+----------+-------+---------------------------------------------+
 | ``axi_clk``           | in  | 1     |          | south | AXI clock, core clock divided by two        |
+|                       |     |       |          |       | (62.5 MHz or 68.75 MHz by grade)            |
 +-----------------------+-----+-------+----------+-------+---------------------------------------------+
 | ``axi_rst_n``         | in  | 1     | async    | south | AXI reset, active low                       |
 +-----------------------+-----+-------+----------+-------+---------------------------------------------+
@@ -87,8 +92,9 @@ protection, so they are left at the interconnect.
 Port timing budgets (functional mode) are 7.2 ns in and out on ``s_axi_*``
 against axi_clk, 3.2 ns out on ``res_data`` and ``res_valid`` and 3.6 ns in
 on ``res_ready`` against core_clk, and 45 ns in on the sample bus and strobe
-against smp_clk. In scan shift and scan capture every clock runs at 25 MHz
-and every port has 16 ns in and out.
+against smp_clk. These budgets are the same in both speed grades. In scan
+shift and scan capture every clock runs at 25 MHz in both grades and every
+port has 16 ns in and out.
 
 Sample input
 ~~~~~~~~~~~~
@@ -386,19 +392,19 @@ Resets
 | reset          | what it does alone                                       | minimum length           |
 +================+==========================================================+==========================+
 | ``core_rst_n`` | clears the scheduler, mask unit, writer (phase-valid,    | 4 smp_clk cycles         |
-|                | pointer, fill), crossbar, engines, ``peak_sort``,        | (407 ns)                 |
+|                | pointer, fill), crossbar, engines, ``peak_sort``,        | (407 ns in both grades)  |
 |                | ``res_stream`` and the registers. Holds the FIFO in      |                          |
 |                | reset. The AXI slave accepts no address while it lasts   |                          |
 |                | and answers an access that it had already accepted with  |                          |
 |                | SLVERR; that access never acts later. ``res_valid`` is   |                          |
 |                | low. The set table keeps its contents                    |                          |
 +----------------+----------------------------------------------------------+--------------------------+
-| ``axi_rst_n``  | clears the AXI protocol state only. The registers keep   | 4 axi_clk cycles (64 ns) |
-|                | their values; a register access in flight either acts    |                          |
+| ``axi_rst_n``  | clears the AXI protocol state only. The registers keep   | 4 axi_clk cycles (64 ns, |
+|                | their values; a register access in flight either acts    | or 58.2 ns at 137.5 MHz) |
 |                | whole or not at all, and gets no response                |                          |
 +----------------+----------------------------------------------------------+--------------------------+
 | ``smp_rst_n``  | clears capture, which waits for the next roll, and holds | 4 smp_clk cycles         |
-|                | the FIFO in reset. The writer's phase-valid bit clears,  | (407 ns)                 |
+|                | the FIFO in reset. The writer's phase-valid bit clears,  | (407 ns in both grades)  |
 |                | so open windows are discarded and rerun once the buffer  |                          |
 |                | holds enough chips again                                 |                          |
 +----------------+----------------------------------------------------------+--------------------------+
@@ -461,4 +467,6 @@ already cleared RUN.
 
 The result stream can give a word every cycle for up to five words (one
 record) from its read-ahead buffer; over a longer run the list's single
-32-bit port gives one word every two cycles.
+32-bit port gives one word every two cycles. That is a word every 8.0 ns
+and then every 16.0 ns at 125 MHz, and every 7.272 ns and then every
+14.544 ns at 137.5 MHz.

@@ -5,8 +5,9 @@ Plainsong-SRCH is the pilot searcher of a cdma2000 1x modem for 450 MHz
 utility-telemetry terminals. It keeps the last 4,096 chips of dual-antenna
 samples in a circular buffer, deals search windows from the active and
 neighbour set table to four correlator engines, and reports the strongest
-peaks of each window on a 64-bit result stream. It is built in IHP SG13G2 at
-125 MHz as a top level, ``srch_top``, holding four copies of one hardened
+peaks of each window on a 64-bit result stream. It is built in IHP SG13G2 in
+two speed grades, 125 MHz and, from release 1.5, 137.5 MHz (see Speed
+grades), as a top level, ``srch_top``, holding four copies of one hardened
 partition, ``srch_engine`` (instances ``u_engine0`` to ``u_engine3``). Ports,
 registers and formats are given in the interface document; this document
 gives the function, the pipeline, the floorplan, the clocking and the budgets
@@ -280,15 +281,16 @@ prints the measured rate over its whole workload.
 Clocks, modes and resets
 ------------------------
 
-+----------+-------------+------------+--------+---------+-------------------------------------------+
-| clock    | port        | func       | shift  | capture | use                                       |
-+==========+=============+============+========+=========+===========================================+
-| core_clk | ``core_clk``| 8.0 ns     | 40 ns  | 40 ns   | top logic, banks, engines (engine ``clk``)|
-+----------+-------------+------------+--------+---------+-------------------------------------------+
-| axi_clk  | ``axi_clk`` | 16.0 ns    | 40 ns  | 40 ns   | AXI4-Lite slave                           |
-+----------+-------------+------------+--------+---------+-------------------------------------------+
-| smp_clk  | ``smp_clk`` | 101.725 ns | 40 ns  | 40 ns   | sample capture, FIFO write side           |
-+----------+-------------+------------+--------+---------+-------------------------------------------+
++----------+-------------+------------+------------+--------+---------+-------------------------------------------+
+| clock    | port        | func,      | func,      | shift  | capture | use                                       |
+|          |             | 125 MHz    | 137.5 MHz  |        |         |                                           |
++==========+=============+============+============+========+=========+===========================================+
+| core_clk | ``core_clk``| 8.0 ns     | 7.272 ns   | 40 ns  | 40 ns   | top logic, banks, engines (engine ``clk``)|
++----------+-------------+------------+------------+--------+---------+-------------------------------------------+
+| axi_clk  | ``axi_clk`` | 16.0 ns    | 14.544 ns  | 40 ns  | 40 ns   | AXI4-Lite slave                           |
++----------+-------------+------------+------------+--------+---------+-------------------------------------------+
+| smp_clk  | ``smp_clk`` | 101.725 ns | 101.725 ns | 40 ns  | 40 ns   | sample capture, FIFO write side           |
++----------+-------------+------------+------------+--------+---------+-------------------------------------------+
 
 The three timed modes are ``func`` (``scan_en`` and ``test_mode`` low),
 ``shift`` (both high) and ``capture`` (``test_mode`` high, ``scan_en``
@@ -350,7 +352,9 @@ every mode.
 | against each of its output | later    | and margins), so the bank must never be clocked after its |
 | registers                  |          | registers. Each read clock is taken 0.30 ns up its branch |
 |                            |          | of the tree, the tree's own bound, so that the spread of  |
-|                            |          | the tree cannot make it late.                             |
+|                            |          | the tree cannot make it late. At 137.5 MHz the read needs |
+|                            |          | more, and each bank's advance is planned on its own (see  |
+|                            |          | Speed grades).                                            |
 +----------------------------+----------+-----------------------------------------------------------+
 | every clock's flip-flops   | 0.30 ns  | The widest figure above. The engine holds its own tree to |
 | at the top                 |          | 0.15 ns.                                                  |
@@ -837,6 +841,269 @@ stitch report, which the scan shift and hop checks of this level read.
 The ECO has its own sign-off configuration with the top's locked limits and
 a frozen table against the kit-updated top, and its own run record
 (survivor count ECO record).
+
+Speed grades
+------------
+
+From release 1.5 the block is built in two speed grades of one function,
+125 MHz and 137.5 MHz. The faster grade is for terminals that search more
+neighbours per wake-up. One pass of 256 cycles takes 1.862 us there
+instead of 2.048 us, so a wake-up of the same length covers 10% more
+passes. Elsewhere in this document a figure in time is that of the 125 MHz
+grade.
+
++------------+--------------+--------------+--------------+----------------------+
+| grade      | ``core_clk`` | ``axi_clk``  | ``smp_clk``  | scan shift and       |
+|            |              |              |              | capture              |
++============+==============+==============+==============+======================+
+| 125 MHz    | 8.0 ns       | 16.0 ns      | 101.725 ns   | 40 ns, every clock   |
++------------+--------------+--------------+--------------+----------------------+
+| 137.5 MHz  | 7.272 ns     | 14.544 ns    | 101.725 ns   | 40 ns, every clock   |
++------------+--------------+--------------+--------------+----------------------+
+
+In both grades ``axi_clk`` is ``core_clk`` divided by two outside the block,
+with rising edges aligned at our pins and within 150 ps of each other, and
+``smp_clk`` is the transceiver's clock.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The 137.5 MHz grade is a new implementation of release 1.4's function at
+both levels. Its RTL is rtl/ with the survivor count ECO's RTL patch applied
+to a copy, exactly as release 1.4 builds it, so rtl/ stays frozen. Both
+levels are laid out in the kit as updated, from synthesis on:
+
+* synthesis and every later stage that adds cells leave out the four cells
+  that the kit update bans (sg13g2_mux4_1, sg13g2_a221oi_1, sg13g2_xnor2_1
+  and sg13g2_dlygate4sd3_1);
+* extraction and sign-off read the updated technology view and RC rules
+  that the build's kit update script writes (12% more capacitance per unit
+  length on Metal1 to Metal5), at all three corners.
+
+The outline, the pins and the pin order are those of the kit-updated
+125 MHz levels, so the chip can take either grade in one floorplan. The
+levels and their sign-off configurations are named ``srch_engine_137p5mhz``
+and ``srch_top_137p5mhz``. The five levels of the 125 MHz grade (the frozen
+engine and top, both kit-update levels and the survivor count top) stay as
+they are. Because the grade starts from synthesis, the survivor count's 20
+flip-flops are placed, clocked and stitched by the ordinary stages, not by
+the ECO's.
+
+Port budgets
+~~~~~~~~~~~~
+
+The chip's budgets are absolute times, so they stay as they are at 125 MHz.
+What a budget leaves inside the block is the period less the budget and the
+0.25 ns of setup uncertainty. The scan ports only hold still in functional
+mode and keep a quarter of their clock's period outside, as at 125 MHz, so
+theirs is the one budget that moves.
+
++--------------------------------+------------+------------------+-----------------+-----------------+
+| ports                          | clock      | budget           | inside, 125 MHz | inside, 137.5   |
+|                                |            |                  |                 | MHz             |
++================================+============+==================+=================+=================+
+| ``s_axi_*``, in and out        | axi_clk    | 7.2 ns           | 8.55 ns         | 7.094 ns        |
++--------------------------------+------------+------------------+-----------------+-----------------+
+| ``res_data``, ``res_valid``,   | core_clk   | 3.2 ns           | 4.55 ns         | 3.822 ns        |
+| out                            |            |                  |                 |                 |
++--------------------------------+------------+------------------+-----------------+-----------------+
+| ``res_ready``, in              | core_clk   | 3.6 ns           | 4.15 ns         | 3.422 ns        |
++--------------------------------+------------+------------------+-----------------+-----------------+
+| ``smp_data``, ``smp_valid``,   | smp_clk    | 45 ns            | 56.475 ns       | 56.475 ns       |
+| ``smp_pn_roll``, in            |            |                  |                 |                 |
++--------------------------------+------------+------------------+-----------------+-----------------+
+| scan ports of chains 0 to 17,  | core_clk   | a quarter        | 5.75 ns         | 5.204 ns        |
+| functional mode                |            | period, 2.0 and  |                 |                 |
+|                                |            | 1.818 ns         |                 |                 |
++--------------------------------+------------+------------------+-----------------+-----------------+
+| scan ports of chain 18,        | axi_clk    | a quarter        | 11.75 ns        | 10.658 ns       |
+| functional mode                |            | period, 4.0 and  |                 |                 |
+|                                |            | 3.636 ns         |                 |                 |
++--------------------------------+------------+------------------+-----------------+-----------------+
+| scan ports of chain 19,        | smp_clk    | a quarter        | 76.04 ns        | 76.04 ns        |
+| functional mode                |            | period, 25.43 ns |                 |                 |
++--------------------------------+------------+------------------+-----------------+-----------------+
+| every port, scan shift and     | 40 ns      | 16 ns            | 23.75 ns        | 23.75 ns        |
+| capture                        |            |                  |                 |                 |
++--------------------------------+------------+------------------+-----------------+-----------------+
+
+The least is left to ``res_ready``, 7.272 - 3.6 - 0.25 = 3.422 ns against
+4.15 ns at 125 MHz.
+
+The top's side of each engine path is its band register and about 0.5 mm
+of wire, which the period does not shorten. The grade therefore keeps the
+5.0 ns of input and output delay outside every engine port, with the
+minimum of 0.3 ns, and the engine keeps 7.272 - 5.0 - 0.25 = 2.022 ns inside
+for its pin buffer and pin register, against 2.75 ns at 125 MHz. The skew
+bound between the engines and the band follows from the minimum and stays
+0.30 ns.
+
+Bank read
+~~~~~~~~~
+
+The read of a sample bank into its output register does not fit the shorter
+period as it stands. With 6.93 ns from the clock to DOUT with OCV, 0.34 ns
+of setup and 0.25 ns of uncertainty (Sizes and margins), it leaves
+8.0 - 6.93 - 0.34 - 0.25 = +0.48 ns before skew and wire at 8.0 ns, and
+7.272 - 6.93 - 0.34 - 0.25 = -0.248 ns at 7.272 ns. Each bank's read clock
+(``B_CLK``) must therefore be advanced on its branch of the tree, ahead of
+its output registers' clock, by at least 0.248 ns plus the bank's own DOUT
+wire and skew.
+
+At 8.0 ns the read clocks were moved 0.31 to 0.38 ns up their branches
+(top clock record), and the worst read, bank 7's in release 1.3's frozen
+top, had +0.594 ns (release record, Release 1.3). The period takes 0.728 ns
+from every read, so the same tree would leave that bank at -0.134 ns, and
+its advance has to grow to about 0.44 to 0.51 ns plus the target slack.
+
+The grade plans the advance for each bank after the clock tree is built,
+from the timed read paths. A bank's advance is the target slack less the
+bank's read slack before the advance. It is bounded by the read-data hold
+at the output registers at the fast corner, and by the setup of the address
+and enable paths into the read port, whose registers are clocked with the
+output registers and so lose what the read clock gains. From the kit's
+Liberty files at their smallest index pair:
+
++----------------------------+--------------------------------------------------------------+
+| figure                     | value and table point                                        |
++============================+==============================================================+
+| clock to DOUT, fast,       | 2.353 ns, cell_fall of RM_IHPSG13_2P_512x32_c2_bm_bist at    |
+| earliest                   | fast_1p32V_m55C, 4 ps of clock slew and 0.8 fF (2.387 ns     |
+|                            | rising). 2.235 ns with the 5% early derate                   |
++----------------------------+--------------------------------------------------------------+
+| hold of an output          | -0.095 ns, D of sg13g2_sdfrbpq_1 at fast_1p32V_m40C, fall    |
+| register, fast             | arc at 18.6 ps on D and on CLK (-0.100 ns rising)            |
++----------------------------+--------------------------------------------------------------+
+| advance that the hold      | 2.235 + 0.095 - 0.05 = 2.28 ns at fast, with 0.05 ns of hold |
+| allows                     | uncertainty, before any delay is added                       |
++----------------------------+--------------------------------------------------------------+
+| setup at the read port,    | B_ADDR -0.593 ns, B_REN +0.126 ns, B_MEN +0.458 ns, the fall |
+| slow                       | arcs at 8 ps on the pin and on B_CLK (rising -0.737, -0.077  |
+|                            | and +0.322 ns), slow_1p08V_125C                              |
++----------------------------+--------------------------------------------------------------+
+
+The read port's enable drives both B_MEN and B_REN, so the enable's setup
+is B_MEN's. What the setup leaves for the launching register's clock to
+output, its wire and the read clock's advance is the period less the setup
+and the 0.25 ns of uncertainty:
+
++------------+------------------+------------------+------------------+
+| pin        | setup, slow      | left at 8.0 ns   | left at 7.272 ns |
++============+==================+==================+==================+
+| B_ADDR     | -0.593 ns        | 8.343 ns         | 7.615 ns         |
++------------+------------------+------------------+------------------+
+| B_REN      | +0.126 ns        | 7.624 ns         | 6.896 ns         |
++------------+------------------+------------------+------------------+
+| B_MEN      | +0.458 ns        | 7.292 ns         | 6.564 ns         |
++------------+------------------+------------------+------------------+
+
+Neither bound is close. Tree delays at fast are about 0.4 of those at slow
+(the read clocks' -0.232 ns at slow were -0.097 ns at fast in the top clock
+record), so the 2.28 ns that the hold allows at fast stands for more than
+5 ns at slow. With 1 ns of advance the enable still has 5.56 ns for a
+register that sits at the bank's pins. The advance also adds to the hold
+margin of the read address and enable at the macro (0.34 ns of address hold
+at fast), so those inputs need fewer delay cells. The read clock's new net
+must still meet the macro's clock slew limit, 0.595 ns at slow and 0.38 ns
+at fast.
+
+The write clocks (``A_CLK``) stay balanced with the write registers, so the
+writes lose nothing. The skew bounds stay 0.30 ns for ``core_clk`` and
+0.15 ns for the link. The single-port macros (set table, result list and
+the energy banks) read in 5.126 ns at slow at the same table point, 5.38 ns
+with OCV, which leaves 7.272 - 5.38 - 0.34 - 0.25 = 1.30 ns before skew
+and wire (2.03 ns at 8.0 ns), so they need no advance.
+
+Figures that move with the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counts of cycles are the same in both grades. Every figure that this
+document or the interface gives in time, or that follows from one, is given
+here at both:
+
++--------------------------------+----------------------+--------------------+--------------------+
+| figure (section)               | set by               | 125 MHz            | 137.5 MHz          |
++================================+======================+====================+====================+
+| pass (Throughput)              | 256 cycles           | 2.048 us           | 1.862 us           |
++--------------------------------+----------------------+--------------------+--------------------+
+| sustained pass at four stages  | 257.9 cycles         | 2.063 us, about    | 1.875 us, about    |
+| and 24 lanes (Throughput)      |                      | 484,700 passes a   | 533,300 passes a   |
+|                                |                      | second an engine   | second an engine   |
++--------------------------------+----------------------+--------------------+--------------------+
+| bank read to lane input        | four cycles, bound   | 32 ns, bound 40 ns | 29.09 ns, bound    |
+| (Sample buffer and bank        | of five              |                    | 36.36 ns           |
+| rotation)                      |                      |                    |                    |
++--------------------------------+----------------------+--------------------+--------------------+
+| rated chip interval in core    | 813.8 ns, 8 smp_clk  | 102 (101.7)        | 112 (111.9)        |
+| cycles (Sample buffer and bank | cycles               |                    |                    |
+| rotation)                      |                      |                    |                    |
++--------------------------------+----------------------+--------------------+--------------------+
+| fastest chip rate that the     | one chip every 28    | 224 ns a chip      | 203.6 ns a chip    |
+| start check allows while a     | core cycles          |                    |                    |
+| search runs (Sample buffer and |                      |                    |                    |
+| bank rotation)                 |                      |                    |                    |
++--------------------------------+----------------------+--------------------+--------------------+
+| drain of a slot at 24 lanes,   | about 100 cycles     | 0.80 us            | 0.73 us            |
+| longest (Engine)               |                      |                    |                    |
++--------------------------------+----------------------+--------------------+--------------------+
+| reset trees to their           | one core period      | 8.0 ns             | 7.272 ns           |
+| synchronizers, sample FIFO's   |                      |                    |                    |
+| pointer, word and reset        |                      |                    |                    |
+| crossings (functional mode and |                      |                    |                    |
+| Scan capture)                  |                      |                    |                    |
++--------------------------------+----------------------+--------------------+--------------------+
+| ``core_rst_n`` and             | 4 smp_clk cycles     | 407 ns             | 407 ns             |
+| ``smp_rst_n``, minimum length  |                      |                    |                    |
+| (interface, Resets)            |                      |                    |                    |
++--------------------------------+----------------------+--------------------+--------------------+
+| ``axi_rst_n``, minimum length  | 4 axi_clk cycles     | 64 ns              | 58.2 ns            |
+| (interface, Resets)            |                      |                    |                    |
++--------------------------------+----------------------+--------------------+--------------------+
+| result stream, a record and a  | one word a cycle for | 8.0 ns a word,     | 7.272 ns a word,   |
+| longer run (interface)         | up to five words,    | then 16.0 ns       | then 14.544 ns     |
+|                                | then one every two   |                    |                    |
+|                                | cycles               |                    |                    |
++--------------------------------+----------------------+--------------------+--------------------+
+| engine ports inside (Sizes and | period less 5.25 ns  | 2.75 ns            | 2.022 ns           |
+| margins)                       |                      |                    |                    |
++--------------------------------+----------------------+--------------------+--------------------+
+| bank read before skew (Sizes   | period less 7.52 ns  | +0.48 ns           | -0.248 ns          |
+| and margins)                   |                      |                    |                    |
++--------------------------------+----------------------+--------------------+--------------------+
+
+At 112 core cycles a chip the writer still adds at most one chip while a
+chunk is dealt and aligned, so the start bounds of DR-10 hold as before.
+
+Each reset's minimum length covers the slowest clock that the reset has to
+cross (interface, Resets). For the core and sample resets that is smp_clk,
+which the core reset reaches through the sample FIFO's write-side
+synchronizer and which is the sample reset's own, so their four smp_clk
+cycles are the same in both grades. The AXI reset's minimum is four axi_clk
+cycles and shrinks with the period. No minimum length is a count of core
+cycles.
+
+Power at 137.5 MHz
+~~~~~~~~~~~~~~~~~~
+
+Nearly all of the block's power is dynamic (leakage was 0.02% of the total
+in the power record), and the frequency alone raises it by 137.5 / 125, that
+is 10%. On release 1.4's 170.00 mW at the top that alone would come to about
+187.0 mW, and on the kit-updated engine's 28.85 mW to about 31.7 mW. The
+release records the measured figures of both levels beside these, divided
+by cause (the frequency and what the new layout changes). There is no power
+goal at this grade.
+
+Scan at 137.5 MHz
+~~~~~~~~~~~~~~~~~
+
+Scan is as at 125 MHz, with release 1.3's scheme (Scan, Scan capture). The
+20 chains run as the Scan section's table gives them, and the placement
+stage stitches the grade's own netlists with the 18 core_clk chains within
+3% of their balance. The hold of the 16 hops between the engine and top
+chains is checked in shift at the fast corner, capture is timed at both
+levels, and the final netlists are shifted in the simulator. The scan
+clocks stay at 25 MHz in shift and capture, so a pattern load still takes
+40 ns for each flip-flop of the longest chain.
 
 Budgets
 -------
