@@ -1,0 +1,2 @@
+# srch_engine scan capture, as in the 125 MHz grade
+source constraints/engine/capture.sdc
