@@ -112,7 +112,7 @@ CHECK_TOP_LEFS := $(PLATFORM_TECH_LEF) $(PLATFORM_STDCELL_LEF) $(SRAM_DIR)/lef/$
 check-engine-floorplan:
 	$(call check_needs,$(CHECK_ENGINE_DIR)/6_final.def,engine floorplan)
 	$(PYTHON) flow/checks/floorplan.py --level engine --def $(CHECK_ENGINE_DIR)/6_final.def \
-	  --config flow/engine/config.tcl --lef $(ENGINE_CHECK_LEFS) --liberty $(STDCELL_LIB_SLOW)
+	  --config $(ENGINE_CONFIG) --lef $(ENGINE_CHECK_LEFS) --liberty $(STDCELL_LIB_SLOW)
 
 # TOP_FLOORPLAN_STAGE=3_place gives the same figures on the placed top
 TOP_FLOORPLAN_STAGE ?= 6_final
@@ -120,7 +120,7 @@ TOP_FLOORPLAN_STAGE ?= 6_final
 check-top-floorplan: $(CHECKS_DIR)/top/$(TOP_FLOORPLAN_STAGE).v $(CHECKS_DIR)/engine/6_final.v
 	$(call check_needs,$(CHECK_TOP_DIR)/$(TOP_FLOORPLAN_STAGE).def $(CHECK_ENGINE_DIR)/views/srch_engine.lef,top floorplan)
 	$(PYTHON) flow/checks/floorplan.py --level top --def $(CHECK_TOP_DIR)/$(TOP_FLOORPLAN_STAGE).def \
-	  --config $(TOP_CONFIG) --engine-config flow/engine/config.tcl --lef $(CHECK_TOP_LEFS) \
+	  --config $(TOP_CONFIG) --engine-config $(ENGINE_CONFIG) --lef $(CHECK_TOP_LEFS) \
 	  --liberty $(STDCELL_LIB_SLOW) --netlist $^ --netlist-liberty $(CHECK_TOP_LIBS_slow)
 
 # Skew and insertion delay at each corner and mode, on the final stage's
@@ -133,7 +133,7 @@ check-engine-clocks:
 	  libs="$(CHECK_LIBS_slow)"; [ $$corner = fast ] && libs="$(CHECK_LIBS_fast)"; \
 	  log=$(CHECKS_DIR)/engine/clocks_$${corner}_$$mode.log; \
 	  CONFIG=$(ENGINE_CONFIG) CORNER=$$corner MODE=$$mode LIB_FILES="$$libs" \
-	    ODB_FILE=$(CHECK_ENGINE_DIR)/6_final.odb SDC_FILE=constraints/engine/$$mode.sdc \
+	    ODB_FILE=$(CHECK_ENGINE_DIR)/6_final.odb SDC_FILE=$(ENGINE_SDC_DIR)/$$mode.sdc \
 	    SPEF_FILE=$(CHECK_ENGINE_DIR)/6_final_$$corner.spef $(PNR) flow/checks/clock_tree.tcl > $$log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|INFO|corner|      insertion)' $$log || failed=1; \
 	  grep -qx "clock tree $$corner $$mode: PASS" $$log || { echo "FAIL  engine clocks $$corner $$mode, see $$log"; failed=1; }; \
@@ -150,7 +150,7 @@ check-top-clocks:
 	  log=$(CHECKS_DIR)/top/clocks_$${corner}_$$mode.log; \
 	  CONFIG=$(TOP_CONFIG) CORNER=$$corner MODE=$$mode LIB_FILES="$$libs" ENGINE_VIEW=$$view \
 	    CLOCK_GROUPS="engines link banks" ODB_FILE=$(CHECK_TOP_DIR)/6_final.odb \
-	    SDC_FILE=constraints/top/$$mode.sdc SPEF_FILE=$(CHECK_TOP_DIR)/6_final_$$corner.spef \
+	    SDC_FILE=$(TOP_SDC_DIR)/$$mode.sdc SPEF_FILE=$(CHECK_TOP_DIR)/6_final_$$corner.spef \
 	    $(PNR) flow/checks/clock_tree.tcl > $$log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|INFO|corner|      insertion)' $$log || failed=1; \
 	  grep -qx "clock tree $$corner $$mode: PASS" $$log || { echo "FAIL  top clocks $$corner $$mode, see $$log"; failed=1; }; \
@@ -179,8 +179,8 @@ check-engine-clock-slew:
 	@failed=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 	  libs="$(CHECK_LIBS_slow)"; [ $$corner = fast ] && libs="$(CHECK_LIBS_fast)"; \
 	  echo "$$corner $$mode:"; \
-	  SDC_SCAN="$(wildcard constraints/engine/*.sdc)" CORNER=$$corner LIB_FILES="$$libs" \
-	    ODB_FILE=$(CHECK_ENGINE_DIR)/6_final.odb SDC_FILE=constraints/engine/$$mode.sdc SPEF_FILE=$(subst CORNER,$$corner,$(ENGINE_SPEF)) \
+	  SDC_SCAN="$(sort $(wildcard $(ENGINE_SDC_DIR)/*.sdc constraints/engine/*.sdc))" CORNER=$$corner LIB_FILES="$$libs" \
+	    ODB_FILE=$(CHECK_ENGINE_DIR)/6_final.odb SDC_FILE=$(ENGINE_SDC_DIR)/$$mode.sdc SPEF_FILE=$(subst CORNER,$$corner,$(ENGINE_SPEF)) \
 	    $(PNR) flow/checks/clock_slew.tcl > $(CHECKS_DIR)/engine/clock_slew_$${corner}_$$mode.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|N/A|limit|      )' $(CHECKS_DIR)/engine/clock_slew_$${corner}_$$mode.log || failed=1; \
 	done; done; exit $$failed
@@ -192,8 +192,8 @@ check-top-clock-slew:
 	  libs="$(CHECK_TOP_LIBS_slow) $(CHECK_ENGINE_DIR)/views/srch_engine_slow.lib"; \
 	  [ $$corner = fast ] && libs="$(CHECK_TOP_LIBS_fast) $(CHECK_ENGINE_DIR)/views/srch_engine_fast.lib"; \
 	  echo "$$corner $$mode:"; \
-	  SDC_SCAN="$(wildcard constraints/top/*.sdc)" CORNER=$$corner LIB_FILES="$$libs" \
-	    ODB_FILE=$(CHECK_TOP_DIR)/6_final.odb SDC_FILE=constraints/top/$$mode.sdc SPEF_FILE=$(subst CORNER,$$corner,$(TOP_SPEF)) \
+	  SDC_SCAN="$(sort $(wildcard $(TOP_SDC_DIR)/*.sdc constraints/top/*.sdc))" CORNER=$$corner LIB_FILES="$$libs" \
+	    ODB_FILE=$(CHECK_TOP_DIR)/6_final.odb SDC_FILE=$(TOP_SDC_DIR)/$$mode.sdc SPEF_FILE=$(subst CORNER,$$corner,$(TOP_SPEF)) \
 	    $(PNR) flow/checks/clock_slew.tcl > $(CHECKS_DIR)/top/clock_slew_$${corner}_$$mode.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|N/A|limit|      )' $(CHECKS_DIR)/top/clock_slew_$${corner}_$$mode.log || failed=1; \
 	done; done; exit $$failed
@@ -215,7 +215,7 @@ check-top-flat: $(CHECKS_DIR)/engine/6_final.v
 	  libs="$(CHECK_TOP_LIBS_slow)"; [ $$corner = fast ] && libs="$(CHECK_TOP_LIBS_fast)"; \
 	  log=$(CHECKS_DIR)/top/flat/$${corner}_$$mode.log; \
 	  CORNER=$$corner MODE=$$mode TOP_ROUTED=$$routed LIB_FILES="$$libs" ENGINE_NETLIST=$< \
-	    TOP_NETLIST=$$netlist SDC_FILE=constraints/top/$$mode.sdc TOP_SPEF=$$(echo $$spef | sed s/CORNER/$$corner/) \
+	    TOP_NETLIST=$$netlist SDC_FILE=$(TOP_SDC_DIR)/$$mode.sdc TOP_SPEF=$$(echo $$spef | sed s/CORNER/$$corner/) \
 	    ENGINE_SPEF=$(subst CORNER,$$corner,$(ENGINE_SPEF)) \
 	    $(PNR) flow/checks/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	  grep -E '^(top:|corner|PASS|FAIL|worst|  +-?[0-9]|flat timing)' $$log || failed=1; \

@@ -10,7 +10,7 @@ route-checks: route-checks-engine route-checks-top
 route-checks-engine: $(ENGINE_DIR)/5_route.odb
 	$(call logged,$(ENGINE_DIR)/logs/route_checks.log,LEVEL=engine \
 	  CHECK_DB=$(ENGINE_DIR)/5_route.odb SPEF_FILE=$(ENGINE_DIR)/5_route.spef \
-	  MODE_SDCS="func constraints/engine/func.sdc shift constraints/engine/shift.sdc capture constraints/engine/capture.sdc" \
+	  MODE_SDCS="func $(ENGINE_SDC_DIR)/func.sdc shift $(ENGINE_SDC_DIR)/shift.sdc capture $(ENGINE_SDC_DIR)/capture.sdc" \
 	  SLOW_LIB_FILES="$(ENGINE_LIBS)" FAST_LIB_FILES="$(ENGINE_LIBS_FAST)" \
 	  ROUTE_LOG=$(ENGINE_DIR)/logs/5_route.log DRC_REPORT=$(ENGINE_DIR)/reports/5_route_markers.rpt \
 	  PENDING_FILE=$(ROUTE_CHECKS_PENDING) CHECK_REPORT=$(ENGINE_DIR)/reports/route_checks.rpt \
@@ -25,7 +25,7 @@ TOP_ROUTE_LIBS_FAST := $(TOP_LIBS_FAST)
 route-checks-top: $(TOP_DIR)/5_2_trim.odb
 	$(call logged,$(TOP_DIR)/logs/route_checks.log,LEVEL=top \
 	  CHECK_DB=$(TOP_DIR)/5_2_trim.odb SPEF_FILE=$(TOP_DIR)/5_2_trim_route.spef \
-	  MODE_SDCS="func constraints/top/func.sdc shift constraints/top/shift.sdc capture constraints/top/capture.sdc" \
+	  MODE_SDCS="func $(TOP_SDC_DIR)/func.sdc shift $(TOP_SDC_DIR)/shift.sdc capture $(TOP_SDC_DIR)/capture.sdc" \
 	  SLOW_LIB_FILES="$(TOP_ROUTE_LIBS_SLOW)" FAST_LIB_FILES="$(TOP_ROUTE_LIBS_FAST)" \
 	  ROUTE_LOG=$(TOP_DIR)/logs/5_2_trim.log DRC_REPORT=$(TOP_DIR)/reports/5_2_trim_markers.rpt \
 	  PENDING_FILE=$(ROUTE_CHECKS_PENDING) CHECK_REPORT=$(TOP_DIR)/reports/route_checks.rpt \

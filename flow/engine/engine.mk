@@ -12,10 +12,14 @@ ENGINE_SYNTH_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_DIR)/lef/$(ENGINE_MACRO).
 ENGINE_LEFS := $(PLATFORM_TECH_LEF) $(PLATFORM_STDCELL_LEF) $(SRAM_DIR)/lef/$(ENGINE_MACRO).lef
 ENGINE_MODELS := $(STDCELL_VERILOG) $(SRAM_DIR)/verilog/$(ENGINE_MACRO).v
 
-ENGINE_SDC := constraints/engine/func.sdc
-ENGINE_SDC_ALL := $(ENGINE_SDC) constraints/engine/shift.sdc constraints/engine/views.sdc \
-  constraints/engine/engine.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl
-ENGINE_CONFIG := flow/engine/config.tcl
+# A speed grade names its own constraints folder, and the 125 MHz files
+# that its own ones read
+ENGINE_SDC_DIR ?= constraints/engine
+ENGINE_SDC_EXTRA ?=
+ENGINE_SDC := $(ENGINE_SDC_DIR)/func.sdc
+ENGINE_SDC_ALL := $(ENGINE_SDC) $(ENGINE_SDC_DIR)/shift.sdc $(ENGINE_SDC_DIR)/views.sdc \
+  constraints/engine/engine.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl $(ENGINE_SDC_EXTRA)
+ENGINE_CONFIG ?= flow/engine/config.tcl
 ENGINE_COMMON := flow/common/setup.tcl
 
 # What every tool run of this level reads from its environment
@@ -119,7 +123,7 @@ $(ENGINE_DIR)/stamps/4_1_shift_hold.hash: $(ENGINE_DIR)/4_cts.odb FORCE
 
 $(ENGINE_DIR)/4_1_shift_hold.odb: $(ENGINE_DIR)/stamps/4_1_shift_hold.hash
 	$(call logged,$(ENGINE_DIR)/logs/4_1_shift_hold.log,$(ENGINE_ENV) FAST_LIB_FILES="$(ENGINE_LIBS_FAST)" \
-	  SHIFT_SDC_FILE=constraints/engine/shift.sdc $(PNR) flow/common/shift_hold.tcl)
+	  SHIFT_SDC_FILE=$(ENGINE_SDC_DIR)/shift.sdc $(PNR) flow/common/shift_hold.tcl)
 
 # Global and detailed routing
 $(ENGINE_DIR)/stamps/5_route.hash: $(ENGINE_DIR)/4_1_shift_hold.odb FORCE

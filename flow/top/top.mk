@@ -41,9 +41,11 @@ $(TOP_LAYOUT_ENGINE_LEF): $(TOP_ENGINE_LEF)
 # Layout reads the platform's technology LEF, as sign-off does
 TOP_LEFS := $(PLATFORM_TECH_LEF) $(PLATFORM_STDCELL_LEF) $(TOP_SRAM_LEFS) $(TOP_LAYOUT_ENGINE_LEF)
 
-TOP_SDC := constraints/top/func.sdc
-TOP_SDC_ALL := $(TOP_SDC) constraints/top/shift.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl
-TOP_CONFIG := flow/top/config.tcl
+TOP_SDC_DIR ?= constraints/top
+TOP_SDC := $(TOP_SDC_DIR)/func.sdc
+TOP_SDC_ALL := $(TOP_SDC) $(TOP_SDC_DIR)/shift.sdc $(SIGNOFF_SDC_DIR)/sdc.tcl
+TOP_CONFIG ?= flow/top/config.tcl
+TOP_CTS_SCRIPT ?= flow/top/cts.tcl
 TOP_COMMON := flow/common/setup.tcl flow/top/repair.tcl
 
 TOP_ENV = LEVEL=top DESIGN=$(TOP_TOP) BUILD_DIR=$(TOP_DIR) \
@@ -132,9 +134,9 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/stamps/3_place_png.hash
 ENGINE_CHECK_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 check-floorplan:
 	$(PYTHON) flow/checks/floorplan.py --level engine --def $(BUILD)/engine/3_place.def \
-	  --config flow/engine/config.tcl --lef $(ENGINE_CHECK_LEFS) --liberty $(STDCELL_LIB_SLOW)
+	  --config $(ENGINE_CONFIG) --lef $(ENGINE_CHECK_LEFS) --liberty $(STDCELL_LIB_SLOW)
 	$(PYTHON) flow/checks/floorplan.py --level top --def $(TOP_DIR)/3_place.def \
-	  --config $(TOP_CONFIG) --engine-config flow/engine/config.tcl --lef $(TOP_LEFS) \
+	  --config $(TOP_CONFIG) --engine-config $(ENGINE_CONFIG) --lef $(TOP_LEFS) \
 	  --liberty $(STDCELL_LIB_SLOW)
 
 # Clock trees and their repairs
@@ -145,12 +147,12 @@ top-final: $(TOP_DIR)/6_final.def
 top-gds: $(TOP_DIR)/6_final.gds
 
 $(TOP_DIR)/stamps/4_cts.hash: $(TOP_DIR)/3_place.odb $(TOP_ENGINE_LIB_FAST) FORCE
-	$(call stamp,$(TOP_DIR)/3_place.odb $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) flow/top/cts.tcl flow/top/clock_link.tcl \
+	$(call stamp,$(TOP_DIR)/3_place.odb $(TOP_DIR)/1_synth.sdc $(TOP_SDC_ALL) $(TOP_CTS_SCRIPT) flow/top/clock_link.tcl \
 	  $(TOP_CONFIG) $(TOP_COMMON) $(TOP_LIBS) $(TOP_LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl,$(TOP_SETTINGS))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/4_cts.hash
 	$(call logged,$(TOP_DIR)/logs/4_cts.log,$(TOP_ENV) FAST_LIB_FILES="$(TOP_LIBS_FAST)" \
-	  $(PNR) flow/top/cts.tcl)
+	  $(PNR) $(TOP_CTS_SCRIPT))
 
 # Hold repair in scan shift, whose scan paths the functional constraints hold still
 $(TOP_DIR)/stamps/4_1_shift_hold.hash: $(TOP_DIR)/4_cts.odb FORCE
@@ -159,7 +161,7 @@ $(TOP_DIR)/stamps/4_1_shift_hold.hash: $(TOP_DIR)/4_cts.odb FORCE
 
 $(TOP_DIR)/4_1_shift_hold.odb: $(TOP_DIR)/stamps/4_1_shift_hold.hash
 	$(call logged,$(TOP_DIR)/logs/4_1_shift_hold.log,$(TOP_ENV) FAST_LIB_FILES="$(TOP_LIBS_FAST)" \
-	  SHIFT_SDC_FILE=constraints/top/shift.sdc $(PNR) flow/common/shift_hold.tcl)
+	  SHIFT_SDC_FILE=$(TOP_SDC_DIR)/shift.sdc $(PNR) flow/common/shift_hold.tcl)
 
 # Antenna diodes at the engines, global and detailed routing
 $(TOP_DIR)/stamps/5_route.hash: $(TOP_DIR)/4_1_shift_hold.odb FORCE
