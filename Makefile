@@ -53,6 +53,7 @@ include flow/engine/engine.mk
 -include flow/eco/eco.mk
 -include flow/eco/survivor_count.mk
 -include flow/checks/eco_checks.mk
+-include flow/grade/grade.mk
 -include flow/handoff.mk
 
 .PHONY: all lint cases clean ci

@@ -1,0 +1,91 @@
+# 137.5 MHz speed grade: release 1.4's function laid out again at both
+# levels, in the kit as updated, from synthesis on
+
+GRADE := 137p5mhz
+GRADE_BUILD := $(BUILD)/grade_$(GRADE)
+GRADE_ENGINE_DIR := $(GRADE_BUILD)/engine
+GRADE_TOP_DIR := $(GRADE_BUILD)/top
+GRADE_BANNED_CELLS := sg13g2_mux4_1 sg13g2_a221oi_1 sg13g2_xnor2_1 sg13g2_dlygate4sd3_1
+
+# The kit as updated, as a platform folder of its own: the kit update's
+# technology LEF, RC rules and wire estimates, the kit's cell LEF and layer
+# map, and Liberty copies in which the banned cells are dont_use, so that
+# synthesis and every layout stage that adds cells leave them out
+GRADE_KIT := $(KIT_ECO_DIR)/platform
+GRADE_LIB_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+GRADE_LIBS := $(foreach corner,$(GRADE_LIB_CORNERS),$(GRADE_KIT)/lib/sg13g2_stdcell_$(corner).lib)
+GRADE_KIT_FILES := $(GRADE_KIT)/lef/sg13g2_tech.lef $(GRADE_KIT)/lef/sg13g2_stdcell.lef $(GRADE_KIT)/setRC.tcl \
+  $(GRADE_KIT)/rcx_patterns.rules $(GRADE_KIT)/sg13g2.map $(GRADE_LIBS)
+
+.PHONY: grade-kit
+grade-kit: $(GRADE_KIT_FILES)
+
+$(GRADE_KIT)/stamps/kit.hash: $(KIT_ECO_VIEWS) FORCE
+	$(call stamp,$(KIT_ECO_VIEWS) $(PLATFORM_STDCELL_LEF) $(PLATFORM_DIR)/sg13g2.map flow/grade/dont_use_liberty.py \
+	  $(foreach corner,$(GRADE_LIB_CORNERS),$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib),BANNED=$(GRADE_BANNED_CELLS))
+
+$(GRADE_KIT_FILES) &: $(GRADE_KIT)/stamps/kit.hash
+	rm -rf $(GRADE_KIT)/lef $(GRADE_KIT)/lib $(GRADE_KIT)/*.tcl $(GRADE_KIT)/*.rules $(GRADE_KIT)/*.map
+	mkdir -p $(GRADE_KIT)/lef $(GRADE_KIT)/lib
+	cp $(KIT_ECO_DIR)/sg13g2_tech.lef $(GRADE_KIT)/lef/sg13g2_tech.lef
+	cp $(KIT_ECO_DIR)/setRC.tcl $(GRADE_KIT)/setRC.tcl
+	cp $(KIT_ECO_DIR)/IHP_rcx_patterns.rules $(GRADE_KIT)/rcx_patterns.rules
+	ln -s $(abspath $(PLATFORM_STDCELL_LEF)) $(GRADE_KIT)/lef/sg13g2_stdcell.lef
+	ln -s $(abspath $(PLATFORM_DIR)/sg13g2.map) $(GRADE_KIT)/sg13g2.map
+	for corner in $(GRADE_LIB_CORNERS); do \
+	  $(PYTHON) flow/grade/dont_use_liberty.py --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$$corner.lib \
+	    --cells $(GRADE_BANNED_CELLS) --out $(GRADE_KIT)/lib/sg13g2_stdcell_$$corner.lib; \
+	done
+
+# Both levels' own flows, run on the grade's folder with its kit,
+# constraints, settings and the survivor count ECO's patched RTL
+GRADE_VARS = BUILD=$(GRADE_BUILD) PLATFORM_DIR=$(GRADE_KIT) TECH_LEF=$(GRADE_KIT)/lef/sg13g2_tech.lef \
+  STDCELL_LIB_SLOW=$(GRADE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  STDCELL_LIB_TYP=$(GRADE_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  STDCELL_LIB_FAST=$(GRADE_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  ENGINE_SDC_DIR=constraints/engine_$(GRADE) \
+  ENGINE_SDC_EXTRA="constraints/engine/shift.sdc constraints/engine/views.sdc constraints/engine/capture.sdc" \
+  TOP_SDC_DIR=constraints/top_$(GRADE) TOP_RTL="$(SURVIVOR_RTL)" \
+  TOP_CONFIG=flow/top/config_$(GRADE).tcl TOP_CTS_SCRIPT=flow/top/cts_$(GRADE).tcl
+GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
+
+.PHONY: grade-engine-place grade-engine grade-top-place grade-top
+grade-engine-place: $(GRADE_KIT_FILES)
+	$(GRADE_MAKE) engine-place
+
+grade-engine: $(GRADE_KIT_FILES)
+	$(GRADE_MAKE) engine-views engine-gds
+
+grade-top-place: grade-engine $(SURVIVOR_RTL)
+	$(GRADE_MAKE) top-place
+
+grade-top: grade-engine $(SURVIVOR_RTL)
+	$(GRADE_MAKE) top-gds top-views
+
+# Design descriptions of both levels for sign-off: the clocks at the
+# grade's periods, the patched bench and the ECO's cases, the grade's
+# constraints
+GRADE_CORE_PERIOD := 7.272
+GRADE_AXI_PERIOD := 14.544
+GRADE_ENGINE_DESIGN := $(GRADE_BUILD)/srch_engine_$(GRADE).json
+GRADE_TOP_DESIGN := $(GRADE_BUILD)/srch_top_$(GRADE).json
+
+.PHONY: grade-source
+grade-source: $(GRADE_ENGINE_DESIGN) $(GRADE_TOP_DESIGN)
+
+$(GRADE_BUILD)/stamps/design.hash: $(SURVIVOR_SOURCE)/design.json FORCE
+	$(call stamp,signoff/designs/srch_engine.json design.json flow/grade/grade_design.py $(SURVIVOR_SOURCE)/design.json,\
+	  CORE=$(GRADE_CORE_PERIOD) AXI=$(GRADE_AXI_PERIOD))
+
+$(GRADE_ENGINE_DESIGN) $(GRADE_TOP_DESIGN) &: $(GRADE_BUILD)/stamps/design.hash
+	$(PYTHON) flow/grade/grade_design.py --design signoff/designs/srch_engine.json --source $(SURVIVOR_SOURCE) \
+	  --period clk=$(GRADE_CORE_PERIOD) --sdc constraints/engine_$(GRADE)/func.sdc --config flow/engine/config.tcl \
+	  --out $(GRADE_ENGINE_DESIGN)
+	$(PYTHON) flow/grade/grade_design.py --design design.json --source $(SURVIVOR_SOURCE) --move-files \
+	  --period core_clk=$(GRADE_CORE_PERIOD) --period axi_clk=$(GRADE_AXI_PERIOD) \
+	  --sdc constraints/top_$(GRADE)/func.sdc --config flow/top/config_$(GRADE).tcl --out $(GRADE_TOP_DESIGN)
+
+# Any target of the levels' flows and checks, on the grade (for example
+# make grade-flow-route-checks-top)
+grade-flow-%: $(GRADE_KIT_FILES) $(SURVIVOR_RTL) FORCE
+	$(GRADE_MAKE) $*
