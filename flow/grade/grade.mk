@@ -14,8 +14,9 @@ GRADE_BANNED_CELLS := sg13g2_mux4_1 sg13g2_a221oi_1 sg13g2_xnor2_1 sg13g2_dlygat
 GRADE_KIT := $(KIT_ECO_DIR)/platform
 GRADE_LIB_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 GRADE_LIBS := $(foreach corner,$(GRADE_LIB_CORNERS),$(GRADE_KIT)/lib/sg13g2_stdcell_$(corner).lib)
-GRADE_KIT_FILES := $(GRADE_KIT)/lef/sg13g2_tech.lef $(GRADE_KIT)/lef/sg13g2_stdcell.lef $(GRADE_KIT)/setRC.tcl \
-  $(GRADE_KIT)/rcx_patterns.rules $(GRADE_KIT)/sg13g2.map $(GRADE_LIBS)
+# The cell LEF and the map are links, which make dates by the kit's files,
+# so they are made with the others and not named as targets
+GRADE_KIT_FILES := $(GRADE_KIT)/lef/sg13g2_tech.lef $(GRADE_KIT)/setRC.tcl $(GRADE_KIT)/rcx_patterns.rules $(GRADE_LIBS)
 
 .PHONY: grade-kit
 grade-kit: $(GRADE_KIT_FILES)
@@ -84,6 +85,59 @@ $(GRADE_ENGINE_DESIGN) $(GRADE_TOP_DESIGN) &: $(GRADE_BUILD)/stamps/design.hash
 	$(PYTHON) flow/grade/grade_design.py --design design.json --source $(SURVIVOR_SOURCE) --move-files \
 	  --period core_clk=$(GRADE_CORE_PERIOD) --period axi_clk=$(GRADE_AXI_PERIOD) \
 	  --sdc constraints/top_$(GRADE)/func.sdc --config flow/top/config_$(GRADE).tcl --out $(GRADE_TOP_DESIGN)
+
+# Sign-off runs of the grade, which its own checks read
+GRADE_ENGINE_SIGNOFF_DIR := $(BUILD)/signoff_engine_$(GRADE)
+GRADE_TOP_SIGNOFF_DIR := $(BUILD)/signoff/srch_top_$(GRADE)
+
+# The patched bench at the grade's period in the four-state simulator
+GRADE_BENCH_DIR := $(GRADE_BUILD)/bench
+
+.PHONY: grade-bench
+grade-bench: $(SURVIVOR_SOURCE)/design.json
+	@mkdir -p $(GRADE_BENCH_DIR)
+	@failed=0; for run in $(SURVIVOR_BENCH_RUNS); do \
+	  name=$$(echo $$run | sed 's/^+test=//; s/,.*//'); \
+	  $(SIM) -f $(SURVIVOR_SOURCE)/bench.f --top srch_top_tb $$(echo $$run | tr ',' ' ') +period_ns=$(GRADE_CORE_PERIOD) \
+	    > $(GRADE_BENCH_DIR)/$$name.log 2>&1; \
+	  if [ "$$(tail -n 1 $(GRADE_BENCH_DIR)/$$name.log)" = "BENCH PASS" ]; then echo "pass  $$name"; \
+	  else echo "FAIL  $$name, see $(GRADE_BENCH_DIR)/$$name.log"; failed=1; fi; \
+	done; exit $$failed
+
+# Checks of the grade's layouts: the levels' own route checks, equivalence
+# with the RTL (the top with the patched RTL), the own sign-off scripts on
+# the grade's sign-off runs, the scan shift of the final netlists, no banned
+# cell, and the power of both runs by kind and unit
+GRADE_CHECK_VARS = CHECK_SET=-$(GRADE) ENGINE_SIGNOFF_DIR=$(GRADE_ENGINE_SIGNOFF_DIR) \
+  TOP_SIGNOFF_DIR=$(GRADE_TOP_SIGNOFF_DIR)
+
+.PHONY: grade-route-checks grade-equiv grade-checks grade-scan-shift grade-banned grade-power-breakdown
+grade-route-checks: $(GRADE_KIT_FILES) $(SURVIVOR_RTL)
+	$(GRADE_MAKE) route-checks-engine route-checks-top
+
+grade-equiv: $(GRADE_KIT_FILES) $(SURVIVOR_RTL)
+	$(GRADE_MAKE) equiv-engine equiv-top
+
+grade-checks: $(GRADE_KIT_FILES) $(SURVIVOR_RTL)
+	@failed=0; \
+	$(GRADE_MAKE) $(GRADE_CHECK_VARS) checks-engine || failed=1; \
+	$(GRADE_MAKE) $(GRADE_CHECK_VARS) checks-top || failed=1; \
+	exit $$failed
+
+grade-scan-shift: $(GRADE_KIT_FILES) $(SURVIVOR_RTL)
+	$(GRADE_MAKE) scan-shift-final
+
+grade-banned:
+	$(call check_needs,$(GRADE_ENGINE_DIR)/6_final.v $(GRADE_ENGINE_DIR)/6_final.def $(GRADE_TOP_DIR)/6_final.v \
+	  $(GRADE_TOP_DIR)/6_final.def,banned cells of the grade)
+	$(PYTHON) flow/checks/banned_cells.py --banned $(GRADE_BANNED_CELLS) -- $(GRADE_ENGINE_DIR)/1_synth.v \
+	  $(GRADE_ENGINE_DIR)/6_final.v $(GRADE_ENGINE_DIR)/6_final.def $(GRADE_TOP_DIR)/1_synth.v \
+	  $(GRADE_TOP_DIR)/6_final.v $(GRADE_TOP_DIR)/6_final.def
+
+grade-power-breakdown:
+	@$(CHECK_MAKE) power-breakdown POWER_DIR=$(GRADE_BUILD)/checks/power \
+	  POWER_RUNS="engine:$(GRADE_ENGINE_SIGNOFF_DIR):$(GRADE_ENGINE_DIR)/6_final.def \
+	  top:$(GRADE_TOP_SIGNOFF_DIR):$(GRADE_TOP_DIR)/6_final.def"
 
 # Any target of the levels' flows and checks, on the grade (for example
 # make grade-flow-route-checks-top)
