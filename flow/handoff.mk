@@ -1,6 +1,7 @@
-# Hand-off views of both levels, frozen and after the kit update's ECO, and
-# of the top after the survivor count ECO, in build/handoff/LEVEL/VARIANT
-# with a list of the files and their hashes
+# Hand-off views of both levels, frozen and after the kit update's ECO, of
+# the top after the survivor count ECO, and of both levels of the 137.5 MHz
+# grade, in build/handoff/LEVEL/VARIANT with a list of the files and their
+# hashes
 
 HANDOFF_DIR := $(BUILD)/handoff
 
@@ -10,6 +11,8 @@ HANDOFF_engine_eco := $(ENGINE_ECO_DIR) $(ENGINE_ECO_DIR)/views
 HANDOFF_top_frozen := $(TOP_DIR) $(TOP_DIR)/views
 HANDOFF_top_eco := $(TOP_ECO_DIR) $(TOP_ECO_DIR)/views
 HANDOFF_top_survivor_count := $(SURVIVOR_DIR) $(SURVIVOR_DIR)/views
+HANDOFF_engine_137p5mhz := $(GRADE_ENGINE_DIR) $(GRADE_ENGINE_DIR)/views
+HANDOFF_top_137p5mhz := $(GRADE_TOP_DIR) $(GRADE_TOP_DIR)/views
 HANDOFF_DESIGN_engine := $(ENGINE_TOP)
 HANDOFF_DESIGN_top := $(TOP_TOP)
 HANDOFF_LIBS_engine_frozen := $(ENGINE_LIBS)
@@ -17,22 +20,35 @@ HANDOFF_LIBS_engine_eco := $(ENGINE_LIBS)
 HANDOFF_LIBS_top_frozen := $(TOP_LIBS)
 HANDOFF_LIBS_top_eco := $(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS) $(ENGINE_ECO_DIR)/views/srch_engine_slow.lib
 HANDOFF_LIBS_top_survivor_count := $(HANDOFF_LIBS_top_eco)
+HANDOFF_LIBS_engine_137p5mhz := $(ENGINE_LIBS)
+HANDOFF_LIBS_top_137p5mhz := $(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS) $(GRADE_ENGINE_DIR)/views/srch_engine_slow.lib
 HANDOFF_LEFS_engine := $(PLATFORM_TECH_LEF) $(PLATFORM_STDCELL_LEF) $(SRAM_DIR)/lef/$(ENGINE_MACRO).lef
 HANDOFF_LEFS_top := $(TOP_LEFS)
 
-HANDOFF_SETS := engine/frozen engine/eco top/frozen top/eco top/survivor_count
+# The grade's constraints, settings and updated technology LEF
+HANDOFF_LEFS_engine_137p5mhz := $(GRADE_KIT)/lef/sg13g2_tech.lef $(PLATFORM_STDCELL_LEF) $(SRAM_DIR)/lef/$(ENGINE_MACRO).lef
+HANDOFF_LEFS_top_137p5mhz := $(GRADE_KIT)/lef/sg13g2_tech.lef $(PLATFORM_STDCELL_LEF) $(TOP_SRAM_LEFS) \
+  $(GRADE_ENGINE_DIR)/views/srch_engine.lef
+HANDOFF_SDC_DIR_engine_137p5mhz := constraints/engine_137p5mhz
+HANDOFF_SDC_DIR_top_137p5mhz := constraints/top_137p5mhz
+HANDOFF_CONFIG_top_137p5mhz := flow/top/config_137p5mhz.tcl
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-survivor-count
+HANDOFF_SETS := engine/frozen engine/eco top/frozen top/eco top/survivor_count engine/137p5mhz top/137p5mhz
+
+.PHONY: handoff handoff-frozen handoff-eco handoff-survivor-count handoff-137p5mhz
 handoff: $(addprefix $(HANDOFF_DIR)/,$(addsuffix /files.txt,$(HANDOFF_SETS)))
 handoff-frozen: $(HANDOFF_DIR)/engine/frozen/files.txt $(HANDOFF_DIR)/top/frozen/files.txt
 handoff-eco: $(HANDOFF_DIR)/engine/eco/files.txt $(HANDOFF_DIR)/top/eco/files.txt
 handoff-survivor-count: $(HANDOFF_DIR)/top/survivor_count/files.txt
+handoff-137p5mhz: $(HANDOFF_DIR)/engine/137p5mhz/files.txt $(HANDOFF_DIR)/top/137p5mhz/files.txt
 
 $(HANDOFF_DIR)/engine/frozen/files.txt: engine-views engine-gds
 $(HANDOFF_DIR)/top/frozen/files.txt: top-views top-gds
 $(HANDOFF_DIR)/engine/eco/files.txt: engine-eco
 $(HANDOFF_DIR)/top/eco/files.txt: top-eco top-eco-views
 $(HANDOFF_DIR)/top/survivor_count/files.txt: top-survivor-count top-survivor-count-views
+$(HANDOFF_DIR)/engine/137p5mhz/files.txt: grade-engine
+$(HANDOFF_DIR)/top/137p5mhz/files.txt: grade-top
 
 # Every view is copied under the design's name; the SDCs of both modes are
 # written from the final database with the tree built, so that they read
@@ -51,9 +67,12 @@ $(HANDOFF_DIR)/%/files.txt: FORCE
 	cp $$source/6_final.spef $$out/$${design}_typ.spef; \
 	cp $$source/6_final_fast.spef $$out/$${design}_fast.spef; \
 	for mode in func shift capture; do \
-	  LIB_FILES="$(HANDOFF_LIBS_$(subst /,_,$*))" LEF_FILES="$(HANDOFF_LEFS_$(word 1,$(subst /, ,$*)))" \
-	  CONFIG=flow/$$level/config.tcl BUILD_DIR=$$out/.work ODB_FILE=$$source/6_final.odb \
-	  MODE_SDC=constraints/$$level/$$mode.sdc OUT_SDC=$$out/$${design}_$$mode.sdc \
+	  LIB_FILES="$(HANDOFF_LIBS_$(subst /,_,$*))" \
+	  LEF_FILES="$(or $(HANDOFF_LEFS_$(subst /,_,$*)),$(HANDOFF_LEFS_$(word 1,$(subst /, ,$*))))" \
+	  CONFIG=$(or $(HANDOFF_CONFIG_$(subst /,_,$*)),flow/$(word 1,$(subst /, ,$*))/config.tcl) \
+	  BUILD_DIR=$$out/.work ODB_FILE=$$source/6_final.odb \
+	  MODE_SDC=$(or $(HANDOFF_SDC_DIR_$(subst /,_,$*)),constraints/$(word 1,$(subst /, ,$*)))/$$mode.sdc \
+	  OUT_SDC=$$out/$${design}_$$mode.sdc \
 	  $(PNR) flow/common/mode_sdc.tcl > $$out/.sdc_$$mode.log 2>&1 || { tail -n 20 $$out/.sdc_$$mode.log; exit 1; }; \
 	done; \
 	rm -rf $$out/.work; \
