@@ -82,9 +82,9 @@ bench:
 	done; exit $$failed
 
 # Sign-off: every level rebuilt to GDS, then the kit update's ECO on each
-# level's frozen final database and the survivor count ECO on the
-# kit-updated top, the command run on each of the five in
-# turn (each engine first, into a folder of its own, since a top's run reads
+# level's frozen final database, the survivor count ECO on the kit-updated
+# top and both levels of the 137.5 MHz grade, the command run on each of
+# the seven in turn (each engine first, into a folder of its own, since a top's run reads
 # its report and rewrites build/signoff/srch_engine), then the project's own
 # scripts on the frozen and the ECO levels. Each step runs even when one
 # before it fails, and the target fails if any did; a level counts only with
@@ -95,9 +95,11 @@ signoff:
 	$(MAKE) engine-views engine-gds top-gds top-views || failed=1; \
 	$(MAKE) kit-update engine-eco top-eco top-eco-views || failed=1; \
 	$(MAKE) top-survivor-count top-survivor-count-views || failed=1; \
+	$(MAKE) grade-source grade-engine grade-top || failed=1; \
 	for run in "srch_engine $(BUILD)/signoff_engine" "srch_top $(BUILD)/signoff/srch_top" \
 	  "srch_engine_eco $(BUILD)/signoff_engine_eco" "srch_top_eco $(BUILD)/signoff/srch_top_eco" \
-	  "srch_top_survivor_count $(BUILD)/signoff/srch_top_survivor_count"; do \
+	  "srch_top_survivor_count $(BUILD)/signoff/srch_top_survivor_count" \
+	  "srch_engine_137p5mhz $(GRADE_ENGINE_SIGNOFF_DIR)" "srch_top_137p5mhz $(GRADE_TOP_SIGNOFF_DIR)"; do \
 	  set -- $$run; \
 	  $(SIGNOFF) run signoff/$$1.toml --out $$2 | tee $(BUILD)/signoff_$$1.log || true; \
 	  tail -n 1 $(BUILD)/signoff_$$1.log | grep -q '^SIGNOFF PASS' || failed=1; \
@@ -106,7 +108,8 @@ signoff:
 	  scan-shift scan-shift-final scan-shift-eco checks-engine checks-top checks-engine-eco checks-top-eco power-breakdown \
 	  check-engine-eco check-top-eco eco-checks-selftest kit-update-selftest \
 	  survivor-bench survivor-mutants route-checks-top-survivor-count equiv-top-survivor-count \
-	  check-top-survivor-count checks-top-survivor-count scan-shift-survivor-count; do \
+	  check-top-survivor-count checks-top-survivor-count scan-shift-survivor-count \
+	  grade-bench grade-route-checks grade-equiv grade-banned grade-checks grade-scan-shift grade-power-breakdown; do \
 	  $(MAKE) $$target || failed=1; \
 	done; \
 	if [ $$failed = 1 ]; then echo "make signoff: FAIL, see the messages above"; exit 1; fi; \
@@ -121,7 +124,10 @@ signoff:
 # final layouts, frozen and ECO; last, the survivor count ECO's bench on the
 # patched sources, its stage on the kit-updated top, its route, banned-cell
 # and frozen-placement checks, its equivalence with the patched RTL and its
-# scan shift
+# scan shift; then the 137.5 MHz grade: the patched bench at 7.272 ns, both
+# levels laid out through routing without the banned cells, the placed
+# floorplan, the early sign-off of both placed layouts, the route checks,
+# no banned cell, and the equivalence of both final netlists
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
@@ -147,3 +153,11 @@ ci:
 	$(MAKE) route-checks-top-survivor-count check-top-survivor-count
 	$(MAKE) equiv-top-survivor-count
 	$(MAKE) scan-shift-survivor-count
+	$(MAKE) grade-source
+	$(SIGNOFF) run signoff/srch_top_137p5mhz.toml --only lock,design,bench --out $(CI_DIR)/grade-function
+	$(MAKE) grade-engine grade-flow-top-final
+	$(MAKE) grade-flow-check-floorplan
+	$(SIGNOFF) run signoff/srch_engine_137p5mhz.toml --early $(GRADE_ENGINE_DIR)/3_place.def --out $(CI_DIR)/grade-engine-early
+	$(SIGNOFF) run signoff/srch_top_137p5mhz.toml --early $(GRADE_TOP_DIR)/3_place.def --out $(CI_DIR)/grade-top-early
+	$(MAKE) grade-route-checks grade-banned
+	$(MAKE) grade-equiv
