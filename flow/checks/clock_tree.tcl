@@ -23,8 +23,12 @@ proc fail {message} {
 #
 # SKEW_TARGET replaces every target of the run. It serves to see the check
 # fail on purpose, and a run with it never counts as a pass.
+# A level that builds its tree inside the bound names the bound itself as
+# clock_skew_target.
 set targets {}
-if {[info exists cts_max_skew]} {
+if {[info exists clock_skew_target]} {
+  dict set targets tree $clock_skew_target
+} elseif {[info exists cts_max_skew]} {
   dict set targets tree $cts_max_skew
 }
 foreach {group name} {engines cts_engine_skew link cts_link_skew banks cts_bank_lateness} {
