@@ -47,7 +47,8 @@ GRADE_VARS = BUILD=$(GRADE_BUILD) PLATFORM_DIR=$(GRADE_KIT) TECH_LEF=$(GRADE_KIT
   ENGINE_SDC_DIR=constraints/engine_$(GRADE) \
   ENGINE_SDC_EXTRA="constraints/engine/shift.sdc constraints/engine/views.sdc constraints/engine/capture.sdc" \
   TOP_SDC_DIR=constraints/top_$(GRADE) TOP_RTL="$(SURVIVOR_RTL)" \
-  TOP_CONFIG=flow/top/config_$(GRADE).tcl TOP_CTS_SCRIPT=flow/top/cts_$(GRADE).tcl
+  ENGINE_CONFIG=flow/engine/config_$(GRADE).tcl TOP_CONFIG=flow/top/config_$(GRADE).tcl \
+  TOP_CTS_SCRIPT=flow/top/cts_$(GRADE).tcl
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
 
 .PHONY: grade-engine-place grade-engine grade-top-place grade-top
@@ -80,7 +81,7 @@ $(GRADE_BUILD)/stamps/design.hash: $(SURVIVOR_SOURCE)/design.json FORCE
 
 $(GRADE_ENGINE_DESIGN) $(GRADE_TOP_DESIGN) &: $(GRADE_BUILD)/stamps/design.hash
 	$(PYTHON) flow/grade/grade_design.py --design signoff/designs/srch_engine.json --source $(SURVIVOR_SOURCE) \
-	  --period clk=$(GRADE_CORE_PERIOD) --sdc constraints/engine_$(GRADE)/func.sdc --config flow/engine/config.tcl \
+	  --period clk=$(GRADE_CORE_PERIOD) --sdc constraints/engine_$(GRADE)/func.sdc --config flow/engine/config_$(GRADE).tcl \
 	  --out $(GRADE_ENGINE_DESIGN)
 	$(PYTHON) flow/grade/grade_design.py --design design.json --source $(SURVIVOR_SOURCE) --move-files \
 	  --period core_clk=$(GRADE_CORE_PERIOD) --period axi_clk=$(GRADE_AXI_PERIOD) \
