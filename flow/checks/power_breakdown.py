@@ -147,7 +147,7 @@ def main():
         fail(f"the sign-off report can't be read ({error})")
     figures = report.get("figures", {})
     for key in ["power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
-                "macro_power_mw", "leakage_power_mw", "workload_ns"]:
+                "macro_power_mw", "leakage_power_mw", "workload_ns", "period_ns"]:
         if key not in figures:
             fail(f"the sign-off report has no {key}")
     for path in [f"{args.run}/power/instances.tsv", f"{args.run}/activity/activity.tcl", args.def_file]:
@@ -210,7 +210,7 @@ def main():
     listed = sum(total for _, _, _, total in rows.values()) * 1e3
     blocks = sign_off_total - listed
     print(f"power breakdown, {args.level}, sign-off run {args.run}")
-    print(f"workload window {figures['workload_ns']:.0f} ns, {figures['workload_ns'] / 8.0:.0f} core cycles")
+    print(f"workload window {figures['workload_ns']:.0f} ns, {figures['workload_ns'] / figures['period_ns']:.0f} core cycles")
     print(f"sign-off power_mw {sign_off_total:.3f}, instances listed {listed:.3f}, "
           f"hardened blocks {blocks:.3f}")
     print()
