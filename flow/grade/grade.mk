@@ -108,7 +108,7 @@ grade-bench: $(SURVIVOR_SOURCE)/design.json
 # Checks of the grade's layouts: the levels' own route checks, equivalence
 # with the RTL (the top with the patched RTL), the own sign-off scripts on
 # the grade's sign-off runs, the scan shift of the final netlists, no banned
-# cell, and the power of both runs by kind and unit
+# cell and the macros' places, and the power of both runs by kind and unit
 GRADE_CHECK_VARS = CHECK_SET=-$(GRADE) ENGINE_SIGNOFF_DIR=$(GRADE_ENGINE_SIGNOFF_DIR) \
   TOP_SIGNOFF_DIR=$(GRADE_TOP_SIGNOFF_DIR)
 
@@ -128,12 +128,20 @@ grade-checks: $(GRADE_KIT_FILES) $(SURVIVOR_RTL)
 grade-scan-shift: $(GRADE_KIT_FILES) $(SURVIVOR_RTL)
 	$(GRADE_MAKE) scan-shift-final
 
+# No banned cell in either level, and the macros, pins and outline where
+# the kit-updated 125 MHz levels have them
 grade-banned:
 	$(call check_needs,$(GRADE_ENGINE_DIR)/6_final.v $(GRADE_ENGINE_DIR)/6_final.def $(GRADE_TOP_DIR)/6_final.v \
-	  $(GRADE_TOP_DIR)/6_final.def,banned cells of the grade)
+	  $(GRADE_TOP_DIR)/6_final.def $(ENGINE_ECO_DIR)/6_final.def $(TOP_ECO_DIR)/6_final.def,banned cells and places of the grade)
+	@failed=0; \
 	$(PYTHON) flow/checks/banned_cells.py --banned $(GRADE_BANNED_CELLS) -- $(GRADE_ENGINE_DIR)/1_synth.v \
 	  $(GRADE_ENGINE_DIR)/6_final.v $(GRADE_ENGINE_DIR)/6_final.def $(GRADE_TOP_DIR)/1_synth.v \
-	  $(GRADE_TOP_DIR)/6_final.v $(GRADE_TOP_DIR)/6_final.def
+	  $(GRADE_TOP_DIR)/6_final.v $(GRADE_TOP_DIR)/6_final.def || failed=1; \
+	$(PYTHON) flow/checks/frozen_place.py --frozen $(ENGINE_ECO_DIR)/6_final.def \
+	  --eco $(GRADE_ENGINE_DIR)/6_final.def --lef $(ECO_ENGINE_LEFS) || failed=1; \
+	$(PYTHON) flow/checks/frozen_place.py --frozen $(TOP_ECO_DIR)/6_final.def \
+	  --eco $(GRADE_TOP_DIR)/6_final.def --lef $(ECO_TOP_LEFS) || failed=1; \
+	exit $$failed
 
 grade-power-breakdown:
 	@$(CHECK_MAKE) power-breakdown POWER_DIR=$(GRADE_BUILD)/checks/power \
