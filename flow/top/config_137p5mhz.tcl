@@ -108,6 +108,10 @@ set place_density 0.60
 set table_region_depth 50.0
 set bank_region_depth 20.0
 set slew_margin 20
+# The tree stage's design repair also buffers every net longer than this
+# along its length (the tool gives 1,326 um as the length beyond which a
+# buffer shortens the delay)
+set max_repair_wire 1500.0
 # Six pins ended 8 to 10% over their load limit once routed at a margin of 20%
 set cap_margin 30
 set setup_margin 0.0

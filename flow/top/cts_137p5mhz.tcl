@@ -178,8 +178,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Design rules with the test pins free, and no net longer than
+# max_repair_wire. At this grade a buf_2 that the placement's repair put on
+# the scan enable tree drove 2.3 mm of the band to the sample writer's clock
+# gates, at 2.66 ns of slew against 2.51 ns at sign-off's slow corner, whose
+# extraction gives that net 2.6 times the resistance of the flow's, so no
+# slew margin found it.
 estimate_parasitics -placement
-repair_design_test_pins_free
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_repair_wire
+set_case_analysis 0 $test_pins
 detailed_placement
 
 estimate_parasitics -placement
