@@ -148,6 +148,11 @@ grade-power-breakdown:
 	  POWER_RUNS="engine:$(GRADE_ENGINE_SIGNOFF_DIR):$(GRADE_ENGINE_DIR)/6_final.def \
 	  top:$(GRADE_TOP_SIGNOFF_DIR):$(GRADE_TOP_DIR)/6_final.def"
 
+# Picture of the grade's final top for its run record
+.PHONY: grade-picture
+grade-picture: $(GRADE_KIT_FILES) $(SURVIVOR_RTL)
+	$(GRADE_MAKE) $(GRADE_TOP_DIR)/6_final.png
+
 # Any target of the levels' flows and checks, on the grade (for example
 # make grade-flow-route-checks-top)
 grade-flow-%: $(GRADE_KIT_FILES) $(SURVIVOR_RTL) FORCE
