@@ -124,10 +124,12 @@ signoff:
 # final layouts, frozen and ECO; last, the survivor count ECO's bench on the
 # patched sources, its stage on the kit-updated top, its route, banned-cell
 # and frozen-placement checks, its equivalence with the patched RTL and its
-# scan shift; then the 137.5 MHz grade: the patched bench at 7.272 ns, both
-# levels laid out through routing without the banned cells, the placed
-# floorplan, the early sign-off of both placed layouts, the route checks,
-# no banned cell, and the equivalence of both final netlists
+# scan shift; then the 137.5 MHz grade: the patched bench at 7.272 ns, the
+# engine through routing and the top through placement without the banned
+# cells, the placed floorplan, the early sign-off of both placed layouts,
+# the engine's route checks, no banned cell, and the equivalence of the
+# final engine and the placed top. The grade top's tree, routing and trim
+# (about 7 minutes) are left to make signoff.
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
@@ -155,9 +157,9 @@ ci:
 	$(MAKE) scan-shift-survivor-count
 	$(MAKE) grade-source
 	$(SIGNOFF) run signoff/srch_top_137p5mhz.toml --only lock,design,bench --out $(CI_DIR)/grade-function
-	$(MAKE) grade-engine grade-flow-top-final
+	$(MAKE) grade-engine grade-top-place
 	$(MAKE) grade-flow-check-floorplan
 	$(SIGNOFF) run signoff/srch_engine_137p5mhz.toml --early $(GRADE_ENGINE_DIR)/3_place.def --out $(CI_DIR)/grade-engine-early
 	$(SIGNOFF) run signoff/srch_top_137p5mhz.toml --early $(GRADE_TOP_DIR)/3_place.def --out $(CI_DIR)/grade-top-early
-	$(MAKE) grade-route-checks grade-banned
-	$(MAKE) grade-equiv
+	$(MAKE) grade-flow-route-checks-engine
+	$(MAKE) grade-placed-checks

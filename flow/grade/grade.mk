@@ -143,6 +143,20 @@ grade-banned:
 	  --eco $(GRADE_TOP_DIR)/6_final.def --lef $(ECO_TOP_LEFS) || failed=1; \
 	exit $$failed
 
+# What CI checks of the grade: no banned cell in both synthesized netlists,
+# the final engine and the placed top, and the equivalence of the final
+# engine and of the placed top's netlist with their RTL
+GRADE_PLACED_NETLIST := $(GRADE_BUILD)/checks/top/3_place.v
+
+.PHONY: grade-placed-checks
+grade-placed-checks: $(GRADE_KIT_FILES) $(SURVIVOR_RTL)
+	$(call check_needs,$(GRADE_ENGINE_DIR)/6_final.v $(GRADE_TOP_DIR)/1_synth.v $(GRADE_TOP_DIR)/3_place.def,placed grade)
+	$(PYTHON) flow/checks/banned_cells.py --banned $(GRADE_BANNED_CELLS) -- $(GRADE_ENGINE_DIR)/1_synth.v \
+	  $(GRADE_ENGINE_DIR)/6_final.v $(GRADE_ENGINE_DIR)/6_final.def $(GRADE_TOP_DIR)/1_synth.v $(GRADE_TOP_DIR)/3_place.def
+	$(GRADE_MAKE) $(GRADE_PLACED_NETLIST)
+	$(GRADE_MAKE) equiv-engine
+	$(GRADE_MAKE) equiv-top TOP_EQUIV_NETLIST=$(GRADE_PLACED_NETLIST)
+
 grade-power-breakdown:
 	@$(CHECK_MAKE) power-breakdown POWER_DIR=$(GRADE_BUILD)/checks/power \
 	  POWER_RUNS="engine:$(GRADE_ENGINE_SIGNOFF_DIR):$(GRADE_ENGINE_DIR)/6_final.def \
