@@ -214,7 +214,11 @@ set axi_root_buffers_max 32
 # is repaired where the trim leaves it under its margin
 set clock_trim_bound 0.25
 set clock_trim_link_margin 0.02
-set clock_trim_rounds 1
+# Two rounds at this grade: the extracted tree spread 0.457 ns before the
+# trim, and one buffer on each early leaf left 0.351 ns against the 0.30 ns
+# bound; a second round took it to 0.251 ns with the link's pairs inside
+# theirs
+set clock_trim_rounds 2
 set clock_trim_buffer sg13g2_buf_4
 set clock_trim_root_changes 4
 # Sizes that the trim tries for each buffer of axi_clk's root chain after
