@@ -17,6 +17,24 @@ srch_engine,setup_slack_ns,0.993848
 srch_engine,synth_cells,18978
 srch_engine,timed_endpoints,25798
 srch_engine,wire_length_um,1.07373e+06
+srch_engine_137p5mhz,bench_cycles,9481
+srch_engine_137p5mhz,bench_pass_cycles,256
+srch_engine_137p5mhz,bench_power_from_ns,89153
+srch_engine_137p5mhz,bench_power_to_ns,158213
+srch_engine_137p5mhz,bench_sustained_pass_cycles,264
+srch_engine_137p5mhz,cell_area_um2,444100
+srch_engine_137p5mhz,core_area_um2,823574
+srch_engine_137p5mhz,die_area_um2,847953
+srch_engine_137p5mhz,excepted_endpoints,1330
+srch_engine_137p5mhz,exceptions,4
+srch_engine_137p5mhz,hold_slack_ns,0.081364
+srch_engine_137p5mhz,max_delays_ns,4
+srch_engine_137p5mhz,period_ns,7.272
+srch_engine_137p5mhz,power_mw,32.9081
+srch_engine_137p5mhz,setup_slack_ns,0.494809
+srch_engine_137p5mhz,synth_cells,19287
+srch_engine_137p5mhz,timed_endpoints,25798
+srch_engine_137p5mhz,wire_length_um,1.11307e+06
 srch_engine_eco,bench_cycles,9482
 srch_engine_eco,bench_pass_cycles,256
 srch_engine_eco,bench_power_from_ns,89303
@@ -53,6 +71,24 @@ srch_top,setup_slack_ns,0.594476
 srch_top,synth_cells,17844
 srch_top,timed_endpoints,45431
 srch_top,wire_length_um,3.4764e+06
+srch_top_137p5mhz,bench_cycles,9481
+srch_top_137p5mhz,bench_pass_cycles,256
+srch_top_137p5mhz,bench_power_from_ns,89153
+srch_top_137p5mhz,bench_power_to_ns,158213
+srch_top_137p5mhz,bench_sustained_pass_cycles,264
+srch_top_137p5mhz,cell_area_um2,561675
+srch_top_137p5mhz,core_area_um2,6.86847e+06
+srch_top_137p5mhz,die_area_um2,6.98396e+06
+srch_top_137p5mhz,excepted_endpoints,13860
+srch_top_137p5mhz,exceptions,14
+srch_top_137p5mhz,hold_slack_ns,0.073952
+srch_top_137p5mhz,max_delays_ns,23.272
+srch_top_137p5mhz,period_ns,7.272
+srch_top_137p5mhz,power_mw,191.711
+srch_top_137p5mhz,setup_slack_ns,0.382652
+srch_top_137p5mhz,synth_cells,18414
+srch_top_137p5mhz,timed_endpoints,45611
+srch_top_137p5mhz,wire_length_um,3.46552e+06
 srch_top_eco,bench_cycles,9482
 srch_top_eco,bench_pass_cycles,256
 srch_top_eco,bench_power_from_ns,89303
