@@ -61,7 +61,8 @@ report_to 4_cts_tree {
 # the read target less the read's slack, never less than cts_bank_lead_min.
 # The read-data hold at the fast corner and the setup of the address and
 # enables into the read port lose what the read gains, so both must keep
-# their margins, or the stage stops. The write clocks stay on the tree.
+# their margins, planned and once the drivers are sized, and every read
+# must then be met, or the stage stops. The write clocks stay on the tree.
 estimate_parasitics -placement
 set bank_nets {}
 set bank_plan {}
@@ -103,9 +104,13 @@ foreach bank [get_cells -filter "ref_name == $bank_master" *] {
   if {$target eq ""} {
     error "cts: no net on the branch of $name/B_CLK comes $lead ns earlier"
   }
+  set advance [expr {$arrival - $upstream}]
+  if {$advance > $hold_slack - $cts_bank_hold_keep || $advance > $port_slack - $cts_bank_port_keep} {
+    error [format "cts: %s takes %.3f ns of read clock advance at %s, and its hold leaves %.3f, its read port %.3f" \
+      $name $advance [$net getName] $hold_slack $port_slack]
+  }
   $clock_pin disconnect
   $clock_pin connect $target
-  set advance [expr {$arrival - $upstream}]
   puts [format "cts: %s/B_CLK moved to %s, %.3f ns earlier on the estimate (%.3f needed)" $name \
     [$target getName] $advance $lead]
   lappend bank_nets $target
@@ -121,15 +126,23 @@ set steps [size_clock_drivers [lsort -unique $bank_nets] $clock_net_slew]
 puts "cts: $steps drive steps on the nets that took the banks' read clocks"
 
 estimate_parasitics -placement
+set bank_misses {}
 report_to 4_cts_bank_advance {
   puts [format "%-18s %28s  %8s %8s  %27s" bank "before: read  hold  port" needed advance "after: read  hold  port"]
   foreach entry $bank_plan {
     lassign $entry name read_slack hold_slack port_slack lead advance
+    set read_after [worst_path_slack max slow -from [get_pins $name/B_CLK]]
+    set hold_after [worst_path_slack min fast -from [get_pins $name/B_CLK]]
+    set port_after [worst_path_slack max slow -to [get_pins "$name/B_ADDR* $name/B_REN $name/B_MEN"]]
     puts [format "%-18s %14.3f %6.3f %6.3f  %8.3f %8.3f  %13.3f %6.3f %6.3f" $name $read_slack $hold_slack $port_slack \
-      $lead $advance [worst_path_slack max slow -from [get_pins $name/B_CLK]] \
-      [worst_path_slack min fast -from [get_pins $name/B_CLK]] \
-      [worst_path_slack max slow -to [get_pins "$name/B_ADDR* $name/B_REN $name/B_MEN"]]]
+      $lead $advance $read_after $hold_after $port_after]
+    if {$read_after < 0 || $hold_after < $cts_bank_hold_keep || $port_after < $cts_bank_port_keep} {
+      lappend bank_misses $name
+    }
   }
+}
+if {[llength $bank_misses]} {
+  error "cts: after the advance and the sizing, [join $bank_misses {, }] miss the read or keep too little hold or read port slack"
 }
 
 # axi_clk's insertion matched to core_clk's at the crossing registers
