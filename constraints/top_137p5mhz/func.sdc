@@ -97,7 +97,7 @@ if {$test_clocks} {
 
   # The scan ports only shift in the other mode. Here they keep a quarter of
   # their clock's period outside, which leaves an engine's scan pins, whose
-  # own budget takes 3 ns of the core period, room for the wire to the
+  # own budget takes 2.272 ns of the core period, room for the wire to the
   # south-east corner.
   foreach {outside period inputs outputs} [list $core_outside $core_period $core_scan_in $core_scan_out \
     $axi_outside $axi_period $axi_scan_in $axi_scan_out $smp_outside $smp_period $smp_scan_in $smp_scan_out] {

@@ -77,7 +77,9 @@ grade-source: $(GRADE_ENGINE_DESIGN) $(GRADE_TOP_DESIGN)
 
 $(GRADE_BUILD)/stamps/design.hash: $(SURVIVOR_SOURCE)/design.json FORCE
 	$(call stamp,signoff/designs/srch_engine.json design.json flow/grade/grade_design.py $(SURVIVOR_SOURCE)/design.json,\
-	  CORE=$(GRADE_CORE_PERIOD) AXI=$(GRADE_AXI_PERIOD))
+	  CORE=$(GRADE_CORE_PERIOD) AXI=$(GRADE_AXI_PERIOD) ENGINE_SDC=constraints/engine_$(GRADE)/func.sdc \
+	  ENGINE_CONFIG=flow/engine/config_$(GRADE).tcl TOP_SDC=constraints/top_$(GRADE)/func.sdc \
+	  TOP_CONFIG=flow/top/config_$(GRADE).tcl)
 
 $(GRADE_ENGINE_DESIGN) $(GRADE_TOP_DESIGN) &: $(GRADE_BUILD)/stamps/design.hash
 	$(PYTHON) flow/grade/grade_design.py --design signoff/designs/srch_engine.json --source $(SURVIVOR_SOURCE) \
