@@ -299,6 +299,56 @@ named are the stage's after the fixes.
 |       |          | the gating table without the count       |                                            | gating                       |
 +-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
 
+Speed grade review
+------------------
+
+The 137.5 MHz grade of release 1.5 (specification, Speed grades) was
+reviewed by a reviewer who had no part in it, reading the requirements,
+the specification, the grade's constraints, sign-off configurations and
+tree stage, and recomputing from the kit's Liberty files. The reviewer found
+every budget inside the block right at 7.272 and 14.544 ns (the port
+budgets, the engine's 2.022 ns, the link's uncertainty, the reset and FIFO
+bounds), the reset lengths and times in the documents consistent, the
+2P macro free of any constraint between its two clocks, and the read port's
+write pins tied, so the advanced read clock times no write.
+
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| case  | severity | failing case                             | fix                                        | test or run                  |
++=======+==========+==========================================+============================================+==============================+
+| GR-1  | medium   | The bench's minimum-length reset run     | None in the bench, which is locked. The    | testbench README, Resets at  |
+|       |          | releases ``axi_rst_n`` after a fixed     | miss is listed as a weakness of the bench  | the 137.5 MHz grade          |
+|       |          | 64 ns. At 14.544 ns that spans five      | at this grade                              |                              |
+|       |          | ``axi_clk`` edges, so the grade's        |                                            |                              |
+|       |          | minimum of four (58.2 ns) is not run     |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| GR-2  | low      | The tree stage held the planned advance  | The stage also holds the advance that it   | the tree stage's bank report |
+|       |          | to the hold and read-port bounds, not    | applies to the bounds, and stops unless    | and sign-off of the grade's  |
+|       |          | the applied one (bank 4: 1.061 ns        | every read is met and the hold and read    | top                          |
+|       |          | planned, 1.460 ns taken), and only       | port keep their margins once the drivers   |                              |
+|       |          | printed the figures after the drivers    | are sized                                  |                              |
+|       |          | were sized                               |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| GR-3  | low      | The stamp of the grade's design          | The stamp names the constraints and the    | ``make grade-source``        |
+|       |          | descriptions did not name their          | settings files that the descriptions give  |                              |
+|       |          | settings file, so the engine's kept      |                                            |                              |
+|       |          | ``flow/engine/config.tcl`` after the     |                                            |                              |
+|       |          | grade took its own                       |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| GR-4  | low      | The engine's grade constraints read the  | None: the 125 MHz files are frozen with    | none                         |
+|       |          | 125 MHz files, which sign-off's list of  | that grade, and make's stamps of the grade |                              |
+|       |          | inputs does not show                     | name them                                  |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| GR-5  | low      | The bank read's 6.93 ns and the Budgets  | The Speed grades section names both table  | none (no layout figure rests |
+|       |          | row's 6.89 ns come from two table points,| points, and the single-port read is given  | on them)                     |
+|       |          | and the single-port read's 1.30 ns from  | at the two-port figure's point (1.24 ns)   |                              |
+|       |          | a third                                  |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| GR-6  | low      | The grade's top constraints said an      | The comment gives 2.272 ns. The shared     | none                         |
+|       |          | engine's scan budget takes 3 ns of the   | engine constraints' comments stay with the |                              |
+|       |          | period (2.272 ns at 7.272 ns)            | 125 MHz grade, and the grade's own file    |                              |
+|       |          |                                          | gives its 2.022 ns                         |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+
 Closure items
 -------------
 

@@ -942,8 +942,10 @@ Bank read
 ~~~~~~~~~
 
 The read of a sample bank into its output register does not fit the shorter
-period as it stands. With 6.93 ns from the clock to DOUT with OCV, 0.34 ns
-of setup and 0.25 ns of uncertainty (Sizes and margins), it leaves
+period as it stands. With 6.93 ns from the clock to DOUT with OCV (6.60 ns
+at 61.6 ps of clock slew and 10 fF, the bank's working point, where the
+Budgets row's 6.56 ns is the table's smallest index pair), 0.34 ns of setup
+and 0.25 ns of uncertainty (Sizes and margins), it leaves
 8.0 - 6.93 - 0.34 - 0.25 = +0.48 ns before skew and wire at 8.0 ns, and
 7.272 - 6.93 - 0.34 - 0.25 = -0.248 ns at 7.272 ns. Each bank's read clock
 (``B_CLK``) must therefore be advanced on its branch of the tree, ahead of
@@ -1010,9 +1012,9 @@ at fast.
 The write clocks (``A_CLK``) stay balanced with the write registers, so the
 writes lose nothing. The skew bounds stay 0.30 ns for ``core_clk`` and
 0.15 ns for the link. The single-port macros (set table, result list and
-the energy banks) read in 5.126 ns at slow at the same table point, 5.38 ns
-with OCV, which leaves 7.272 - 5.38 - 0.34 - 0.25 = 1.30 ns before skew
-and wire (2.03 ns at 8.0 ns), so they need no advance.
+the energy banks) read in 5.179 ns at slow at the two-port figure's working
+point, 5.44 ns with OCV, which leaves 7.272 - 5.44 - 0.34 - 0.25 = 1.24 ns
+before skew and wire (1.97 ns at 8.0 ns), so they need no advance.
 
 Figures that move with the period
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
