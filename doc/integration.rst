@@ -424,10 +424,24 @@ folder holds the GDS, the abstract (LEF), the Liberty views and parasitics
 the other sets, the chip needs only the top's folder. Take this set for a
 chip at 137.5 MHz.
 
-The grade's sign-off figures (slacks, power, IR drop and chain lengths) are
-given in the README and the release record once its runs are done. The
-frequency alone raises the dynamic power by 10% over the 125 MHz grade's,
-and there is no power goal at this grade.
+The grade's figures that the chip needs, from its sign-off runs (README,
+and the run record of the 137.5 MHz grade):
+
++------------------------------------+--------------------------+--------------------------+
+| figure                             | 125 MHz grade            | 137.5 MHz grade          |
++====================================+==========================+==========================+
+| power on the workload walk         | 170.00 mW                | 191.71 mW                |
++------------------------------------+--------------------------+--------------------------+
+| static IR drop, worst rail, top    | 0.114%                   | 0.127%                   |
++------------------------------------+--------------------------+--------------------------+
+| setup / hold slack, top            | +0.296 / +0.134 ns       | +0.383 / +0.074 ns       |
++------------------------------------+--------------------------+--------------------------+
+| longest scan chain, load at 25 MHz | 1,175, 47.0 us           | 1,170, 46.8 us           |
++------------------------------------+--------------------------+--------------------------+
+
+The frequency alone raises the power by 10%, and the engines' tighter clock
+trees and their logic account for most of the rest. There is no power goal
+at this grade.
 
 Status
 ------
