@@ -464,5 +464,9 @@ them a fault that the chip sees:
 |                              | cannot reach. The draw over the whole top passes          |
 +------------------------------+-----------------------------------------------------------+
 
-Release 1.5 adds the 137.5 MHz speed grade (see 137.5 MHz speed grade), which
-is in progress and not yet signed off.
+Release 1.5 adds the 137.5 MHz speed grade (see 137.5 MHz speed grade). It
+is one ``make signoff`` from a clean clone of 2deca67 (runs record on
+release 1.5), in which both of the grade's levels give SIGNOFF PASS beside
+the five of release 1.4, and every own script passes. The grade's top
+adds one pending item of the same kind as the first above: its global route
+ends with 1,173 tracks of overflow, which detailed routing clears.

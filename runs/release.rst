@@ -1,3 +1,81 @@
+Release 1.5
+===========
+
+Release 1.5 adds the 137.5 MHz speed grade, release 1.4's function laid out
+again at both levels in the kit as updated, with the outline, pins and pin
+order of the kit-updated 125 MHz levels (specification, Speed grades; run
+record of the 137.5 MHz grade). The 125 MHz grade's flow scripts,
+constraints, settings and cases are release 1.4's (the make files gained
+variables whose defaults are those files, and the clock tree and power
+breakdown checks gained what the grade needs). It is one ``make signoff`` from a
+clean clone of commit 2deca67 with an empty ``build/``, on this machine at
+four threads a tool, with a CI run of the same tree beside it. It started
+at 21:06:54 UTC, took 4,975 s and ended ``make signoff: every level and every script
+passed``. The sign-off lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS srch_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS srch_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS srch_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS srch_top_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS srch_top_survivor_count: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS srch_engine_137p5mhz: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS srch_top_137p5mhz: 32 passed; not applicable: rebuilt, faults
+   pass  workload ... pass  misc                          (grade bench, 12 runs at 7.272 ns)
+   ROUTE CHECKS PASS: engine, 0 failed, 0 of them listed in signoff/pending   (grade)
+   ROUTE CHECKS PASS: top, 0 failed, 0 of them listed in signoff/pending      (grade)
+   EQUIV PASS: srch_engine, 6_final.v equals the RTL      (grade)
+   EQUIV PASS: srch_top, 6_final.v equals the RTL         (grade, patched RTL)
+   banned cells: PASS, no banned instance in any file     (grade, synthesized and final)
+   frozen placement: PASS, die area, every macro and every pin as frozen   (grade engine and top)
+   PASS  checks-engine-137p5mhz: every check
+   SCAN HOPS PASS: worst hold slack 0.175 ns              (grade)
+   PASS  checks-top-137p5mhz: every check
+   PASS  scan shift engine_final: all 4 chains shift, 5 s                  (grade)
+   PASS  scan shift engine_final_broken: chain 1 alone fails, the other 3 shift, 2 s
+   PASS  scan shift top_final: all 20 chains shift, 47 s                   (grade)
+   PASS  scan shift top_final_broken: chain 9 alone fails, the other 19 shift, 49 s
+   PASS  power breakdown srch_top_137p5mhz: sign-off power_mw 191.711, instances listed 60.079, hardened blocks 131.633
+   make signoff: every level and every script passed
+
+with every line of release 1.4's list above it as before. The five levels
+of release 1.4 came out as that release's files: the final DEFs of the
+engine, the top, both kit-update levels and the survivor count top are byte
+for byte those of release 1.4's run, and their figures are the same. The
+grade's two final DEFs are byte for byte those of the main build whose
+sign-off runs were recorded.
+
++-----------------------------+--------------+--------------+-----------+---------+--------------+
+| configuration               | setup slack  | hold slack   | power     | IR drop | mutants      |
++=============================+==============+==============+===========+=========+==============+
+| ``srch_engine``             | +0.994 ns    | +0.070 ns    | 27.91 mW  | 0.058%  | 28/30, 19/20 |
++-----------------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_top``                | +0.594 ns    | +0.063 ns    | 165.30 mW | 0.110%  | 26/30, 15/20 |
++-----------------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_engine_eco``         | +0.887 ns    | +0.077 ns    | 28.85 mW  | 0.061%  | 28/30, 19/20 |
++-----------------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_top_eco``            | +0.300 ns    | +0.134 ns    | 169.99 mW | 0.114%  | 26/30, 15/20 |
++-----------------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_top_survivor_count`` | +0.296 ns    | +0.134 ns    | 170.00 mW | 0.114%  | 27/30, 15/20 |
++-----------------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_engine_137p5mhz``    | +0.495 ns    | +0.081 ns    | 32.91 mW  | 0.065%  | 28/30, 19/20 |
++-----------------------------+--------------+--------------+-----------+---------+--------------+
+| ``srch_top_137p5mhz``       | +0.383 ns    | +0.074 ns    | 191.71 mW | 0.127%  | 27/30, 15/20 |
++-----------------------------+--------------+--------------+-----------+---------+--------------+
+
+The grade's own figures: capture +0.859 / +0.081 ns (engine) and +5.160 /
++0.074 ns (top), skew 0.146 ns in the engine, 0.252 ns on ``core_clk`` and
+0.133 ns on the link, read clock advances of 0.630 to 1.547 ns, the longest
+``core_clk`` chain 1,170 against a balance of 1,169.9, hops at +0.175 ns,
+and the flow's antenna check clean. The misses that stand in signoff/pending
+are the two tops' global routes (1,132 and 1,173 tracks, cleared by
+detailed routing) and the mutant draw held to ``peak_sort``. CI passed on
+the same tree in 1,313 s. An earlier start of this release from a69d39c was
+stopped in its first sign-off run, because the tree stage's check of the
+applied advance (review GR-2) came after it. The layouts of both commits
+are the same.
+
 Release 1.4
 ===========
 

@@ -171,3 +171,36 @@ in the engine and top sign-off records and in ``signoff.csv``.
 | clone of 61cd126    |        | scripts   | +0.994   |        | +0.134|                    |       | count top 170.00   | count        |
 |                     |        | pass)     |          |        |       |                    |       | mW; CI 1,416 s     |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| 137.5 MHz engine,   | engine | placement | +0.772   | 0      | n/a   | not run            | n/a   | 18,213 cells       | grade        |
+| judged before the   | (grade)|           |          |        |       |                    |       | without buffers,   | 137p5mhz     |
+| top                 |        |           |          |        |       |                    |       | 63% of the core    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| 137.5 MHz, first    | both   | sign-off  | +0.675 / | 0      | +0.089| not kept           | 0     | engine 32.16 mW,   | grade        |
+| layout              | (grade)| (2 PASS;  | +0.219   |        | /     |                    |       | top 188.55 mW      | 137p5mhz     |
+|                     |        | engine    |          |        | +0.042|                    |       |                    |              |
+|                     |        | skew FAIL)|          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| 137.5 MHz, engine   | both   | sign-off  | +0.495 / | 0      | +0.081| 545 tracks (top)   | 0     | top FAIL on one    | grade        |
+| tree at 0.12 ns     | (grade)| (engine   | +0.377   |        | /     |                    |       | pin's slew, 2.587  | 137p5mhz     |
+|                     |        | PASS, top |          |        | +0.072|                    |       | ns against 2.507   |              |
+|                     |        | FAIL)     |          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| 137.5 MHz, long-net | top    | ECO route | n/a      | n/a    | n/a   | n/a (incremental)  | 91    | 266 buffers on the | grade        |
+| repair on the       | (grade)| (extract- |          |        |       |                    | faults| routed top; given  | 137p5mhz     |
+| routed top (trial)  |        | ion FAIL) |          |        |       |                    |       | up                 |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| 137.5 MHz, nets     | top    | sign-off  | +0.383   | 0      | +0.074| 1,173 tracks       | 0     | 191.38 mW; own     | grade        |
+| over 1,500 um       | (grade)| (PASS)    |          |        |       |                    |       | skew check FAIL,   | 137p5mhz     |
+| buffered at the tree|        |           |          |        |       |                    |       | 0.351 ns           |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| 137.5 MHz, final   | both   | sign-off  | +0.495 / | 0      | +0.081| 1,173 tracks (top) | 0     | 32.91 / 191.71 mW; | grade        |
+| layout: trim in two | (grade)| (2 PASS,  | +0.383   |        | /     |                    |       | skew 0.146 /       | 137p5mhz     |
+| rounds              |        | recorded; |          |        | +0.074|                    |       | 0.252 ns; every    |              |
+|                     |        | scripts   |          |        |       |                    |       | own script passes  |              |
+|                     |        | pass)     |          |        |       |                    |       |                    |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| release 1.5: make   | all    | sign-off  | +0.296   | 0      | +0.063| 1,132 / 1,173      | 0     | 4,975 s, clean     | release,     |
+| signoff, clean      | (7)    | (7 PASS,  | to       |        | to    | tracks (tops)      |       | clone; grade top   | grade        |
+| clone of 2deca67    |        | scripts   | +0.994   |        | +0.134|                    |       | 191.71 mW; CI      | 137p5mhz     |
+|                     |        | pass)     |          |        |       |                    |       | 1,313 s            |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+

@@ -11,48 +11,102 @@ copies of the hardened partition `srch_engine`, each with 24 correlator
 lanes at half-chip spacing. After closure, the kit's late update (four
 banned cells, 12% more wire capacitance on Metal1 to Metal5) was taken on
 both levels by ECO. Release 1.4 adds each window's survivor count to the
-result stream's header, as a functional ECO on the kit-updated top.
+result stream's header, as a functional ECO on the kit-updated top, and
+release 1.5 adds a 137.5 MHz speed grade of that function, laid out again
+at both levels in the updated kit with the same outline and pins.
 
 ![srch_top, final layout](runs/top_final.png)
 
-## Status: release 1.4, signed off
+## Status: release 1.5, signed off
 
-Release 1.4 puts each window's survivor count, the number of its
-hypotheses that passed every dwell stage, into bits 9:0 of the header word,
-for the firmware's false-alarm control (doc/interface.rst, Result stream).
-The change is an ECO on the kit-updated top's routed database: `peak_sort`
-alone is synthesized from a patch in `eco/`, the cones of its 10 changed
-and 20 new registers are copied into the layout, and the new flip-flops are
-stitched, clocked and routed incrementally (runs/survivor_count.rst). It
-adds 241 cells and removes 50, moves 8, and keeps the outline, pins, macro
-placement and the engine partition. `rtl/`, the frozen and kit-update
-scripts and the cases are release 1.3's, and so are those four levels'
-layouts, byte for byte.
+Release 1.5 adds a second speed grade at 137.5 MHz (`core_clk` 7.272 ns,
+`axi_clk` 14.544 ns), for terminals that search more neighbours in each
+wake-up: a pass of 256 cycles takes 1.862 us instead of 2.048 us
+(doc/spec.rst, Speed grades). The grade is release 1.4's function,
+laid out again at both levels from synthesis on in the kit as updated (the
+four banned cells kept out of every stage, the update's LEF and RC rules in
+extraction and sign-off), with the outline, pins and pin order of the
+kit-updated 125 MHz levels, so that the chip can take either. Each sample
+bank's read clock is advanced by what its read needs, 0.630 to 1.547 ns
+(runs/grade_137p5mhz.rst). The 125 MHz grade's five levels are built as
+in release 1.4.
 
-Release 1.4 is one `make signoff` from a clean clone of 61cd126
-(runs/release.rst, Release 1.4): **SIGNOFF PASS** for the engine, the top,
-the ECO engine, the ECO top and the survivor count ECO's top, and every own
-script passes. Two items stay in signoff/pending:
+Release 1.5 is one `make signoff` from a clean clone of 2deca67
+(runs/release.rst, Release 1.5): **SIGNOFF PASS** for all seven levels (the
+engine, the top, the ECO engine, the ECO top, the survivor count ECO's top,
+and the grade's engine and top), and every own script passes. The five
+levels of release 1.4 came out byte for byte as in that release. Three
+items stay in signoff/pending:
 
-- the top's global route, 1,132 tracks of overflow before detailed routing
-  (route log of this flow), where DR-7 asks for none. Detailed routing
-  clears it.
-- the mutants drawn over the changed module alone, 24 of 30 and 13 of 20
-  against 26 and 14. Both mutants on the count's own lines are caught, and
-  12 of the 13 survivors lie in logic that the ports cannot reach with this
-  scheduler (tb/README.rst). The draw over the whole patched top passes.
+- the 125 MHz top's global route, 1,132 tracks of overflow before detailed
+  routing (route log of this flow), where DR-7 asks for none. Detailed
+  routing clears it.
+- the 137.5 MHz top's global route on the same floorplan, 1,173 tracks,
+  also cleared by detailed routing.
+- the mutants drawn over the survivor count ECO's changed module alone,
+  24 of 30 and 13 of 20 against 26 and 14. Both mutants on the count's own
+  lines are caught, and 12 of the 13 survivors lie in logic that the ports
+  cannot reach with this scheduler (tb/README.rst). The draw over the whole
+  patched top passes.
 
-Release 1.3 can still be built from 321a56b, release 1.2 from 5fd0643 and
-release 1.1 from d0f6878. The RTL is frozen at d57dc80 (doc/spec.rst, RTL
-freeze); release 1.4's RTL and testbench changes are patches in
-`eco/survivor_count/`, applied by make to copies in the build folder.
+The locked testbench releases `axi_rst_n` after a fixed 64 ns in its
+minimum-length run, which is five `axi_clk` edges at 137.5 MHz, so that
+grade's minimum of four (58.2 ns) is not run (tb/README.rst).
+
+Release 1.4 can be built from 61cd126, release 1.3 from 321a56b, release
+1.2 from 5fd0643 and release 1.1 from d0f6878. The RTL is frozen at d57dc80
+(doc/spec.rst, RTL freeze); release 1.4's RTL and testbench changes are
+patches in `eco/survivor_count/`, applied by make to copies in the build
+folder, and the 137.5 MHz grade builds from the same copies.
 The specification is in doc/ (`spec.rst`, `interface.rst`,
 `design_review.rst`), the notes for the chip team in `doc/integration.rst`,
-and the records of the runs in runs/ (`runs.rst` lists them;
-`survivor_count.rst` is release 1.4's, `scan.rst` release 1.3's,
-`power.rst` the power recovery, `eco.rst` the kit update).
+the tool versions and which tool runs each step in `tools/README.rst`, and
+the records of the runs in runs/ (`runs.rst` lists them;
+`grade_137p5mhz.rst` is release 1.5's, `survivor_count.rst` release 1.4's,
+`scan.rst` release 1.3's, `power.rst` the power recovery, `eco.rst` the
+kit update).
 
 ## Targets
+
+### The 137.5 MHz grade against the 125 MHz grade
+
+The 137.5 MHz figures are from the sign-off runs of the grade's final
+layouts in the main build, recorded in runs/signoff.csv (SIGNOFF PASS at
+both levels), and from the own scripts on them; the release run (2deca67)
+gave the same layouts. The 125 MHz figures are release 1.4's run (61cd126)
+of the kit-updated engine and the survivor count top. Every target of the
+tables below holds for both grades unless a row here says otherwise.
+
+| target | specification | 125 MHz grade (release 1.4) | 137.5 MHz grade (release 1.5) | status |
+|---|---|---|---|---|
+| core clock, slow with OCV, hold at fast as well | 125 MHz / 137.5 MHz | 8.0 ns, `axi_clk` 16.0 ns | 7.272 ns, `axi_clk` 14.544 ns | closed |
+| setup slack, engine (worst mode) | no violation | +0.887 ns (capture; func +1.217) | +0.495 ns (func, `cmd_valid` into the command registers) | closed |
+| setup slack, top | no violation | +0.296 ns | +0.383 ns (bank 7's read) | closed |
+| hold slack, engine / top | no violation at any corner | +0.077 / +0.134 ns | +0.081 / +0.074 ns | closed |
+| capture, slow setup / fast hold, engine and top | no violation | +0.887 / +0.077, +5.950 / +0.134 ns | +0.859 / +0.081, +5.160 / +0.074 ns | closed |
+| bank read, clock to DOUT into a register at the pins | no violation, read clocks ahead of their registers | advanced 0.31 to 0.38 ns | advanced 0.630 to 1.547 ns by bank; read +0.373 to +0.880 ns, read-data hold at fast +1.619 ns or more, read port +4.661 ns or more (runs/grade_137p5mhz.rst) | closed |
+| I/O budgets (AXI 7.2 ns, results 3.2 / 3.6 ns, samples 45 ns) | met in absolute ns | met | met (3.422 ns inside on `res_ready`) | closed |
+| outline, pins, pin order | as the kit-updated levels | (reference) | as the kit-updated levels, and every macro in its place | closed |
+| banned cells | none | 0 (by ECO) | 0 from synthesis on | closed |
+| equivalence with the RTL | proved | patched RTL | engine with `rtl/`, top with the patched RTL | closed |
+| bench at the grade's period | 12 runs pass | 12 at 8 ns | 12 at 7.272 ns, four-state and sign-off | closed |
+| pass, sustained | 256 cycles a pass | 256, 264 | 256, 264 (1.862 us a pass) | closed |
+| coverage, lines / branches | 90% | engine 99.3 / 98.9%, top 98.9 / 98.3% | same | closed |
+| mutants, whole level | 26 of 30, 14 of 20 in control | engine 28 / 19, top 27 / 15 | engine 28 / 19, top 27 / 15 | closed |
+| static IR drop, engine / top | 2.0% / 1.0% | 0.061% / 0.114% | 0.065% / 0.127% | closed |
+| EM, DC limits of the LEF | every shape | pass | pass, worst 21.4% (Metal1) | closed |
+| clock skew, engine / `core_clk` / link | 0.15 / 0.30 / 0.15 ns | 0.127 / 0.250 / 0.129 ns | 0.146 / 0.252 / 0.133 ns | closed |
+| engine utilization | 62%, band 61.5 to 67.0% | 65.8% | 65.9% | closed |
+| five-cycle bound, bank read to lane input | at most 5 | 5 | 5 | closed |
+| longest `core_clk` chain | within 3% of the balance | 1,175 (balance 1,169.9) | 1,170 (balance 1,169.9), 46.8 us a load | closed |
+| hold at the engine-to-top scan hops | no violation | +0.226 ns | +0.175 ns | closed |
+| scan shift of the final netlists | every chain, a cut chain caught alone | pass | pass (4 and 20 chains, chains 1 and 9 cut) | closed |
+| flat timing in the hierarchy | no violation | pass | setup +0.376 ns, hold +0.046 ns | closed |
+| flow antenna check (own, stricter than sign-off's) | ratio 200 | `u_xbar.eng_smp_data[195]` at 239 | no net | closed |
+| power on the walk, engine / top | reported, cause of a rise over 15% found | 28.85 / 170.00 mW | 32.91 / 191.71 mW (+14.1% / +12.8%: 10.0% the frequency, 1.7% the engines' tighter trees, 1.1% their logic and flip-flops) | reported |
+| global route (DR-7) | no overflow before detailed routing | 1,132 tracks | 1,173 tracks, cleared by detailed routing | **open** (signoff/pending) |
+| CI | near 30 minutes | 1,416 s | 1,313 s on the release tree (2deca67), beside the release run; the grade's engine through routing and its top through placement | closed |
+| `make signoff` | one run, every level PASS | 3,589 s (five levels) | 4,975 s, seven SIGNOFF PASS and every own script | closed |
 
 ### Release 1.4 against release 1.3
 
@@ -211,7 +265,9 @@ and Python 3.11 with NumPy; the IHP SG13G2 PDK in `$PDK_ROOT`; and the
 | `make survivor-source`, `make survivor-bench` | the survivor count ECO's sources: copies of `rtl/` and `tb/` with the patches of `eco/survivor_count/` applied, the ECO's cases from the model, and every bench run on them in the four-state simulator |
 | `make top-survivor-count`, `make top-survivor-count-views` | the survivor count ECO on the kit-updated top's final database, into `build/top_survivor_count`, and its views |
 | `make route-checks-top-survivor-count`, `make check-top-survivor-count`, `make checks-top-survivor-count`, `make scan-shift-survivor-count`, `make equiv-top-survivor-count`, `make survivor-mutants` | that level's route checks, banned cells and frozen places against the kit-updated top, the own scripts with the ECO engines, the scan shift of all 20 chains with a cut chain, the proof against the patched RTL, and the mutants drawn over the changed module |
-| `make handoff` | the hand-off views of both levels, frozen and ECO, and of the survivor count ECO's top, in `build/handoff/<level>/<frozen\|eco\|survivor_count>/`, with a list of the files (doc/integration.rst, Views) |
+| `make grade-engine`, `make grade-top` | the 137.5 MHz grade: both levels' own flows in `build/grade_137p5mhz`, on the kit as updated (`make grade-kit`: the update's LEF, RC rules and wire values, and Liberty copies with the banned cells `dont_use`), the grade's constraints and the patched RTL; `make grade-flow-TARGET` runs any level target on the grade |
+| `make grade-bench`, `make grade-route-checks`, `make grade-equiv`, `make grade-banned`, `make grade-checks`, `make grade-scan-shift`, `make grade-power-breakdown` | the grade's patched bench at 7.272 ns in the four-state simulator, its route checks, the proofs (engine with `rtl/`, top with the patched RTL), no banned cell with the macros and pins where the kit-updated levels have them, the own scripts on its sign-off runs, the scan shift of both final netlists with a cut chain, and the power by kind and unit |
+| `make handoff` | the hand-off views of both levels, frozen and ECO, of the survivor count ECO's top and of both levels of the 137.5 MHz grade, in `build/handoff/<level>/<frozen\|eco\|survivor_count\|137p5mhz>/`, with a list of the files (doc/integration.rst, Views) |
 | `make route-checks-engine`, `make route-checks-top` | each routed level against the CI rules (unconstrained endpoints, unmatched constraints, macros, supplies, unrouted nets, router violations, slack) |
 | `make equiv-engine`, `make equiv-top`, `make equiv-engine-eco`, `make equiv-top-eco` | each final netlist proved equal to its RTL |
 | `make scan-shift` | a pattern shifted through every chain of both placed levels in the simulator, and a cut chain caught |
@@ -219,14 +275,14 @@ and Python 3.11 with NumPy; the IHP SG13G2 PDK in `$PDK_ROOT`; and the
 | `make checks-engine`, `make checks-top` | the own sign-off scripts: four-state reset check, flat timing, utilization, skew and insertion, EM, clock-path slew, floorplan and the five-cycle bound |
 | `make checks-engine-eco`, `make checks-top-eco` | the same scripts on the ECO levels, into `build/checks_eco` |
 | `make check-engine-eco`, `make check-top-eco`, `make eco-checks-selftest` | the ECO's own targets (no banned cell; macros, pins and outline as frozen) and both seen failing on bad inputs |
-| `make signoff` | every level rebuilt to GDS, the three ECOs, `signoff run` on the five configurations (engine, top, engine ECO, top ECO, survivor count ECO), and every script above on every level; fails unless each says SIGNOFF PASS and every script passes (the mutants of the changed module pass as a miss listed in signoff/pending) |
+| `make signoff` | every level rebuilt to GDS, the three ECOs and the 137.5 MHz grade, `signoff run` on the seven configurations (engine, top, engine ECO, top ECO, survivor count ECO, and the grade's engine and top), and every script above on every level; fails unless each says SIGNOFF PASS and every script passes (the mutants of the changed module pass as a miss listed in signoff/pending) |
 | `make check-floorplan` | the placed layouts against the floorplan and scan targets |
 | `make cases` | the bench's cases from the reference model |
 | `make bench` | every bench run in the four-state simulator |
-| `make ci` | the test command: model self-tests, the bench in the four-state simulator, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), both levels through detailed routing and their final stage, the floorplan targets, `signoff run --early` on both placed layouts, the route checks and the equivalence of both levels, then the ECO of both levels with the banned-cell and place checks and the equivalence of both ECO netlists, the scan shift of the four final netlists, then the survivor count ECO: its bench on the patched sources (`signoff run --only lock,design,bench`), its stage, route, banned-cell and frozen-placement checks, its equivalence with the patched RTL and its scan shift |
+| `make ci` | the test command: model self-tests, the bench in the four-state simulator, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), both levels through detailed routing and their final stage, the floorplan targets, `signoff run --early` on both placed layouts, the route checks and the equivalence of both levels, then the ECO of both levels with the banned-cell and place checks and the equivalence of both ECO netlists, the scan shift of the four final netlists, then the survivor count ECO: its bench on the patched sources (`signoff run --only lock,design,bench`), its stage, route, banned-cell and frozen-placement checks, its equivalence with the patched RTL and its scan shift, then the 137.5 MHz grade: its bench at 7.272 ns (`signoff run --only lock,design,bench`), the engine through routing and the top through placement without the banned cells, the placed floorplan, `signoff run --early` on both placed layouts, the engine's route checks, banned cells, and the equivalence of the final engine and the placed top. CI leaves the grade top's tree, routing, trim and final stage, and both of the grade's sign-off runs and own scripts, to `make signoff` |
 
 `build/` is a link to a folder under `/var/cache` that the user makes; the
 Makefile creates a plain folder when it is missing. CI runs `bash .ci/run`,
 which checks the tools and runs `make ci`; on a clean clone of 61cd126
-it passed in 1,416 s beside release 1.4's run (runs/release.rst). The
-whole sign-off runs only in `make signoff` (3,589 s in that release run).
+it passed in 1,313 s beside release 1.5's run (runs/release.rst). The
+whole sign-off runs only in `make signoff` (4,975 s in that release run).
