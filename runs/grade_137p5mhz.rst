@@ -23,10 +23,10 @@ patched RTL, and a platform folder of the kit as updated
 wire estimates, and Liberty copies in which the four banned cells carry
 ``dont_use``. Synthesis and every layout stage read those copies, so no
 stage adds a banned cell. The grade's settings differ from the 125 MHz
-ones in three places, each explained below: the top's tree stage
+ones in four places, each explained below: the top's tree stage
 (``flow/top/cts_137p5mhz.tcl``) plans each sample bank's read clock advance
-from its paths and buffers nets longer than 1,500 um, and the engine's tree
-is built to 0.12 ns.
+from its paths and buffers nets longer than 1,500 um, the top's clock trim
+runs two rounds, and the engine's tree is built to 0.12 ns.
 
 The engine was judged at placement before the top was laid out:
 +0.772 ns by the placement's estimate (+1.730 ns for the 125 MHz engine at
