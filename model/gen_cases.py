@@ -554,12 +554,36 @@ def engine_chunk(chunk, lanes, rng):
     chunk.pairs = words[0:2 * count:2] | words[1:2 * count:2] << np.uint64(32)
 
 
-def case_engine(lanes):
-    """Eight chunks on one engine, one in every slot, drained only after all have ended."""
+def case_engine(lanes, slots=8):
+    """One chunk in every slot of one engine, run back to back and drained in the order they
+    end. With two slots the case keeps the gate and drop checks of the eight-slot case and
+    leaves out what needs more chunks (see engine_chunks_two)."""
     rng = np.random.default_rng(91)
     groups = lanes // 8
     top = 8 * (groups - 1)
-    chunks = [
+    if slots == 2:
+        chunks = engine_chunks_two(top)
+        dropped, alive = chunks
+    else:
+        chunks = engine_chunks_eight(top)
+        dropped, alive = chunks[0], chunks[2]
+    for chunk in chunks:
+        engine_chunk(chunk, lanes, rng)
+    case = EngineCase("engine", lanes, chunks)
+    check(sorted(c.slot for c in chunks) == list(range(slots)), "engine: not one chunk a slot")
+    check(not dropped.result.alive[top:top + 8, 0].any(),
+          f"engine: last group survives in slot {dropped.slot}")
+    check(alive.result.alive[top:top + 8, -1].any(), f"engine: last group dropped in slot {alive.slot}")
+    for chunk in chunks:
+        alive_lanes = chunk.result.alive[:, -1]
+        case.notes.append(f"slot {chunk.slot}: S {chunk.stages} N {chunk.coherent} phi {chunk.phase}, "
+                          f"threshold {chunk.thresholds[0]}, survivors "
+                          f"{[int(lane) for lane in np.flatnonzero(alive_lanes)]}")
+    return case
+
+
+def engine_chunks_eight(top):
+    return [
         # the last group dropped at stage 0, in a high slot
         EngineChunk(4, 1, 256, 1200, [(3, 10.0), (9, 10.0)]),
         # survivors between dropped lanes, drained across another slot's threshold
@@ -572,17 +596,27 @@ def case_engine(lanes):
         EngineChunk(5, 1, 128, 31000, [(17, 12.0)]),
         EngineChunk(7, 3, 128, 16384, [(1, 12.0), (top + 7, 12.0)]),
     ]
-    for chunk in chunks:
-        engine_chunk(chunk, lanes, rng)
-    case = EngineCase("engine", lanes, chunks)
-    check(sorted(c.slot for c in chunks) == list(range(8)), "engine: not one chunk a slot")
-    check(not case.chunks[0].result.alive[top:top + 8, 0].any(), "engine: last group survives in slot 4")
-    check(case.chunks[2].result.alive[top:top + 8, -1].any(), "engine: last group dropped in slot 0")
-    for chunk in chunks:
-        alive = chunk.result.alive[:, -1]
-        case.notes.append(f"slot {chunk.slot}: S {chunk.stages} N {chunk.coherent} phi {chunk.phase}, "
-                          f"threshold {chunk.thresholds[0]}, survivors {[int(lane) for lane in np.flatnonzero(alive)]}")
-    return case
+
+
+def engine_chunks_two(top):
+    """The slot 1 chunk takes the roles of the slot 3 and slot 4 chunks of the eight, and the
+    slot 0 chunk is the eight's own, so slot 0's stage 2 still runs its last group while
+    slot 1's flags hold that group dropped, in both walks.
+
+    Left out against the eight slots:
+    * a drain held across another slot's threshold. The bench lets the first drain run out
+      during the last chunk's stage 0 (by pair 57 of its 774 in the deal run), and the second
+      drain is the last chunk's own;
+    * a chunk with no survivor and a chunk in which every lane survives (the longest drain);
+    * a one-stage chunk, the 256-chip code and the phases other than 32700 and 20000;
+    * slots 2 to 7, so no slot code with bit 1 or 2 set;
+    * a queue of more than one waiting slot."""
+    return [
+        # survivors between dropped lanes, the last group dropped at stage 0, across the code's wrap
+        EngineChunk(1, 2, 128, 32700, [(2, 12.0), (6, 12.0), (11, 12.0)]),
+        # the last group alive into stage 2
+        EngineChunk(0, 3, 512, 20000, [(top + 2, 10.0), (5, 10.0)]),
+    ]
 
 
 def engine_files(case):
@@ -623,24 +657,32 @@ def main():
     parser.add_argument("--survivors", action="store_true",
                         help="survivor count in every header, as the survivor count ECO gives "
                         "it (needs --out outside tests/cases)")
+    parser.add_argument("--slots", type=int, choices=(2, 8), default=8,
+                        help="energy slots of an engine, one engine case chunk each (default 8, "
+                        "the frozen package's; 2 for the area ECO, needs --out outside tests/cases)")
     parser.add_argument("--verbose", action="store_true")
     args = parser.parse_args()
 
-    # The frozen design's cases keep bits 9:0 at 0, so the count never goes into tests/cases
+    # The frozen design's cases keep bits 9:0 at 0 and eight slots, so neither ECO's cases go
+    # into tests/cases
     if args.out is None:
         if args.survivors:
             parser.error("--survivors needs --out")
+        if args.slots != 8:
+            parser.error("--slots other than 8 needs --out")
         args.out = CASES_DIR
     if args.survivors and args.out.resolve() == CASES_DIR:
         parser.error("--survivors cannot write into tests/cases")
+    if args.slots != 8 and args.out.resolve() == CASES_DIR:
+        parser.error("--slots other than 8 cannot write into tests/cases")
 
     begin = time.perf_counter()
     lanes = args.lanes if args.lanes is not None else model.package_lanes()
     check(lanes % 8 == 0 and 16 <= lanes <= 56, f"LANES {lanes} is not a multiple of 8 in 16..56")
     cases = all_cases(lanes)
-    engine = case_engine(lanes)
+    engine = case_engine(lanes, args.slots)
     stale = []
-    print(f"LANES {lanes}")
+    print(f"LANES {lanes}, SLOTS {args.slots}")
     print(f"{'case':12} {'chips':>6} {'samples':>8} {'windows':>7} {'words':>5} {'passes':>6} "
           f"{'per engine':>10}")
     for case in cases + [engine]:
