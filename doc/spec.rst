@@ -231,9 +231,10 @@ reset; control flip-flops do.
 
 The engine holds one command ahead of the pass that is running. Commands
 name the chunk's energy slot; a slot is ``LANES`` words of each energy bank,
-and an engine has ``SLOTS = min(8, 256 / LANES)`` of them. When the last
-stage of a chunk has been thresholded, its slot drains: its survivors leave
-on ``pk_`` in lane order, at most one every four cycles (the top grants
+and an engine has ``SLOTS = min(8, 256 / LANES)`` of them (two at the area
+ECO levels of release 1.6, see Area ECO). When the last stage of a chunk
+has been thresholded, its slot drains: its survivors leave on ``pk_`` in
+lane order, at most one every four cycles (the top grants
 each engine one cycle in four) and only on cycles that the dumps leave idle,
 followed by a closing transfer with ``pk_end`` set, which is sent even when
 no hypothesis survived. The engine then frees the slot. A drain skips a
@@ -663,7 +664,7 @@ scan flip-flops) a lane, and an engine of 19,088 cells at 24 lanes. At 32
 lanes, the value nearest the planned 25,000 cells, the die would pass 7 mm2
 once the bank gaps are wide enough to route, so the rule of DR-6 takes 24,
 the largest value that fits. An engine has 4,134 flip-flops and ``SLOTS`` is
-8.
+8. The area ECO levels have two slots (see Area ECO).
 
 +------------------------------+------------------------------------------------------------+
 | size                         | value and derivation                                       |
@@ -841,6 +842,136 @@ stitch report, which the scan shift and hop checks of this level read.
 The ECO has its own sign-off configuration with the top's locked limits and
 a frozen table against the kit-updated top, and its own run record
 (survivor count ECO record).
+
+Area ECO
+--------
+
+Release 1.6 gives each engine two energy slots instead of eight. The count
+used to follow the banks, ``SLOTS = min(8, 256 / LANES)``, but the deal rule
+never lets an engine hold more than two, and a monitor over the twelve bench
+runs saw no engine dealt a slot above 1. Slots 2 to 7 are therefore logic
+that nothing uses. The function and the pass time stay as they are.
+
+An engine holds a slot from the deal of a chunk until the chunk's closing
+transfer reaches ``peak_sort``. The scheduler deals to an engine only once
+its running chunk A has sent every command and its stream has at most
+``LEAD = 48`` pairs left (``engine_free``). A holds one slot, so two are
+enough if the chunk before it, Z, has freed its slot by then.
+
+The drain sends a survivor only on a cycle with the permission in which no
+dump uses the banks (``bank_busy`` covers both banks), and the closing
+transfer needs the permission alone. The permission is the grant of
+``peak_sort``, which is not an arbiter. Its two-bit counter steps every
+cycle from reset, and the one-hot decode is registered onto ``pk_ready``,
+so each engine is granted exactly one cycle in four whether or not any
+engine has a transfer. No port input changes that pace.
+
+The slowest case has every lane of Z surviving and A with one stage of
+128-chip intervals. A is then the shortest stream (262 pairs), so the next
+deal comes earliest, and its dumps take the banks every 64 cycles, each for
+27 cycles (24 hypotheses read, the last written three cycles later). We
+count from the cycle in which Z's last dump loads, which is that of its
+last pair at the engine, with ``a`` the 0 to 3 cycles that A waits for its
+rotation slot:
+
++-------------------+------------------------------------------------------------+
+| cycle             | event                                                      |
++===================+============================================================+
+| 0                 | Z's last dump loads, and its hypotheses hold the banks     |
+|                   | until cycle 28                                             |
++-------------------+------------------------------------------------------------+
+| 32                | the drain starts, two cycles after the last flag turns     |
++-------------------+------------------------------------------------------------+
+| 2 + a             | A's first pair, after 1 + a idle cycles                    |
++-------------------+------------------------------------------------------------+
+| 71 + a, 135 + a,  | A's dumps load, each holding the banks from 2 to 28 cycles |
+| 199 + a           | after its load                                             |
++-------------------+------------------------------------------------------------+
+| 183 at most       | the 24th survivor is sent. Before the three dumps the      |
+|                   | drain has 41 + a, 37 and 37 free cycles, with at least 10, |
+|                   | 9 and 9 grants                                             |
++-------------------+------------------------------------------------------------+
+| 187               | the closing transfer, at the next grant                    |
++-------------------+------------------------------------------------------------+
+| 195               | the slot reads free in the scheduler (``pk_`` pins at 191, |
+|                   | then the band register, stage 0 and ``slot_free``)         |
++-------------------+------------------------------------------------------------+
+| 211 + a           | A has 48 pairs left, the earliest next deal                |
++-------------------+------------------------------------------------------------+
+
+In the worst case (``a = 0`` and the latest grant phase) the slot is free at
+cycle 195, 16 cycles before the earliest deal at 211. The other phases leave
+17 to 27 cycles. More stages or longer intervals in A only add time or free
+bank cycles, and an engine that was idle at its deal starts A later still.
+By the same rule the chunk before Z had drained before Z was dealt, so the
+drain never waits in the queue. The counts are cycles and hold in both
+grades. The 744-survivor window of the ``misc`` run (31 one-stage chunks at
+128 chips, every threshold at 0) runs this case back to back on every
+engine.
+
+The 16 cycles also set the limits of the count. ``LEAD`` can grow to 64
+pairs at most, and the count holds for 24 lanes (and 16). At 32 lanes a dump
+keeps the banks for 35 of every 64 cycles and the drain outlasts a one-stage
+stream, so ``SLOTS`` must be derived again if ``LANES`` changes.
+
+A full result list holds no slot, because ``pk_ready`` does not look at the
+list or at ``res_ready`` and the sorter never stalls. A deal can still
+happen while a record waits for room. The younger window's remaining chunks
+are dealt as usual, since ``deal_win_go`` looks only at the windows' states
+and next chunks. No third window opens, because a tag is freed only once its
+record is written (``win_closed``).
+
+If both slots of an engine were busy when the deal rule would take it,
+``engine_free`` would stay low for that engine, and the chunk would go to
+the next free engine or wait. Nothing is lost, but the engine idles between
+streams. The pass time stays at 256 cycles (``pass_cycles``) and the
+sustained rate rises. For example, a trial build with one slot an engine,
+in which every deal waits for the running chunk's own drain, gave
+``sustained_pass_cycles`` 290 in the workload run against 264, with
+``pass_cycles`` at 256. The scheduler's assertion ``deal_finds_slot`` fires
+for each engine that the deal rule would take while both its slots are busy
+(4,004 times in that run, and never in the twelve two-slot runs). It is on
+in every bench run of the area levels, and a run in which it fires has
+failed whatever its last line says, because the bench's own verdict counts
+only the bench's checks.
+
+The energy banks stay the 256x32 single-port macros that the requirements
+fix. The kit's shallower macros are larger, 52,621 um2 for the 64x32
+two-port and 50,489 um2 for the 64x64 single-port against 49,488 um2 for
+the 256x32. Two slots of ``LANES = 24`` words use words 0 to 47 of each
+bank, and words 48 to 255 are never addressed.
+
+Every port keeps its width, so the outline, the pins and the pin order stay
+as they are. The upper two bits of the slot code go unused on the command
+and survivor ports, and CONFIG reads the new count (interface, Engine ports
+and Registers). The logic that goes is:
+
+* In each engine, the drop flags of slots 2 to 7 (6 x 24 flip-flops) with
+  their six clock gates and selects, and entries 2 to 7 of the drain queue.
+* At the top, the slot map of ``peak_sort`` for slots 2 to 7 (4 engines x 6
+  slots x 6 bits) and its lookup, and the scheduler's busy bits for slots 2
+  to 7 with its lowest-slot select.
+
+Cell counts come from synthesis and are recorded with the ECO's runs.
+
+The change is built like the survivor count ECO. rtl/ stays as frozen, and
+the build applies the ECO's RTL patch after the survivor count patch to its
+copies. The bench's copy expects CONFIG.SLOTS at 2 and runs an engine case
+of two chunks, one a slot, which the model writes for two slots.
+
+At 125 MHz the change is an ECO on the shipped levels. ``srch_engine_area``
+is the kit-updated engine, changed once for all four instances, and
+``srch_top_area`` is the survivor count top with four ``srch_engine_area``
+and the changes in ``peak_sort`` and the scheduler. Outlines, pins, pin
+order and macro places stay as they are, and no banned cell is used. Each
+removed flip-flop is taken out of its scan chain. The core_clk chains must
+stay within 3% of their balance, and the balance falls with every flip-flop
+removed, so any chain that the removal leaves outside it is stitched again,
+even one that lost none.
+
+At 137.5 MHz the grade is built again from synthesis with the patch, as in
+Speed grades (Implementation), so the removed logic is never placed and the
+ordinary stages stitch the chains.
 
 Speed grades
 ------------
