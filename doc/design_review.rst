@@ -349,6 +349,122 @@ write pins tied, so the advanced read clock times no write.
 |       |          |                                          | gives its 2.022 ns                         |                              |
 +-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
 
+Area ECO review
+---------------
+
+The area ECO of release 1.6 (specification, Area ECO) was reviewed by a
+reviewer with no part in the change, by working four cases cycle by cycle
+through the RTL with both ECO patches applied and recomputing the slot
+count's worst case and margin from it. The runs named are scratch runs on
+the patched copy in the four-state simulator (the twelve bench runs with
+monitors of the deals and of the slots, copies with ``LEAD`` at 65 and 80,
+and single resets forced in mid-drain) and synthesis of both levels with the
+area compare's settings, and no layout, gate-level, Verilator, mutant or
+137.5 MHz run was made.
+
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| case  | severity | failing case                             | fix                                        | test or run                  |
++=======+==========+==========================================+============================================+==============================+
+| AR-1  | medium   | ``deal_finds_slot`` tests what the       | Each bench runner passes a run only when   | ``make area-bench`` on the   |
+|       |          | specification says, but no runner counts | the simulator exits with 0 and the last    | ``LEAD`` 65 copy fails       |
+|       |          | it. The make runners pass a run on its   | line is BENCH PASS, because a run that     | ``backpressure``             |
+|       |          | last line, which a failed assertion      | prints BENCH FAIL exits with 0 too         |                              |
+|       |          | leaves at BENCH PASS. With ``LEAD`` at   |                                            |                              |
+|       |          | 65, one past the specification's limit,  |                                            |                              |
+|       |          | it fails once in ``backpressure`` (352   |                                            |                              |
+|       |          | times in ``misc`` at 80), and all twelve |                                            |                              |
+|       |          | runs of that copy pass                   |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| AR-2  | medium   | The ports keep 3 bits and CONFIG reads   | Carry the slot as one bit through every    | Synthesis of both levels,    |
+|       |          | 2, but bits 2:1 of the slot code stay in | register and tie bits 2:1 low at the       | and the area compare's list  |
+|       |          | registers that only hold 0, and          | ports, since a constant pin needs no       | of removed registers naming  |
+|       |          | synthesis keeps them. At the top these   | register. The queue pointers take one bit, | all 152                      |
+|       |          | are the job, issue, command, deal,       | the count two, and the energy addresses    |                              |
+|       |          | command band and ``free_slot`` registers | six with A[7:6] tied low                   |                              |
+|       |          | (24 flip-flops). Each engine keeps them  |                                            |                              |
+|       |          | in its dump context, queue entries,      |                                            |                              |
+|       |          | ``drain_slot``, transfer stages and      |                                            |                              |
+|       |          | ``pk_slot``, with bits 2:1 of the queue  |                                            |                              |
+|       |          | pointers, bits 7:6 of its five energy    |                                            |                              |
+|       |          | addresses (which stop at 48) and bits    |                                            |                              |
+|       |          | 3:2 of the queue count (32). The 152     |                                            |                              |
+|       |          | count against the requirements' rule     |                                            |                              |
+|       |          | that every cell serves the function      |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| AR-3  | low      | The specification (Area ECO) says that   | The section says which runs reach which    | Scratch deal monitor over    |
+|       |          | the 744-survivor window of ``misc`` runs | margin. With AR-1 fixed, the ``LEAD`` 65   | the twelve runs, and the     |
+|       |          | the worst case. One ``c0`` serves that   | copy is the check that the worst case is   | ``LEAD`` 65 copy             |
+|       |          | window, so each next chunk waits a cycle | reached                                    |                              |
+|       |          | for its rotation (a = 1) and the margin  |                                            |                              |
+|       |          | is 18 or 20 cycles. The 16-cycle case    |                                            |                              |
+|       |          | shows only in ``backpressure``, with no  |                                            |                              |
+|       |          | chunk waiting, and the least margin at a |                                            |                              |
+|       |          | waiting deal is 17                       |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| AR-4  | low      | Three statements disagree with the RTL.  | 156 cycles (1.25 us at 125 MHz, 1.13 us at | None (text)                  |
+|       |          | The longest drain at 24 lanes is not     | 137.5 MHz), 16 cycles in the README, and   |                              |
+|       |          | about 100 cycles (specification, Engine, | the chunk before Z free by A's deal, 52    |                              |
+|       |          | and Figures that move with the period)   | cycles before Z's last dump, so Z's drain  |                              |
+|       |          | but 156, from cycle 32 to the closing    | still never waits                          |                              |
+|       |          | transfer at 187. The testbench README    |                                            |                              |
+|       |          | (Mutants of peak_sort in the ECO) puts   |                                            |                              |
+|       |          | the freed slot 41 cycles ahead of the    |                                            |                              |
+|       |          | next deal, against 16 at worst and 18 in |                                            |                              |
+|       |          | ``misc``. The chunk before Z has not     |                                            |                              |
+|       |          | drained when Z is dealt, since it still  |                                            |                              |
+|       |          | has 48 pairs to run                      |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| AR-5  | low      | The interface (Where requests meet,      | The row says that slots drain and free as  | ``backpressure``, whose deal |
+|       |          | result list full) says that engines hold | usual                                      | chances never found both     |
+|       |          | their drained slots while a record       |                                            | slots busy                   |
+|       |          | waits. Neither ``pk_ready`` nor          |                                            |                              |
+|       |          | ``slot_free`` looks at the list or at    |                                            |                              |
+|       |          | ``res_ready``, so slots free as usual,   |                                            |                              |
+|       |          | as the specification says. With two      |                                            |                              |
+|       |          | slots the row predicts stalled deals     |                                            |                              |
+|       |          | that never happen                        |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| AR-6  | none     | Case 1, ordinary operation, with         | None. The margin is 16 cycles at a = 0     | ``misc`` and                 |
+|       |          | one-stage 128-chip chunks back to back   | with the latest grant and 17 to 27         | ``backpressure`` with the    |
+|       |          | and 24 lanes surviving. From Z's last    | otherwise, so ``LEAD`` may grow to 64 as   | scratch deal monitor         |
+|       |          | dump at cycle 0 the drain starts at 32,  | the specification says                     |                              |
+|       |          | and A's dumps load a cycles after 71,    |                                            |                              |
+|       |          | 135 and 199 and take the banks for 27    |                                            |                              |
+|       |          | cycles each. The 24th survivor leaves by |                                            |                              |
+|       |          | 183, the closing transfer at 187, and    |                                            |                              |
+|       |          | the slot reads free at 195 against A's   |                                            |                              |
+|       |          | 48 pairs at 211 + a                      |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| AR-7  | none     | Case 2, result back-pressure with the    | None in the RTL (AR-5 for the interface)   | ``backpressure`` with the    |
+|       |          | list full. The record waits for room     |                                            | scratch deal monitor         |
+|       |          | while the grants, both windows' sorting  |                                            |                              |
+|       |          | and counting and the younger window's    |                                            |                              |
+|       |          | deals go on. No third window opens       |                                            |                              |
+|       |          | before ``win_closed``, so no deal can    |                                            |                              |
+|       |          | find both slots busy                     |                                            |                              |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| AR-8  | none     | Case 3, discards. A dealt chunk that     | None                                       | ``smp_reset``, with a        |
+|       |          | sent no command is freed once, at the    |                                            | discard while all eight      |
+|       |          | discard, and never reaches its engine. A |                                            | slots are busy and one chunk |
+|       |          | chunk that sent its stage 0 command      |                                            | is uncommitted. A scratch    |
+|       |          | runs, drains and is freed by             |                                            | check that no free slot is   |
+|       |          | ``slot_free`` alone. A deal needs        |                                            | held in an engine saw no     |
+|       |          | phase-valid and a discard its absence    |                                            | miss. It also catches a      |
+|       |          | and waits out an issue, so no chunk is   |                                            | mutant that frees committed  |
+|       |          | freed twice, and recovery waits for      |                                            | slots at the discard, which  |
+|       |          | every slot                               |                                            | the bench passes, so it      |
+|       |          |                                          |                                            | deserves an assertion        |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+| AR-9  | none     | Case 4, each reset alone in mid-drain.   | None                                       | ``misc`` with each reset     |
+|       |          | ``core_rst_n`` clears the busy bits, the |                                            | forced once while engine 0   |
+|       |          | engines' queues and drains, the crossbar |                                            | drained. The slot check saw  |
+|       |          | and ``peak_sort`` at once, and the       |                                            | no miss, and the bench's own |
+|       |          | engines leave reset two cycles after the |                                            | checks failed, since they    |
+|       |          | top, empty. ``smp_rst_n`` takes case 3's |                                            | expect no reset there. No    |
+|       |          | path and ``axi_rst_n`` reaches no core   |                                            | bench run resets the core or |
+|       |          | state                                    |                                            | AXI in mid-drain             |
++-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
+
 Closure items
 -------------
 
