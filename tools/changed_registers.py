@@ -26,16 +26,29 @@ def main():
     diagnosis = report.get("diagnosis")
     if not diagnosis or "failing" not in diagnosis:
         sys.exit("changed: error: the report has no diagnosis of the differing points")
+    # Exit 2 leaves the points that read a removed register uncompared
+    if args.status == 2 and not diagnosis.get("unmatched"):
+        sys.exit("changed: error: no answer, and no register without a partner to explain it")
     if diagnosis.get("undecided", 0):
         sys.exit(f"changed: error: {diagnosis['undecided']} points were left undecided")
     failing = diagnosis["failing"]
-    if len(failing) != diagnosis.get("failing_found", len(failing)):
+    # With removed registers most differing points read one of them; the
+    # report lists only some, and the planner takes every reader of a gone
+    # register. A point that reads none and is left off shows in the final
+    # equivalence check.
+    unlisted = diagnosis.get("failing_found", len(failing)) - len(failing)
+    if unlisted and not diagnosis.get("unmatched"):
         sys.exit("changed: error: the report lists fewer differing points than it found")
 
     changed = set()
+    gates = set()
     for item in failing:
-        for side in ("golden", "candidate"):
-            point = item.get(side, "")
+        points = [item.get(side, "") for side in ("golden", "candidate")]
+        # A clock gate's enable
+        if all(point.endswith(":input") for point in points):
+            gates.add(item["candidate"].rsplit(":", 1)[0])
+            continue
+        for point in points:
             if not point.endswith(":data"):
                 sys.exit(f"changed: error: differing point {point!r} is not a register's data input")
         changed.add(register(item["candidate"]))
@@ -44,11 +57,21 @@ def main():
     new = set()
     gone = set()
     for item in diagnosis.get("unmatched", []):
+        # A clock gate of the old netlist alone goes with its registers
+        if item.get("cause", "").startswith("gate:") and item["design"] == "golden":
+            gone.add(item["register"])
+            continue
         if item.get("cause") != "no partner":
             sys.exit(f"changed: error: unmatched register {item} has no plain cause")
         (new if item["design"] == "candidate" else gone).add(register(item["register"]))
-    print(f"changed: {len(changed)} registers changed, {len(new)} listed as new, {len(gone)} gone")
+    print(f"changed: {len(changed)} registers changed, {len(gates)} clock gates' enables, {len(new)} listed as new, "
+          f"{len(gone)} gone")
+    if args.status == 2:
+        print("changed: points that read a gone register were not compared; the planner traces them")
+    if unlisted:
+        print(f"changed: {unlisted} more differing points are not listed; the planner traces the readers of gone registers")
     lines = [f"changed {name}" for name in sorted(changed)]
+    lines += [f"gate {name}" for name in sorted(gates)]
     lines += [f"new {name}" for name in sorted(new)]
     lines += [f"gone {name}" for name in sorted(gone)]
     args.out.write_text("\n".join(lines) + "\n")
