@@ -25,9 +25,73 @@ proc write_corner_spef {nominal corner scale} {
   return $path
 }
 
+# Resistance of each cut layer in a technology LEF, in ohms a cut
+proc lef_cut_resistances {lef} {
+  set input [open $lef]
+  set lines [split [read $input] \n]
+  close $input
+  set values {}
+  set block ""
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    set words [regexp -all -inline {[^\s;]+} [lindex [split $line #] 0]]
+    set key [lindex $words 0]
+    if {$block eq "" && $key in {PROPERTYDEFINITIONS UNITS}} {
+      set block $key
+      set layer ""
+    } elseif {$block eq "" && $key in {LAYER VIA VIARULE NONDEFAULTRULE SITE MACRO}} {
+      set block [lindex $words 1]
+      set layer [expr {$key eq "LAYER" ? $block : ""}]
+      set cut 0
+    } elseif {$key eq "END" && [lindex $words 1] eq $block} {
+      set block ""
+    } elseif {$layer ne "" && $key eq "TYPE"} {
+      set cut [expr {[lindex $words 1] eq "CUT"}]
+    } elseif {$layer ne "" && $cut && $key eq "RESISTANCE" && [llength $words] == 2} {
+      dict set values $layer [lindex $words 1]
+    }
+  }
+  if {![dict size $values]} {
+    error "no cut layer resistance in $lef"
+  }
+  return $values
+}
+
+# The platform's wire values give each via a tenth of the LEF's resistance
+# (2 ohms against 20 from Via1 to Via4), and set_layer_rc -via writes them
+# into the database's cut layers, which the extraction reads because the
+# rules hold no vias. Where a level's settings ask for it (extraction_vias
+# lef), the cut layers take the LEF's values for the extraction, as in
+# sign-off's, and get the estimates' back after it. The 125 MHz levels keep
+# the platform's values, so that their releases build as they were.
+set extraction_tech_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+proc extract_with_lef_vias {rules} {
+  if {![info exists ::extraction_vias] || $::extraction_vias ne "lef"} {
+    extract_parasitics -ext_model_file $rules
+    return
+  }
+  set tech [ord::get_db_tech]
+  set kept {}
+  dict for {name ohms} [lef_cut_resistances $::extraction_tech_lef] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "cut layer $name of $::extraction_tech_lef not in the database"
+    }
+    dict set kept $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  puts "extract: cut layers at the resistance of [file tail $::extraction_tech_lef], [dict size $kept] layers"
+  extract_parasitics -ext_model_file $rules
+  dict for {name ohms} $kept {
+    [$tech findLayer $name] setResistance $ohms
+  }
+}
+
 # Writes PREFIX.spef (nominal), PREFIX_slow.spef and PREFIX_fast.spef
 proc extract_corners {rules prefix} {
-  extract_parasitics -ext_model_file $rules
+  extract_with_lef_vias $rules
   write_spef $prefix.spef
   write_corner_spef $prefix.spef slow [expr {1.0 + $::rc_spread}]
   write_corner_spef $prefix.spef fast [expr {1.0 - $::rc_spread}]

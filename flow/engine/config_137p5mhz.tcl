@@ -106,6 +106,9 @@ set route_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.25}
 # delay gate it bans
 set route_hold_margin 0.1
 
+# Extraction with the technology LEF's via resistance, as at the top
+set extraction_vias lef
+
 ## Final
 
 # Plain fillers only, because the decap cells break rule M1.b

@@ -195,6 +195,11 @@ set hold_margin 0.1
 # the wire estimates, with 0.1 ns in hand for the kit update's wire change
 # and the delay gate it bans
 set route_hold_margin 0.1
+
+# Extraction with the technology LEF's via resistance (20 ohms from Via1 to
+# Via4), as sign-off's: the platform's wire values give 2, which read a
+# 2.6 mm scan enable net at 1,369 ohms against sign-off's 3,530
+set extraction_vias lef
 set antenna_iterations 3
 set antenna_ratio_margin 10
 

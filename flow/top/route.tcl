@@ -90,7 +90,7 @@ write_def $build_dir/5_route.def
 
 # Extraction drops the router's patches, so it runs after the database is
 # written. One nominal extraction serves both corners for now.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_with_lef_vias $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_route.spef
