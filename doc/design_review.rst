@@ -394,7 +394,7 @@ area compare's settings, and no layout, gate-level, Verilator, mutant or
 | AR-3  | low      | The specification (Area ECO) says that   | The section says which runs reach which    | Scratch deal monitor over    |
 |       |          | the 744-survivor window of ``misc`` runs | margin. With AR-1 fixed, the ``LEAD`` 65   | the twelve runs, and the     |
 |       |          | the worst case. One ``c0`` serves that   | copy is the check that the worst case is   | ``LEAD`` 65 copy             |
-|       |          | window, so each next chunk waits a cycle | reached                                    |                              |
+|       |          | window, so each next chunk waits a cycle | reached. The margins are fixed in the text |                              |
 |       |          | for its rotation (a = 1) and the margin  |                                            |                              |
 |       |          | is 18 or 20 cycles. The 16-cycle case    |                                            |                              |
 |       |          | shows only in ``backpressure``, with no  |                                            |                              |
@@ -405,8 +405,8 @@ area compare's settings, and no layout, gate-level, Verilator, mutant or
 |       |          | The longest drain at 24 lanes is not     | 137.5 MHz), 16 cycles in the README, and   |                              |
 |       |          | about 100 cycles (specification, Engine, | the chunk before Z free by A's deal, 52    |                              |
 |       |          | and Figures that move with the period)   | cycles before Z's last dump, so Z's drain  |                              |
-|       |          | but 156, from cycle 32 to the closing    | still never waits                          |                              |
-|       |          | transfer at 187. The testbench README    |                                            |                              |
+|       |          | but 156, from cycle 32 to the closing    | still never waits. All three are fixed in  |                              |
+|       |          | transfer at 187. The testbench README    | the text                                   |                              |
 |       |          | (Mutants of peak_sort in the ECO) puts   |                                            |                              |
 |       |          | the freed slot 41 cycles ahead of the    |                                            |                              |
 |       |          | next deal, against 16 at worst and 18 in |                                            |                              |
@@ -415,7 +415,7 @@ area compare's settings, and no layout, gate-level, Verilator, mutant or
 |       |          | has 48 pairs to run                      |                                            |                              |
 +-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
 | AR-5  | low      | The interface (Where requests meet,      | The row says that slots drain and free as  | ``backpressure``, whose deal |
-|       |          | result list full) says that engines hold | usual                                      | chances never found both     |
+|       |          | result list full) says that engines hold | usual. Fixed in the text                   | chances never found both     |
 |       |          | their drained slots while a record       |                                            | slots busy                   |
 |       |          | waits. Neither ``pk_ready`` nor          |                                            |                              |
 |       |          | ``slot_free`` looks at the list or at    |                                            |                              |

@@ -357,10 +357,11 @@ Where requests meet
 |                                      | own response. One access of each kind is outstanding     |
 +--------------------------------------+----------------------------------------------------------+
 | result list full                     | the window's record waits for room; survivors of the     |
-|                                      | other open window are still sorted and counted, no       |
-|                                      | further window opens, and engines hold their drained     |
-|                                      | slots. Nothing is lost or changed, and the waiting       |
-|                                      | record keeps its survivor count                          |
+|                                      | other open window are still sorted and counted, and no   |
+|                                      | further window opens. Slots drain and free as usual,     |
+|                                      | since neither ``pk_ready`` nor ``slot_free`` looks at    |
+|                                      | the result list or ``res_ready``. Nothing is lost or     |
+|                                      | changed, and the waiting record keeps its survivor count |
 +--------------------------------------+----------------------------------------------------------+
 | list written and read in one cycle   | the single port serves ``res_stream``'s read first; the  |
 |                                      | record waits a cycle                                     |

@@ -239,11 +239,13 @@ each engine one cycle in four) and only on cycles that the dumps leave idle,
 followed by a closing transfer with ``pk_end`` set, which is sent even when
 no hypothesis survived. The engine then frees the slot. A drain skips a
 dropped lane in one cycle and waits for a grant before each transfer, so it
-takes from ``LANES + 1`` to about ``4 * (LANES + 1)`` cycles (100 at 24
-lanes, well inside one pass), and finished slots wait for the drain in
-order. The pacing therefore only holds slots; it never reaches the lanes,
-the shadows or the energy stage. Because ``peak_sort`` never meets two
-transfers in one cycle, it needs no input queue.
+takes at least ``LANES + 1`` cycles, and about ``4 * (LANES + 1)`` while no
+dump takes the banks. The next chunk's dumps stretch it, and the longest
+drain at 24 lanes is 156 cycles (see Area ECO), still well inside one pass.
+Finished slots wait for the drain in order. The pacing therefore only holds
+slots; it never reaches the lanes, the shadows or the energy stage. Because
+``peak_sort`` never meets two transfers in one cycle, it needs no input
+queue.
 
 Scheduler
 ~~~~~~~~~
@@ -903,11 +905,18 @@ In the worst case (``a = 0`` and the latest grant phase) the slot is free at
 cycle 195, 16 cycles before the earliest deal at 211. The other phases leave
 17 to 27 cycles. More stages or longer intervals in A only add time or free
 bank cycles, and an engine that was idle at its deal starts A later still.
-By the same rule the chunk before Z had drained before Z was dealt, so the
-drain never waits in the queue. The counts are cycles and hold in both
-grades. The 744-survivor window of the ``misc`` run (31 one-stage chunks at
-128 chips, every threshold at 0) runs this case back to back on every
-engine.
+The longest drain therefore lasts 156 cycles, from cycle 32 to the closing
+transfer at 187. By the same rule the chunk before Z is free by A's deal, 52
+cycles before Z's last dump, so Z's drain never waits in the queue. The
+counts are cycles and hold in both grades.
+
+The bench runs reach different margins. The 744-survivor window of the
+``misc`` run (31 one-stage chunks at 128 chips, every threshold at 0) runs
+this case back to back on every engine, but one ``c0`` serves the whole
+window, so each next chunk waits a cycle for its rotation slot (``a = 1``)
+and the margin is 18 or 20 cycles. The 16-cycle case shows only in the
+``backpressure`` run, where no chunk waits. Where a chunk does wait, the
+least margin at its deal is 17 cycles.
 
 The 16 cycles also set the limits of the count. ``LEAD`` can grow to 64
 pairs at most, and the count holds for 24 lanes (and 16). At 32 lanes a dump
@@ -1176,7 +1185,7 @@ here at both:
 | search runs (Sample buffer and |                      |                    |                    |
 | bank rotation)                 |                      |                    |                    |
 +--------------------------------+----------------------+--------------------+--------------------+
-| drain of a slot at 24 lanes,   | about 100 cycles     | 0.80 us            | 0.73 us            |
+| drain of a slot at 24 lanes,   | 156 cycles           | 1.25 us            | 1.13 us            |
 | longest (Engine)               |                      |                    |                    |
 +--------------------------------+----------------------+--------------------+--------------------+
 | reset trees to their           | one core period      | 8.0 ns             | 7.272 ns           |
