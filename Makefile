@@ -52,6 +52,7 @@ include flow/engine/engine.mk
 -include flow/eco/kit.mk
 -include flow/eco/eco.mk
 -include flow/eco/survivor_count.mk
+-include flow/eco/area.mk
 -include flow/checks/eco_checks.mk
 -include flow/grade/grade.mk
 -include flow/handoff.mk
@@ -83,8 +84,9 @@ bench:
 
 # Sign-off: every level rebuilt to GDS, then the kit update's ECO on each
 # level's frozen final database, the survivor count ECO on the kit-updated
-# top and both levels of the 137.5 MHz grade, the command run on each of
-# the seven in turn (each engine first, into a folder of its own, since a top's run reads
+# top, the area ECO on the kit-updated engine and the survivor count top,
+# and both levels of the 137.5 MHz grade, the command run on each of the
+# nine in turn (each engine first, into a folder of its own, since a top's run reads
 # its report and rewrites build/signoff/srch_engine), then the project's own
 # scripts on the frozen and the ECO levels. Each step runs even when one
 # before it fails, and the target fails if any did; a level counts only with
@@ -95,10 +97,12 @@ signoff:
 	$(MAKE) engine-views engine-gds top-gds top-views || failed=1; \
 	$(MAKE) kit-update engine-eco top-eco top-eco-views || failed=1; \
 	$(MAKE) top-survivor-count top-survivor-count-views || failed=1; \
+	$(MAKE) area-source area-plan engine-area-all top-area top-area-views || failed=1; \
 	$(MAKE) grade-source grade-engine grade-top || failed=1; \
 	for run in "srch_engine $(BUILD)/signoff_engine" "srch_top $(BUILD)/signoff/srch_top" \
 	  "srch_engine_eco $(BUILD)/signoff_engine_eco" "srch_top_eco $(BUILD)/signoff/srch_top_eco" \
 	  "srch_top_survivor_count $(BUILD)/signoff/srch_top_survivor_count" \
+	  "srch_engine_area $(BUILD)/signoff_engine_area" "srch_top_area $(BUILD)/signoff/srch_top_area" \
 	  "srch_engine_137p5mhz $(GRADE_ENGINE_SIGNOFF_DIR)" "srch_top_137p5mhz $(GRADE_TOP_SIGNOFF_DIR)"; do \
 	  set -- $$run; \
 	  $(SIGNOFF) run signoff/$$1.toml --out $$2 | tee $(BUILD)/signoff_$$1.log || true; \
@@ -109,6 +113,8 @@ signoff:
 	  check-engine-eco check-top-eco eco-checks-selftest kit-update-selftest \
 	  survivor-bench survivor-mutants route-checks-top-survivor-count equiv-top-survivor-count \
 	  check-top-survivor-count checks-top-survivor-count scan-shift-survivor-count \
+	  area-bench area-mutants route-checks-engine-area route-checks-top-area equiv-engine-area equiv-top-area \
+	  check-engine-area check-top-area checks-engine-area checks-top-area scan-shift-area power-breakdown-area \
 	  grade-bench grade-route-checks grade-equiv grade-banned grade-checks grade-scan-shift grade-power-breakdown; do \
 	  $(MAKE) $$target || failed=1; \
 	done; \
@@ -124,7 +130,11 @@ signoff:
 # final layouts, frozen and ECO; last, the survivor count ECO's bench on the
 # patched sources, its stage on the kit-updated top, its route, banned-cell
 # and frozen-placement checks, its equivalence with the patched RTL and its
-# scan shift; then the 137.5 MHz grade: the patched bench at 7.272 ns, the
+# scan shift; then the area ECO: its bench on the patched sources, its
+# stages on the kit-updated engine and the survivor count top, their
+# banned-cell, frozen-placement and route checks, the equivalence of both
+# final netlists with the patched RTL and their scan shift; then the
+# 137.5 MHz grade, with the area ECO's RTL: the patched bench at 7.272 ns, the
 # engine through routing and the top through placement without the banned
 # cells, the placed floorplan, the early sign-off of both placed layouts,
 # the engine's route checks, no banned cell, and the equivalence of the
@@ -155,6 +165,12 @@ ci:
 	$(MAKE) route-checks-top-survivor-count check-top-survivor-count
 	$(MAKE) equiv-top-survivor-count
 	$(MAKE) scan-shift-survivor-count
+	$(MAKE) area-source
+	$(SIGNOFF) run signoff/srch_top_area.toml --only lock,design,bench --out $(CI_DIR)/area-function
+	$(MAKE) area-plan engine-area-all top-area
+	$(MAKE) check-engine-area check-top-area route-checks-engine-area route-checks-top-area
+	$(MAKE) equiv-engine-area equiv-top-area
+	$(MAKE) scan-shift-area
 	$(MAKE) grade-source
 	$(SIGNOFF) run signoff/srch_top_137p5mhz.toml --only lock,design,bench --out $(CI_DIR)/grade-function
 	$(MAKE) grade-engine grade-top-place

@@ -1,7 +1,7 @@
 # Hand-off views of both levels, frozen and after the kit update's ECO, of
-# the top after the survivor count ECO, and of both levels of the 137.5 MHz
-# grade, in build/handoff/LEVEL/VARIANT with a list of the files and their
-# hashes
+# the top after the survivor count ECO, of both levels after the area ECO,
+# and of both levels of the 137.5 MHz grade, in build/handoff/LEVEL/VARIANT
+# with a list of the files and their hashes
 
 HANDOFF_DIR := $(BUILD)/handoff
 
@@ -11,6 +11,8 @@ HANDOFF_engine_eco := $(ENGINE_ECO_DIR) $(ENGINE_ECO_DIR)/views
 HANDOFF_top_frozen := $(TOP_DIR) $(TOP_DIR)/views
 HANDOFF_top_eco := $(TOP_ECO_DIR) $(TOP_ECO_DIR)/views
 HANDOFF_top_survivor_count := $(SURVIVOR_DIR) $(SURVIVOR_DIR)/views
+HANDOFF_engine_area := $(AREA_ENGINE_DIR) $(AREA_ENGINE_DIR)/views
+HANDOFF_top_area := $(AREA_TOP_DIR) $(AREA_TOP_DIR)/views
 HANDOFF_engine_137p5mhz := $(GRADE_ENGINE_DIR) $(GRADE_ENGINE_DIR)/views
 HANDOFF_top_137p5mhz := $(GRADE_TOP_DIR) $(GRADE_TOP_DIR)/views
 HANDOFF_DESIGN_engine := $(ENGINE_TOP)
@@ -20,6 +22,8 @@ HANDOFF_LIBS_engine_eco := $(ENGINE_LIBS)
 HANDOFF_LIBS_top_frozen := $(TOP_LIBS)
 HANDOFF_LIBS_top_eco := $(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS) $(ENGINE_ECO_DIR)/views/srch_engine_slow.lib
 HANDOFF_LIBS_top_survivor_count := $(HANDOFF_LIBS_top_eco)
+HANDOFF_LIBS_engine_area := $(ENGINE_LIBS)
+HANDOFF_LIBS_top_area := $(AREA_TOP_LIBS)
 HANDOFF_LIBS_engine_137p5mhz := $(ENGINE_LIBS)
 HANDOFF_LIBS_top_137p5mhz := $(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS) $(GRADE_ENGINE_DIR)/views/srch_engine_slow.lib
 HANDOFF_LEFS_engine := $(PLATFORM_TECH_LEF) $(PLATFORM_STDCELL_LEF) $(SRAM_DIR)/lef/$(ENGINE_MACRO).lef
@@ -33,13 +37,15 @@ HANDOFF_SDC_DIR_engine_137p5mhz := constraints/engine_137p5mhz
 HANDOFF_SDC_DIR_top_137p5mhz := constraints/top_137p5mhz
 HANDOFF_CONFIG_top_137p5mhz := flow/top/config_137p5mhz.tcl
 
-HANDOFF_SETS := engine/frozen engine/eco top/frozen top/eco top/survivor_count engine/137p5mhz top/137p5mhz
+HANDOFF_SETS := engine/frozen engine/eco top/frozen top/eco top/survivor_count engine/area top/area \
+  engine/137p5mhz top/137p5mhz
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-survivor-count handoff-137p5mhz
+.PHONY: handoff handoff-frozen handoff-eco handoff-survivor-count handoff-area handoff-137p5mhz
 handoff: $(addprefix $(HANDOFF_DIR)/,$(addsuffix /files.txt,$(HANDOFF_SETS)))
 handoff-frozen: $(HANDOFF_DIR)/engine/frozen/files.txt $(HANDOFF_DIR)/top/frozen/files.txt
 handoff-eco: $(HANDOFF_DIR)/engine/eco/files.txt $(HANDOFF_DIR)/top/eco/files.txt
 handoff-survivor-count: $(HANDOFF_DIR)/top/survivor_count/files.txt
+handoff-area: $(HANDOFF_DIR)/engine/area/files.txt $(HANDOFF_DIR)/top/area/files.txt
 handoff-137p5mhz: $(HANDOFF_DIR)/engine/137p5mhz/files.txt $(HANDOFF_DIR)/top/137p5mhz/files.txt
 
 $(HANDOFF_DIR)/engine/frozen/files.txt: engine-views engine-gds
@@ -47,6 +53,8 @@ $(HANDOFF_DIR)/top/frozen/files.txt: top-views top-gds
 $(HANDOFF_DIR)/engine/eco/files.txt: engine-eco
 $(HANDOFF_DIR)/top/eco/files.txt: top-eco top-eco-views
 $(HANDOFF_DIR)/top/survivor_count/files.txt: top-survivor-count top-survivor-count-views
+$(HANDOFF_DIR)/engine/area/files.txt: engine-area-all
+$(HANDOFF_DIR)/top/area/files.txt: top-area top-area-views
 $(HANDOFF_DIR)/engine/137p5mhz/files.txt: grade-engine
 $(HANDOFF_DIR)/top/137p5mhz/files.txt: grade-top
 

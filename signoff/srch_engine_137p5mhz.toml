@@ -113,3 +113,10 @@ reason = "test_mode takes rst_n past the reset synchronizer to every clear pin i
 start = "$build/engine_eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "137.5 MHz speed grade: laid out again, with the outline and pins of the kit-updated 125 MHz engine"
+
+# With two energy slots the engine keeps bit 0 of the slot code, and the
+# scheduler holds bits 2:1 at 0 (specification, Area ECO)
+[[allow]]
+what = "unread_input"
+names = ["cmd_slot[1]", "cmd_slot[2]"]
+reason = "the engine reads bit 0 of the slot code alone, since it has two energy slots; the scheduler drives bits 2:1 at 0"

@@ -16,6 +16,7 @@ class Cell:
         self.clock_gate = False
         self.buffer = False
         self.constant = None
+        self.box = False
 
 
 def group_body(text, start):
@@ -30,6 +31,18 @@ def group_body(text, start):
     return text[start:end - 1]
 
 
+def box_cell(name, body):
+    """A macro or partition: the direction of each pin and bus, nothing more."""
+    cell = Cell(name)
+    cell.box = True
+    cell.directions = {}
+    for group in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
+        direction = re.search(r"direction\s*:\s*\"?(input|output|inout)", body[group.end():])
+        if direction and group.group(2) not in cell.directions:
+            cell.directions[group.group(2)] = direction.group(1)
+    return cell
+
+
 def liberty_cells(paths):
     cells = {}
     for path in paths:
@@ -37,6 +50,9 @@ def liberty_cells(paths):
         for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", text):
             name = match.group(1)
             body = group_body(text, match.end())
+            if not name.startswith("sg13g2_"):
+                cells[name] = box_cell(name, body)
+                continue
             cell = Cell(name)
             cell.sequential = re.search(r"\n\s*(ff|latch|statetable)\s*\(", body) is not None
             cell.clock_gate = "clock_gating_integrated_cell" in body
@@ -93,15 +109,110 @@ def read_netlist(path, cells):
             else:
                 ports[name] = direction
     instances = {}
-    for master, name, body in re.findall(r"\n\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S):
+    boxes = {}
+    for master, name, body in re.findall(r"\n\s*([A-Za-z_]\w*)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S):
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
         if master not in cells:
             sys.exit(f"cones: error: cell {master} is in no library")
+        if cells[master].box:
+            boxes[net_name(name)] = (master, box_pins(body))
+            continue
         pins = {}
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s*|[^()\s]*)\s*\)", body):
             if net.strip():
                 pins[pin] = net_name(net)
         instances[net_name(name)] = (master, pins)
-    return ports, instances
+    return ports, instances, boxes
+
+
+def box_pins(body):
+    """Each bit of a box's pins and its net, the first item of a concatenation
+    being the highest bit."""
+    pins = {}
+    for pin, value in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", body):
+        value = value.strip()
+        if not value:
+            continue
+        if value.startswith("{"):
+            items = [item.strip() for item in re.findall(r"\\\S+\s|[^,{}\s]+", value[1:-1])]
+            for index, item in enumerate(items):
+                pins[f"{pin}[{len(items) - 1 - index}]"] = net_name(item)
+        else:
+            pins[pin] = net_name(value)
+    return pins
+
+
+def is_constant(net):
+    return re.fullmatch(r"1'[bh][01]", net) is not None
+
+
+def constant_value(net):
+    return int(net[-1])
+
+
+def readers_of_gone(path, cells, gone, new_registers, new_boxes):
+    """Registers, box input bits and output ports of the old netlist whose
+    cone, back to registers, ports and boxes, reaches a gone register."""
+    ports, instances, boxes = read_netlist(path, cells)
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        for pin in cells[master].outputs:
+            if pin in pins:
+                drivers[pins[pin]] = name
+    reaches = {}
+
+    def reads_gone(net):
+        # Depth first, each net decided after every input of its driver
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in reaches:
+                continue
+            owner = drivers.get(current)
+            if owner is None:
+                reaches[current] = False
+                continue
+            master, pins = instances[owner]
+            cell = cells[master]
+            if cell.sequential or cell.clock_gate:
+                reaches[current] = base_name(owner) in gone or owner in gone
+                continue
+            inputs = [pins[pin] for pin in cell.inputs if pin in pins]
+            if expanded:
+                reaches[current] = any(reaches.get(item, False) for item in inputs)
+                continue
+            stack.append((current, True))
+            stack.extend((item, False) for item in inputs if item not in reaches)
+        return reaches[net]
+
+    found = set()
+    drive = []
+    for name, (master, pins) in instances.items():
+        cell = cells[master]
+        base = base_name(name)
+        if not (cell.sequential or cell.clock_gate) or base in gone or name in gone:
+            continue
+        for pin in cell.inputs:
+            if pin not in pins or pin in cell.clock_pins or not reads_gone(pins[pin]):
+                continue
+            if cell.clock_gate and pin in ("GATE", "E", "EN"):
+                drive.append(("gate", f"{name}:{pin}"))
+                continue
+            if cell.clock_gate or pin != "D":
+                sys.exit(f"cones: error: {name}/{pin} reads a gone register, which this ECO does not handle")
+            if base not in new_registers:
+                sys.exit(f"cones: error: register {base} reads a gone register and is not in the new netlist")
+            found.add(base)
+    for name, (master, pins) in boxes.items():
+        for pin, net in pins.items():
+            if cells[master].directions.get(pin.split("[")[0]) == "input" and not is_constant(net) and reads_gone(net):
+                drive.append(("box", f"{name}:{pin}"))
+    for name, direction in ports.items():
+        if direction == "output" and reads_gone(name):
+            drive.append(("port", name))
+    old_bases = {base_name(name) for name, (master, pins) in instances.items() if cells[master].sequential}
+    return found, drive, old_bases
 
 
 def base_name(register):
@@ -114,10 +225,12 @@ def main():
     parser.add_argument("--changes", type=pathlib.Path, required=True, help="list of changed and new registers")
     parser.add_argument("--liberty", type=pathlib.Path, nargs="+", required=True)
     parser.add_argument("--out", type=pathlib.Path, required=True, help="edit plan, one Tcl list a line")
+    parser.add_argument("--old-netlist", type=pathlib.Path, default=None,
+                        help="the module's old netlist, where registers are gone")
     args = parser.parse_args()
 
     cells = liberty_cells(args.liberty)
-    ports, instances = read_netlist(args.netlist, cells)
+    ports, instances, boxes = read_netlist(args.netlist, cells)
 
     # Drivers of every net
     drivers = {}
@@ -131,6 +244,11 @@ def main():
                     sys.exit(f"cones: error: net {pins[pin]} has two drivers")
                 drivers[pins[pin]] = (name, pin)
 
+    for name, (master, pins) in boxes.items():
+        for pin, net in pins.items():
+            if cells[master].directions.get(pin.split("[")[0]) == "output" and not is_constant(net):
+                drivers[net] = ("box", f"{name}:{pin}")
+
     registers = {}
     for name, (master, pins) in instances.items():
         if cells[master].sequential:
@@ -139,17 +257,43 @@ def main():
                 sys.exit(f"cones: error: two registers are named {base}")
             registers[base] = name
 
-    changed, new = [], []
+    changed, new, gone, gates = [], [], [], []
     for line in args.changes.read_text().split("\n"):
         if not line.strip():
             continue
         kind, name = line.split(None, 1)
         if kind == "gone":
-            sys.exit(f"cones: error: register {name} is gone in the new netlist, which this ECO does not handle")
+            gone.append(name)
+            continue
+        if kind == "gate":
+            gates.append(name)
+            continue
         if name not in registers:
             sys.exit(f"cones: error: register {name} is not in the new netlist")
         (changed if kind == "changed" else new).append(name)
-    if not changed and not new:
+    # Points of the old netlist that read a gone register were left
+    # uncompared, so each is taken as changed: registers, box inputs and
+    # output ports
+    drive = []
+    alias = {}
+    if gone:
+        if args.old_netlist is None:
+            sys.exit("cones: error: registers are gone, and reading them needs --old-netlist")
+        found, drive, old_bases = readers_of_gone(args.old_netlist, cells, set(gone), registers, boxes)
+        # A one-bit vector that became a scalar keeps its old cell: x[0] for x
+        for base in registers:
+            if base not in old_bases and f"{base}[0]" in old_bases:
+                alias[base] = f"{base}[0]"
+        known = set(changed) | set(new)
+        added = sorted(base for base in found if base not in known)
+        changed += added
+        listed = {target.split(":", 1)[0] for kind, target in drive if kind == "gate"}
+        drive += [("gate", f"{name}:GATE") for name in gates if name not in listed]
+        print(f"cones: {len(gone)} gone, {len(added)} more registers read them, {len(drive)} box inputs "
+              "or outputs read them")
+    if gates and not gone:
+        drive += [("gate", f"{name}:GATE") for name in gates]
+    if not changed and not new and not gone and not drive:
         sys.exit("cones: error: nothing changed")
     new_set = set(new)
 
@@ -157,23 +301,27 @@ def main():
     order = []
 
     def trace(net, path):
-        if net in ("1'b0", "1'h0"):
-            sys.exit(f"cones: error: constant net at {path}")
+        if is_constant(net):
+            return f"const:{constant_value(net)}"
         driver = drivers.get(net)
         if driver is None:
             sys.exit(f"cones: error: net {net} has no driver ({path})")
         owner, pin = driver
         if owner == "port":
             return f"port:{net}"
+        if owner == "box":
+            return f"pin:{pin}"
         master, pins = instances[owner]
         cell = cells[master]
         if cell.sequential:
             base = base_name(owner)
             if base in new_set:
                 return f"new:{net}"
-            return f"q:{base}:{pin}"
+            return f"q:{alias.get(base, base)}:{pin}"
         if cell.clock_gate:
             sys.exit(f"cones: error: clock gate {owner} drives a data cone ({path})")
+        if cell.constant is not None:
+            return f"const:{cell.constant}"
         if owner not in copied:
             copied[owner] = None
             inputs = {}
@@ -221,6 +369,21 @@ def main():
         name = registers[base]
         master, pins = instances[name]
         plan.append(["rewire", base, "D", trace(pins["D"], f"{base}/D")])
+    for kind, target in drive:
+        if kind == "gate":
+            gate, pin = target.split(":", 1)
+            if gate not in instances or pin not in instances[gate][1]:
+                sys.exit(f"cones: error: clock gate pin {target} is not in the new netlist")
+            plan.append(["rewire_cell", gate, pin, trace(instances[gate][1][pin], target)])
+        elif kind == "box":
+            box, pin = target.split(":", 1)
+            if box not in boxes or pin not in boxes[box][1]:
+                sys.exit(f"cones: error: box pin {target} is not in the new netlist")
+            plan.append(["drive", box, pin, trace(boxes[box][1][pin], target)])
+        else:
+            plan.append(["drive_port", target, trace(target, target)])
+    for name in gone:
+        plan.append(["remove", name])
     cell_lines = [["cell", owner, copied[owner][0],
                    [item for pair in list(copied[owner][1].items()) + list(copied[owner][2].items())
                     for item in pair]] for owner in order]

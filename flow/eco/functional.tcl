@@ -24,7 +24,7 @@ proc module_registers {prefix} {
   set length [string length $prefix]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [plain_name [$inst getName]]
-    if {[string first $prefix $name] != 0 || ![is_register $inst]} {
+    if {($prefix ne "" && [string first $prefix $name] != 0) || ![is_register $inst]} {
       continue
     }
     set base [regsub {\$_[A-Z0-9_]+$} [string range $name $length end] ""]
@@ -54,10 +54,21 @@ proc module_input_net {name} {
   if {$net ne "NULL"} {
     return $net
   }
+  # A whole level's inputs are its ports
+  if {$::functional_prefix eq ""} {
+    foreach port_name [list $name [database_name $name]] {
+      set bterm [$block findBTerm $port_name]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        return [$bterm getNet]
+      }
+    }
+    error "functional: no port $name"
+  }
   set found {}
+  set pattern "*.[string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name]"
   foreach net [$block getNets] {
     set net_name [plain_name [$net getName]]
-    if {[string match "*.$name" $net_name] && [string first $::functional_prefix $net_name] != 0} {
+    if {[string match $pattern $net_name] && [string first $::functional_prefix $net_name] != 0} {
       lappend found $net
     }
   }
@@ -92,12 +103,51 @@ proc plan_net {ref} {
         error "functional: $name/$pin has no net"
       }
       dict set ::functional_old_loads [$net getName] $net
+      # Registers of other units do not pull the new cells, as module
+      # inputs do not
+      if {[info exists ::functional_pull_prefixes]} {
+        set own 0
+        foreach prefix $::functional_pull_prefixes {
+          if {[string first $prefix $name] == 0} {
+            set own 1
+          }
+        }
+        if {!$own} {
+          dict set ::functional_port_nets $net 1
+        }
+      }
       return $net
     }
     port {
       set net [module_input_net $name]
       dict set ::functional_old_loads [$net getName] $net
       dict set ::functional_port_nets $net 1
+      return $net
+    }
+    const {
+      # A tie cell of its own for every constant input
+      set master [[ord::get_db] findMaster [expr {$name ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+      set index [llength $::functional_ties]
+      set tie [odb::dbInst_create $block $master ${::functional_cell_prefix}tie_$index]
+      set net [odb::dbNet_create $block ${::functional_net_prefix}tie_$index]
+      [$tie findITerm [expr {$name ? "L_HI" : "L_LO"}]] connect $net
+      lappend ::functional_ties $tie
+      return $net
+    }
+    pin {
+      lassign [split [string range $ref 4 end] :] inst_name pin_name
+      set inst [$block findInst [database_name $inst_name]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $inst_name]
+      }
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        error "functional: no pin $inst_name/$pin_name"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net eq "NULL"} {
+        error "functional: $inst_name/$pin_name has no net"
+      }
+      dict set ::functional_old_loads [$net getName] $net
       return $net
     }
     default {
@@ -151,6 +201,8 @@ proc apply_plan {path} {
   set ::functional_port_nets [dict create]
   set ::functional_like [dict create]
   set ::functional_rewired {}
+  set ::functional_ties {}
+  set ::functional_removals {}
   foreach line $lines {
     if {[lindex $line 0] eq "register"} {
       foreach {pin ref} [lindex $line 4] {
@@ -203,12 +255,243 @@ proc apply_plan {path} {
         $iterm connect [plan_net $ref]
         lappend ::functional_rewired [list $inst $pin $old]
       }
+      rewire_cell {
+        # A clock gate's enable, or a box's input
+        lassign $line kind name pin ref
+        set inst [$block findInst [database_name $name]]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst $name]
+        }
+        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+          error "functional: no pin $name/$pin to rewire"
+        }
+        set iterm [$inst findITerm $pin]
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect [plan_net $ref]
+        lappend ::functional_rewired [list $inst $pin $old]
+      }
+      remove {
+        lappend ::functional_removals [lindex $line 1]
+      }
       default {
         error "functional: plan line '$line' is not understood"
       }
     }
   }
+  lappend created {*}$::functional_ties
   return $created
+}
+
+# Removed registers and clock gates: each register leaves its chain, its
+# follower taking its scan input, and the logic that fed only them goes
+# too. Returns the count of cells removed.
+proc remove_registers {names} {
+  set block [ord::get_db_block]
+  set work {}
+  set removed 0
+  set ::functional_left_chains {}
+  foreach name $names {
+    set inst ""
+    if {[dict exists $::functional_registers $name]} {
+      set inst [plan_register $name]
+    } else {
+      set inst [$block findInst [database_name $name]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+      }
+    }
+    if {$inst eq "" || $inst eq "NULL"} {
+      error "functional: $name is not in the database"
+    }
+    if {[is_register $inst] && [$inst findITerm SCD] ne "NULL"} {
+      set scan_in [[$inst findITerm SCD] getNet]
+      set next [next_in_chain $inst]
+      set plain [plain_name [$inst getName]]
+      if {$next eq ""} {
+        # The last of its chain: the scan output takes the flip-flop before
+        set entry [scan_port_on [[$inst findITerm Q] getNet]]
+        move_scan_entry $entry $scan_in
+        set before [previous_in_chain $inst]
+        chain_end_moved $plain last [plain_name [$before getName]]
+      } else {
+        set iterm [$next findITerm SCD]
+        lappend work [[$iterm getNet] getName]
+        $iterm disconnect
+        $iterm connect $scan_in
+        chain_end_moved $plain first [plain_name [$next getName]]
+      }
+      lappend ::functional_left_chains $plain
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend work [$net getName]
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  set removed [expr {$removed + [sweep_dead_logic $work]}]
+
+  # A net that lost its driver must have lost its loads too
+  foreach name $work {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [input_count $net] == 0} {
+      continue
+    }
+    set driven [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+      }
+    }
+    if {!$driven} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        lappend loads [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+      }
+      error "functional: net $name lost its driver and still has loads: [join $loads {, }]"
+    }
+  }
+  return $removed
+}
+
+# The flip-flop whose Q reaches this one's scan input through buffers
+proc previous_in_chain {inst} {
+  set net [[$inst findITerm SCD] getNet]
+  for {set step 0} {$step < 50} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "functional: the scan input of [$inst getName] comes from a port"
+    }
+    if {[is_register $driver]} {
+      return $driver
+    }
+    if {![single_input $driver]} {
+      error "functional: the scan input of [$inst getName] comes through [$driver getName]"
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  error "functional: no flip-flop before [$inst getName]"
+}
+
+# A removed flip-flop that began or ended a chain of the stitch report hands
+# that end to its neighbour
+proc chain_end_moved {name side neighbour} {
+  if {![info exists ::functional_chain_ends]} {
+    set ::functional_chain_ends [dict create]
+    foreach row $::functional_report_chains {
+      lassign $row number first last
+      dict set ::functional_chain_ends $number [list $first $last]
+    }
+  }
+  dict for {number ends} $::functional_chain_ends {
+    lassign $ends first last
+    if {$side eq "first" && $first eq $name} {
+      dict set ::functional_chain_ends $number [list $neighbour $last]
+    } elseif {$side eq "last" && $last eq $name} {
+      dict set ::functional_chain_ends $number [list $first $neighbour]
+    }
+  }
+}
+
+# Chains of a stitch report: number, first and last flip-flop
+proc report_chains {report} {
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set rows {}
+  foreach line $lines {
+    if {[regexp {^(\d+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s*$} $line -> number domain length wire first last]} {
+      lappend rows [list $number [plain_name $first] [plain_name $last] $domain]
+    }
+  }
+  return $rows
+}
+
+# Cells whose outputs reach nothing any more, walked back by net name from
+# the given nets, clock nets included; registers stay
+proc sweep_dead_logic {net_names} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {[llength $net_names]} {
+    set name [lindex $net_names 0]
+    set net_names [lrange $net_names 1 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[input_count $net] > 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && ([is_register $driver] || [[$driver getMaster] getType] ne "CORE")} {
+      continue
+    }
+    if {$driver ne ""} {
+      set dead 1
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+          if {[input_count [$iterm getNet]] > 0 || [llength [[$iterm getNet] getBTerms]] > 0} {
+            set dead 0
+          }
+        }
+      }
+      if {!$dead} {
+        continue
+      }
+      foreach iterm [$driver getITerms] {
+        set input_net [$iterm getNet]
+        if {$input_net ne "NULL"} {
+          if {[$iterm isInputSignal]} {
+            lappend net_names [$input_net getName]
+          }
+          $iterm disconnect
+        }
+      }
+      odb::dbInst_destroy $driver
+      incr removed
+    }
+    foreach iterm [$net getITerms] {
+      set diode [$iterm getInst]
+      if {![is_diode $diode]} {
+        error "functional: [$diode getName] is left on the dead net $name"
+      }
+      $iterm disconnect
+      odb::dbInst_destroy $diode
+      incr removed
+    }
+    odb::dbNet_destroy $net
+  }
+  return $removed
+}
+
+# Inputs of every kind on a net, clock pins included; antenna diodes are no
+# loads
+proc input_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && ![is_diode [$iterm getInst]]} {
+      incr loads
+    }
+  }
+  return $loads
 }
 
 # New cells start at the middle of the placed cells that they connect to,
@@ -218,6 +501,9 @@ proc apply_plan {path} {
 # stage put the counters' clear beside the scheduler, 1,050 um from the
 # counters.
 proc place_new_cells {created {rounds 20} {bound 24}} {
+  # With functional_place_by_loads a cell follows only the cells that it
+  # drives, so that a cone gathers at the registers it feeds
+  set by_loads [expr {[info exists ::functional_place_by_loads] && $::functional_place_by_loads}]
   set new [dict create]
   foreach inst $created {
     dict set new $inst 1
@@ -234,8 +520,14 @@ proc place_new_cells {created {rounds 20} {bound 24}} {
       if {[llength [$net getITerms]] > $bound || [dict exists $::functional_port_nets $net]} {
         continue
       }
+      if {$by_loads && ![$iterm isOutputSignal]} {
+        continue
+      }
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
+        if {$by_loads && ![$other isInputSignal]} {
+          continue
+        }
         if {$other_inst ne $inst && ![dict exists $new $other_inst]} {
           lassign [inst_center $other_inst] x y
           lappend xs $x
@@ -277,8 +569,14 @@ proc place_new_cells {created {rounds 20} {bound 24}} {
         if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getITerms]] > $bound} {
           continue
         }
+        if {$by_loads && ![$iterm isOutputSignal]} {
+          continue
+        }
         foreach other [$net getITerms] {
           set other_inst [$other getInst]
+          if {$by_loads && ![$other isInputSignal]} {
+            continue
+          }
           if {$other_inst ne $inst && [dict exists $new $other_inst]} {
             lassign [dict get $place $other_inst] x y
             lappend xs $x
@@ -634,6 +932,9 @@ proc write_scan_report {frozen_report path} {
   set grown {}
   foreach row $rows {
     lassign $row number domain length first last
+    if {[info exists ::functional_chain_ends] && [dict exists $::functional_chain_ends $number]} {
+      lassign [dict get $::functional_chain_ends $number] first last
+    }
     set inst [$block findInst $first]
     set end [$block findInst $last]
     if {$inst eq "NULL" || $end eq "NULL"} {
@@ -664,7 +965,11 @@ proc write_scan_report {frozen_report path} {
   set out [open $path w]
   puts $out [format "scan: %d chains, %d flip-flops in %d clock domains" [llength $table] $total_flops \
     [llength [lsort -unique [lmap row $table {lindex $row 1}]]]]
-  puts $out "scan: chains of the kit-updated top walked again after the survivor count ECO"
+  if {[info exists ::functional_scan_title]} {
+    puts $out "scan: $::functional_scan_title"
+  } else {
+    puts $out "scan: chains of the kit-updated top walked again after the survivor count ECO"
+  }
   puts $out [format "%-6s %-10s %7s %10s  %-40s %s" chain domain length wire_um first last]
   foreach row $table {
     lassign $row number domain count wire first last
@@ -674,6 +979,9 @@ proc write_scan_report {frozen_report path} {
     lassign $row number domain count
     if {[dict exists $through $number]} {
       lassign [dict get $through $number] instance pin inside
+      if {[info exists ::functional_block_counts] && [dict exists $::functional_block_counts $number]} {
+        set inside [dict get $::functional_block_counts $number]
+      }
       puts $out [format "scan: chain %d comes out of %s/%s after %d flip-flops in the block, %d in all" \
         $number $instance $pin $inside [expr {$inside + $count}]]
     }
@@ -763,4 +1071,244 @@ proc write_changed_cells {snapshot path} {
     }
   }
   close $out
+}
+
+# Flip-flops of one chain in order, from its first to its last
+proc chain_order {first last} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $first]
+  set end [$block findInst $last]
+  set order [list $inst]
+  while {$inst ne $end} {
+    set inst [next_in_chain $inst]
+    if {$inst eq "" || [llength $order] > 100000} {
+      error "functional: the chain from $first does not reach $last"
+    }
+    lappend order $inst
+  }
+  return $order
+}
+
+# Chains of one domain ending on block ports, brought back within their
+# balance after flip-flops left them: the flip-flops over the balance at
+# the end of a long chain move, in their order, to the end of the shortest
+# chain, whose scan output then takes the moved part's last Q. Each chain's
+# new ends go into ::functional_chain_ends for the stitch report. Returns a
+# line a move.
+proc balance_block_chains {report {domain ""} {block_counts {}} {allowance 0.0}} {
+  set chains [dict create]
+  foreach row [report_chains $report] {
+    lassign $row number first last chain_domain
+    if {$domain ne "" && $chain_domain ne $domain} {
+      continue
+    }
+    if {[info exists ::functional_chain_ends] && [dict exists $::functional_chain_ends $number]} {
+      lassign [dict get $::functional_chain_ends $number] first last
+    }
+    dict set chains $number [chain_order $first $last]
+  }
+  if {[dict size $chains] == 0} {
+    error "functional: no chains in $report"
+  }
+  # A chain's length counts the flip-flops of the block it passes through
+  set extra [dict create]
+  dict for {number order} $chains {
+    dict set extra $number [expr {[dict exists $block_counts $number] ? [dict get $block_counts $number] : 0}]
+  }
+  set total 0
+  dict for {number order} $chains {
+    incr total [expr {[llength $order] + [dict get $extra $number]}]
+  }
+  set balance [expr {double($total) / [dict size $chains]}]
+  set limit [expr {int(floor($balance * (1.0 + $allowance)))}]
+  set moves {}
+  foreach number [dict keys $chains] {
+    set order [dict get $chains $number]
+    set over [expr {[llength $order] + [dict get $extra $number] - $limit}]
+    while {$over > 0} {
+      # The part that moves is the chain's end; it goes to the end of the
+      # chain with room whose last flip-flop lies nearest to it
+      set order [dict get $chains $number]
+      set head_guess [lindex $order end-[expr {$over - 1}]]
+      set shortest ""
+      set shortest_distance 0
+      dict for {other other_order} $chains {
+        set length [expr {[llength $other_order] + [dict get $extra $other]}]
+        if {$other eq $number || $length >= $limit} {
+          continue
+        }
+        set d [distance [lindex $other_order end] $head_guess]
+        if {$shortest eq "" || $d < $shortest_distance} {
+          set shortest $other
+          set shortest_distance $d
+        }
+      }
+      if {$shortest eq ""} {
+        break
+      }
+      set shortest_length [expr {[llength [dict get $chains $shortest]] + [dict get $extra $shortest]}]
+      set count [expr {min($over, $limit - $shortest_length)}]
+      set target [dict get $chains $shortest]
+      set moved [lrange $order end-[expr {$count - 1}] end]
+      set head [lindex $moved 0]
+      set tail [lindex $moved end]
+      set target_end [lindex $target end]
+
+      # The long chain ends before the moved part, the moved part follows
+      # the short chain's last flip-flop, and the short chain's port takes
+      # the moved part's end
+      set source_entry [scan_port_on [[$tail findITerm Q] getNet]]
+      set target_net [[$target_end findITerm Q] getNet]
+      set target_entry [scan_port_on $target_net]
+      set head_in [[$head findITerm SCD] getNet]
+      move_scan_entry $source_entry $head_in
+      [$head findITerm SCD] disconnect
+      [$head findITerm SCD] connect $target_net
+      move_scan_entry $target_entry [[$tail findITerm Q] getNet]
+
+      dict set chains $number [lrange $order 0 end-$count]
+      dict set chains $shortest [concat $target $moved]
+      set over [expr {$over - $count}]
+      lappend moves [format "chain %s gives its last %d flip-flops to chain %s, %.0f um away (balance %.1f, at most %d)" \
+        $number $count $shortest [microns $shortest_distance] $balance $limit]
+    }
+  }
+  if {![info exists ::functional_chain_ends]} {
+    set ::functional_chain_ends [dict create]
+  }
+  dict for {number order} $chains {
+    dict set ::functional_chain_ends $number [list [plain_name [[lindex $order 0] getName]] \
+      [plain_name [[lindex $order end] getName]]]
+  }
+  return $moves
+}
+
+# Where a chain's last Q leaves for its scan output: the port itself, or the
+# input of the port's own buffer, found through the buffers after the Q. A
+# buffer on the way that also drives logic stays where it is.
+proc scan_port_on {net} {
+  set work [list $net]
+  set seen 0
+  while {[llength $work] && [incr seen] < 40} {
+    set next [lindex $work 0]
+    set work [lrange $work 1 end]
+    foreach bterm [$next getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list bterm $bterm]
+      }
+    }
+    foreach load [$next getITerms] {
+      set owner [$load getInst]
+      if {![$load isInputSignal] || ![single_input $owner]} {
+        continue
+      }
+      foreach other [$owner getITerms] {
+        if {![$other isOutputSignal] || [$other getNet] eq "NULL"} {
+          continue
+        }
+        set out [$other getNet]
+        set ports [$out getBTerms]
+        if {[llength $ports] == 1 && [string match scan_out* [[lindex $ports 0] getName]] \
+          && [llength [$out getITerms]] == 1} {
+          return [list iterm $load]
+        }
+        lappend work $out
+      }
+    }
+  }
+  error "functional: net [$net getName] leads to no scan output"
+}
+
+proc move_scan_entry {entry net} {
+  lassign $entry kind object
+  $object disconnect
+  $object connect $net
+}
+
+# A new cell that reads an existing signal takes the copy of it nearest to
+# the cell: the net itself or one behind the buffers that already carry it,
+# so that it does not draw a long wire from the driver past the buffer tree
+# that the placement's repair built
+proc take_nearest_copies {created} {
+  set moved 0
+  foreach inst $created {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $::functional_old_loads [$net getName]]} {
+        continue
+      }
+      # A port's own net goes only to its input buffer
+      set best $net
+      set best_distance [net_driver_distance $net $inst]
+      if {[llength [$net getBTerms]]} {
+        set best_distance 1e12
+      }
+      foreach copy [buffered_copies $net] {
+        if {[signal_load_count $copy] >= 8} {
+          continue
+        }
+        set d [net_driver_distance $copy $inst]
+        if {$d < $best_distance} {
+          set best $copy
+          set best_distance $d
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        dict set ::functional_old_loads [$best getName] $best
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+proc buffered_copies {net} {
+  set found {}
+  set work [list $net]
+  while {[llength $work] && [llength $found] < 200} {
+    set current [lindex $work 0]
+    set work [lrange $work 1 end]
+    foreach load [$current getITerms] {
+      set owner [$load getInst]
+      if {![$load isInputSignal] || ![string match sg13g2_buf_* [[$owner getMaster] getName]]
+          || [string first $::functional_cell_prefix [$owner getName]] == 0} {
+        continue
+      }
+      foreach other [$owner getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend found [$other getNet]
+          lappend work [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc net_driver_distance {net inst} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [distance [$iterm getInst] $inst]
+    }
+  }
+  return 1e12
+}
+
+# New cells on a port's own net, which the port buffer rule refuses
+proc new_cells_on_ports {created} {
+  set found {}
+  foreach inst $created {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]]} {
+        lappend found "[plain_name [$inst getName]]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
 }

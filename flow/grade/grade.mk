@@ -39,29 +39,30 @@ $(GRADE_KIT_FILES) &: $(GRADE_KIT)/stamps/kit.hash
 	done
 
 # Both levels' own flows, run on the grade's folder with its kit,
-# constraints, settings and the survivor count ECO's patched RTL
+# constraints, settings and the RTL with the survivor count and area ECOs'
+# patches
 GRADE_VARS = BUILD=$(GRADE_BUILD) PLATFORM_DIR=$(GRADE_KIT) TECH_LEF=$(GRADE_KIT)/lef/sg13g2_tech.lef \
   STDCELL_LIB_SLOW=$(GRADE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   STDCELL_LIB_TYP=$(GRADE_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   STDCELL_LIB_FAST=$(GRADE_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   ENGINE_SDC_DIR=constraints/engine_$(GRADE) \
   ENGINE_SDC_EXTRA="constraints/engine/shift.sdc constraints/engine/views.sdc constraints/engine/capture.sdc" \
-  TOP_SDC_DIR=constraints/top_$(GRADE) TOP_RTL="$(SURVIVOR_RTL)" \
+  TOP_SDC_DIR=constraints/top_$(GRADE) TOP_RTL="$(AREA_TOP_RTL)" ENGINE_RTL="$(AREA_ENGINE_RTL)" \
   ENGINE_CONFIG=flow/engine/config_$(GRADE).tcl TOP_CONFIG=flow/top/config_$(GRADE).tcl \
   TOP_CTS_SCRIPT=flow/top/cts_$(GRADE).tcl
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_VARS)
 
 .PHONY: grade-engine-place grade-engine grade-top-place grade-top
-grade-engine-place: $(GRADE_KIT_FILES)
+grade-engine-place: $(GRADE_KIT_FILES) $(AREA_TOP_RTL)
 	$(GRADE_MAKE) engine-place
 
-grade-engine: $(GRADE_KIT_FILES)
+grade-engine: $(GRADE_KIT_FILES) $(AREA_TOP_RTL)
 	$(GRADE_MAKE) engine-views engine-gds
 
-grade-top-place: grade-engine $(SURVIVOR_RTL)
+grade-top-place: grade-engine $(AREA_TOP_RTL)
 	$(GRADE_MAKE) top-place
 
-grade-top: grade-engine $(SURVIVOR_RTL)
+grade-top: grade-engine $(AREA_TOP_RTL)
 	$(GRADE_MAKE) top-gds top-views
 
 # Design descriptions of both levels for sign-off: the clocks at the
@@ -75,17 +76,17 @@ GRADE_TOP_DESIGN := $(GRADE_BUILD)/srch_top_$(GRADE).json
 .PHONY: grade-source
 grade-source: $(GRADE_ENGINE_DESIGN) $(GRADE_TOP_DESIGN)
 
-$(GRADE_BUILD)/stamps/design.hash: $(SURVIVOR_SOURCE)/design.json FORCE
-	$(call stamp,signoff/designs/srch_engine.json design.json flow/grade/grade_design.py $(SURVIVOR_SOURCE)/design.json,\
+$(GRADE_BUILD)/stamps/design.hash: $(AREA_SOURCE)/design.json FORCE
+	$(call stamp,signoff/designs/srch_engine.json design.json flow/grade/grade_design.py $(AREA_SOURCE)/design.json,\
 	  CORE=$(GRADE_CORE_PERIOD) AXI=$(GRADE_AXI_PERIOD) ENGINE_SDC=constraints/engine_$(GRADE)/func.sdc \
 	  ENGINE_CONFIG=flow/engine/config_$(GRADE).tcl TOP_SDC=constraints/top_$(GRADE)/func.sdc \
 	  TOP_CONFIG=flow/top/config_$(GRADE).tcl)
 
 $(GRADE_ENGINE_DESIGN) $(GRADE_TOP_DESIGN) &: $(GRADE_BUILD)/stamps/design.hash
-	$(PYTHON) flow/grade/grade_design.py --design signoff/designs/srch_engine.json --source $(SURVIVOR_SOURCE) \
+	$(PYTHON) flow/grade/grade_design.py --design signoff/designs/srch_engine.json --source $(AREA_SOURCE) --move-files \
 	  --period clk=$(GRADE_CORE_PERIOD) --sdc constraints/engine_$(GRADE)/func.sdc --config flow/engine/config_$(GRADE).tcl \
 	  --out $(GRADE_ENGINE_DESIGN)
-	$(PYTHON) flow/grade/grade_design.py --design design.json --source $(SURVIVOR_SOURCE) --move-files \
+	$(PYTHON) flow/grade/grade_design.py --design design.json --source $(AREA_SOURCE) --move-files \
 	  --period core_clk=$(GRADE_CORE_PERIOD) --period axi_clk=$(GRADE_AXI_PERIOD) \
 	  --sdc constraints/top_$(GRADE)/func.sdc --config flow/top/config_$(GRADE).tcl --out $(GRADE_TOP_DESIGN)
 
@@ -97,14 +98,15 @@ GRADE_TOP_SIGNOFF_DIR := $(BUILD)/signoff/srch_top_$(GRADE)
 GRADE_BENCH_DIR := $(GRADE_BUILD)/bench
 
 .PHONY: grade-bench
-grade-bench: $(SURVIVOR_SOURCE)/design.json
+grade-bench: $(AREA_SOURCE)/design.json
 	@mkdir -p $(GRADE_BENCH_DIR)
-	@failed=0; for run in $(SURVIVOR_BENCH_RUNS); do \
+	@failed=0; for run in $(AREA_BENCH_RUNS); do \
 	  name=$$(echo $$run | sed 's/^+test=//; s/,.*//'); \
-	  $(SIM) -f $(SURVIVOR_SOURCE)/bench.f --top srch_top_tb $$(echo $$run | tr ',' ' ') +period_ns=$(GRADE_CORE_PERIOD) \
-	    > $(GRADE_BENCH_DIR)/$$name.log 2>&1; \
-	  if [ "$$(tail -n 1 $(GRADE_BENCH_DIR)/$$name.log)" = "BENCH PASS" ]; then echo "pass  $$name"; \
-	  else echo "FAIL  $$name, see $(GRADE_BENCH_DIR)/$$name.log"; failed=1; fi; \
+	  status=0; $(SIM) -f $(AREA_SOURCE)/bench.f --top srch_top_tb $$(echo $$run | tr ',' ' ') \
+	    +period_ns=$(GRADE_CORE_PERIOD) > $(GRADE_BENCH_DIR)/$$name.log 2>&1 || status=$$?; \
+	  if [ $$status = 0 ] && [ "$$(tail -n 1 $(GRADE_BENCH_DIR)/$$name.log)" = "BENCH PASS" ] && \
+	    ! grep -q 'ProcAssertFail' $(GRADE_BENCH_DIR)/$$name.log; then echo "pass  $$name"; \
+	  else echo "FAIL  $$name (exit $$status), see $(GRADE_BENCH_DIR)/$$name.log"; failed=1; fi; \
 	done; exit $$failed
 
 # Checks of the grade's layouts: the levels' own route checks, equivalence
@@ -115,19 +117,19 @@ GRADE_CHECK_VARS = CHECK_SET=-$(GRADE) ENGINE_SIGNOFF_DIR=$(GRADE_ENGINE_SIGNOFF
   TOP_SIGNOFF_DIR=$(GRADE_TOP_SIGNOFF_DIR)
 
 .PHONY: grade-route-checks grade-equiv grade-checks grade-scan-shift grade-banned grade-power-breakdown
-grade-route-checks: $(GRADE_KIT_FILES) $(SURVIVOR_RTL)
+grade-route-checks: $(GRADE_KIT_FILES) $(AREA_TOP_RTL)
 	$(GRADE_MAKE) route-checks-engine route-checks-top
 
-grade-equiv: $(GRADE_KIT_FILES) $(SURVIVOR_RTL)
+grade-equiv: $(GRADE_KIT_FILES) $(AREA_TOP_RTL)
 	$(GRADE_MAKE) equiv-engine equiv-top
 
-grade-checks: $(GRADE_KIT_FILES) $(SURVIVOR_RTL)
+grade-checks: $(GRADE_KIT_FILES) $(AREA_TOP_RTL)
 	@failed=0; \
 	$(GRADE_MAKE) $(GRADE_CHECK_VARS) checks-engine || failed=1; \
 	$(GRADE_MAKE) $(GRADE_CHECK_VARS) checks-top || failed=1; \
 	exit $$failed
 
-grade-scan-shift: $(GRADE_KIT_FILES) $(SURVIVOR_RTL)
+grade-scan-shift: $(GRADE_KIT_FILES) $(AREA_TOP_RTL)
 	$(GRADE_MAKE) scan-shift-final
 
 # No banned cell in either level, and the macros, pins and outline where
@@ -151,7 +153,7 @@ grade-banned:
 GRADE_PLACED_NETLIST := $(GRADE_BUILD)/checks/top/3_place.v
 
 .PHONY: grade-placed-checks
-grade-placed-checks: $(GRADE_KIT_FILES) $(SURVIVOR_RTL)
+grade-placed-checks: $(GRADE_KIT_FILES) $(AREA_TOP_RTL)
 	$(call check_needs,$(GRADE_ENGINE_DIR)/6_final.v $(GRADE_TOP_DIR)/1_synth.v $(GRADE_TOP_DIR)/3_place.def,placed grade)
 	$(PYTHON) flow/checks/banned_cells.py --banned $(GRADE_BANNED_CELLS) -- $(GRADE_ENGINE_DIR)/1_synth.v \
 	  $(GRADE_ENGINE_DIR)/6_final.v $(GRADE_ENGINE_DIR)/6_final.def $(GRADE_TOP_DIR)/1_synth.v $(GRADE_TOP_DIR)/3_place.def
@@ -166,10 +168,10 @@ grade-power-breakdown:
 
 # Picture of the grade's final top for its run record
 .PHONY: grade-picture
-grade-picture: $(GRADE_KIT_FILES) $(SURVIVOR_RTL)
+grade-picture: $(GRADE_KIT_FILES) $(AREA_TOP_RTL)
 	$(GRADE_MAKE) $(GRADE_TOP_DIR)/6_final.png
 
 # Any target of the levels' flows and checks, on the grade (for example
 # make grade-flow-route-checks-top)
-grade-flow-%: $(GRADE_KIT_FILES) $(SURVIVOR_RTL) FORCE
+grade-flow-%: $(GRADE_KIT_FILES) $(AREA_TOP_RTL) FORCE
 	$(GRADE_MAKE) $*

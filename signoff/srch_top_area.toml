@@ -1,0 +1,152 @@
+include = "signoff/srch_top.limits.toml"
+# The patched copy of rtl/ and tb/ that the build makes, with the area
+# ECO's cases (Plainsong-SRCH specification, Area ECO)
+design = "$build/area/source/design.json"
+
+# axi_clk is core_clk divided by two in the chip's clock generator, with
+# rising edges aligned at our pins, so the link between them is timed
+related_clocks = [["axi_clk", "core_clk"]]
+
+# The build folder, which -D build=FOLDER moves
+[vars]
+build = "build"
+
+# Final database of the area ECO, and the patched RTL synthesized as the
+# frozen top is, which the equivalence and netlist runs start from
+[files]
+synth = "$build/top_area/1_synth.v"
+def = "$build/top_area/6_final.def"
+gds = "$build/top_area/6_final.gds"
+
+# The updated technology LEF, then the cells as the frozen run read them
+[platform]
+lef = ["$build/kit_eco/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"]
+
+# The updated rules keep the kit's file name, because sign-off spreads only
+# that file 12% up at the slow corner and down at the fast one
+[[corner]]
+name = "slow_1p08V_125C"
+rcx = "$build/kit_eco/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+rcx = "$build/kit_eco/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+rcx = "$build/kit_eco/IHP_rcx_patterns.rules"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The engine after the area ECO, and that level's whole sign-off run
+[[macro]]
+name = "srch_engine"
+lef = "$build/engine_area/views/srch_engine.lef"
+gds = "$build/engine_area/views/srch_engine.gds"
+lib = { slow = "$build/engine_area/views/srch_engine_slow.lib", typical = "$build/engine_area/views/srch_engine_typ.lib", fast = "$build/engine_area/views/srch_engine_fast.lib" }
+report = "$build/signoff_engine_area/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/top/shift.sdc"]
+
+# Capture: scan_en low and test_mode high, every clock at the tester's
+# 25 MHz
+[[mode]]
+name = "capture"
+sdc = ["constraints/top/capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# In functional mode the scan ports only hold still: the SDC keeps a quarter
+# of their clock's period outside, 2 ns on core_clk and more on the others
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# AXI4-Lite ports that the register map leaves fixed
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]"]
+reason = "every register and set-table entry is a 32-bit word, so the byte address bits are not decoded"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n", "smp_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_axi_reset_sync.stage1", "u_axi_reset_sync.stage2", "u_smp_reset_sync.stage1", "u_smp_reset_sync.stage2"]
+modes = ["func"]
+reason = "each domain's reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2", "u_smp_reset_sync.stage2"]
+modes = ["func"]
+reason = "the sample FIFO holds both sides in reset while either domain's reset is active, so each side's synchronized reset joins the other side's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "axi_rst_n"]
+to = ["u_core_clear_sync.stage1", "u_axi_clear_sync.stage1"]
+reason = "the clears of the AXI link take both edges of their domain's reset through two flip-flops without asynchronous clear (DR-9)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_fifo.wr_gray", "u_smp_fifo.rd_gray"]
+reason = "Gray-coded pointers of the sample FIFO, each through a two-stage synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_fifo.entries"]
+to = ["u_smp_fifo.rd_data"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n", "smp_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode takes each reset past its synchronizers to every clear pin in shift and capture, so the resets stay high while the chains shift and are timed inputs of their own in capture"
+
+# Power is taken over the whole walk of the workload table, with smp_clk at
+# its rated period, which the workload run otherwise shortens to fill the
+# sample buffer quickly. Each run of this level also names the ECO's cases,
+# which gives the run its name.
+[power]
+workload = "test=workload,cases=cases +smp_ns=101.725"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+# The kit's extra rules run on one core and took over half an hour at this
+# die size (the first whole run found nothing in them), so the decks run as
+# at a release, as in the engine
+[decks]
+extra_rules = false
+
+# The area ECO removes the energy slots 2 to 7 on the survivor count top's
+# final database and keeps its outline and pins. Logic, netlist and
+# placement change by design, so they are not held here. The places of the
+# SRAMs and the four engines are held by the project's own frozen placement
+# check, and the banned cells by its own banned-cell check.
+[frozen]
+start = "$build/top_survivor_count/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "area ECO: the slot map, busy bits and selects of slots 2 to 7 are removed on the survivor count top's final database"
