@@ -601,12 +601,13 @@ def engine_chunks_eight(top):
 def engine_chunks_two(top):
     """The slot 1 chunk takes the roles of the slot 3 and slot 4 chunks of the eight, and the
     slot 0 chunk is the eight's own, so slot 0's stage 2 still runs its last group while
-    slot 1's flags hold that group dropped, in both walks.
+    slot 1's flags hold that group dropped, in every walk.
 
     Left out against the eight slots:
-    * a drain held across another slot's threshold. The bench lets the first drain run out
-      during the last chunk's stage 0 (by pair 57 of its 774 in the deal run), and the second
-      drain is the last chunk's own;
+    * a drain stopped after its first transfer and held across another slot's threshold. The
+      bench lets the first drain run out during the last chunk's stage 0 (by pair 57 of its 774
+      in the deal run). Its second and third walks run the chunks in opposite orders and hold
+      the slot that ends first at its first survivor through the other slot's thresholds;
     * a chunk with no survivor and a chunk in which every lane survives (the longest drain);
     * a one-stage chunk, the 256-chip code and the phases other than 32700 and 20000;
     * slots 2 to 7, so no slot code with bit 1 or 2 set;
