@@ -465,6 +465,14 @@ area compare's settings, and no layout, gate-level, Verilator, mutant or
 |       |          | state                                    |                                            | AXI in mid-drain             |
 +-------+----------+------------------------------------------+--------------------------------------------+------------------------------+
 
+AR-1 is fixed: ``make area-bench`` and ``make grade-bench`` fail a run that
+exits non-zero or logs an assertion failure, and the review's copy with
+``LEAD`` at 65 fails ``backpressure`` under that rule (exit 1, last line
+BENCH PASS, one ``deal_finds_slot`` failure). AR-2 is open in release 1.6's
+work: the 152 flip-flops are in both ECO levels and in the grade, and
+carrying the slot as one bit changes the scheduler, the command band and
+the energy stage once more.
+
 Closure items
 -------------
 

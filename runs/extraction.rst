@@ -95,9 +95,10 @@ Fix
 ---
 
 The extraction should price vias at the technology LEF's values, as
-sign-off's does. The proposed change is not applied, because the grade is
-being rebuilt, and is kept as a patch in this work's scratch folder
-(``scratch/extraction/via_resistance.patch``). It adds a procedure to
+sign-off's does. The change is in the flow now, set by ``extraction_vias
+lef`` in the 137.5 MHz grade's settings of both levels; the 125 MHz levels
+keep the platform's values, so that releases 1.1 to 1.5 build as they were.
+It adds a procedure to
 ``flow/common/extract.tcl`` that reads each cut layer's resistance from the
 platform's technology LEF, sets the cut layers to it for the extraction and
 puts the estimates' values back afterwards, so that placement, routing and
@@ -305,3 +306,18 @@ What failed or went unchecked
 - Layout 2's figures of 1,369 and 3,530 ohms come from its trial layout's
   DEF, whose routing of this net gives sign-off's figure to the tenth of an
   ohm. The flow's own SPEF of that layout no longer exists.
+
+The rebuilt grade
+-----------------
+
+Release 1.6's grade (run record of the 137.5 MHz grade, Release 1.6) was
+built with the fix. Sign-off passes at both levels, and the flow's own last
+slacks now sit below sign-off's rather than above them (engine +0.231 ns in
+the flow against +0.454 ns at sign-off, top +0.481 ns against +0.566 ns),
+as the short nets' extra capacitance above predicts. The own clock checks,
+which read the flow's extraction, now see what the trees do with 20-ohm
+vias: the engine's skew 0.197 ns against 0.15 ns, the top's core_clk
+0.388 ns against 0.30 ns and the link 0.166 ns against 0.15 ns. Release
+1.5's grade passed them at 0.146, 0.252 and 0.133 ns on 2-ohm vias. The
+125 MHz levels' clock figures rest on the same 2-ohm extraction and were
+not read again; their sign-off timing does not depend on it.

@@ -311,3 +311,46 @@ What failed or went unchecked
 - No bench check assumes the 8 ns period: all 12 runs pass at 7.272 ns in
   the four-state simulator (``make grade-bench``) and in sign-off's bench
   and gate-level runs on both final netlists.
+
+Release 1.6: the grade with the area ECO
+----------------------------------------
+
+The grade was built again from synthesis with the area ECO's RTL (two
+energy slots an engine, specification, Area ECO) and with the flow's
+extraction at the technology LEF's via resistance (run record, Extraction),
+with its four settings of release 1.5 otherwise unchanged. The worst paths
+at placement were read before routing: the engine +0.713 ns (release 1.5
++0.772 ns) at 62% utilization, and the top -0.27 ns on the core reset's
+recovery into the result stream with ideal clocks (release 1.5 -0.31 ns on
+the bank reads), which the tree's bank advances and propagated clocks
+resolve as before.
+
+.. code-block:: text
+
+   srch_engine_137p5mhz  SIGNOFF PASS  setup +0.454 ns  hold +0.063 ns  32.647 mW  cells 18,814 at synthesis
+   srch_top_137p5mhz     SIGNOFF PASS  setup +0.566 ns  hold +0.080 ns  192.46 mW  cells 17,427 at synthesis
+
+Both reached SIGNOFF PASS in func, shift and capture (sign-off runs of
+this build, recorded in ``signoff.csv``). The engine fell by 0.26 mW against
+release 1.5 (32.91 mW) and the four engines by 1.05 mW, but the top rose by
+0.75 mW: its clock network went from 5.99 to 7.80 mW, with 3,171 tree
+cells against 2,351. The clock trim now works on the extraction with the
+LEF's via resistance, which reads the tree's spread at 0.513 ns before the
+trim (0.457 ns in release 1.5), and its two rounds added 1,499 leaf buffers
+(768 in release 1.5). The top's sequential power fell by 0.37 mW with the
+removed slot map and busy bits.
+
+The own clock checks now fail on the same extraction: the engine's tree
+reads 0.197 ns at slow against 0.15 ns, the top's core_clk 0.388 ns against
+0.30 ns and the link 0.166 ns (0.230 ns at fast) against 0.15 ns. Release
+1.5's figures (0.146, 0.252 and 0.133 ns) were read on the platform's
+2-ohm vias, which sign-off's extraction does not use, so they understated
+the trees' spread. Both stand in signoff/pending. The fix is in the trees
+themselves, built and trimmed on the corrected extraction. One scratch try,
+not in the flow: a trim of the engine's routed tree as the kit update's ECO
+has it (drivers above the late leaves sized up, early leaves lifted by a
+buffer) took the engine from 0.197 to 0.155 ns in ten lifts and then
+stopped gaining, and its hold repair at the routing margin of 0.1 ns added
+510 buffers. With that engine's views the top's tree stage refused bank 3's
+read clock advance (2.197 ns planned, above its bound), so the top's four
+trim rounds were not reached. Both stay open.

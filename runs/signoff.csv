@@ -22,19 +22,37 @@ srch_engine_137p5mhz,bench_pass_cycles,256
 srch_engine_137p5mhz,bench_power_from_ns,89153
 srch_engine_137p5mhz,bench_power_to_ns,158213
 srch_engine_137p5mhz,bench_sustained_pass_cycles,264
-srch_engine_137p5mhz,cell_area_um2,444100
+srch_engine_137p5mhz,cell_area_um2,426965
 srch_engine_137p5mhz,core_area_um2,823574
 srch_engine_137p5mhz,die_area_um2,847953
-srch_engine_137p5mhz,excepted_endpoints,1330
+srch_engine_137p5mhz,excepted_endpoints,722
 srch_engine_137p5mhz,exceptions,4
-srch_engine_137p5mhz,hold_slack_ns,0.081364
+srch_engine_137p5mhz,hold_slack_ns,0.063032
 srch_engine_137p5mhz,max_delays_ns,4
 srch_engine_137p5mhz,period_ns,7.272
-srch_engine_137p5mhz,power_mw,32.9081
-srch_engine_137p5mhz,setup_slack_ns,0.494809
-srch_engine_137p5mhz,synth_cells,19287
-srch_engine_137p5mhz,timed_endpoints,25798
-srch_engine_137p5mhz,wire_length_um,1.11307e+06
+srch_engine_137p5mhz,power_mw,32.6468
+srch_engine_137p5mhz,setup_slack_ns,0.453754
+srch_engine_137p5mhz,synth_cells,18814
+srch_engine_137p5mhz,timed_endpoints,24304
+srch_engine_137p5mhz,wire_length_um,1.05003e+06
+srch_engine_area,bench_cycles,9482
+srch_engine_area,bench_pass_cycles,256
+srch_engine_area,bench_power_from_ns,89303
+srch_engine_area,bench_power_to_ns,165292
+srch_engine_area,bench_sustained_pass_cycles,264
+srch_engine_area,cell_area_um2,429216
+srch_engine_area,core_area_um2,823574
+srch_engine_area,die_area_um2,847953
+srch_engine_area,excepted_endpoints,724
+srch_engine_area,exceptions,4
+srch_engine_area,hold_slack_ns,0.089265
+srch_engine_area,max_delays_ns,4
+srch_engine_area,period_ns,8
+srch_engine_area,power_mw,28.8521
+srch_engine_area,setup_slack_ns,0.903914
+srch_engine_area,synth_cells,18511
+srch_engine_area,timed_endpoints,24305
+srch_engine_area,wire_length_um,1.09223e+06
 srch_engine_eco,bench_cycles,9482
 srch_engine_eco,bench_pass_cycles,256
 srch_engine_eco,bench_power_from_ns,89303
@@ -76,19 +94,19 @@ srch_top_137p5mhz,bench_pass_cycles,256
 srch_top_137p5mhz,bench_power_from_ns,89153
 srch_top_137p5mhz,bench_power_to_ns,158213
 srch_top_137p5mhz,bench_sustained_pass_cycles,264
-srch_top_137p5mhz,cell_area_um2,561675
+srch_top_137p5mhz,cell_area_um2,562533
 srch_top_137p5mhz,core_area_um2,6.86847e+06
 srch_top_137p5mhz,die_area_um2,6.98396e+06
-srch_top_137p5mhz,excepted_endpoints,13860
+srch_top_137p5mhz,excepted_endpoints,13180
 srch_top_137p5mhz,exceptions,14
-srch_top_137p5mhz,hold_slack_ns,0.073952
+srch_top_137p5mhz,hold_slack_ns,0.08017
 srch_top_137p5mhz,max_delays_ns,23.272
 srch_top_137p5mhz,period_ns,7.272
-srch_top_137p5mhz,power_mw,191.711
-srch_top_137p5mhz,setup_slack_ns,0.382652
-srch_top_137p5mhz,synth_cells,18414
-srch_top_137p5mhz,timed_endpoints,45611
-srch_top_137p5mhz,wire_length_um,3.46552e+06
+srch_top_137p5mhz,power_mw,192.457
+srch_top_137p5mhz,setup_slack_ns,0.566468
+srch_top_137p5mhz,synth_cells,17427
+srch_top_137p5mhz,timed_endpoints,43979
+srch_top_137p5mhz,wire_length_um,3.41279e+06
 srch_top_eco,bench_cycles,9482
 srch_top_eco,bench_pass_cycles,256
 srch_top_eco,bench_power_from_ns,89303
