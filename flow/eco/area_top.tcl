@@ -149,7 +149,12 @@ report_to 6_area_scan_chains {
 # scheduler's deal logic comes back as about 800 cells around its
 # registers, more than the survivor count stage placed with 10 um.
 set area_move_window 40
-set rerouted [route_new $snapshot $signal_layers $area_move_window]
+# The router's later rounds take up wires near the violations with a margin
+# that grows from 0 um; here the passage beside engine 1 is full, and a
+# first run of this stage went from 1 violation left after the 2 um round
+# to 12 after a 5 um one, so the margin goes back to 0 after that round
+set area_route_margins {0 2 0 0 2 0}
+set rerouted [route_new $snapshot $signal_layers $area_move_window $area_route_margins]
 write_def $build_dir/6_area_edit.def
 lappend rerouted {*}[repair_routed_antennas edit]
 set changes [list "edit: [changed_cells $snapshot]"]

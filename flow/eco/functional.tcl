@@ -1035,14 +1035,14 @@ proc place_new_legal {snapshot window} {
 }
 
 # As route_changed, with the new cells legalized among their neighbours
-proc route_new {snapshot layers window} {
+proc route_new {snapshot layers window {margins {0 2 5 10 20 40}}} {
   place_new_legal $snapshot $window
   set touched [destroy_touched_wires $snapshot]
   global_route -end_incremental
   lassign [split $layers -] bottom top
   set markers $::reports_dir/6_eco_route_markers.rpt
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $markers
-  lappend touched {*}[close_route $layers $markers]
+  lappend touched {*}[close_route $layers $markers $margins]
   return $touched
 }
 
