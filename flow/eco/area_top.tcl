@@ -25,6 +25,18 @@ proc repair_routed_antennas {label} {
   return $rerouted
 }
 
+# route_changed of the incremental flow, with the router's margins given
+proc route_changed_with_margins {snapshot layers margins} {
+  place_changed $snapshot
+  set touched [destroy_touched_wires $snapshot]
+  global_route -end_incremental
+  lassign [split $layers -] bottom top
+  set markers $::reports_dir/6_eco_route_markers.rpt
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $markers
+  lappend touched {*}[close_route $layers $markers $margins]
+  return $touched
+}
+
 # Engine chain lengths by port, from the engine's stitch report, for the top
 # chains that pass through each engine's scan outputs
 proc block_counts {top_report engine_report} {
@@ -130,7 +142,7 @@ report_to 6_area_edit {
 # chains uneven: those over 2% above the balance, counting the engine's part
 # of each chain, give their ends to chains with room, so that all stay
 # within the 3% of the specification's Scan section. Balancing them fully
-# moved 70 flip-flops in 14 parts in a first run, and wires from chain ends
+# moved 71 flip-flops in 14 parts in a first run, and wires from chain ends
 # at the south edge to parts in the north crossed the band.
 set scan_allowance 0.02
 set counts [block_counts $::env(SCAN_REPORT) $::env(ENGINE_SCAN_REPORT)]
@@ -181,7 +193,7 @@ if {[worst_slack -min] < $route_hold_margin} {
 }
 set repair [changed_cells $snapshot]
 if {$repair ne "added 0, removed 0, resized 0, moved 0"} {
-  lappend rerouted {*}[route_changed $snapshot $signal_layers]
+  lappend rerouted {*}[route_changed_with_margins $snapshot $signal_layers $area_route_margins]
   lappend rerouted {*}[repair_routed_antennas repair]
 } else {
   global_route -end_incremental
