@@ -193,7 +193,7 @@ in the engine and top sign-off records and in ``signoff.csv``.
 | over 1,500 um       | (grade)| (PASS)    |          |        |       |                    |       | skew check FAIL,   | 137p5mhz     |
 | buffered at the tree|        |           |          |        |       |                    |       | 0.351 ns           |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
-| 137.5 MHz, final   | both   | sign-off  | +0.495 / | 0      | +0.081| 1,173 tracks (top) | 0     | 32.91 / 191.71 mW; | grade        |
+| 137.5 MHz, final    | both   | sign-off  | +0.495 / | 0      | +0.081| 1,173 tracks (top) | 0     | 32.91 / 191.71 mW; | grade        |
 | layout: trim in two | (grade)| (2 PASS,  | +0.383   |        | /     |                    |       | skew 0.146 /       | 137p5mhz     |
 | rounds              |        | recorded; |          |        | +0.074|                    |       | 0.252 ns; every    |              |
 |                     |        | scripts   |          |        |       |                    |       | own script passes  |              |
@@ -203,4 +203,13 @@ in the engine and top sign-off records and in ``signoff.csv``.
 | signoff, clean      | (7)    | (7 PASS,  | to       |        | to    | tracks (tops)      |       | clone; grade top   | grade        |
 | clone of 2deca67    |        | scripts   | +0.994   |        | +0.134|                    |       | 191.71 mW; CI      | 137p5mhz     |
 |                     |        | pass)     |          |        |       |                    |       | 1,313 s            |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| area ECO, engine:   | engine | sign-off  | +0.904   | 0      | +0.089| n/a (incremental)  | 0     | 171 added, 628     | area         |
+| stage on the kit-   | (area) | (PASS,    |          |        |       |                    |       | removed; 429,220   |              |
+| updated engine      |        | recorded) |          |        |       |                    |       | um2; 28.852 mW     |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| 137.5 MHz with the  | both   | sign-off  | +0.454 / | 0      | +0.063| not measured on    | 0     | 32.647 / 192.46    | grade        |
+| area ECO and the    | (grade)| (2 PASS,  | +0.566   |        | /     | the row's terms    |       | mW; own skew       | 137p5mhz,    |
+| LEF's via           |        | recorded; |          |        | +0.080|                    |       | checks FAIL 0.197 /| extraction   |
+| resistance          |        | skew FAIL)|          |        |       |                    |       | 0.388 / 0.166 ns   |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
