@@ -443,6 +443,24 @@ The frequency alone raises the power by 10%, and the engines' tighter clock
 trees and their logic account for most of the rest. There is no power goal
 at this grade.
 
+Area ECO
+--------
+
+Release 1.6 cuts each engine's energy slots from eight to two, since no
+deal ever reaches more (specification, Area ECO). The pins, outline, macro
+places and pin order stay. Three things change for the chip: CONFIG.SLOTS
+reads 2 instead of 8, the engines no longer read bits 2:1 of ``cmd_slot``
+and hold bits 2:1 of ``pk_slot`` at 0 (both inside the block), and the scan
+chains are shorter. Each engine's four chains hold 992, 992, 992 and 915
+flip-flops instead of 1,016, 1,016, 1,016 and 1,015, and the top's chains
+are brought back within 2% of their new balance (the longest 1,144 flip-flops).
+
+At 125 MHz the change is an ECO on the shipped levels, in
+``build/handoff/engine/area/`` and ``build/handoff/top/area/``; at
+137.5 MHz the grade is built again with it, in the grade's folders as
+before. Until release 1.6 is signed off, take release 1.5's sets; the
+differences are in the Status below and in the area ECO's run record.
+
 Status
 ------
 
@@ -470,3 +488,10 @@ release 1.5), in which both of the grade's levels give SIGNOFF PASS beside
 the five of release 1.4, and every own script passes. The grade's top
 adds one pending item of the same kind as the first above: its global route
 ends with 1,173 tracks of overflow, which detailed routing clears.
+
+Release 1.6 (see Area ECO) is under way and not signed off: the area engine
+and both levels of the 137.5 MHz grade give SIGNOFF PASS in their own runs,
+the area top's ECO stage does not close its incremental route yet, and the
+grade's own clock checks miss on the corrected extraction (runs record on
+the area ECO, and the grade's record, Release 1.6). Until it is, the chip
+takes release 1.5's sets at both grades.

@@ -35,6 +35,14 @@ byte as before. Three misses stay in signoff/pending:
   of 30 and 13 of 20 against 26 and 14 (12 of the 13 survivors lie in logic
   that the ports cannot reach).
 
+Release 1.6, the area ECO (two energy slots an engine instead of eight,
+specification, Area ECO), is under way and not signed off (runs/area.rst).
+`srch_engine_area` and the rebuilt 137.5 MHz grade reach SIGNOFF PASS in
+their own runs; the ECO stage of `srch_top_area` does not close its
+incremental route yet; the grade's own clock checks miss on the flow's
+extraction, now at the LEF's via resistance (listed in signoff/pending);
+and 152 flip-flops that only hold 0 remain (design review, AR-2).
+
 Release 1.5 can be built from 2deca67, release 1.4 from 61cd126, release
 1.3 from 321a56b, release 1.2 from 5fd0643 and release 1.1 from d0f6878.
 The RTL is frozen at d57dc80 (specification, RTL freeze). Release 1.4's
@@ -106,13 +114,14 @@ and Python 3.11 with NumPy; the IHP SG13G2 PDK in `$PDK_ROOT`; and the
 | `make engine`, `top`, `engine-gds`, `top-gds`, `engine-views`, `top-views` | each level to placement, GDS and views, a stage redone when its inputs change |
 | `make kit-update`, `engine-eco`, `top-eco`, `check-engine-eco`, `check-top-eco`, `eco-checks-selftest` | the kit update, its ECO on both frozen levels, and the ECO's checks and self-test |
 | `make survivor-source`, `survivor-bench`, `top-survivor-count`, `top-survivor-count-views`, `survivor-mutants` | the survivor count ECO from patched copies of `rtl/` and `tb/`, its bench, views and mutants |
+| `make area-source`, `area-bench`, `area-plan`, `engine-area-all`, `top-area`, `top-area-views`, `area-mutants`, `equiv-engine-area`, `equiv-top-area`, `check-engine-area`, `check-top-area`, `checks-engine-area`, `checks-top-area`, `scan-shift-area` | the area ECO (two energy slots) from patched copies, its counts and plans, both stages, views, mutants and checks |
 | `make grade-engine`, `grade-top`, `grade-kit`, `grade-flow-TARGET`, `grade-bench`, `grade-route-checks`, `grade-equiv`, `grade-banned`, `grade-checks`, `grade-scan-shift`, `grade-power-breakdown` | the 137.5 MHz grade, any level target on it, its bench at 7.272 ns and its checks |
 | `make route-checks-engine`, `route-checks-top`, `route-checks-top-survivor-count`, `equiv-engine`, `equiv-top`, `equiv-engine-eco`, `equiv-top-eco`, `equiv-top-survivor-count`, `check-top-survivor-count`, `check-floorplan` | route checks, proofs against the RTL, banned cells and frozen places, floorplan targets |
 | `make scan-shift`, `scan-shift-final`, `scan-shift-eco`, `scan-shift-survivor-count` | every chain of the placed, final and ECO netlists shifted, a cut chain caught |
 | `make checks-engine`, `checks-top`, `checks-engine-eco`, `checks-top-eco`, `checks-top-survivor-count` | the own sign-off scripts (reset, flat timing, utilization, skew, EM, clock-path slew, floorplan, five-cycle bound) |
 | `make cases`, `bench`, `handoff` | the model's cases, every bench run in the four-state simulator, and the hand-off views |
-| `make signoff` | every level rebuilt, `signoff run` on the seven configurations and every script above; fails unless each gives SIGNOFF PASS and every script passes (the changed module's mutants as the listed miss) |
-| `make ci` | the test command: model self-tests, the bench in the four-state simulator, the function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`), both levels through detailed routing and their final stage, the floorplan targets, `signoff run --early` on both placed layouts, the route checks and the equivalence of both levels, then the ECO of both levels with the banned-cell and place checks and the equivalence of both ECO netlists, the scan shift of the four final netlists, then the survivor count ECO: its bench on the patched sources (`signoff run --only lock,design,bench`), its stage, route, banned-cell and frozen-placement checks, its equivalence with the patched RTL and its scan shift, then the 137.5 MHz grade: its bench at 7.272 ns (`signoff run --only lock,design,bench`), the engine through routing and the top through placement without the banned cells, the placed floorplan, `signoff run --early` on both placed layouts, the engine's route checks, banned cells, and the equivalence of the final engine and the placed top. CI leaves the grade top's tree, routing, trim and final stage, and both of the grade's sign-off runs and own scripts, to `make signoff` |
+| `make signoff` | every level rebuilt, `signoff run` on the nine configurations and every script above; fails unless each gives SIGNOFF PASS and every script passes (the changed module's mutants as the listed miss) |
+| `make ci` | the test command: the model's self-tests; the bench and function checks of both levels (`signoff run --only lock,design,bench,coverage,mutants`); both levels through routing and their final stage, the floorplan targets, `signoff run --early` on both placed layouts, route checks and equivalence; the kit update's ECO with its checks and proofs; the scan shift of the four final netlists; the survivor count ECO's bench, stage, checks, proof and scan shift; the area ECO's bench, plans and engine stage with its checks, proof and scan shift; the 137.5 MHz grade's bench at 7.272 ns, its engine through routing and top through placement, their early sign-off, route checks, banned cells and proofs. CI leaves the area top's stage, the grade top's tree, routing, trim and final stage, and every whole sign-off run and own script, to `make signoff` |
 
 `build/` is a link into `/var/cache` that the user makes (the Makefile
 makes a plain folder when it is missing). CI runs `bash .ci/run`, which
