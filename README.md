@@ -125,7 +125,8 @@ and Python 3.11 with NumPy; the IHP SG13G2 PDK in `$PDK_ROOT`; and the
 
 `build/` is a link into `/var/cache` that the user makes (the Makefile
 makes a plain folder when it is missing). CI runs `bash .ci/run`, which
-checks the tools and runs `make ci`. On a clean clone of 2deca67 it passed
-in 1,313 s beside release 1.5's run (release record, Release 1.5), and
-`make signoff`, which alone runs the whole sign-off, took 4,975 s on the
-same commit.
+checks the tools and runs `make ci`. On a clean clone of 49be20c, with the
+area ECO's engine stage, it passed in 1,438 s; on 2deca67 it passed in
+1,313 s beside release 1.5's run (release record, Release 1.5), and
+`make signoff`, which alone runs the whole sign-off, took 4,975 s on that
+commit.
