@@ -166,10 +166,15 @@ top's congestion report puts 34 to 38 wires on 22 to 24 tracks). The runs and wh
 |    | a signal; chains over 2% only, to the   |                | 2 um round, 12 after the |
 |    | nearest chain end (3 moves, not 14)     |                | 5 um one                 |
 +----+-----------------------------------------+----------------+--------------------------+
-| 5  | as 4, rounds after the 2 um one at 0 um | 205            | 0 after the edit; the    |
-|    |                                         |                | repair's route 8, 20,    |
-|    |                                         |                | 129 (still running when  |
-|    |                                         |                | this was written)        |
+| 5  | as 4, the edit's rounds after the 2 um  | 205            | 0 after the edit; the    |
+|    | one at 0 um                             |                | repair's route 8, 20,    |
+|    |                                         |                | 129 at growing margins   |
++----+-----------------------------------------+----------------+--------------------------+
+| 6  | as 5, the repair's route at the edit's  | 205            | 0 after the edit; the    |
+|    | margins too                             |                | repair's route 8, 20,    |
+|    |                                         |                | 129 after rounds at 0    |
+|    |                                         |                | and 2 um (still running  |
+|    |                                         |                | at the end of this work) |
 +----+-----------------------------------------+----------------+--------------------------+
 
 Run 1's new cells went to the middle of all cells they connect to, so the
@@ -182,10 +187,13 @@ global route's overflow. In run 5 the edit's route closed (one net left an
 antenna rule after its repair), and the flow's extraction then read
 core_clk at -1.233 ns on the register file's read data
 (``u_regfile.link_rdata``), which 14 resized cells took to +0.095 ns; the
-incremental route of those changes uses the same growing margins and went
-from 8 violations to 129 by its third round. The next step is the repair's
-route at the 0 um margins of the edit, and a read multiplexer placed
-between its two ends.
+incremental route of those changes went from 8 violations to 129 by its
+third round. Run 6 gave the repair's route the edit's margins, and it went
+8, 20 and 129 all the same (its first round is at 0 um in both runs), so
+the margin alone is not the cause: the resized cells sit on the register file's read data, whose
+multiplexer lies north of the passage while its AXI link addresses come
+from the south. The next step is that multiplexer placed between its two
+ends, or its inputs taken from copies south of the passage.
 
 Not run on the top: its sign-off, views, own checks, equivalence, scan
 shift and power, and the whole-level mutant draw. The top's changed-unit
