@@ -82,28 +82,24 @@ bench:
 	  else echo "FAIL  $$name, see $(BENCH_DIR)/$$name.log"; failed=1; fi; \
 	done; exit $$failed
 
-# Sign-off: every level rebuilt to GDS, then the kit update's ECO on each
-# level's frozen final database, the survivor count ECO on the kit-updated
-# top, the area ECO on the kit-updated engine and the survivor count top,
-# and both levels of the 137.5 MHz grade, the command run on each of the
-# nine in turn (each engine first, into a folder of its own, since a top's run reads
-# its report and rewrites build/signoff/srch_engine), then the project's own
-# scripts on the frozen and the ECO levels. Each step runs even when one
-# before it fails, and the target fails if any did; a level counts only with
-# SIGNOFF PASS, not OPEN.
+# Sign-off: the frozen levels rebuilt to GDS, the kit update's ECO on each
+# frozen final database, and the layout that the chip takes at both grades,
+# the command run on each of the eight in turn (each engine first, into a
+# folder of its own, since a top's run reads its report and rewrites
+# build/signoff/srch_engine), then the project's own scripts. Each step runs
+# even when one before it fails, and the target fails if any did; a level
+# counts only with SIGNOFF PASS, not OPEN. The survivor count and area ECOs'
+# stages stay in flow/eco, outside this run.
 .PHONY: signoff
 signoff:
 	@failed=0; \
 	$(MAKE) engine-views engine-gds top-gds top-views || failed=1; \
 	$(MAKE) kit-update engine-eco top-eco top-eco-views || failed=1; \
-	$(MAKE) top-survivor-count top-survivor-count-views || failed=1; \
-	$(MAKE) area-source area-plan engine-area-all top-area top-area-views || failed=1; \
 	$(MAKE) grade-source grade-engine grade-top || failed=1; \
 	for run in "srch_engine $(BUILD)/signoff_engine" "srch_top $(BUILD)/signoff/srch_top" \
 	  "srch_engine_eco $(BUILD)/signoff_engine_eco" "srch_top_eco $(BUILD)/signoff/srch_top_eco" \
-	  "srch_top_survivor_count $(BUILD)/signoff/srch_top_survivor_count" \
-	  "srch_engine_area $(BUILD)/signoff_engine_area" "srch_top_area $(BUILD)/signoff/srch_top_area" \
-	  "srch_engine_137p5mhz $(GRADE_ENGINE_SIGNOFF_DIR)" "srch_top_137p5mhz $(GRADE_TOP_SIGNOFF_DIR)"; do \
+	  "srch_engine_137p5mhz $(GRADE_ENGINE_SIGNOFF_DIR)" "srch_top_137p5mhz $(GRADE_TOP_SIGNOFF_DIR)" \
+	  "srch_engine_125mhz $(GRADE_125_ENGINE_SIGNOFF_DIR)" "srch_top_125mhz $(GRADE_125_TOP_SIGNOFF_DIR)"; do \
 	  set -- $$run; \
 	  $(SIGNOFF) run signoff/$$1.toml --out $$2 | tee $(BUILD)/signoff_$$1.log || true; \
 	  tail -n 1 $(BUILD)/signoff_$$1.log | grep -q '^SIGNOFF PASS' || failed=1; \
@@ -111,36 +107,26 @@ signoff:
 	for target in route-checks-engine route-checks-top equiv-engine equiv-top equiv-engine-eco equiv-top-eco \
 	  scan-shift scan-shift-final scan-shift-eco checks-engine checks-top checks-engine-eco checks-top-eco power-breakdown \
 	  check-engine-eco check-top-eco eco-checks-selftest kit-update-selftest \
-	  survivor-bench survivor-mutants route-checks-top-survivor-count equiv-top-survivor-count \
-	  check-top-survivor-count checks-top-survivor-count scan-shift-survivor-count \
-	  area-bench area-mutants route-checks-engine-area route-checks-top-area equiv-engine-area equiv-top-area \
-	  check-engine-area check-top-area checks-engine-area checks-top-area scan-shift-area power-breakdown-area \
-	  grade-bench grade-route-checks grade-equiv grade-banned grade-checks grade-scan-shift grade-power-breakdown; do \
+	  grade-bench grade-route-checks grade-equiv grade-banned grade-checks grade-checks-125mhz grade-scan-shift \
+	  grade-power-breakdown; do \
 	  $(MAKE) $$target || failed=1; \
 	done; \
 	if [ $$failed = 1 ]; then echo "make signoff: FAIL, see the messages above"; exit 1; fi; \
 	echo "make signoff: every level and every script passed"
 
 # Continuous integration: the model's self-tests, the function checks and mutants of
-# both levels, the flow at full size through detailed routing, the placed
-# floorplan against its targets, the early sign-off of both layouts, the
-# routed databases' checks and the equivalence of each level's last netlist,
-# then the kit update's ECO at both levels with its banned-cell and place
-# checks and the equivalence of both ECO netlists, and the scan shift of the
-# final layouts, frozen and ECO; last, the survivor count ECO's bench on the
-# patched sources, its stage on the kit-updated top, its route, banned-cell
-# and frozen-placement checks, its equivalence with the patched RTL and its
-# scan shift; then the area ECO: its bench on the patched sources, the plans
-# of both levels, its stage on the kit-updated engine with the banned-cell,
-# frozen-placement and route checks, the equivalence of its final netlist
-# with the patched RTL and its scan shift (the top's stage, whose
-# incremental route does not close yet, is left to make signoff); then the
-# 137.5 MHz grade, with the area ECO's RTL: the patched bench at 7.272 ns, the
-# engine through routing and the top through placement without the banned
-# cells, the placed floorplan, the early sign-off of both placed layouts,
-# the engine's route checks, no banned cell, and the equivalence of the
-# final engine and the placed top. The grade top's tree, routing and trim
-# (about 7 minutes) are left to make signoff.
+# both frozen levels, the frozen flow at full size through detailed routing,
+# the placed floorplan against its targets, the early sign-off of both
+# layouts, the routed databases' checks and the equivalence of each level's
+# last netlist, then the kit update's ECO at both levels with its
+# banned-cell and place checks and the equivalence of both ECO netlists, and
+# the scan shift of the final layouts, frozen and ECO; then the layout that
+# the chip takes, with the patched RTL: the bench at both grades' periods,
+# its function checks at both grades, the engine through routing and the top
+# through placement without the banned cells, the placed floorplan, the
+# early sign-off of both placed layouts, the engine's route checks, no
+# banned cell, and the equivalence of the final engine and the placed top.
+# The top's tree, routing and trim are left to make signoff.
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 
@@ -160,20 +146,9 @@ ci:
 	$(MAKE) check-engine-eco check-top-eco eco-checks-selftest
 	$(MAKE) equiv-engine-eco equiv-top-eco
 	$(MAKE) scan-shift-final scan-shift-eco
-	$(MAKE) survivor-source
-	$(SIGNOFF) run signoff/srch_top_survivor_count.toml --only lock,design,bench --out $(CI_DIR)/survivor-function
-	$(MAKE) $(SURVIVOR_DIR)/6_final.odb
-	$(MAKE) route-checks-top-survivor-count check-top-survivor-count
-	$(MAKE) equiv-top-survivor-count
-	$(MAKE) scan-shift-survivor-count
-	$(MAKE) area-source
-	$(SIGNOFF) run signoff/srch_top_area.toml --only lock,design,bench --out $(CI_DIR)/area-function
-	$(MAKE) area-plan engine-area-all
-	$(MAKE) check-engine-area route-checks-engine-area
-	$(MAKE) equiv-engine-area
-	$(MAKE) scan-shift-engine-area
-	$(MAKE) grade-source
+	$(MAKE) grade-source grade-bench
 	$(SIGNOFF) run signoff/srch_top_137p5mhz.toml --only lock,design,bench --out $(CI_DIR)/grade-function
+	$(SIGNOFF) run signoff/srch_top_125mhz.toml --only lock,design,bench --out $(CI_DIR)/grade-125mhz-function
 	$(MAKE) grade-engine grade-top-place
 	$(MAKE) grade-flow-check-floorplan
 	$(SIGNOFF) run signoff/srch_engine_137p5mhz.toml --early $(GRADE_ENGINE_DIR)/3_place.def --out $(CI_DIR)/grade-engine-early

@@ -1,7 +1,6 @@
-# Hand-off views of both levels, frozen and after the kit update's ECO, of
-# the top after the survivor count ECO, of both levels after the area ECO,
-# and of both levels of the 137.5 MHz grade, in build/handoff/LEVEL/VARIANT
-# with a list of the files and their hashes
+# Hand-off views of both levels, frozen and after the kit update's ECO, and
+# of the layout that the chip takes, with each grade's constraints, in
+# build/handoff/LEVEL/VARIANT with a list of the files and their hashes
 
 HANDOFF_DIR := $(BUILD)/handoff
 
@@ -10,22 +9,20 @@ HANDOFF_engine_frozen := $(ENGINE_DIR) $(ENGINE_DIR)/views
 HANDOFF_engine_eco := $(ENGINE_ECO_DIR) $(ENGINE_ECO_DIR)/views
 HANDOFF_top_frozen := $(TOP_DIR) $(TOP_DIR)/views
 HANDOFF_top_eco := $(TOP_ECO_DIR) $(TOP_ECO_DIR)/views
-HANDOFF_top_survivor_count := $(SURVIVOR_DIR) $(SURVIVOR_DIR)/views
-HANDOFF_engine_area := $(AREA_ENGINE_DIR) $(AREA_ENGINE_DIR)/views
-HANDOFF_top_area := $(AREA_TOP_DIR) $(AREA_TOP_DIR)/views
 HANDOFF_engine_137p5mhz := $(GRADE_ENGINE_DIR) $(GRADE_ENGINE_DIR)/views
 HANDOFF_top_137p5mhz := $(GRADE_TOP_DIR) $(GRADE_TOP_DIR)/views
+HANDOFF_engine_125mhz := $(HANDOFF_engine_137p5mhz)
+HANDOFF_top_125mhz := $(HANDOFF_top_137p5mhz)
 HANDOFF_DESIGN_engine := $(ENGINE_TOP)
 HANDOFF_DESIGN_top := $(TOP_TOP)
 HANDOFF_LIBS_engine_frozen := $(ENGINE_LIBS)
 HANDOFF_LIBS_engine_eco := $(ENGINE_LIBS)
 HANDOFF_LIBS_top_frozen := $(TOP_LIBS)
 HANDOFF_LIBS_top_eco := $(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS) $(ENGINE_ECO_DIR)/views/srch_engine_slow.lib
-HANDOFF_LIBS_top_survivor_count := $(HANDOFF_LIBS_top_eco)
-HANDOFF_LIBS_engine_area := $(ENGINE_LIBS)
-HANDOFF_LIBS_top_area := $(AREA_TOP_LIBS)
 HANDOFF_LIBS_engine_137p5mhz := $(ENGINE_LIBS)
 HANDOFF_LIBS_top_137p5mhz := $(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS) $(GRADE_ENGINE_DIR)/views/srch_engine_slow.lib
+HANDOFF_LIBS_engine_125mhz := $(HANDOFF_LIBS_engine_137p5mhz)
+HANDOFF_LIBS_top_125mhz := $(HANDOFF_LIBS_top_137p5mhz)
 HANDOFF_LEFS_engine := $(PLATFORM_TECH_LEF) $(PLATFORM_STDCELL_LEF) $(SRAM_DIR)/lef/$(ENGINE_MACRO).lef
 HANDOFF_LEFS_top := $(TOP_LEFS)
 
@@ -36,27 +33,29 @@ HANDOFF_LEFS_top_137p5mhz := $(GRADE_KIT)/lef/sg13g2_tech.lef $(PLATFORM_STDCELL
 HANDOFF_SDC_DIR_engine_137p5mhz := constraints/engine_137p5mhz
 HANDOFF_SDC_DIR_top_137p5mhz := constraints/top_137p5mhz
 HANDOFF_CONFIG_top_137p5mhz := flow/top/config_137p5mhz.tcl
+HANDOFF_LEFS_engine_125mhz := $(HANDOFF_LEFS_engine_137p5mhz)
+HANDOFF_LEFS_top_125mhz := $(HANDOFF_LEFS_top_137p5mhz)
+HANDOFF_SDC_DIR_engine_125mhz := constraints/engine
+HANDOFF_SDC_DIR_top_125mhz := constraints/top
+HANDOFF_CONFIG_top_125mhz := $(HANDOFF_CONFIG_top_137p5mhz)
 
-HANDOFF_SETS := engine/frozen engine/eco top/frozen top/eco top/survivor_count engine/area top/area \
-  engine/137p5mhz top/137p5mhz
+HANDOFF_SETS := engine/frozen engine/eco top/frozen top/eco engine/137p5mhz top/137p5mhz \
+  engine/125mhz top/125mhz
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-survivor-count handoff-area handoff-137p5mhz
+.PHONY: handoff handoff-frozen handoff-eco handoff-grades
 handoff: $(addprefix $(HANDOFF_DIR)/,$(addsuffix /files.txt,$(HANDOFF_SETS)))
 handoff-frozen: $(HANDOFF_DIR)/engine/frozen/files.txt $(HANDOFF_DIR)/top/frozen/files.txt
 handoff-eco: $(HANDOFF_DIR)/engine/eco/files.txt $(HANDOFF_DIR)/top/eco/files.txt
-handoff-survivor-count: $(HANDOFF_DIR)/top/survivor_count/files.txt
-handoff-area: $(HANDOFF_DIR)/engine/area/files.txt $(HANDOFF_DIR)/top/area/files.txt
-handoff-137p5mhz: $(HANDOFF_DIR)/engine/137p5mhz/files.txt $(HANDOFF_DIR)/top/137p5mhz/files.txt
+handoff-grades: $(addprefix $(HANDOFF_DIR)/,$(addsuffix /files.txt,engine/137p5mhz top/137p5mhz engine/125mhz top/125mhz))
 
 $(HANDOFF_DIR)/engine/frozen/files.txt: engine-views engine-gds
 $(HANDOFF_DIR)/top/frozen/files.txt: top-views top-gds
 $(HANDOFF_DIR)/engine/eco/files.txt: engine-eco
 $(HANDOFF_DIR)/top/eco/files.txt: top-eco top-eco-views
-$(HANDOFF_DIR)/top/survivor_count/files.txt: top-survivor-count top-survivor-count-views
-$(HANDOFF_DIR)/engine/area/files.txt: engine-area-all
-$(HANDOFF_DIR)/top/area/files.txt: top-area top-area-views
 $(HANDOFF_DIR)/engine/137p5mhz/files.txt: grade-engine
 $(HANDOFF_DIR)/top/137p5mhz/files.txt: grade-top
+$(HANDOFF_DIR)/engine/125mhz/files.txt: grade-engine
+$(HANDOFF_DIR)/top/125mhz/files.txt: grade-top
 
 # Every view is copied under the design's name; the SDCs of both modes are
 # written from the final database with the tree built, so that they read

@@ -1,13 +1,13 @@
 include = "signoff/srch_engine_137p5mhz.limits.toml"
 # The grade's description, which the build writes: the clock at 7.272 ns and
-# the survivor count ECO's patched bench and cases
+# the patched bench and cases of the survivor count and the port fixes
 design = "$build/grade_137p5mhz/srch_engine_137p5mhz.json"
 
 # The build folder, which -D build=FOLDER moves
 [vars]
 build = "build"
 
-# Final database of the 137.5 MHz grade
+# Final database of the layout that both grades take
 [files]
 synth = "$build/grade_137p5mhz/engine/1_synth.v"
 def = "$build/grade_137p5mhz/engine/6_final.def"
@@ -107,16 +107,9 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode takes rst_n past the reset synchronizer to every clear pin in shift and capture, so rst_n stays high while the chains shift and is a timed input of its own in capture"
 
-# The grade is a new layout with the kit-updated engine's outline, pins and
-# pin order, so that one abstract serves both grades at the top
+# The layout is new, with the kit-updated engine's outline, pins and pin
+# order, so that the chip takes either grade in one place
 [frozen]
 start = "$build/engine_eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "137.5 MHz speed grade: laid out again, with the outline and pins of the kit-updated 125 MHz engine"
-
-# With two energy slots the engine keeps bit 0 of the slot code, and the
-# scheduler holds bits 2:1 at 0 (specification, Area ECO)
-[[allow]]
-what = "unread_input"
-names = ["cmd_slot[1]", "cmd_slot[2]"]
-reason = "the engine reads bit 0 of the slot code alone, since it has two energy slots; the scheduler drives bits 2:1 at 0"
+reason = "laid out again for both speed grades, with the outline and pins of the kit-updated engine"

@@ -1,7 +1,7 @@
 include = "signoff/srch_top_137p5mhz.limits.toml"
 # The grade's description, which the build writes: the clocks at 7.272 and
-# 14.544 ns, and the survivor count ECO's patched RTL, bench and cases
-# (Plainsong-SRCH specification, Speed grades)
+# 14.544 ns, and the RTL, bench and cases with the survivor count and the
+# port fixes (Plainsong-SRCH specification, Speed grades)
 design = "$build/grade_137p5mhz/srch_top_137p5mhz.json"
 
 # axi_clk is core_clk divided by two in the chip's clock generator, with
@@ -12,7 +12,7 @@ related_clocks = [["axi_clk", "core_clk"]]
 [vars]
 build = "build"
 
-# Final database of the 137.5 MHz grade, and its synthesized netlist
+# Final database of the layout that both grades take, and its synthesized netlist
 [files]
 synth = "$build/grade_137p5mhz/top/1_synth.v"
 def = "$build/grade_137p5mhz/top/6_final.def"
@@ -144,10 +144,10 @@ to_ns = "power_to_ns"
 [decks]
 extra_rules = false
 
-# The grade is a new layout with the kit-updated top's outline, pins and pin
-# order, so that the chip can take either grade. The macros stand where the
-# 125 MHz grade has them, which the project's own floorplan check holds.
+# The layout is new, with the kit-updated top's outline, pins and pin order,
+# so that the chip can take either grade in one place. The macros stand where
+# the kit-updated top has them, which the project's own floorplan check holds.
 [frozen]
 start = "$build/top_eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "137.5 MHz speed grade: laid out again, with the outline and pins of the kit-updated 125 MHz top"
+reason = "laid out again for both speed grades, with the outline and pins of the kit-updated top"

@@ -63,8 +63,10 @@ proc lef_cut_resistances {lef} {
 # into the database's cut layers, which the extraction reads because the
 # rules hold no vias. Where a level's settings ask for it (extraction_vias
 # lef), the cut layers take the LEF's values for the extraction, as in
-# sign-off's, and get the estimates' back after it. The 125 MHz levels keep
-# the platform's values, so that their releases build as they were.
+# sign-off's, and get the estimates' back after it. Every final extraction
+# does so, since the views, the hand-off parasitics and the own checks read
+# it. The frozen and kit-updated levels' layout stages keep the platform's
+# values, so that their databases build as they were.
 set extraction_tech_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
 proc extract_with_lef_vias {rules} {
@@ -95,6 +97,15 @@ proc extract_corners {rules prefix} {
   write_spef $prefix.spef
   write_corner_spef $prefix.spef slow [expr {1.0 + $::rc_spread}]
   write_corner_spef $prefix.spef fast [expr {1.0 - $::rc_spread}]
+}
+
+# The final extraction of a level, with the LEF's via resistance whatever
+# its layout stages used
+proc extract_final_corners {rules prefix} {
+  set kept [expr {[info exists ::extraction_vias] ? $::extraction_vias : ""}]
+  set ::extraction_vias lef
+  extract_corners $rules $prefix
+  set ::extraction_vias $kept
 }
 
 # Both corners' libraries, for a session that is to report both

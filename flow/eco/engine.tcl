@@ -124,7 +124,7 @@ write_verilog -remove_cells $filler_cells $build_dir/6_final.v
 
 # Extraction drops the router's patches, so it runs after the database is
 # written
-extract_corners $::env(ECO_RULES) $build_dir/6_final
+extract_final_corners $::env(ECO_RULES) $build_dir/6_final
 read_corner_spefs $build_dir/6_final
 
 set ::clock_tree_built 1

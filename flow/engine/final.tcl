@@ -21,7 +21,7 @@ write_verilog -remove_cells $filler_cells $build_dir/6_final.v
 
 # Extraction drops the router's patches, so it runs after the database is
 # written
-extract_corners $::env(PLATFORM_DIR)/rcx_patterns.rules $build_dir/6_final
+extract_final_corners $::env(PLATFORM_DIR)/rcx_patterns.rules $build_dir/6_final
 read_corner_spefs $build_dir/6_final
 
 # Constraints as timed on the built tree, with the port budgets resolved to
