@@ -178,9 +178,9 @@ in bits 9:0, and are otherwise the same at every port and register.
 Registers
 ---------
 
-The register space is 4 KB. Registers are 32 bits wide; ``s_axi_wstrb``
-selects the bytes written, in registers and in the set table alike, and a
-write with no strobe set changes nothing. A reserved address reads 0 and
+The register space is 4 KB. Registers are 32 bits wide. Address bits 1:0
+are ignored, and ``s_axi_wstrb`` selects the bytes, in registers and in the
+set table alike. A write with no strobe set changes nothing. A reserved address reads 0 and
 ignores writes, and so do the unused bits of every register; a write to a
 read-only register is ignored. All of these answer OKAY. Only an access cut
 by a core reset answers SLVERR. After a walk with ONCE set, CTRL reads ONCE
@@ -198,7 +198,8 @@ alone. PASS_CYCLES grows by exactly 256 for every pass.
 +---------------+------------------+------+-------+-----------------------------------------------+
 | 0x008         | COUNT            | RW   | 0     | [8:0] entries walked, 0 to 256                |
 +---------------+------------------+------+-------+-----------------------------------------------+
-| 0x00C         | FILL             | RO   | 0     | [12:0] chips held, saturating at 4096         |
+| 0x00C         | FILL             | RO   | 0     | [12:0] chips held, saturating at 4096. Keeps  |
+|               |                  |      |       | its last value while PHASE_VALID is clear     |
 +---------------+------------------+------+-------+-----------------------------------------------+
 | 0x010         | WINDOWS          | RO   | 0     | [15:0] windows closed with a record           |
 +---------------+------------------+------+-------+-----------------------------------------------+
@@ -237,7 +238,7 @@ Set-table entry
 +--------+--------------------------------------------------------------+
 | 29     | threshold set: 0 active (THRESHOLD_A), 1 neighbour           |
 +--------+--------------------------------------------------------------+
-| 30     | reserved, 0                                                  |
+| 30     | reserved: stored and read back, ignored by the scheduler     |
 +--------+--------------------------------------------------------------+
 | 31     | enable                                                       |
 +--------+--------------------------------------------------------------+
@@ -452,7 +453,8 @@ Only one write and one read are outstanding: AW and W are taken only while
 no write response is pending, and AR only while no read response is
 pending. A write to COUNT saturates at 256, and a CTRL write in the same
 cycle as the scheduler's clear of RUN wins. Clearing RUN stops the walk
-before its next table read, and setting it again starts from entry 0. With
+before its next table read, and setting it again starts from entry 0. A
+CTRL write that leaves RUN set does not restart the walk. With
 ONCE set and COUNT at 0, RUN clears at once, even while both windows wait.
 An entry that was read before RUN cleared is not dropped: if its window is
 still waiting for phase-valid, it opens once phase-valid is set, and BUSY
@@ -463,7 +465,7 @@ The sample FIFO's two sides each take the AND of both domains' resets,
 released through a synchronizer of their own. A roll-flagged word whose
 phase the writer did not expect clears phase-valid and is not stored; the
 next roll sets phase-valid again, and ``fill`` restarts at 1 with that roll's
-chip.
+chip, and that chip becomes chip 0, so w starts again.
 
 When phase-valid clears, the scheduler discards the open windows as soon
 as no stage-0 command is being issued. Chunks already committed to an
