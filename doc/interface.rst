@@ -392,6 +392,17 @@ Where requests meet
 |                                      | from 0; transfers of the discarded run's chunks, which   |
 |                                      | are dropped, never count                                 |
 +--------------------------------------+----------------------------------------------------------+
+| phase-valid clears while a window    | the window is not discarded: its record, sequence number |
+| whose chunks have all ended waits    | and results are those computed before, and it leaves     |
+| for room in the result list          | when there is room. A newer window that has ended while  |
+|                                      | an older one still runs is discarded with it and rerun,  |
+|                                      | so records keep the window order                         |
++--------------------------------------+----------------------------------------------------------+
+| STATUS read while a record enters    | RESULTS is set two cycles after the list takes the       |
+| the result list                      | record's first word, before BUSY can fall, so once BUSY  |
+|                                      | has fallen every record of the walk is counted by        |
+|                                      | RESULTS or is on the stream                              |
++--------------------------------------+----------------------------------------------------------+
 
 Resets
 ------
@@ -402,9 +413,10 @@ Resets
 | ``core_rst_n`` | clears the scheduler, mask unit, writer (phase-valid,    | 4 smp_clk cycles         |
 |                | pointer, fill), crossbar, engines, ``peak_sort``,        | (407 ns in both grades)  |
 |                | ``res_stream`` and the registers. Holds the FIFO in      |                          |
-|                | reset. The AXI slave accepts no address while it lasts   |                          |
-|                | and answers an access that it had already accepted with  |                          |
-|                | SLVERR; that access never acts later. ``res_valid`` is   |                          |
+|                | reset. The AXI slave accepts no address or write data    |                          |
+|                | while it lasts and answers an access that it had already |                          |
+|                | accepted with SLVERR; that access never acts later.      |                          |
+|                | ``res_valid`` is                                         |                          |
 |                | low. The set table keeps its contents                    |                          |
 +----------------+----------------------------------------------------------+--------------------------+
 | ``axi_rst_n``  | clears the AXI protocol state only. The registers keep   | 4 axi_clk cycles (64 ns, |
@@ -421,8 +433,8 @@ Each minimum covers the slowest clock that the reset has to cross: the FIFO's
 other side sees a reset through a two-stage synchronizer. Every reset is
 released through a two-stage synchronizer in its own domain, so each port
 takes its first transfer no earlier than the third edge of its clock after
-the reset rises; an AXI address offered in the first cycle after the reset
-waits with its ready low and is then taken. No port accepts a transfer
+the reset rises; an AXI address or write data offered in the first cycle
+after the reset waits with its ready low and is then taken. No port accepts a transfer
 while the logic behind it is in reset.
 
 The flip-flops that cross between the AXI and core domains are the AXI
@@ -451,8 +463,9 @@ had come just before it.
 
 Only one write and one read are outstanding: AW and W are taken only while
 no write response is pending, and AR only while no read response is
-pending. A write to COUNT saturates at 256, and a CTRL write in the same
-cycle as the scheduler's clear of RUN wins. Clearing RUN stops the walk
+pending. A write to COUNT saturates at 256. A CTRL write in the same cycle
+as the scheduler's clear of RUN wins, and if it leaves RUN set, the walk,
+which has passed its last entry, starts again from entry 0. Clearing RUN stops the walk
 before its next table read, and setting it again starts from entry 0. A
 CTRL write that leaves RUN set does not restart the walk. With
 ONCE set and COUNT at 0, RUN clears at once, even while both windows wait.

@@ -268,7 +268,10 @@ buffer's phases no longer hold. The scheduler then starts no further
 stream, lets running streams end, discards the open windows (their
 survivors are dropped and no record is written), and starts again with the
 oldest of them, from its first chunk, once the buffer holds enough chips
-again.
+again. A window whose chunks have all ended only waits for room in the
+result list, so it is not discarded and its record leaves as computed. A
+newer window that has ended while an older one still runs is discarded
+with the older one and rerun after it, so records keep the window order.
 
 Throughput
 ~~~~~~~~~~
