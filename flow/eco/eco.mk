@@ -70,10 +70,26 @@ $(ENGINE_ECO_VIEW_COPIES): $(ENGINE_ECO_VIEWS_DIR)/srch_engine.%: $(ENGINE_ECO_D
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Layout views of the ECO engine, which the ECO top's stage reads, on the
+# platform's via values as the frozen engine's
+ENGINE_ECO_LAYOUT_VIEWS_DIR := $(ENGINE_ECO_DIR)/views_layout
+$(ENGINE_ECO_DIR)/stamps/6_layout_views_fast.hash: $(ENGINE_ECO_LAYOUT_VIEWS_DIR)/srch_engine_slow.lib
+
+.PRECIOUS: $(ENGINE_ECO_DIR)/stamps/6_layout_views_%.hash
+$(ENGINE_ECO_DIR)/stamps/6_layout_views_%.hash: $(ENGINE_ECO_DIR)/6_final.odb FORCE
+	$(call stamp,$(ENGINE_ECO_DIR)/6_final.odb $(ENGINE_ECO_DIR)/6_layout.spef flow/engine/views.tcl flow/common/extract.tcl \
+	  $(ENGINE_SDC_ALL) $(ENGINE_COMMON) $(ENGINE_VIEW_LIBS_$*) $(ENGINE_ECO_LAYOUT_VIEW_AFTER_$*), \
+	  $(ENGINE_SETTINGS) CORNER=$*)
+
+ENGINE_ECO_LAYOUT_VIEW_AFTER_fast := $(ENGINE_ECO_LAYOUT_VIEWS_DIR)/srch_engine_slow.lib
+$(ENGINE_ECO_LAYOUT_VIEWS_DIR)/srch_engine_%.lib: $(ENGINE_ECO_DIR)/stamps/6_layout_views_%.hash
+	$(call logged,$(ENGINE_ECO_DIR)/logs/6_layout_views_$*.log,$(ENGINE_ECO_ENV) LIB_FILES="$(ENGINE_VIEW_LIBS_$*)" \
+	  VIEW_CORNER=$* VIEW_SET=layout $(PNR) flow/engine/views.tcl)
+
 # Top, with the ECO engine's timing views in place of the frozen ones
 TOP_ECO_DIR := $(BUILD)/top_eco
-TOP_ECO_ENGINE_LIB := $(ENGINE_ECO_VIEWS_DIR)/srch_engine_slow.lib
-TOP_ECO_ENGINE_LIB_FAST := $(ENGINE_ECO_VIEWS_DIR)/srch_engine_fast.lib
+TOP_ECO_ENGINE_LIB := $(ENGINE_ECO_LAYOUT_VIEWS_DIR)/srch_engine_slow.lib
+TOP_ECO_ENGINE_LIB_FAST := $(ENGINE_ECO_LAYOUT_VIEWS_DIR)/srch_engine_fast.lib
 TOP_ECO_LIBS := $(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS) $(TOP_ECO_ENGINE_LIB)
 TOP_ECO_LIBS_FAST := $(STDCELL_LIB_FAST) $(TOP_SRAM_LIBS_FAST) $(TOP_ECO_ENGINE_LIB_FAST)
 TOP_ECO_ENV = $(TOP_ENV) BUILD_DIR=$(TOP_ECO_DIR) LIB_FILES="$(TOP_ECO_LIBS)" FAST_LIB_FILES="$(TOP_ECO_LIBS_FAST)" \
@@ -120,10 +136,10 @@ equiv-top-eco: $(TOP_ECO_DIR)/6_final.v
 # Views of the ECO top, written as the frozen top's are, with the ECO
 # engine's timing views
 TOP_ECO_VIEWS_DIR := $(TOP_ECO_DIR)/views
-TOP_ECO_VIEW_LIBS_slow := $(TOP_ECO_LIBS)
+TOP_ECO_VIEW_LIBS_slow := $(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS) $(ENGINE_ECO_VIEWS_DIR)/srch_engine_slow.lib
 TOP_ECO_VIEW_LIBS_typ := $(STDCELL_LIB_TYP) \
   $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) $(ENGINE_ECO_VIEWS_DIR)/srch_engine_typ.lib
-TOP_ECO_VIEW_LIBS_fast := $(TOP_ECO_LIBS_FAST)
+TOP_ECO_VIEW_LIBS_fast := $(STDCELL_LIB_FAST) $(TOP_SRAM_LIBS_FAST) $(ENGINE_ECO_VIEWS_DIR)/srch_engine_fast.lib
 TOP_ECO_VIEW_COPIES := $(addprefix $(TOP_ECO_VIEWS_DIR)/srch_top.,v spef sdc gds)
 TOP_ECO_VIEWS := $(TOP_ECO_VIEWS_DIR)/srch_top.lef \
   $(foreach corner,slow typ fast,$(TOP_ECO_VIEWS_DIR)/srch_top_$(corner).lib) $(TOP_ECO_VIEW_COPIES)

@@ -123,7 +123,9 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells $filler_cells $build_dir/6_final.v
 
 # Extraction drops the router's patches, so it runs after the database is
-# written
+# written. The layout views, which the ECO top reads, come from the
+# platform's via values; the hand-off views and parasitics from the LEF's.
+extract_corners $::env(ECO_RULES) $build_dir/6_layout
 extract_final_corners $::env(ECO_RULES) $build_dir/6_final
 read_corner_spefs $build_dir/6_final
 

@@ -202,3 +202,20 @@ $(ENGINE_VIEWS_DIR)/srch_engine_%.lib: $(ENGINE_DIR)/stamps/6_views_%.hash
 $(ENGINE_VIEW_COPIES): $(ENGINE_VIEWS_DIR)/srch_engine.%: $(ENGINE_DIR)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Layout views, which the top's flow reads: the slow and fast corners on
+# the parasitics at the level's own via values. The frozen engine's are
+# those that the frozen top was built on; at the layout of both grades they
+# equal the hand-off views.
+ENGINE_LAYOUT_VIEWS_DIR := $(ENGINE_DIR)/views_layout
+$(ENGINE_DIR)/stamps/6_layout_views_fast.hash: $(ENGINE_LAYOUT_VIEWS_DIR)/srch_engine_slow.lib
+
+.PRECIOUS: $(ENGINE_DIR)/stamps/6_layout_views_%.hash
+$(ENGINE_DIR)/stamps/6_layout_views_%.hash: $(ENGINE_DIR)/6_final.odb FORCE
+	$(call stamp,$(ENGINE_DIR)/6_final.odb $(ENGINE_DIR)/6_layout.spef flow/engine/views.tcl flow/common/extract.tcl \
+	  $(ENGINE_SDC_ALL) $(ENGINE_COMMON) $(ENGINE_VIEW_LIBS_$*) $(ENGINE_LAYOUT_VIEW_AFTER_$*),$(ENGINE_SETTINGS) CORNER=$*)
+
+ENGINE_LAYOUT_VIEW_AFTER_fast := $(ENGINE_LAYOUT_VIEWS_DIR)/srch_engine_slow.lib
+$(ENGINE_LAYOUT_VIEWS_DIR)/srch_engine_%.lib: $(ENGINE_DIR)/stamps/6_layout_views_%.hash
+	$(call logged,$(ENGINE_DIR)/logs/6_layout_views_$*.log,$(ENGINE_ENV) LIB_FILES="$(ENGINE_VIEW_LIBS_$*)" \
+	  VIEW_CORNER=$* VIEW_SET=layout $(PNR) flow/engine/views.tcl)

@@ -20,7 +20,9 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells $filler_cells $build_dir/6_final.v
 
 # Extraction drops the router's patches, so it runs after the database is
-# written
+# written. The layout views, which the top's flow reads, come from the
+# level's own via values; the hand-off views and parasitics from the LEF's.
+extract_corners $::env(PLATFORM_DIR)/rcx_patterns.rules $build_dir/6_layout
 extract_final_corners $::env(PLATFORM_DIR)/rcx_patterns.rules $build_dir/6_final
 read_corner_spefs $build_dir/6_final
 

@@ -2,6 +2,15 @@
 source flow/common/setup.tcl
 set corner $::env(VIEW_CORNER)
 
+# The hand-off views read the final parasitics, the layout views (which the
+# top's flow reads) the layout's own
+set parasitics 6_final
+set views views
+if {[info exists ::env(VIEW_SET)] && $::env(VIEW_SET) eq "layout"} {
+  set parasitics 6_layout
+  set views views_layout
+}
+
 # Only this corner's libraries are read. With several corners in one
 # session, every view takes the slow corner's clock-to-output, which would
 # hide hold misses at the top.
@@ -10,9 +19,9 @@ read_db $build_dir/6_final.odb
 
 # Each corner's view takes its own spread of the parasitics, as sign-off does
 if {$corner eq "typ"} {
-  read_spef $build_dir/6_final.spef
+  read_spef $build_dir/$parasitics.spef
 } else {
-  read_spef $build_dir/6_final_$corner.spef
+  read_spef $build_dir/${parasitics}_$corner.spef
 }
 
 # The views SDC leaves the ports undriven, because the top drives them with
@@ -21,14 +30,14 @@ set ::clock_tree_built 1
 read_sdc constraints/engine/views.sdc
 set_propagated_clock [all_clocks]
 
-report_to 6_views_$corner {
+report_to 6_${views}_$corner {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_clock_latency -clock clk -digits 3
 }
 
-file mkdir $build_dir/views
-set view $build_dir/views/srch_engine_$corner.lib
+file mkdir $build_dir/$views
+set view $build_dir/$views/srch_engine_$corner.lib
 write_timing_model -library_name srch_engine_$corner -cell_name $::env(DESIGN) $view
 
 # Corner check against the slow view, read as text
@@ -54,9 +63,9 @@ proc clock_to_output {path} {
 }
 
 if {$corner ne "slow"} {
-  lassign [clock_to_output $build_dir/views/srch_engine_slow.lib] slow_delay slow_pin
+  lassign [clock_to_output $build_dir/$views/srch_engine_slow.lib] slow_delay slow_pin
   lassign [clock_to_output $view] delay pin
-  report_to 6_views_${corner}_vs_slow {
+  report_to 6_${views}_${corner}_vs_slow {
     puts [format "worst clock-to-output: %s %.3f ns (%s), slow %.3f ns (%s), ratio %.2f" \
       $corner $delay $pin $slow_delay $slow_pin [expr {$delay / $slow_delay}]]
   }

@@ -12,9 +12,10 @@ TOP_SRAM_LIBS := $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p0
 TOP_SRAM_LEFS := $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
 # The engine's abstract and timing views come from its own flow, which
-# makes them on demand from the final partition.
+# makes them on demand from the final partition. The flow reads the layout
+# views; the hand-off views feed the top's own views, sign-off and checks.
 TOP_ENGINE_LEF ?= $(BUILD)/engine/views/srch_engine.lef
-TOP_ENGINE_LIB ?= $(BUILD)/engine/views/srch_engine_slow.lib
+TOP_ENGINE_LIB ?= $(BUILD)/engine/views_layout/srch_engine_slow.lib
 TOP_ENGINE_VIEWS := $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB)
 # The engine's chain lengths, which the top's chains through it add to,
 # written by the engine's placement
@@ -22,7 +23,7 @@ TOP_ENGINE_SCAN_REPORT ?= $(BUILD)/engine/reports/3_place_scan.rpt
 $(BUILD)/engine/reports/3_place_scan.rpt: $(BUILD)/engine/3_place.odb ;
 
 TOP_LIBS := $(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS) $(TOP_ENGINE_LIB)
-TOP_ENGINE_LIB_FAST ?= $(BUILD)/engine/views/srch_engine_fast.lib
+TOP_ENGINE_LIB_FAST ?= $(BUILD)/engine/views_layout/srch_engine_fast.lib
 TOP_SRAM_LIBS_FAST := $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 TOP_LIBS_FAST := $(STDCELL_LIB_FAST) $(TOP_SRAM_LIBS_FAST) $(TOP_ENGINE_LIB_FAST)
@@ -221,10 +222,10 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/stamps/6_final_png.hash
 # Liberty view for each corner written in a session of its own, and the
 # netlist, parasitics, constraints and layout
 TOP_VIEWS_DIR := $(TOP_DIR)/views
-TOP_VIEW_LIBS_slow := $(TOP_LIBS)
+TOP_VIEW_LIBS_slow := $(STDCELL_LIB_SLOW) $(TOP_SRAM_LIBS) $(BUILD)/engine/views/srch_engine_slow.lib
 TOP_VIEW_LIBS_typ := $(STDCELL_LIB_TYP) \
   $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) $(BUILD)/engine/views/srch_engine_typ.lib
-TOP_VIEW_LIBS_fast := $(TOP_LIBS_FAST)
+TOP_VIEW_LIBS_fast := $(STDCELL_LIB_FAST) $(TOP_SRAM_LIBS_FAST) $(BUILD)/engine/views/srch_engine_fast.lib
 TOP_VIEW_COPIES := $(addprefix $(TOP_VIEWS_DIR)/srch_top.,v spef sdc gds)
 TOP_VIEWS := $(TOP_VIEWS_DIR)/srch_top.lef $(foreach corner,slow typ fast,$(TOP_VIEWS_DIR)/srch_top_$(corner).lib) \
   $(TOP_VIEW_COPIES)
