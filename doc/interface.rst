@@ -25,7 +25,9 @@ Top ports
 +-----------------------+-----+-------+----------+-------+---------------------------------------------+
 | ``axi_rst_n``         | in  | 1     | async    | south | AXI reset, active low                       |
 +-----------------------+-----+-------+----------+-------+---------------------------------------------+
-| ``smp_clk``           | in  | 1     |          | west  | sample clock, 9.8304 MHz                    |
+| ``smp_clk``           | in  | 1     |          | west  | sample clock, 9.8304 MHz or slower, for a   |
+|                       |     |       |          |       | fill and during a search alike. The         |
+|                       |     |       |          |       | constraints time it at 101.725 ns           |
 +-----------------------+-----+-------+----------+-------+---------------------------------------------+
 | ``smp_rst_n``         | in  | 1     | async    | west  | sample reset, active low                    |
 +-----------------------+-----+-------+----------+-------+---------------------------------------------+

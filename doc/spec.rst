@@ -171,14 +171,23 @@ last chip also lies at least 16 chips behind the writer,
 ``c0 + 512 * S + LANES / 2 <= w - 16`` (DR-10). The chunk is dealt, and
 ``c0`` chosen, while the engine's previous stream still has up to 48 pairs
 to run, so that the jump state and the first command are ready when that
-stream ends. The start then waits for the previous stream to end and for up
+stream ends. An engine that is idle when it is dealt waits for the mask
+unit instead, which computes the stage-0 jump states of engines dealt
+together one after another, 17 cycles each, lowest engine first. The start
+then waits for the previous stream to end, or for the command, and for up
 to three cycles more, until the stream's first pair ``c0 / 2`` matches the
-engine's slot. At the specified sample rate (one chip every 102 core
-cycles) the writer adds at most one chip in that time, so the bounds still
-hold at the start with 14 chips to spare. The scheduler's own check allows
-two chips in that time, which holds for any sample rate up to one chip
-every 28 core cycles while a search runs; faster rates are only for filling
-the buffer before a search. A stream is ``256 * S + LANES / 4``
+engine's slot. The longest delay from the choice of ``c0`` to the start is
+82 core cycles: engine 3, dealt a cycle after the mask unit has taken a
+later stage of engine 0, waits behind engines 1 and 2, its command is
+picked after engine 0's, and it aligns for three cycles (the bench's runs
+reach 78). At the specified sample rate (one chip every 102 core cycles)
+the writer adds at most one chip in that time, so the bounds still hold at
+the start with 14 chips to spare. The scheduler's own check allows two
+chips between the writer count that sets ``c0``, four cycles before the
+choice, and the start, which is 86 cycles at most. It therefore holds while
+chips arrive at least 43.5 core cycles apart, a cycle of the sample FIFO's
+synchronizer included. The block takes ``smp_clk`` at its rated 9.8304 MHz
+or slower, for a fill and during a search. A stream is ``256 * S + LANES / 4``
 pairs long, one a cycle without a gap. The extra ``LANES / 4`` pairs fill
 the delay line for the upper lanes, so each stream costs ``LANES / 4``
 cycles of fill and up to three of alignment.
@@ -1183,10 +1192,11 @@ here at both:
 | cycles (Sample buffer and bank | cycles               |                    |                    |
 | rotation)                      |                      |                    |                    |
 +--------------------------------+----------------------+--------------------+--------------------+
-| fastest chip rate that the     | one chip every 28    | 224 ns a chip      | 203.6 ns a chip    |
-| start check allows while a     | core cycles          |                    |                    |
-| search runs (Sample buffer and |                      |                    |                    |
-| bank rotation)                 |                      |                    |                    |
+| fastest chip rate that the     | one chip every 43.5  | 348 ns a chip      | 316.3 ns a chip    |
+| start check allows while a     | core cycles: two     |                    |                    |
+| search runs (Sample buffer and | chips in 86 cycles,  |                    |                    |
+| bank rotation)                 | 82 of them from      |                    |                    |
+|                                | ``c0`` to the start  |                    |                    |
 +--------------------------------+----------------------+--------------------+--------------------+
 | drain of a slot at 24 lanes,   | 156 cycles           | 1.25 us            | 1.13 us            |
 | longest (Engine)               |                      |                    |                    |
