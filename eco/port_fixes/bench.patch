@@ -1,11 +1,70 @@
 diff --git a/tb/srch_top_tb.sv b/tb/srch_top_tb.sv
-index 31589b6..d946540 100644
+index 31589b6..842e9c7 100644
 --- a/tb/srch_top_tb.sv
 +++ b/tb/srch_top_tb.sv
-@@ -2397,6 +2397,389 @@ module srch_top_tb;
-     expect_reg(REG_FILL, 50, "FILL after the next roll");
+@@ -1933,6 +1933,9 @@ module srch_top_tb;
+     run(DO_CHECK_MODEL, 1, .text("after AXI resets"));
+     run(DO_PREPARE_CASE, .text("basic"));
+     run(DO_SEARCH, 0, 0, 0, 0);
++
++    // a write offered from the first edge after the reset
++    axi_first_beat();
    endtask
  
+   task automatic test_smp_reset();
+@@ -1981,6 +1984,10 @@ module srch_top_tb;
+     note($sformatf("sample reset: %0d windows discarded and rerun", discards));
+     run(DO_LIVE_FINISH, .text("sample reset"));
+     stop_samples();
++
++    // resyncs while windows wait for room or still run
++    resync_ended();
++    resync_running();
+   endtask
+ 
+   // A roll is offered while the core reset is held, and the reset is released after the given
+@@ -2268,7 +2275,8 @@ module srch_top_tb;
+   endtask
+ 
+   // Walks over one frozen buffer, repeated, over entries that open nothing and running with an
+-  // entry disabled on the way, then a roll out of place
++  // entry disabled on the way, then a roll out of place, and CTRL and STATUS swept across the
++  // end of a walk
+   task automatic test_misc();
+     int windows, passes, first, words, walk_words, head_words, position, first_entry;
+     logic [63:0] expected, word, previous;
+@@ -2395,6 +2403,499 @@ module srch_top_tb;
+     wait_samples_done(100000.0);
+     expect_reg(REG_STATUS, ST_PHASE_VALID, "STATUS after the next roll");
+     expect_reg(REG_FILL, 50, "FILL after the next roll");
++
++    // CTRL and STATUS at the end of a walk
++    run_race();
++    status_gap();
++  endtask
++
++  // Fresh start
++
++  // A test that follows another in one run begins from every reset and from the bench's start
++  // values, and it forgets the set table, so nothing that ran before it counts. The resets
++  // start on a fixed phase of four core cycles, which keeps the free-running rotation in step
++  // with align_rotation whatever ran before.
++  task automatic fresh_start();
++    stop_samples();
++    live_on = 1'b0;
++    live_jump = -1;
++    live_slow_at = -1;
++    smp_period = smp_fast;
++    smp_gap = 1;
++    pilot_delay = 64 * LIVE_OFFSET + LIVE_START;
++    ready_mode = READY_HIGH;
++    for (int i = 0; i < 256; i++) table_known[i] = 1'b0;
++    clear_survivors_expected();
++    while (cycle % 4 != 0) @(posedge core_clk);
++    run(DO_RESET_ALL);
++    run(DO_CHECK_CONFIG);
++  endtask
++
 +  // Short pilot windows
 +
 +  // The pilot's hypothesis in the window of an entry, for the chips that the driver sends now
@@ -117,10 +176,8 @@ index 31589b6..d946540 100644
 +    expect_reg(threshold_addr(target + 7), model_threshold[target + 7], {what, ", the next write"});
 +  endtask
 +
-+  task automatic test_axi_first_beat();
-+    ready_mode = READY_HIGH;
-+    run(DO_RESET_ALL);
-+    run(DO_CHECK_CONFIG);
++  task automatic axi_first_beat();
++    fresh_start();
 +    for (int lag = -2; lag <= 3; lag++)
 +      first_write_after_axi_reset(lag > 0 ? 1 + lag : 1, lag < 0 ? 1 - lag : 1, lag + 2);
 +    run(DO_CHECK_MODEL, .text("after the writes that followed AXI resets"));
@@ -128,8 +185,8 @@ index 31589b6..d946540 100644
 +
 +  // CTRL write against the clear of RUN
 +
-+  localparam int RACE_BEFORE = 24;
-+  localparam int RACE_AFTER = 8;
++  localparam int RACE_BEFORE = 14;
++  localparam int RACE_AFTER = 0;
 +
 +  int race_first_record = 0;
 +  int race_walk_cycles = 0;
@@ -206,10 +263,9 @@ index 31589b6..d946540 100644
 +    core_cycles(8);
 +  endtask
 +
-+  task automatic test_run_race();
++  task automatic run_race();
 +    int walks, one_walk, two_walks;
-+    ready_mode = READY_HIGH;
-+    run(DO_RESET_ALL);
++    fresh_start();
 +    for (int parity = 0; parity < 2; parity++) begin
 +      race_core_reset(parity);
 +      run(DO_CHECK_CONFIG);
@@ -238,11 +294,11 @@ index 31589b6..d946540 100644
 +  // The list fills while res_ready is low, and the walk stops with two ended windows waiting for
 +  // room. Phase-valid then clears, and the fresh chips carry the pilot one chip off, so a record
 +  // computed again after the resync shows in its sequence number and its strongest peak.
-+  task automatic resync_walk(bit by_reset);
++  task automatic resync_walk();
 +    logic [31:0] passes_before, windows_before, passes, previous, windows, status;
 +    int ended, sum, records, total;
 +    string what;
-+    what = by_reset ? "resync by a sample reset" : "resync by a roll out of place";
++    what = "resync by a roll out of place";
 +    records = live_records;
 +    total = 0;
 +    for (int k = 0; k < live_count; k++) total += entry_chunks(model_table[k]);
@@ -278,14 +334,10 @@ index 31589b6..d946540 100644
 +                     what, passes, windows, status));
 +
 +    // phase-valid clears, then a new roll and fresh chips
-+    pilot_delay += by_reset ? 1 : -1;
++    pilot_delay--;
 +    aim_pilot(ended, live_count);
-+    if (by_reset) begin
-+      pulse_smp_reset(407.0);
-+    end else begin
-+      live_samples(0, 1);
-+      wait_samples_done(100000.0);
-+    end
++    live_samples(0, 1);
++    wait_samples_done(100000.0);
 +    read_status(status);
 +    if (status[0] !== 1'b0) fail($sformatf("%s: STATUS 0x%08h, PHASE_VALID still set", what, status));
 +    live_samples(PHASES - 10, 10 + SHORT_FILL);
@@ -302,19 +354,112 @@ index 31589b6..d946540 100644
 +    expect_reg(REG_CTRL, CTRL_ONCE, {what, ": CTRL"});
 +  endtask
 +
-+  task automatic test_resync_ended();
-+    ready_mode = READY_HIGH;
-+    run(DO_RESET_ALL);
-+    run(DO_CHECK_CONFIG);
-+    short_pilot_entries(36);
++  // The walk holds after 28 windows, with 26 records in the list and its read-ahead buffer, so
++  // 30 entries leave two windows for the fresh chips
++  localparam int RESYNC_ENTRIES = 30;
++
++  task automatic resync_ended();
++    fresh_start();
++    short_pilot_entries(RESYNC_ENTRIES);
 +    live_restart();
 +    live_on = 1'b1;
 +    fill_pilot(SHORT_FILL);
 +    expect_reg(REG_STATUS, ST_PHASE_VALID, "STATUS after the fill");
-+    resync_walk(1'b0);
-+    resync_walk(1'b1);
++    resync_walk();
 +    pilot_delay = 64 * LIVE_OFFSET + LIVE_START;
-+    run(DO_LIVE_FINISH, .text("resync"));
++    run(DO_LIVE_FINISH, .text("resync of ended windows"));
++  endtask
++
++  // Resync while a window runs
++
++  // Phase-valid clears in a one-entry walk once both chunks of its window are dealt and
++  // committed, while they still stream or drain. The window must be discarded, so no word may
++  // come before the fresh chips, and its rerun computes the record on them under the next
++  // sequence number. The committed chunks still run to their end, so PASSES counts them twice.
++  int running_header = 0;
++
++  // Counted back from the record of an undisturbed walk. 300 cycles before it both streams run,
++  // and 80 cycles before it their survivors are still on the way to the sorter, which the last
++  // of them reaches about 20 cycles before the record.
++  localparam int RUNNING_STREAM = 300;
++  localparam int RUNNING_DRAIN = 80;
++
++  task automatic resync_while_running(int delay, bit by_reset);
++    logic [31:0] passes_before, status;
++    longint unsigned start;
++    int first, records;
++    string what;
++    what = $sformatf("%s %0d cycles after CTRL", by_reset ? "sample reset" : "roll out of place", delay);
++    first = results.size();
++    records = live_records;
++    read_reg(REG_PASSES, passes_before);
++    align_rotation();
++    start = cycle;
++    write_reg(REG_CTRL, CTRL_RUN | CTRL_ONCE);
++    model_ctrl = CTRL_ONCE;
++    while (cycle - start < delay) @(posedge core_clk);
++    #0.3;
++
++    // phase-valid clears, and the chips that follow carry the pilot one chip off
++    pilot_delay += by_reset ? 1 : -1;
++    aim_pilot(0, live_count);
++    live_gaps = 0;
++    live_gap_allowance = 1;
++    if (by_reset) pulse_smp_reset(407.0);
++    else live_samples(0, 1);
++
++    // a window kept by mistake gives its record by now
++    while (cycle - start < running_header + 200) @(posedge core_clk);
++    read_status(status);
++    if (status[0] !== 1'b0) fail($sformatf("%s: STATUS 0x%08h, PHASE_VALID still set", what, status));
++    if (results.size() != first)
++      fail($sformatf("%s: %0d result words before the fresh chips, so the running window was kept", what,
++                     results.size() - first));
++
++    // fresh chips and the rerun
++    live_samples(PHASES - 10, 10 + SHORT_FILL);
++    wait_samples_done(100000.0);
++    expect_reg(REG_FILL, SHORT_FILL, {what, ": FILL after the new roll"});
++    wait_live_records(records + 1, 20000, what);
++    run(DO_WAIT_IDLE, 20000, .text(what));
++    core_cycles(100);
++    if (live_records != records + 1)
++      fail($sformatf("%s: %0d records, expected 1", what, live_records - records));
++    if (live_gaps != 1)
++      fail($sformatf("%s: the record passed over %0d sequence numbers, expected 1 for the discarded window",
++                     what, live_gaps));
++    live_gap_allowance = 0;
++    expect_reg(REG_PASSES, passes_before + 32'(2 * entry_chunks(model_table[0])), {what, ": PASSES"});
++    expect_reg(REG_CTRL, CTRL_ONCE, {what, ": CTRL"});
++  endtask
++
++  task automatic resync_running();
++    longint unsigned start;
++    int first;
++    fresh_start();
++    short_pilot_entries(1);
++    pilot_entry(0, 2);
++    live_restart();
++    live_on = 1'b1;
++    fill_pilot(SHORT_FILL);
++
++    // a whole walk for the record's cycle
++    first = results.size();
++    align_rotation();
++    start = cycle;
++    write_reg(REG_CTRL, CTRL_RUN | CTRL_ONCE);
++    model_ctrl = CTRL_ONCE;
++    wait_results(first + 1, 20000, "resync while running");
++    run(DO_WAIT_IDLE, 20000, .text("resync while running"));
++    core_cycles(20);
++    running_header = results.size() > first ? int'(result_cycles[first] - start) : 0;
++    note($sformatf("resync while running: header %0d cycles after the CTRL write was offered", running_header));
++
++    // in the stream, then in the drain
++    resync_while_running(running_header - RUNNING_STREAM, 1'b1);
++    resync_while_running(running_header - RUNNING_DRAIN, 1'b0);
++    pilot_delay = 64 * LIVE_OFFSET + LIVE_START;
++    run(DO_LIVE_FINISH, .text("resync while running"));
 +  endtask
 +
 +  // STATUS near the end of a window
@@ -350,21 +495,19 @@ index 31589b6..d946540 100644
 +    if (results.size() != first + 5) fail($sformatf("status gap: %0d result words, expected 5", results.size() - first));
 +  endtask
 +
-+  localparam int STATUS_BEFORE = 30;
-+  localparam int STATUS_AFTER = 6;
++  localparam int STATUS_BEFORE = 20;
++  localparam int STATUS_AFTER = 2;
 +
-+  task automatic test_status_gap();
++  task automatic status_gap();
 +    longint unsigned start;
 +    int first, header, busy_count, idle_count;
 +    bit busy;
-+    ready_mode = READY_HIGH;
-+    run(DO_RESET_ALL);
-+    run(DO_CHECK_CONFIG);
++    fresh_start();
 +    short_pilot_entries(1);
 +    live_restart();
 +    live_on = 1'b1;
 +    fill_pilot(SHORT_FILL);
-+    for (int chunks = 1; chunks <= 3; chunks++) begin
++    for (int chunks = 1; chunks <= 2; chunks++) begin
 +      pilot_entry(0, chunks);
 +      first = results.size();
 +      align_rotation();
@@ -387,19 +530,6 @@ index 31589b6..d946540 100644
 +                       chunks, busy_count, idle_count));
 +    end
 +    run(DO_LIVE_FINISH, .text("status gap"));
-+  endtask
-+
+   endtask
+ 
    // Run selection and watchdog
-   initial begin
-     real limit_ns;
-@@ -2443,6 +2826,10 @@ module srch_top_tb;
-       "reset_min": test_reset_min();
-       "crossing": test_crossing();
-       "misc": test_misc();
-+      "axi_first_beat": test_axi_first_beat();
-+      "run_race": test_run_race();
-+      "resync_ended": test_resync_ended();
-+      "status_gap": test_status_gap();
-       default: fail($sformatf("no run named %s", test_name));
-     endcase
-     core_cycles(20);

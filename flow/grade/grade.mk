@@ -93,22 +93,21 @@ grade-top: grade-engine $(GRADE_TOP_RTL)
 	$(GRADE_MAKE) top-gds top-views
 
 # Design descriptions of both levels for sign-off, at each grade: the
-# clocks at its periods, the patched bench with the port fixes' runs, the
-# survivor count cases and its constraints. Both grades take the one layout.
+# clocks at its periods, the patched bench, the survivor count cases and its
+# constraints. Both grades take the one layout.
 GRADE_CORE_PERIOD := 7.272
 GRADE_AXI_PERIOD := 14.544
 GRADE_ENGINE_DESIGN := $(GRADE_BUILD)/srch_engine_$(GRADE).json
 GRADE_TOP_DESIGN := $(GRADE_BUILD)/srch_top_$(GRADE).json
 GRADE_125_ENGINE_DESIGN := $(GRADE_BUILD)/srch_engine_125mhz.json
 GRADE_125_TOP_DESIGN := $(GRADE_BUILD)/srch_top_125mhz.json
-GRADE_RUNS := eco/port_fixes/runs.txt
 GRADE_DESIGNS := $(GRADE_ENGINE_DESIGN) $(GRADE_TOP_DESIGN) $(GRADE_125_ENGINE_DESIGN) $(GRADE_125_TOP_DESIGN)
 
 .PHONY: grade-source
 grade-source: $(GRADE_DESIGNS)
 
 $(GRADE_BUILD)/stamps/design.hash: FORCE
-	$(call stamp,signoff/designs/srch_engine.json design.json flow/grade/grade_design.py $(GRADE_RUNS),\
+	$(call stamp,signoff/designs/srch_engine.json design.json flow/grade/grade_design.py,\
 	  CORE=$(GRADE_CORE_PERIOD) AXI=$(GRADE_AXI_PERIOD) ENGINE_SDC=constraints/engine_$(GRADE)/func.sdc \
 	  ENGINE_CONFIG=flow/engine/config_$(GRADE).tcl TOP_SDC=constraints/top_$(GRADE)/func.sdc \
 	  TOP_CONFIG=flow/top/config_$(GRADE).tcl)
@@ -118,12 +117,12 @@ GRADE_DESIGN = $(PYTHON) flow/grade/grade_design.py --source $(GRADE_SOURCE) --m
 $(GRADE_DESIGNS) &: $(GRADE_BUILD)/stamps/design.hash $(GRADE_CASES)/workload/expect.hex $(GRADE_TOP_RTL)
 	$(GRADE_DESIGN) --design signoff/designs/srch_engine.json --period clk=$(GRADE_CORE_PERIOD) \
 	  --sdc constraints/engine_$(GRADE)/func.sdc --config flow/engine/config_$(GRADE).tcl --out $(GRADE_ENGINE_DESIGN)
-	$(GRADE_DESIGN) --design design.json --add-runs $(GRADE_RUNS) \
+	$(GRADE_DESIGN) --design design.json \
 	  --period core_clk=$(GRADE_CORE_PERIOD) --period axi_clk=$(GRADE_AXI_PERIOD) \
 	  --sdc constraints/top_$(GRADE)/func.sdc --config flow/top/config_$(GRADE).tcl --out $(GRADE_TOP_DESIGN)
 	$(GRADE_DESIGN) --design signoff/designs/srch_engine.json --period clk=8.0 \
 	  --sdc constraints/engine/func.sdc --config flow/engine/config_$(GRADE).tcl --out $(GRADE_125_ENGINE_DESIGN)
-	$(GRADE_DESIGN) --design design.json --add-runs $(GRADE_RUNS) --period core_clk=8.0 --period axi_clk=16.0 \
+	$(GRADE_DESIGN) --design design.json --period core_clk=8.0 --period axi_clk=16.0 \
 	  --sdc constraints/top/func.sdc --config flow/top/config_$(GRADE).tcl --out $(GRADE_125_TOP_DESIGN)
 
 # Sign-off runs of the layout at each grade, which its own checks read

@@ -14,7 +14,6 @@ def main():
     parser.add_argument("--period", action="append", default=[], metavar="PORT=NS", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--add-runs", type=pathlib.Path, help="bench runs to add, one line of plusargs each")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
@@ -31,14 +30,6 @@ def main():
         design["files"] = [moved(path) for path in design["files"]]
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]
-
-    # Runs that the patched bench adds
-    if args.add_runs:
-        runs = [line.strip() for line in args.add_runs.read_text().splitlines()]
-        runs = [run for run in runs if run and not run.startswith("#")]
-        if not runs:
-            sys.exit(f"grade_design: error: no runs in {args.add_runs}")
-        bench["plusargs"] = bench["plusargs"] + runs
 
     # The patched bench reads the survivor count ECO's cases
     cases = source / "tests" / "cases"
