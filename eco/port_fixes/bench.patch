@@ -1,8 +1,6 @@
-diff --git a/tb/srch_top_tb.sv b/tb/srch_top_tb.sv
-index 31589b6..842e9c7 100644
 --- a/tb/srch_top_tb.sv
 +++ b/tb/srch_top_tb.sv
-@@ -1933,6 +1933,9 @@ module srch_top_tb;
+@@ -1933,6 +1933,9 @@
      run(DO_CHECK_MODEL, 1, .text("after AXI resets"));
      run(DO_PREPARE_CASE, .text("basic"));
      run(DO_SEARCH, 0, 0, 0, 0);
@@ -12,7 +10,7 @@ index 31589b6..842e9c7 100644
    endtask
  
    task automatic test_smp_reset();
-@@ -1981,6 +1984,10 @@ module srch_top_tb;
+@@ -1981,6 +1984,10 @@
      note($sformatf("sample reset: %0d windows discarded and rerun", discards));
      run(DO_LIVE_FINISH, .text("sample reset"));
      stop_samples();
@@ -23,7 +21,7 @@ index 31589b6..842e9c7 100644
    endtask
  
    // A roll is offered while the core reset is held, and the reset is released after the given
-@@ -2268,7 +2275,8 @@ module srch_top_tb;
+@@ -2268,7 +2275,8 @@
    endtask
  
    // Walks over one frozen buffer, repeated, over entries that open nothing and running with an
@@ -33,7 +31,7 @@ index 31589b6..842e9c7 100644
    task automatic test_misc();
      int windows, passes, first, words, walk_words, head_words, position, first_entry;
      logic [63:0] expected, word, previous;
-@@ -2395,6 +2403,499 @@ module srch_top_tb;
+@@ -2395,6 +2403,512 @@
      wait_samples_done(100000.0);
      expect_reg(REG_STATUS, ST_PHASE_VALID, "STATUS after the next roll");
      expect_reg(REG_FILL, 50, "FILL after the next roll");
@@ -372,17 +370,22 @@ index 31589b6..842e9c7 100644
 +
 +  // Resync while a window runs
 +
-+  // Phase-valid clears in a one-entry walk once both chunks of its window are dealt and
-+  // committed, while they still stream or drain. The window must be discarded, so no word may
-+  // come before the fresh chips, and its rerun computes the record on them under the next
-+  // sequence number. The committed chunks still run to their end, so PASSES counts them twice.
++  // Phase-valid clears in a one-entry walk once the chunks of its window are dealt, one to each
++  // engine from engine 0, and committed, while they still stream or drain. The window must be
++  // discarded, so no word may come before the fresh chips, and its rerun computes the record on
++  // them under the next sequence number. The committed chunks still run to their end, so PASSES
++  // counts them twice. Windows of one to four chunks are each cut while their last chunk alone
++  // still runs, so that every engine is once the only one left.
 +  int running_header = 0;
 +
-+  // Counted back from the record of an undisturbed walk. 300 cycles before it both streams run,
-+  // and 80 cycles before it their survivors are still on the way to the sorter, which the last
-+  // of them reaches about 20 cycles before the record.
++  // Counted back from the record of an undisturbed walk. 300 cycles before it every stream runs,
++  // and 80 cycles before it their survivors are still on the way to the sorter. The chunks end
++  // 13 to 21 cycles apart, in the order they were dealt, and the last ends about 25 cycles before
++  // the record, so a sample reset offered 37 cycles before it clears phase-valid while the last
++  // chunk alone runs.
 +  localparam int RUNNING_STREAM = 300;
 +  localparam int RUNNING_DRAIN = 80;
++  localparam int RUNNING_LAST = 37;
 +
 +  task automatic resync_while_running(int delay, bit by_reset);
 +    logic [31:0] passes_before, status;
@@ -433,17 +436,10 @@ index 31589b6..842e9c7 100644
 +    expect_reg(REG_CTRL, CTRL_ONCE, {what, ": CTRL"});
 +  endtask
 +
-+  task automatic resync_running();
++  // An undisturbed walk of the one entry, which gives the record's cycle
++  task automatic running_calibration();
 +    longint unsigned start;
 +    int first;
-+    fresh_start();
-+    short_pilot_entries(1);
-+    pilot_entry(0, 2);
-+    live_restart();
-+    live_on = 1'b1;
-+    fill_pilot(SHORT_FILL);
-+
-+    // a whole walk for the record's cycle
 +    first = results.size();
 +    align_rotation();
 +    start = cycle;
@@ -453,10 +449,25 @@ index 31589b6..842e9c7 100644
 +    run(DO_WAIT_IDLE, 20000, .text("resync while running"));
 +    core_cycles(20);
 +    running_header = results.size() > first ? int'(result_cycles[first] - start) : 0;
-+    note($sformatf("resync while running: header %0d cycles after the CTRL write was offered", running_header));
++    note($sformatf("resync while running, %0d chunks: header %0d cycles after the CTRL write was offered",
++                   entry_chunks(model_table[0]), running_header));
++  endtask
 +
-+    // in the stream, then in the drain
-+    resync_while_running(running_header - RUNNING_STREAM, 1'b1);
++  task automatic resync_running();
++    fresh_start();
++    short_pilot_entries(1);
++    live_restart();
++    live_on = 1'b1;
++    fill_pilot(SHORT_FILL);
++
++    // the last chunk alone running, on each engine in turn
++    for (int chunks = 1; chunks <= 4; chunks++) begin
++      pilot_entry(0, chunks);
++      running_calibration();
++      resync_while_running(running_header - (chunks == 1 ? RUNNING_STREAM : RUNNING_LAST), 1'b1);
++    end
++
++    // every chunk in the drain, by a roll out of place
 +    resync_while_running(running_header - RUNNING_DRAIN, 1'b0);
 +    pilot_delay = 64 * LIVE_OFFSET + LIVE_START;
 +    run(DO_LIVE_FINISH, .text("resync while running"));
