@@ -207,8 +207,7 @@ alone. PASS_CYCLES grows by exactly 256 for every pass.
 +---------------+------------------+------+-------+-----------------------------------------------+
 | 0x014         | CONFIG           | RO   |       | [7:0] LANES, [11:8] SLOTS, [15:12] engines    |
 |               |                  |      |       | (4), [18:16] peaks per window (4). SLOTS      |
-|               |                  |      |       | reads 8 at the earlier levels, and 2 from     |
-|               |                  |      |       | release 1.6 at the area ECO levels            |
+|               |                  |      |       | reads 8                                       |
 +---------------+------------------+------+-------+-----------------------------------------------+
 | 0x018         | PASSES           | RO   | 0     | passes completed by all engines (wraps)       |
 +---------------+------------------+------+-------+-----------------------------------------------+
@@ -285,9 +284,7 @@ registered at its pin. ``LANES`` and ``SLOTS`` are those of the package.
 +-------------------------+-----+-------+------------------------------------------------+
 | ``cmd_pend_q``          | in  | 1     | Q insertion pending                            |
 +-------------------------+-----+-------+------------------------------------------------+
-| ``cmd_slot[2:0]``       | in  | 3     | energy slot of the chunk. From release 1.6, at |
-|                         |     |       | the area ECO levels, the engine reads bit 0    |
-|                         |     |       | only and the scheduler drives bits 2:1 at 0    |
+| ``cmd_slot[2:0]``       | in  | 3     | energy slot of the chunk                       |
 +-------------------------+-----+-------+------------------------------------------------+
 | ``cmd_coh[1:0]``        | in  | 2     | 0: 128 chips, 1: 256, 2: 512                   |
 +-------------------------+-----+-------+------------------------------------------------+
@@ -304,9 +301,7 @@ registered at its pin. ``LANES`` and ``SLOTS`` are those of the package.
 | ``pk_end``              | out | 1     | closing transfer of the slot's chunk, no       |
 |                         |     |       | survivor                                       |
 +-------------------------+-----+-------+------------------------------------------------+
-| ``pk_slot[2:0]``        | out | 3     | slot of the transfer. From release 1.6, at the |
-|                         |     |       | area ECO levels, the engine drives bits 2:1    |
-|                         |     |       | at 0 and ``peak_sort`` reads bit 0 only        |
+| ``pk_slot[2:0]``        | out | 3     | slot of the transfer                           |
 +-------------------------+-----+-------+------------------------------------------------+
 | ``pk_index[5:0]``       | out | 6     | lane of the survivor (0 with ``pk_end``)       |
 +-------------------------+-----+-------+------------------------------------------------+

@@ -240,8 +240,8 @@ reset; control flip-flops do.
 
 The engine holds one command ahead of the pass that is running. Commands
 name the chunk's energy slot; a slot is ``LANES`` words of each energy bank,
-and an engine has ``SLOTS = min(8, 256 / LANES)`` of them (two at the area
-ECO levels of release 1.6, see Area ECO). When the last stage of a chunk
+and an engine has ``SLOTS = min(8, 256 / LANES)`` of them (two with the area
+ECO's patch, see Area ECO). When the last stage of a chunk
 has been thresholded, its slot drains: its survivors leave on ``pk_`` in
 lane order, at most one every four cycles (the top grants
 each engine one cycle in four) and only on cycles that the dumps leave idle,
@@ -860,7 +860,9 @@ a frozen table against the kit-updated top, and its own run record
 Area ECO
 --------
 
-Release 1.6 gives each engine two energy slots instead of eight. The count
+The area ECO, planned as release 1.6 and deferred, gives each engine two
+energy slots instead of eight. No level that is built now carries it, and
+its patches and stages run at 5a39145. The count
 used to follow the banks, ``SLOTS = min(8, 256 / LANES)``, but the deal rule
 never lets an engine hold more than two, and a monitor over the twelve bench
 runs saw no engine dealt a slot above 1. Slots 2 to 7 are therefore logic
@@ -1020,26 +1022,28 @@ with rising edges aligned at our pins and within 150 ps of each other, and
 Implementation
 ~~~~~~~~~~~~~~
 
-The 137.5 MHz grade is a new implementation of release 1.4's function at
-both levels. Its RTL is rtl/ with the survivor count ECO's RTL patch applied
-to a copy, exactly as release 1.4 builds it, so rtl/ stays frozen. Both
-levels are laid out in the kit as updated, from synthesis on:
+Both grades take one implementation, laid out again at both levels from
+synthesis and closed at 137.5 MHz. Its RTL is rtl/ with the survivor count
+ECO's patch and the port fixes' patch applied to a copy, so rtl/ stays
+frozen. Both levels are laid out in the kit as updated:
 
 * synthesis and every later stage that adds cells leave out the four cells
   that the kit update bans (sg13g2_mux4_1, sg13g2_a221oi_1, sg13g2_xnor2_1
   and sg13g2_dlygate4sd3_1);
 * extraction and sign-off read the updated technology view and RC rules
   that the build's kit update script writes (12% more capacitance per unit
-  length on Metal1 to Metal5), at all three corners.
+  length on Metal1 to Metal5), at all three corners, with the technology
+  LEF's resistance on every via.
 
 The outline, the pins and the pin order are those of the kit-updated
-125 MHz levels, so the chip can take either grade in one floorplan. The
-levels and their sign-off configurations are named ``srch_engine_137p5mhz``
-and ``srch_top_137p5mhz``. The five levels of the 125 MHz grade (the frozen
-engine and top, both kit-update levels and the survivor count top) stay as
-they are. Because the grade starts from synthesis, the survivor count's 20
-flip-flops are placed, clocked and stitched by the ordinary stages, not by
-the ECO's.
+levels. The sign-off configurations ``srch_engine_137p5mhz`` and
+``srch_top_137p5mhz`` judge the layout at 137.5 MHz, and
+``srch_engine_125mhz`` and ``srch_top_125mhz`` judge the same databases at
+125 MHz with that grade's limits and constraints. The frozen engine and top
+and both kit-update levels stay as they are, as the base of the ECOs.
+Because the layout starts from synthesis, the survivor count's 20
+flip-flops and the port fixes' 34 are placed, clocked and stitched by the
+ordinary stages.
 
 Port budgets
 ~~~~~~~~~~~~
