@@ -12,9 +12,10 @@ Plainsong-SRCH interface, and the reasons behind the clocks, floorplan and
 budgets are in the Plainsong-SRCH specification. These notes give what the
 chip has to provide and keep clear of.
 
-Both levels pass their whole sign-off runs, frozen and after the kit
-update's ECO, and so does the top after the survivor count ECO of release
-1.4 (see Survivor count ECO and Status).
+The chip takes one layout at both speed grades, release 1.7's, which holds
+the survivor count of release 1.4 and the port fixes (see Release 1.7 and
+Status). The frozen and kit-updated levels are built and handed over too,
+as the base of the ECOs.
 
 Views
 -----
@@ -23,12 +24,11 @@ We build each level from the checkout with ``make`` and write its views
 from the final database. Nothing under ``build/`` is committed, so
 every view below is rebuilt rather than fetched. ``make engine-views`` and
 ``make top-views`` gather one level's views in ``build/engine/views`` and
-``build/top/views``. ``make handoff`` collects the full set for both levels,
-for the frozen design and for the ECO (see Kit update and ECO), in
-``build/handoff/<level>/<frozen|eco>/``, where ``<level>`` is ``engine`` or
-``top``, and the top after the survivor count ECO in
-``build/handoff/top/survivor_count/`` (see Survivor count ECO). In the
-table ``<design>`` stands for ``srch_engine`` or ``srch_top``.
+``build/top/views``. ``make handoff`` collects the full set for both levels
+in ``build/handoff/<level>/<set>/``, where ``<level>`` is ``engine`` or
+``top`` and ``<set>`` is ``frozen``, ``eco`` (see Kit update and ECO),
+``125mhz`` or ``137p5mhz`` (see Release 1.7). In the table ``<design>``
+stands for ``srch_engine`` or ``srch_top``.
 
 +-------------------------------+------------------------------------------------------------+
 | file                          | use                                                        |
@@ -45,10 +45,11 @@ table ``<design>`` stands for ``srch_engine`` or ``srch_top``.
 | ``<design>_typ.lib``,         | with that corner's parasitics and ideal drivers at the     |
 | ``<design>_fast.lib``         | ports                                                      |
 +-------------------------------+------------------------------------------------------------+
-| ``<design>_slow.spef``,       | parasitics of the final layout. The typical file is the    |
-| ``<design>_typ.spef``,        | nominal extraction, and the slow and fast files scale its  |
-| ``<design>_fast.spef``        | capacitance up and down by 12%, as sign-off takes its      |
-|                               | corners                                                    |
+| ``<design>_slow.spef``,       | parasitics of the final layout, with the technology LEF's  |
+| ``<design>_typ.spef``,        | via resistance as in sign-off's extraction. The typical    |
+| ``<design>_fast.spef``        | file is the nominal extraction, and the slow and fast      |
+|                               | files scale its capacitance up and down by 12%, as         |
+|                               | sign-off takes its corners                                 |
 +-------------------------------+------------------------------------------------------------+
 | ``<design>_func.sdc``,        | constraints of each mode as timed on the built clock tree, |
 | ``<design>_shift.sdc``,       | with every port budget written against a named register    |
@@ -102,17 +103,15 @@ for hold against 0.25 ns and 0.05 ns within each clock (Plainsong-SRCH
 specification, Clocks, modes and resets). Timing also carries 5% OCV on
 cells and nets.
 
-The block's insertion delays are in its Liberty views. In the top clock
-record (Top clock skew and insertion), ``core_clk`` reaches engine 0's
-``clk`` pin at 1.79 ns and the top's own flip-flops at 2.95 to 3.20 ns (slow
-corner, late), because each engine adds about 1.2 ns of its own tree behind
-its pin. ``axi_clk`` gets buffers at its root until its registers that meet
-``core_clk`` arrive in the middle of their partners' arrivals (22 buffers in
-the signed-off layout, after the clock trim on the routed top took one
-out). The trees hold the AXI and core registers that a path joins to
-0.084 ns at slow and 0.130 ns at fast, within the 0.15 ns that the
-specification allows; the chip's 150 ps at the pins comes on top, and
-sign-off times these paths with both and passes.
+The block's insertion delays are in its Liberty views. In the layout that
+the chip takes, ``core_clk`` reaches the engines' ``clk`` pins at 1.63 to
+1.80 ns and the top's own flip-flops at 3.17 to 3.49 ns (slow corner,
+late), because each engine adds about 1.0 to 1.4 ns of its own tree behind
+its pin, and ``axi_clk`` reaches its flip-flops at 3.32 to 3.36 ns. The
+trees hold the AXI and core registers that a path joins to 0.168 ns at slow
+and 0.143 ns at fast, where the specification allows 0.15 ns (a listed
+miss, see Status); the chip's 150 ps at the pins comes on top, and sign-off
+times these paths with both and passes.
 
 Resets
 ------
@@ -361,7 +360,8 @@ and the ECO levels (README, Status).
 For the chip, the ECO changes the timing views, the parasitics, the netlists
 and the GDS of both levels; the abstracts keep their outline and pins (the
 engine's antenna areas at its pins differ slightly, since nets there were
-routed again). Take the ECO hand-off set for a chip on the updated kit.
+routed again). The chip now takes release 1.7's layout, which is built in
+the updated kit (see Release 1.7 and the speed grades).
 
 Survivor count ECO
 ------------------
@@ -375,23 +375,40 @@ that ignored bits 35:0 reads the stream as before. Nothing changes at the
 pins, in the register map, in the engines, in the outline or in the macro
 placement. The pin places and the keep-out above hold unchanged.
 
-The change is a functional ECO on the kit-updated top, in
-``build/handoff/top/survivor_count/`` beside the other sets, with the ECO
-engine's views unchanged. Take this set for a chip that reads the count.
-Its timing views, netlist, parasitics and GDS differ from the kit-updated
-top's. Its abstract keeps the outline and pins. In test, the new flip-flops
-lengthen chains 4, 6, 9 and 17, and the longest chain now takes 1,175
-cycles, 47.0 us a load (specification, Scan).
+Release 1.4 made the change as a functional ECO on the kit-updated top.
+That level is no longer built; its stage runs at 5a39145, and release 1.5
+builds it from 2deca67. The layout that the chip now takes at both grades
+holds the count from synthesis on (see Release 1.7 and the speed grades).
 
-137.5 MHz speed grade
----------------------
+Release 1.7 and the speed grades
+--------------------------------
 
-Release 1.5 adds a second speed grade of the same function, release 1.4's
-with the survivor count, at 137.5 MHz. Both levels are laid out again from
-synthesis in the updated kit, with the same outline, pins and pin order as
-the kit-updated 125 MHz levels, so the chip can take either grade. The
-register map, the result stream and the test scheme are the same in both
-(Plainsong-SRCH specification, Speed grades).
+The chip takes one layout at both speed grades, 125 MHz and 137.5 MHz. It is
+release 1.4's function, with the survivor count, and release 1.7's mends of
+four faults at the ports, laid out again at both levels from synthesis in
+the updated kit. It is closed at 137.5 MHz and signed off at each grade
+against that grade's limits. The outline, pins and pin order are those of
+the kit-updated levels, and the register map, result stream and test scheme
+are the same in both grades (Plainsong-SRCH specification, Speed grades).
+
+What the chip and its firmware see differently from release 1.5:
+
+* ``s_axi_wready`` now waits for the link as AWREADY and ARREADY do, so
+  write data offered in the first two axi_clk cycles after a reset, or while
+  the core is in reset, waits with its ready low and is then taken. Before,
+  such a write was lost and the slave hung.
+* A CTRL write that lands in the cycle of the ONCE clear of RUN and leaves
+  RUN set starts the walk again from entry 0. Before, the walk stopped with
+  RUN still set.
+* A resync no longer discards a window whose chunks have all ended and whose
+  record waits for room in the result list. Its record leaves as computed.
+* STATUS.RESULTS is set before BUSY falls, so a host that sees BUSY clear
+  finds every record of the walk counted or on the stream.
+
+The engines' RTL is unchanged. The frozen RTL, which stays as the base of
+the ECOs, carries the four faults, and so do the hand-off sets built from
+it: ``top/frozen`` and ``top/eco``, and release 1.5's survivor count top and
+137.5 MHz top, which are no longer built.
 
 The chip supplies these clocks for each grade:
 
@@ -407,91 +424,72 @@ The chip supplies these clocks for each grade:
 
 In both grades ``axi_clk`` is ``core_clk`` divided by two with rising edges
 aligned at the block's pins, and the two pins stay within 150 ps of each
-other at every corner. The reset minimum lengths stay 407 ns for
-``core_rst_n`` and ``smp_rst_n``, and the four axi_clk cycles of
-``axi_rst_n`` come to 58.2 ns at 137.5 MHz. The block bounds its own reset
-trees to one core period, 7.272 ns in this grade.
+other at every corner. ``smp_clk`` may run slower than 9.8304 MHz, never
+faster. The reset minimum lengths stay 407 ns for ``core_rst_n`` and
+``smp_rst_n``, and the four axi_clk cycles of ``axi_rst_n`` come to 64 ns
+at 125 MHz and 58.2 ns at 137.5 MHz. The block bounds its own reset trees
+to one core period.
 
-The port budgets of the Ports section hold for this grade as they are, and
-so do the engine's (5.0 ns outside each port). Only the scan ports'
-functional-mode figures, a quarter of their clock's period, become 1.818 ns
-on core_clk and 3.636 ns on axi_clk.
+The port budgets of the Ports section hold for both grades, and so do the
+engine's (5.0 ns outside each port). Only the scan ports' functional-mode
+figures, a quarter of their clock's period, become 1.818 ns on core_clk and
+3.636 ns on axi_clk at 137.5 MHz.
 
-``make handoff`` writes the grade's views into
-``build/handoff/engine/137p5mhz/`` and ``build/handoff/top/137p5mhz/``. Each
-folder holds the GDS, the abstract (LEF), the Liberty views and parasitics
-(SPEF) at the three corners, the netlist and the SDC of each mode. As for
-the other sets, the chip needs only the top's folder. Take this set for a
-chip at 137.5 MHz.
+``make handoff`` writes the layout's views into
+``build/handoff/<level>/125mhz/`` and ``build/handoff/<level>/137p5mhz/``.
+Both sets hold the same database, netlist, GDS, abstract, Liberty views and
+parasitics; only the SDC of each mode differs, with each grade's clocks.
+As for the other sets, the chip needs only the top's folder.
 
-The grade's figures that the chip needs, from its sign-off runs (README,
-and the run record of the 137.5 MHz grade):
+The layout's figures that the chip needs, from its sign-off runs (README,
+and the release 1.7 run record):
 
 +------------------------------------+--------------------------+--------------------------+
 | figure                             | 125 MHz grade            | 137.5 MHz grade          |
 +====================================+==========================+==========================+
-| power on the workload walk         | 170.00 mW                | 191.71 mW                |
+| power on the workload walk         | 174.72 mW                | 192.19 mW                |
 +------------------------------------+--------------------------+--------------------------+
-| static IR drop, worst rail, top    | 0.114%                   | 0.127%                   |
+| static IR drop, worst rail, top    | 0.110%                   | 0.121%                   |
 +------------------------------------+--------------------------+--------------------------+
-| setup / hold slack, top            | +0.296 / +0.134 ns       | +0.383 / +0.074 ns       |
+| setup / hold slack, top            | +1.091 / +0.080 ns       | +0.363 / +0.080 ns       |
 +------------------------------------+--------------------------+--------------------------+
-| longest scan chain, load at 25 MHz | 1,175, 47.0 us           | 1,170, 46.8 us           |
+| longest scan chain, load at 25 MHz | 1,172, 46.9 us           | 1,172, 46.9 us           |
 +------------------------------------+--------------------------+--------------------------+
 
-The frequency alone raises the power by 10%, and the engines' tighter clock
-trees and their logic account for most of the rest. There is no power goal
-at this grade.
+At 125 MHz the layout draws 2.8% more than release 1.4's 170.00 mW, since
+its cells and trees were sized for 137.5 MHz. There is no power goal at
+137.5 MHz, and at 125 MHz the goal of 193.4 mW holds.
 
 Area ECO
 --------
 
-Release 1.6 cuts each engine's energy slots from eight to two, since no
-deal ever reaches more (specification, Area ECO). The pins, outline, macro
-places and pin order stay. Three things change for the chip: CONFIG.SLOTS
-reads 2 instead of 8, the engines no longer read bits 2:1 of ``cmd_slot``
-and hold bits 2:1 of ``pk_slot`` at 0 (both inside the block), and the scan
-chains are shorter. Each engine's four chains hold 992, 992, 992 and 915
-flip-flops instead of 1,016, 1,016, 1,016 and 1,015, and the top's chains
-are brought back within 2% of their new balance (the longest 1,144 flip-flops).
-
-At 125 MHz the change is an ECO on the shipped levels, in
-``build/handoff/engine/area/`` and ``build/handoff/top/area/``; at
-137.5 MHz the grade is built again with it, in the grade's folders as
-before. Until release 1.6 is signed off, take release 1.5's sets; the
-differences are in the Status below and in the area ECO's run record.
+The area ECO, which cuts each engine's energy slots from eight to two
+(specification, Area ECO), is not in this release, and its levels are not
+handed over. Its patches and stages stay in the tree and run at 5a39145.
 
 Status
 ------
 
-Release 1.4 is one ``make signoff`` from a clean clone of 61cd126 (runs
-record on release 1.4): every level gives SIGNOFF PASS (the frozen engine
-and top, both kit-update levels and the survivor count ECO's top), and
-every own script passes. Two items stand in the pending list, neither of
-them a fault that the chip sees:
+Release 1.7's levels give SIGNOFF PASS in their own sign-off runs, at
+both grades for the layout that the chip takes, and again for the frozen
+and kit-updated levels on their new hand-off views (runs record on release
+1.7). One ``make signoff`` of the whole release was not run. Items in the
+pending list:
 
 +------------------------------+-----------------------------------------------------------+
 | item                         | what it means for the chip                                |
 +==============================+===========================================================+
-| global route overflow        | a target of the block's own flow (1,132 tracks). Detailed |
-|                              | routing clears it, and the routed top has 0 violations    |
+| clock skew of the layout's   | a target of the block's own trees: at slow, ``core_clk``  |
+| top                          | spreads 0.320 ns against 0.30, the band's registers and   |
+|                              | the engines' 0.330 ns against 0.30, and the link between  |
+|                              | ``axi_clk`` and ``core_clk`` 0.168 ns against 0.15. Sign- |
+|                              | off times every path with the trees as built and passes   |
+|                              | at both grades, with the 150 ps at the pins on top        |
 +------------------------------+-----------------------------------------------------------+
-| mutants of the changed       | a test bar of the block's own, on a draw held to the      |
-| module                       | survivor count ECO's module: 24 of 30 and 13 of 20 are    |
-|                              | caught, most survivors lying in logic that the ports      |
-|                              | cannot reach. The draw over the whole top passes          |
+| clock skew of the            | 0.151 ns against 0.15 on the new hand-off extraction; the |
+| kit-updated engine           | chip does not take that level                             |
 +------------------------------+-----------------------------------------------------------+
-
-Release 1.5 adds the 137.5 MHz speed grade (see 137.5 MHz speed grade). It
-is one ``make signoff`` from a clean clone of 2deca67 (runs record on
-release 1.5), in which both of the grade's levels give SIGNOFF PASS beside
-the five of release 1.4, and every own script passes. The grade's top
-adds one pending item of the same kind as the first above: its global route
-ends with 1,173 tracks of overflow, which detailed routing clears.
-
-Release 1.6 (see Area ECO) is under way and not signed off: the area engine
-and both levels of the 137.5 MHz grade give SIGNOFF PASS in their own runs,
-the area top's ECO stage does not close its incremental route yet, and the
-grade's own clock checks miss on the corrected extraction (runs record on
-the area ECO, and the grade's record, Release 1.6). Until it is, the chip
-takes release 1.5's sets at both grades.
+| global route overflow        | a target of the block's own flow (861 tracks at the       |
+|                              | layout's top, 1,132 at the frozen top). Detailed routing  |
+|                              | clears it, and both routed tops have 0 violations         |
++------------------------------+-----------------------------------------------------------+
