@@ -213,3 +213,20 @@ in the engine and top sign-off records and in ``signoff.csv``.
 | LEF's via           |        | recorded; |          |        | +0.080|                    |       | checks FAIL 0.197 /| extraction   |
 | resistance          |        | skew FAIL)|          |        |       |                    |       | 0.388 / 0.166 ns   |              |
 +---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| release 1.7: one    | both   | final     | +0.378 / | 0      | +0.067| 861 tracks (top)   | 0     | 19,287 / 18,644    | port_fixes   |
+| layout, port fixes, | (1.7)  | (flow)    | +0.326   |        | /     |                    |       | cells; own skew    |              |
+| LEF vias            |        |           |          |        | +0.072|                    |       | FAIL 0.320 / 0.330 |              |
+|                     |        |           |          |        |       |                    |       | / 0.168 ns (top)   |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| release 1.7, trims  | top    | final     | n/a      | n/a    | n/a   | n/a                | 0     | engines' pairs     | port_fixes   |
+| of four rounds      | (1.7,  | (scratch) |          |        |       |                    |       | 0.521 ns, core_clk |              |
+| (two trials)        | trial) |           |          |        |       |                    |       | 0.253 ns; not taken|              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| release 1.7 at      | both   | sign-off  | +0.495 / | 0      | +0.081| 861 tracks (top)   | 0     | 32.91 / 192.19 mW; | port_fixes,  |
+| 137.5 MHz           | (1.7)  | (2 PASS,  | +0.363   |        | /     |                    |       | mutants 28/30,     | release      |
+|                     |        | recorded) |          |        |       |                    |       | 26/30              |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+
+| release 1.7 at      | both   | sign-off  | +0.859 / | 0      | +0.081| 861 tracks (top)   | 0     | 29.91 / 174.72 mW; | port_fixes,  |
+| 125 MHz, the same   | (1.7)  | (2 PASS,  | +1.091   |        | /     |                    |       | mutants 30/30,     | release      |
+| databases           |        | recorded) |          |        |       |                    |       | 26/30              |              |
++---------------------+--------+-----------+----------+--------+-------+--------------------+-------+--------------------+--------------+

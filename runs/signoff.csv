@@ -17,24 +17,42 @@ srch_engine,setup_slack_ns,0.993848
 srch_engine,synth_cells,18978
 srch_engine,timed_endpoints,25798
 srch_engine,wire_length_um,1.07373e+06
+srch_engine_125mhz,bench_cycles,9482
+srch_engine_125mhz,bench_pass_cycles,256
+srch_engine_125mhz,bench_power_from_ns,89303
+srch_engine_125mhz,bench_power_to_ns,165292
+srch_engine_125mhz,bench_sustained_pass_cycles,264
+srch_engine_125mhz,cell_area_um2,444100
+srch_engine_125mhz,core_area_um2,823574
+srch_engine_125mhz,die_area_um2,847953
+srch_engine_125mhz,excepted_endpoints,1330
+srch_engine_125mhz,exceptions,4
+srch_engine_125mhz,hold_slack_ns,0.081364
+srch_engine_125mhz,max_delays_ns,4
+srch_engine_125mhz,period_ns,8
+srch_engine_125mhz,power_mw,29.9143
+srch_engine_125mhz,setup_slack_ns,0.858684
+srch_engine_125mhz,synth_cells,19287
+srch_engine_125mhz,timed_endpoints,25798
+srch_engine_125mhz,wire_length_um,1.11307e+06
 srch_engine_137p5mhz,bench_cycles,9481
 srch_engine_137p5mhz,bench_pass_cycles,256
 srch_engine_137p5mhz,bench_power_from_ns,89153
 srch_engine_137p5mhz,bench_power_to_ns,158213
 srch_engine_137p5mhz,bench_sustained_pass_cycles,264
-srch_engine_137p5mhz,cell_area_um2,426965
+srch_engine_137p5mhz,cell_area_um2,444100
 srch_engine_137p5mhz,core_area_um2,823574
 srch_engine_137p5mhz,die_area_um2,847953
-srch_engine_137p5mhz,excepted_endpoints,722
+srch_engine_137p5mhz,excepted_endpoints,1330
 srch_engine_137p5mhz,exceptions,4
-srch_engine_137p5mhz,hold_slack_ns,0.063032
+srch_engine_137p5mhz,hold_slack_ns,0.081364
 srch_engine_137p5mhz,max_delays_ns,4
 srch_engine_137p5mhz,period_ns,7.272
-srch_engine_137p5mhz,power_mw,32.6468
-srch_engine_137p5mhz,setup_slack_ns,0.453754
-srch_engine_137p5mhz,synth_cells,18814
-srch_engine_137p5mhz,timed_endpoints,24304
-srch_engine_137p5mhz,wire_length_um,1.05003e+06
+srch_engine_137p5mhz,power_mw,32.9081
+srch_engine_137p5mhz,setup_slack_ns,0.494809
+srch_engine_137p5mhz,synth_cells,19287
+srch_engine_137p5mhz,timed_endpoints,25798
+srch_engine_137p5mhz,wire_length_um,1.11307e+06
 srch_engine_area,bench_cycles,9482
 srch_engine_area,bench_pass_cycles,256
 srch_engine_area,bench_power_from_ns,89303
@@ -89,24 +107,42 @@ srch_top,setup_slack_ns,0.594476
 srch_top,synth_cells,17844
 srch_top,timed_endpoints,45431
 srch_top,wire_length_um,3.4764e+06
+srch_top_125mhz,bench_cycles,9482
+srch_top_125mhz,bench_pass_cycles,256
+srch_top_125mhz,bench_power_from_ns,89303
+srch_top_125mhz,bench_power_to_ns,165292
+srch_top_125mhz,bench_sustained_pass_cycles,264
+srch_top_125mhz,cell_area_um2,576094
+srch_top_125mhz,core_area_um2,6.86847e+06
+srch_top_125mhz,die_area_um2,6.98396e+06
+srch_top_125mhz,excepted_endpoints,13996
+srch_top_125mhz,exceptions,14
+srch_top_125mhz,hold_slack_ns,0.080154
+srch_top_125mhz,max_delays_ns,24
+srch_top_125mhz,period_ns,8
+srch_top_125mhz,power_mw,174.721
+srch_top_125mhz,setup_slack_ns,1.09062
+srch_top_125mhz,synth_cells,18644
+srch_top_125mhz,timed_endpoints,45917
+srch_top_125mhz,wire_length_um,3.39472e+06
 srch_top_137p5mhz,bench_cycles,9481
 srch_top_137p5mhz,bench_pass_cycles,256
 srch_top_137p5mhz,bench_power_from_ns,89153
 srch_top_137p5mhz,bench_power_to_ns,158213
 srch_top_137p5mhz,bench_sustained_pass_cycles,264
-srch_top_137p5mhz,cell_area_um2,562533
+srch_top_137p5mhz,cell_area_um2,576094
 srch_top_137p5mhz,core_area_um2,6.86847e+06
 srch_top_137p5mhz,die_area_um2,6.98396e+06
-srch_top_137p5mhz,excepted_endpoints,13180
+srch_top_137p5mhz,excepted_endpoints,13996
 srch_top_137p5mhz,exceptions,14
-srch_top_137p5mhz,hold_slack_ns,0.08017
+srch_top_137p5mhz,hold_slack_ns,0.080154
 srch_top_137p5mhz,max_delays_ns,23.272
 srch_top_137p5mhz,period_ns,7.272
-srch_top_137p5mhz,power_mw,192.457
-srch_top_137p5mhz,setup_slack_ns,0.566468
-srch_top_137p5mhz,synth_cells,17427
-srch_top_137p5mhz,timed_endpoints,43979
-srch_top_137p5mhz,wire_length_um,3.41279e+06
+srch_top_137p5mhz,power_mw,192.189
+srch_top_137p5mhz,setup_slack_ns,0.362616
+srch_top_137p5mhz,synth_cells,18644
+srch_top_137p5mhz,timed_endpoints,45917
+srch_top_137p5mhz,wire_length_um,3.39472e+06
 srch_top_eco,bench_cycles,9482
 srch_top_eco,bench_pass_cycles,256
 srch_top_eco,bench_power_from_ns,89303
