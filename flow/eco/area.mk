@@ -1,13 +1,14 @@
-# Area ECO: two energy slots an engine, on both levels
+# Area ECO: two energy slots an engine, on both levels. Deferred, and
+# outside make signoff and CI; its stages ran whole at 5a39145.
 
 AREA_DIR := $(BUILD)/area
 AREA_SOURCE := $(AREA_DIR)/source
 AREA_PATCHES := $(SURVIVOR_PATCHES) $(sort $(wildcard eco/area/*.patch)) tb/grade_137p5mhz.patch
 
 # Copies of rtl/ and tb/ with the survivor count patches and then this
-# ECO's own, so rtl/ and release 1.4's copy stay as they are. Both grades
-# run this copy: the 137.5 MHz grade's bench patch takes the AXI reset's
-# minimum from the period, which at 8 ns is the locked bench's 64 ns.
+# ECO's own, so rtl/ and release 1.4's copy stay as they are. The grade's
+# bench patch takes the AXI reset's minimum from the period, which at 8 ns
+# is the locked bench's 64 ns.
 AREA_ENGINE_RTL := $(addprefix $(AREA_SOURCE)/,$(ENGINE_RTL))
 AREA_TOP_RTL := $(addprefix $(AREA_SOURCE)/,$(TOP_RTL))
 AREA_BENCH_FILES := $(addprefix $(AREA_SOURCE)/,tb/srch_tb_pkg.sv tb/srch_top_tb.sv)

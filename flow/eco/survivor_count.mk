@@ -1,4 +1,6 @@
-# Survivor count ECO: a functional change on the kit-updated top
+# Survivor count ECO: a functional change on the kit-updated top. Its
+# patches serve every later level; its stage is outside make signoff and
+# CI, and ran whole at 5a39145.
 
 SURVIVOR_DIR := $(BUILD)/top_survivor_count
 SURVIVOR_SOURCE := $(SURVIVOR_DIR)/source
